@@ -71,7 +71,7 @@ Throughput
 
 Steady state, from the first beat of one document to the first beat of the
 next, with ``s_axis_tvalid`` and ``m_axis_tready`` held high, takes at most
-the largest of these counts of core cycles, plus an overhead of 24 cycles:
+the largest of these counts of core cycles, plus an overhead of 8 cycles:
 
 * the JSON beats of the document,
 * its tokens divided by ``WINDOW_BYTES/16``, rounded up,

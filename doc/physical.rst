@@ -1,0 +1,113 @@
+Clocks, modes and floorplan
+===========================
+
+Clocks
+------
+
+=========== ========= ================================ ===========================
+Clock       Period    Source                           Units
+=========== ========= ================================ ===========================
+core_clk    0.7407 ns port, middle of the north edge   all but the ring node
+ring_clk    10 ns     port, north edge                 ring node
+=========== ========= ================================ ===========================
+
+The two clocks are asynchronous. Every signal that crosses between them goes
+through a two-flop synchronizer (``sync_bit``), as a Gray-coded FIFO pointer,
+or as data held stable under a synchronized handshake. The constraints bound
+each crossing to one core period by ``set_max_delay -ignore_clock_latency``,
+with no hold check, and never cut it. The core clock tree reaches the SRAM
+clock pins and the registers alike, so the macros are timed as registers of
+the same tree.
+
+Modes
+-----
+
+======= ======= ========= ============================================
+Mode    scan_en test_mode Clocks
+======= ======= ========= ============================================
+func    0       0         as above
+shift   1       1         both at 10 ns, scan chains shifting
+capture 0       1         both at 10 ns, reset synchronizers bypassed
+======= ======= ========= ============================================
+
+Setup uncertainty is 22 ps and hold uncertainty 10 ps in every mode. Cells and
+nets are derated by 5% early and late, and the SRAM macros, which have only a
+typical timing view, by 10%. Setup is signed off at SS (0.63 V, 100 C) and
+hold at SS and FF.
+
+Resets
+------
+
+Both resets are active low at the port and asynchronous. Each is sampled by
+a three-flop synchronizer (``reset_sync``) in its own domain and used as a
+synchronous reset, because the kit's scan flops have no asynchronous reset.
+In test mode the synchronizers are bypassed, so the ports act directly. The
+crossing logic in both domains is reset by either reset. The minimum lengths
+and what each reset alone does are given in :doc:`interface`.
+
+Scan
+----
+
+Every flop is a scan flop. The sixteen core chains (``scan_in[15:0]`` to
+``scan_out[15:0]``) and the ring chain (``scan_ring_in`` to
+``scan_ring_out``) are stitched by placement after the first global
+placement, and no chain ends on a synchronizer's first stage. Every clock
+gate takes ``scan_en`` as its test enable, so the gated registers shift.
+
+Timing budget at SS
+-------------------
+
+================================ =====================================================
+Path                             Budget
+================================ =====================================================
+register to register             about 557 ps of logic and wire (about 14 LVT levels)
+                                 after 90 ps scan-flop clock-to-Q, setup, 22 ps of
+                                 uncertainty and 5% derate
+SRAM read to register            about 418 ps after the macro's 240 ps clock-to-Q
+                                 with its 10% derate
+register to SRAM input           about 528 ps before the macro's 55 ps setup with
+                                 derate, and one or two hold buffers at FF
+s_axis inputs                    300 ps outside, so they meet a register near the pins
+s_axis_tready                    300 ps outside, so it comes from a register
+m_axis outputs                   370 ps outside, so they come from registers near the
+                                 pins
+m_axis_tready                    370 ps outside, so it feeds only the egress skid buffer
+ring ports                       4 ns outside on a 10 ns clock
+crossings and reset inputs       at most 0.7407 ns by set_max_delay
+================================ =====================================================
+
+Port delays count from the mean clock arrival at the registers, so the
+clock tree's insertion delay is not charged to the ports.
+
+Floorplan
+---------
+
+The data flows from west to east: the input macros beside the ``s_axis``
+pins on the west edge, the classifier, token scanner, aligner and hold queue
+next, then the number converter's column with its three table macros on the
+north edge above the multiplier, and east of it the backfill buffer's sixteen
+macros in two rows of eight on the north and south edges. The scope stack,
+packer, patch engine, patch table and egress sit in the middle band between
+the two rows, so the packer's read and write trees into the banks stay short,
+and the ``m_axis`` pins are on the east edge. The register ring, the clocks,
+the resets and the test ports have their pins on the north edge.
+
+The 24 by 24 um keep-out for the chip's process and thermal monitor is
+centred at 40% of the core width from the west edge and 25% of the height
+from the south edge, in the south part of the converter's column. It blocks
+placement and M1 to M4.
+
+The backfill macros face each other in pairs, so the channels between them
+carry the bank logic. The channels are narrower than the 14 um at which rows
+beside a macro get taps from the stock tap command, so the floorplan script
+puts taps into every channel row and keeps macro halos at 2 um. Every macro is
+placed R0 or MY, with its pins (all on one vertical edge, on M4) toward the
+logic it serves.
+
+Signals route on M1 to M7. M8 and M9 carry the power grid, with stacked vias
+down to the standard-cell rails and to the macros' M4 supply pins. The chip
+feeds each rail through bumps every 50 um in each direction, and each rail
+covers at least 16% of M8 and M9 with M9 straps at most 10 um apart, which
+keeps the static drop under 3% with 2.5 mW for each SRAM macro.
+
+.. include:: units/outline.rst
