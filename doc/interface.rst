@@ -186,8 +186,16 @@ synchronized into its own domain. They clear no memory.
   boundary. Documents already accepted are finished and sent.
 
 Each reset must be held low for at least 40 ns, which covers four
-``ring_clk`` cycles and the synchronizers of both domains. The first access
-after a reset may come in the first cycle after it ends.
+``ring_clk`` cycles and the synchronizers of both domains. A reset ends
+inside its domain three cycles of that domain's clock after its port rises,
+because of the synchronizer, and the ports take no transfer before then. The
+first ring word or stream beat may come in the first cycle after that. Core
+registers give the error response until the ring side has seen a core reset
+end, at most four ``ring_clk`` cycles after ``core_rst_n`` rises.
+
+A write to CONTROL and a snapshot both cross between the domains, so the
+table rule counts CONTROL writes only. Table writes need no snapshot of their
+own and may follow each other back to back once the table is open.
 
 Ordering where requests meet
 ----------------------------
