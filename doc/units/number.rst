@@ -1,0 +1,165 @@
+Hold queue and number converter
+-------------------------------
+
+``u_hold`` keeps the aligner's pieces in order while numbers convert, and
+``u_number`` turns each number's text into its encoding. Every single-piece
+number goes to the converter as text the cycle it enters the queue, and its
+queue entry waits until the result comes back. A number of more than one
+piece is longer than 32 characters, so it is text at once and is only checked
+against the grammar. The queue releases up to two pieces a cycle, in order, as
+``held_t``.
+
+Queue
+~~~~~
+
+The queue holds 28 entries in two banks of 14, even positions in bank 0 and
+odd positions in bank 1. The two pieces of a cycle always land in different
+banks, so each bank has one write port and one read port, and each conversion
+slot serves one bank. Each entry holds the piece, the number's encoding and a
+pending bit. For a converted number (int32, int64 or binary64) the value
+replaces the low 64 bits of the piece's data and also appears in
+``num_value``. A number taken as text keeps its text, and ``num_value`` is
+zero. Other pieces leave with ``num_enc``, ``num_value`` and
+``num_beyond_int64`` at zero.
+
+A result that arrives for an entry at the head is taken straight into the
+output register, so the entry need not be written first. An entry is held
+from the cycle after its piece is taken until the result is back, at most 12
+cycles, so pieces behind a number fill at most 24 entries at two a cycle. Two
+more cover the registered ``in_ready``, and the last two are margin for a
+short stall of the scope stack.
+
+The queue entries, the output register and the request register load through
+``clock_gate`` instances, one pair of gates for each entry.
+
+Conversion requests and results
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``number_pkg`` defines the buses between the two units. Request slot ``k``
+and result slot ``k`` serve bank ``k``, and the tag is the entry's index in
+its bank.
+
+=============== ==== ===========================================================
+Request field   Bits Use
+=============== ==== ===========================================================
+valid           1    a number's text is offered
+binary          1    the text has a point, an ``e`` or ``E``, or 19 or more digits
+tag             4    entry within the bank
+used            32   byte ``i`` of the text is used
+data            256  the text, byte 0 in bits 7:0
+=============== ==== ===========================================================
+
+=============== ==== ===========================================================
+Result field    Bits Use
+=============== ==== ===========================================================
+valid           1    a result for the tagged entry
+tag             4    entry within the bank
+enc             2    ``NUM_INT32``, ``NUM_INT64``, ``NUM_DOUBLE`` or ``NUM_TEXT``
+value           64   int32 sign-extended, int64, or the binary64 bits
+beyond_int64    1    an integer beyond the int64 range
+err_syntax      1    the text does not match the number grammar
+=============== ==== ===========================================================
+
+Converter lanes
+~~~~~~~~~~~~~~~
+
+Each request slot has a parse lane that finds the sign, the significant
+digits and the decimal exponent and checks the grammar. The lane keeps the 19
+digits that end at the last significant one, or the first 19 when there are
+more, turns them into the 64-bit ``w`` and counts the dropped digits. An
+integer of at most 18 digits (the integer lane) only waits after that. Every
+other number also enters the binary64 lane, which reads the table entry
+``T[q]`` and runs the conversion of the encoding chapter. The binary64 lane
+takes one number a cycle. When both slots carry such a number, slot 1 waits
+one cycle in its window register. Both lanes deliver on the cycle given below,
+so one result slot a bank is enough.
+
+The last stage chooses the encoding. A grammar fault gives ``err_syntax``
+with ``NUM_TEXT``. An integer of 19 or more digits is int64 when it fits, and
+otherwise text with ``beyond_int64`` set. Other numbers in the binary64 lane
+are binary64 unless the conversion gives up, which leaves them text.
+``soft_int64`` is held at 0 in this revision.
+
+Stage table
+~~~~~~~~~~~
+
+Cycle 0 is the cycle in which ``u_hold`` takes the piece that holds the
+number's last digit.
+
+===== ======== ================================================================
+Cycle Unit     Work
+===== ======== ================================================================
+0     hold     piece into its entry, text into the request register
+1     number   byte classes, grammar, sign and point removed from the digits
+2     number   19-digit window, dropped digits and sticky bit, fraction count,
+               exponent value
+3     number   digits to three carry-save rows, ``q`` and the table address
+               (binary64 lane), table read
+4     number   carry-propagate add gives ``w``, table data registered,
+               ``217706 q``
+5     number   leading-zero count and shift give ``v``, table macro selected,
+               ``E``
+6     number   Booth partial products of ``v`` by ``Th`` and ``Tl``, three
+               levels of 3:2 compression
+7     number   five levels of 3:2 compression to sum and carry
+8     number   carry-propagate adds give ``H``, ``L``, ``A`` and ``B``
+9     number   step 4, the lower half of the product
+10    number   steps 5 to 8, rounding and the biased exponent
+11    number   encoding chosen, result register
+12    hold     result into the output register (or into the entry)
+13    scope    number at the head of the queue, taken by the scope stack
+14    scope    element bytes registered
+15    packer   element bytes taken by the packer
+===== ======== ================================================================
+
+Integers of the integer lane follow cycles 0 to 4 and then wait in the lane
+until cycle 11. A second binary64 number taken in the same cycle is one cycle
+later from cycle 3 on, so it reaches the head at cycle 14 and the packer at
+cycle 16. A number of several pieces is checked in cycles 0 and 1 and can leave
+at cycle 2 after its last piece.
+
+Flow control
+~~~~~~~~~~~~
+
+``in_ready`` comes from a register. It is low when fewer than two entries
+would be free in the next cycle, and for one cycle after two binary64 numbers
+were taken together. ``conv_req_ready`` is low for the cycle after the
+converter took two binary64 requests, which the hold queue's own pacing
+already respects. A low ``out_ready`` holds the output register and lets the
+queue fill. With a stream of two tokens a cycle that has a binary64 number in
+every eight tokens, ``in_ready`` never falls.
+
+Table
+~~~~~
+
+The table sits in three ``sram_256x128`` macros, ``u_table_0`` to
+``u_table_2``, and ``u_table_k`` holds entries ``256 k`` to ``256 k + 255``.
+Entry ``q + 342`` holds ``T[q]``. Table writes from the ring are registered
+beside the macros and written the next cycle. They arrive only while the
+engine is idle, so they never meet a read. Only the macro that holds the
+entry is enabled, and its output is registered before any logic.
+
+Flags
+~~~~~
+
+``err_syntax`` is set on a number whose text does not match the grammar, and
+for a number of several pieces on its last piece. The aligner's own
+``err_syntax`` passes through. ``num_beyond_int64`` is set on an integer
+beyond the int64 range, and for a number of several pieces on its last piece.
+
+Unit tests
+~~~~~~~~~~
+
+``tests/unit/number/run.sh`` lints both units and runs a Verilator testbench
+of ``u_hold`` and ``u_number`` together. ``gen.py`` writes the pieces and the
+expected held pieces from the reference model (``model/encoder.py`` and
+``model/pow10.py``), with at least 10,000 numbers of each class by default:
+int32, int64, 19-digit integers, integers beyond int64, fractions, the
+model's conversion samples, numbers of 19 or more significant digits, edge
+cases of zero and exponent range, invalid texts and numbers of several
+pieces. The testbench loads ``model/pow10_table.hex`` through the write port,
+plays the pieces with random offers and output stalls, and compares every
+field. A second run plays a stream of two tokens a cycle with a binary64
+number in every eight tokens, and checks that no input stall occurs and that
+every number leaves within 14 cycles. Set ``COUNT``, ``SEED`` and
+``BUILD_DIR`` to change the run.

@@ -1,0 +1,428 @@
+// Hold queue
+
+module hold
+  import cyanite_pkg::*;
+  import number_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+
+  input  piece_t in_piece [2],
+  input  logic [1:0] in_valid,
+  output logic in_ready,
+
+  output req_t conv_req,
+  input  logic conv_req_ready,
+  input  res_t conv_res,
+
+  output held_t out_held [2],
+  output logic [1:0] out_valid,
+  input  logic out_ready,
+
+  output logic busy
+);
+
+  // Entries of each bank, even and odd queue positions
+  localparam int BANK_ENTRIES = 14;
+  localparam int DEPTH = 2 * BANK_ENTRIES;
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  // Piece fields that only the input writes
+  typedef struct packed {
+    logic [2:0] kind;
+    logic first;
+    logic last;
+    logic [1:0] sep;
+    logic [5:0] len;
+    logic [255:64] data;
+    logic err_bson;
+    logic has_nul;
+  } fixed_t;
+
+  // Fields that a conversion result rewrites
+  typedef struct packed {
+    logic [63:0] data;
+    logic err_syntax;
+    logic [1:0] enc;
+    logic beyond_int64;
+    logic converted;
+  } result_fields_t;
+
+  // Step a queue position
+  function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] position,
+                                                      input logic [1:0] step);
+    logic [POINTER_BITS:0] sum;
+    sum = {1'b0, position} + {{(POINTER_BITS-1){1'b0}}, step};
+    if (sum >= (POINTER_BITS + 1)'(DEPTH)) begin
+      sum = sum - (POINTER_BITS + 1)'(DEPTH);
+    end
+    return sum[POINTER_BITS-1:0];
+  endfunction
+
+  logic [POINTER_BITS-1:0] head;
+  logic [POINTER_BITS-1:0] tail;
+  logic [COUNT_BITS-1:0] count;
+  logic accept;
+  logic [1:0] push;
+  logic [1:0] pop;
+
+  assign accept = in_ready & in_valid[0];
+  assign push = accept ? (in_valid[1] ? 2'd2 : 2'd1) : 2'd0;
+
+  // Classify the incoming pieces
+  logic [1:0] single_number;
+  logic [1:0] long_number;
+  logic [1:0] binary;
+  logic [1:0][31:0] used;
+
+  for (genvar l = 0; l < 2; l++) begin : g_class
+    logic [31:0] marks;
+    logic [5:0] digits;
+
+    for (genvar i = 0; i < 32; i++) begin : g_byte
+      logic [7:0] char;
+      assign char = in_piece[l].data[8*i+:8];
+      assign used[l][i] = 6'(i) < in_piece[l].len;
+      assign marks[i] = used[l][i] & ((char == 8'h2E) | (char == 8'h65) | (char == 8'h45));
+    end
+
+    assign single_number[l] = in_valid[l] & (in_piece[l].kind == PK_NUMBER) & in_piece[l].first
+                            & in_piece[l].last;
+    assign long_number[l] = in_valid[l] & (in_piece[l].kind == PK_NUMBER) & ~(in_piece[l].first
+                            & in_piece[l].last);
+    assign digits = in_piece[l].len - 6'(in_piece[l].data[7:0] == 8'h2D);
+    assign binary[l] = (|marks) | (digits >= 6'd19);
+  end
+
+  // Entries of lanes 0 and 1 and their banks
+  logic [POINTER_BITS-1:0] tail_next;
+  logic [1:0] write_lane;
+  logic [1:0][TAG_BITS-1:0] write_index;
+  logic [1:0] write_valid;
+  fixed_t [1:0] write_fixed;
+  result_fields_t [1:0] write_result;
+  logic [1:0] write_pending;
+
+  assign tail_next = advance(tail, 2'd1);
+
+  for (genvar b = 0; b < 2; b++) begin : g_write
+    logic [POINTER_BITS-1:0] position;
+    piece_t piece;
+
+    assign write_lane[b] = (tail[0] == 1'(b)) ? 1'b0 : 1'b1;
+    assign position = write_lane[b] ? tail_next : tail;
+    assign write_index[b] = TAG_BITS'(position >> 1);
+    assign write_valid[b] = accept & in_valid[write_lane[b]];
+    assign piece = in_piece[write_lane[b]];
+    assign write_fixed[b].kind = piece.kind;
+    assign write_fixed[b].first = piece.first;
+    assign write_fixed[b].last = piece.last;
+    assign write_fixed[b].sep = piece.sep;
+    assign write_fixed[b].len = piece.len;
+    assign write_fixed[b].data = piece.data[255:64];
+    assign write_fixed[b].err_bson = piece.err_bson;
+    assign write_fixed[b].has_nul = piece.has_nul;
+    assign write_result[b].data = piece.data[63:0];
+    assign write_result[b].err_syntax = piece.err_syntax;
+    assign write_result[b].enc = long_number[write_lane[b]] ? NUM_TEXT : NUM_INT32;
+    assign write_result[b].beyond_int64 = 1'b0;
+    assign write_result[b].converted = 1'b0;
+    assign write_pending[b] = single_number[write_lane[b]] | (long_number[write_lane[b]] & piece.last);
+  end
+
+  // Check numbers of several pieces, finishing a cycle after their last piece
+  logic [1:0] take;
+  logic [1:0] take_bank;
+  logic [1:0][TAG_BITS-1:0] take_index;
+  logic long_done;
+  logic long_bank;
+  logic [TAG_BITS-1:0] long_index;
+  logic long_fault;
+  logic long_whole;
+
+  for (genvar l = 0; l < 2; l++) begin : g_take
+    assign take[l] = accept & in_valid[l];
+    assign take_bank[l] = write_lane[0] == 1'(l) ? 1'b0 : 1'b1;
+    assign take_index[l] = write_index[take_bank[l]];
+  end
+
+  hold_long u_long (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .in_piece(in_piece),
+    .in_take(take),
+    .in_bank(take_bank),
+    .in_index(take_index),
+    .done(long_done),
+    .done_bank(long_bank),
+    .done_index(long_index),
+    .done_fault(long_fault),
+    .done_whole(long_whole)
+  );
+
+  // Entries, even ones in bank 0 and odd ones in bank 1
+  fixed_t [1:0][BANK_ENTRIES-1:0] fixed;
+  result_fields_t [1:0][BANK_ENTRIES-1:0] result;
+  logic [1:0][BANK_ENTRIES-1:0] pending;
+  logic [1:0][BANK_ENTRIES-1:0] long_err;
+  logic [1:0][BANK_ENTRIES-1:0] long_beyond;
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    result_t returned;
+    result_fields_t [BANK_ENTRIES-1:0] merged;
+
+    assign returned = conv_res.slot[b];
+
+    for (genvar i = 0; i < BANK_ENTRIES; i++) begin : g_entry
+      logic load_input;
+      logic load_result;
+      logic load_long;
+      logic clk_fixed;
+      logic clk_result;
+
+      assign load_input = write_valid[b] & (write_index[b] == TAG_BITS'(i));
+      assign load_result = returned.valid & (returned.tag == TAG_BITS'(i));
+      assign load_long = long_done & (long_bank == 1'(b)) & (long_index == TAG_BITS'(i));
+
+      // Keep the text of a number that stays text
+      always_comb begin
+        merged[i] = result[b][i];
+        merged[i].err_syntax = result[b][i].err_syntax | returned.err_syntax;
+        merged[i].enc = returned.enc;
+        merged[i].beyond_int64 = returned.beyond_int64;
+        if (returned.enc != NUM_TEXT) begin
+          merged[i].data = returned.value;
+          merged[i].converted = 1'b1;
+        end
+      end
+
+      logic pending_q;
+      logic long_err_q;
+      logic long_beyond_q;
+      fixed_t fixed_q;
+      result_fields_t result_q;
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          pending_q <= 1'b0;
+        end else if (load_input) begin
+          pending_q <= write_pending[b];
+        end else if (load_result | load_long) begin
+          pending_q <= 1'b0;
+        end
+      end
+
+      // The long check is the only other writer of these flags
+      always_ff @(posedge clk) begin
+        if (load_input | load_long) begin
+          long_err_q <= load_long & long_fault;
+          long_beyond_q <= load_long & ~long_fault & long_whole;
+        end
+      end
+
+      clock_gate u_gate_fixed (
+        .clk(clk),
+        .enable(load_input),
+        .test_enable(scan_en),
+        .gated_clk(clk_fixed)
+      );
+
+      clock_gate u_gate_result (
+        .clk(clk),
+        .enable(load_input | load_result),
+        .test_enable(scan_en),
+        .gated_clk(clk_result)
+      );
+
+      always_ff @(posedge clk_fixed) begin
+        fixed_q <= write_fixed[b];
+      end
+
+      always_ff @(posedge clk_result) begin
+        result_q <= load_input ? write_result[b] : merged[i];
+      end
+
+      assign pending[b][i] = pending_q;
+      assign long_err[b][i] = long_err_q;
+      assign long_beyond[b][i] = long_beyond_q;
+      assign fixed[b][i] = fixed_q;
+      assign result[b][i] = result_q;
+    end
+  end
+
+  // Read both banks at the head, taking a result that arrives this cycle
+  logic [POINTER_BITS-1:0] head_next;
+  logic [1:0][TAG_BITS-1:0] read_index;
+  fixed_t [1:0] read_fixed;
+  result_fields_t [1:0] read_result;
+  logic [1:0] read_ready;
+  logic [1:0] read_long_err;
+  logic [1:0] read_long_beyond;
+
+  assign head_next = advance(head, 2'd1);
+
+  for (genvar b = 0; b < 2; b++) begin : g_read
+    logic [POINTER_BITS-1:0] position;
+    result_t returned;
+    result_fields_t stored;
+    logic hit;
+
+    assign returned = conv_res.slot[b];
+    assign position = (head[0] == 1'(b)) ? head : head_next;
+    assign read_index[b] = TAG_BITS'(position >> 1);
+    assign stored = result[b][read_index[b]];
+    assign hit = returned.valid & (returned.tag == read_index[b]);
+    assign read_fixed[b] = fixed[b][read_index[b]];
+    assign read_long_err[b] = long_err[b][read_index[b]];
+    assign read_long_beyond[b] = long_beyond[b][read_index[b]];
+    assign read_ready[b] = ~pending[b][read_index[b]] | hit;
+
+    always_comb begin
+      read_result[b] = stored;
+      if (hit) begin
+        read_result[b].err_syntax = stored.err_syntax | returned.err_syntax;
+        read_result[b].enc = returned.enc;
+        read_result[b].beyond_int64 = returned.beyond_int64;
+        if (returned.enc != NUM_TEXT) begin
+          read_result[b].data = returned.value;
+          read_result[b].converted = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Release up to two pieces in order
+  logic load_out;
+  logic [1:0] release_lane;
+  logic head_bank;
+
+  assign head_bank = head[0];
+  assign load_out = ~out_valid[0] | out_ready;
+  assign release_lane[0] = (count != '0) & read_ready[head_bank];
+  assign release_lane[1] = release_lane[0] & (count >= COUNT_BITS'(2)) & read_ready[~head_bank];
+  assign pop = load_out ? 2'(release_lane[0]) + 2'(release_lane[1]) : 2'd0;
+
+  held_t [1:0] release_held;
+
+  for (genvar l = 0; l < 2; l++) begin : g_out
+    logic bank;
+    fixed_t fixed_part;
+    result_fields_t result_part;
+    logic number;
+
+    assign bank = (l == 0) ? head_bank : ~head_bank;
+    assign fixed_part = read_fixed[bank];
+    assign result_part = read_result[bank];
+    assign number = fixed_part.kind == PK_NUMBER;
+    assign release_held[l].piece.kind = fixed_part.kind;
+    assign release_held[l].piece.first = fixed_part.first;
+    assign release_held[l].piece.last = fixed_part.last;
+    assign release_held[l].piece.sep = fixed_part.sep;
+    assign release_held[l].piece.len = fixed_part.len;
+    assign release_held[l].piece.data = {fixed_part.data, result_part.data};
+    assign release_held[l].piece.err_syntax = result_part.err_syntax | read_long_err[bank];
+    assign release_held[l].piece.err_bson = fixed_part.err_bson;
+    assign release_held[l].piece.has_nul = fixed_part.has_nul;
+    assign release_held[l].num_enc = number ? result_part.enc : NUM_INT32;
+    assign release_held[l].num_value = result_part.converted ? result_part.data : 64'd0;
+    assign release_held[l].num_beyond_int64 = result_part.beyond_int64 | read_long_beyond[bank];
+  end
+
+  logic clk_out;
+
+  clock_gate u_gate_out (
+    .clk(clk),
+    .enable(load_out),
+    .test_enable(scan_en),
+    .gated_clk(clk_out)
+  );
+
+  always_ff @(posedge clk_out) begin
+    out_held[0] <= release_held[0];
+    out_held[1] <= release_held[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= '0;
+    end else if (load_out) begin
+      out_valid <= release_lane;
+    end
+  end
+
+  // Queue pointers and the registered input ready
+  logic [COUNT_BITS-1:0] count_next;
+  logic binary_pair;
+
+  assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+  assign binary_pair = accept & (&single_number) & (&binary);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+      in_ready <= 1'b0;
+    end else begin
+      head <= advance(head, pop);
+      tail <= advance(tail, push);
+      count <= count_next;
+      in_ready <= (count_next <= COUNT_BITS'(DEPTH - 2)) & ~binary_pair;
+    end
+  end
+
+  // Number texts to the converter, slot k for bank k
+  logic load_request;
+  logic clk_request;
+
+  assign load_request = accept & (|single_number);
+
+  clock_gate u_gate_request (
+    .clk(clk),
+    .enable(load_request),
+    .test_enable(scan_en),
+    .gated_clk(clk_request)
+  );
+
+  for (genvar b = 0; b < 2; b++) begin : g_request
+    logic request_valid;
+    request_t request_q;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        request_valid <= 1'b0;
+      end else if (accept) begin
+        request_valid <= write_valid[b] & single_number[write_lane[b]];
+      end else if (conv_req_ready) begin
+        request_valid <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk_request) begin
+      request_q.valid <= 1'b1;
+      request_q.binary <= binary[write_lane[b]];
+      request_q.tag <= write_index[b];
+      request_q.used <= used[write_lane[b]];
+      request_q.data <= in_piece[write_lane[b]].data;
+    end
+
+    always_comb begin
+      conv_req.slot[b] = request_q;
+      conv_req.slot[b].valid = request_valid;
+    end
+  end
+
+  // Busy while any piece is held
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= (count_next != '0) | accept | (|out_valid) | (|conv_req.slot[0].valid)
+            | (|conv_req.slot[1].valid);
+    end
+  end
+
+endmodule

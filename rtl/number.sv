@@ -1,0 +1,677 @@
+// Number converter
+
+module number
+  import cyanite_pkg::*;
+  import number_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+
+  input  req_t conv_req,
+  output logic conv_req_ready,
+  output res_t conv_res,
+
+  input  logic table_we,
+  input  logic [9:0] table_index,
+  input  logic [127:0] table_data,
+
+  output logic soft_int64,
+  output logic busy
+);
+
+  // Integers beyond int64 stay text in this revision
+  assign soft_int64 = 1'b0;
+
+  // Take requests; two binary64 numbers leave a free cycle behind them
+  logic ready;
+  logic [1:0] take;
+  logic binary_pair;
+
+  assign take[0] = conv_req.slot[0].valid & ready;
+  assign take[1] = conv_req.slot[1].valid & ready;
+  assign binary_pair = (&take) & conv_req.slot[0].binary & conv_req.slot[1].binary;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready <= 1'b1;
+    end else begin
+      ready <= ~binary_pair;
+    end
+  end
+
+  assign conv_req_ready = ready;
+
+  // Parse lanes, one per request slot
+  logic [1:0] window_valid;
+  logic [1:0] window_binary;
+  logic [1:0] window_zero;
+  logic [1:0] window_sticky;
+  logic [1:0][3:0] window_dropped;
+  logic [1:0][4:0] window_fraction;
+  logic [1:0][9:0] window_exponent;
+  logic [1:0] window_exponent_negative;
+  logic [1:0] window_negative;
+  logic [1:0][63:0] next_value;
+  logic [1:0] lane_valid;
+  logic [1:0] lane_binary;
+  logic [1:0][TAG_BITS-1:0] lane_tag;
+  logic [1:0] lane_negative;
+  logic [1:0] lane_whole;
+  logic [1:0] lane_excess;
+  logic [1:0] lane_syntax_ok;
+  logic [1:0][63:0] lane_value;
+  logic defer;
+
+  for (genvar b = 0; b < 2; b++) begin : g_lane
+    number_lane u_lane (
+      .clk(clk),
+      .rst(rst),
+      .scan_en(scan_en),
+      .in_take(take[b]),
+      .in_binary(conv_req.slot[b].binary),
+      .in_tag(conv_req.slot[b].tag),
+      .in_used(conv_req.slot[b].used),
+      .in_text(conv_req.slot[b].data),
+      .hold_window((b == 1) & defer),
+      .window_valid(window_valid[b]),
+      .window_binary(window_binary[b]),
+      .window_zero(window_zero[b]),
+      .window_sticky(window_sticky[b]),
+      .window_dropped(window_dropped[b]),
+      .window_fraction(window_fraction[b]),
+      .window_exponent(window_exponent[b]),
+      .window_exponent_negative(window_exponent_negative[b]),
+      .window_negative(window_negative[b]),
+      .next_value(next_value[b]),
+      .out_valid(lane_valid[b]),
+      .out_binary(lane_binary[b]),
+      .out_tag(lane_tag[b]),
+      .out_negative(lane_negative[b]),
+      .out_whole(lane_whole[b]),
+      .out_excess(lane_excess[b]),
+      .out_syntax_ok(lane_syntax_ok[b]),
+      .out_value(lane_value[b])
+    );
+  end
+
+  // Stage 3, one number into the binary64 lane, slot 0 first
+  logic [1:0] wants;
+  logic pick;
+  logic pick_valid;
+  logic [9:0] exponent_picked;
+  logic signed [11:0] exponent_signed;
+  logic signed [11:0] power;
+  logic [9:0] index;
+  logic power_low;
+  logic power_high;
+  logic read;
+
+  assign wants = window_valid & window_binary;
+  assign defer = &wants;
+  assign pick = ~wants[0];
+  assign pick_valid = |wants;
+  assign exponent_picked = window_exponent[pick];
+  assign exponent_signed = window_exponent_negative[pick] ? -12'sd0 - 12'(exponent_picked)
+                                                          : 12'(exponent_picked);
+  assign power = exponent_signed - 12'(window_fraction[pick]) + 12'(window_dropped[pick]);
+  assign index = 10'(power + 12'sd342);
+  assign power_low = power < -12'sd342;
+  assign power_high = power > 12'sd308;
+  assign read = pick_valid & ~power_low & ~power_high;
+
+  logic valid_3;
+  logic clk_3;
+  logic slot_3;
+  logic [9:0] power_3;
+  logic [1:0] bank_3;
+  logic read_3;
+  logic negative_3;
+  logic zero_3;
+  logic sticky_3;
+  logic low_3;
+  logic high_3;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_3 <= 1'b0;
+    end else begin
+      valid_3 <= pick_valid;
+    end
+  end
+
+  clock_gate u_gate_3 (
+    .clk(clk),
+    .enable(pick_valid),
+    .test_enable(scan_en),
+    .gated_clk(clk_3)
+  );
+
+  always_ff @(posedge clk_3) begin
+    slot_3 <= pick;
+    power_3 <= power[9:0];
+    bank_3 <= index[9:8];
+    read_3 <= read;
+    negative_3 <= window_negative[pick];
+    zero_3 <= window_zero[pick];
+    sticky_3 <= window_sticky[pick];
+    low_3 <= power_low;
+    high_3 <= power_high;
+  end
+
+  // Table writes, registered beside the macros
+  logic write;
+  logic clk_write;
+  logic [9:0] write_index;
+  logic [127:0] write_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write <= 1'b0;
+    end else begin
+      write <= table_we;
+    end
+  end
+
+  clock_gate u_gate_write (
+    .clk(clk),
+    .enable(table_we),
+    .test_enable(scan_en),
+    .gated_clk(clk_write)
+  );
+
+  always_ff @(posedge clk_write) begin
+    write_index <= table_index;
+    write_data <= table_data;
+  end
+
+  // Power-of-five table, entry q+342
+  logic [2:0] table_select;
+  logic [7:0] table_address;
+  logic [2:0][127:0] table_read;
+
+  assign table_address = write ? write_index[7:0] : index[7:0];
+
+  for (genvar k = 0; k < 3; k++) begin : g_table
+    assign table_select[k] = (write & (write_index[9:8] == 2'(k))) | (read & (index[9:8] == 2'(k)));
+  end
+
+  sram_256x128 u_table_0 (
+    .clk(clk),
+    .ce(table_select[0]),
+    .we(write),
+    .addr(table_address),
+    .wdata(write_data),
+    .rdata(table_read[0])
+  );
+
+  sram_256x128 u_table_1 (
+    .clk(clk),
+    .ce(table_select[1]),
+    .we(write),
+    .addr(table_address),
+    .wdata(write_data),
+    .rdata(table_read[1])
+  );
+
+  sram_256x128 u_table_2 (
+    .clk(clk),
+    .ce(table_select[2]),
+    .we(write),
+    .addr(table_address),
+    .wdata(write_data),
+    .rdata(table_read[2])
+  );
+
+  // Stage 4, register the macro outputs before any logic
+  logic valid_4;
+  logic clk_4;
+  logic clk_read;
+  logic [2:0][127:0] table_read_4;
+  logic [1:0] bank_4;
+  logic negative_4;
+  logic zero_4;
+  logic sticky_4;
+  logic low_4;
+  logic high_4;
+  logic slot_4;
+  logic [63:0] value_4;
+  logic [12:0] scaled_power_4;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [28:0] scaled_power;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Scale q by log2(10) in 16.16 fixed point
+  assign scaled_power = {{19{power_3[9]}}, power_3} * 29'd217706;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_4 <= 1'b0;
+    end else begin
+      valid_4 <= valid_3;
+    end
+  end
+
+  clock_gate u_gate_read (
+    .clk(clk),
+    .enable(valid_3 & read_3),
+    .test_enable(scan_en),
+    .gated_clk(clk_read)
+  );
+
+  always_ff @(posedge clk_read) begin
+    table_read_4 <= table_read;
+  end
+
+  clock_gate u_gate_4 (
+    .clk(clk),
+    .enable(valid_3),
+    .test_enable(scan_en),
+    .gated_clk(clk_4)
+  );
+
+  always_ff @(posedge clk_4) begin
+    bank_4 <= bank_3;
+    negative_4 <= negative_3;
+    zero_4 <= zero_3;
+    sticky_4 <= sticky_3;
+    low_4 <= low_3;
+    high_4 <= high_3;
+    slot_4 <= slot_3;
+    value_4 <= next_value[slot_3];
+    scaled_power_4 <= scaled_power[28:16];
+  end
+
+  // Stage 5, normalize the significand and select the entry
+  logic [5:0] leading;
+  logic valid_5;
+  logic clk_5;
+  logic [127:0] entry_5;
+  logic [63:0] shifted_5;
+  logic [5:0] leading_5;
+  logic signed [12:0] base_5;
+  logic negative_5;
+  logic zero_5;
+  logic sticky_5;
+  logic low_5;
+  logic high_5;
+  logic slot_5;
+
+  number_lzc u_lzc (
+    .value(value_4),
+    .count(leading)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_5 <= 1'b0;
+    end else begin
+      valid_5 <= valid_4;
+    end
+  end
+
+  clock_gate u_gate_5 (
+    .clk(clk),
+    .enable(valid_4),
+    .test_enable(scan_en),
+    .gated_clk(clk_5)
+  );
+
+  always_ff @(posedge clk_5) begin
+    entry_5 <= table_read_4[bank_4];
+    shifted_5 <= value_4 << leading;
+    leading_5 <= leading;
+    base_5 <= signed'(scaled_power_4) + 13'sd1087;
+    negative_5 <= negative_4;
+    zero_5 <= zero_4;
+    sticky_5 <= sticky_4;
+    low_5 <= low_4;
+    high_5 <= high_4;
+    slot_5 <= slot_4;
+  end
+
+  // Stages 6 to 8, the product
+  logic valid_6;
+  logic valid_7;
+  logic valid_8;
+  logic [63:0] high_upper;
+  logic [63:0] high_lower;
+  logic [63:0] low_upper;
+  logic [63:0] low_lower;
+
+  number_multiply u_multiply (
+    .clk(clk),
+    .scan_en(scan_en),
+    .load({valid_7, valid_6, valid_5}),
+    .multiplier(shifted_5),
+    .entry(entry_5),
+    .high_upper(high_upper),
+    .high_lower(high_lower),
+    .low_upper(low_upper),
+    .low_lower(low_lower)
+  );
+
+  // Carry the lane beside the product
+  typedef struct packed {
+    logic [63:0] shifted;
+    logic signed [12:0] exponent;
+    logic negative;
+    logic zero;
+    logic sticky;
+    logic low;
+    logic high;
+    logic slot;
+  } beside_t;
+
+  beside_t beside_6;
+  beside_t beside_7;
+  beside_t beside_8;
+  logic clk_6;
+  logic clk_7;
+  logic clk_8;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_6 <= 1'b0;
+      valid_7 <= 1'b0;
+      valid_8 <= 1'b0;
+    end else begin
+      valid_6 <= valid_5;
+      valid_7 <= valid_6;
+      valid_8 <= valid_7;
+    end
+  end
+
+  clock_gate u_gate_6 (
+    .clk(clk),
+    .enable(valid_5),
+    .test_enable(scan_en),
+    .gated_clk(clk_6)
+  );
+
+  clock_gate u_gate_7 (
+    .clk(clk),
+    .enable(valid_6),
+    .test_enable(scan_en),
+    .gated_clk(clk_7)
+  );
+
+  clock_gate u_gate_8 (
+    .clk(clk),
+    .enable(valid_7),
+    .test_enable(scan_en),
+    .gated_clk(clk_8)
+  );
+
+  // Biased exponent before the product's top bit and rounding are known
+  always_ff @(posedge clk_6) begin
+    beside_6.shifted <= shifted_5;
+    beside_6.exponent <= base_5 - 13'sd1 - 13'(leading_5);
+    beside_6.negative <= negative_5;
+    beside_6.zero <= zero_5;
+    beside_6.sticky <= sticky_5;
+    beside_6.low <= low_5;
+    beside_6.high <= high_5;
+    beside_6.slot <= slot_5;
+  end
+
+  always_ff @(posedge clk_7) begin
+    beside_7 <= beside_6;
+  end
+
+  always_ff @(posedge clk_8) begin
+    beside_8 <= beside_7;
+  end
+
+  // Stage 9, add the lower half of the product where the upper one is not enough
+  logic upper_carry;
+  logic [64:0] lower_sum;
+  logic low_carry;
+  logic [63:0] high_next;
+  logic high_full;
+  logic widen;
+  logic widen_fail;
+
+  assign high_full = &high_upper[8:0];
+  assign upper_carry = high_lower > ~beside_8.shifted;
+  assign lower_sum = {1'b0, high_lower} + {1'b0, low_upper};
+  assign low_carry = low_lower > ~beside_8.shifted;
+  assign high_next = high_upper + 64'(lower_sum[64]);
+  assign widen = high_full & upper_carry;
+
+  // The lower sum is all ones exactly when the upper half of v*Tl is ~L
+  assign widen_fail = (&(high_lower ^ low_upper)) & low_carry;
+
+  logic valid_9;
+  logic clk_9;
+  logic [63:0] upper_9;
+  logic [63:0] lower_9;
+  logic fail_9;
+  logic signed [12:0] exponent_9;
+  logic negative_9;
+  logic zero_9;
+  logic sticky_9;
+  logic low_9;
+  logic high_9;
+  logic slot_9;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_9 <= 1'b0;
+    end else begin
+      valid_9 <= valid_8;
+    end
+  end
+
+  clock_gate u_gate_9 (
+    .clk(clk),
+    .enable(valid_8),
+    .test_enable(scan_en),
+    .gated_clk(clk_9)
+  );
+
+  always_ff @(posedge clk_9) begin
+    upper_9 <= widen ? high_next : high_upper;
+    lower_9 <= widen ? lower_sum[63:0] : high_lower;
+    fail_9 <= widen & widen_fail;
+    exponent_9 <= beside_8.exponent;
+    negative_9 <= beside_8.negative;
+    zero_9 <= beside_8.zero;
+    sticky_9 <= beside_8.sticky;
+    low_9 <= beside_8.low;
+    high_9 <= beside_8.high;
+    slot_9 <= beside_8.slot;
+  end
+
+  // Stage 10, round to 53 bits
+  logic top;
+  logic [53:0] mantissa;
+  // Bit 53 is the hidden one and bit 0 falls off in the halving
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [54:0] rounded;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic carry_out;
+  logic halfway;
+  logic signed [12:0] biased;
+  logic biased_ok;
+  logic give_up;
+  logic text;
+  logic [63:0] bits;
+
+  assign top = upper_9[63];
+  assign mantissa = top ? upper_9[63:10] : upper_9[62:9];
+  assign halfway = (lower_9 == 64'd0) & (upper_9[8:0] == 9'd0) & (mantissa[1:0] == 2'b01);
+  assign rounded = {1'b0, mantissa} + 55'(mantissa[0]);
+  assign carry_out = rounded[54];
+  assign biased = exponent_9 + 13'(top) + 13'(carry_out);
+  assign biased_ok = (biased >= 13'sd1) & (biased <= 13'sd2046);
+  assign give_up = fail_9 | halfway | ~biased_ok;
+  assign text = sticky_9 | (~zero_9 & ~low_9 & (high_9 | give_up));
+  assign bits = (zero_9 | low_9) ? {negative_9, 63'd0}
+              : {negative_9, biased[10:0], carry_out ? 52'd0 : rounded[52:1]};
+
+  logic valid_10;
+  logic clk_10;
+  logic slot_10;
+  logic text_10;
+  logic [63:0] bits_10;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_10 <= 1'b0;
+    end else begin
+      valid_10 <= valid_9;
+    end
+  end
+
+  clock_gate u_gate_10 (
+    .clk(clk),
+    .enable(valid_9),
+    .test_enable(scan_en),
+    .gated_clk(clk_10)
+  );
+
+  always_ff @(posedge clk_10) begin
+    slot_10 <= slot_9;
+    text_10 <= text;
+    bits_10 <= bits;
+  end
+
+  // Stages 5 to 10 of the parse lanes, waiting beside the binary64 lane
+  typedef struct packed {
+    logic binary;
+    logic [TAG_BITS-1:0] tag;
+    logic negative;
+    logic whole;
+    logic excess;
+    logic syntax_ok;
+    logic [63:0] value;
+  } wait_t;
+
+  localparam int WAIT_STAGES = 6;
+
+  logic [WAIT_STAGES:0][1:0] wait_valid;
+  wait_t [WAIT_STAGES:0][1:0] waiting;
+
+  for (genvar b = 0; b < 2; b++) begin : g_wait
+    assign wait_valid[0][b] = lane_valid[b];
+    assign waiting[0][b].binary = lane_binary[b];
+    assign waiting[0][b].tag = lane_tag[b];
+    assign waiting[0][b].negative = lane_negative[b];
+    assign waiting[0][b].whole = lane_whole[b];
+    assign waiting[0][b].excess = lane_excess[b];
+    assign waiting[0][b].syntax_ok = lane_syntax_ok[b];
+    assign waiting[0][b].value = lane_value[b];
+
+    for (genvar s = 0; s < WAIT_STAGES; s++) begin : g_stage
+      logic clk_wait;
+      logic valid_q;
+      wait_t waiting_q;
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          valid_q <= 1'b0;
+        end else begin
+          valid_q <= wait_valid[s][b];
+        end
+      end
+
+      clock_gate u_gate (
+        .clk(clk),
+        .enable(wait_valid[s][b]),
+        .test_enable(scan_en),
+        .gated_clk(clk_wait)
+      );
+
+      always_ff @(posedge clk_wait) begin
+        waiting_q <= waiting[s][b];
+      end
+
+      assign wait_valid[s+1][b] = valid_q;
+      assign waiting[s+1][b] = waiting_q;
+    end
+  end
+
+  // Stage 11, choose the encoding
+  for (genvar b = 0; b < 2; b++) begin : g_result
+    wait_t last;
+    logic [63:0] signed_value;
+    logic fits_int32;
+    logic fits_int64;
+    logic [1:0] enc;
+    logic [63:0] value;
+    logic beyond;
+    logic err;
+
+    assign last = waiting[WAIT_STAGES][b];
+    assign signed_value = last.negative ? 64'd0 - last.value : last.value;
+    assign fits_int32 = last.negative ? (last.value <= 64'h8000_0000) : (last.value < 64'h8000_0000);
+    assign fits_int64 = ~last.excess & (last.negative ? (last.value <= 64'h8000_0000_0000_0000)
+                                                    : ~last.value[63]);
+
+    always_comb begin
+      enc = NUM_TEXT;
+      value = '0;
+      beyond = 1'b0;
+      err = 1'b0;
+      if (~last.syntax_ok) begin
+        err = 1'b1;
+      end else if (~last.binary) begin
+        enc = fits_int32 ? NUM_INT32 : NUM_INT64;
+        value = signed_value;
+      end else if (last.whole) begin
+        if (fits_int64) begin
+          enc = NUM_INT64;
+          value = signed_value;
+        end else begin
+          beyond = 1'b1;
+        end
+      end else if (valid_10 & (slot_10 == 1'(b)) & ~text_10) begin
+        enc = NUM_DOUBLE;
+        value = bits_10;
+      end
+    end
+
+    result_t result_q;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        result_q.valid <= 1'b0;
+      end else begin
+        result_q.valid <= wait_valid[WAIT_STAGES][b];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      result_q.tag <= last.tag;
+      result_q.enc <= enc;
+      result_q.value <= value;
+      result_q.beyond_int64 <= beyond;
+      result_q.err_syntax <= err;
+    end
+
+    assign conv_res.slot[b] = result_q;
+  end
+
+  // Busy while any stage holds a number
+  logic [1:0] lane_busy;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      lane_busy[b] = window_valid[b] | lane_valid[b];
+      for (int s = 1; s <= WAIT_STAGES; s++) begin
+        lane_busy[b] = lane_busy[b] | wait_valid[s][b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= (|take) | (|lane_busy) | valid_3 | valid_4 | valid_5 | valid_6 | valid_7 | valid_8
+            | valid_9 | valid_10 | (|conv_res.slot[1].valid) | conv_res.slot[0].valid;
+    end
+  end
+
+endmodule

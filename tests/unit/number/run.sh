@@ -1,0 +1,93 @@
+#!/usr/bin/env bash
+# Unit tests of the hold queue and the number converter
+set -euo pipefail
+
+ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
+HERE="$ROOT/tests/unit/number"
+BUILD=${BUILD_DIR:-$ROOT/build/unit/number}
+COUNT=${COUNT:-10000}
+SEED=${SEED:-1}
+JOBS=${JOBS:-2}
+mkdir -p "$BUILD"
+
+# Behavioural model of the kit's clock gate, for simulation only
+cat > "$BUILD/ICGx1_ASAP7_75t_R.sv" <<'MODEL'
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+  logic enable_latched;
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+  assign GCLK = CLK & enable_latched;
+endmodule
+MODEL
+
+# The shared package holds constants of other units
+cat > "$BUILD/waivers.vlt" <<'WAIVERS'
+`verilator_config
+lint_off -rule UNUSEDPARAM -file "*/cyanite_pkg.sv"
+WAIVERS
+
+SOURCES=(
+  "$ROOT/rtl/cyanite_pkg.sv"
+  "$ROOT/rtl/number_pkg.sv"
+  "$ROOT/rtl/lib/clock_gate.sv"
+  "$ROOT/rtl/lib/sram_256x128.sv"
+  "$ROOT/tb/macros/fakeram_256x128.sv"
+  "$BUILD/ICGx1_ASAP7_75t_R.sv"
+  "$ROOT/rtl/number_prefix.sv"
+  "$ROOT/rtl/number_compress.sv"
+  "$ROOT/rtl/number_lzc.sv"
+  "$ROOT/rtl/number_scan.sv"
+  "$ROOT/rtl/number_window.sv"
+  "$ROOT/rtl/number_digits.sv"
+  "$ROOT/rtl/number_lane.sv"
+  "$ROOT/rtl/number_multiply.sv"
+  "$ROOT/rtl/number.sv"
+  "$ROOT/rtl/hold_long.sv"
+  "$ROOT/rtl/hold.sv"
+)
+
+# Lint each unit on its own
+for top in number hold; do
+  echo "run: lint $top"
+  verilator --lint-only -Wall "$BUILD/waivers.vlt" --top-module "$top" "${SOURCES[@]}"
+done
+
+# Build the testbench
+echo "run: build testbench in $BUILD"
+verilator --cc --exe --build -j "$JOBS" -O2 -Wno-fatal -Wno-lint -Wno-style \
+  --Mdir "$BUILD/obj" --top-module tb_number \
+  "${SOURCES[@]}" "$HERE/tb_number.sv" "$HERE/tb_number.cpp" > "$BUILD/build.log" 2>&1 \
+  || { tail -30 "$BUILD/build.log"; echo "number: 0 passed, 1 failed"; exit 1; }
+
+TABLE="$ROOT/model/pow10_table.hex"
+if [ ! -f "$TABLE" ]; then
+  echo "run: $TABLE is missing"
+  echo "number: 0 passed, 1 failed"
+  exit 1
+fi
+
+status=0
+
+# Every class of number, random offers and output stalls
+mkdir -p "$BUILD/random"
+echo "run: random stream, $COUNT numbers of each class, seed $SEED"
+python3 "$HERE/gen.py" --mode random --count "$COUNT" --seed "$SEED" --out "$BUILD/random"
+"$BUILD/obj/Vtb_number" "$TABLE" "$BUILD/random/pieces.txt" "$BUILD/random/expect.txt" random "$SEED" \
+  | tee "$BUILD/random/run.log" || status=1
+
+# One binary64 number in every eight tokens, two tokens a cycle
+mkdir -p "$BUILD/stream"
+echo "run: steady stream, latency and stalls"
+python3 "$HERE/gen.py" --mode stream --count 2000 --seed "$SEED" --out "$BUILD/stream"
+"$BUILD/obj/Vtb_number" "$TABLE" "$BUILD/stream/pieces.txt" "$BUILD/stream/expect.txt" stream "$SEED" \
+  | tee "$BUILD/stream/run.log" || status=1
+
+exit $status
