@@ -1,0 +1,20 @@
+# Tool commands
+
+THREADS ?= 4
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+OPENROAD ?= openroad
+
+# Synthesis, from a Tcl script whose inputs come from the environment
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = $(GATESYN) $(SYNTH_SCRIPT)
+
+# Layout stages, one Tcl script each
+PNR_RUN = $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS)
+
+# Pictures, with no display
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS)
+
+# Versions, for the record
+TOOL_VERSIONS = $(GATESYN) --version | head -1; $(LAYPNR) -version | head -1; $(OPENROAD) -version | head -1
