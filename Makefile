@@ -1,0 +1,111 @@
+# Cyanite-ENC build
+
+BUILD ?= build
+TOP := cyanite_enc
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+
+include tools/tools.mk
+
+# Sources in dependency order
+PACKAGES := rtl/cyanite_pkg.sv rtl/front_pkg.sv rtl/number_pkg.sv rtl/back_pkg.sv
+RTL_FILES ?= $(PACKAGES) $(sort $(wildcard rtl/lib/*.sv)) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
+
+FUNC_SDC := constraints/func.sdc
+SETTINGS := flow/settings.tcl
+STAMPS := $(BUILD)/stamps
+
+SYNTH_NETLIST := $(BUILD)/synth/$(TOP).v
+FLOORPLAN_DB := $(BUILD)/floorplan/1_floorplan.odb
+SCAN_DB := $(BUILD)/floorplan/2_scan.odb
+PDN_DB := $(BUILD)/floorplan/3_pdn.odb
+PLACE_DB := $(BUILD)/place/4_place.odb
+PICTURE := $(BUILD)/place/placed.png
+
+export BUILD TOP PLATFORM_DIR THREADS
+export FLOW_SDC := $(abspath $(FUNC_SDC))
+
+.PHONY: all flow synth floorplan place picture check check-fail versions clean FORCE
+.DELETE_ON_ERROR:
+
+all: flow
+
+flow: place picture check
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(PDN_DB)
+place: $(PLACE_DB)
+picture: $(PICTURE)
+
+# Content stamps: a stage reruns when the sum of its inputs changes, whatever their dates
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "== $(notdir $(basename $@)): inputs changed"; fi
+endef
+
+# Synthesis
+$(STAMPS)/synth.sum: FORCE
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT),$(TOP) $(RTL_FILES) $(SYNTH_RUN))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sum
+	@echo "== synthesis of $(TOP)"
+	@mkdir -p $(@D)
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) SYNTH_SDC=$(FUNC_SDC) \
+	SYNTH_SOURCES="$(RTL_FILES)" $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]' $(@D)/synth.log || true
+
+# Floorplan, scan swap and power grid
+$(STAMPS)/floorplan.sum: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(FUNC_SDC) $(SETTINGS) flow/floorplan.tcl,$(PNR_RUN))
+
+$(FLOORPLAN_DB): $(STAMPS)/floorplan.sum
+	@echo "== floorplan"
+	@mkdir -p $(@D)
+	FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_OUT=$@ $(PNR_RUN) -log $(@D)/1_floorplan.log flow/floorplan.tcl
+
+$(STAMPS)/scan.sum: $(FLOORPLAN_DB) FORCE
+	$(call stamp,$(FLOORPLAN_DB) $(SETTINGS) flow/scan_swap.tcl,$(PNR_RUN))
+
+$(SCAN_DB): $(STAMPS)/scan.sum
+	@echo "== scan swap"
+	FLOW_IN=$(FLOORPLAN_DB) FLOW_OUT=$@ $(PNR_RUN) -log $(@D)/2_scan.log flow/scan_swap.tcl
+
+$(STAMPS)/pdn.sum: $(SCAN_DB) FORCE
+	$(call stamp,$(SCAN_DB) $(SETTINGS) flow/pdn.tcl,$(PNR_RUN))
+
+$(PDN_DB): $(STAMPS)/pdn.sum
+	@echo "== power grid"
+	FLOW_IN=$(SCAN_DB) FLOW_OUT=$@ $(PNR_RUN) -log $(@D)/3_pdn.log flow/pdn.tcl
+
+# Placement with scan stitching and repair
+$(STAMPS)/place.sum: $(PDN_DB) FORCE
+	$(call stamp,$(PDN_DB) $(FUNC_SDC) $(SETTINGS) flow/place.tcl,$(PNR_RUN))
+
+$(PLACE_DB): $(STAMPS)/place.sum
+	@echo "== placement"
+	@mkdir -p $(@D)
+	FLOW_IN=$(PDN_DB) FLOW_OUT=$@ $(PNR_RUN) -log $(@D)/4_place.log flow/place.tcl
+
+# Picture of the placed design
+$(PICTURE): $(PLACE_DB) flow/picture.tcl
+	@echo "== picture"
+	FLOW_IN=$(PLACE_DB:.odb=.def) FLOW_OUT=$@ $(PICTURE_RUN) -log $(@D)/picture.log flow/picture.tcl
+
+# Own checks of the floorplan and scan targets
+check: $(PLACE_DB)
+	FLOW_IN=$(SCAN_DB) FLOW_STAGE=floorplan $(PNR_RUN) -log $(BUILD)/floorplan/check.log scripts/check_floorplan.tcl
+	FLOW_IN=$(PLACE_DB) FLOW_STAGE=place $(PNR_RUN) -log $(BUILD)/place/check.log scripts/check_floorplan.tcl
+
+# Show that the check fails on a pin moved off its edge
+check-fail: $(SCAN_DB)
+	@if FLOW_IN=$(SCAN_DB) FLOW_STAGE=floorplan FLOW_BREAK=pin $(PNR_RUN) -log $(BUILD)/floorplan/check_fail.log \
+	    scripts/check_floorplan.tcl; then echo "check passed a moved pin"; exit 1; \
+	else echo "check failed on the moved pin, as it must"; fi
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(STAMPS)
+
+FORCE:

@@ -1,0 +1,92 @@
+# Cyanite-ENC functional mode
+
+# Units: ps and fF, as the ASAP7 Liberty
+set core_period 740.7
+set ring_period 10000.0
+set crossing_limit 740.7
+
+# Mode pins
+# Hold scan shift and the test bypasses off in functional operation
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Core clock
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+
+# Ring clock
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+
+# Clock margins
+set_clock_uncertainty -setup 22 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the SRAMs twice as much, because they have only a typical view
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_32x46 */fakeram7_256x34}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# JSON input stream
+set s_axis_in [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tvalid}]
+set_input_delay {*}$core_outside -max 300 $s_axis_in
+set_input_delay {*}$core_outside -min 0 $s_axis_in
+set_output_delay {*}$core_outside -max 300 [get_ports s_axis_tready]
+set_output_delay {*}$core_outside -min 0 [get_ports s_axis_tready]
+
+# Binary output stream
+set m_axis_out [get_ports {m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser m_axis_tvalid}]
+set_output_delay {*}$core_outside -max 370 $m_axis_out
+set_output_delay {*}$core_outside -min 0 $m_axis_out
+set_input_delay {*}$core_outside -max 370 [get_ports m_axis_tready]
+set_input_delay {*}$core_outside -min 0 [get_ports m_axis_tready]
+
+# Register ring
+set ring_in [get_ports {ring_in_valid ring_in_data[*]}]
+set ring_out [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay {*}$ring_outside -max 4000 $ring_in
+set_input_delay {*}$ring_outside -min 0 $ring_in
+set_output_delay {*}$ring_outside -max 4000 $ring_out
+set_output_delay {*}$ring_outside -min 0 $ring_out
+
+# Scan chain ends
+set_input_delay {*}$core_outside -max 300 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 300 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$ring_outside -max 3000 [get_ports scan_ring_in]
+set_input_delay {*}$ring_outside -min 0 [get_ports scan_ring_in]
+set_output_delay {*}$ring_outside -max 3000 [get_ports scan_ring_out]
+set_output_delay {*}$ring_outside -min 0 [get_ports scan_ring_out]
+
+# Reset inputs
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+
+# Bound the resets, which are asynchronous at the port, to one core period into their synchronizers
+set_max_delay $crossing_limit -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+# Skip hold on the resets, because the synchronizers resolve their timing
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+
+# Clock crossings
+# Bound the paths between the asynchronous clocks to one core period, so the synchronizers see fresh data
+set_max_delay $crossing_limit -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# Bound the ring to core paths the same way
+set_max_delay $crossing_limit -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# Skip hold between the asynchronous clocks, because no phase relation exists
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# Skip hold from ring to core for the same reason
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

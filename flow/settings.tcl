@@ -1,0 +1,94 @@
+# Flow settings
+
+# Run
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set_thread_count $threads
+set top cyanite_enc
+
+# Platform views
+set platform_dir $::env(PLATFORM_DIR)
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {R L SL} { string cat $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set macro_masters {fakeram_256x128 fakeram_32x46 fakeram7_256x34}
+set macro_lefs [lmap macro $macro_masters { string cat $platform_dir/lef/$macro.lef }]
+
+# Slow corner, SRAM views last
+set slow_libs {}
+foreach vt {LVT RVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA} {
+        lappend slow_libs [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+    }
+    lappend slow_libs $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach macro $macro_masters { lappend slow_libs $lib_dir/$macro.lib }
+
+# Cells kept out of repair and placement
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
+
+# Floorplan
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set target_utilization 0.56
+set aspect_ratio 1.6
+set repair_growth 0.04
+set die_margin 2.0
+set macro_halo 2.0
+
+# Keep-out, as shares of the core from the south-west corner
+set keepout_size 24.0
+set keepout_x_share 0.40
+set keepout_y_share 0.25
+set keepout_layers {M1 M2 M3 M4}
+
+# Macro rows and channels
+set table_channel 8.0
+set backfill_row_width 180.0
+set back_gap 1.0
+set input_edge_gap 8.0
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25.0
+
+# Pins
+set pin_hor_layer M4
+set pin_ver_layer M5
+set west_pins {s_axis_*}
+set east_pins {m_axis_*}
+set north_pins {ring_* core_clk core_rst_n ring_clk ring_rst_n scan_* test_mode}
+
+# Routing layers
+set signal_min_layer M2
+set signal_max_layer M7
+set supply_layers {M8 M9}
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m8_strap_width 0.88
+set m8_strap_pitch 4.8
+set m9_strap_width 0.88
+set m9_strap_pitch 4.8
+set m8_m9_cut_pitch 0.114
+
+# Scan
+set scan_map {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+    DFFLQNx1 SDFLx1
+    DFFLQNx2 SDFLx2
+    DFFLQNx3 SDFLx3
+}
+set core_chains 16
+set ring_chains 1
+set scan_enable_fanout 24
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+
+# Placement
+set place_density 0.60
+set wire_layer_signal M3
+set wire_layer_clock M5
+set setup_margin 0.0

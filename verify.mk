@@ -1,0 +1,30 @@
+# Verification and integration checks
+
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/cyanite_enc.toml
+
+.PHONY: model-test cases bench reset-x unit signoff-function signoff-early ci
+
+# Reference model self-tests
+model-test:
+	$(PYTHON) -m unittest model/test_model.py
+
+# Regenerate the committed vectors and the table
+cases:
+	$(PYTHON) model/make_cases.py
+
+# Top-level testbench, every run
+bench:
+	bash scripts/run_bench.sh
+
+# Unit testbenches
+unit:
+	bash tests/unit/run_all.sh
+
+# Sign-off's function checks on the sources
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
+
+# Constraints and taps on the placed design
+signoff-early: $(PLACE_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BUILD)/signoff/early
