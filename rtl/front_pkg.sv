@@ -5,16 +5,36 @@ package front_pkg;
   // Classified word, classifier to token scanner
   typedef struct packed {
     cyanite_pkg::word_t word;
-    logic [31:0] quote;
-    logic [31:0] in_string;
-    logic [31:0] structural;
-    logic [31:0] space;
+    logic open_string;
+    logic [31:0] quote_open;
+    logic [31:0] quote_close;
+    logic [31:0] content;
+    logic [31:0] scalar;
+    logic [31:0] open;
+    logic [31:0] close;
+    logic [31:0] array;
+    logic [31:0] comma;
+    logic [31:0] colon;
     logic [31:0] fault;
   } class_t;
 
-  // Token boundaries of one word, token scanner to aligner
+  // One piece boundary, positions count from the first byte of the oldest word
   typedef struct packed {
-    logic [1:0] valid;
+    logic valid;
+    logic [2:0] kind;
+    logic first;
+    logic last;
+    logic [1:0] sep;
+    logic err;
+    logic [6:0] start;
+    logic [5:0] len;
+  } bound_t;
+
+  // Boundaries of one scanner step and the word history update behind them
+  typedef struct packed {
+    bound_t [1:0] bound;
+    logic shift;
+    logic fill;
     logic [255:0] data;
   } token_t;
 

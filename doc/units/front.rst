@@ -1,0 +1,135 @@
+Front end
+---------
+
+The front end turns the s_axis beats into pieces. ``u_ingress`` registers
+the beats and checks ``s_axis_tkeep``, ``u_classify`` marks the class of
+every byte of a word, ``u_scan`` finds where pieces end, and ``u_align``
+moves each piece's bytes to lane 0 and decodes escapes. Every unit takes its
+input through a two-entry skid buffer, so its ready comes from a register,
+and every stage stalls only when the stage after it is full.
+
+Ingress
+~~~~~~~
+
+Beats are taken into a main and a spare register at the pins.
+``s_axis_tready`` is a register. It is low during reset, while the spare is
+full, while the overflow store drains, and between packets while ENABLE is
+clear. A packet whose first beat was taken is taken up to its ``tlast``
+whatever ENABLE does.
+
+A beat whose ``tkeep`` is not all ones, or on the last beat not a run of ones
+from lane 0, sets ``bad`` on the packet's last word. Its bytes are used as if
+``tkeep`` were all ones, so a faulted last beat has a count of 32.
+
+Words go to a three-entry output queue, whose first entry drives the
+classifier. When the queue is full, words go into the overflow store instead
+(``u_store_0`` and ``u_store_1``, 256 words, one port between them) and
+``s_axis_tready`` stays high while the store has room. As soon as the queue
+has room again, ``s_axis_tready`` drops and the store is read in order, one
+word a cycle, until it is empty. The stream then bypasses it again. Count and
+``bad`` of a stored last word are kept in a four-entry record queue beside
+the store, and a last word waits at the pins while that queue is full.
+
+Classifier
+~~~~~~~~~~
+
+The classifier works on whole 32-byte words at fixed alignment. It carries
+three kinds of state from word to word of a packet: inside a string, an
+escape pending, and the UTF-8 lead bytes of the last three lanes. All three
+are cleared after a packet's last word, and bytes past the count are ignored.
+
+===== ====================================================================
+Stage Work
+===== ====================================================================
+C1    decode each byte (quote, backslash, structure, space, control,
+      UTF-8 lead and continuation ranges), UTF-8 check of each byte
+C2    escaped bytes by a prefix over the backslashes, for both values of
+      the incoming escape state
+C3    prefix parity of the unescaped quotes, for both values
+C4    apply the carried string and escape state, masks out
+===== ====================================================================
+
+A fault is marked on a byte inside a string that is below 0x20 or breaks
+RFC 3629 (a stray continuation, a missing one, C0, C1, F5 to FF, an overlong
+or surrogate form, or a value above U+10FFFF). A sequence left open at a
+closing quote marks the quote. Bytes outside strings are left to the scanner
+and the number converter.
+
+Token scanner
+~~~~~~~~~~~~~
+
+Each word gets an event mask with one bit at the end of every piece. Strings
+end at their closing quote, numbers and literals at the first byte after
+their run, and braces and brackets after their byte. A token longer than 32
+raw bytes also gets an event every 32 bytes from its first byte, at the same
+lane of each later word. A string's raw bytes are those between its quotes,
+and the quotes are not part of the piece. An end word is added after each
+packet's last word, with one event for ``PK_END``.
+
+The loop keeps the event masks of the current and the next word and takes
+the first ``WINDOW_BYTES/16`` events by priority each cycle. It moves to the
+next word when the current one has no events left, so a word with at most
+two events takes one cycle, and events from two words can leave together.
+
+===== ====================================================================
+Stage Work
+===== ====================================================================
+A     event, token start and separator masks of the word, end word insert
+B     cuts of long tokens, separators and faults since the last event
+L     the loop, two events a cycle
+G     kind, separators and faults of each event, from a copy of the last
+      three words
+P     the piece's first byte, the last start below its event
+O     length, kind and first and last marks, token out
+===== ====================================================================
+
+``sep`` is none, comma, colon or more than one, counted between the end of
+the previous token and the start of this one. ``err`` is set on a string
+piece whose bytes hold a classifier fault, and on ``PK_END`` for a tkeep
+fault or a packet that ends inside a string. Text after the top-level value
+is left to the scope stack. A piece's position is given in a frame of the
+last three words, and the aligner keeps the same three words.
+
+Aligner
+~~~~~~~
+
+===== ====================================================================
+Stage Work
+===== ====================================================================
+W     pick the two words that hold the piece, shift by 16 and 8 bytes
+X     shift by 4, 2 and 1 bytes, clear bytes past the length, check
+      literals, find backslashes
+R     pieces out, two a cycle, lane 0 first
+===== ====================================================================
+
+A piece of kind number whose first byte is not ``-`` or a digit becomes a
+literal, and gets ``err_syntax`` unless it is exactly ``true``, ``false`` or
+``null``. A run that can never start a token (``+1``, ``x``) is such a literal.
+
+A string piece that holds a backslash, and every later piece of that string,
+goes through the escape decoder. The decoder reads one raw byte a cycle and
+writes the decoded bytes into pieces of up to 32 bytes, so a string with
+escapes can come out in fewer pieces than raw 32-byte blocks. Escape state
+and a pending high surrogate carry from piece to piece. The decoder flags
+``err_syntax`` for an unknown escape, bad hex digits or an escape cut by the
+closing quote, ``err_bson`` for an unpaired surrogate, and ``has_nul`` for a
+decoded 0x00. While it works, no other piece leaves, so escapes cost about
+one cycle a raw byte beyond the throughput bound.
+
+Latency
+~~~~~~~
+
+======================== ======
+Path                     Cycles
+======================== ======
+beat to classifier input 2
+classifier               5
+token scanner            8
+aligner                  4
+======================== ======
+
+The scanner holds a word in its next slot until the word before it is done,
+so its latency can grow by a cycle for a word with more than two events.
+The unit testbench (``tests/unit/front/run.sh``) plays hand-written and
+random packets and a stream of benchmark documents through all four units
+and compares the pieces with a reference model.

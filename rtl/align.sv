@@ -1,0 +1,353 @@
+// Token aligner
+
+module align
+  import cyanite_pkg::*;
+  import front_pkg::*;
+#(
+  parameter int WINDOW_BYTES = 32
+) (
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+  input  token_t in_token,
+  input  logic in_valid,
+  output logic in_ready,
+  output piece_t out_piece [2],
+  output logic [1:0] out_valid,
+  input  logic out_ready,
+  output logic busy
+);
+
+  localparam int TOKEN_W = $bits(token_t);
+
+  // Pipeline handshakes
+  logic ready_w;
+  logic ready_x;
+  logic valid_w;
+  logic valid_x;
+  logic load_w;
+  logic load_x;
+  logic x_taken;
+
+  // Input skid buffer
+  token_t head;
+  logic [TOKEN_W-1:0] head_bits;
+  logic head_valid;
+
+  front_skid #(
+    .WIDTH(TOKEN_W)
+  ) u_skid (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .in_data(in_token),
+    .in_valid(in_valid),
+    .in_ready(in_ready),
+    .out_data(head_bits),
+    .out_valid(head_valid),
+    .out_ready(ready_w)
+  );
+
+  assign head = token_t'(head_bits);
+
+  // Stage W: pick the two-word window and shift it by 16 and 8 bytes
+  logic [255:0] history_0;
+  logic [255:0] history_1;
+  logic [255:0] history_2;
+  logic [311:0] coarse [2];
+  logic history_clk [3];
+  logic [2:0] history_load;
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [503:0] window;
+      logic [375:0] half;
+      case (head.bound[lane].start[6:5])
+        2'd0: window = {history_1[247:0], history_0};
+        2'd1: window = {history_2[247:0], history_1};
+        default: window = {248'd0, history_2};
+      endcase
+      half = head.bound[lane].start[4] ? window[503:128] : window[375:0];
+      coarse[lane] = head.bound[lane].start[3] ? half[375:64] : half[311:0];
+    end
+  end
+
+  assign ready_w = ~valid_w | ready_x;
+  assign load_w = ready_w & head_valid;
+
+  // Shift the word history once the step's pieces are taken
+  assign history_load[0] = load_w & head.shift;
+  assign history_load[1] = load_w & head.shift;
+  assign history_load[2] = load_w & (head.shift | head.fill);
+
+  for (genvar i = 0; i < 3; i++) begin : g_history
+    clock_gate u_gate_history (
+      .clk(clk),
+      .enable(history_load[i]),
+      .test_enable(scan_en),
+      .gated_clk(history_clk[i])
+    );
+  end
+
+  always_ff @(posedge history_clk[0]) begin
+    history_0 <= history_1;
+  end
+
+  always_ff @(posedge history_clk[1]) begin
+    history_1 <= history_2;
+  end
+
+  always_ff @(posedge history_clk[2]) begin
+    history_2 <= head.data;
+  end
+
+  bound_t w_bound [2];
+  logic [311:0] w_coarse [2];
+  logic clk_w;
+
+  clock_gate u_gate_w (
+    .clk(clk),
+    .enable(load_w),
+    .test_enable(scan_en),
+    .gated_clk(clk_w)
+  );
+
+  always_ff @(posedge clk_w) begin
+    w_bound[0] <= head.bound[0];
+    w_bound[1] <= head.bound[1];
+    w_coarse <= coarse;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_w <= 1'b0;
+    end else if (ready_w) begin
+      valid_w <= head_valid;
+    end
+  end
+
+  // Stage X: finish the shift, clear bytes past the end, check literals
+  piece_t fine [2];
+  logic [1:0] fine_valid;
+  logic [1:0] fine_slow;
+  logic [1:0] lane_number;
+  logic scalar_number;
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [279:0] step_4;
+      logic [263:0] step_2;
+      logic [255:0] step_1;
+      logic [255:0] bytes;
+      logic [31:0] used;
+      logic [31:0] backslash;
+      logic literal_ok;
+      logic number_start;
+      logic [7:0] lead;
+      step_4 = w_bound[lane].start[2] ? w_coarse[lane][311:32] : w_coarse[lane][279:0];
+      step_2 = w_bound[lane].start[1] ? step_4[279:16] : step_4[263:0];
+      step_1 = w_bound[lane].start[0] ? step_2[263:8] : step_2[255:0];
+      for (int i = 0; i < 32; i++) begin
+        used[i] = 6'(i) < w_bound[lane].len;
+        bytes[8*i +: 8] = used[i] ? step_1[8*i +: 8] : 8'd0;
+        backslash[i] = used[i] & (step_1[8*i +: 8] == 8'h5C);
+      end
+      lead = step_1[7:0];
+      number_start = (lead == 8'h2D) | ((lead >= 8'h30) & (lead <= 8'h39));
+      literal_ok = w_bound[lane].first & w_bound[lane].last
+                 & (((w_bound[lane].len == 6'd4) & (step_1[31:0] == 32'h6575_7274))
+                 | ((w_bound[lane].len == 6'd5) & (step_1[39:0] == 40'h65_736C_6166))
+                 | ((w_bound[lane].len == 6'd4) & (step_1[31:0] == 32'h6C6C_756E)));
+      if (lane == 0) begin
+        lane_number[lane] = w_bound[lane].first ? number_start : scalar_number;
+      end else begin
+        lane_number[lane] = w_bound[lane].first ? number_start : (w_bound[0].valid ? lane_number[0] : scalar_number);
+      end
+      fine[lane].kind = w_bound[lane].kind;
+      fine[lane].first = w_bound[lane].first;
+      fine[lane].last = w_bound[lane].last;
+      fine[lane].sep = w_bound[lane].sep;
+      fine[lane].len = w_bound[lane].len;
+      fine[lane].data = bytes;
+      fine[lane].err_syntax = w_bound[lane].err;
+      fine[lane].err_bson = 1'b0;
+      fine[lane].has_nul = 1'b0;
+      if (w_bound[lane].kind == PK_NUMBER) begin
+        if (~lane_number[lane]) begin
+          fine[lane].kind = PK_LITERAL;
+          fine[lane].err_syntax = w_bound[lane].err | ~literal_ok;
+        end
+      end
+      fine_valid[lane] = w_bound[lane].valid;
+      fine_slow[lane] = (w_bound[lane].kind == PK_STRING) & (|backslash);
+    end
+  end
+
+  assign ready_x = ~valid_x | x_taken;
+  assign load_x = ready_x & valid_w;
+
+  // Remember whether a long scalar began as a number
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scalar_number <= 1'b0;
+    end else if (load_x) begin
+      if (fine_valid[1] & (w_bound[1].kind == PK_NUMBER)) begin
+        scalar_number <= lane_number[1];
+      end else if (fine_valid[0] & (w_bound[0].kind == PK_NUMBER)) begin
+        scalar_number <= lane_number[0];
+      end
+    end
+  end
+
+  piece_t x_piece [2];
+  logic [1:0] x_valid;
+  logic [1:0] x_slow;
+  logic clk_x;
+
+  clock_gate u_gate_x (
+    .clk(clk),
+    .enable(load_x),
+    .test_enable(scan_en),
+    .gated_clk(clk_x)
+  );
+
+  always_ff @(posedge clk_x) begin
+    x_piece <= fine;
+    x_valid <= fine_valid;
+    x_slow <= fine_slow;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_x <= 1'b0;
+    end else if (ready_x) begin
+      valid_x <= valid_w;
+    end
+  end
+
+  // Stage R: send fast pieces out, strings with escapes through the decoder
+  logic lane0_done;
+  logic slow_token;
+  logic out_free;
+  logic engine_busy;
+  logic engine_take;
+  logic engine_ready;
+  logic engine_lane;
+  piece_t engine_piece;
+  logic engine_valid;
+  logic [1:0] lane_slow;
+  logic [1:0] lane_live;
+  piece_t next_piece [2];
+  logic [1:0] next_valid;
+  logic out_load;
+  logic lane0_done_next;
+  logic slow_token_next;
+
+  assign out_free = ~(|out_valid) | out_ready;
+  assign lane_live[0] = valid_x & x_valid[0] & ~lane0_done;
+  assign lane_live[1] = valid_x & x_valid[1];
+  assign lane_slow[0] = (x_piece[0].kind == PK_STRING) & (x_slow[0] | slow_token);
+  assign lane_slow[1] = (x_piece[1].kind == PK_STRING)
+                      & (x_slow[1] | (lane0_done ? slow_token : (lane_slow[0] & ~x_piece[0].last)));
+
+  align_escape u_escape (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .in_data(x_piece[engine_lane].data),
+    .in_len(x_piece[engine_lane].len),
+    .in_first(x_piece[engine_lane].first),
+    .in_last(x_piece[engine_lane].last),
+    .in_sep(x_piece[engine_lane].sep),
+    .in_err(x_piece[engine_lane].err_syntax),
+    .in_valid(engine_take),
+    .in_ready(engine_ready),
+    .out_piece(engine_piece),
+    .out_valid(engine_valid),
+    .out_ready(out_free),
+    .busy(engine_busy)
+  );
+
+  always_comb begin
+    next_piece[0] = x_piece[0];
+    next_piece[1] = x_piece[1];
+    next_valid = 2'b00;
+    engine_take = 1'b0;
+    engine_lane = 1'b0;
+    x_taken = ~valid_x;
+    lane0_done_next = lane0_done;
+    slow_token_next = slow_token;
+    if (engine_valid) begin
+      next_piece[0] = engine_piece;
+      next_valid = {1'b0, out_free};
+    end else if (engine_ready & out_free & valid_x) begin
+      if (lane_live[0]) begin
+        if (lane_slow[0]) begin
+          engine_take = 1'b1;
+          slow_token_next = ~x_piece[0].last;
+          lane0_done_next = lane_live[1];
+          x_taken = ~lane_live[1];
+        end else begin
+          next_valid[0] = 1'b1;
+          if (lane_live[1] & ~lane_slow[1]) begin
+            next_valid[1] = 1'b1;
+            x_taken = 1'b1;
+          end else begin
+            lane0_done_next = lane_live[1];
+            x_taken = ~lane_live[1];
+          end
+        end
+      end else if (lane_live[1]) begin
+        if (lane_slow[1]) begin
+          engine_take = 1'b1;
+          engine_lane = 1'b1;
+          slow_token_next = ~x_piece[1].last;
+        end else begin
+          next_piece[0] = x_piece[1];
+          next_valid[0] = 1'b1;
+        end
+        lane0_done_next = 1'b0;
+        x_taken = 1'b1;
+      end else begin
+        x_taken = 1'b1;
+      end
+    end
+  end
+
+  assign out_load = out_free;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lane0_done <= 1'b0;
+      slow_token <= 1'b0;
+      out_valid <= 2'b00;
+    end else begin
+      if (x_taken & valid_x) begin
+        lane0_done <= 1'b0;
+      end else begin
+        lane0_done <= lane0_done_next;
+      end
+      slow_token <= slow_token_next;
+      if (out_load) begin
+        out_valid <= next_valid;
+      end
+    end
+  end
+
+  logic clk_out;
+
+  clock_gate u_gate_out (
+    .clk(clk),
+    .enable(out_load & (|next_valid)),
+    .test_enable(scan_en),
+    .gated_clk(clk_out)
+  );
+
+  always_ff @(posedge clk_out) begin
+    out_piece[0] <= next_piece[0];
+    out_piece[1] <= next_piece[1];
+  end
+
+  assign busy = head_valid | valid_w | valid_x | (|out_valid) | engine_busy | slow_token;
+
+endmodule
