@@ -61,7 +61,7 @@ module hold
     return sum[POINTER_BITS-1:0];
   endfunction
 
-  logic [POINTER_BITS-1:0] head;
+  logic head_bank;
   logic [POINTER_BITS-1:0] tail;
   logic [COUNT_BITS-1:0] count;
   logic accept;
@@ -254,31 +254,41 @@ module hold
   end
 
   // Read both banks at the head, taking a result that arrives this cycle
-  logic [POINTER_BITS-1:0] head_next;
-  logic [1:0][TAG_BITS-1:0] read_index;
+  logic [1:0][BANK_ENTRIES-1:0] read_select;
   fixed_t [1:0] read_fixed;
   result_fields_t [1:0] read_result;
   logic [1:0] read_ready;
   logic [1:0] read_long_err;
   logic [1:0] read_long_beyond;
 
-  assign head_next = advance(head, 2'd1);
-
   for (genvar b = 0; b < 2; b++) begin : g_read
-    logic [POINTER_BITS-1:0] position;
     result_t returned;
     result_fields_t stored;
     logic hit;
 
     assign returned = conv_res.slot[b];
-    assign position = (head[0] == 1'(b)) ? head : head_next;
-    assign read_index[b] = TAG_BITS'(position >> 1);
-    assign stored = result[b][read_index[b]];
-    assign hit = returned.valid & (returned.tag == read_index[b]);
-    assign read_fixed[b] = fixed[b][read_index[b]];
-    assign read_long_err[b] = long_err[b][read_index[b]];
-    assign read_long_beyond[b] = long_beyond[b][read_index[b]];
-    assign read_ready[b] = ~pending[b][read_index[b]] | hit;
+
+    // Select the head entry of the bank
+    always_comb begin
+      stored = '0;
+      read_fixed[b] = '0;
+      read_long_err[b] = 1'b0;
+      read_long_beyond[b] = 1'b0;
+      read_ready[b] = 1'b0;
+      hit = 1'b0;
+      for (int i = 0; i < BANK_ENTRIES; i++) begin
+        if (read_select[b][i]) begin
+          stored = stored | result[b][i];
+          read_fixed[b] = read_fixed[b] | fixed[b][i];
+          read_long_err[b] = read_long_err[b] | long_err[b][i];
+          read_long_beyond[b] = read_long_beyond[b] | long_beyond[b][i];
+          read_ready[b] = read_ready[b] | ~pending[b][i];
+          hit = hit | (returned.tag == TAG_BITS'(i));
+        end
+      end
+      hit = hit & returned.valid;
+      read_ready[b] = read_ready[b] | hit;
+    end
 
     always_comb begin
       read_result[b] = stored;
@@ -297,9 +307,7 @@ module hold
   // Release up to two pieces in order
   logic load_out;
   logic [1:0] release_lane;
-  logic head_bank;
 
-  assign head_bank = head[0];
   assign load_out = ~out_valid[0] | out_ready;
   assign release_lane[0] = (count != '0) & read_ready[head_bank];
   assign release_lane[1] = release_lane[0] & (count >= COUNT_BITS'(2)) & read_ready[~head_bank];
@@ -360,14 +368,30 @@ module hold
   assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
   assign binary_pair = accept & (&single_number) & (&binary);
 
+  // Step the read pointer of every bank that gives up its head entry
+  logic [1:0] bank_pop;
+
+  assign bank_pop[0] = (pop == 2'd2) | ((pop == 2'd1) & ~head_bank);
+  assign bank_pop[1] = (pop == 2'd2) | ((pop == 2'd1) & head_bank);
+
+  for (genvar b = 0; b < 2; b++) begin : g_pointer
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_select[b] <= BANK_ENTRIES'(1);
+      end else if (bank_pop[b]) begin
+        read_select[b] <= {read_select[b][BANK_ENTRIES-2:0], read_select[b][BANK_ENTRIES-1]};
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      head <= '0;
+      head_bank <= 1'b0;
       tail <= '0;
       count <= '0;
       in_ready <= 1'b0;
     end else begin
-      head <= advance(head, pop);
+      head_bank <= head_bank ^ pop[0];
       tail <= advance(tail, push);
       count <= count_next;
       in_ready <= (count_next <= COUNT_BITS'(DEPTH - 2)) & ~binary_pair;

@@ -99,9 +99,11 @@ module number
   logic [1:0] wants;
   logic pick;
   logic pick_valid;
-  logic [9:0] exponent_picked;
-  logic signed [11:0] exponent_signed;
-  logic signed [11:0] power;
+  logic [1:0][11:0] lane_power;
+  logic [1:0][9:0] lane_index;
+  logic [1:0] lane_low;
+  logic [1:0] lane_high;
+  logic [9:0] power;
   logic [9:0] index;
   logic power_low;
   logic power_high;
@@ -111,13 +113,24 @@ module number
   assign defer = &wants;
   assign pick = ~wants[0];
   assign pick_valid = |wants;
-  assign exponent_picked = window_exponent[pick];
-  assign exponent_signed = window_exponent_negative[pick] ? -12'sd0 - 12'(exponent_picked)
-                                                          : 12'(exponent_picked);
-  assign power = exponent_signed - 12'(window_fraction[pick]) + 12'(window_dropped[pick]);
-  assign index = 10'(power + 12'sd342);
-  assign power_low = power < -12'sd342;
-  assign power_high = power > 12'sd308;
+
+  // Find q and the table entry in both lanes, then pick one, to keep the pick off the adders
+  for (genvar b = 0; b < 2; b++) begin : g_power
+    logic signed [11:0] exponent_signed;
+    logic signed [11:0] power_lane;
+    assign exponent_signed = window_exponent_negative[b] ? -12'sd0 - 12'(window_exponent[b])
+                                                         : 12'(window_exponent[b]);
+    assign power_lane = exponent_signed - 12'(window_fraction[b]) + 12'(window_dropped[b]);
+    assign lane_power[b] = power_lane;
+    assign lane_index[b] = 10'(power_lane + 12'sd342);
+    assign lane_low[b] = power_lane < -12'sd342;
+    assign lane_high[b] = power_lane > 12'sd308;
+  end
+
+  assign power = 10'(lane_power[pick]);
+  assign index = lane_index[pick];
+  assign power_low = lane_low[pick];
+  assign power_high = lane_high[pick];
   assign read = pick_valid & ~power_low & ~power_high;
 
   logic valid_3;
@@ -149,7 +162,7 @@ module number
 
   always_ff @(posedge clk_3) begin
     slot_3 <= pick;
-    power_3 <= power[9:0];
+    power_3 <= power;
     bank_3 <= index[9:8];
     read_3 <= read;
     negative_3 <= window_negative[pick];
@@ -241,8 +254,25 @@ module number
   logic [28:0] scaled_power;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Scale q by log2(10) in 16.16 fixed point
-  assign scaled_power = {{19{power_3[9]}}, power_3} * 29'd217706;
+  // Scale q by log2(10) in 16.16 fixed point, from two tables of 32 products each.
+  // The constant multiplier was built as a long adder chain, so the product of each
+  // five-bit half of q is looked up and only one add is left.
+  function automatic logic [31:0][28:0] power_terms(input int weight);
+    logic [31:0][28:0] terms;
+    for (int i = 0; i < 32; i++) begin
+      if (weight == 32) begin
+        terms[i] = 29'(signed'(5'(i))) * 29'(weight * 217706);
+      end else begin
+        terms[i] = 29'(i) * 29'd217706;
+      end
+    end
+    return terms;
+  endfunction
+
+  localparam logic [31:0][28:0] POWER_UPPER = power_terms(32);
+  localparam logic [31:0][28:0] POWER_LOWER = power_terms(1);
+
+  assign scaled_power = POWER_UPPER[power_3[9:5]] + POWER_LOWER[power_3[4:0]];
 
   always_ff @(posedge clk) begin
     if (rst) begin

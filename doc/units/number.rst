@@ -22,8 +22,10 @@ replaces the low 64 bits of the piece's data and also appears in
 zero. Other pieces leave with ``num_enc``, ``num_value`` and
 ``num_beyond_int64`` at zero.
 
-A result that arrives for an entry at the head is taken straight into the
-output register, so the entry need not be written first. An entry is held
+Each bank reads its head entry through a one-hot pointer register, which
+steps when that bank's head entry leaves, so no entry address is decoded on
+the release path. A result that arrives for an entry at the head is taken
+straight into the output register, so the entry need not be written first. An entry is held
 from the cycle after its piece is taken until the result is back, at most 12
 cycles, so pieces behind a number fill at most 24 entries at two a cycle. Two
 more cover the registered ``in_ready``, and the last two are margin for a
