@@ -18,3 +18,6 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash -t
 
 # Versions, for the record
 TOOL_VERSIONS = $(GATESYN) --version | head -1; $(LAYPNR) -version | head -1; $(OPENROAD) -version | head -1
+
+# Four-state reset check in the event-driven simulator
+RESET_X_RUN = bash tools/reset_x.sh
