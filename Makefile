@@ -6,9 +6,10 @@ PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 
 include tools/tools.mk
 
-# Sources in dependency order
-PACKAGES := rtl/cyanite_pkg.sv rtl/front_pkg.sv rtl/number_pkg.sv rtl/back_pkg.sv
-RTL_FILES ?= $(PACKAGES) $(sort $(wildcard rtl/lib/*.sv)) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
+# Sources in dependency order; RTL_DIR can point at a frozen copy of rtl/
+RTL_DIR ?= rtl
+PACKAGES := $(addprefix $(RTL_DIR)/,cyanite_pkg.sv front_pkg.sv number_pkg.sv back_pkg.sv)
+RTL_FILES ?= $(PACKAGES) $(sort $(wildcard $(RTL_DIR)/lib/*.sv)) $(filter-out $(PACKAGES),$(sort $(wildcard $(RTL_DIR)/*.sv)))
 
 FUNC_SDC := constraints/func.sdc
 SETTINGS := flow/settings.tcl
@@ -93,14 +94,16 @@ $(PICTURE): $(PLACE_DB) flow/picture.tcl
 
 # Own checks of the floorplan and scan targets
 check: $(PLACE_DB)
-	FLOW_IN=$(SCAN_DB) FLOW_STAGE=floorplan $(PNR_RUN) -log $(BUILD)/floorplan/check.log scripts/check_floorplan.tcl
-	FLOW_IN=$(PLACE_DB) FLOW_STAGE=place $(PNR_RUN) -log $(BUILD)/place/check.log scripts/check_floorplan.tcl
+	FLOW_IN=$(PDN_DB) FLOW_STAGE=floorplan FLOW_CHECK_DIR=$(BUILD)/floorplan $(PNR_RUN) -log $(BUILD)/floorplan/check.log scripts/check_floorplan.tcl
+	FLOW_IN=$(PLACE_DB) FLOW_STAGE=place FLOW_CHECK_DIR=$(BUILD)/place $(PNR_RUN) -log $(BUILD)/place/check.log scripts/check_floorplan.tcl
 
-# Show that the check fails on a pin moved off its edge
-check-fail: $(SCAN_DB)
-	@if FLOW_IN=$(SCAN_DB) FLOW_STAGE=floorplan FLOW_BREAK=pin $(PNR_RUN) -log $(BUILD)/floorplan/check_fail.log \
-	    scripts/check_floorplan.tcl; then echo "check passed a moved pin"; exit 1; \
-	else echo "check failed on the moved pin, as it must"; fi
+# Show that the check fails on a pin moved off its edge, and for that reason
+check-fail: $(PDN_DB)
+	@if FLOW_IN=$(PDN_DB) FLOW_STAGE=floorplan FLOW_BREAK=pin FLOW_CHECK_DIR=$(BUILD)/floorplan $(PNR_RUN) -log $(BUILD)/floorplan/check_fail.log \
+	    scripts/check_floorplan.tcl; then echo "check passed a moved pin"; exit 1; fi
+	@grep -q 'FAIL: ports on their edges; off: {s_axis_tdata\[0\] (east)}' $(BUILD)/floorplan/check_fail.log \
+	    || { echo "check failed, but not on the moved pin"; exit 1; }
+	@echo "check failed on the moved pin, as it must"
 
 versions:
 	@$(TOOL_VERSIONS)

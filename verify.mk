@@ -28,3 +28,7 @@ signoff-function:
 # Constraints and taps on the placed design
 signoff-early: $(PLACE_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BUILD)/signoff/early
+
+# Four-state reset check: no control output unknown after reset
+reset-x:
+	$(RESET_X_RUN)

@@ -146,14 +146,35 @@ lassign [macro_size [lindex $patch_table 0]] width height
 put_macro [lindex $patch_table 0] [expr {$bank_x0 + $backfill_row_width / 2.0}] \
     [expr {($band_y0 + $band_y1 - $height) / 2.0}] R0
 
+# Check that no macros overlap, and that the keep-out stays clear of their halos
+set keepout_cx [expr {$core_x0 + $keepout_x_share * ($core_x1 - $core_x0)}]
+set keepout_cy [expr {$core_y0 + $keepout_y_share * ($core_y1 - $core_y0)}]
+set half [expr {$keepout_size / 2.0}]
+set boxes [list [list keep-out [expr {$keepout_cx - $half - $macro_halo}] [expr {$keepout_cy - $half - $macro_halo}] \
+    [expr {$keepout_cx + $half + $macro_halo}] [expr {$keepout_cy + $half + $macro_halo}]]]
+foreach inst [concat $inputs $tables $banks $stacks $patch_table] {
+    set box [$inst getBBox]
+    lappend boxes [list [$inst getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+for {set i 0} {$i < [llength $boxes]} {incr i} {
+    lassign [lindex $boxes $i] name_a ax0 ay0 ax1 ay1
+    for {set j [expr {$i + 1}]} {$j < [llength $boxes]} {incr j} {
+        lassign [lindex $boxes $j] name_b bx0 by0 bx1 by1
+        if {$ax1 > $bx0 && $bx1 > $ax0 && $ay1 > $by0 && $by1 > $ay0} {
+            error "floorplan: $name_a and $name_b overlap"
+        }
+    }
+}
+set table_x [expr {[[[lindex $tables 0] getBBox] xMin] / double($dbu)}]
+puts [format "floorplan: power table from x %.1f um (%.0f%% of the core), store banks from x %.1f um, middle band %.1f um high" \
+    $table_x [expr {100.0 * ($table_x - $core_x0) / ($core_x1 - $core_x0)}] $bank_x0 [expr {$band_y1 - $band_y0}]]
+
 # Insert taps, then fill the rows that the tap command leaves bare
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Block placement and the lower layers at the keep-out, after the taps, which ignore it
-set keepout_cx [expr {$core_x0 + $keepout_x_share * ($core_x1 - $core_x0)}]
-set keepout_cy [expr {$core_y0 + $keepout_y_share * ($core_y1 - $core_y0)}]
-set half [expr {$keepout_size / 2.0}]
 set box [lmap value [list [expr {$keepout_cx - $half}] [expr {$keepout_cy - $half}] \
     [expr {$keepout_cx + $half}] [expr {$keepout_cy + $half}]] { um $value }]
 odb::dbBlockage_create $block {*}$box

@@ -6,8 +6,8 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_def $::env(FLOW_IN)
 
-# Hide the wires and layers so the cells show
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Misc/Instances/Physical/*" visible false
-save_image -width 2400 $::env(FLOW_OUT)
+# Hide the wires and the grid so the cells and macros show
+set hidden {}
+foreach group {Signal Power Ground Clock Reset Analog Scan} { lappend hidden -display_option [list "Nets/$group" false] }
+foreach layer $supply_layers { lappend hidden -display_option [list "Layers/$layer" false] }
+save_image -width 2400 {*}$hidden $::env(FLOW_OUT)

@@ -41,12 +41,20 @@ proc buffer_port {name} {
 buffer_ports -inputs -outputs
 foreach name {scan_en test_mode} { buffer_port $name }
 
-# Place globally with timing
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+# Find the net that holds the scan enable pins of the flops
+proc scan_enable_net {} {
+    foreach inst [$::block getInsts] {
+        if {[$inst findITerm SI] ne "NULL"} { return [[$inst findITerm SE] getNet] }
+    }
+    error "scan: no scan flops"
+}
 
-# Repair slew, load and fan-out
-estimate_parasitics -placement
-repair_design
+# Place globally with timing. Keep its repair off the scan enable, which gets its own tree
+# after the stitching, or the tree would start from a few leftover pins.
+set enable_net [scan_enable_net]
+set_dont_touch [get_nets [$enable_net getName]]
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+unset_dont_touch [get_nets [$enable_net getName]]
 
 # Find each flop's clock by tracing through buffers and clock gates
 proc driver_of {net} {
@@ -68,20 +76,8 @@ proc clock_of {inst} {
     return ""
 }
 
-# Find a synchronizer's first stage: its D logic reads a port or a flop of the other clock
-proc reads_other {net clock depth} {
-    if {$net eq "NULL" || $depth > 3} { return 0 }
-    foreach term [$net getBTerms] { if {[$term getName] ni {core_clk ring_clk}} { return 1 } }
-    set driver [driver_of $net]
-    if {$driver eq ""} { return 0 }
-    set source [$driver getInst]
-    if {[$source findITerm SI] ne "NULL"} { return [expr {[clock_of $source] ne $clock}] }
-    foreach iterm [$source getITerms] {
-        if {[$iterm isInputSignal] && [reads_other [$iterm getNet] $clock [expr {$depth + 1}]]} { return 1 }
-    }
-    return 0
-}
-proc first_stage {inst clock} { reads_other [[$inst findITerm D] getNet] $clock 0 }
+# Find a synchronizer's first stage by its instance name
+proc first_stage {inst} { regexp $::sync_first_stage [$inst getName] }
 
 # Sort the scan flops by clock
 set flops [dict create core_clk {} ring_clk {}]
@@ -92,7 +88,7 @@ foreach inst [$block getInsts] {
     if {![dict exists $flops $clock]} { error "scan: [$inst getName] has no known clock ($clock)" }
     lassign [$inst getLocation] x y
     dict lappend flops $clock [list $inst $x $y]
-    if {[first_stage $inst $clock]} { lappend first_stages [$inst getName] }
+    if {[first_stage $inst]} { lappend first_stages [$inst getName] }
 }
 puts "scan: [llength [dict get $flops core_clk]] core flops, [llength [dict get $flops ring_clk]] ring flops, [llength $first_stages] synchronizer first stages"
 
@@ -227,15 +223,16 @@ proc build_tree {net pins size name} {
     }
     return $roots
 }
-set enable_net [[[$block findInst scan_en_buffer] findITerm Y] getNet]
+set enable_net [scan_enable_net]
 set sinks [lmap iterm [$enable_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+set tops $sinks
 if {[llength $sinks] > $scan_enable_fanout} {
     set tops [build_tree $enable_net $sinks [expr {int(20.0 * $dbu)}] scan_enable_leaf]
     set tops [build_tree $enable_net $tops [expr {int(90.0 * $dbu)}] scan_enable_trunk]
 }
-puts "scan: enable net drives [llength $sinks] pins after repair"
+puts "scan: enable net drives [llength $sinks] pins through [llength $tops] trunk buffers"
 
-# Repair the new nets, then timing at the slow corner
+# Repair slew, load and fan-out once the chains and the enable tree stand, then timing at the slow corner
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -254,6 +251,22 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
 report_checks -path_delay max -through [get_pins -hierarchical */rd_out*] -format full_clock_expanded > $out_dir/sram_paths.rpt
 report_design_area > $out_dir/area.rpt
 report_cell_usage > $out_dir/cells.rpt
+
+# Count the threshold flavours of the standard cells by area
+set vt_area [dict create L 0.0 R 0.0 SL 0.0]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt] || [$master getType] ne "CORE"} continue
+    dict set vt_area $vt [expr {[dict get $vt_area $vt] + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+}
+set logic_area [tcl::mathop::+ {*}[dict values $vt_area]]
+set report [open $out_dir/vt_share.rpt w]
+dict for {vt area} $vt_area {
+    puts $report [format "%-3s %10.1f um2 %5.1f%%" $vt $area [expr {100.0 * $area / $logic_area}]]
+}
+close $report
+set slvt_share [expr {100.0 * [dict get $vt_area SL] / $logic_area}]
+puts [format "cells: SLVT %.1f%% of the logic area (limit %.0f%%)" $slvt_share $slvt_limit]
 foreach file {wns tns worst_slack area} { puts [string trim [exec cat $out_dir/$file.rpt]] }
 
 # Record the checkpoint and a DEF for other tools

@@ -60,6 +60,8 @@ set east_pins {m_axis_*}
 set north_pins {ring_* core_clk core_rst_n ring_clk ring_rst_n scan_* test_mode}
 
 # Routing layers
+# Route signals from M2 up. The M1 of the signal layers holds the cell pins and the rails, which the
+# platform keeps out of routing, so wires reach M1 only at the pins.
 set signal_min_layer M2
 set signal_max_layer M7
 set supply_layers {M8 M9}
@@ -87,8 +89,14 @@ set ring_chains 1
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 
+# First stages of the bit and reset synchronizers, which no chain may end on; brackets come escaped
+set sync_first_stage {(^|\.)u_\w*(sync|reset)\w*\.stage\\?\[0\\?\]}
+
 # Placement
 set place_density 0.60
 set wire_layer_signal M3
 set wire_layer_clock M5
 set setup_margin 0.0
+
+# Largest share of SLVT in the logic area, for leakage
+set slvt_limit 28.0

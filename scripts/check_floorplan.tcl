@@ -27,9 +27,10 @@ if {[info exists ::env(FLOW_BREAK)]} {
     set pin [lindex [[$block findBTerm {s_axis_tdata[0]}] getBPins] 0]
     set box [lindex [$pin getBoxes] 0]
     set layer [$box getTechLayer]
+    set bottom [$box yMin]
     set height [$box getDY]
     odb::dbBox_destroy $box
-    odb::dbBox_create $pin $layer [expr {[$die xMax] - 100}] [$box yMin] [$die xMax] [expr {[$box yMin] + $height}]
+    odb::dbBox_create $pin $layer [expr {[$die xMax] - 100}] $bottom [$die xMax] [expr {$bottom + $height}]
     puts "check: s_axis_tdata\[0\] moved to the east edge for this run"
 }
 
@@ -86,6 +87,7 @@ verdict [expr {$intruders == 0}] "$intruders cells in the keep-out"
 # Check each port's edge; the core clock enters near the middle of the north edge
 set misplaced {}
 foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
     set name [$term getName]
     set want north
     foreach pattern $west_pins { if {[string match $pattern $name]} { set want west } }
@@ -105,6 +107,7 @@ verdict [near [um $clock_x] [um [expr {([$die xMin] + [$die xMax]) / 2.0}]] [exp
     [format "core_clk at x %.1f um on the north edge" [um $clock_x]]
 
 # Check each macro's orientation, halo and the side its pins face
+set wide_net 64
 set placed [expr {$stage ne "floorplan"}]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -118,7 +121,8 @@ foreach inst [$block getInsts] {
     set count 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        # Skip the clock and other wide nets, whose loads lie all over the core
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $wide_net} continue
         foreach other [$net getITerms] {
             if {[$other getInst] eq $inst} continue
             lassign [$other getAvgXY] ok x y
@@ -148,13 +152,23 @@ foreach row [$block getRows] {
 }
 verdict [expr {$bare == 0}] "$bare of [llength [$block getRows]] rows without a tap"
 
-# Check the layers
-set layers_ok [expr {$signal_max_layer eq "M7" && $signal_min_layer in {M1 M2} && $supply_layers eq {M8 M9}}]
-verdict $layers_ok "signals on $signal_min_layer to $signal_max_layer, grid on $supply_layers"
+# Check the layers: signals up to M7 and from M2, since M1 holds only pins and rails on this platform
+set tech [$db getTech]
+set routed_min [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
+set routed_max [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+set layers_ok [expr {$routed_min eq "M2" && $routed_max eq "M7" && $routed_min eq $signal_min_layer \
+    && $routed_max eq $signal_max_layer && $supply_layers eq {M8 M9}}]
+verdict $layers_ok "signals on $routed_min to $routed_max (settings $signal_min_layer to $signal_max_layer), grid on $supply_layers"
 foreach {layer width pitch} [list M8 $m8_strap_width $m8_strap_pitch M9 $m9_strap_width $m9_strap_pitch] {
     verdict [expr {$width / $pitch >= 0.16}] [format "%s: each rail covers %.1f%%" $layer [expr {100.0 * $width / $pitch}]]
 }
 verdict [expr {$m9_strap_pitch <= 10.0}] "M9 straps of one rail $m9_strap_pitch um apart"
+
+# Check that each supply net is one connected grid
+foreach net {VDD VSS} {
+    set joined [expr {![catch {check_power_grid -net $net -error_file $::env(FLOW_CHECK_DIR)/grid_$net.rpt} message]}]
+    verdict $joined "$net grid connected[expr {$joined ? "" : ": $message, see grid_$net.rpt"}]"
+}
 
 # Trace the scan chains back from their outputs
 if {$placed} {
