@@ -77,6 +77,8 @@ the largest of these counts of core cycles, plus an overhead of 8 cycles:
 * its tokens divided by ``WINDOW_BYTES/16``, rounded up,
 * its numbers with a fraction or exponent, and its integers of 19 or more
   significant digits,
+* its escape sequences, plus one for each string or name that holds one,
+  because the aligner decodes one escape a cycle,
 * its BSON words (its size divided by 32, rounded up),
 * two cycles for each object or array other than the top-level one, for the
   size patches that may reach the patch engine.

@@ -113,7 +113,6 @@ A number's conversion, from its last digit into the packer, takes at most 16
 cycles: at most 14 to the hold queue's head and one through the scope stack.
 The per-stage tables of each unit follow.
 
-.. include:: units/ingress.rst
 .. include:: units/front.rst
 .. include:: units/number.rst
 .. include:: units/back.rst

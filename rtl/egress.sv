@@ -122,7 +122,17 @@ module egress (
   );
 
   always_ff @(posedge out_clk) begin
-    {m_tuser, m_tlast, m_tkeep, m_tdata} <= skid_valid ? skid : beat;
+    {m_tkeep, m_tdata} <= skid_valid ? skid[287:0] : beat[287:0];
+  end
+
+  // Reset the beat's control bits, which must be known after a reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m_tuser <= 1'b0;
+      m_tlast <= 1'b0;
+    end else if (out_load) begin
+      {m_tuser, m_tlast} <= skid_valid ? skid[289:288] : beat[289:288];
+    end
   end
 
 endmodule

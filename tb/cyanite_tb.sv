@@ -1,0 +1,1631 @@
+// Cyanite-ENC top-level testbench
+
+`timescale 1ns/1fs
+
+module cyanite_tb;
+
+  // Ring header types
+  localparam logic [1:0] RT_READ = 2'd0;
+  localparam logic [1:0] RT_WRITE = 2'd1;
+  localparam logic [1:0] RT_RESP = 2'd2;
+  localparam logic [1:0] RT_ERROR = 2'd3;
+
+  // Register addresses
+  localparam logic [11:0] A_ID = 12'h000;
+  localparam logic [11:0] A_CONTROL = 12'h004;
+  localparam logic [11:0] A_STATUS = 12'h008;
+  localparam logic [11:0] A_TABLE_INDEX = 12'h00C;
+  localparam logic [11:0] A_TABLE_DATA0 = 12'h010;
+  localparam logic [11:0] A_TABLE_DATA3 = 12'h01C;
+  localparam logic [11:0] A_DOCS_OUT = 12'h020;
+  localparam logic [31:0] ID_VALUE = 32'h4359454E;
+
+  // Vector store sizes
+  localparam int VEC_BEATS = 1 << 17;
+  localparam int RESP_SLOTS = 8192;
+
+  // Settings from the plusargs
+  string test_name;
+  real core_period;
+  real ring_period;
+  int unsigned seed;
+  longint unsigned rng_state;
+
+  // Clocks, resets and the DUT ports
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  logic [255:0] s_axis_tdata = '0;
+  logic [31:0] s_axis_tkeep = '0;
+  logic s_axis_tlast = 1'b0;
+  logic s_axis_tvalid = 1'b0;
+  logic s_axis_tready;
+  logic [255:0] m_axis_tdata;
+  logic [31:0] m_axis_tkeep;
+  logic m_axis_tlast;
+  logic m_axis_tuser;
+  logic m_axis_tvalid;
+  logic m_axis_tready = 1'b0;
+  logic ring_in_valid = 1'b0;
+  logic [31:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic [31:0] ring_out_data;
+  logic [15:0] scan_out;
+  logic scan_ring_out;
+
+  cyanite_enc dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tkeep(s_axis_tkeep),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tkeep(m_axis_tkeep),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tuser(m_axis_tuser),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(16'h0000),
+    .scan_out(scan_out),
+    .scan_ring_in(1'b0),
+    .scan_ring_out(scan_ring_out)
+  );
+
+  // Error accounting
+  int errors = 0;
+  int printed = 0;
+
+  function automatic void fail(string what);
+    errors++;
+    if (printed < 40) begin
+      $display("ERROR [%0.1f ns] %s", $realtime, what);
+      printed++;
+    end else if (printed == 40) begin
+      $display("ERROR: further errors are counted but not printed");
+      printed++;
+    end
+  endfunction
+
+  function automatic void note(string what);
+    $display("[%0.1f ns] %s", $realtime, what);
+  endfunction
+
+  // Random numbers from the run's own seed
+  function automatic int unsigned rnd();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 7;
+    rng_state ^= rng_state << 17;
+    return rng_state[47:16];
+  endfunction
+
+  function automatic int unsigned rnd_range(int unsigned limit);
+    return (limit == 0) ? 0 : rnd() % (limit + 1);
+  endfunction
+
+  // Pick the clock periods of the run
+  task automatic read_settings();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.7407;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    rng_state = 64'h9E37_79B9_7F4A_7C15 ^ {32'd0, seed};
+    if (rng_state == 0) rng_state = 1;
+    // Runs that load the whole table drive ring_clk at 2 ns to shorten the
+    // load; the ring, resets and stall runs keep the nominal 10 ns.
+    if (test_name == "ring" || test_name == "resets" || test_name == "stall") ring_period = 10.0;
+    else ring_period = 2.0;
+  endtask
+
+  // Core clock
+  initial begin
+    #0.001;
+    forever begin
+      #(core_period / 2.0) core_clk = ~core_clk;
+    end
+  end
+
+  // Ring clock, started off the core clock's phase
+  initial begin
+    #0.213;
+    forever begin
+      #(ring_period / 2.0) ring_clk = ~ring_clk;
+    end
+  end
+
+  // Cycle counts and reset history
+  longint core_cycle = 0;
+  longint ring_cycle = 0;
+  int core_rst_edges = 0;
+  int core_since_rst = 0;
+  int ring_rst_edges = 0;
+  int ring_since_rst = 0;
+  bit checks_on = 1'b0;
+
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+    if (!core_rst_n) begin
+      core_rst_edges <= core_rst_edges + 1;
+      core_since_rst <= 0;
+    end else begin
+      core_rst_edges <= 0;
+      core_since_rst <= core_since_rst + 1;
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    ring_cycle <= ring_cycle + 1;
+    if (!ring_rst_n) begin
+      ring_rst_edges <= ring_rst_edges + 1;
+      ring_since_rst <= 0;
+    end else begin
+      ring_rst_edges <= 0;
+      ring_since_rst <= ring_since_rst + 1;
+    end
+  end
+
+  // s_axis source
+
+  typedef struct packed {
+    logic last;
+    logic [31:0] keep;
+    logic [255:0] data;
+  } in_beat_t;
+
+  typedef struct packed {
+    logic user;
+    logic last;
+    logic [31:0] keep;
+    logic [255:0] data;
+  } out_beat_t;
+
+  in_beat_t src_q[$];
+  int src_gap_pct = 0;
+  bit src_hold_off = 1'b0;
+  bit src_mid = 1'b0;
+  longint src_beats_taken = 0;
+  longint src_docs_taken = 0;
+  longint src_first_cycle[$];
+  longint src_last_accept = 0;
+  int src_blocked = 0;
+
+  always @(posedge core_clk) begin
+    automatic bit taken = s_axis_tvalid && s_axis_tready;
+    automatic bit holding = s_axis_tvalid && !s_axis_tready;
+
+    // Take the accepted beat off the queue
+    if (taken) begin
+      if (src_q.size() == 0) begin
+        fail("s_axis beat accepted with nothing queued");
+      end else begin
+        void'(src_q.pop_front());
+      end
+      if (!src_mid) begin
+        src_first_cycle.push_back(core_cycle);
+      end
+      src_mid <= !s_axis_tlast;
+      src_beats_taken <= src_beats_taken + 1;
+      if (s_axis_tlast) src_docs_taken <= src_docs_taken + 1;
+      src_last_accept <= core_cycle;
+    end
+    src_blocked <= holding ? src_blocked + 1 : 0;
+
+    // Present the next beat, with a random gap
+    if (!holding || !core_rst_n) begin
+      if (src_q.size() > 0 && !src_hold_off && core_rst_n && rnd_range(99) >= src_gap_pct) begin
+        automatic in_beat_t beat = src_q[0];
+        s_axis_tvalid <= 1'b1;
+        s_axis_tdata <= beat.data;
+        s_axis_tkeep <= beat.keep;
+        s_axis_tlast <= beat.last;
+      end else begin
+        s_axis_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  // Drop whatever the source holds, used when the core is reset
+  task automatic src_flush();
+    src_hold_off = 1'b1;
+    @(posedge core_clk);
+    src_q.delete();
+    src_mid = 1'b0;
+    @(posedge core_clk);
+    src_hold_off = 1'b0;
+  endtask
+
+  // m_axis sink and checker
+
+  out_beat_t exp_q[$];
+  int sink_ready_pct = 100;
+  bit sink_hold = 1'b0;
+  bit sink_ignore = 1'b0;
+  bit sink_mid = 1'b0;
+  bit sink_user = 1'b0;
+  longint sink_beats = 0;
+  longint sink_docs = 0;
+  realtime sink_last_time = 0;
+  longint sink_first_cycle[$];
+  int sink_doc_beat = 0;
+  logic stall_valid = 1'b0;
+  out_beat_t stall_beat;
+
+  function automatic logic [255:0] keep_mask(logic [31:0] keep);
+    logic [255:0] mask;
+    for (int i = 0; i < 32; i++) mask[8*i +: 8] = {8{keep[i]}};
+    return mask;
+  endfunction
+
+  always @(posedge core_clk) begin
+    automatic out_beat_t seen = {m_axis_tuser, m_axis_tlast, m_axis_tkeep, m_axis_tdata};
+
+    // Hold rule: a waiting beat stays as it is
+    if (checks_on && core_rst_n && core_since_rst > 8 && stall_valid) begin
+      if (!m_axis_tvalid) fail("m_axis_tvalid fell before the beat was taken");
+      else if (seen != stall_beat) fail("m_axis beat changed while waiting for tready");
+    end
+    stall_valid <= m_axis_tvalid && !m_axis_tready;
+    stall_beat <= seen;
+
+    // Reset holds the output quiet
+    if (checks_on && core_rst_edges >= 4 && m_axis_tvalid) begin
+      fail("m_axis_tvalid high during core reset");
+    end
+    if (checks_on && core_rst_edges >= 4 && s_axis_tready) begin
+      fail("s_axis_tready high during core reset");
+    end
+
+    // Compare each taken beat with the next expected one
+    if (m_axis_tvalid && m_axis_tready && core_rst_n && !sink_ignore) begin
+      if (!sink_mid) begin
+        sink_first_cycle.push_back(core_cycle);
+        sink_user <= m_axis_tuser;
+        sink_doc_beat <= 0;
+      end else begin
+        sink_doc_beat <= sink_doc_beat + 1;
+        if (m_axis_tuser != sink_user) fail("m_axis_tuser changed within a document");
+      end
+      sink_mid <= !m_axis_tlast;
+      sink_beats <= sink_beats + 1;
+      if (m_axis_tlast) begin
+        sink_docs <= sink_docs + 1;
+        sink_last_time = $realtime;
+      end
+      if (exp_q.size() == 0) begin
+        fail($sformatf("unexpected m_axis beat: last %0d keep %h data %h",
+                       m_axis_tlast, m_axis_tkeep, m_axis_tdata));
+      end else begin
+        automatic out_beat_t want = exp_q.pop_front();
+        automatic logic [255:0] mask = keep_mask(want.keep);
+        if (m_axis_tkeep != want.keep || m_axis_tlast != want.last || m_axis_tuser != want.user
+            || (m_axis_tdata & mask) != (want.data & mask)) begin
+          fail($sformatf("m_axis document %0d beat %0d: got user %0d last %0d keep %h data %h",
+                         sink_docs, sink_mid ? sink_doc_beat + 1 : 0, m_axis_tuser, m_axis_tlast,
+                         m_axis_tkeep, m_axis_tdata & mask));
+          $display("       expected user %0d last %0d keep %h data %h",
+                   want.user, want.last, want.keep, want.data & mask);
+        end
+      end
+    end
+    if (!core_rst_n) sink_mid <= 1'b0;
+
+    // Drive tready
+    if (sink_hold) m_axis_tready <= 1'b0;
+    else if (sink_ready_pct >= 100) m_axis_tready <= 1'b1;
+    else m_axis_tready <= rnd_range(99) < sink_ready_pct;
+  end
+
+  // Ring driver, monitor and register access
+
+  logic [32:0] ring_tx[$];
+
+  always @(posedge ring_clk) begin
+    if (ring_tx.size() > 0) begin
+      automatic logic [32:0] word = ring_tx.pop_front();
+      ring_in_valid <= word[32];
+      ring_in_data <= word[31:0];
+    end else begin
+      ring_in_valid <= 1'b0;
+      ring_in_data <= rnd();
+    end
+  end
+
+  // What each arriving word must become two cycles later
+  typedef enum logic [2:0] {
+    X_NONE, X_ANY, X_PASS, X_RESP_HEADER, X_RESP_DATA
+  } expect_kind_t;
+
+  expect_kind_t hist_kind[2];
+  logic [31:0] hist_word[2];
+  logic [1:0] hist_req[2];
+  bit rx_data_next = 1'b0;
+  bit rx_mine = 1'b0;
+  logic [1:0] rx_mine_type;
+  logic [1:0] out_resp_type;
+  int ring_words_checked = 0;
+
+  // Responses, by request number
+  int req_sent = 0;
+  int resp_done = 0;
+  logic [2:0] resp_type[RESP_SLOTS];
+  logic [31:0] resp_data[RESP_SLOTS];
+  bit resp_checked[RESP_SLOTS];
+  logic [1:0] resp_want_type[RESP_SLOTS];
+  logic [31:0] resp_want_data[RESP_SLOTS];
+  bit resp_want_data_on[RESP_SLOTS];
+  string resp_what[RESP_SLOTS];
+
+  // Record a response (type 4 means lost in a ring reset)
+  function automatic void deliver(logic [2:0] rtype, logic [31:0] rdata);
+    automatic int slot = resp_done % RESP_SLOTS;
+    resp_type[slot] = rtype;
+    resp_data[slot] = rdata;
+    if (resp_checked[slot] && rtype != 3'd4) begin
+      if (rtype[1:0] != resp_want_type[slot]) begin
+        fail($sformatf("ring %s: response type %0d, expected %0d", resp_what[slot], rtype,
+                       resp_want_type[slot]));
+      end else if (resp_want_data_on[slot] && rdata != resp_want_data[slot]) begin
+        fail($sformatf("ring %s: data %h, expected %h", resp_what[slot], rdata,
+                       resp_want_data[slot]));
+      end
+    end
+    resp_done++;
+  endfunction
+
+  always @(posedge ring_clk) begin
+    automatic expect_kind_t kind = X_NONE;
+    automatic logic [31:0] want = '0;
+    automatic logic [1:0] req = 2'd0;
+
+    if (!ring_rst_n || !checks_on) begin
+      // Words in flight may be lost, and frames start afresh
+      if (ring_rst_edges == 0) begin
+        for (int i = 0; i < 2; i++) hist_kind[i] = X_ANY;
+        ring_tx.delete();
+      end
+      if (checks_on && hist_kind[1] == X_NONE && ring_out_valid) begin
+        fail("ring_out_valid high during ring reset");
+      end
+      hist_kind[1] = hist_kind[0];
+      hist_kind[0] = X_NONE;
+      rx_data_next = 1'b0;
+      rx_mine = 1'b0;
+      while (resp_done < req_sent) deliver(3'd4, '0);
+    end else begin
+      // Classify the word arriving now
+      if (ring_in_valid) begin
+        if (!rx_data_next) begin
+          if (ring_in_data[31:30] <= RT_WRITE && ring_in_data[29:26] == 4'd0) begin
+            kind = X_RESP_HEADER;
+            want = ring_in_data;
+            rx_mine = 1'b1;
+            rx_mine_type = ring_in_data[31:30];
+          end else if (ring_in_data[31:30] <= RT_WRITE) begin
+            kind = X_PASS;
+            want = {ring_in_data[31:30], ring_in_data[29:26] - 4'd1, ring_in_data[25:0]};
+            rx_mine = 1'b0;
+          end else begin
+            kind = X_PASS;
+            want = ring_in_data;
+            rx_mine = 1'b0;
+          end
+        end else begin
+          kind = rx_mine ? X_RESP_DATA : X_PASS;
+          want = ring_in_data;
+          req = rx_mine_type;
+        end
+        rx_data_next = !rx_data_next;
+      end
+
+      // Check the word leaving now against the one that arrived two cycles ago
+      case (hist_kind[1])
+        X_NONE: begin
+          if (ring_out_valid) fail($sformatf("ring_out word %h with nothing sent two cycles before",
+                                             ring_out_data));
+        end
+        X_ANY: begin
+        end
+        X_PASS: begin
+          if (!ring_out_valid) fail("ring word lost or late");
+          else if (ring_out_data != hist_word[1]) begin
+            fail($sformatf("ring word passed as %h, expected %h", ring_out_data, hist_word[1]));
+          end
+          ring_words_checked++;
+        end
+        X_RESP_HEADER: begin
+          if (!ring_out_valid) fail("ring response header lost or late");
+          else if (ring_out_data[31:30] < RT_RESP || ring_out_data[29:0] != hist_word[1][29:0]) begin
+            fail($sformatf("ring response header %h for request %h", ring_out_data, hist_word[1]));
+          end
+          out_resp_type = ring_out_data[31:30];
+          ring_words_checked++;
+        end
+        X_RESP_DATA: begin
+          if (!ring_out_valid) begin
+            fail("ring response data lost or late");
+            deliver(3'd4, '0);
+          end else begin
+            if (out_resp_type == RT_ERROR && ring_out_data != 0) begin
+              fail($sformatf("error response with data %h", ring_out_data));
+            end
+            if (out_resp_type == RT_RESP && hist_req[1] == RT_WRITE && ring_out_data != hist_word[1]) begin
+              fail($sformatf("write response data %h, written %h", ring_out_data, hist_word[1]));
+            end
+            deliver({1'b0, out_resp_type}, ring_out_data);
+          end
+          ring_words_checked++;
+        end
+        default: ;
+      endcase
+
+      // Shift the history
+      hist_kind[1] = hist_kind[0];
+      hist_word[1] = hist_word[0];
+      hist_req[1] = hist_req[0];
+      hist_kind[0] = kind;
+      hist_word[0] = want;
+      hist_req[0] = req;
+    end
+  end
+
+  // Queue one frame; a request with hop count zero gets a number
+  task automatic ring_frame(logic [31:0] header, logic [31:0] data, int gap, output int id);
+    id = -1;
+    if (header[31:30] <= RT_WRITE && header[29:26] == 4'd0) begin
+      id = req_sent;
+      resp_checked[id % RESP_SLOTS] = 1'b0;
+      req_sent++;
+    end
+    ring_tx.push_back({1'b1, header});
+    repeat (gap) ring_tx.push_back(33'd0);
+    ring_tx.push_back({1'b1, data});
+  endtask
+
+  function automatic logic [31:0] request_header(logic [1:0] kind, logic [11:0] addr);
+    return {kind, 4'd0, 14'(rnd()), addr};
+  endfunction
+
+  // Wait for the response to request id
+  task automatic ring_wait(int id, output logic [2:0] rtype, output logic [31:0] rdata);
+    automatic int waited = 0;
+    while (resp_done <= id && waited < 200) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (resp_done <= id) begin
+      fail($sformatf("no ring response to request %0d", id));
+      rtype = 3'd4;
+      rdata = '0;
+    end else begin
+      rtype = resp_type[id % RESP_SLOTS];
+      rdata = resp_data[id % RESP_SLOTS];
+    end
+  endtask
+
+  task automatic reg_access(logic [1:0] kind, logic [11:0] addr, logic [31:0] wdata,
+                            output logic [2:0] rtype, output logic [31:0] rdata);
+    int id;
+    ring_frame(request_header(kind, addr), wdata, 0, id);
+    ring_wait(id, rtype, rdata);
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [2:0] rtype, output logic [31:0] rdata);
+    reg_access(RT_READ, addr, rnd(), rtype, rdata);
+  endtask
+
+  // Queue a checked request without waiting for it
+  task automatic post(logic [1:0] kind, logic [11:0] addr, logic [31:0] wdata, logic [1:0] want_type,
+                      logic [31:0] want_data, bit check_data, string what);
+    int id;
+    ring_frame(request_header(kind, addr), wdata, 0, id);
+    resp_checked[id % RESP_SLOTS] = 1'b1;
+    resp_want_type[id % RESP_SLOTS] = want_type;
+    resp_want_data[id % RESP_SLOTS] = want_data;
+    resp_want_data_on[id % RESP_SLOTS] = check_data;
+    resp_what[id % RESP_SLOTS] = what;
+  endtask
+
+  // Issue one request and check its response
+  task automatic expect_access(logic [1:0] kind, logic [11:0] addr, logic [31:0] wdata,
+                               logic [1:0] want_type, logic [31:0] want_data, bit check_data,
+                               string what);
+    logic [2:0] rtype;
+    logic [31:0] rdata;
+    reg_access(kind, addr, wdata, rtype, rdata);
+    if (rtype != {1'b0, want_type}) begin
+      fail($sformatf("%s: response type %0d, expected %0d", what, rtype, want_type));
+    end else if (check_data && rdata != want_data) begin
+      fail($sformatf("%s: data %h, expected %h", what, rdata, want_data));
+    end
+  endtask
+
+  task automatic ring_drain();
+    automatic int waited = 0;
+    while ((ring_tx.size() > 0 || resp_done < req_sent) && waited < 40000) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (resp_done < req_sent) fail("ring responses still missing");
+    repeat (3) @(posedge ring_clk);
+  endtask
+
+  // Read STATUS until its copy is valid and shows what is asked
+  task automatic wait_status(bit want_idle, bit want_enabled, int limit_ns, string what);
+    logic [2:0] rtype;
+    logic [31:0] rdata;
+    realtime start = $realtime;
+    forever begin
+      reg_read(A_STATUS, rtype, rdata);
+      if (rtype == 3'd2 && rdata[0] == want_idle && rdata[1] == want_enabled) break;
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("%s: STATUS still type %0d value %h after %0d ns", what, rtype, rdata,
+                       limit_ns));
+        break;
+      end
+      #(30.0);
+    end
+  endtask
+
+  task automatic read_counters(output logic [31:0] value[6]);
+    logic [2:0] rtype;
+    logic [31:0] rdata;
+    for (int i = 0; i < 6; i++) begin
+      automatic int tries = 0;
+      do begin
+        reg_read(A_DOCS_OUT + 12'(4 * i), rtype, rdata);
+        tries++;
+        if (rtype != 3'd2) #(40.0);
+      end while (rtype != 3'd2 && tries < 20);
+      if (rtype != 3'd2) fail($sformatf("counter %0d not readable (type %0d)", i, rtype));
+      value[i] = rdata;
+    end
+  endtask
+
+  // Resets
+
+  task automatic pulse_resets(bit core, bit ring, real length_ns);
+    if (core) core_rst_n = 1'b0;
+    if (ring) ring_rst_n = 1'b0;
+    #(length_ns);
+    if (core) core_rst_n = 1'b1;
+    if (ring) ring_rst_n = 1'b1;
+  endtask
+
+  // Vector sets
+
+  logic [295:0] vec_in[VEC_BEATS];
+  logic [295:0] vec_out[VEC_BEATS];
+  logic [31:0] vec_cnt[6];
+  int set_in_beats;
+  int set_out_beats;
+  int set_docs_in;
+  int set_docs_out;
+
+  // Bound terms of each input document
+  int doc_beats[$];
+  int doc_tokens[$];
+  int doc_numbers[$];
+  int doc_scopes[$];
+  int doc_escapes[$];
+  int out_words[$];
+
+  function automatic bit file_exists(string path);
+    int fd = $fopen(path, "r");
+    if (fd == 0) return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  function automatic int leading_ones(logic [31:0] keep);
+    int n = 0;
+    while (n < 32 && keep[n]) n++;
+    return n;
+  endfunction
+
+  // Count the bound terms of one document's JSON bytes
+  byte unsigned doc_bytes[$];
+
+  function automatic void scan_document();
+    int state = 0;
+    int tokens = 0;
+    int numbers = 0;
+    int opens = 0;
+    int escapes = 0;
+    bit string_escaped = 1'b0;
+    bit number_frac = 1'b0;
+    bit number_lead = 1'b1;
+    int number_digits = 0;
+    int i = 0;
+    while (i <= doc_bytes.size()) begin
+      automatic byte unsigned c = (i < doc_bytes.size()) ? doc_bytes[i] : 8'h20;
+      automatic bit consume = 1'b1;
+      case (state)
+        0: begin
+          if (c == "{" || c == "[") begin
+            tokens++;
+            opens++;
+          end else if (c == "}" || c == "]") begin
+            tokens++;
+          end else if (c == 8'h22) begin
+            tokens++;
+            state = 1;
+            string_escaped = 1'b0;
+          end else if (c == "-" || (c >= "0" && c <= "9")) begin
+            tokens++;
+            state = 3;
+            number_frac = 1'b0;
+            number_lead = 1'b1;
+            number_digits = 0;
+            consume = (c == "-");
+          end else if (c >= "a" && c <= "z") begin
+            tokens++;
+            state = 4;
+          end
+        end
+        1: begin
+          if (c == 8'h5C) begin
+            state = 2;
+            escapes++;
+            if (!string_escaped) escapes++;
+            string_escaped = 1'b1;
+          end else if (c == 8'h22) begin
+            state = 0;
+          end
+        end
+        2: state = 1;
+        3: begin
+          if (c >= "0" && c <= "9") begin
+            if (!(number_lead && c == "0")) begin
+              number_lead = 1'b0;
+              number_digits++;
+            end
+          end else if (c == "." || c == "e" || c == "E") begin
+            number_frac = 1'b1;
+          end else if (!(c == "+" || c == "-")) begin
+            if (number_frac || number_digits >= 19) numbers++;
+            state = 0;
+            consume = 1'b0;
+          end
+        end
+        default: begin
+          if (!(c >= "a" && c <= "z")) begin
+            state = 0;
+            consume = 1'b0;
+          end
+        end
+      endcase
+      if (consume || i == doc_bytes.size()) i++;
+    end
+    doc_tokens.push_back(tokens);
+    doc_numbers.push_back(numbers);
+    doc_scopes.push_back(opens > 0 ? opens - 1 : 0);
+    doc_escapes.push_back(escapes);
+  endfunction
+
+  // Read one set's vectors and work out its documents
+  task automatic load_set(string name);
+    string path_in = {"tests/cases/", name, ".in.hex"};
+    string path_out = {"tests/cases/", name, ".out.hex"};
+    string path_cnt = {"tests/cases/", name, ".cnt.hex"};
+    int beats_in_doc = 0;
+
+    set_in_beats = -1;
+    set_out_beats = -1;
+    set_docs_in = 0;
+    set_docs_out = 0;
+    doc_beats.delete();
+    doc_tokens.delete();
+    doc_numbers.delete();
+    doc_scopes.delete();
+    doc_escapes.delete();
+    out_words.delete();
+    if (!file_exists(path_in) || !file_exists(path_out) || !file_exists(path_cnt)) begin
+      fail($sformatf("vector set %s is missing", name));
+      return;
+    end
+    for (int i = 0; i < VEC_BEATS; i++) begin
+      vec_in[i] = '0;
+      vec_out[i] = '0;
+    end
+    for (int i = 0; i < 6; i++) vec_cnt[i] = '1;
+    $readmemh(path_in, vec_in);
+    $readmemh(path_out, vec_out);
+    $readmemh(path_cnt, vec_cnt);
+
+    // Find the end markers
+    for (int i = 0; i < VEC_BEATS; i++) begin
+      if (vec_in[i][295]) begin
+        set_in_beats = i;
+        break;
+      end
+    end
+    for (int i = 0; i < VEC_BEATS; i++) begin
+      if (vec_out[i][295]) begin
+        set_out_beats = i;
+        break;
+      end
+    end
+    if (set_in_beats < 0 || set_out_beats < 0) begin
+      fail($sformatf("vector set %s has no end marker (or more than %0d beats)", name, VEC_BEATS));
+      set_in_beats = 0;
+      set_out_beats = 0;
+      return;
+    end
+
+    // Split the input into documents
+    doc_bytes.delete();
+    for (int i = 0; i < set_in_beats; i++) begin
+      automatic logic [31:0] keep = vec_in[i][287:256];
+      automatic int used = 32;
+      if (vec_in[i][288]) begin
+        used = leading_ones(keep);
+        if (keep != ((33'd1 << used) - 1)) used = 32;
+      end
+      for (int b = 0; b < used; b++) doc_bytes.push_back(vec_in[i][8*b +: 8]);
+      beats_in_doc++;
+      if (vec_in[i][288]) begin
+        doc_beats.push_back(beats_in_doc);
+        scan_document();
+        doc_bytes.delete();
+        beats_in_doc = 0;
+        set_docs_in++;
+      end
+    end
+    if (beats_in_doc != 0) fail($sformatf("vector set %s ends inside a packet", name));
+
+    // Count the output words of each released document
+    beats_in_doc = 0;
+    for (int i = 0; i < set_out_beats; i++) begin
+      beats_in_doc++;
+      if (vec_out[i][288]) begin
+        out_words.push_back(beats_in_doc);
+        beats_in_doc = 0;
+        set_docs_out++;
+      end
+    end
+    if (beats_in_doc != 0) fail($sformatf("vector set %s output ends inside a document", name));
+    note($sformatf("set %s: %0d documents in %0d beats, %0d out in %0d beats", name, set_docs_in,
+                   set_in_beats, set_docs_out, set_out_beats));
+  endtask
+
+  // Queue the loaded set on both sides
+  task automatic queue_set();
+    for (int i = 0; i < set_in_beats; i++) begin
+      src_q.push_back(vec_in[i][288:0]);
+    end
+    for (int i = 0; i < set_out_beats; i++) begin
+      exp_q.push_back(vec_out[i][289:0]);
+    end
+  endtask
+
+  // Wait until every queued beat went in and every expected one came out
+  task automatic wait_stream(longint limit_cycles, string what);
+    longint start = core_cycle;
+    longint last_progress = core_cycle;
+    longint last_count = -1;
+    while ((src_q.size() > 0 || exp_q.size() > 0) && core_cycle - start < limit_cycles) begin
+      @(posedge core_clk);
+      if (sink_beats + src_beats_taken != last_count) begin
+        last_count = sink_beats + src_beats_taken;
+        last_progress = core_cycle;
+      end
+      if (core_cycle - last_progress > 20000) break;
+    end
+    if (src_q.size() > 0 || exp_q.size() > 0) begin
+      fail($sformatf("%s: stream stuck with %0d input beats unsent and %0d output beats missing",
+                     what, src_q.size(), exp_q.size()));
+      src_flush();
+      exp_q.delete();
+    end
+  endtask
+
+  // Wait for the engine to go idle and take the counters
+  task automatic settle_counters(output logic [31:0] value[6]);
+    #(300.0);
+    wait_status(1'b1, 1'b1, 20000, "idle after stream");
+    read_counters(value);
+  endtask
+
+  task automatic check_counter_delta(logic [31:0] count_start[6], logic [31:0] count_end[6], logic [31:0] want[6],
+                                     string what);
+    string names[6] = '{"DOCS_OUT", "DOCS_FLAGGED", "DROP_SYNTAX", "DROP_BSON", "DROP_DEPTH", "DROP_SIZE"};
+    for (int i = 0; i < 6; i++) begin
+      if (count_end[i] - count_start[i] != want[i]) begin
+        fail($sformatf("%s: %s went up by %0d, expected %0d", what, names[i], count_end[i] - count_start[i],
+                       want[i]));
+      end
+    end
+    note($sformatf("%s: counters %0d %0d %0d %0d %0d %0d", what, count_end[0] - count_start[0],
+                   count_end[1] - count_start[1], count_end[2] - count_start[2], count_end[3] - count_start[3],
+                   count_end[4] - count_start[4], count_end[5] - count_start[5]));
+  endtask
+
+  // Play the loaded set once and check the output and counters
+  task automatic play_set(string what, int gap_pct, int ready_pct, int repeats);
+    logic [31:0] count_start[6];
+    logic [31:0] count_end[6];
+    logic [31:0] want[6];
+    read_counters(count_start);
+    src_gap_pct = gap_pct;
+    sink_ready_pct = ready_pct;
+    src_first_cycle.delete();
+    sink_first_cycle.delete();
+    note($sformatf("%s: input gaps %0d%%, output ready %0d%%", what, gap_pct, ready_pct));
+    for (int r = 0; r < repeats; r++) queue_set();
+    wait_stream(longint'(set_in_beats) * repeats * 400 + 200000, what);
+    src_gap_pct = 0;
+    sink_ready_pct = 100;
+    settle_counters(count_end);
+    for (int i = 0; i < 6; i++) want[i] = vec_cnt[i] * repeats;
+    check_counter_delta(count_start, count_end, want, what);
+    expect_access(RT_READ, A_STATUS, 0, RT_RESP, 32'h3, 1'b1, "STATUS after the set, SOFT_INT64 clear");
+  endtask
+
+  // Documents built by the bench, with their BSON
+
+  byte unsigned gen_json[$];
+  byte unsigned gen_bson[$];
+
+  function automatic void put_text(string text);
+    for (int i = 0; i < text.len(); i++) gen_json.push_back(text[i]);
+  endfunction
+
+  function automatic void put_spaces(int count);
+    for (int i = 0; i < count; i++) gen_json.push_back((i % 3 == 2) ? 8'h0A : 8'h20);
+  endfunction
+
+  function automatic void bson_int32(ref byte unsigned bytes[$], input int value);
+    for (int i = 0; i < 4; i++) bytes.push_back(8'(value >> (8 * i)));
+  endfunction
+
+  function automatic void bson_cstring(ref byte unsigned bytes[$], input string text);
+    for (int i = 0; i < text.len(); i++) bytes.push_back(text[i]);
+    bytes.push_back(8'h00);
+  endfunction
+
+  function automatic string letters(int count);
+    string text = "";
+    for (int i = 0; i < count; i++) text = {text, string'(8'(8'h61 + rnd_range(25)))};
+    return text;
+  endfunction
+
+  // Build an object of strings, int32 values, literals and small arrays
+  function automatic void gen_object(int members, int pad_max);
+    byte unsigned body[$];
+    gen_json.delete();
+    gen_bson.delete();
+    put_spaces(rnd_range(2));
+    put_text("{");
+    for (int m = 0; m < members; m++) begin
+      automatic string name = $sformatf("%s%0d", letters(1 + rnd_range(6)), m);
+      automatic int kind = rnd_range(9);
+      if (m > 0) put_text(",");
+      put_spaces(rnd_range(pad_max));
+      put_text({"\"", name, "\""});
+      put_spaces(rnd_range(1));
+      put_text(":");
+      put_spaces(rnd_range(1));
+      if (kind <= 4) begin
+        automatic string value = letters(rnd_range(kind == 4 ? 80 : 20));
+        put_text({"\"", value, "\""});
+        body.push_back(8'h02);
+        bson_cstring(body, name);
+        bson_int32(body, value.len() + 1);
+        bson_cstring(body, value);
+      end else if (kind <= 6) begin
+        automatic int value = (kind == 5) ? int'(rnd()) : int'(rnd_range(1000)) - 500;
+        put_text($sformatf("%0d", value));
+        body.push_back(8'h10);
+        bson_cstring(body, name);
+        bson_int32(body, value);
+      end else if (kind == 7) begin
+        automatic int which = rnd_range(2);
+        put_text(which == 0 ? "true" : which == 1 ? "false" : "null");
+        body.push_back(which == 2 ? 8'h0A : 8'h08);
+        bson_cstring(body, name);
+        if (which < 2) body.push_back(which == 0 ? 8'h01 : 8'h00);
+      end else begin
+        automatic int count = rnd_range(9);
+        body.push_back(8'h04);
+        bson_cstring(body, name);
+        bson_int32(body, 5 + 7 * count);
+        put_text("[");
+        for (int e = 0; e < count; e++) begin
+          automatic int value = int'(rnd_range(200000)) - 100000;
+          if (e > 0) put_text(",");
+          put_spaces(rnd_range(1));
+          put_text($sformatf("%0d", value));
+          body.push_back(8'h10);
+          bson_cstring(body, $sformatf("%0d", e));
+          bson_int32(body, value);
+        end
+        put_text("]");
+        body.push_back(8'h00);
+      end
+    end
+    put_spaces(rnd_range(pad_max));
+    put_text("}");
+    put_spaces(rnd_range(3));
+    bson_int32(gen_bson, body.size() + 5);
+    foreach (body[i]) gen_bson.push_back(body[i]);
+    gen_bson.push_back(8'h00);
+  endfunction
+
+  // Nested arrays, the top level being level 1
+  function automatic void gen_nested(int levels);
+    byte unsigned inner[$];
+    gen_json.delete();
+    gen_bson.delete();
+    for (int i = 0; i < levels; i++) gen_json.push_back("[");
+    for (int i = 0; i < levels; i++) gen_json.push_back("]");
+    bson_int32(gen_bson, 5);
+    gen_bson.push_back(8'h00);
+    for (int level = levels - 1; level >= 1; level--) begin
+      inner = gen_bson;
+      gen_bson.delete();
+      bson_int32(gen_bson, inner.size() + 8);
+      gen_bson.push_back(8'h04);
+      gen_bson.push_back("0");
+      gen_bson.push_back(8'h00);
+      foreach (inner[i]) gen_bson.push_back(inner[i]);
+      gen_bson.push_back(8'h00);
+    end
+  endfunction
+
+  // Split JSON bytes into input beats
+  function automatic void queue_json();
+    for (int base = 0; base < gen_json.size() || base == 0; base += 32) begin
+      automatic in_beat_t beat = '0;
+      for (int i = 0; i < 32; i++) begin
+        if (base + i < gen_json.size()) begin
+          beat.data[8*i +: 8] = gen_json[base + i];
+          beat.keep[i] = 1'b1;
+        end
+      end
+      beat.last = base + 32 >= gen_json.size();
+      src_q.push_back(beat);
+    end
+  endfunction
+
+  // Split BSON bytes into expected output beats
+  function automatic void expect_bson(bit user);
+    for (int base = 0; base < gen_bson.size(); base += 32) begin
+      automatic out_beat_t beat = '0;
+      for (int i = 0; i < 32; i++) begin
+        if (base + i < gen_bson.size()) begin
+          beat.data[8*i +: 8] = gen_bson[base + i];
+          beat.keep[i] = 1'b1;
+        end
+      end
+      beat.last = base + 32 >= gen_bson.size();
+      beat.user = user;
+      exp_q.push_back(beat);
+    end
+  endfunction
+
+  // One valid generated document, queued with its output
+  function automatic void queue_object(int members, int pad_max);
+    gen_object(members, pad_max);
+    queue_json();
+    expect_bson(1'b0);
+  endfunction
+
+  // A one-beat document from text, with its expected BSON if any
+  function automatic void queue_text(string text);
+    gen_json.delete();
+    put_text(text);
+    queue_json();
+  endfunction
+
+  function automatic int queued_beats();
+    return src_q.size();
+  endfunction
+
+  // Power-of-ten table
+
+  logic [127:0] pow10_table[768];
+
+  task automatic load_table(int first, int count, string what);
+    int last_id;
+    if (!file_exists("model/pow10_table.hex")) begin
+      fail("model/pow10_table.hex is missing");
+      return;
+    end
+    $readmemh("model/pow10_table.hex", pow10_table);
+    note($sformatf("%s: loading table entries %0d to %0d", what, first, first + count - 1));
+    post(RT_WRITE, A_TABLE_INDEX, 32'(first), RT_RESP, 32'(first), 1'b1, "TABLE_INDEX write");
+    for (int e = first; e < first + count; e++) begin
+      for (int w = 0; w < 4; w++) begin
+        post(RT_WRITE, A_TABLE_DATA0 + 12'(4 * w), pow10_table[e][32*w +: 32], RT_RESP,
+             pow10_table[e][32*w +: 32], 1'b1, $sformatf("table entry %0d word %0d", e, w));
+      end
+    end
+    ring_drain();
+    expect_access(RT_READ, A_TABLE_INDEX, 0, RT_RESP, 32'(first + count), 1'b1, "TABLE_INDEX after load");
+  endtask
+
+  // Bring the engine up: resets, table, enable
+  task automatic start_engine(bit full_table, bit enable = 1'b1);
+    note($sformatf("test %s, seed %0d, core period %0.4f ns, ring period %0.1f ns", test_name, seed,
+                   core_period, ring_period));
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(20.0);
+    checks_on = 1'b1;
+    #(80.0);
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    repeat (4) @(posedge ring_clk);
+    expect_access(RT_READ, A_ID, 0, RT_RESP, ID_VALUE, 1'b1, "ID after reset");
+    wait_status(1'b1, 1'b0, 5000, "idle after reset");
+    if (full_table) load_table(0, 768, "start");
+    if (enable) begin
+      expect_access(RT_WRITE, A_CONTROL, 1, RT_RESP, 1, 1'b1, "set ENABLE");
+      wait_status(1'b1, 1'b1, 5000, "enabled");
+    end
+  endtask
+
+  // Throughput
+
+  function automatic int doc_bound(int doc, int words);
+    int bound = doc_beats[doc];
+    if ((doc_tokens[doc] + 1) / 2 > bound) bound = (doc_tokens[doc] + 1) / 2;
+    if (doc_numbers[doc] > bound) bound = doc_numbers[doc];
+    if (words > bound) bound = words;
+    if (2 * doc_scopes[doc] > bound) bound = 2 * doc_scopes[doc];
+    if (doc_escapes[doc] > bound) bound = doc_escapes[doc];
+    return bound + 8;
+  endfunction
+
+  task automatic check_bounds(string what);
+    int worst = 0;
+    int worst_doc = -1;
+    int over = 0;
+    if (sink_first_cycle.size() != set_docs_out) begin
+      fail($sformatf("%s: %0d documents timed, %0d expected", what, sink_first_cycle.size(),
+                     set_docs_out));
+      return;
+    end
+    if (set_docs_out != set_docs_in) begin
+      // Drops hide which document each output belongs to: bound the whole stream
+      longint total = 0;
+      longint span;
+      for (int d = 0; d < set_docs_in; d++) total += doc_bound(d, 0);
+      foreach (out_words[k]) total += out_words[k];
+      span = sink_first_cycle[set_docs_out - 1] - sink_first_cycle[0];
+      note($sformatf("%s: %0d cycles from first to last document, bound %0d", what, span, total));
+      if (span > total) fail($sformatf("%s: stream took %0d cycles, bound %0d", what, span, total));
+      return;
+    end
+    note($sformatf("%s: document 0 has %0d beats, %0d tokens, %0d numbers, %0d words, %0d scopes",
+                   what, doc_beats[0], doc_tokens[0], doc_numbers[0], out_words[0], doc_scopes[0]));
+    for (int d = 0; d + 1 < set_docs_out; d++) begin
+      automatic longint span = sink_first_cycle[d + 1] - sink_first_cycle[d];
+      automatic int bound = doc_bound(d, out_words[d]);
+      automatic int next = doc_bound(d + 1, out_words[d + 1]);
+      if (next > bound) bound = next;
+      if (span > bound) begin
+        over++;
+        if (over <= 5) begin
+          fail($sformatf("%s: document %0d took %0d cycles, bound %0d (beats %0d tokens %0d numbers %0d words %0d scopes %0d escapes %0d)",
+                         what, d, span, bound, doc_beats[d], doc_tokens[d], doc_numbers[d],
+                         out_words[d], doc_scopes[d], doc_escapes[d]));
+        end
+      end
+      if (span * 100 / bound > worst) begin
+        worst = int'(span * 100 / bound);
+        worst_doc = d;
+      end
+    end
+    note($sformatf("%s: worst document %0d at %0d%% of its bound, %0d over", what, worst_doc, worst, over));
+  endtask
+
+  // Runs
+
+  task automatic run_vectors(string name, int gap_pct, int ready_pct);
+    start_engine(1'b1);
+    load_set(name);
+    if (set_in_beats <= 0) return;
+    play_set(name, gap_pct, ready_pct, 1);
+  endtask
+
+  task automatic run_workload();
+    longint span;
+    real cycles;
+    start_engine(1'b1);
+    load_set("bench");
+    if (set_in_beats <= 0) return;
+    play_set("bench", 0, 100, 1);
+    if (sink_first_cycle.size() < 2) begin
+      fail("workload: fewer than two documents came out");
+      return;
+    end
+    span = sink_first_cycle[sink_first_cycle.size() - 1] - sink_first_cycle[0];
+    cycles = real'(span) / real'(sink_first_cycle.size() - 1);
+    note($sformatf("workload: %0d documents, %0d cycles from the first to the last, %0.2f a document",
+                   sink_first_cycle.size(), span, cycles));
+    $display("FIGURE doc_cycles %0d", int'(cycles + 0.5));
+    if (cycles > 136.0) fail($sformatf("workload: %0.2f cycles a document, limit 136", cycles));
+    check_bounds("workload");
+  endtask
+
+  task automatic run_mixed();
+    start_engine(1'b1);
+    load_set("mixed");
+    if (set_in_beats <= 0) return;
+    play_set("mixed with gaps", 30, 60, 1);
+    play_set("mixed at full rate", 0, 100, 1);
+    check_bounds("mixed");
+  endtask
+
+  // Fill the engine with m_axis held off, then let it drain
+  task automatic run_stall();
+    logic [31:0] count_start[6];
+    logic [31:0] count_end[6];
+    logic [31:0] want[6];
+    int docs = 0;
+    int longest_block = 0;
+    longint start;
+    start_engine(1'b0);
+    read_counters(count_start);
+    sink_hold = 1'b1;
+    src_gap_pct = 0;
+    start = core_cycle;
+    while (src_blocked < 400 && docs < 3000 && core_cycle - start < 400000) begin
+      if (src_q.size() < 40) begin
+        queue_object(4 + rnd_range(40), 8);
+        docs++;
+      end
+      @(posedge core_clk);
+    end
+    note($sformatf("stall: s_axis_tready held low %0d cycles after %0d documents, %0d beats taken",
+                   src_blocked, docs, src_beats_taken));
+    if (src_blocked < 400) fail("stall: the engine never filled up");
+    if (m_axis_tvalid !== 1'b1) fail("stall: no output waiting while the engine is full");
+    sink_hold = 1'b0;
+    sink_ready_pct = 70;
+    // Keep feeding while the input store drains
+    repeat (20) begin
+      queue_object(2 + rnd_range(20), 4);
+      docs++;
+    end
+    wait_stream(4000000, "stall");
+    sink_ready_pct = 100;
+    settle_counters(count_end);
+    want = '{docs, 0, 0, 0, 0, 0};
+    check_counter_delta(count_start, count_end, want, "stall");
+  endtask
+
+  // Helpers of the reset and ring runs
+
+  task automatic set_enable(bit on);
+    expect_access(RT_WRITE, A_CONTROL, 32'(on), RT_RESP, 32'(on), 1'b1,
+                  on ? "set ENABLE" : "clear ENABLE");
+  endtask
+
+  // Offer a document while ENABLE is clear and see that none of it goes in
+  task automatic check_not_taken(real length_ns, string what);
+    longint taken = src_beats_taken;
+    if (src_q.size() == 0) queue_object(3 + rnd_range(8), 4);
+    #(length_ns);
+    if (src_beats_taken != taken) begin
+      fail($sformatf("%s: %0d beats accepted while disabled", what, src_beats_taken - taken));
+    end
+    if (s_axis_tready) fail($sformatf("%s: s_axis_tready high while disabled", what));
+  endtask
+
+  task automatic wait_docs(longint count, longint limit_cycles, string what);
+    longint start = core_cycle;
+    while (sink_docs < count && core_cycle - start < limit_cycles) @(posedge core_clk);
+    if (sink_docs < count) fail($sformatf("%s: only %0d of %0d documents out", what, sink_docs, count));
+  endtask
+
+  // Frames for other nodes and responses passing through
+  task automatic ring_pass_words(int frames);
+    int id;
+    for (int i = 0; i < frames; i++) begin
+      automatic logic [1:0] kind = 2'(rnd_range(3));
+      automatic logic [3:0] hop = (kind <= RT_WRITE) ? 4'(1 + rnd_range(14)) : 4'(rnd());
+      ring_frame({kind, hop, 26'(rnd())}, rnd(), rnd_range(2), id);
+      repeat (rnd_range(2)) ring_tx.push_back(33'd0);
+    end
+  endtask
+
+  // Every core register refuses while the core is in reset
+  task automatic core_register_errors(string what);
+    post(RT_READ, A_CONTROL, 0, RT_ERROR, 0, 1'b1, {"CONTROL read ", what});
+    post(RT_WRITE, A_CONTROL, 1, RT_ERROR, 0, 1'b1, {"CONTROL write ", what});
+    post(RT_READ, A_STATUS, 0, RT_ERROR, 0, 1'b1, {"STATUS read ", what});
+    for (int i = 0; i < 6; i++) begin
+      post(RT_READ, A_DOCS_OUT + 12'(4 * i), 0, RT_ERROR, 0, 1'b1, {"counter read ", what});
+    end
+    for (int i = 0; i < 4; i++) begin
+      post(RT_WRITE, A_TABLE_DATA0 + 12'(4 * i), rnd(), RT_ERROR, 0, 1'b1, {"table write ", what});
+    end
+    ring_drain();
+  endtask
+
+  // End the given resets and send a request in the next ring cycle
+  task automatic release_with_access(bit core, bit ring, logic [1:0] kind, logic [11:0] addr,
+                                     logic [31:0] wdata, output int id);
+    if (core) core_rst_n = 1'b1;
+    if (ring) ring_rst_n = 1'b1;
+    // Wait for the reset to end inside the engine: three ring cycles of
+    // synchronizer after ring_rst_n, four before core registers answer
+    repeat (core ? 4 : 3) @(posedge ring_clk);
+    #(0.1);
+    ring_frame(request_header(kind, addr), wdata, 0, id);
+  endtask
+
+  task automatic check_response(int id, logic [1:0] want_type, logic [31:0] want_data, bit check_data,
+                                string what);
+    logic [2:0] rtype;
+    logic [31:0] rdata;
+    ring_wait(id, rtype, rdata);
+    if (rtype != {1'b0, want_type}) begin
+      fail($sformatf("%s: response type %0d, expected %0d", what, rtype, want_type));
+    end else if (check_data && rdata != want_data) begin
+      fail($sformatf("%s: data %h, expected %h", what, rdata, want_data));
+    end
+  endtask
+
+  // A short valid document given as JSON text and BSON hex
+  function automatic void queue_known(string json, string bson_hex);
+    gen_json.delete();
+    gen_bson.delete();
+    put_text(json);
+    for (int i = 0; i + 1 < bson_hex.len(); i += 2) begin
+      gen_bson.push_back(8'(bson_hex.substr(i, i + 1).atohex()));
+    end
+    queue_json();
+    expect_bson(1'b0);
+  endfunction
+
+  // Resets run
+
+  task automatic run_resets();
+    logic [31:0] count_start[6];
+    logic [31:0] count_end[6];
+    logic [31:0] want[6];
+    longint docs_in_start;
+    longint docs_out_start;
+    longint firsts;
+    int id;
+    string modes[3] = '{"core", "ring", "both"};
+
+    start_engine(1'b0, 1'b0);
+    set_enable(1'b1);
+
+    // Core reset in mid-traffic
+    note("resets: core reset in mid-traffic");
+    src_gap_pct = 10;
+    sink_ready_pct = 80;
+    for (int i = 0; i < 40; i++) queue_object(2 + rnd_range(14), 4);
+    wait_docs(sink_docs + 6, 200000, "before core reset");
+    core_rst_n = 1'b0;
+    sink_ignore = 1'b1;
+    src_flush();
+    exp_q.delete();
+    #(20.0);
+    ring_pass_words(12);
+    expect_access(RT_READ, A_ID, 0, RT_RESP, ID_VALUE, 1'b1, "ID during core reset");
+    expect_access(RT_WRITE, A_TABLE_INDEX, 5, RT_RESP, 5, 1'b1, "TABLE_INDEX write during core reset");
+    expect_access(RT_READ, A_TABLE_INDEX, 0, RT_RESP, 5, 1'b1, "TABLE_INDEX read during core reset");
+    core_register_errors("during core reset");
+    ring_drain();
+    sink_ignore = 1'b0;
+    @(posedge ring_clk);
+    #(0.1);
+    release_with_access(1'b1, 1'b0, RT_READ, A_CONTROL, 0, id);
+    check_response(id, RT_RESP, 0, 1'b1, "CONTROL in the first cycle after core reset");
+    expect_access(RT_READ, A_TABLE_INDEX, 0, RT_RESP, 5, 1'b1, "TABLE_INDEX kept over core reset");
+    wait_status(1'b1, 1'b0, 5000, "idle after core reset");
+    read_counters(count_end);
+    for (int i = 0; i < 6; i++) if (count_end[i] != 0) fail($sformatf("counter %0d is %0d after core reset", i, count_end[i]));
+
+    // Nothing goes in before ENABLE, and the table loads again
+    check_not_taken(400.0, "after core reset");
+    load_table(342, 24, "reload after core reset");
+    set_enable(1'b1);
+    wait_stream(200000, "first document after core reset");
+
+    // Ring reset in mid-traffic
+    note("resets: ring reset in mid-traffic");
+    settle_counters(count_start);
+    docs_out_start = sink_docs;
+    docs_in_start = src_docs_taken;
+    for (int i = 0; i < 30; i++) queue_object(2 + rnd_range(14), 4);
+    wait_docs(sink_docs + 5, 200000, "before ring reset");
+    ring_rst_n = 1'b0;
+    #(20.0);
+    repeat (3) ring_tx.push_back({1'b1, rnd()});
+    #(60.0);
+    @(posedge ring_clk);
+    #(0.1);
+    release_with_access(1'b0, 1'b1, RT_READ, A_CONTROL, 0, id);
+    check_response(id, RT_RESP, 0, 1'b1, "CONTROL in the first cycle after ring reset");
+    ring_drain();
+    #(300.0);
+    firsts = src_first_cycle.size();
+    #(500.0);
+    if (src_first_cycle.size() != firsts || src_mid) fail("input not stopped after ring reset");
+    wait_docs(docs_out_start + (src_docs_taken - docs_in_start), 200000, "accepted before ring reset");
+    note($sformatf("resets: %0d documents taken before the input stopped", src_docs_taken - docs_in_start));
+    if (src_q.size() == 0) fail("ring reset came too late to stop any document");
+    set_enable(1'b1);
+    wait_stream(400000, "after ring reset");
+    settle_counters(count_end);
+    want = '{30, 0, 0, 0, 0, 0};
+    check_counter_delta(count_start, count_end, want, "ring reset keeps the counters");
+
+    // Minimum-length resets released in phases of a CONTROL crossing
+    src_gap_pct = 0;
+    sink_ready_pct = 100;
+    for (int mode = 0; mode < 3; mode++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        automatic string what = $sformatf("%s reset, phase %0d", modes[mode], phase);
+        note(what);
+        set_enable(1'b0);
+        wait_status(1'b1, 1'b0, 5000, what);
+        ring_frame(request_header(RT_WRITE, A_CONTROL), 1, 0, id);
+        while (ring_tx.size() > 0) @(posedge ring_clk);
+        repeat (phase) @(posedge ring_clk);
+        #(0.1 + 0.37 * phase + 1.3 * mode);
+        if (mode != 1) core_rst_n = 1'b0;
+        if (mode != 0) ring_rst_n = 1'b0;
+        #(40.0);
+        release_with_access(mode != 1, mode != 0, RT_READ, A_CONTROL, 0, id);
+        check_response(id, RT_RESP, 0, 1'b1, {"CONTROL in the first cycle after ", what});
+        check_not_taken(300.0, what);
+        wait_status(1'b1, 1'b0, 5000, {"disabled after ", what});
+        set_enable(1'b1);
+        expect_access(RT_READ, A_CONTROL, 0, RT_RESP, 1, 1'b1, {"CONTROL after ", what});
+        wait_stream(200000, what);
+      end
+    end
+  endtask
+
+  // Ring run
+
+  task automatic run_ring();
+    logic [2:0] rtype;
+    logic [31:0] rdata;
+    logic [31:0] count_start[6];
+    logic [31:0] count_end[6];
+    logic [31:0] want[6];
+    int id;
+    realtime accepted_at;
+    bit accepted;
+    int refused;
+    int syntax;
+    int bson;
+    int good;
+    string bad_syntax[18] = '{"{\"a\":}", "{\"a\" 1}", "[1,]", "{\"a\":tru}", "x", "{\"a\":1}}", "[01]",
+                              "{\"a\":\"\\q\"}", "{\"a\":1", "\"str\"", "[1.]", "[-]", "{,}", "[1 2]",
+                              "{\"a\":1,}", "[nul]", "", "{\"a\":\"x\001\"}"};
+    string bad_bson[4] = '{"{\"a\\u0000b\":1}", "[\"\\ud800\"]", "{\"\\udc00x\":1}",
+                           "[\"\\ud800\\u0041\"]"};
+    string good_json[8] = '{"{}", "[]", "{\"a\":1}", "[true]", " {\"s\":\"\\u00e9\"} ",
+                            "{\"n\":null,\"f\":false}", "[-2147483648]", "{\"big\":4294967296}"};
+    string good_bson[8] = '{"0500000000", "0500000000", "0c0000001061000100000000", "090000000830000100",
+                            "0f00000002730003000000c3a90000", "0c0000000a6e000866000000",
+                            "0c0000001030000000008000", "120000001262696700000000000100000000"};
+
+    start_engine(1'b0, 1'b0);
+
+    // Pass-through, hop counts and fixed latency
+    note("ring: words for other nodes and responses pass through");
+    for (int i = 0; i < 80; i++) begin
+      if (rnd_range(3) == 0) begin
+        ring_frame(request_header(RT_READ, A_ID), rnd(), rnd_range(3), id);
+        resp_checked[id % RESP_SLOTS] = 1'b1;
+        resp_want_type[id % RESP_SLOTS] = RT_RESP;
+        resp_want_data[id % RESP_SLOTS] = ID_VALUE;
+        resp_want_data_on[id % RESP_SLOTS] = 1'b1;
+        resp_what[id % RESP_SLOTS] = "ID read between passing frames";
+      end else begin
+        ring_pass_words(1);
+      end
+    end
+    ring_drain();
+
+    // Read after write
+    note("ring: read after write");
+    for (int i = 0; i < 8; i++) begin
+      automatic logic [31:0] value = 32'(rnd_range(1));
+      automatic logic [31:0] index = 32'(rnd_range(1023));
+      post(RT_WRITE, A_CONTROL, value, RT_RESP, value, 1'b1, "CONTROL write");
+      post(RT_READ, A_CONTROL, 0, RT_RESP, value, 1'b1, "CONTROL read after write");
+      post(RT_WRITE, A_TABLE_INDEX, index, RT_RESP, index, 1'b1, "TABLE_INDEX write");
+      post(RT_READ, A_TABLE_INDEX, 0, RT_RESP, index, 1'b1, "TABLE_INDEX read after write");
+    end
+    post(RT_WRITE, A_CONTROL, 0, RT_RESP, 0, 1'b1, "CONTROL clear");
+    ring_drain();
+
+    // Error responses
+    note("ring: error responses");
+    for (int i = 0; i < 9; i++) begin
+      automatic logic [11:0] addr = (i == 0) ? 12'h038 : (i == 1) ? 12'h03C : (i == 2) ? 12'h040 :
+                                    (i == 3) ? 12'h0FC : (i == 4) ? 12'h100 : (i == 5) ? 12'h400 :
+                                    (i == 6) ? 12'hFFC : (i == 7) ? 12'h800 : 12'h204;
+      post(RT_READ, addr, 0, RT_ERROR, 0, 1'b1, $sformatf("read of unknown address %h", addr));
+      post(RT_WRITE, addr, rnd(), RT_ERROR, 0, 1'b1, $sformatf("write of unknown address %h", addr));
+    end
+    post(RT_WRITE, A_ID, rnd(), RT_ERROR, 0, 1'b1, "ID write");
+    post(RT_WRITE, A_STATUS, rnd(), RT_ERROR, 0, 1'b1, "STATUS write");
+    for (int i = 0; i < 6; i++) begin
+      post(RT_WRITE, A_DOCS_OUT + 12'(4 * i), rnd(), RT_ERROR, 0, 1'b1, "counter write");
+    end
+    ring_drain();
+    expect_access(RT_READ, A_ID, 0, RT_RESP, ID_VALUE, 1'b1, "ID after refused write");
+    wait_status(1'b1, 1'b0, 5000, "STATUS after refused write");
+
+    note("ring: core registers during core reset");
+    core_rst_n = 1'b0;
+    #(30.0);
+    ring_pass_words(6);
+    core_register_errors("during core reset");
+    expect_access(RT_READ, A_ID, 0, RT_RESP, ID_VALUE, 1'b1, "ID during core reset");
+    @(posedge ring_clk);
+    #(0.1);
+    release_with_access(1'b1, 1'b0, RT_WRITE, A_CONTROL, 0, id);
+    check_response(id, RT_RESP, 0, 1'b1, "CONTROL write in the first cycle after core reset");
+
+    note("ring: copies are invalid after a ring reset");
+    wait_status(1'b1, 1'b0, 5000, "before ring reset");
+    ring_rst_n = 1'b0;
+    #(15.0);
+    repeat (2) ring_tx.push_back({1'b1, rnd()});
+    #(25.0);
+    @(posedge ring_clk);
+    #(0.1);
+    release_with_access(1'b0, 1'b1, RT_READ, A_STATUS, 0, id);
+    check_response(id, RT_ERROR, 0, 1'b1, "STATUS copy in the first cycle after ring reset");
+    ring_drain();
+    wait_status(1'b1, 1'b0, 5000, "after ring reset");
+
+    // Table writes are refused while enabled
+    note("ring: table writes while enabled");
+    expect_access(RT_WRITE, A_TABLE_INDEX, 700, RT_RESP, 700, 1'b1, "TABLE_INDEX write");
+    set_enable(1'b1);
+    wait_status(1'b1, 1'b1, 5000, "enabled");
+    for (int i = 0; i < 4; i++) begin
+      post(RT_WRITE, A_TABLE_DATA0 + 12'(4 * i), rnd(), RT_ERROR, 0, 1'b1, "table write while enabled");
+    end
+    ring_drain();
+    expect_access(RT_READ, A_TABLE_INDEX, 0, RT_RESP, 700, 1'b1, "TABLE_INDEX after refused writes");
+
+    // A table write that finds the engine disabled and idle goes in
+    set_enable(1'b0);
+    wait_status(1'b1, 1'b0, 5000, "disabled");
+    expect_access(RT_WRITE, A_TABLE_DATA3, 32'h1234_5678, RT_RESP, 32'h1234_5678, 1'b1,
+                  "table write while disabled and idle");
+    expect_access(RT_READ, A_TABLE_INDEX, 0, RT_RESP, 701, 1'b1, "TABLE_INDEX after a table write");
+    expect_access(RT_WRITE, A_TABLE_INDEX, 700, RT_RESP, 700, 1'b1, "TABLE_INDEX write");
+
+    // Stale idle: ENABLE set and cleared while a long packet starts
+    note("ring: table writes after clearing ENABLE in a long packet");
+    #(300.0);
+    queue_object(70, 10);
+    note($sformatf("ring: long packet of %0d beats", src_q.size()));
+    src_gap_pct = 0;
+    ring_frame(request_header(RT_WRITE, A_CONTROL), 1, 0, id);
+    begin
+      automatic longint start = core_cycle;
+      while (src_beats_taken == 0 && core_cycle - start < 4000) @(posedge core_clk);
+      if (src_beats_taken == 0) fail("long packet never started");
+    end
+    src_gap_pct = 92;
+    post(RT_WRITE, A_CONTROL, 0, RT_RESP, 0, 1'b1, "CONTROL clear in a packet");
+    accepted = 1'b0;
+    refused = 0;
+    while (!accepted && refused < 2000) begin
+      reg_access(RT_WRITE, A_TABLE_DATA3, 32'hCAFE_0000 + refused, rtype, rdata);
+      if (rtype == 3'd2) begin
+        accepted = 1'b1;
+        accepted_at = $realtime;
+      end else begin
+        refused++;
+      end
+    end
+    note($sformatf("ring: %0d table writes refused before one went in", refused));
+    if (!accepted) fail("table writes refused for good after clearing ENABLE");
+    if (refused == 0) fail("table write accepted right after clearing ENABLE in a packet");
+    if (exp_q.size() != 0 || src_q.size() != 0) begin
+      fail("table write accepted while the packet was still in the engine");
+    end else if (accepted_at - sink_last_time < 2.0 * ring_period) begin
+      fail("table write accepted before an idle snapshot could follow the document");
+    end
+    expect_access(RT_READ, A_TABLE_INDEX, 0, RT_RESP, 701, 1'b1, "TABLE_INDEX after the stale case");
+    wait_stream(100000, "long packet");
+    src_gap_pct = 0;
+    check_not_taken(400.0, "after ENABLE cleared in a packet");
+    set_enable(1'b1);
+    wait_stream(100000, "document after enabling again");
+
+    // Drop bursts, one short document a beat
+    note("ring: counters after drop bursts");
+    settle_counters(count_start);
+    syntax = 0;
+    bson = 0;
+    good = 0;
+    src_hold_off = 1'b1;
+    for (int i = 0; i < 160; i++) begin
+      automatic int pick = rnd_range(9);
+      if (pick <= 5) begin
+        queue_text(bad_syntax[rnd_range(17)]);
+        syntax++;
+      end else if (pick == 6) begin
+        queue_text(bad_bson[rnd_range(3)]);
+        bson++;
+      end else if (pick == 7) begin
+        gen_json.delete();
+        put_text("{}");
+        queue_json();
+        src_q[src_q.size() - 1].keep = 32'h0000_0005;
+        syntax++;
+      end else begin
+        automatic int which = rnd_range(7);
+        queue_known(good_json[which], good_bson[which]);
+        good++;
+      end
+    end
+    gen_nested(64);
+    queue_json();
+    expect_bson(1'b0);
+    gen_nested(65);
+    queue_json();
+    gen_nested(70);
+    queue_json();
+    good++;
+    src_hold_off = 1'b0;
+    wait_stream(200000, "drop bursts");
+    settle_counters(count_end);
+    want = '{good, 0, syntax, bson, 2, 0};
+    check_counter_delta(count_start, count_end, want, "drop bursts");
+  endtask
+
+  // Main sequence and watchdog
+
+  initial begin : main
+    read_settings();
+    case (test_name)
+      "workload": run_workload();
+      "mixed": run_mixed();
+      "drops": run_vectors("drops", 25, 60);
+      "numbers": run_vectors("numbers", 25, 60);
+      "long": run_vectors("long", 15, 75);
+      "stall": run_stall();
+      "resets": run_resets();
+      "ring": run_ring();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    #(200.0);
+    if (exp_q.size() != 0) fail($sformatf("%0d output beats never came", exp_q.size()));
+    note($sformatf("%0d ring words checked, %0d m_axis beats, %0d documents out", ring_words_checked,
+                   sink_beats, sink_docs));
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+  initial begin : watchdog
+    real limit_us;
+    if (!$value$plusargs("timeout_us=%f", limit_us)) limit_us = 600.0;
+    #(limit_us * 1000.0);
+    $display("ERROR: watchdog expired after %0.0f us", limit_us);
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
