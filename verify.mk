@@ -2,8 +2,10 @@
 
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/cyanite_enc.toml
+SIGNOFF_FUNCTION ?= lock,design,bench
+PLACE_DEF := $(basename $(PLACE_DB)).def
 
-.PHONY: model-test cases bench reset-x unit signoff-function signoff-early ci
+.PHONY: model-test cases bench reset-x unit signoff-function signoff-early placed-slack ci
 
 # Reference model self-tests
 model-test:
@@ -32,3 +34,11 @@ signoff-early: $(PLACE_DB)
 # Four-state reset check: no control output unknown after reset
 reset-x:
 	$(RESET_X_RUN)
+
+# Placed setup slack at SS, unless the miss is listed as open
+placed-slack: $(PLACE_DB)
+	$(PYTHON) scripts/slack_gate.py $(BUILD)/place/wns.rpt placed_setup_slack
+
+# Every check of a landing, with a count at the end
+ci:
+	bash scripts/ci.sh

@@ -103,7 +103,7 @@ Register interface
 ``u_ingress``) and table writes (``table_we``, ``table_index[9:0]``,
 ``table_data[127:0]``, only while the engine is idle and disabled), and takes
 the events that it counts: ``doc_out`` and ``doc_flagged`` from
-``u_egress``, ``drop_valid`` with ``drop_reason`` from ``u_scope``, and
+``u_egress``, ``drop_valid`` with ``drop_reason`` from ``u_packer``, and
 ``idle``.
 
 Number stage table

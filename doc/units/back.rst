@@ -1,0 +1,225 @@
+Scope stack and packer
+----------------------
+
+``u_scope`` reads the held pieces against the grammar, keeps the open scopes
+and decides what each piece writes. ``u_packer`` turns those writes into
+32-byte words, patches and document ends for ``u_backfill``. The scope takes
+two pieces a cycle and the packer one element (a name and its value) a cycle,
+so the benchmark document passes at the rate of the hold queue.
+
+Scope stages
+~~~~~~~~~~~~
+
+===== ================= ======= ==================================================
+Stage Registers         Cycles  Work
+===== ================= ======= ==================================================
+S0    skid register     0 or 1  one pair of pieces, bypassed while empty
+S1    lane records      1       grammar of both lanes, stack, element index,
+                                type byte of each value
+S2    ``out_emit``      1       running size, drop reason, patches, pairing of
+                                names with values, slot fields
+===== ================= ======= ==================================================
+
+A pair that finds the skid register empty reaches ``out_emit`` two cycles
+after it is taken, so a number spends two cycles in the scope. ``in_ready``
+is high while the skid register is empty. A pair that S1 can't take at once
+waits there, and the input pauses for one cycle. S1 stalls while its lane
+records are still waiting for S2, or when a close would need a stack level
+that is not yet back from the macros. S2 stalls while ``out_emit`` waits for
+the packer.
+
+Grammar
+~~~~~~~
+
+Every scope level holds one of three states. The top-level value counts as a
+scope of its own (the root), which is not kept in the stack.
+
+========= ===================== =================== =======================
+State     Object                Array               Root
+========= ===================== =================== =======================
+OPEN      after ``{``           after ``[``         before the value
+NAME      after a name          (unused)            (unused)
+VALUE     after a value         after a value       after the value
+========= ===================== =================== =======================
+
+Each token carries the separator seen ahead of it, and the top level decides
+what the token may be:
+
+* In an object in OPEN, a string with no separator is a name, and ``}`` with
+  none closes. In VALUE the same holds with a comma ahead of the name.
+* In an object in NAME, any value with a colon is the member's value.
+* In an array, a value takes no separator in OPEN and a comma in VALUE, and
+  ``]`` with none closes.
+* The root takes ``{`` or ``[`` with no separator in OPEN, and then only the
+  packet end with no separator.
+
+Anything else is a syntax fault. The close check is one function,
+``close_allowed``. To accept a trailing comma, you add the term for a comma in
+VALUE there and change nothing else.
+A string is a name or a value by this table alone. Pieces after a token's
+first carry no grammar, and a first piece where the previous token has not
+ended, or a later piece where none is open, is a syntax fault.
+
+Stack
+~~~~~
+
+The stack holds up to 64 levels (the top-level value is level 1, and the
+65th push is a depth fault). Each entry holds the following.
+
+========== ==== ===================================================
+Field      Bits Contents
+========== ==== ===================================================
+scope_type 2    root, object or array
+state      2    grammar state
+index      20   next element index in BCD, five digits
+offset     17   header offset, the first byte of the int32 size
+========== ==== ===================================================
+
+Every level has a home in the macros: odd levels in ``u_stack_odd`` and
+even ones in ``u_stack_even``, at address ``(level - 1) / 2``, with the
+entry in bits 40 to 0. The levels near the top are also held in a window of
+eight registers indexed by the level modulo 8, and the top two levels in
+shadow registers that feed the loop. The loop therefore compares only
+registered states, and two pushes, two pops, or a pop and a push complete in
+one cycle.
+
+When pushes grow the window past eight levels, its lowest one or two levels
+are written to the macros in the next cycle. They are consecutive, so each
+macro takes one write. While the window holds four levels or fewer, the stack
+reads the two levels below the last one asked for, one from each macro, so up
+to three reads are in flight. Read data is registered, and a pair is placed
+in the window in the cycle after that if it lies just below the window and
+the window then holds six levels or fewer, else it is dropped and read again.
+A pop needs the levels that become the top two to be in the window (or the
+whole stack to be there), and waits a cycle otherwise. A write takes the
+macro ahead of a read. The window loads under plain enables rather than clock
+gates, because its enables come late out of the loop.
+
+A header offset is known only in S2, one cycle after its push, and S2 writes
+it into the window then. A close that S1 read before that write takes the
+header from S2's record of the headers of its last two cycles instead, or
+from the push in the same cycle.
+
+Element types and names
+~~~~~~~~~~~~~~~~~~~~~~~
+
+S1 sets each value's type byte from its kind: 0x03 for ``{``, 0x04 for
+``[``, 0x02 for a string, 0x10, 0x12 or 0x01 for a number by ``num_enc``,
+0x02 for a number taken as text, 0x08 for ``true`` and ``false`` and 0x0A for
+``null``. A number taken as text sets the document's software flag. An array
+element takes its name from the array level's index, which S1 increments in
+BCD, so S2 only counts its digits.
+
+Slots
+~~~~~
+
+S2 hands the packer up to two slots a cycle in ``out_emit``. A slot is the
+bytes of one piece and is written in this order:
+
+============ ==================================================================
+Field        Bytes
+============ ==================================================================
+elem         none, the type byte (name), or type byte, index digits and 0x00
+int32        the string length with its 0x00, or 0 where it is patched later
+payload      piece bytes, number value (4 or 8 bytes) or the boolean byte
+closing 0x00 after a name's or string's last piece, and for ``}`` and ``]``
+============ ==================================================================
+
+A name that fits one piece is held in S2 until its value arrives, so it is
+written with its real type byte. S2 sends at most two slots a cycle, so a
+piece that comes behind a held name and its value waits one cycle, and a
+number in that place (the first element of an array that is a member's value)
+spends three cycles in the scope. A slot never spans two documents, and a
+packet end that comes in lane 0 with a piece of the next packet in lane 1 is
+taken alone.
+
+Size and drop reasons
+~~~~~~~~~~~~~~~~~~~~~
+
+S2 adds each piece's bytes to the running size of the document and keeps
+the room left below 65,536 bytes. A token is over size when its last piece
+ends past the limit. Faults of a token are gathered over its pieces and
+judged at its last piece, in the order syntax, bson, depth, size, and a
+syntax fault is judged at once. The first faulty token ends the document: S2
+sends a document end with the drop and its reason, and ignores the rest of
+the packet up to its end piece. Faults of the packet itself (the end piece's
+``err_syntax``, a separator after the value, a packet that ends inside a
+scope or a token) count at the end piece. Bytes that would pass the limit are
+never sent.
+
+Patches
+~~~~~~~
+
+Three fields are written before their value is known and patched later.
+Offsets count from the document's first byte.
+
+================= ====================== =================================
+Field             Written as             Patched with
+================= ====================== =================================
+scope size        0 at ``{`` or ``[``    offset after the closing 0x00
+                                         minus the header offset
+string length     0 at the first piece   bytes of all pieces plus one
+type byte         0x00 at a name's first the value's type byte (a one-byte
+                  piece                  patch)
+================= ====================== =================================
+
+A string is patched only when it has more than one piece, and not when its
+two pieces come in one cycle. A type byte is patched only for a name of more
+than one piece. Every scope gets a size patch, the root one included.
+
+Packer stages
+~~~~~~~~~~~~~
+
+===== ================= ==================================================
+Stage Registers         Work
+===== ================= ==================================================
+P0    skid register     one emit, bypassed while empty, so that ``in_ready``
+                        is a register
+P1    slot bytes        prefix, int32 and payload of each slot
+P2    chunk             both slots in one chunk of up to 64 bytes, or one
+                        slot a cycle when they do not fit together
+P3    staging words     chunk shifted to the write pointer into a ring of
+                        six words, words out through ``wr_data``
+P4    late patches      patches of the chunk before, merged and queued
+===== ================= ==================================================
+
+A word leaves when a byte after it has been written or it is the document's
+last word, so ``wr_last`` is always known in time. ``wr_count`` is 32 on
+every word but the last. The packer takes a chunk while at most three staged
+words are waiting and its patch and end queues have room, and it stalls P2
+otherwise.
+
+Patches arrive with the chunk of the piece that completes them and are
+merged one cycle later, so a patch always finds its field already staged.
+Each part of a patch is written into every staged word and into the output
+word that carries its word number, and the whole patch also goes to the
+patch queue (eight entries) for ``u_backfill``. A part whose word has
+already left is applied there, and a part applied in both places does no
+harm.
+
+Document ends
+~~~~~~~~~~~~~
+
+A document end waits in a four-entry queue until every word of its document
+has been sent and every patch before it has been taken. Words and patches of
+the next document wait until the end itself has been taken. A drop discards
+the staged words of the document that have not left, so a dropped document
+may end before its last word, and ``drop_valid`` with ``drop_reason`` pulses
+once when its end is taken.
+
+Unit tests
+~~~~~~~~~~
+
+Run ``tests/unit/back/run.sh`` to lint both units, build the testbench
+``tb_back`` with both units in series and play sets of packets from
+``back_cases.py``: hand-written documents, faults, random documents, random
+documents broken in one place, deep nesting, documents at the size limit and
+benchmark documents. The pieces follow the aligner's rule of 32 raw bytes,
+and the expected BSON or drop reason comes from the reference model.
+``back_check.py`` rebuilds each document from the words and applies each
+patch only to the words received before it, as the patch engine does. Every set runs once with no stalls and
+once with random gaps at the input and random stalls on ``wr_ready``,
+``patch_ready`` and ``doc_ready``. The benchmark run reports the cycles a
+document in steady state and fails above 136. You can set ``SEED`` to draw
+other random sets, and ``back_cases.py --eco1`` writes the expected results
+for a trailing comma accepted.

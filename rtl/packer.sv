@@ -1,0 +1,251 @@
+// Output packer
+
+module packer
+  import cyanite_pkg::*;
+  import back_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+  input  emit_t in_emit,
+  input  logic in_valid,
+  output logic in_ready,
+  output logic wr_valid,
+  input  logic wr_ready,
+  output logic [255:0] wr_data,
+  output logic wr_first,
+  output logic wr_last,
+  output logic [5:0] wr_count,
+  output logic patch_valid,
+  input  logic patch_ready,
+  output patch_t patch,
+  output logic doc_valid,
+  input  logic doc_ready,
+  output logic doc_drop,
+  output logic doc_flag,
+  output logic drop_valid,
+  output logic [1:0] drop_reason,
+  output logic busy
+);
+
+  // Document end and patches that travel with the bytes
+  typedef struct packed {
+    logic [1:0] patch_valid;
+    patch_t [1:0] patch;
+    logic done;
+    logic drop;
+    logic [1:0] reason;
+    logic flag;
+  } tail_t;
+
+  // Input skid register, bypassed while empty, so that in_ready can come from a register
+  emit_t skid;
+  emit_t head;
+  logic skid_valid;
+  logic skid_clk;
+  logic skid_load;
+  logic head_valid;
+  logic take;
+  logic pop;
+
+  assign take = in_valid && in_ready;
+  assign head = skid_valid ? skid : in_emit;
+  assign head_valid = skid_valid || take;
+  assign skid_load = take && !pop;
+
+  clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(skid_load),
+    .test_enable(scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid <= in_emit;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_valid <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      skid_valid <= head_valid && !pop;
+      in_ready <= !(head_valid && !pop);
+    end
+  end
+
+  // Slot bytes
+  logic [351:0] fragment_next [2];
+  logic [5:0] fragment_length [2];
+  logic frag_valid;
+  logic frag_advance;
+  logic frag_clk;
+  logic [351:0] frag_bytes [2];
+  logic [5:0] frag_length [2];
+  logic [1:0] frag_slot_valid;
+  tail_t frag_tail;
+  tail_t head_tail;
+
+  for (genvar i = 0; i < 2; i++) begin : g_fragment
+    packer_fragment u_fragment (
+      .slot(head.slot[i]),
+      .bytes(fragment_next[i]),
+      .length(fragment_length[i])
+    );
+  end
+
+  // Turn end offsets into sizes and lengths
+  always_comb begin
+    head_tail.patch_valid = head.patch_valid;
+    head_tail.done = head.done;
+    head_tail.drop = head.drop;
+    head_tail.reason = head.reason;
+    head_tail.flag = head.flag;
+    for (int p = 0; p < 2; p++) begin
+      head_tail.patch[p].offset = head.patch[p].offset;
+      head_tail.patch[p].kind_type_byte = head.patch[p].kind_type_byte;
+      head_tail.patch[p].value = head.patch[p].value;
+      if (head.patch[p].from_end) begin
+        head_tail.patch[p].value = head.patch[p].value - head.patch[p].offset
+                                  - (head.patch[p].string_length ? 17'd4 : 17'd0);
+      end
+    end
+  end
+  assign pop = head_valid && frag_advance;
+
+  clock_gate u_frag_gate (
+    .clk(clk),
+    .enable(pop),
+    .test_enable(scan_en),
+    .gated_clk(frag_clk)
+  );
+
+  always_ff @(posedge frag_clk) begin
+    frag_bytes[0] <= fragment_next[0];
+    frag_bytes[1] <= fragment_next[1];
+    frag_length[0] <= fragment_length[0];
+    frag_length[1] <= fragment_length[1];
+    frag_slot_valid <= head.slot_valid;
+    frag_tail <= head_tail;
+  end
+
+  // Chunk of up to 64 bytes; slots that do not fit together take two cycles
+  logic second_half;
+  logic fits;
+  logic chunk_valid;
+  logic chunk_advance;
+  logic chunk_load;
+  logic chunk_clk;
+  logic [511:0] chunk_next;
+  logic [6:0] chunk_length_next;
+  logic [511:0] chunk_bytes;
+  logic [6:0] chunk_length;
+  tail_t chunk_tail;
+  tail_t chunk_tail_next;
+  logic use_first;
+  logic use_second;
+  logic [5:0] second_at;
+  logic split;
+
+  assign fits = ({1'b0, frag_length[0]} + {1'b0, frag_length[1]}) <= 7'd64;
+  assign split = !fits && (frag_slot_valid == 2'b11) && !second_half;
+  assign use_first = frag_slot_valid[0] && !second_half;
+  assign use_second = frag_slot_valid[1] && (second_half || fits);
+  assign second_at = use_first ? frag_length[0] : 6'd0;
+
+  always_comb begin
+    chunk_next = '0;
+    chunk_length_next = '0;
+    if (use_first) begin
+      chunk_next = {160'd0, frag_bytes[0]};
+      chunk_length_next = {1'b0, frag_length[0]};
+    end
+    if (use_second) begin
+      chunk_next = chunk_next | ({160'd0, frag_bytes[1]} << (8 * second_at));
+      chunk_length_next = chunk_length_next + {1'b0, frag_length[1]};
+    end
+    chunk_tail_next = split ? '0 : frag_tail;
+  end
+
+  assign chunk_load = frag_valid && chunk_advance;
+  assign frag_advance = !frag_valid || (chunk_advance && !split);
+
+  clock_gate u_chunk_gate (
+    .clk(clk),
+    .enable(chunk_load),
+    .test_enable(scan_en),
+    .gated_clk(chunk_clk)
+  );
+
+  always_ff @(posedge chunk_clk) begin
+    chunk_bytes <= chunk_next;
+    chunk_length <= chunk_length_next;
+    chunk_tail <= chunk_tail_next;
+  end
+
+  logic chunk_take;
+
+  assign chunk_advance = !chunk_valid || chunk_take;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frag_valid <= 1'b0;
+      chunk_valid <= 1'b0;
+      second_half <= 1'b0;
+    end else begin
+      if (frag_advance) begin
+        frag_valid <= head_valid;
+      end
+      if (chunk_advance) begin
+        chunk_valid <= frag_valid;
+      end
+      if (chunk_load) begin
+        second_half <= split;
+      end
+    end
+  end
+
+  // Staging words, patches and document ends
+  logic store_busy;
+
+  packer_store u_store (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .chunk_valid(chunk_valid),
+    .chunk_bytes(chunk_bytes),
+    .chunk_length(chunk_length),
+    .chunk_patch_valid(chunk_tail.patch_valid),
+    .chunk_patch(chunk_tail.patch),
+    .chunk_done(chunk_tail.done),
+    .chunk_drop(chunk_tail.drop),
+    .chunk_reason(chunk_tail.reason),
+    .chunk_flag(chunk_tail.flag),
+    .chunk_take(chunk_take),
+    .wr_valid(wr_valid),
+    .wr_ready(wr_ready),
+    .wr_data(wr_data),
+    .wr_first(wr_first),
+    .wr_last(wr_last),
+    .wr_count(wr_count),
+    .patch_valid(patch_valid),
+    .patch_ready(patch_ready),
+    .patch(patch),
+    .doc_valid(doc_valid),
+    .doc_ready(doc_ready),
+    .doc_drop(doc_drop),
+    .doc_flag(doc_flag),
+    .drop_valid(drop_valid),
+    .drop_reason(drop_reason),
+    .busy(store_busy)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= skid_valid || frag_valid || chunk_valid || store_busy;
+    end
+  end
+
+endmodule

@@ -1,0 +1,890 @@
+// Scope stack
+
+module scope
+  import cyanite_pkg::*;
+  import back_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic scan_en,
+  input  held_t in_held [2],
+  input  logic [1:0] in_valid,
+  output logic in_ready,
+  output emit_t out_emit,
+  output logic out_valid,
+  input  logic out_ready,
+  output logic busy
+);
+
+  localparam int PAIR_BITS = 2 * $bits(held_t) + 2;
+
+  // Close check of the grammar loop, the only term that a trailing comma changes
+  function automatic logic close_allowed(input logic [1:0] state, input logic [1:0] sep);
+    return (sep == SEP_NONE) && ((state == ST_OPEN) || (state == ST_VALUE));
+  endfunction
+
+  // Grammar of one token against its scope level, as {fault, role}
+  function automatic logic [3:0] grammar(
+    input logic [1:0] scope_type,
+    input logic [1:0] state,
+    input logic [2:0] kind,
+    input logic [1:0] sep
+  );
+    logic is_open;
+    logic is_value;
+    logic close_match;
+    logic [1:0] member_sep;
+    logic [3:0] result;
+    is_open = (kind == PK_OPEN_OBJ) || (kind == PK_OPEN_ARR);
+    is_value = is_open || (kind == PK_STRING) || (kind == PK_NUMBER) || (kind == PK_LITERAL);
+    close_match = ((scope_type == SCOPE_OBJ) && (kind == PK_CLOSE_OBJ))
+                || ((scope_type == SCOPE_ARR) && (kind == PK_CLOSE_ARR));
+    member_sep = (state == ST_OPEN) ? SEP_NONE : SEP_COMMA;
+    result = {1'b1, ROLE_SKIP};
+    if (scope_type == SCOPE_ROOT) begin
+      if ((state == ST_OPEN) && is_open && (sep == SEP_NONE)) begin
+        result = {1'b0, ROLE_OPEN};
+      end else if ((state == ST_VALUE) && (kind == PK_END) && (sep == SEP_NONE)) begin
+        result = {1'b0, ROLE_END};
+      end
+    end else if ((scope_type == SCOPE_OBJ) && (state == ST_NAME)) begin
+      if (is_value && (sep == SEP_COLON)) begin
+        result = {1'b0, is_open ? ROLE_OPEN : ROLE_VALUE};
+      end
+    end else if (scope_type == SCOPE_OBJ) begin
+      if ((kind == PK_STRING) && (sep == member_sep)) begin
+        result = {1'b0, ROLE_NAME};
+      end else if (close_match && close_allowed(state, sep)) begin
+        result = {1'b0, ROLE_CLOSE};
+      end
+    end else begin
+      if (is_value && (state != ST_NAME) && (sep == member_sep)) begin
+        result = {1'b0, is_open ? ROLE_OPEN : ROLE_VALUE};
+      end else if (close_match && close_allowed(state, sep)) begin
+        result = {1'b0, ROLE_CLOSE};
+      end
+    end
+    return result;
+  endfunction
+
+  // Decimal increment of a five-digit BCD index
+  function automatic logic [19:0] bcd_inc(input logic [19:0] value);
+    logic [19:0] result;
+    logic carry;
+    carry = 1'b1;
+    for (int i = 0; i < 5; i++) begin
+      if (carry && (value[4*i +: 4] == 4'd9)) begin
+        result[4*i +: 4] = 4'd0;
+      end else begin
+        result[4*i +: 4] = value[4*i +: 4] + {3'd0, carry};
+        carry = 1'b0;
+      end
+    end
+    return result;
+  endfunction
+
+  // Digit count of a BCD index
+  function automatic logic [2:0] digit_count(input logic [19:4] index);
+    logic [2:0] result;
+    if (index[19:16] != 4'd0) begin
+      result = 3'd5;
+    end else if (index[15:12] != 4'd0) begin
+      result = 3'd4;
+    end else if (index[11:8] != 4'd0) begin
+      result = 3'd3;
+    end else if (index[7:4] != 4'd0) begin
+      result = 3'd2;
+    end else begin
+      result = 3'd1;
+    end
+    return result;
+  endfunction
+
+  // Bytes of a value piece without its array element prefix
+  function automatic logic [5:0] value_length(
+    input logic [2:0] kind,
+    input logic first,
+    input logic last,
+    input logic [5:0] len,
+    input logic [1:0] num_enc,
+    input logic [7:0] first_byte
+  );
+    logic [5:0] result;
+    logic text;
+    text = (kind == PK_STRING) || ((kind == PK_NUMBER) && (num_enc == NUM_TEXT));
+    if (text) begin
+      result = len + (first ? 6'd4 : 6'd0) + {5'd0, last};
+    end else if (kind == PK_NUMBER) begin
+      result = (num_enc == NUM_INT32) ? 6'd4 : 6'd8;
+    end else if (kind == PK_LITERAL) begin
+      result = (first_byte == 8'h6E) ? 6'd0 : 6'd1;
+    end else if ((kind == PK_OPEN_OBJ) || (kind == PK_OPEN_ARR)) begin
+      result = 6'd4;
+    end else begin
+      result = 6'd1;
+    end
+    return result;
+  endfunction
+
+  // Type byte of a value piece
+  function automatic logic [7:0] type_of(input logic [2:0] kind, input logic [1:0] num_enc,
+                                         input logic [7:0] first_byte);
+    logic [7:0] result;
+    case (kind)
+      PK_OPEN_OBJ: result = BSON_DOCUMENT;
+      PK_OPEN_ARR: result = BSON_ARRAY;
+      PK_NUMBER: begin
+        case (num_enc)
+          NUM_INT32: result = BSON_INT32;
+          NUM_INT64: result = BSON_INT64;
+          NUM_DOUBLE: result = BSON_DOUBLE;
+          default: result = BSON_STRING;
+        endcase
+      end
+      PK_LITERAL: result = (first_byte == 8'h6E) ? BSON_NULL : BSON_BOOL;
+      default: result = BSON_STRING;
+    endcase
+    return result;
+  endfunction
+
+  // Input skid register, bypassed while empty, so that in_ready can come from a register
+  logic [PAIR_BITS-1:0] in_pair;
+  logic [PAIR_BITS-1:0] skid_pair;
+  logic [PAIR_BITS-1:0] head_pair;
+  logic skid_valid;
+  logic skid_load;
+  logic skid_clk;
+  logic take;
+  logic fire;
+
+  assign in_pair = {in_valid, in_held[1], in_held[0]};
+  assign take = in_ready && in_valid[0];
+  assign head_pair = skid_valid ? skid_pair : {take ? in_valid : 2'b00, in_pair[PAIR_BITS-3:0]};
+  assign skid_load = take && !fire;
+
+  clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(skid_load),
+    .test_enable(scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_pair <= in_pair;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_valid <= 1'b0;
+      in_ready <= 1'b0;
+    end else begin
+      skid_valid <= (skid_valid || take) && !fire;
+      in_ready <= !((skid_valid || take) && !fire);
+    end
+  end
+
+  // Stack state
+  logic [6:0] depth;
+  logic [6:0] low;
+  logic [6:0] frontier;
+  logic skip;
+  logic cont;
+  logic cont_name;
+  logic [1:0] t0_type;
+  logic [1:0] t0_state;
+  logic [19:0] t0_index;
+  logic [1:0] t1_type;
+  logic [1:0] t1_state;
+  logic [19:0] t1_index;
+  entry_t entry [8];
+
+  // Read the levels below the top two off the registered depth
+  logic [2:0] slot_d0;
+  logic [2:0] slot_d1;
+  logic [2:0] slot_d2;
+  logic [2:0] slot_d3;
+  logic [1:0] below2_type;
+  logic [1:0] below2_state;
+  logic [19:0] below2_index;
+  logic [1:0] below3_type;
+  logic [1:0] below3_state;
+  logic [19:0] below3_index;
+  logic [16:0] offset_d0;
+  logic [16:0] offset_d1;
+
+  assign slot_d0 = depth[2:0];
+  assign slot_d1 = depth[2:0] - 3'd1;
+  assign slot_d2 = depth[2:0] - 3'd2;
+  assign slot_d3 = depth[2:0] - 3'd3;
+
+  always_comb begin
+    below2_type = entry[slot_d2].scope_type;
+    below2_state = entry[slot_d2].state;
+    below2_index = entry[slot_d2].index;
+    below3_type = entry[slot_d3].scope_type;
+    below3_state = entry[slot_d3].state;
+    below3_index = entry[slot_d3].index;
+    offset_d0 = entry[slot_d0].offset;
+    offset_d1 = entry[slot_d1].offset;
+    if (depth == 7'd2) begin
+      below2_type = SCOPE_ROOT;
+      below2_state = ST_VALUE;
+    end
+    if (depth == 7'd3) begin
+      below3_type = SCOPE_ROOT;
+      below3_state = ST_VALUE;
+    end
+  end
+
+  // Precompute element indexes
+  logic [19:0] t0_index_inc1;
+  logic [19:0] t0_index_inc2;
+  logic [19:0] t1_index_inc1;
+
+  assign t0_index_inc1 = bcd_inc(t0_index);
+  assign t0_index_inc2 = bcd_inc(t0_index_inc1);
+  assign t1_index_inc1 = bcd_inc(t1_index);
+
+  // Window presence for pops
+  logic [6:0] span;
+  logic low_one;
+  logic span_ge2;
+  logic span_ge3;
+
+  assign span = depth - low;
+  assign low_one = (low == 7'd1);
+  assign span_ge2 = (span >= 7'd2) && (span <= 7'd8);
+  assign span_ge3 = (span >= 7'd3) && (span <= 7'd8);
+
+  // Grammar loop, two tokens a cycle
+  held_t head_a;
+  held_t head_b;
+  logic head_valid_a;
+  logic head_valid_b;
+
+  assign head_a = head_pair[$bits(held_t)-1:0];
+  assign head_b = head_pair[2*$bits(held_t)-1:$bits(held_t)];
+  assign head_valid_a = head_pair[PAIR_BITS-2];
+  assign head_valid_b = head_pair[PAIR_BITS-1];
+
+  lane_t lane_a;
+  lane_t lane_b;
+  lane_t r1_a;
+  lane_t r1_b;
+  logic r1_free;
+
+  // Lane a against the registered top
+  logic [3:0] rule_a;
+  logic a_end;
+  logic a_seq_fault;
+  logic a_stop;
+  logic [2:0] a_role;
+  logic a_depth_fault;
+  logic a_syntax;
+
+  // State after lane a
+  logic [6:0] depth_a;
+  logic [1:0] top_a_type;
+  logic [1:0] top_a_state;
+  logic [19:0] top_a_index;
+  logic [19:0] top_a_index_inc;
+  logic [1:0] second_a_type;
+  logic [1:0] second_a_state;
+  logic [19:0] second_a_index;
+  logic skip_a;
+  logic cont_a;
+  logic cont_name_a;
+
+  // Lane b against the state after lane a
+  logic [3:0] rule_b;
+  logic b_end;
+  logic b_seq_fault;
+  logic b_stop;
+  logic [2:0] b_role;
+  logic b_depth_fault;
+  logic b_syntax;
+
+  // Next state
+  logic [6:0] depth_next;
+  logic [1:0] t0_type_next;
+  logic [1:0] t0_state_next;
+  logic [19:0] t0_index_next;
+  logic [1:0] t1_type_next;
+  logic [1:0] t1_state_next;
+  logic [19:0] t1_index_next;
+  logic skip_next;
+  logic cont_next;
+  logic cont_name_next;
+  logic [1:0] pops;
+  logic present;
+  logic doc_reset;
+  logic parent_write;
+
+  always_comb begin
+    // Lane a
+    rule_a = grammar(t0_type, t0_state, head_a.piece.kind, head_a.piece.sep);
+    a_end = head_valid_a && (head_a.piece.kind == PK_END);
+    a_seq_fault = head_valid_a && (head_a.piece.first == cont);
+    a_role = ROLE_SKIP;
+    a_syntax = 1'b0;
+    a_depth_fault = 1'b0;
+    if (head_valid_a && !skip) begin
+      if (!head_a.piece.first && cont) begin
+        a_role = cont_name ? ROLE_NAME : ROLE_VALUE;
+      end else begin
+        a_role = rule_a[2:0];
+      end
+      a_syntax = a_seq_fault || (head_a.piece.first && rule_a[3]) || head_a.piece.err_syntax;
+      a_depth_fault = (a_role == ROLE_OPEN) && (depth == 7'd64);
+    end else if (a_end) begin
+      a_role = ROLE_END;
+    end
+    a_stop = a_syntax || a_depth_fault;
+    if (a_end) begin
+      a_role = ROLE_END;
+    end else if (a_stop) begin
+      a_role = ROLE_SKIP;
+    end
+
+    // State after lane a
+    depth_a = depth;
+    top_a_type = t0_type;
+    top_a_state = t0_state;
+    top_a_index = t0_index;
+    top_a_index_inc = t0_index_inc1;
+    second_a_type = t1_type;
+    second_a_state = t1_state;
+    second_a_index = t1_index;
+    skip_a = skip || (a_stop && !a_end);
+    cont_a = cont;
+    cont_name_a = cont_name;
+    if (a_end) begin
+      depth_a = 7'd0;
+      top_a_type = SCOPE_ROOT;
+      top_a_state = ST_OPEN;
+      top_a_index = '0;
+      top_a_index_inc = 20'd1;
+      skip_a = 1'b0;
+      cont_a = 1'b0;
+    end else if (!skip_a && head_valid_a) begin
+      case (a_role)
+        ROLE_NAME: begin
+          top_a_state = head_a.piece.first ? ST_NAME : t0_state;
+          cont_a = !head_a.piece.last;
+          cont_name_a = 1'b1;
+        end
+        ROLE_VALUE: begin
+          if (head_a.piece.first) begin
+            top_a_state = ST_VALUE;
+            if (t0_type == SCOPE_ARR) begin
+              top_a_index = t0_index_inc1;
+              top_a_index_inc = t0_index_inc2;
+            end
+          end
+          cont_a = !head_a.piece.last;
+          cont_name_a = 1'b0;
+        end
+        ROLE_OPEN: begin
+          depth_a = depth + 7'd1;
+          top_a_type = (head_a.piece.kind == PK_OPEN_OBJ) ? SCOPE_OBJ : SCOPE_ARR;
+          top_a_state = ST_OPEN;
+          top_a_index = '0;
+          top_a_index_inc = 20'd1;
+          second_a_type = t0_type;
+          second_a_state = ST_VALUE;
+          second_a_index = (t0_type == SCOPE_ARR) ? t0_index_inc1 : t0_index;
+        end
+        ROLE_CLOSE: begin
+          depth_a = depth - 7'd1;
+          top_a_type = t1_type;
+          top_a_state = t1_state;
+          top_a_index = t1_index;
+          top_a_index_inc = t1_index_inc1;
+          second_a_type = below2_type;
+          second_a_state = below2_state;
+          second_a_index = below2_index;
+        end
+        default: begin
+        end
+      endcase
+    end
+
+    // Lane b
+    rule_b = grammar(top_a_type, top_a_state, head_b.piece.kind, head_b.piece.sep);
+    b_end = head_valid_b && (head_b.piece.kind == PK_END);
+    b_seq_fault = head_valid_b && (head_b.piece.first == cont_a);
+    b_role = ROLE_SKIP;
+    b_syntax = 1'b0;
+    b_depth_fault = 1'b0;
+    if (head_valid_b && !skip_a) begin
+      if (!head_b.piece.first && cont_a) begin
+        b_role = cont_name_a ? ROLE_NAME : ROLE_VALUE;
+      end else begin
+        b_role = rule_b[2:0];
+      end
+      b_syntax = b_seq_fault || (head_b.piece.first && rule_b[3]) || head_b.piece.err_syntax;
+      b_depth_fault = (b_role == ROLE_OPEN) && (depth_a == 7'd64);
+    end else if (b_end) begin
+      b_role = ROLE_END;
+    end
+    b_stop = b_syntax || b_depth_fault;
+    if (b_end) begin
+      b_role = ROLE_END;
+    end else if (b_stop) begin
+      b_role = ROLE_SKIP;
+    end
+
+    // Next state after lane b
+    depth_next = depth_a;
+    t0_type_next = top_a_type;
+    t0_state_next = top_a_state;
+    t0_index_next = top_a_index;
+    t1_type_next = second_a_type;
+    t1_state_next = second_a_state;
+    t1_index_next = second_a_index;
+    skip_next = skip_a || (b_stop && !b_end);
+    cont_next = cont_a;
+    cont_name_next = cont_name_a;
+    parent_write = 1'b0;
+    if (b_end) begin
+      depth_next = 7'd0;
+      t0_type_next = SCOPE_ROOT;
+      t0_state_next = ST_OPEN;
+      t0_index_next = '0;
+      skip_next = 1'b0;
+      cont_next = 1'b0;
+    end else if (!skip_next && head_valid_b) begin
+      case (b_role)
+        ROLE_NAME: begin
+          t0_state_next = head_b.piece.first ? ST_NAME : top_a_state;
+          cont_next = !head_b.piece.last;
+          cont_name_next = 1'b1;
+        end
+        ROLE_VALUE: begin
+          if (head_b.piece.first) begin
+            t0_state_next = ST_VALUE;
+            if (top_a_type == SCOPE_ARR) begin
+              t0_index_next = top_a_index_inc;
+            end
+          end
+          cont_next = !head_b.piece.last;
+          cont_name_next = 1'b0;
+        end
+        ROLE_OPEN: begin
+          depth_next = depth_a + 7'd1;
+          t0_type_next = (head_b.piece.kind == PK_OPEN_OBJ) ? SCOPE_OBJ : SCOPE_ARR;
+          t0_state_next = ST_OPEN;
+          t0_index_next = '0;
+          t1_type_next = top_a_type;
+          t1_state_next = ST_VALUE;
+          t1_index_next = (top_a_type == SCOPE_ARR) ? top_a_index_inc : top_a_index;
+          parent_write = (a_role == ROLE_OPEN) && !a_end;
+        end
+        ROLE_CLOSE: begin
+          depth_next = depth_a - 7'd1;
+          t0_type_next = second_a_type;
+          t0_state_next = second_a_state;
+          t0_index_next = second_a_index;
+          if (a_role == ROLE_OPEN) begin
+            t1_type_next = t1_type;
+            t1_state_next = t1_state;
+            t1_index_next = t1_index;
+          end else if (a_role == ROLE_CLOSE) begin
+            t1_type_next = below3_type;
+            t1_state_next = below3_state;
+            t1_index_next = below3_index;
+          end else begin
+            t1_type_next = below2_type;
+            t1_state_next = below2_state;
+            t1_index_next = below2_index;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+
+    // Require the two new top levels in the window
+    pops = {1'b0, (a_role == ROLE_CLOSE) && !skip} + {1'b0, (b_role == ROLE_CLOSE) && !skip_a};
+    present = low_one || (pops == 2'd0) || ((pops == 2'd1) && span_ge2) || span_ge3;
+    doc_reset = a_end || b_end;
+  end
+
+  assign fire = head_valid_a && r1_free && present;
+
+  // Piece lengths for every role, ahead of the loop's choice
+  logic [5:0] name_length_a;
+  logic [5:0] name_length_b;
+  logic [5:0] plain_length_a;
+  logic [5:0] plain_length_b;
+  logic [5:0] element_length_a;
+  logic [5:0] element_length_b;
+  logic [2:0] digits_t0;
+  logic [2:0] digits_t0_inc1;
+  logic [2:0] digits_t1;
+  logic [2:0] digits_b;
+
+  assign name_length_a = head_a.piece.len + {5'd0, head_a.piece.first} + {5'd0, head_a.piece.last};
+  assign name_length_b = head_b.piece.len + {5'd0, head_b.piece.first} + {5'd0, head_b.piece.last};
+  assign plain_length_a = value_length(head_a.piece.kind, head_a.piece.first, head_a.piece.last,
+                                        head_a.piece.len, head_a.num_enc, head_a.piece.data[7:0]);
+  assign plain_length_b = value_length(head_b.piece.kind, head_b.piece.first, head_b.piece.last,
+                                        head_b.piece.len, head_b.num_enc, head_b.piece.data[7:0]);
+  assign digits_t0 = digit_count(t0_index[19:4]);
+  assign digits_t0_inc1 = digit_count(t0_index_inc1[19:4]);
+  assign digits_t1 = digit_count(t1_index[19:4]);
+  assign element_length_a = plain_length_a + {3'd0, digits_t0} + 6'd2;
+
+  always_comb begin
+    digits_b = digits_t0;
+    if (a_end || (a_role == ROLE_OPEN)) begin
+      digits_b = 3'd1;
+    end else if (a_role == ROLE_CLOSE) begin
+      digits_b = digits_t1;
+    end else if ((a_role == ROLE_VALUE) && head_a.piece.first && (t0_type == SCOPE_ARR)) begin
+      digits_b = digits_t0_inc1;
+    end
+  end
+
+  assign element_length_b = plain_length_b + {3'd0, digits_b} + 6'd2;
+
+  // Lane records for the emit stage
+  always_comb begin
+    lane_a.valid = head_valid_a;
+    lane_a.role = a_role;
+    lane_a.in_array = (t0_type == SCOPE_ARR);
+    lane_a.index = t0_index;
+    lane_a.digits = digits_t0;
+    lane_a.level = (a_role == ROLE_OPEN) ? depth + 7'd1 : depth;
+    lane_a.pop_offset = offset_d0;
+    case (a_role)
+      ROLE_NAME: lane_a.length = name_length_a;
+      ROLE_VALUE: lane_a.length = (head_a.piece.first && lane_a.in_array) ? element_length_a : plain_length_a;
+      ROLE_OPEN: lane_a.length = lane_a.in_array ? element_length_a : plain_length_a;
+      ROLE_CLOSE: lane_a.length = 6'd1;
+      default: lane_a.length = 6'd0;
+    endcase
+    lane_a.err_syntax = a_syntax;
+    lane_a.err_bson = (a_syntax || a_end) ? 1'b0
+                    : (head_a.piece.err_bson || ((a_role == ROLE_NAME) && head_a.piece.has_nul));
+    lane_a.err_depth = a_depth_fault;
+    lane_a.type_byte = type_of(head_a.piece.kind, head_a.num_enc, head_a.piece.data[7:0]);
+    lane_a.held = head_a;
+
+    lane_b.valid = head_valid_b;
+    lane_b.role = b_role;
+    lane_b.in_array = (top_a_type == SCOPE_ARR);
+    lane_b.index = top_a_index;
+    lane_b.digits = digits_b;
+    lane_b.level = (b_role == ROLE_OPEN) ? depth_a + 7'd1 : depth_a;
+    lane_b.pop_offset = (a_role == ROLE_CLOSE) ? offset_d1 : offset_d0;
+    case (b_role)
+      ROLE_NAME: lane_b.length = name_length_b;
+      ROLE_VALUE: lane_b.length = (head_b.piece.first && lane_b.in_array) ? element_length_b : plain_length_b;
+      ROLE_OPEN: lane_b.length = lane_b.in_array ? element_length_b : plain_length_b;
+      ROLE_CLOSE: lane_b.length = 6'd1;
+      default: lane_b.length = 6'd0;
+    endcase
+    lane_b.err_syntax = b_syntax;
+    lane_b.err_bson = (b_syntax || b_end) ? 1'b0
+                    : (head_b.piece.err_bson || ((b_role == ROLE_NAME) && head_b.piece.has_nul));
+    lane_b.err_depth = b_depth_fault;
+    lane_b.type_byte = type_of(head_b.piece.kind, head_b.num_enc, head_b.piece.data[7:0]);
+    lane_b.held = head_b;
+  end
+
+  // Stack window and macros
+  logic [6:0] low_after;
+  logic [1:0] evict;
+  logic [1:0] write_pending;
+  logic [4:0] write_addr [2];
+  entry_t write_data [2];
+  logic read_issue;
+  logic [6:0] read_hi;
+  logic [6:0] read_lo;
+  logic request_valid;
+  logic [6:0] request_hi;
+  logic land_valid;
+  logic [6:0] land_hi;
+  entry_t land_entry [2];
+  logic land_accept;
+  logic [6:0] land_lo;
+  logic kill;
+  logic [1:0] hdr_write;
+  logic [1:0][6:0] hdr_level;
+  logic [1:0][16:0] hdr_offset;
+  logic [45:0] macro_rdata [2];
+  logic [45:0] macro_wdata [2];
+  logic [4:0] macro_addr [2];
+  logic [1:0] macro_ce;
+  logic [1:0] macro_we;
+
+  // Drop levels out of the window when pushes overflow it
+  logic [1:0] pushes;
+
+  assign pushes = {1'b0, (a_role == ROLE_OPEN) && !skip} + {1'b0, (b_role == ROLE_OPEN) && !skip_a};
+  always_comb begin
+    evict = 2'b00;
+    low_after = low;
+    if (fire && !doc_reset) begin
+      if ((pushes == 2'd2) && (pops == 2'd0)) begin
+        evict[0] = (span >= 7'd6) && (span <= 7'd7);
+        evict[1] = (span == 7'd7);
+      end else if ((pushes == 2'd1) && (pops == 2'd0)) begin
+        evict[0] = (span == 7'd7);
+      end
+    end
+    low_after = low + {6'd0, evict[0]} + {6'd0, evict[1]};
+  end
+
+  // Issue refill reads from registered state only
+  assign read_hi = frontier - 7'd1;
+  assign read_lo = frontier - 7'd2;
+  assign read_issue = (frontier > 7'd1) && (write_pending == 2'b00)
+                    && ((depth + 7'd3 - frontier) <= 7'd12) && (span <= 7'd3) && (depth >= frontier);
+  assign land_lo = (land_hi == 7'd1) ? 7'd1 : land_hi - 7'd1;
+  assign land_accept = land_valid && (land_hi == low - 7'd1) && ((depth - land_lo) <= 7'd5)
+                     && !(fire && doc_reset);
+  assign kill = (fire && doc_reset) || (evict != 2'b00);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      depth <= 7'd0;
+      low <= 7'd1;
+      frontier <= 7'd1;
+      skip <= 1'b0;
+      cont <= 1'b0;
+      cont_name <= 1'b0;
+      t0_type <= SCOPE_ROOT;
+      t0_state <= ST_OPEN;
+      t0_index <= '0;
+      t1_type <= SCOPE_ROOT;
+      t1_state <= ST_VALUE;
+      t1_index <= '0;
+      request_valid <= 1'b0;
+      land_valid <= 1'b0;
+      write_pending <= 2'b00;
+    end else begin
+      if (fire) begin
+        depth <= depth_next;
+        skip <= skip_next;
+        cont <= cont_next;
+        cont_name <= cont_name_next;
+        t0_type <= t0_type_next;
+        t0_state <= t0_state_next;
+        t0_index <= t0_index_next;
+        t1_type <= t1_type_next;
+        t1_state <= t1_state_next;
+        t1_index <= t1_index_next;
+      end
+
+      // Window bounds and refill frontier
+      if (fire && doc_reset) begin
+        low <= 7'd1;
+        frontier <= 7'd1;
+      end else if (evict != 2'b00) begin
+        low <= low_after;
+        frontier <= low_after;
+      end else if (land_valid && !land_accept) begin
+        frontier <= low;
+      end else begin
+        if (land_accept) begin
+          low <= land_lo;
+        end
+        if (read_issue) begin
+          frontier <= (read_lo == 7'd0) ? 7'd1 : read_lo;
+        end
+      end
+
+      // Refill pipeline
+      request_valid <= read_issue && !kill && !(land_valid && !land_accept);
+      land_valid <= request_valid && !kill && !(land_valid && !land_accept);
+      write_pending[low[0]] <= evict[0];
+      write_pending[~low[0]] <= evict[1];
+    end
+  end
+
+  // Refill and eviction registers
+  always_ff @(posedge clk) begin
+    if (read_issue) begin
+      request_hi <= read_hi;
+    end
+    if (request_valid) begin
+      land_hi <= request_hi;
+      land_entry[0] <= request_hi[0] ? macro_rdata[1][40:0] : macro_rdata[0][40:0];
+      land_entry[1] <= request_hi[0] ? macro_rdata[0][40:0] : macro_rdata[1][40:0];
+    end
+    if (evict[0]) begin
+      write_data[low[0]] <= entry[low[2:0]];
+      write_addr[low[0]] <= 5'((low - 7'd1) >> 1);
+    end
+    if (evict[1]) begin
+      write_data[~low[0]] <= entry[low[2:0] + 3'd1];
+      write_addr[~low[0]] <= 5'(low >> 1);
+    end
+  end
+
+  // Macro ports, index 0 even levels and index 1 odd levels
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      macro_ce[m] = write_pending[m] || read_issue;
+      macro_we[m] = write_pending[m];
+      macro_wdata[m] = {5'd0, write_data[m]};
+      if (write_pending[m]) begin
+        macro_addr[m] = write_addr[m];
+      end else if (read_hi[0] == m[0]) begin
+        macro_addr[m] = 5'((read_hi - 7'd1) >> 1);
+      end else begin
+        macro_addr[m] = 5'((read_lo - 7'd1) >> 1);
+      end
+    end
+  end
+
+  sram_32x46 u_stack_even (
+    .clk(clk),
+    .ce(macro_ce[0]),
+    .we(macro_we[0]),
+    .addr(macro_addr[0]),
+    .wdata(macro_wdata[0]),
+    .rdata(macro_rdata[0])
+  );
+
+  sram_32x46 u_stack_odd (
+    .clk(clk),
+    .ce(macro_ce[1]),
+    .we(macro_we[1]),
+    .addr(macro_addr[1]),
+    .wdata(macro_wdata[1]),
+    .rdata(macro_rdata[1])
+  );
+
+  // Window entries, indexed by level modulo 8
+  logic [2:0] slot_n0;
+  logic [2:0] slot_n1;
+  logic [7:0] entry_load;
+  entry_t entry_next [8];
+
+  assign slot_n0 = depth_next[2:0];
+  assign slot_n1 = depth_next[2:0] - 3'd1;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      entry_next[i] = entry[i];
+      entry_load[i] = 1'b0;
+      if (land_accept && (land_hi[2:0] == i[2:0])) begin
+        entry_next[i] = land_entry[0];
+        entry_load[i] = 1'b1;
+      end
+      if (land_accept && (land_hi != 7'd1) && (land_lo[2:0] == i[2:0])) begin
+        entry_next[i] = land_entry[1];
+        entry_load[i] = 1'b1;
+      end
+      if (fire && !b_end && parent_write && (depth[2:0] == i[2:0])) begin
+        entry_next[i].state = ST_VALUE;
+        entry_next[i].index = second_a_index;
+        entry_load[i] = 1'b1;
+      end
+      if (fire && !b_end && (depth_next != 7'd0) && (slot_n0 == i[2:0])) begin
+        entry_next[i].scope_type = t0_type_next;
+        entry_next[i].state = t0_state_next;
+        entry_next[i].index = t0_index_next;
+        entry_load[i] = 1'b1;
+      end
+      if (fire && !b_end && (depth_next > 7'd1) && (slot_n1 == i[2:0])) begin
+        entry_next[i].scope_type = t1_type_next;
+        entry_next[i].state = t1_state_next;
+        entry_next[i].index = t1_index_next;
+        entry_load[i] = 1'b1;
+      end
+      // Skip the header of a level that is already closed, since its slot may hold a lower level
+      for (int w = 0; w < 2; w++) begin
+        if (hdr_write[w] && (hdr_level[w][2:0] == i[2:0]) && (hdr_level[w] <= depth)) begin
+          entry_next[i].offset = hdr_offset[w];
+          entry_load[i] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Load the window under a plain enable, since its enables come late out of the loop
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (entry_load[i]) begin
+        entry[i] <= entry_next[i];
+      end
+    end
+  end
+
+  // Loop output register
+
+  // An end in lane a is taken alone, and lane b then moves into lane a
+  logic [1:0] r1_pending;
+  logic [1:0] r1_remaining;
+  logic [1:0] lane_take;
+  logic [1:0] r1_load;
+  logic [1:0] r1_clk;
+  lane_t r1_a_next;
+  logic emit_in_doc;
+
+  assign r1_remaining = r1_pending & ~lane_take;
+  assign r1_free = (r1_remaining == 2'b00);
+  assign r1_load[0] = fire || (r1_remaining == 2'b10);
+  assign r1_load[1] = fire;
+  assign r1_a_next = fire ? lane_a : r1_b;
+
+  for (genvar i = 0; i < 2; i++) begin : g_r1
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(r1_load[i]),
+      .test_enable(scan_en),
+      .gated_clk(r1_clk[i])
+    );
+  end
+
+  always_ff @(posedge r1_clk[0]) begin
+    r1_a <= r1_a_next;
+  end
+
+  always_ff @(posedge r1_clk[1]) begin
+    r1_b <= lane_b;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r1_pending <= 2'b00;
+    end else if (fire) begin
+      r1_pending <= {lane_b.valid, lane_a.valid};
+    end else if (r1_remaining == 2'b10) begin
+      r1_pending <= 2'b01;
+    end else begin
+      r1_pending <= r1_remaining;
+    end
+  end
+
+  scope_emit u_emit (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .lane_pending(r1_pending),
+    .lane_a(r1_a),
+    .lane_b(r1_b),
+    .lane_take(lane_take),
+    .hdr_write(hdr_write),
+    .hdr_level(hdr_level),
+    .hdr_offset(hdr_offset),
+    .out_emit(out_emit),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .in_doc(emit_in_doc)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= 1'b0;
+    end else begin
+      busy <= skid_valid || (r1_pending != 2'b00) || (depth != 7'd0) || skip || emit_in_doc
+           || out_valid;
+    end
+  end
+
+endmodule
