@@ -44,7 +44,13 @@ set_keep_registers
 set_memory_limit 65536
 
 # Read the design
-read_rtl -top $top {*}$::env(SYNTH_SOURCES)
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach setting $::env(SYNTH_PARAMETERS) {
+        lappend parameters -parameter $setting
+    }
+}
+read_rtl -top $top {*}$parameters {*}$::env(SYNTH_SOURCES)
 
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
