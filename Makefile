@@ -5,6 +5,7 @@ TOP := cyanite_enc
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 
 include tools/tools.mk
+include verify.mk
 
 # Sources in dependency order; RTL_DIR can point at a frozen copy of rtl/
 RTL_DIR ?= rtl
