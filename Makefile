@@ -5,7 +5,6 @@ TOP := cyanite_enc
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 
 include tools/tools.mk
-include verify.mk
 
 # Sources in dependency order; RTL_DIR can point at a frozen copy of rtl/
 RTL_DIR ?= rtl
@@ -113,3 +112,6 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(STAMPS)
 
 FORCE:
+
+# Verification targets, after the flow's variables
+include verify.mk
