@@ -298,8 +298,8 @@ module backfill
   logic [7:0][9:0] slot_seq;
   logic [7:0] load;
   logic [7:0][7:0] load_row;
-  logic [7:0][31:0] load_mask;
-  logic [31:0] load_bytes;
+  logic [7:0] load_next;
+  logic [22:0] load_field;
   logic load_open;
   logic [9:0] load_seq;
 
@@ -318,8 +318,8 @@ module backfill
     .slot_row(slot_row),
     .load(load),
     .load_row(load_row),
-    .load_mask(load_mask),
-    .load_bytes(load_bytes),
+    .load_next(load_next),
+    .load_field(load_field),
     .load_open(load_open),
     .load_seq(load_seq)
   );
@@ -367,46 +367,115 @@ module backfill
     end
   end
 
+  // Hold the packer's word on every bank's write pins
+  logic [255:0] write_data;
+  logic write_clk;
+
+  clock_gate u_write_gate (
+    .clk(clk),
+    .enable(word_valid),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_data <= word_data;
+  end
+
+  // Give the shared patch read path to one slot a cycle
+  // The turn moves on only when the read is granted, so a slot whose bank
+  // the packer writes keeps its turn for the next cycle.
+  logic [7:0] word_hits;
+  logic [7:0] slot_request;
+  logic [7:0] slot_token;
+  logic [2:0] read_turn;
+  logic [2:0] token_bank;
+  logic token_found;
+
+  always_comb begin
+    slot_token = '0;
+    token_bank = read_turn;
+    token_found = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      if (!token_found && slot_request[3'(read_turn + 3'(k))]) begin
+        token_bank = 3'(read_turn + 3'(k));
+        token_found = 1'b1;
+      end
+    end
+    if (token_found) begin
+      slot_token[token_bank] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_turn <= '0;
+    end else begin
+      if (token_found && !word_hits[token_bank]) begin
+        read_turn <= token_bank + 3'd1;
+      end
+    end
+  end
+
   // Banks, word w in bank w mod 8 at row w div 8
   logic [7:0] read_grants;
   logic [7:0][255:0] bank_data;
+  logic [7:0] slot_macro;
+  logic [7:0] slot_write;
+  logic [7:0] extra_valid;
+  logic [7:0][23:0] first_part;
+  logic [7:0][23:0] extra_part;
+  logic merge_free;
+  logic [255:0] merged_data;
+
+  // Keep the merged word while its write waits for the packer
+  assign merge_free = slot_write == 8'd0;
 
   for (genvar b = 0; b < 8; b++) begin : gen_bank
     logic sram_ce;
     logic sram_we;
+    logic sram_merged;
     logic [7:0] sram_addr;
     logic [255:0] sram_wdata;
-    logic [255:0] sram_rdata;
+
+    assign word_hits[b] = word_valid && word_reg_addr[2:0] == 3'(b);
 
     backfill_bank u_port (
       .clk(clk),
       .rst(rst),
       .scan_en(scan_en),
-      .word_hit(word_valid && word_reg_addr[2:0] == 3'(b)),
+      .word_hit(word_hits[b]),
       .word_row(word_reg_addr[10:3]),
-      .word_data(word_data),
       .read_hit(read_valid && read_addr[2:0] == 3'(b)),
       .read_row(read_addr[10:3]),
       .read_grant(read_grants[b]),
       .load(load[b]),
       .load_row(load_row[b]),
-      .load_mask(load_mask[b]),
-      .load_bytes(load_bytes),
+      .load_part({load_next[b], load_field}),
       .load_open(load_open),
       .load_seq(load_seq),
       .cancel(end_valid && end_drop),
       .settle(end_valid && !end_drop),
+      .slot_request(slot_request[b]),
+      .slot_token(slot_token[b]),
+      .merge_free(merge_free),
       .slot_idle(slot_idle[b]),
       .slot_merge(slot_merge[b]),
+      .slot_macro(slot_macro[b]),
+      .slot_write(slot_write[b]),
       .slot_row(slot_row[b]),
       .slot_seq(slot_seq[b]),
+      .first_part(first_part[b]),
+      .extra_part(extra_part[b]),
+      .extra_valid(extra_valid[b]),
       .sram_ce(sram_ce),
       .sram_we(sram_we),
-      .sram_addr(sram_addr),
-      .sram_wdata(sram_wdata),
-      .sram_rdata(sram_rdata),
-      .read_data(bank_data[b])
+      .sram_merged(sram_merged),
+      .sram_addr(sram_addr)
     );
+
+    // Write the merged word for a patch, else the packer's word
+    assign sram_wdata = sram_merged ? merged_data : write_data;
 
     sram_256x128 u_sram_lo (
       .clk(clk),
@@ -414,7 +483,7 @@ module backfill
       .we(sram_we),
       .addr(sram_addr),
       .wdata(sram_wdata[127:0]),
-      .rdata(sram_rdata[127:0])
+      .rdata(bank_data[b][127:0])
     );
 
     sram_256x128 u_sram_hi (
@@ -423,8 +492,88 @@ module backfill
       .we(sram_we),
       .addr(sram_addr),
       .wdata(sram_wdata[255:128]),
-      .rdata(sram_rdata[255:128])
+      .rdata(bank_data[b][255:128])
     );
+  end
+
+  // Pick the parts of the slot whose read data is on the pins
+  logic merge_load;
+  logic [23:0] merge_first;
+  logic [23:0] merge_extra;
+  logic merge_extra_valid;
+  logic [255:0] merge_read;
+
+  assign merge_load = slot_macro != 8'd0 && merge_free;
+
+  always_comb begin
+    merge_first = '0;
+    merge_extra = '0;
+    merge_extra_valid = 1'b0;
+    merge_read = '0;
+    for (int b = 0; b < 8; b++) begin
+      merge_first = merge_first | (first_part[b] & {24{slot_macro[b]}});
+      merge_extra = merge_extra | (extra_part[b] & {24{slot_macro[b]}});
+      merge_extra_valid = merge_extra_valid | (extra_valid[b] && slot_macro[b]);
+      merge_read = merge_read | (bank_data[b] & {256{slot_macro[b]}});
+    end
+  end
+
+  // Form the lanes and bytes of each part
+  // A part is {next word, type byte, lane, value}. An int32 is written as
+  // value[7:0], value[15:8], value[16] and 0x00, and lane i takes byte i mod 4.
+  function automatic logic [31:0] part_mask(input logic next, input logic type_byte, input logic [4:0] lane);
+    logic [3:0] enables;
+    logic [63:0] spread;
+    enables = type_byte ? 4'b0001 : 4'b1111;
+    spread = {60'd0, enables} << lane;
+    return next ? spread[63:32] : spread[31:0];
+  endfunction
+
+  function automatic logic [31:0] part_bytes(input logic [1:0] lane, input logic [16:0] value);
+    logic [31:0] field;
+    logic [31:0] bytes;
+    field = {8'h00, 7'h00, value};
+    for (int k = 0; k < 4; k++) begin
+      bytes[8*k +: 8] = field[8*((k - int'(lane)) & 3) +: 8];
+    end
+    return bytes;
+  endfunction
+
+  logic [31:0] first_mask;
+  logic [31:0] first_bytes;
+  logic [31:0] extra_mask;
+  logic [31:0] extra_bytes;
+
+  assign first_mask = part_mask(merge_first[23], merge_first[22], merge_first[21:17]);
+  assign first_bytes = part_bytes(merge_first[18:17], merge_first[16:0]);
+  assign extra_mask = part_mask(merge_extra[23], merge_extra[22], merge_extra[21:17]);
+  assign extra_bytes = part_bytes(merge_extra[18:17], merge_extra[16:0]);
+
+  // Merge the parts into the word read back, the later part on top
+  logic [255:0] merged_next;
+
+  always_comb begin
+    for (int lane = 0; lane < 32; lane++) begin
+      merged_next[8*lane +: 8] = merge_read[8*lane +: 8];
+      if (merge_extra_valid && extra_mask[lane]) begin
+        merged_next[8*lane +: 8] = extra_bytes[8*(lane % 4) +: 8];
+      end else if (first_mask[lane]) begin
+        merged_next[8*lane +: 8] = first_bytes[8*(lane % 4) +: 8];
+      end
+    end
+  end
+
+  logic merged_clk;
+
+  clock_gate u_merged_gate (
+    .clk(clk),
+    .enable(merge_load),
+    .test_enable(scan_en),
+    .gated_clk(merged_clk)
+  );
+
+  always_ff @(posedge merged_clk) begin
+    merged_data <= merged_next;
   end
 
   assign read_grant = read_grants != 8'd0;

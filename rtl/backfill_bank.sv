@@ -8,7 +8,6 @@ module backfill_bank (
   // Packer write, always served
   input  logic word_hit,
   input  logic [7:0] word_row,
-  input  logic [255:0] word_data,
 
   // Egress read
   input  logic read_hit,
@@ -18,28 +17,33 @@ module backfill_bank (
   // Patch part from the dispatcher
   input  logic load,
   input  logic [7:0] load_row,
-  input  logic [31:0] load_mask,
-  input  logic [31:0] load_bytes,
+  input  logic [23:0] load_part,
   input  logic load_open,
   input  logic [9:0] load_seq,
   input  logic cancel,
   input  logic settle,
 
+  // Shared patch read path
+  output logic slot_request,
+  input  logic slot_token,
+  input  logic merge_free,
+
   // Patch slot state
   output logic slot_idle,
   output logic slot_merge,
+  output logic slot_macro,
+  output logic slot_write,
   output logic [7:0] slot_row,
   output logic [9:0] slot_seq,
+  output logic [23:0] first_part,
+  output logic [23:0] extra_part,
+  output logic extra_valid,
 
   // Macro pins
   output logic sram_ce,
   output logic sram_we,
-  output logic [7:0] sram_addr,
-  output logic [255:0] sram_wdata,
-  input  logic [255:0] sram_rdata,
-
-  // Read data, valid in the cycle after the macro read
-  output logic [255:0] read_data
+  output logic sram_merged,
+  output logic [7:0] sram_addr
 );
 
   localparam logic [2:0] SLOT_IDLE = 3'd0;
@@ -50,36 +54,34 @@ module backfill_bank (
 
   logic [2:0] state;
   logic open;
-  logic extra_valid;
-  logic [31:0] first_mask;
-  logic [31:0] first_bytes;
-  logic [31:0] extra_mask;
-  logic [31:0] extra_bytes;
-  logic macro_read;
 
   // Decode the slot state
   logic slot_read;
-  logic slot_write;
 
   assign slot_read = state == SLOT_READ;
   assign slot_write = state == SLOT_WRITE;
+  assign slot_macro = state == SLOT_MACRO;
   assign slot_idle = state == SLOT_IDLE;
-  assign slot_merge = (state == SLOT_READ || state == SLOT_PINS || state == SLOT_MACRO) && !extra_valid;
+  assign slot_merge = (state == SLOT_READ || state == SLOT_PINS) && !extra_valid;
+  assign slot_request = slot_read;
 
   // Arbitrate the bank
-  // The packer write wins, then the slot, then egress. Egress is held off
-  // from the slot's read until its write, so the read data register keeps
-  // the slot's word.
-  logic slot_go;
-  logic egress_go;
+  // The packer write wins, then the slot, then egress. The merged word is
+  // written in the cycle that it is formed when the bank is free. Egress
+  // waits while the slot asks for the bank, whether or not its read wins
+  // the shared path.
+  logic read_go;
   logic write_go;
+  logic egress_go;
 
-  assign slot_go = (slot_read || slot_write) && !word_hit;
-  assign egress_go = read_hit && !word_hit && slot_idle;
-  assign write_go = word_hit || slot_write;
+  assign read_go = slot_read && slot_token && !word_hit;
+  assign write_go = (slot_write || (slot_macro && merge_free)) && !word_hit;
+  assign egress_go = read_hit && !word_hit && !slot_read && !slot_macro && !slot_write;
   assign read_grant = egress_go;
 
   // Step the slot
+  // A slot whose read data finds the merge register held for another
+  // slot's write reads again, since the data is gone after this cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= SLOT_IDLE;
@@ -93,7 +95,7 @@ module backfill_bank (
           end
         end
         SLOT_READ: begin
-          if (slot_go) begin
+          if (read_go) begin
             state <= SLOT_PINS;
           end
         end
@@ -101,10 +103,16 @@ module backfill_bank (
           state <= SLOT_MACRO;
         end
         SLOT_MACRO: begin
-          state <= SLOT_WRITE;
+          if (!merge_free) begin
+            state <= SLOT_READ;
+          end else if (word_hit) begin
+            state <= SLOT_WRITE;
+          end else begin
+            state <= SLOT_IDLE;
+          end
         end
         default: begin
-          if (slot_go) begin
+          if (write_go) begin
             state <= SLOT_IDLE;
           end
         end
@@ -127,7 +135,7 @@ module backfill_bank (
     end
   end
 
-  // Hold the part's word, order and bytes, the second bytes for a merge
+  // Hold the part's word, order and field, the second field for a merge
   logic first_clk;
   logic extra_clk;
 
@@ -148,27 +156,11 @@ module backfill_bank (
   always_ff @(posedge first_clk) begin
     slot_row <= load_row;
     slot_seq <= load_seq;
-    first_mask <= load_mask;
-    first_bytes <= load_bytes;
+    first_part <= load_part;
   end
 
   always_ff @(posedge extra_clk) begin
-    extra_mask <= load_mask;
-    extra_bytes <= load_bytes;
-  end
-
-  // Merge the part bytes into the word read back
-  logic [255:0] merged;
-
-  always_comb begin
-    for (int lane = 0; lane < 32; lane++) begin
-      merged[8*lane +: 8] = read_data[8*lane +: 8];
-      if (extra_valid && extra_mask[lane]) begin
-        merged[8*lane +: 8] = extra_bytes[8*(lane % 4) +: 8];
-      end else if (first_mask[lane]) begin
-        merged[8*lane +: 8] = first_bytes[8*(lane % 4) +: 8];
-      end
-    end
+    extra_part <= load_part;
   end
 
   // Drive the macro pins from registers
@@ -176,49 +168,22 @@ module backfill_bank (
     if (rst) begin
       sram_ce <= 1'b0;
       sram_we <= 1'b0;
-      macro_read <= 1'b0;
+      sram_merged <= 1'b0;
     end else begin
-      sram_ce <= word_hit || slot_read || slot_write || egress_go;
-      sram_we <= write_go;
-      macro_read <= sram_ce && !sram_we;
+      sram_ce <= word_hit || read_go || write_go || egress_go;
+      sram_we <= word_hit || write_go;
+      sram_merged <= write_go;
     end
   end
 
   always_ff @(posedge clk) begin
     if (word_hit) begin
       sram_addr <= word_row;
-    end else if (slot_read || slot_write) begin
+    end else if (slot_read || slot_macro || slot_write) begin
       sram_addr <= slot_row;
     end else begin
       sram_addr <= read_row;
     end
-  end
-
-  logic wdata_clk;
-
-  clock_gate u_wdata_gate (
-    .clk(clk),
-    .enable(write_go),
-    .test_enable(scan_en),
-    .gated_clk(wdata_clk)
-  );
-
-  always_ff @(posedge wdata_clk) begin
-    sram_wdata <= word_hit ? word_data : merged;
-  end
-
-  // Register the read data before any logic
-  logic rdata_clk;
-
-  clock_gate u_rdata_gate (
-    .clk(clk),
-    .enable(macro_read),
-    .test_enable(scan_en),
-    .gated_clk(rdata_clk)
-  );
-
-  always_ff @(posedge rdata_clk) begin
-    read_data <= sram_rdata;
   end
 
 endmodule

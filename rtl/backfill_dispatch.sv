@@ -24,8 +24,8 @@ module backfill_dispatch (
   // Parts to the slots
   output logic [7:0] load,
   output logic [7:0][7:0] load_row,
-  output logic [7:0][31:0] load_mask,
-  output logic [31:0] load_bytes,
+  output logic [7:0] load_next,
+  output logic [22:0] load_field,
   output logic load_open,
   output logic [9:0] load_seq
 );
@@ -47,10 +47,6 @@ module backfill_dispatch (
   logic [2:0] next_bank;
   logic [7:0] row;
   logic [7:0] next_row;
-  logic [3:0] enables;
-  logic [63:0] spread;
-  logic [31:0] mask;
-  logic [31:0] next_mask;
   logic crossing;
 
   assign lane = address[4:0];
@@ -60,22 +56,10 @@ module backfill_dispatch (
   assign next_bank = next_word[2:0];
   assign row = word[10:3];
   assign next_row = next_word[10:3];
-  assign enables = type_byte ? 4'b0001 : 4'b1111;
-  assign spread = {60'd0, enables} << lane;
-  assign mask = spread[31:0];
-  assign next_mask = spread[63:32];
-  assign crossing = next_mask != 32'd0;
+  assign crossing = !type_byte && lane > 5'd28;
 
-  // Rotate the field bytes so that lane i takes byte i mod 4
-  logic [31:0] field;
-
-  assign field = {8'h00, 7'h00, value[16], value[15:0]};
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      load_bytes[8*k +: 8] = field[8*((k - int'(lane[1:0])) & 3) +: 8];
-    end
-  end
+  // Pass the field on whole, the slot's merge forms its lanes
+  assign load_field = {type_byte, lane, value};
 
   // Check which words the packer has handed over
   // A patch of an ended document finds all its words written. For the open
@@ -107,7 +91,7 @@ module backfill_dispatch (
     for (int b = 0; b < 8; b++) begin
       load[b] = pop && ((need && bank == 3'(b)) || (next_need && next_bank == 3'(b)));
       load_row[b] = bank == 3'(b) ? row : next_row;
-      load_mask[b] = bank == 3'(b) ? mask : next_mask;
+      load_next[b] = bank != 3'(b);
     end
   end
 

@@ -13,7 +13,7 @@ module backfill_out (
   input  logic grant_flag,
   output logic credit,
 
-  // Read data of every bank
+  // Read data on the pins of every macro, valid in the cycle after a read
   input  logic [7:0][255:0] bank_data,
 
   // Words to egress
@@ -28,107 +28,99 @@ module backfill_out (
 );
 
   localparam int DEPTH = 4;
-  localparam int SLOTS = DEPTH + 1;
 
-  // Follow each read to its data
-  logic [2:0] stage_valid;
-  logic [2:0] stage_bank [3];
-  logic [7:0] stage_tag [3];
+  // Follow each read to its data, the bank as a one-hot select
+  logic [1:0] stage_valid;
+  logic [7:0] stage_bank [2];
+  logic [7:0] stage_tag [2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[1:0], grant};
+      stage_valid <= {stage_valid[0], grant};
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_bank[0] <= grant_bank;
+    stage_bank[0] <= 8'd1 << grant_bank;
     stage_tag[0] <= {grant_flag, grant_count, grant_last};
     stage_bank[1] <= stage_bank[0];
     stage_tag[1] <= stage_tag[0];
-    stage_bank[2] <= stage_bank[1];
-    stage_tag[2] <= stage_tag[1];
   end
 
-  // Take the word from its bank's read register
+  // Select the word on the pins of its bank
+  // The macro's read data is valid for this cycle only, so it is selected
+  // and written into the queue with no other logic.
   logic push;
-  logic [263:0] push_word;
+  logic [255:0] push_data;
 
-  assign push = stage_valid[2];
-  assign push_word = {stage_tag[2], bank_data[stage_bank[2]]};
+  assign push = stage_valid[1];
 
-  // Queue behind the output register
-  logic [263:0] store [DEPTH];
-  logic [1:0] store_write;
-  logic [1:0] store_read;
-  logic [2:0] store_count;
-  logic out_open;
-  logic take_store;
-  logic take_push;
-  logic store_push;
+  always_comb begin
+    push_data = '0;
+    for (int b = 0; b < 8; b++) begin
+      push_data = push_data | (bank_data[b] & {256{stage_bank[1][b]}});
+    end
+  end
 
-  assign out_open = !out_valid || out_ready;
-  assign take_store = out_open && store_count != 3'd0;
-  assign take_push = out_open && store_count == 3'd0 && push;
-  assign store_push = push && !take_push;
+  // Queue in front of egress
+  logic [1:0] write_index;
+  logic [1:0] read_index;
+  logic [2:0] count;
+  logic pop;
+  logic [255:0] store_data [DEPTH];
+  logic [7:0] store_tag [DEPTH];
+
+  assign pop = out_valid && out_ready;
 
   for (genvar i = 0; i < DEPTH; i++) begin : gen_store
     logic store_clk;
+    logic [255:0] data;
+    logic [7:0] tag;
 
     clock_gate u_store_gate (
       .clk(clk),
-      .enable(store_push && store_write == 2'(i)),
+      .enable(push && write_index == 2'(i)),
       .test_enable(scan_en),
       .gated_clk(store_clk)
     );
 
-    logic [263:0] entry;
-
     always_ff @(posedge store_clk) begin
-      entry <= push_word;
+      data <= push_data;
+      tag <= stage_tag[1];
     end
 
-    assign store[i] = entry;
+    assign store_data[i] = data;
+    assign store_tag[i] = tag;
   end
+
+  // Step the queue, with its valid flag in a register
+  logic [2:0] count_next;
+
+  assign count_next = count + 3'(push) - 3'(pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      store_write <= '0;
-      store_read <= '0;
-      store_count <= '0;
+      write_index <= '0;
+      read_index <= '0;
+      count <= '0;
       out_valid <= 1'b0;
     end else begin
-      store_write <= store_write + 2'(store_push);
-      store_read <= store_read + 2'(take_store);
-      store_count <= store_count + 3'(store_push) - 3'(take_store);
-      if (out_open) begin
-        out_valid <= store_count != 3'd0 || push;
-      end
+      write_index <= write_index + 2'(push);
+      read_index <= read_index + 2'(pop);
+      count <= count_next;
+      out_valid <= count_next != 3'd0;
     end
   end
 
-  // Load the output register
-  logic out_clk;
-  logic [263:0] out_word;
-
-  assign out_word = take_store ? store[store_read] : push_word;
-
-  clock_gate u_out_gate (
-    .clk(clk),
-    .enable(take_store || take_push),
-    .test_enable(scan_en),
-    .gated_clk(out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    out_data <= out_word[255:0];
-    {out_flag, out_count, out_last} <= out_word[263:256];
-  end
+  assign out_data = store_data[read_index];
+  assign {out_flag, out_count, out_last} = store_tag[read_index];
 
   // Grant a read only when its word has a place
-  assign credit = 4'(out_valid) + 4'(store_count) + 4'(stage_valid[0]) + 4'(stage_valid[1]) + 4'(stage_valid[2]) < 4'(SLOTS);
-  assign held = out_valid || store_count != 3'd0 || stage_valid != 3'd0;
+  // The count leaves out this cycle's pop to keep egress's ready off the
+  // read grant, which costs no rate at four entries.
+  assign credit = 3'(count) + 3'(stage_valid[0]) + 3'(stage_valid[1]) < 3'(DEPTH);
+  assign held = count != 3'd0 || stage_valid != 2'd0;
 
 endmodule

@@ -17,6 +17,10 @@ at row ``w div 8``, so the words of a document rotate over all banks. Each
 bank is two ``sram_256x128`` macros side by side (``gen_bank[b].u_sram_lo``
 holds bytes 0 to 15, ``gen_bank[b].u_sram_hi`` bytes 16 to 31), with one set
 of address and control pins driven from registers in ``gen_bank[b].u_port``.
+The write data pins of every bank take one of two shared registers,
+``write_data`` (the packer's word) or ``merged_data`` (a patched word), as
+chosen by a register of the bank. The read data pins of every bank feed two
+8-to-1 selects, one for egress and one for the patch engine.
 
 Word pointers count words with one wrap bit (12 bits).
 
@@ -94,30 +98,40 @@ For the open document, a part is needed when the word's offset in the
 document is below ``open_words``. A part in a later word is skipped, because
 the packer merged it before sending that word.
 
-Each bank has one patch slot. The needed parts of the head entry go to the
+Each bank has one patch slot, which holds the part's word and its fields
+(24 bits each) but no data. The needed parts of the head entry go to the
 slots of their banks in one cycle, and the entry waits while a slot can't
 take its part. A slot takes a part when it is idle, or when it holds a part
-for the same row whose read has been granted or is waiting and no second part
-yet. The second part is merged into the same write, so two fields in one
-word cost one read-modify-write. A later part overrides an earlier one where
+for the same row in READ or PINS and no second part yet. The second part is
+merged into the same write, so two fields in one word cost one
+read-modify-write. A later part overrides an earlier one where
 both cover a byte.
 
-A slot reads its word, takes the read data into the bank's read register,
-merges its parts and writes the word back.
+A slot reads its word, merges its parts into the read data on the way into
+``merged_data`` and writes that register back. The slots share this path, so
+one read is granted in a cycle, to the first slot in READ from a turn
+pointer. The pointer moves past a slot when its read is granted, and a slot
+whose bank the packer writes keeps the turn.
 
 ====== =============================================================
 State  Work
 ====== =============================================================
-READ   request the bank for a read, stays while the packer writes it
+READ   request a read, stays while the packer writes the bank or
+       another slot wins the shared path
 PINS   read on the macro pins
-MACRO  macro read, data into the bank's read register
-WRITE  request the bank for the merged write, stays while the packer
-       writes it
+MACRO  macro read, merged data into ``merged_data`` and the write
+       granted unless the packer writes the bank, or back to READ
+       while another slot's write waits
+WRITE  request the bank for the write of ``merged_data``, stays while
+       the packer writes the bank
 ====== =============================================================
 
-A part therefore takes four cycles of its bank when nothing waits, two of
-them bank cycles (the read and the write), and parts in different banks
-proceed in parallel. A word in the packer's input register is written in the
+``merged_data`` is loaded only while no slot is in WRITE, because the
+write of a slot uses it in the cycle after the grant. A read that finds it
+taken is repeated, since the macro's data is gone after that cycle. This
+happens only when the packer delays a write. A part therefore takes three
+cycles when nothing waits, and the engine can finish one word a cycle over
+all banks. A word in the packer's input register is written in the
 cycle after its handshake, before any slot can read it.
 
 Release
@@ -160,16 +174,18 @@ Each bank serves one request a cycle, chosen at the bank's pin registers.
 Priority  Request                           Waits while
 ========= ================================= =================================
 1         packer write                      never
-2         slot write (WRITE)                the packer writes the bank
+2         slot write (MACRO, WRITE)         the packer writes the bank
 3         slot read (READ)                  the packer writes the bank
 4         egress read                       the packer writes the bank, or
-                                            the bank's slot is busy
+                                            the bank's slot is in READ,
+                                            MACRO or WRITE
 ========= ================================= =================================
 
 The packer never waits, so its input register drains every cycle, and it
 moves to the next bank every cycle, so a slot waits at most one cycle for
-it. Egress is held off a bank from the slot's read to its write, so the read
-register keeps the slot's word. Where the order matters it is set as
+it. Egress waits while the slot asks for the bank, even when its read loses
+the shared path, which keeps the egress grant off that arbitration. Where
+the order matters it is set as
 follows:
 
 * Slot read against packer write of the same word: the slot reads only words
@@ -189,9 +205,12 @@ Egress reads and the output queue
 
 Egress reads start at ``free_ptr`` and go through the released documents in
 order, tagging the last word of each with its byte count and flag (every
-other word carries a count of 32). A read is issued only when its word has a
-place in the output register or its four-entry queue, counting the reads in
-flight, which keeps one word a cycle while ``u_egress`` takes them.
+other word carries a count of 32). The read data is selected from the pins
+of its bank straight into a four-entry queue, whose head drives ``out_*``
+and whose ``out_valid`` is a register. A read is issued only when its word
+has a place in the queue, counting the two reads in flight but not the word
+leaving in that cycle, which keeps one word a cycle while ``u_egress`` takes
+them.
 
 Egress
 ~~~~~~
@@ -215,7 +234,8 @@ Word path, from the packer to the macro:
 Stage Registers                 Work
 ===== ========================= ===============================================
 W0    packer's output           handshake, word address, pointers
-W1    word register             bank select, write to the bank's pin registers
+W1    word register             bank select, bank's pin registers and
+                                ``write_data``
 W2    bank pins                 macro write
 ===== ========================= ===============================================
 
@@ -229,9 +249,9 @@ P1    patch register            into the register queue
 P2    queue head                split, written-word check, slot load
 P3    slot                      bank read request
 P4    bank pins                 macro read
-P5    macro output              read data into the read register
-P6    read register             merge, write to the bank's pin registers
-P7    bank pins                 macro write
+P5    macro output              bank select and merge into ``merged_data``,
+                                write grant
+P6    bank pins                 macro write
 ===== ========================= ===============================================
 
 A patch written to the table adds three cycles for its read and waits its
@@ -244,15 +264,14 @@ Stage Registers                 Work
 ===== ========================= ===============================================
 E0    document list, pointers   read request and grant
 E1    bank pins                 macro read
-E2    macro output              read data into the read register
-E3    read register             bank select into the output register or queue
-E4    ``out_*``                 into the skid buffer of ``u_egress``
-E5    ``m_axis_*``              beat on ``m_axis``
+E2    macro output              bank select into the output queue
+E3    output queue              into the skid buffer of ``u_egress``
+E4    ``m_axis_*``              beat on ``m_axis``
 ===== ========================= ===============================================
 
-A word leaves on ``m_axis`` five cycles after its read grant when nothing
+A word leaves on ``m_axis`` four cycles after its read grant when nothing
 waits. ``busy`` of ``u_backfill`` is high while any word is in use, any
-input register, queue, slot or output register holds part of a document, or
+input register, queue, slot or the output queue holds part of a document, or
 a document waits in the list, and ``busy`` of ``u_egress`` while either of its
 registers holds a beat.
 
