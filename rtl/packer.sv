@@ -31,12 +31,21 @@ module packer
   // Document end and patches that travel with the bytes
   typedef struct packed {
     logic [1:0] patch_valid;
-    patch_t [1:0] patch;
+    field_t [1:0] patch;
     logic done;
     logic drop;
     logic [1:0] reason;
     logic flag;
   } tail_t;
+
+  typedef struct packed {
+    logic [1:0] patch_valid;
+    patch_t [1:0] patch;
+    logic done;
+    logic drop;
+    logic [1:0] reason;
+    logic flag;
+  } chunk_tail_t;
 
   // Input skid register, bypassed while empty, so that in_ready can come from a register
   emit_t skid;
@@ -94,23 +103,12 @@ module packer
     );
   end
 
-  // Turn end offsets into sizes and lengths
-  always_comb begin
-    head_tail.patch_valid = head.patch_valid;
-    head_tail.done = head.done;
-    head_tail.drop = head.drop;
-    head_tail.reason = head.reason;
-    head_tail.flag = head.flag;
-    for (int p = 0; p < 2; p++) begin
-      head_tail.patch[p].offset = head.patch[p].offset;
-      head_tail.patch[p].kind_type_byte = head.patch[p].kind_type_byte;
-      head_tail.patch[p].value = head.patch[p].value;
-      if (head.patch[p].from_end) begin
-        head_tail.patch[p].value = head.patch[p].value - head.patch[p].offset
-                                  - (head.patch[p].string_length ? 17'd4 : 17'd0);
-      end
-    end
-  end
+  assign head_tail.patch_valid = head.patch_valid;
+  assign head_tail.patch = head.patch;
+  assign head_tail.done = head.done;
+  assign head_tail.drop = head.drop;
+  assign head_tail.reason = head.reason;
+  assign head_tail.flag = head.flag;
   assign pop = head_valid && frag_advance;
 
   clock_gate u_frag_gate (
@@ -140,8 +138,8 @@ module packer
   logic [6:0] chunk_length_next;
   logic [511:0] chunk_bytes;
   logic [6:0] chunk_length;
-  tail_t chunk_tail;
-  tail_t chunk_tail_next;
+  chunk_tail_t chunk_tail;
+  chunk_tail_t chunk_tail_next;
   logic use_first;
   logic use_second;
   logic [5:0] second_at;
@@ -164,7 +162,24 @@ module packer
       chunk_next = chunk_next | ({160'd0, frag_bytes[1]} << (8 * second_at));
       chunk_length_next = chunk_length_next + {1'b0, frag_length[1]};
     end
-    chunk_tail_next = split ? '0 : frag_tail;
+  end
+
+  // Turn end offsets into sizes and lengths
+  always_comb begin
+    chunk_tail_next.patch_valid = split ? 2'b00 : frag_tail.patch_valid;
+    chunk_tail_next.done = !split && frag_tail.done;
+    chunk_tail_next.drop = frag_tail.drop;
+    chunk_tail_next.reason = frag_tail.reason;
+    chunk_tail_next.flag = frag_tail.flag;
+    for (int p = 0; p < 2; p++) begin
+      chunk_tail_next.patch[p].offset = frag_tail.patch[p].offset;
+      chunk_tail_next.patch[p].kind_type_byte = frag_tail.patch[p].kind_type_byte;
+      chunk_tail_next.patch[p].value = frag_tail.patch[p].value;
+      if (frag_tail.patch[p].from_end) begin
+        chunk_tail_next.patch[p].value = frag_tail.patch[p].value - frag_tail.patch[p].offset
+                                        - (frag_tail.patch[p].string_length ? 17'd4 : 17'd0);
+      end
+    end
   end
 
   assign chunk_load = frag_valid && chunk_advance;

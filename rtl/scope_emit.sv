@@ -153,9 +153,12 @@ module scope_emit
   // Leave lane b for the next cycle when a held name and its value fill both slots, so the
   // held piece is only ever a lone name and no later piece is delayed
   logic hold_b;
+  logic open_member;
 
+  // Write an object member's open into the held name's slot, since its int32 is only zeros
+  assign open_member = carry_valid && !dropped && (lane_a.role == ROLE_OPEN);
   assign advance = !out_valid || out_ready;
-  assign hold_b = carry_valid && !dropped && !lone_b && (lane_b.role != ROLE_END);
+  assign hold_b = carry_valid && !dropped && !lone_b && (lane_b.role != ROLE_END) && !open_member;
   assign take_a = advance && lane_pending[0];
   assign take_b = advance && lane_pending[1] && !end_a && !hold_b;
   assign lane_take = {take_b, take_a};
@@ -348,7 +351,21 @@ module scope_emit
 
       // Pair each lone name with the value that gives its type byte
       if (carry_valid) begin
-        if (live_a && live_b) begin
+        if (live_a && open_member) begin
+          emit_next.slot_valid = 2'b01;
+          emit_next.slot[0] = carry;
+          emit_next.slot[0].length = carry.length + 6'd4;
+          carry_valid_next = 1'b0;
+          if (live_b && lone_b) begin
+            carry_valid_next = 1'b1;
+            carry_lone_next = 1'b1;
+            carry_next = slot_b;
+            carry_load = 1'b1;
+          end else if (live_b) begin
+            emit_next.slot_valid = 2'b11;
+            emit_next.slot[1] = slot_b;
+          end
+        end else if (live_a && live_b) begin
           emit_next.slot_valid = 2'b11;
           emit_next.slot[0] = carry;
           emit_next.slot[1] = slot_a;
@@ -411,7 +428,7 @@ module scope_emit
         carry_valid_next = 1'b0;
       end
       if (over_b && live_b) begin
-        emit_next.slot_valid = carry_valid ? emit_next.slot_valid : (emit_next.slot_valid & 2'b01);
+        emit_next.slot_valid = (carry_valid && !open_member) ? emit_next.slot_valid : (emit_next.slot_valid & 2'b01);
         carry_valid_next = 1'b0;
       end
 

@@ -126,12 +126,14 @@ closing 0x00 after a name's or string's last piece, and for ``}`` and ``]``
 ============ ==================================================================
 
 A name that fits one piece is held in S2 until its value arrives, so it is
-written with its real type byte. S2 sends at most two slots a cycle, so a
-piece that comes behind a held name and its value waits one cycle, and a
-number in that place (the first element of an array that is a member's value)
-spends three cycles in the scope. A slot never spans two documents, and a
-packet end that comes in lane 0 with a piece of the next packet in lane 1 is
-taken alone.
+written with its real type byte. When that value is ``{`` or ``[``, its int32
+is only zeros, and it is written as four more bytes of the name's slot. S2
+sends at most two slots a cycle, so a piece that comes behind a held name and
+a scalar value waits one cycle. Such a piece is a name, a close or a later
+piece of that value, so a converted number always spends two cycles in the
+scope, and only a later piece of a long number kept as text can take three. A slot never spans two documents, and a packet end
+that comes in lane 0 with a piece of the next packet in lane 1 is taken
+alone.
 
 Size and drop reasons
 ~~~~~~~~~~~~~~~~~~~~~
@@ -179,23 +181,32 @@ P1    slot bytes        prefix, int32 and payload of each slot
 P2    chunk             both slots in one chunk of up to 64 bytes, or one
                         slot a cycle when they do not fit together
 P3    staging words     chunk shifted to the write pointer into a ring of
-                        six words, words out through ``wr_data``
-P4    late patches      patches of the chunk before, merged and queued
+                        four words, words out through ``wr_data``, patches
+                        queued
+P4    late patches      patches of the chunk before, merged into the ring
+                        and ``wr_data``
 ===== ================= ==================================================
+
+P2 turns the end offsets of size and length patches into their values.
 
 A word leaves when a byte after it has been written or it is the document's
 last word, so ``wr_last`` is always known in time. ``wr_count`` is 32 on
-every word but the last. The packer takes a chunk while at most three staged
-words are waiting and its patch and end queues have room, and it stalls P2
-otherwise.
+every word but the last. Word ``w`` is staged in ring slot ``w mod 4``. The
+packer takes a chunk while at most one complete word is waiting, or two when
+the chunk ends within the next two words, and while its patch and end queues
+have room, and it stalls P2 otherwise. The ring position of each slot and the
+bytes of the partial word to keep are registered decodes of the write
+pointer.
 
-Patches arrive with the chunk of the piece that completes them and are
-merged one cycle later, so a patch always finds its field already staged.
-Each part of a patch is written into every staged word and into the output
-word that carries its word number, and the whole patch also goes to the
-patch queue (eight entries) for ``u_backfill``. A part whose word has
-already left is applied there, and a part applied in both places does no
-harm.
+Patches arrive with the chunk of the piece that completes them and go to
+the patch queue (eight entries) for ``u_backfill`` at once. They are merged
+one cycle later, so a patch always finds its field already staged. When the
+chunk is taken, the packer finds the ring slot of each part whose word has
+not left, and whether the part's word will be in ``wr_data``. A part whose
+word has already been taken is applied by the patch engine, and a part
+applied in both places does no harm. A word is never loaded from the chunk
+into a slot that a patch hits in the same cycle, except the partial word,
+whose patched bytes lie below the write pointer.
 
 Document ends
 ~~~~~~~~~~~~~
