@@ -130,6 +130,8 @@ module align
   piece_t fine [2];
   logic [1:0] fine_valid;
   logic [1:0] fine_slow;
+  logic [31:0] fine_backslash [2];
+  logic [31:0] fine_first [2];
   logic [1:0] lane_number;
   logic scalar_number;
 
@@ -180,6 +182,8 @@ module align
       end
       fine_valid[lane] = w_bound[lane].valid;
       fine_slow[lane] = (w_bound[lane].kind == PK_STRING) & (|backslash);
+      fine_backslash[lane] = backslash;
+      fine_first[lane] = backslash & (~backslash + 1'b1);
     end
   end
 
@@ -202,6 +206,8 @@ module align
   piece_t x_piece [2];
   logic [1:0] x_valid;
   logic [1:0] x_slow;
+  logic [31:0] x_backslash [2];
+  logic [31:0] x_first [2];
   logic clk_x;
 
   clock_gate u_gate_x (
@@ -215,6 +221,8 @@ module align
     x_piece <= fine;
     x_valid <= fine_valid;
     x_slow <= fine_slow;
+    x_backslash <= fine_backslash;
+    x_first <= fine_first;
   end
 
   always_ff @(posedge clk) begin
@@ -225,7 +233,7 @@ module align
     end
   end
 
-  // Stage R: send fast pieces out, strings with escapes through the decoder
+  // Stage R: fast pieces out, strings with escapes through the decoder
   logic lane0_done;
   logic slow_token;
   logic out_free;
@@ -235,6 +243,8 @@ module align
   logic engine_lane;
   piece_t engine_piece;
   logic engine_valid;
+  logic engine_final;
+  logic engine_out;
   logic [1:0] lane_slow;
   logic [1:0] lane_live;
   piece_t next_piece [2];
@@ -256,6 +266,8 @@ module align
     .scan_en(scan_en),
     .in_data(x_piece[engine_lane].data),
     .in_len(x_piece[engine_lane].len),
+    .in_backslash(x_backslash[engine_lane]),
+    .in_first_backslash(x_first[engine_lane]),
     .in_first(x_piece[engine_lane].first),
     .in_last(x_piece[engine_lane].last),
     .in_sep(x_piece[engine_lane].sep),
@@ -264,33 +276,55 @@ module align
     .in_ready(engine_ready),
     .out_piece(engine_piece),
     .out_valid(engine_valid),
-    .out_ready(out_free),
+    .out_final(engine_final),
+    .out_take(engine_out),
     .busy(engine_busy)
   );
 
+  // Fill the output lanes in order: the decoder's piece, then lane 0, then lane 1
   always_comb begin
+    logic blocked;
+    logic [1:0] used;
     next_piece[0] = x_piece[0];
     next_piece[1] = x_piece[1];
     next_valid = 2'b00;
     engine_take = 1'b0;
     engine_lane = 1'b0;
+    engine_out = 1'b0;
     x_taken = ~valid_x;
     lane0_done_next = lane0_done;
     slow_token_next = slow_token;
-    if (engine_valid) begin
+    blocked = ~out_free;
+    used = 2'd0;
+    if (out_free & engine_valid) begin
+      engine_out = 1'b1;
       next_piece[0] = engine_piece;
-      next_valid = {1'b0, out_free};
-    end else if (engine_ready & out_free & valid_x) begin
+      next_valid[0] = 1'b1;
+      used = 2'd1;
+      blocked = ~engine_final;
+    end else if (engine_busy & ~engine_ready) begin
+      blocked = 1'b1;
+    end
+    if (~blocked & valid_x) begin
       if (lane_live[0]) begin
         if (lane_slow[0]) begin
-          engine_take = 1'b1;
-          slow_token_next = ~x_piece[0].last;
-          lane0_done_next = lane_live[1];
-          x_taken = ~lane_live[1];
+          if (engine_ready) begin
+            engine_take = 1'b1;
+            slow_token_next = ~x_piece[0].last;
+            lane0_done_next = lane_live[1];
+            x_taken = ~lane_live[1];
+          end
         end else begin
-          next_valid[0] = 1'b1;
-          if (lane_live[1] & ~lane_slow[1]) begin
+          next_valid[used[0]] = 1'b1;
+          next_piece[used[0]] = x_piece[0];
+          if (lane_live[1] & ~lane_slow[1] & (used == 2'd0)) begin
             next_valid[1] = 1'b1;
+            x_taken = 1'b1;
+          end else if (lane_live[1] & lane_slow[1] & (used == 2'd0) & engine_ready) begin
+            engine_take = 1'b1;
+            engine_lane = 1'b1;
+            slow_token_next = ~x_piece[1].last;
+            lane0_done_next = 1'b0;
             x_taken = 1'b1;
           end else begin
             lane0_done_next = lane_live[1];
@@ -299,15 +333,19 @@ module align
         end
       end else if (lane_live[1]) begin
         if (lane_slow[1]) begin
-          engine_take = 1'b1;
-          engine_lane = 1'b1;
-          slow_token_next = ~x_piece[1].last;
+          if (engine_ready) begin
+            engine_take = 1'b1;
+            engine_lane = 1'b1;
+            slow_token_next = ~x_piece[1].last;
+            lane0_done_next = 1'b0;
+            x_taken = 1'b1;
+          end
         end else begin
-          next_piece[0] = x_piece[1];
-          next_valid[0] = 1'b1;
+          next_piece[used[0]] = x_piece[1];
+          next_valid[used[0]] = 1'b1;
+          lane0_done_next = 1'b0;
+          x_taken = 1'b1;
         end
-        lane0_done_next = 1'b0;
-        x_taken = 1'b1;
       end else begin
         x_taken = 1'b1;
       end

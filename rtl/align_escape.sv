@@ -8,6 +8,8 @@ module align_escape
   input  logic scan_en,
   input  logic [255:0] in_data,
   input  logic [5:0] in_len,
+  input  logic [31:0] in_backslash,
+  input  logic [31:0] in_first_backslash,
   input  logic in_first,
   input  logic in_last,
   input  logic [1:0] in_sep,
@@ -16,112 +18,114 @@ module align_escape
   output logic in_ready,
   output piece_t out_piece,
   output logic out_valid,
-  input  logic out_ready,
+  output logic out_final,
+  input  logic out_take,
   output logic busy
 );
 
-  typedef enum logic [2:0] {
-    ESC_TEXT,
-    ESC_BACKSLASH,
-    ESC_HEX,
-    ESC_WANT_BACKSLASH,
-    ESC_WANT_U
-  } escape_t;
+  localparam int BYTES = 40;
 
-  // Raw bytes of the piece being read, one a cycle
-  logic [255:0] raw;
-  logic [5:0] raw_left;
-  logic raw_last;
-  logic working;
+  // Work buffer: decoded bytes below mark, raw bytes up to len
+  logic work_valid;
+  logic [8*BYTES-1:0] work_data;
+  logic [5:0] work_len;
+  logic [5:0] work_mark;
+  logic [5:0] work_end;
+  logic [BYTES-1:0] work_pending;
+  logic [BYTES-1:0] work_next;
+  logic work_split;
+  logic work_first;
+  logic work_last;
+  logic [1:0] work_sep;
+  logic work_err_syntax;
+  logic work_err_bson;
+  logic work_has_nul;
+  logic work_done;
 
-  // Decoded bytes of the piece being built
-  logic [255:0] text;
-  logic [5:0] text_count;
-  logic text_first;
-  logic [1:0] text_sep;
-  logic text_err_syntax;
-  logic text_err_bson;
-  logic text_has_nul;
-
-  // Escape state, kept from piece to piece of one string
-  escape_t state;
-  logic [15:0] hex_value;
-  logic [1:0] hex_count;
-  logic after_high;
+  // String state between pieces
+  logic [39:0] carry_data;
+  logic [2:0] carry_len;
+  logic [2:0] carry_mark;
+  logic high_valid;
   logic [9:0] high_bits;
 
-  // Bytes of a multi-byte character waiting to be written
-  logic [23:0] spill;
-  logic [1:0] spill_count;
+  // Source of the edit: the work buffer, or a new piece taken straight in
+  logic load;
+  logic load_direct;
+  logic load_carry;
+  logic [8*BYTES-1:0] source_data;
+  logic [5:0] source_len;
+  logic [5:0] source_mark;
+  logic [BYTES-1:0] source_pending;
+  logic [BYTES-1:0] source_next;
+  logic edit;
+  logic has_escape;
+  logic carry_free;
 
-  logic take;
-  logic emit;
-  logic emit_last;
-  logic write_spill;
-  logic consume;
-  logic finish;
-  logic advance;
+  assign work_done = work_valid & (work_split | (work_next == '0));
+  assign out_valid = work_done;
+  // Take a new piece once the string state for it is settled, with the carry made this cycle
+  logic [2:0] carry_len_now;
+  logic [2:0] carry_mark_now;
+  logic [39:0] carry_data_now;
+  logic handover;
 
-  assign in_ready = ~working;
-  assign take = in_valid & ~working;
-  assign advance = working & out_ready;
+  assign handover = work_valid & out_take & out_final & ~work_last;
+  assign carry_free = ~(high_valid & (work_last | (work_end != work_mark)));
+  assign in_ready = ~work_valid | (out_take & out_final & carry_free);
+  assign load = in_valid & in_ready;
+  assign carry_len_now = handover ? leftover : carry_len;
+  assign carry_mark_now = handover ? carry_mark_next : carry_mark;
+  assign carry_data_now = handover ? carry_next : carry_data;
+  assign load_direct = load & (carry_len_now == 3'd0);
+  assign load_carry = load & (carry_len_now != 3'd0);
 
-  // Choose this cycle's action
   always_comb begin
-    emit = 1'b0;
-    emit_last = 1'b0;
-    write_spill = 1'b0;
-    consume = 1'b0;
-    finish = 1'b0;
-    if (advance) begin
-      if ((text_count == 6'd32) & ((spill_count != 2'd0) | (raw_left != 6'd0))) begin
-        emit = 1'b1;
-      end else if (spill_count != 2'd0) begin
-        write_spill = 1'b1;
-      end else if (raw_left != 6'd0) begin
-        consume = 1'b1;
-      end else begin
-        finish = 1'b1;
-        emit = raw_last;
-        emit_last = raw_last;
+    if (load_direct) begin
+      source_data = {64'd0, in_data};
+      source_len = in_len;
+      source_mark = 6'd0;
+      source_pending = {8'd0, in_backslash};
+      source_next = {8'd0, in_first_backslash};
+    end else begin
+      source_data = work_data;
+      source_len = work_len;
+      source_mark = work_mark;
+      source_pending = work_pending;
+      source_next = work_next;
+    end
+  end
+
+  assign has_escape = |source_next;
+  assign edit = (load_direct | (work_valid & ~work_done)) & has_escape;
+
+  // Read the escape window at the next backslash
+  logic [8*(BYTES+6)-1:0] source_wide;
+  logic [7:0] window [6];
+  logic [5:0] position;
+  logic [BYTES-1:0] below;
+  logic [BYTES-1:0] in_range;
+
+  assign source_wide = {48'd0, source_data};
+  assign below = source_next - 1'b1;
+
+  always_comb begin
+    for (int j = 0; j < 6; j++) begin
+      window[j] = 8'd0;
+      for (int i = 0; i < BYTES; i++) begin
+        window[j] = window[j] | ({8{source_next[i]}} & source_wide[8*(i+j) +: 8]);
       end
     end
-  end
-
-  // Decode one raw byte
-  logic [7:0] byte_in;
-  logic [3:0] nibble;
-  logic is_hex;
-  logic [15:0] code;
-  logic [20:0] point;
-  logic put_byte;
-  logic [7:0] put_value;
-  logic put_point;
-  logic new_err_syntax;
-  logic new_err_bson;
-  escape_t state_next;
-  logic [15:0] hex_next;
-  logic [1:0] hex_count_next;
-  logic after_high_next;
-  logic [9:0] high_next;
-
-  assign byte_in = raw[7:0];
-
-  always_comb begin
-    is_hex = 1'b1;
-    nibble = 4'd0;
-    if ((byte_in >= 8'h30) & (byte_in <= 8'h39)) begin
-      nibble = byte_in[3:0];
-    end else if (((byte_in >= 8'h41) & (byte_in <= 8'h46)) | ((byte_in >= 8'h61) & (byte_in <= 8'h66))) begin
-      nibble = byte_in[3:0] + 4'd9;
-    end else begin
-      is_hex = 1'b0;
+    position = '0;
+    for (int i = 0; i < BYTES; i++) begin
+      position = position | ({6{source_next[i]}} & 6'(i));
+    end
+    for (int i = 0; i < BYTES; i++) begin
+      in_range[i] = 6'(i) < source_len;
     end
   end
 
-  assign code = {hex_value[11:0], nibble};
-
-  // Map a simple escape letter to its byte
+  // Decode the escape
   function automatic logic [8:0] simple_escape(input logic [7:0] letter);
     case (letter)
       8'h22: return {1'b1, 8'h22};
@@ -136,258 +140,358 @@ module align_escape
     endcase
   endfunction
 
+  function automatic logic [4:0] hex_digit(input logic [7:0] value);
+    if ((value >= 8'h30) & (value <= 8'h39)) begin
+      return {1'b1, value[3:0]};
+    end else if (((value >= 8'h41) & (value <= 8'h46)) | ((value >= 8'h61) & (value <= 8'h66))) begin
+      return {1'b1, value[3:0] + 4'd9};
+    end else begin
+      return 5'd0;
+    end
+  endfunction
+
+  logic is_u;
+  logic complete;
+  logic [8:0] simple;
+  logic [4:0] digit [4];
+  logic hex_ok;
+  logic [15:0] code;
+  logic is_high;
+  logic is_low;
+  logic adjacent;
+  logic [10:0] plane;
+  logic [2:0] decoded_count;
+  logic [7:0] decoded [4];
+  logic [2:0] shift;
+  logic new_syntax;
+  logic new_bson;
+  logic new_nul;
+  logic high_set;
+  logic high_clear;
+
+  assign is_u = window[1] == 8'h75;
+  assign simple = simple_escape(window[1]);
+  assign plane = {1'b0, high_bits} + 11'h040;
+
   always_comb begin
-    logic [8:0] simple;
-    state_next = state;
-    hex_next = hex_value;
-    hex_count_next = hex_count;
-    after_high_next = after_high;
-    high_next = high_bits;
-    put_byte = 1'b0;
-    put_value = byte_in;
-    put_point = 1'b0;
-    point = {5'd0, code};
-    new_err_syntax = 1'b0;
-    new_err_bson = 1'b0;
-    simple = simple_escape(byte_in);
-    case (state)
-      ESC_TEXT: begin
-        if (byte_in == 8'h5C) begin
-          state_next = ESC_BACKSLASH;
-        end else begin
-          put_byte = 1'b1;
-        end
+    logic reach_2;
+    logic reach_6;
+    reach_2 = 1'b0;
+    reach_6 = 1'b0;
+    for (int i = 0; i < BYTES; i++) begin
+      if (i + 1 < BYTES) begin
+        reach_2 = reach_2 | (source_next[i] & in_range[i + 1 < BYTES ? i+1 : 0]);
       end
-      ESC_BACKSLASH, ESC_WANT_U: begin
-        if ((state == ESC_WANT_U) & (byte_in == 8'h75)) begin
-          state_next = ESC_HEX;
-          hex_count_next = 2'd0;
-          after_high_next = 1'b1;
-        end else if (byte_in == 8'h75) begin
-          state_next = ESC_HEX;
-          hex_count_next = 2'd0;
-          after_high_next = 1'b0;
-        end else begin
-          new_err_bson = (state == ESC_WANT_U);
-          state_next = ESC_TEXT;
-          put_byte = simple[8];
-          put_value = simple[7:0];
-          new_err_syntax = ~simple[8];
-        end
+      if (i + 5 < BYTES) begin
+        reach_6 = reach_6 | (source_next[i] & in_range[i + 5 < BYTES ? i+5 : 0]);
       end
-      ESC_HEX: begin
-        if (~is_hex) begin
-          new_err_syntax = 1'b1;
-          new_err_bson = after_high;
-          state_next = ESC_TEXT;
-        end else if (hex_count != 2'd3) begin
-          hex_next = code;
-          hex_count_next = hex_count + 2'd1;
-        end else begin
-          state_next = ESC_TEXT;
-          if (after_high & (code[15:10] == 6'b110111)) begin
-            put_point = 1'b1;
-            point = 21'h10000 + {1'b0, high_bits, code[9:0]};
-          end else begin
-            new_err_bson = after_high;
-            if (code[15:10] == 6'b110110) begin
-              state_next = ESC_WANT_BACKSLASH;
-              high_next = code[9:0];
-            end else if (code[15:10] == 6'b110111) begin
-              new_err_bson = 1'b1;
-            end else begin
-              put_point = 1'b1;
-            end
-          end
-          after_high_next = 1'b0;
-        end
-      end
-      ESC_WANT_BACKSLASH: begin
-        if (byte_in == 8'h5C) begin
-          state_next = ESC_WANT_U;
-        end else begin
-          new_err_bson = 1'b1;
-          state_next = ESC_TEXT;
-          put_byte = 1'b1;
-        end
-      end
-      default: begin
-        state_next = ESC_TEXT;
-      end
-    endcase
+    end
+    complete = is_u ? reach_6 : reach_2;
   end
 
-  // Encode a code point as UTF-8, the first byte now and the rest spilled
-  logic [7:0] lead_byte;
-  logic [23:0] tail_bytes;
-  logic [1:0] tail_count;
+  always_comb begin
+    hex_ok = 1'b1;
+    for (int j = 0; j < 4; j++) begin
+      digit[j] = hex_digit(window[j+2]);
+      hex_ok = hex_ok & digit[j][4];
+    end
+    code = {digit[0][3:0], digit[1][3:0], digit[2][3:0], digit[3][3:0]};
+    is_high = code[15:10] == 6'b110110;
+    is_low = code[15:10] == 6'b110111;
+    adjacent = high_valid & (position == source_mark);
+  end
 
   always_comb begin
-    if (point < 21'h80) begin
-      lead_byte = point[7:0];
-      tail_bytes = '0;
-      tail_count = 2'd0;
-    end else if (point < 21'h800) begin
-      lead_byte = {3'b110, point[10:6]};
-      tail_bytes = {16'd0, 2'b10, point[5:0]};
-      tail_count = 2'd1;
-    end else if (point < 21'h10000) begin
-      lead_byte = {4'b1110, point[15:12]};
-      tail_bytes = {8'd0, 2'b10, point[5:0], 2'b10, point[11:6]};
-      tail_count = 2'd2;
+    decoded_count = 3'd0;
+    decoded[0] = 8'd0;
+    decoded[1] = 8'd0;
+    decoded[2] = 8'd0;
+    decoded[3] = 8'd0;
+    new_syntax = 1'b0;
+    new_bson = 1'b0;
+    new_nul = 1'b0;
+    high_set = 1'b0;
+    high_clear = high_valid;
+    if (~is_u) begin
+      new_bson = high_valid;
+      new_syntax = ~simple[8];
+      decoded_count = {2'd0, simple[8]};
+      decoded[0] = simple[7:0];
+    end else if (~hex_ok) begin
+      new_bson = high_valid;
+      new_syntax = 1'b1;
+    end else if (adjacent & is_low) begin
+      decoded_count = 3'd4;
+      decoded[0] = {5'b11110, plane[10:8]};
+      decoded[1] = {2'b10, plane[7:2]};
+      decoded[2] = {2'b10, plane[1:0], code[9:6]};
+      decoded[3] = {2'b10, code[5:0]};
     end else begin
-      lead_byte = {5'b11110, point[20:18]};
-      tail_bytes = {2'b10, point[5:0], 2'b10, point[11:6], 2'b10, point[17:12]};
-      tail_count = 2'd3;
+      new_bson = high_valid | is_low;
+      if (is_high) begin
+        high_set = 1'b1;
+      end else if (is_low) begin
+        decoded_count = 3'd0;
+      end else if (code[15:7] == 9'd0) begin
+        decoded_count = 3'd1;
+        decoded[0] = code[7:0];
+        new_nul = code[6:0] == 7'd0;
+      end else if (code[15:11] == 5'd0) begin
+        decoded_count = 3'd2;
+        decoded[0] = {3'b110, code[10:6]};
+        decoded[1] = {2'b10, code[5:0]};
+      end else begin
+        decoded_count = 3'd3;
+        decoded[0] = {4'b1110, code[15:12]};
+        decoded[1] = {2'b10, code[11:6]};
+        decoded[2] = {2'b10, code[5:0]};
+      end
+    end
+    shift = (is_u ? 3'd6 : 3'd2) - decoded_count;
+  end
+
+  // Write the decoded bytes in place and pull the rest down by the saved bytes
+  logic [8*BYTES-1:0] edit_data;
+  logic [BYTES-1:0] edit_pending;
+  logic [BYTES-1:0] edit_next;
+  logic [BYTES-1:0] rest_pending;
+  logic [BYTES-1:0] rest_first;
+  logic [BYTES+5:0] pending_wide;
+  logic [BYTES+5:0] first_wide;
+
+  always_comb begin
+    logic [BYTES-1:0] cover_2;
+    logic [BYTES-1:0] cover_6;
+    logic [BYTES-1:0] left_2;
+    logic [BYTES-1:0] left_6;
+    cover_2 = source_next | (source_next << 1);
+    cover_6 = cover_2 | (source_next << 2) | (source_next << 3) | (source_next << 4) | (source_next << 5);
+    left_2 = source_pending & ~cover_2;
+    left_6 = source_pending & ~cover_6;
+    rest_pending = is_u ? left_6 : left_2;
+    rest_first = is_u ? (left_6 & (~left_6 + 1'b1)) : (left_2 & (~left_2 + 1'b1));
+  end
+
+  assign pending_wide = {6'd0, rest_pending};
+  assign first_wide = {6'd0, rest_first};
+
+  always_comb begin
+    for (int i = 0; i < BYTES; i++) begin
+      logic [7:0] insert;
+      logic inserting;
+      logic [7:0] pulled;
+      insert = 8'd0;
+      inserting = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        if (i >= k) begin
+          if (source_next[i >= k ? i-k : 0] & (3'(k) < decoded_count)) begin
+            inserting = 1'b1;
+            insert = insert | decoded[k];
+          end
+        end
+      end
+      pulled = 8'd0;
+      edit_pending[i] = 1'b0;
+      edit_next[i] = 1'b0;
+      for (int s = 1; s <= 6; s++) begin
+        if (shift == 3'(s)) begin
+          pulled = source_wide[8*(i+s) +: 8];
+          edit_pending[i] = pending_wide[i+s];
+          edit_next[i] = first_wide[i+s];
+        end
+      end
+      if (below[i]) begin
+        edit_data[8*i +: 8] = source_data[8*i +: 8];
+      end else if (inserting) begin
+        edit_data[8*i +: 8] = insert;
+      end else begin
+        edit_data[8*i +: 8] = pulled;
+      end
     end
   end
 
-  logic write_now;
-  logic [7:0] write_value;
+  // Output: the decoded bytes, at most 32 of them
+  logic overflow;
+  logic [5:0] out_len;
+  logic [2:0] leftover;
+  logic [39:0] carry_next;
+  logic [2:0] carry_mark_next;
 
-  assign write_now = write_spill | (consume & (put_byte | put_point));
-  assign write_value = write_spill ? spill[7:0] : (put_point ? lead_byte : put_value);
+  assign overflow = work_end > 6'd32;
+  assign out_len = overflow ? 6'd32 : work_end;
+  assign out_final = ~(overflow & work_last);
+  assign leftover = 3'(work_len - out_len);
 
-  // Keep control state
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      out_piece.data[8*i +: 8] = (6'(i) < out_len) ? work_data[8*i +: 8] : 8'd0;
+    end
+    out_piece.kind = PK_STRING;
+    out_piece.first = work_first;
+    out_piece.last = work_last & ~overflow;
+    out_piece.sep = work_sep;
+    out_piece.len = out_len;
+    out_piece.err_syntax = work_err_syntax | (work_last & work_split);
+    out_piece.err_bson = work_err_bson | (high_valid & (work_last | (work_end != work_mark)));
+    out_piece.has_nul = work_has_nul;
+  end
+
+  // Keep the bytes past the output for the next piece of the string
+  always_comb begin
+    if (overflow) begin
+      carry_next = work_data[8*32 +: 40];
+      carry_mark_next = 3'(work_end - 6'd32);
+    end else begin
+      carry_next = {window[4], window[3], window[2], window[1], window[0]};
+      carry_mark_next = 3'd0;
+    end
+  end
+
+  // Prepend the carried bytes to a new piece
+  logic [8*BYTES-1:0] joined_data;
+  logic [BYTES-1:0] joined_pending;
+  logic [BYTES-1:0] joined_next;
+
+  always_comb begin
+    logic [BYTES-1:0] carry_backslash;
+    joined_data = {64'd0, in_data} << (8 * carry_len_now);
+    for (int i = 0; i < 5; i++) begin
+      if (3'(i) < carry_len_now) begin
+        joined_data[8*i +: 8] = carry_data_now[8*i +: 8];
+      end
+    end
+    carry_backslash = '0;
+    for (int i = 0; i < 5; i++) begin
+      carry_backslash[i] = (carry_data_now[8*i +: 8] == 8'h5C) & (3'(i) >= carry_mark_now) & (3'(i) < carry_len_now);
+    end
+    joined_pending = ({8'd0, in_backslash} << carry_len_now) | carry_backslash;
+    joined_next = joined_pending & (~joined_pending + 1'b1);
+  end
+
+  // Keep the work buffer
+  logic work_clk;
+  logic emit;
+
+  assign emit = out_take & work_done;
+
+  clock_gate u_gate_work (
+    .clk(clk),
+    .enable(load | edit | emit),
+    .test_enable(scan_en),
+    .gated_clk(work_clk)
+  );
+
+  always_ff @(posedge work_clk) begin
+    if (load_carry) begin
+      work_data <= joined_data;
+      work_len <= 6'(carry_len_now) + in_len;
+      work_mark <= 6'(carry_mark_now);
+      work_end <= 6'(carry_len_now) + in_len;
+      work_pending <= joined_pending;
+      work_next <= joined_next;
+      work_split <= 1'b0;
+    end else if (edit & complete) begin
+      work_data <= edit_data;
+      work_len <= source_len - 6'(shift);
+      work_mark <= position + 6'(decoded_count);
+      work_end <= source_len - 6'(shift);
+      work_pending <= edit_pending;
+      work_next <= edit_next;
+      work_split <= 1'b0;
+    end else if (edit) begin
+      work_data <= source_data;
+      work_len <= source_len;
+      work_mark <= source_mark;
+      work_end <= position;
+      work_pending <= source_pending;
+      work_next <= source_next;
+      work_split <= 1'b1;
+    end else if (load_direct) begin
+      work_data <= source_data;
+      work_len <= source_len;
+      work_mark <= 6'd0;
+      work_end <= source_len;
+      work_pending <= '0;
+      work_next <= '0;
+      work_split <= 1'b0;
+    end else if (emit) begin
+      work_data <= {256'd0, work_data[8*BYTES-1:256]};
+      work_len <= work_len - 6'd32;
+      work_end <= work_end - 6'd32;
+    end
+  end
+
+  always_ff @(posedge work_clk) begin
+    if (load) begin
+      work_first <= in_first;
+      work_last <= in_last;
+      work_sep <= in_sep;
+    end else if (emit) begin
+      work_first <= 1'b0;
+    end
+  end
+
+  // Keep control state and the flags of the piece being built
   always_ff @(posedge clk) begin
     if (rst) begin
-      working <= 1'b0;
-      raw_left <= '0;
-      raw_last <= 1'b0;
-      text_count <= '0;
-      text_first <= 1'b0;
-      text_sep <= SEP_NONE;
-      text_err_syntax <= 1'b0;
-      text_err_bson <= 1'b0;
-      text_has_nul <= 1'b0;
-      state <= ESC_TEXT;
-      hex_value <= '0;
-      hex_count <= '0;
-      after_high <= 1'b0;
+      work_valid <= 1'b0;
+      work_err_syntax <= 1'b0;
+      work_err_bson <= 1'b0;
+      work_has_nul <= 1'b0;
+      carry_len <= '0;
+      carry_mark <= '0;
+      high_valid <= 1'b0;
       high_bits <= '0;
-      spill_count <= '0;
     end else begin
-      if (take) begin
-        working <= 1'b1;
-        raw_left <= in_len;
-        raw_last <= in_last;
-        text_err_syntax <= text_err_syntax | in_err;
-        if (in_first) begin
-          text_first <= 1'b1;
-          text_sep <= in_sep;
-        end
-      end
-
-      if (consume) begin
-        raw_left <= raw_left - 6'd1;
-        state <= state_next;
-        hex_value <= hex_next;
-        hex_count <= hex_count_next;
-        after_high <= after_high_next;
-        high_bits <= high_next;
-        text_err_syntax <= text_err_syntax | new_err_syntax;
-        text_err_bson <= text_err_bson | new_err_bson;
-        if (put_point & (tail_count != 2'd0)) begin
-          spill_count <= tail_count;
-        end
-      end
-
-      if (write_spill) begin
-        spill_count <= spill_count - 2'd1;
-      end
-
-      if (write_now) begin
-        text_count <= text_count + 6'd1;
-        if (write_value == 8'h00) begin
-          text_has_nul <= 1'b1;
-        end
-      end
-
       if (emit) begin
-        text_count <= '0;
-        text_first <= 1'b0;
-        text_err_syntax <= 1'b0;
-        text_err_bson <= 1'b0;
-        text_has_nul <= 1'b0;
+        work_err_syntax <= 1'b0;
+        work_err_bson <= 1'b0;
+        work_has_nul <= 1'b0;
+        if (out_final) begin
+          work_valid <= 1'b0;
+          if (work_last) begin
+            carry_len <= '0;
+            carry_mark <= '0;
+            high_valid <= 1'b0;
+          end else begin
+            carry_len <= leftover;
+            carry_mark <= carry_mark_next;
+            if (high_valid & (work_end != work_mark)) begin
+              high_valid <= 1'b0;
+            end
+          end
+        end
       end
 
-      if (finish) begin
-        working <= 1'b0;
-        if (raw_last) begin
-          state <= ESC_TEXT;
-          after_high <= 1'b0;
+      if (load) begin
+        work_valid <= 1'b1;
+        carry_len <= '0;
+        carry_mark <= '0;
+        work_err_syntax <= in_err;
+        work_err_bson <= 1'b0;
+        work_has_nul <= 1'b0;
+      end
+
+      if (edit & complete) begin
+        work_err_syntax <= work_err_syntax & ~load | in_err & load | new_syntax;
+        work_err_bson <= work_err_bson & ~load | new_bson;
+        work_has_nul <= work_has_nul & ~load | new_nul;
+        if (high_set) begin
+          high_valid <= 1'b1;
+          high_bits <= code[9:0];
+        end else if (high_clear) begin
+          high_valid <= 1'b0;
         end
       end
     end
   end
 
-  // Keep the spilled bytes, first one lowest
   always_ff @(posedge clk) begin
-    if (consume & put_point) begin
-      spill <= tail_bytes;
-    end else if (write_spill) begin
-      spill <= {8'd0, spill[23:8]};
+    if (emit & out_final & ~work_last) begin
+      carry_data <= carry_next;
     end
   end
 
-  // Load or shift the raw bytes
-  logic raw_clk;
-
-  clock_gate u_gate_raw (
-    .clk(clk),
-    .enable(take | consume),
-    .test_enable(scan_en),
-    .gated_clk(raw_clk)
-  );
-
-  always_ff @(posedge raw_clk) begin
-    if (take) begin
-      raw <= in_data;
-    end else begin
-      raw <= {8'd0, raw[255:8]};
-    end
-  end
-
-  // Write decoded bytes at the fill point, clear on emit
-  logic text_clk;
-
-  clock_gate u_gate_text (
-    .clk(clk),
-    .enable(write_now | emit),
-    .test_enable(scan_en),
-    .gated_clk(text_clk)
-  );
-
-  always_ff @(posedge text_clk) begin
-    for (int i = 0; i < 32; i++) begin
-      if (emit) begin
-        text[8*i +: 8] <= 8'd0;
-      end else if (write_now & (text_count == 6'(i))) begin
-        text[8*i +: 8] <= write_value;
-      end
-    end
-  end
-
-  // Close the string, a cut escape or a lone high surrogate is a fault
-  logic end_syntax;
-  logic end_bson;
-
-  assign end_syntax = emit_last & ((state == ESC_BACKSLASH) | (state == ESC_HEX) | (state == ESC_WANT_U));
-  assign end_bson = emit_last & ((state == ESC_WANT_BACKSLASH) | (state == ESC_WANT_U) | ((state == ESC_HEX) & after_high));
-
-  always_comb begin
-    out_piece.kind = PK_STRING;
-    out_piece.first = text_first;
-    out_piece.last = emit_last;
-    out_piece.sep = text_sep;
-    out_piece.len = text_count;
-    out_piece.data = text;
-    out_piece.err_syntax = text_err_syntax | end_syntax;
-    out_piece.err_bson = text_err_bson | end_bson;
-    out_piece.has_nul = text_has_nul;
-  end
-
-  assign out_valid = emit;
-  assign busy = working | (text_count != 6'd0) | (state != ESC_TEXT);
+  assign busy = work_valid | (carry_len != 3'd0) | high_valid;
 
 endmodule

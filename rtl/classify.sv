@@ -22,15 +22,12 @@ module classify
   logic ready_1;
   logic ready_2;
   logic ready_3;
-  logic ready_4;
   logic valid_1;
   logic valid_2;
   logic valid_3;
-  logic valid_4;
   logic load_1;
   logic load_2;
   logic load_3;
-  logic load_4;
 
   // Input skid buffer
   word_t head;
@@ -53,21 +50,18 @@ module classify
 
   assign head = word_t'(head_bits);
 
-  assign ready_4 = ~valid_4 | out_ready;
-  assign ready_3 = ~valid_3 | ready_4;
+  assign ready_3 = ~valid_3 | out_ready;
   assign ready_2 = ~valid_2 | ready_3;
   assign ready_1 = ~valid_1 | ready_2;
   assign load_1 = ready_1 & head_valid;
   assign load_2 = ready_2 & valid_1;
   assign load_3 = ready_3 & valid_2;
-  assign load_4 = ready_4 & valid_3;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_1 <= 1'b0;
       valid_2 <= 1'b0;
       valid_3 <= 1'b0;
-      valid_4 <= 1'b0;
     end else begin
       if (ready_1) begin
         valid_1 <= head_valid;
@@ -78,14 +72,11 @@ module classify
       if (ready_3) begin
         valid_3 <= valid_2;
       end
-      if (ready_4) begin
-        valid_4 <= valid_3;
-      end
     end
   end
 
-  assign out_valid = valid_4;
-  assign busy = head_valid | valid_1 | valid_2 | valid_3 | valid_4;
+  assign out_valid = valid_3;
+  assign busy = head_valid | valid_1 | valid_2 | valid_3;
 
   // Stage 1: decode every byte
   logic [31:0] lane_used;
@@ -292,7 +283,7 @@ module classify
     used_2 <= used_1;
   end
 
-  // Stage 3: inclusive prefix parity of the quotes
+  // Stage 3: prefix parity of the quotes, then the carried string and escape state
   logic [31:0] parity_0 [6];
   logic [31:0] parity_1 [6];
 
@@ -312,21 +303,49 @@ module classify
     end
   end
 
-  word_t word_3;
-  logic [31:0] quote_3_0;
-  logic [31:0] quote_3_1;
-  logic [31:0] string_3_0;
-  logic [31:0] string_3_1;
-  logic escape_out_3_0;
-  logic escape_out_3_1;
-  logic [31:0] space_3;
-  logic [31:0] open_3;
-  logic [31:0] close_3;
-  logic [31:0] array_3;
-  logic [31:0] comma_3;
-  logic [31:0] colon_3;
-  logic [31:0] fault_3;
-  logic [31:0] used_3;
+  logic escape_state;
+  logic string_state;
+  logic [31:0] quote_3;
+  logic [31:0] string_3;
+  logic [31:0] outside_3;
+  logic [31:0] content_3;
+  class_t class_3;
+
+  assign quote_3 = escape_state ? quote_2_1 : quote_2_0;
+  assign string_3 = (escape_state ? parity_1[5] : parity_0[5]) ^ {32{string_state}};
+  assign outside_3 = ~string_3 & ~quote_3;
+  assign content_3 = string_3 & ~quote_3 & used_2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      escape_state <= 1'b0;
+      string_state <= 1'b0;
+    end else if (load_3) begin
+      if (word_2.last) begin
+        escape_state <= 1'b0;
+        string_state <= 1'b0;
+      end else begin
+        escape_state <= escape_state ? escape_out_2_1 : escape_out_2_0;
+        string_state <= string_3[31];
+      end
+    end
+  end
+
+  always_comb begin
+    class_3.word = word_2;
+    class_3.open_string = string_3[31];
+    class_3.quote_open = quote_3 & string_3;
+    class_3.quote_close = quote_3 & ~string_3;
+    class_3.content = content_3;
+    class_3.scalar = outside_3 & used_2 & ~space_2 & ~open_2 & ~close_2 & ~comma_2 & ~colon_2;
+    class_3.open = open_2 & outside_3;
+    class_3.close = close_2 & outside_3;
+    class_3.array = array_2;
+    class_3.comma = comma_2 & outside_3;
+    class_3.colon = colon_2 & outside_3;
+    class_3.fault = fault_2 & (content_3 | (quote_3 & ~string_3));
+  end
+
   logic clk_3;
 
   clock_gate u_gate_3 (
@@ -337,78 +356,7 @@ module classify
   );
 
   always_ff @(posedge clk_3) begin
-    word_3 <= word_2;
-    quote_3_0 <= quote_2_0;
-    quote_3_1 <= quote_2_1;
-    string_3_0 <= parity_0[5];
-    string_3_1 <= parity_1[5];
-    escape_out_3_0 <= escape_out_2_0;
-    escape_out_3_1 <= escape_out_2_1;
-    space_3 <= space_2;
-    open_3 <= open_2;
-    close_3 <= close_2;
-    array_3 <= array_2;
-    comma_3 <= comma_2;
-    colon_3 <= colon_2;
-    fault_3 <= fault_2;
-    used_3 <= used_2;
-  end
-
-  // Stage 4: apply the carried string and escape state
-  logic escape_state;
-  logic string_state;
-  logic [31:0] quote_4;
-  logic [31:0] string_4;
-  logic [31:0] outside_4;
-  logic [31:0] content_4;
-  class_t class_4;
-
-  assign quote_4 = escape_state ? quote_3_1 : quote_3_0;
-  assign string_4 = (escape_state ? string_3_1 : string_3_0) ^ {32{string_state}};
-  assign outside_4 = ~string_4 & ~quote_4;
-  assign content_4 = string_4 & ~quote_4 & used_3;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      escape_state <= 1'b0;
-      string_state <= 1'b0;
-    end else if (load_4) begin
-      if (word_3.last) begin
-        escape_state <= 1'b0;
-        string_state <= 1'b0;
-      end else begin
-        escape_state <= escape_state ? escape_out_3_1 : escape_out_3_0;
-        string_state <= string_4[31];
-      end
-    end
-  end
-
-  always_comb begin
-    class_4.word = word_3;
-    class_4.open_string = string_4[31];
-    class_4.quote_open = quote_4 & string_4;
-    class_4.quote_close = quote_4 & ~string_4;
-    class_4.content = content_4;
-    class_4.scalar = outside_4 & used_3 & ~space_3 & ~open_3 & ~close_3 & ~comma_3 & ~colon_3;
-    class_4.open = open_3 & outside_4;
-    class_4.close = close_3 & outside_4;
-    class_4.array = array_3;
-    class_4.comma = comma_3 & outside_4;
-    class_4.colon = colon_3 & outside_4;
-    class_4.fault = fault_3 & (content_4 | (quote_4 & ~string_4));
-  end
-
-  logic clk_4;
-
-  clock_gate u_gate_4 (
-    .clk(clk),
-    .enable(load_4),
-    .test_enable(scan_en),
-    .gated_clk(clk_4)
-  );
-
-  always_ff @(posedge clk_4) begin
-    out_class <= class_4;
+    out_class <= class_3;
   end
 
 endmodule

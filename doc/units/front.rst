@@ -45,8 +45,8 @@ C1    decode each byte (quote, backslash, structure, space, control,
       UTF-8 lead and continuation ranges), UTF-8 check of each byte
 C2    escaped bytes by a prefix over the backslashes, for both values of
       the incoming escape state
-C3    prefix parity of the unescaped quotes, for both values
-C4    apply the carried string and escape state, masks out
+C3    prefix parity of the unescaped quotes for both values, then the
+      carried string and escape state, masks out
 ===== ====================================================================
 
 A fault is marked on a byte inside a string that is below 0x20 or breaks
@@ -107,14 +107,28 @@ literal, and gets ``err_syntax`` unless it is exactly ``true``, ``false`` or
 ``null``. A run that can never start a token (``+1``, ``x``) is such a literal.
 
 A string piece that holds a backslash, and every later piece of that string,
-goes through the escape decoder. The decoder reads one raw byte a cycle and
-writes the decoded bytes into pieces of up to 32 bytes, so a string with
-escapes can come out in fewer pieces than raw 32-byte blocks. Escape state
-and a pending high surrogate carry from piece to piece. The decoder flags
-``err_syntax`` for an unknown escape, bad hex digits or an escape cut by the
-closing quote, ``err_bson`` for an unpaired surrogate, and ``has_nul`` for a
-decoded 0x00. While it works, no other piece leaves, so escapes cost about
-one cycle a raw byte beyond the throughput bound.
+goes through the escape decoder. Stage X marks the piece's backslashes and
+its first one. The decoder takes the piece into a 40-byte work buffer and
+decodes one escape a cycle in place, starting in the cycle it takes the
+piece: the decoded bytes replace the escape, the bytes above it move down by
+the bytes saved, and the next backslash above the escape becomes the next
+one to decode. A piece with k escapes therefore takes k cycles, and at least
+one. The finished piece leaves in the cycle the next piece is taken, and
+fast pieces behind it leave beside it. While the decoder works on a piece,
+no later piece passes it.
+
+An escape cut by the end of a piece is kept raw, and its bytes are put in
+front of the next piece of the string. Decoded text past 32 bytes is carried
+the same way, so a piece that holds a carry can decode to more than 32
+bytes. A piece with a carry takes one more cycle, because its backslashes
+are found again after the join. A last piece of more than 32 decoded bytes
+leaves as two pieces. A surrogate pair is decoded as two escapes: the high
+half is kept and writes nothing, and the low half that follows it at once
+writes all four UTF-8 bytes.
+
+The decoder flags ``err_syntax`` for an unknown escape, bad hex digits or an
+escape cut by the closing quote, ``err_bson`` for an unpaired surrogate, and
+``has_nul`` for a decoded 0x00. The bytes of a faulty escape are dropped.
 
 Latency
 ~~~~~~~
@@ -123,7 +137,7 @@ Latency
 Path                     Cycles
 ======================== ======
 beat to classifier input 2
-classifier               5
+classifier               4
 token scanner            8
 aligner                  4
 ======================== ======

@@ -301,11 +301,34 @@ def fixed_cases():
         b'{"k":"v"}' + b" " * 55,
         b'[12345678901234567890123456789012345678]',
     ]
+    cases.extend(escape_cases())
     packets = [(case, -1) for case in cases]
     packets.append((b'{"a":"' + b"b" * 60 + b'"}', 0))
     packets.append((b'{"a":"' + b"b" * 60 + b'"}', 2))
     packets.append((b'{"a":1}', 0))
     return packets
+
+
+def escape_cases():
+    """Escapes at every byte offset, between runs of plain bytes, in long rows, and cut by pieces."""
+    cases = []
+    escapes = [b'\\n', b'\\\\', b'\\u00e9', b'\\u20ac', b'\\ud83d\\ude00', b'\\u0041', b'\\"']
+    for escape in escapes:
+        for offset in range(0, 40):
+            cases.append(b'["' + b"p" * offset + escape + b"q" * (45 - offset) + b'"]')
+    for offset in range(0, 36):
+        cases.append(b'{"k":"' + b"r" * offset + b'\\ud83d' + b"s" * 3 + b'\\ude00' + b'"}')
+    cases.append(b'["' + b"ab\\ncd\\tef\\u00e9gh\\\\ij\\/kl" * 6 + b'"]')
+    cases.append(b'["' + b"\\n" * 60 + b'"]')
+    cases.append(b'["' + b"\\u00e9" * 30 + b'"]')
+    cases.append(b'["' + b"\\ud83d\\ude00" * 14 + b'"]')
+    cases.append(b'["' + b"\\u20ac" * 25 + b'x"]')
+    cases.append(b'["' + b"\\ud83d" + b'x"]')
+    cases.append(b'["' + b"y" * 26 + b"\\ud83d" + b'"]')
+    cases.append(b'["' + b"y" * 20 + b"\\u00")
+    cases.append(b'["' + b"y" * 29 + b'\\u00"]')
+    cases.append(b'["\\u0000\\u0000x"]')
+    return cases
 
 
 def random_json(rng, depth=0):
@@ -339,6 +362,42 @@ def random_string(rng):
     return '"' + "".join(pieces) + '"'
 
 
+def escape_document(rng):
+    """An object of strings where about a third of the characters are escapes."""
+    members = []
+    for _ in range(rng.randint(4, 12)):
+        text = ""
+        for _ in range(rng.randint(0, 90)):
+            pick = rng.random()
+            if pick < 0.2:
+                text += rng.choice(["\\n", "\\\"", "\\\\", "\\/", "\\t"])
+            elif pick < 0.3:
+                text += rng.choice(["\\u00e9", "\\u20ac", "\\ud83d\\ude00", "\\u0041"])
+            else:
+                text += rng.choice("abcdefgh ")
+        members.append('"k%d":"%s"' % (len(members), text))
+    return ("{" + ",".join(members) + "}").encode()
+
+
+def escape_bound(packet):
+    """Cycles the specification allows a document, less the fixed overhead."""
+    tokens = reference(packet, -1)
+    escapes = 0
+    for token in tokens:
+        if token[0] == 'string' and b"\\" in token[2]:
+            raw = token[2]
+            i = 0
+            while i < len(raw):
+                if raw[i] == 0x5C:
+                    escapes += 1
+                    i += 2
+                else:
+                    i += 1
+            escapes += 1
+    beats = max((len(packet) + 31) // 32, 1)
+    return max(beats, (len(tokens) + 1) // 2, escapes)
+
+
 def main():
     sim = sys.argv[1]
     work = sys.argv[2]
@@ -352,12 +411,15 @@ def main():
         if document is not None:
             bench.append((document, -1))
 
+    escaped = [(escape_document(rng), -1) for _ in range(40)]
+
     runs = [
         ("cases, no stalls", packets, 0, 0, 0),
         ("cases, input gaps and output stalls", packets, 30, 40, 0),
         ("cases, long output stalls", packets, 10, 5, 600),
         ("benchmark stream", bench, 0, 0, 0),
         ("benchmark stream, long output stalls", bench, 0, 0, 900),
+        ("escape stream", escaped, 0, 0, 0),
     ]
     passed = failed = 0
     for name, run_packets, gap, stall, long_stall in runs:
@@ -383,7 +445,9 @@ def main():
         if len(got) != len(expected):
             mismatches.append("token count %d, expected %d" % (len(got), len(expected)))
         for index, (have, want) in enumerate(zip(got, expected)):
-            same = have[:6] == want[:6] and (want[6] is None or have[6] == want[6])
+            text_known = not (want[6] is None and want[3])
+            same = (have[:2] == want[:2] and have[3:6] == want[3:6] and (have[2] == want[2] or not text_known)
+                    and (want[6] is None or have[6] == want[6]))
             if not same:
                 mismatches.append("token %d: got %r expected %r" % (index, have, want))
         if name.startswith("benchmark") and stall == 0 and long_stall == 0:
@@ -394,6 +458,13 @@ def main():
                   % (beats, span, beats / span), flush=True)
             if span > beats + 24 * len(run_packets) + 40:
                 mismatches.append("benchmark too slow: %d cycles for %d beats" % (span, beats))
+        if name == "escape stream":
+            fields = dict(zip(result.stdout.split()[0::2], result.stdout.split()[1::2]))
+            span = int(fields["last_piece"]) - int(fields["first_beat"])
+            allowed = sum(escape_bound(packet) + 8 for packet, _ in run_packets)
+            print("front:   %d cycles, the throughput bound allows %d" % (span, allowed), flush=True)
+            if span > allowed:
+                mismatches.append("escape stream too slow: %d cycles, bound %d" % (span, allowed))
         if long_stall > 0:
             peak = int(result.stdout.split("store_peak")[1].split()[0])
             if peak == 0:
