@@ -13,7 +13,10 @@ module hold
   output logic in_ready,
 
   output req_t conv_req,
+  // The input pacing already keeps requests off a converter that is not ready
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic conv_req_ready,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  res_t conv_res,
 
   output held_t out_held [2],
@@ -24,7 +27,7 @@ module hold
 );
 
   // Entries of each bank, even and odd queue positions
-  localparam int BANK_ENTRIES = 14;
+  localparam int BANK_ENTRIES = 11;
   localparam int DEPTH = 2 * BANK_ENTRIES;
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
@@ -170,40 +173,49 @@ module hold
   logic [1:0][BANK_ENTRIES-1:0] long_err;
   logic [1:0][BANK_ENTRIES-1:0] long_beyond;
 
+  // Results of each bank, the early one of the integer lane and the binary64 one
+  result_t [1:0][1:0] returned;
+  logic [1:0][1:0] returned_value;
+
+  for (genvar b = 0; b < 2; b++) begin : g_returned
+    assign returned[b][0] = conv_res.slot[b];
+    assign returned[b][1].valid = conv_res.binary64.valid & (conv_res.binary64.bank == 1'(b));
+    assign returned[b][1].tag = conv_res.binary64.tag;
+    assign returned[b][1].enc = conv_res.binary64.text ? NUM_TEXT : NUM_DOUBLE;
+    assign returned[b][1].value = conv_res.binary64.value;
+    assign returned[b][1].beyond_int64 = 1'b0;
+    assign returned[b][1].err_syntax = 1'b0;
+    assign returned_value[b][0] = conv_res.slot[b].enc != NUM_TEXT;
+    assign returned_value[b][1] = ~conv_res.binary64.text;
+  end
+
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    result_t returned;
-    result_fields_t [BANK_ENTRIES-1:0] merged;
-
-    assign returned = conv_res.slot[b];
-
     for (genvar i = 0; i < BANK_ENTRIES; i++) begin : g_entry
       logic load_input;
+      logic [1:0] hit;
       logic load_result;
+      logic load_data;
       logic load_long;
       logic clk_fixed;
-      logic clk_result;
+      logic clk_data;
+      logic clk_flags;
 
       assign load_input = write_valid[b] & (write_index[b] == TAG_BITS'(i));
-      assign load_result = returned.valid & (returned.tag == TAG_BITS'(i));
+      assign hit[0] = returned[b][0].valid & (returned[b][0].tag == TAG_BITS'(i));
+      assign hit[1] = returned[b][1].valid & (returned[b][1].tag == TAG_BITS'(i));
+      assign load_result = |hit;
+      assign load_data = load_input | (|(hit & returned_value[b]));
       assign load_long = long_done & (long_bank == 1'(b)) & (long_index == TAG_BITS'(i));
-
-      // Keep the text of a number that stays text
-      always_comb begin
-        merged[i] = result[b][i];
-        merged[i].err_syntax = result[b][i].err_syntax | returned.err_syntax;
-        merged[i].enc = returned.enc;
-        merged[i].beyond_int64 = returned.beyond_int64;
-        if (returned.enc != NUM_TEXT) begin
-          merged[i].data = returned.value;
-          merged[i].converted = 1'b1;
-        end
-      end
 
       logic pending_q;
       logic long_err_q;
       logic long_beyond_q;
       fixed_t fixed_q;
-      result_fields_t result_q;
+      logic [63:0] data_q;
+      logic err_syntax_q;
+      logic [1:0] enc_q;
+      logic beyond_q;
+      logic converted_q;
 
       always_ff @(posedge clk) begin
         if (rst) begin
@@ -230,26 +242,53 @@ module hold
         .gated_clk(clk_fixed)
       );
 
-      clock_gate u_gate_result (
+      clock_gate u_gate_data (
+        .clk(clk),
+        .enable(load_data),
+        .test_enable(scan_en),
+        .gated_clk(clk_data)
+      );
+
+      clock_gate u_gate_flags (
         .clk(clk),
         .enable(load_input | load_result),
         .test_enable(scan_en),
-        .gated_clk(clk_result)
+        .gated_clk(clk_flags)
       );
 
       always_ff @(posedge clk_fixed) begin
         fixed_q <= write_fixed[b];
       end
 
-      always_ff @(posedge clk_result) begin
-        result_q <= load_input ? write_result[b] : merged[i];
+      // The data loads only from the input or from a converted value, so a text result keeps the text
+      always_ff @(posedge clk_data) begin
+        data_q <= ({64{load_input}} & write_result[b].data) | ({64{hit[0]}} & returned[b][0].value)
+                | ({64{hit[1]}} & returned[b][1].value);
+      end
+
+      always_ff @(posedge clk_flags) begin
+        if (load_input) begin
+          err_syntax_q <= write_result[b].err_syntax;
+          enc_q <= write_result[b].enc;
+          beyond_q <= 1'b0;
+          converted_q <= 1'b0;
+        end else begin
+          err_syntax_q <= err_syntax_q | (|(hit & {returned[b][1].err_syntax, returned[b][0].err_syntax}));
+          enc_q <= hit[0] ? returned[b][0].enc : returned[b][1].enc;
+          beyond_q <= hit[0] & returned[b][0].beyond_int64;
+          converted_q <= |(hit & returned_value[b]);
+        end
       end
 
       assign pending[b][i] = pending_q;
       assign long_err[b][i] = long_err_q;
       assign long_beyond[b][i] = long_beyond_q;
       assign fixed[b][i] = fixed_q;
-      assign result[b][i] = result_q;
+      assign result[b][i].data = data_q;
+      assign result[b][i].err_syntax = err_syntax_q;
+      assign result[b][i].enc = enc_q;
+      assign result[b][i].beyond_int64 = beyond_q;
+      assign result[b][i].converted = converted_q;
     end
   end
 
@@ -262,11 +301,8 @@ module hold
   logic [1:0] read_long_beyond;
 
   for (genvar b = 0; b < 2; b++) begin : g_read
-    result_t returned;
     result_fields_t stored;
-    logic hit;
-
-    assign returned = conv_res.slot[b];
+    logic [1:0] hit;
 
     // Select the head entry of the bank
     always_comb begin
@@ -275,7 +311,7 @@ module hold
       read_long_err[b] = 1'b0;
       read_long_beyond[b] = 1'b0;
       read_ready[b] = 1'b0;
-      hit = 1'b0;
+      hit = '0;
       for (int i = 0; i < BANK_ENTRIES; i++) begin
         if (read_select[b][i]) begin
           stored = stored | result[b][i];
@@ -283,22 +319,26 @@ module hold
           read_long_err[b] = read_long_err[b] | long_err[b][i];
           read_long_beyond[b] = read_long_beyond[b] | long_beyond[b][i];
           read_ready[b] = read_ready[b] | ~pending[b][i];
-          hit = hit | (returned.tag == TAG_BITS'(i));
+          for (int k = 0; k < 2; k++) begin
+            hit[k] = hit[k] | (returned[b][k].tag == TAG_BITS'(i));
+          end
         end
       end
-      hit = hit & returned.valid;
-      read_ready[b] = read_ready[b] | hit;
+      hit = hit & {returned[b][1].valid, returned[b][0].valid};
+      read_ready[b] = read_ready[b] | (|hit);
     end
 
     always_comb begin
       read_result[b] = stored;
-      if (hit) begin
-        read_result[b].err_syntax = stored.err_syntax | returned.err_syntax;
-        read_result[b].enc = returned.enc;
-        read_result[b].beyond_int64 = returned.beyond_int64;
-        if (returned.enc != NUM_TEXT) begin
-          read_result[b].data = returned.value;
-          read_result[b].converted = 1'b1;
+      for (int k = 0; k < 2; k++) begin
+        if (hit[k]) begin
+          read_result[b].err_syntax = stored.err_syntax | returned[b][k].err_syntax;
+          read_result[b].enc = returned[b][k].enc;
+          read_result[b].beyond_int64 = returned[b][k].beyond_int64;
+          if (returned_value[b][k]) begin
+            read_result[b].data = returned[b][k].value;
+            read_result[b].converted = 1'b1;
+          end
         end
       end
     end
@@ -313,7 +353,10 @@ module hold
   assign release_lane[1] = release_lane[0] & (count >= COUNT_BITS'(2)) & read_ready[~head_bank];
   assign pop = load_out ? 2'(release_lane[0]) + 2'(release_lane[1]) : 2'd0;
 
-  held_t [1:0] release_held;
+  piece_t [1:0] release_piece;
+  logic [1:0][1:0] release_enc;
+  logic [1:0] release_beyond;
+  logic [1:0] release_converted;
 
   for (genvar l = 0; l < 2; l++) begin : g_out
     logic bank;
@@ -325,18 +368,18 @@ module hold
     assign fixed_part = read_fixed[bank];
     assign result_part = read_result[bank];
     assign number = fixed_part.kind == PK_NUMBER;
-    assign release_held[l].piece.kind = fixed_part.kind;
-    assign release_held[l].piece.first = fixed_part.first;
-    assign release_held[l].piece.last = fixed_part.last;
-    assign release_held[l].piece.sep = fixed_part.sep;
-    assign release_held[l].piece.len = fixed_part.len;
-    assign release_held[l].piece.data = {fixed_part.data, result_part.data};
-    assign release_held[l].piece.err_syntax = result_part.err_syntax | read_long_err[bank];
-    assign release_held[l].piece.err_bson = fixed_part.err_bson;
-    assign release_held[l].piece.has_nul = fixed_part.has_nul;
-    assign release_held[l].num_enc = number ? result_part.enc : NUM_INT32;
-    assign release_held[l].num_value = result_part.converted ? result_part.data : 64'd0;
-    assign release_held[l].num_beyond_int64 = result_part.beyond_int64 | read_long_beyond[bank];
+    assign release_piece[l].kind = fixed_part.kind;
+    assign release_piece[l].first = fixed_part.first;
+    assign release_piece[l].last = fixed_part.last;
+    assign release_piece[l].sep = fixed_part.sep;
+    assign release_piece[l].len = fixed_part.len;
+    assign release_piece[l].data = {fixed_part.data, result_part.data};
+    assign release_piece[l].err_syntax = result_part.err_syntax | read_long_err[bank];
+    assign release_piece[l].err_bson = fixed_part.err_bson;
+    assign release_piece[l].has_nul = fixed_part.has_nul;
+    assign release_enc[l] = number ? result_part.enc : NUM_INT32;
+    assign release_converted[l] = result_part.converted;
+    assign release_beyond[l] = result_part.beyond_int64 | read_long_beyond[bank];
   end
 
   logic clk_out;
@@ -348,9 +391,26 @@ module hold
     .gated_clk(clk_out)
   );
 
+  // Register the value only as the low data bits, which hold it for a converted number
+  piece_t [1:0] out_piece;
+  logic [1:0][1:0] out_enc;
+  logic [1:0] out_beyond;
+  logic [1:0] out_converted;
+
   always_ff @(posedge clk_out) begin
-    out_held[0] <= release_held[0];
-    out_held[1] <= release_held[1];
+    for (int l = 0; l < 2; l++) begin
+      out_piece[l] <= release_piece[l];
+      out_enc[l] <= release_enc[l];
+      out_beyond[l] <= release_beyond[l];
+      out_converted[l] <= release_converted[l];
+    end
+  end
+
+  for (genvar l = 0; l < 2; l++) begin : g_value
+    assign out_held[l].piece = out_piece[l];
+    assign out_held[l].num_enc = out_enc[l];
+    assign out_held[l].num_value = out_converted[l] ? out_piece[l].data[63:0] : 64'd0;
+    assign out_held[l].num_beyond_int64 = out_beyond[l];
   end
 
   always_ff @(posedge clk) begin
@@ -398,45 +458,14 @@ module hold
     end
   end
 
-  // Number texts to the converter, slot k for bank k
-  logic load_request;
-  logic clk_request;
-
-  assign load_request = accept & (|single_number);
-
-  clock_gate u_gate_request (
-    .clk(clk),
-    .enable(load_request),
-    .test_enable(scan_en),
-    .gated_clk(clk_request)
-  );
-
-  for (genvar b = 0; b < 2; b++) begin : g_request
-    logic request_valid;
-    request_t request_q;
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        request_valid <= 1'b0;
-      end else if (accept) begin
-        request_valid <= write_valid[b] & single_number[write_lane[b]];
-      end else if (conv_req_ready) begin
-        request_valid <= 1'b0;
-      end
-    end
-
-    always_ff @(posedge clk_request) begin
-      request_q.valid <= 1'b1;
-      request_q.binary <= binary[write_lane[b]];
-      request_q.tag <= write_index[b];
-      request_q.used <= used[write_lane[b]];
-      request_q.data <= in_piece[write_lane[b]].data;
-    end
-
-    always_comb begin
-      conv_req.slot[b] = request_q;
-      conv_req.slot[b].valid = request_valid;
-    end
+  // Number texts straight to the converter, slot k for input lane k
+  for (genvar l = 0; l < 2; l++) begin : g_request
+    assign conv_req.slot[l].valid = take[l] & single_number[l];
+    assign conv_req.slot[l].binary = binary[l];
+    assign conv_req.slot[l].bank = take_bank[l];
+    assign conv_req.slot[l].tag = take_index[l];
+    assign conv_req.slot[l].used = used[l];
+    assign conv_req.slot[l].data = in_piece[l].data;
   end
 
   // Busy while any piece is held
@@ -444,8 +473,7 @@ module hold
     if (rst) begin
       busy <= 1'b0;
     end else begin
-      busy <= (count_next != '0) | accept | (|out_valid) | (|conv_req.slot[0].valid)
-            | (|conv_req.slot[1].valid);
+      busy <= (count_next != '0) | accept | (|out_valid);
     end
   end
 

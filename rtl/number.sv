@@ -44,7 +44,8 @@ module number
 
   // Parse lanes, one per request slot
   logic [1:0] window_valid;
-  logic [1:0] window_binary;
+  logic [1:0] window_convert;
+  logic [1:0][TAG_BITS:0] window_tag;
   logic [1:0] window_zero;
   logic [1:0] window_sticky;
   logic [1:0][3:0] window_dropped;
@@ -55,7 +56,7 @@ module number
   logic [1:0][63:0] next_value;
   logic [1:0] lane_valid;
   logic [1:0] lane_binary;
-  logic [1:0][TAG_BITS-1:0] lane_tag;
+  logic [1:0][TAG_BITS:0] lane_tag;
   logic [1:0] lane_negative;
   logic [1:0] lane_whole;
   logic [1:0] lane_excess;
@@ -70,12 +71,13 @@ module number
       .scan_en(scan_en),
       .in_take(take[b]),
       .in_binary(conv_req.slot[b].binary),
-      .in_tag(conv_req.slot[b].tag),
+      .in_tag({conv_req.slot[b].bank, conv_req.slot[b].tag}),
       .in_used(conv_req.slot[b].used),
       .in_text(conv_req.slot[b].data),
       .hold_window((b == 1) & defer),
       .window_valid(window_valid[b]),
-      .window_binary(window_binary[b]),
+      .window_convert(window_convert[b]),
+      .window_tag(window_tag[b]),
       .window_zero(window_zero[b]),
       .window_sticky(window_sticky[b]),
       .window_dropped(window_dropped[b]),
@@ -95,7 +97,7 @@ module number
     );
   end
 
-  // Stage 3, one number into the binary64 lane, slot 0 first
+  // Stage 3, one number into the binary64 lane, slot 0 first, its bank and entry as its slot
   logic [1:0] wants;
   logic pick;
   logic pick_valid;
@@ -109,7 +111,7 @@ module number
   logic power_high;
   logic read;
 
-  assign wants = window_valid & window_binary;
+  assign wants = window_valid & window_convert;
   assign defer = &wants;
   assign pick = ~wants[0];
   assign pick_valid = |wants;
@@ -135,10 +137,12 @@ module number
 
   logic valid_3;
   logic clk_3;
-  logic slot_3;
+  logic [TAG_BITS:0] slot_3;
+  logic lane_3;
   logic [9:0] power_3;
   logic [1:0] bank_3;
   logic read_3;
+  logic [7:0] address_3;
   logic negative_3;
   logic zero_3;
   logic sticky_3;
@@ -161,10 +165,12 @@ module number
   );
 
   always_ff @(posedge clk_3) begin
-    slot_3 <= pick;
+    slot_3 <= window_tag[pick];
+    lane_3 <= pick;
     power_3 <= power;
     bank_3 <= index[9:8];
     read_3 <= read;
+    address_3 <= index[7:0];
     negative_3 <= window_negative[pick];
     zero_3 <= window_zero[pick];
     sticky_3 <= window_sticky[pick];
@@ -203,10 +209,10 @@ module number
   logic [7:0] table_address;
   logic [2:0][127:0] table_read;
 
-  assign table_address = write ? write_index[7:0] : index[7:0];
+  assign table_address = write ? write_index[7:0] : address_3;
 
   for (genvar k = 0; k < 3; k++) begin : g_table
-    assign table_select[k] = (write & (write_index[9:8] == 2'(k))) | (read & (index[9:8] == 2'(k)));
+    assign table_select[k] = (write & (write_index[9:8] == 2'(k))) | (valid_3 & read_3 & (bank_3 == 2'(k)));
   end
 
   sram_256x128 u_table_0 (
@@ -236,18 +242,17 @@ module number
     .rdata(table_read[2])
   );
 
-  // Stage 4, register the macro outputs before any logic
+  // Stage 4, read the table from a registered address
   logic valid_4;
   logic clk_4;
-  logic clk_read;
-  logic [2:0][127:0] table_read_4;
   logic [1:0] bank_4;
+  logic read_4;
   logic negative_4;
   logic zero_4;
   logic sticky_4;
   logic low_4;
   logic high_4;
-  logic slot_4;
+  logic [TAG_BITS:0] slot_4;
   logic [63:0] value_4;
   logic [12:0] scaled_power_4;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -282,17 +287,6 @@ module number
     end
   end
 
-  clock_gate u_gate_read (
-    .clk(clk),
-    .enable(valid_3 & read_3),
-    .test_enable(scan_en),
-    .gated_clk(clk_read)
-  );
-
-  always_ff @(posedge clk_read) begin
-    table_read_4 <= table_read;
-  end
-
   clock_gate u_gate_4 (
     .clk(clk),
     .enable(valid_3),
@@ -301,14 +295,15 @@ module number
   );
 
   always_ff @(posedge clk_4) begin
-    bank_4 <= bank_3;
     negative_4 <= negative_3;
     zero_4 <= zero_3;
     sticky_4 <= sticky_3;
     low_4 <= low_3;
     high_4 <= high_3;
     slot_4 <= slot_3;
-    value_4 <= next_value[slot_3];
+    bank_4 <= bank_3;
+    read_4 <= read_3;
+    value_4 <= next_value[lane_3];
     scaled_power_4 <= scaled_power[28:16];
   end
 
@@ -317,6 +312,7 @@ module number
   logic valid_5;
   logic clk_5;
   logic [127:0] entry_5;
+  logic clk_read;
   logic [63:0] shifted_5;
   logic [5:0] leading_5;
   logic signed [12:0] base_5;
@@ -325,7 +321,7 @@ module number
   logic sticky_5;
   logic low_5;
   logic high_5;
-  logic slot_5;
+  logic [TAG_BITS:0] slot_5;
 
   number_lzc u_lzc (
     .value(value_4),
@@ -348,7 +344,6 @@ module number
   );
 
   always_ff @(posedge clk_5) begin
-    entry_5 <= table_read_4[bank_4];
     shifted_5 <= value_4 << leading;
     leading_5 <= leading;
     base_5 <= signed'(scaled_power_4) + 13'sd1087;
@@ -358,6 +353,18 @@ module number
     low_5 <= low_4;
     high_5 <= high_4;
     slot_5 <= slot_4;
+  end
+
+  // Register the entry of the macro that was read
+  clock_gate u_gate_read (
+    .clk(clk),
+    .enable(valid_4 & read_4),
+    .test_enable(scan_en),
+    .gated_clk(clk_read)
+  );
+
+  always_ff @(posedge clk_read) begin
+    entry_5 <= table_read[bank_4];
   end
 
   // Stages 6 to 8, the product
@@ -390,7 +397,7 @@ module number
     logic sticky;
     logic low;
     logic high;
-    logic slot;
+    logic [TAG_BITS:0] slot;
   } beside_t;
 
   beside_t beside_6;
@@ -483,7 +490,7 @@ module number
   logic sticky_9;
   logic low_9;
   logic high_9;
-  logic slot_9;
+  logic [TAG_BITS:0] slot_9;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -542,7 +549,7 @@ module number
 
   logic valid_10;
   logic clk_10;
-  logic slot_10;
+  logic [TAG_BITS:0] slot_10;
   logic text_10;
   logic [63:0] bits_10;
 
@@ -567,140 +574,92 @@ module number
     bits_10 <= bits;
   end
 
-  // Stages 5 to 10 of the parse lanes, waiting beside the binary64 lane
-  typedef struct packed {
-    logic binary;
-    logic [TAG_BITS-1:0] tag;
-    logic negative;
-    logic whole;
-    logic excess;
-    logic syntax_ok;
-    logic [63:0] value;
-  } wait_t;
+  // Numbers that need no binary64 conversion leave as soon as their encoding is chosen
+  result_t [1:0] chosen;
+  logic [1:0] early;
 
-  localparam int WAIT_STAGES = 6;
-
-  logic [WAIT_STAGES:0][1:0] wait_valid;
-  wait_t [WAIT_STAGES:0][1:0] waiting;
-
-  for (genvar b = 0; b < 2; b++) begin : g_wait
-    assign wait_valid[0][b] = lane_valid[b];
-    assign waiting[0][b].binary = lane_binary[b];
-    assign waiting[0][b].tag = lane_tag[b];
-    assign waiting[0][b].negative = lane_negative[b];
-    assign waiting[0][b].whole = lane_whole[b];
-    assign waiting[0][b].excess = lane_excess[b];
-    assign waiting[0][b].syntax_ok = lane_syntax_ok[b];
-    assign waiting[0][b].value = lane_value[b];
-
-    for (genvar s = 0; s < WAIT_STAGES; s++) begin : g_stage
-      logic clk_wait;
-      logic valid_q;
-      wait_t waiting_q;
-
-      always_ff @(posedge clk) begin
-        if (rst) begin
-          valid_q <= 1'b0;
-        end else begin
-          valid_q <= wait_valid[s][b];
-        end
-      end
-
-      clock_gate u_gate (
-        .clk(clk),
-        .enable(wait_valid[s][b]),
-        .test_enable(scan_en),
-        .gated_clk(clk_wait)
-      );
-
-      always_ff @(posedge clk_wait) begin
-        waiting_q <= waiting[s][b];
-      end
-
-      assign wait_valid[s+1][b] = valid_q;
-      assign waiting[s+1][b] = waiting_q;
-    end
-  end
-
-  // Stage 11, choose the encoding
-  for (genvar b = 0; b < 2; b++) begin : g_result
-    wait_t last;
+  for (genvar l = 0; l < 2; l++) begin : g_choose
     logic [63:0] signed_value;
     logic fits_int32;
     logic fits_int64;
-    logic [1:0] enc;
-    logic [63:0] value;
-    logic beyond;
-    logic err;
 
-    assign last = waiting[WAIT_STAGES][b];
-    assign signed_value = last.negative ? 64'd0 - last.value : last.value;
-    assign fits_int32 = last.negative ? (last.value <= 64'h8000_0000) : (last.value < 64'h8000_0000);
-    assign fits_int64 = ~last.excess & (last.negative ? (last.value <= 64'h8000_0000_0000_0000)
-                                                    : ~last.value[63]);
+    assign early[l] = lane_valid[l] & ~(lane_binary[l] & lane_syntax_ok[l] & ~lane_whole[l]);
+    assign signed_value = lane_negative[l] ? 64'd0 - lane_value[l] : lane_value[l];
+    assign fits_int32 = lane_negative[l] ? (lane_value[l] <= 64'h8000_0000) : (lane_value[l] < 64'h8000_0000);
+    assign fits_int64 = ~lane_excess[l] & (lane_negative[l] ? (lane_value[l] <= 64'h8000_0000_0000_0000)
+                                                          : ~lane_value[l][63]);
 
     always_comb begin
-      enc = NUM_TEXT;
-      value = '0;
-      beyond = 1'b0;
-      err = 1'b0;
-      if (~last.syntax_ok) begin
-        err = 1'b1;
-      end else if (~last.binary) begin
-        enc = fits_int32 ? NUM_INT32 : NUM_INT64;
-        value = signed_value;
-      end else if (last.whole) begin
-        if (fits_int64) begin
-          enc = NUM_INT64;
-          value = signed_value;
-        end else begin
-          beyond = 1'b1;
-        end
-      end else if (valid_10 & (slot_10 == 1'(b)) & ~text_10) begin
-        enc = NUM_DOUBLE;
-        value = bits_10;
+      chosen[l].valid = early[l];
+      chosen[l].tag = lane_tag[l][TAG_BITS-1:0];
+      chosen[l].enc = NUM_TEXT;
+      chosen[l].value = '0;
+      chosen[l].beyond_int64 = 1'b0;
+      chosen[l].err_syntax = 1'b0;
+      if (~lane_syntax_ok[l]) begin
+        chosen[l].err_syntax = 1'b1;
+      end else if (~lane_binary[l]) begin
+        chosen[l].enc = fits_int32 ? NUM_INT32 : NUM_INT64;
+        chosen[l].value = signed_value;
+      end else if (fits_int64) begin
+        chosen[l].enc = NUM_INT64;
+        chosen[l].value = signed_value;
+      end else begin
+        chosen[l].beyond_int64 = 1'b1;
       end
     end
+  end
 
+  // Stage 5, register the early results in bank order; two numbers taken together sit in different banks
+  for (genvar b = 0; b < 2; b++) begin : g_early
+    logic lane;
+    logic load;
+    logic clk_early;
+    logic valid_q;
     result_t result_q;
+
+    assign lane = (early[0] & (lane_tag[0][TAG_BITS] == 1'(b))) ? 1'b0 : 1'b1;
+    assign load = early[lane] & (lane_tag[lane][TAG_BITS] == 1'(b));
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        result_q.valid <= 1'b0;
+        valid_q <= 1'b0;
       end else begin
-        result_q.valid <= wait_valid[WAIT_STAGES][b];
+        valid_q <= load;
       end
     end
 
-    always_ff @(posedge clk) begin
-      result_q.tag <= last.tag;
-      result_q.enc <= enc;
-      result_q.value <= value;
-      result_q.beyond_int64 <= beyond;
-      result_q.err_syntax <= err;
+    clock_gate u_gate_early (
+      .clk(clk),
+      .enable(load),
+      .test_enable(scan_en),
+      .gated_clk(clk_early)
+    );
+
+    always_ff @(posedge clk_early) begin
+      result_q <= chosen[lane];
     end
 
-    assign conv_res.slot[b] = result_q;
+    always_comb begin
+      conv_res.slot[b] = result_q;
+      conv_res.slot[b].valid = valid_q;
+    end
   end
+
+  // Binary64 results straight from the stage 10 registers
+  assign conv_res.binary64.valid = valid_10;
+  assign conv_res.binary64.bank = slot_10[TAG_BITS];
+  assign conv_res.binary64.tag = slot_10[TAG_BITS-1:0];
+  assign conv_res.binary64.text = text_10;
+  assign conv_res.binary64.value = bits_10;
 
   // Busy while any stage holds a number
-  logic [1:0] lane_busy;
-
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      lane_busy[b] = window_valid[b] | lane_valid[b];
-      for (int s = 1; s <= WAIT_STAGES; s++) begin
-        lane_busy[b] = lane_busy[b] | wait_valid[s][b];
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;
     end else begin
-      busy <= (|take) | (|lane_busy) | valid_3 | valid_4 | valid_5 | valid_6 | valid_7 | valid_8
-            | valid_9 | valid_10 | (|conv_res.slot[1].valid) | conv_res.slot[0].valid;
+      busy <= (|take) | (|window_valid) | (|lane_valid) | valid_3 | valid_4 | valid_5 | valid_6 | valid_7
+            | valid_8 | valid_9 | valid_10 | conv_res.slot[0].valid | conv_res.slot[1].valid;
     end
   end
 

@@ -9,13 +9,14 @@ module number_lane
 
   input  logic in_take,
   input  logic in_binary,
-  input  logic [TAG_BITS-1:0] in_tag,
+  input  logic [TAG_BITS:0] in_tag,
   input  logic [31:0] in_used,
   input  logic [255:0] in_text,
   input  logic hold_window,
 
   output logic window_valid,
-  output logic window_binary,
+  output logic window_convert,
+  output logic [TAG_BITS:0] window_tag,
   output logic window_zero,
   output logic window_sticky,
   output logic [3:0] window_dropped,
@@ -28,7 +29,7 @@ module number_lane
 
   output logic out_valid,
   output logic out_binary,
-  output logic [TAG_BITS-1:0] out_tag,
+  output logic [TAG_BITS:0] out_tag,
   output logic out_negative,
   output logic out_whole,
   output logic out_excess,
@@ -66,7 +67,7 @@ module number_lane
   logic valid_1;
   logic clk_1;
   logic binary_1;
-  logic [TAG_BITS-1:0] tag_1;
+  logic [TAG_BITS:0] tag_1;
   logic [30:0][3:0] digit_1;
   logic [30:0] mantissa_1;
   logic [30:0] first_1;
@@ -137,7 +138,8 @@ module number_lane
   logic load_2;
   logic valid_2;
   logic clk_2;
-  logic [TAG_BITS-1:0] tag_2;
+  logic binary_2;
+  logic [TAG_BITS:0] tag_2;
   logic [18:0][3:0] window_2;
   logic excess_2;
   logic whole_2;
@@ -161,7 +163,7 @@ module number_lane
   );
 
   always_ff @(posedge clk_2) begin
-    window_binary <= binary_1;
+    binary_2 <= binary_1;
     tag_2 <= tag_1;
     window_2 <= window;
     window_zero <= zero;
@@ -177,6 +179,8 @@ module number_lane
   end
 
   assign window_valid = valid_2;
+  assign window_convert = binary_2 & syntax_ok_2 & ~whole_2;
+  assign window_tag = tag_2;
 
   // Stage 3, digits into carry-save rows
   logic [2:0][63:0] rows;
@@ -190,7 +194,7 @@ module number_lane
   logic valid_3;
   logic clk_3;
   logic binary_3;
-  logic [TAG_BITS-1:0] tag_3;
+  logic [TAG_BITS:0] tag_3;
   logic [2:0][63:0] rows_3;
   logic negative_3;
   logic whole_3;
@@ -215,7 +219,7 @@ module number_lane
   );
 
   always_ff @(posedge clk_3) begin
-    binary_3 <= window_binary;
+    binary_3 <= binary_2;
     tag_3 <= tag_2;
     rows_3 <= rows;
     negative_3 <= window_negative;

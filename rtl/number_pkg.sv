@@ -5,21 +5,22 @@ package number_pkg;
   // Entry index within one bank of the hold queue
   localparam int TAG_BITS = 4;
 
-  // Number text on its way to the converter
+  // Number text on its way to the converter, tagged with its entry's bank and index
   typedef struct packed {
     logic valid;
     logic binary;
+    logic bank;
     logic [TAG_BITS-1:0] tag;
     logic [31:0] used;
     logic [255:0] data;
   } request_t;
 
-  // Conversion requests, hold queue to converter, slot k for bank k
+  // Conversion requests, hold queue to converter, slot k for input lane k
   typedef struct packed {
     request_t [1:0] slot;
   } req_t;
 
-  // Encoding of one number, written back to its queue entry
+  // Encoding of a number that needs no binary64 conversion, written back to its queue entry
   typedef struct packed {
     logic valid;
     logic [TAG_BITS-1:0] tag;
@@ -29,9 +30,19 @@ package number_pkg;
     logic err_syntax;
   } result_t;
 
+  // Binary64 conversion of a number, text where the conversion gives up
+  typedef struct packed {
+    logic valid;
+    logic bank;
+    logic [TAG_BITS-1:0] tag;
+    logic text;
+    logic [63:0] value;
+  } binary64_t;
+
   // Conversion results, converter to hold queue, slot k for bank k
   typedef struct packed {
     result_t [1:0] slot;
+    binary64_t binary64;
   } res_t;
 
 endpackage

@@ -12,11 +12,10 @@ against the grammar. The queue releases up to two pieces a cycle, in order, as
 Queue
 ~~~~~
 
-The queue holds 28 entries in two banks of 14, even positions in bank 0 and
+The queue holds 22 entries in two banks of 11, even positions in bank 0 and
 odd positions in bank 1. The two pieces of a cycle always land in different
-banks, so each bank has one write port and one read port, and each conversion
-slot serves one bank. Each entry holds the piece, the number's encoding and a
-pending bit. For a converted number (int32, int64 or binary64) the value
+banks, so each bank has one write port and one read port. Each entry holds
+the piece, the number's encoding and a pending bit. For a converted number (int32, int64 or binary64) the value
 replaces the low 64 bits of the piece's data and also appears in
 ``num_value``. A number taken as text keeps its text, and ``num_value`` is
 zero. Other pieces leave with ``num_enc``, ``num_value`` and
@@ -25,27 +24,37 @@ zero. Other pieces leave with ``num_enc``, ``num_value`` and
 Each bank reads its head entry through a one-hot pointer register, which
 steps when that bank's head entry leaves, so no entry address is decoded on
 the release path. A result that arrives for an entry at the head is taken
-straight into the output register, so the entry need not be written first. An entry is held
-from the cycle after its piece is taken until the result is back, at most 12
-cycles, so pieces behind a number fill at most 24 entries at two a cycle. Two
-more cover the registered ``in_ready``, and the last two are margin for a
-short stall of the scope stack.
+straight into the output register, so the entry need not be written first.
+Results come back out of order, each to the entry that its tag names. An
+entry is held from the cycle after its piece is taken until the result is
+back, at most 10 cycles for a binary64 number, so pieces behind a number fill
+at most 20 entries at two a cycle. The other two cover the registered
+``in_ready``. A stall of the scope stack lowers ``in_ready`` as soon as the
+queue fills.
 
-The queue entries, the output register and the request register load through
-``clock_gate`` instances, one pair of gates for each entry.
+The queue entries and the output register load through ``clock_gate``
+instances, three for each entry: the piece's fields, the low 64 bits of its
+data, and the encoding flags. The low data bits load only from the input or
+from a converted value, so a number that stays text keeps its text without a
+hold path.
 
 Conversion requests and results
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``number_pkg`` defines the buses between the two units. Request slot ``k``
-and result slot ``k`` serve bank ``k``, and the tag is the entry's index in
-its bank.
+carries input lane ``k`` and names the entry by its bank and its index in the
+bank. The request is driven from the input pieces in the cycle they are taken,
+without a register, and the converter's first stage registers it. Results
+leave the converter from registers on two buses. Result slot ``k`` carries
+the numbers of bank ``k`` that need no binary64 conversion, and its tag is the
+index. The binary64 bus carries the numbers that do, with their bank.
 
 =============== ==== ===========================================================
 Request field   Bits Use
 =============== ==== ===========================================================
 valid           1    a number's text is offered
 binary          1    the text has a point, an ``e`` or ``E``, or 19 or more digits
+bank            1    bank of the entry
 tag             4    entry within the bank
 used            32   byte ``i`` of the text is used
 data            256  the text, byte 0 in bits 7:0
@@ -56,11 +65,26 @@ Result field    Bits Use
 =============== ==== ===========================================================
 valid           1    a result for the tagged entry
 tag             4    entry within the bank
-enc             2    ``NUM_INT32``, ``NUM_INT64``, ``NUM_DOUBLE`` or ``NUM_TEXT``
-value           64   int32 sign-extended, int64, or the binary64 bits
+enc             2    ``NUM_INT32``, ``NUM_INT64`` or ``NUM_TEXT``
+value           64   int32 sign-extended, or int64
 beyond_int64    1    an integer beyond the int64 range
 err_syntax      1    the text does not match the number grammar
 =============== ==== ===========================================================
+
+=============== ==== ===========================================================
+Binary64 field  Bits Use
+=============== ==== ===========================================================
+valid           1    a result for the tagged entry
+bank            1    bank of the entry
+tag             4    entry within the bank
+text            1    the conversion gave up, so the number stays text
+value           64   the binary64 bits
+=============== ==== ===========================================================
+
+The request path is split between the units. At the converter's ports, the
+request's ``used`` and ``data`` arrive 260 ps after the clock edge, behind the
+hold queue's length decode, and its other fields 420 ps after it, since they
+only reach registers.
 
 Converter lanes
 ~~~~~~~~~~~~~~~
@@ -68,19 +92,20 @@ Converter lanes
 Each request slot has a parse lane that finds the sign, the significant
 digits and the decimal exponent and checks the grammar. The lane keeps the 19
 digits that end at the last significant one, or the first 19 when there are
-more, turns them into the 64-bit ``w`` and counts the dropped digits. An
-integer of at most 18 digits (the integer lane) only waits after that. Every
-other number also enters the binary64 lane, which reads the table entry
-``T[q]`` and runs the conversion of the encoding chapter. The binary64 lane
-takes one number a cycle. When both slots carry such a number, slot 1 waits
-one cycle in its window register. Both lanes deliver on the cycle given below,
-so one result slot a bank is enough.
+more, turns them into the 64-bit ``w`` and counts the dropped digits.
 
-The last stage chooses the encoding. A grammar fault gives ``err_syntax``
-with ``NUM_TEXT``. An integer of 19 or more digits is int64 when it fits, and
-otherwise text with ``beyond_int64`` set. Other numbers in the binary64 lane
-are binary64 unless the conversion gives up, which leaves them text.
-``soft_int64`` is held at 0 in this revision.
+A number that needs no binary64 conversion has its encoding chosen next and
+leaves on the result slot of its bank. A grammar fault gives ``err_syntax``
+with ``NUM_TEXT``. An integer of at most 18 digits (the integer lane) is int32
+or int64. An integer of 19 or more digits is int64 when it fits, and otherwise
+text with ``beyond_int64`` set.
+
+Every other number enters the binary64 lane, which reads the table entry
+``T[q]`` and runs the conversion of the encoding chapter. The result is
+binary64 unless the conversion gives up, which leaves the number text. The
+binary64 lane takes one number a cycle. When both slots carry such a number,
+slot 1 waits one cycle in its window register. ``soft_int64`` is held at 0 in
+this revision.
 
 Stage table
 ~~~~~~~~~~~
@@ -91,33 +116,34 @@ number's last digit.
 ===== ======== ================================================================
 Cycle Unit     Work
 ===== ======== ================================================================
-0     hold     piece into its entry, text into the request register
-1     number   byte classes, grammar, sign and point removed from the digits
-2     number   19-digit window, dropped digits and sticky bit, fraction count,
+0     hold     piece into its entry, text on to the converter
+0     number   byte classes, grammar, sign and point removed from the digits
+1     number   19-digit window, dropped digits and sticky bit, fraction count,
                exponent value
-3     number   digits to three carry-save rows, ``q`` and the table address
-               (binary64 lane), table read
-4     number   carry-propagate add gives ``w``, table data registered,
-               ``217706 q``
-5     number   leading-zero count and shift give ``v``, table macro selected,
-               ``E``
-6     number   Booth partial products of ``v`` by ``Th`` and ``Tl``, three
+2     number   digits to three carry-save rows, ``q`` and the table address
+               (binary64 lane)
+3     number   carry-propagate add gives ``w``, table read, ``217706 q``
+4     number   leading-zero count and shift give ``v``, ``E``, entry of the
+               macro read selected and registered, encoding of the other
+               numbers chosen into their result slot
+5     hold     result of a number without conversion into the output
+               register (or into the entry)
+5     number   Booth partial products of ``v`` by ``Th`` and ``Tl``, three
                levels of 3:2 compression
-7     number   five levels of 3:2 compression to sum and carry
-8     number   carry-propagate adds give ``H``, ``L``, ``A`` and ``B``
-9     number   step 4, the lower half of the product
-10    number   steps 5 to 8, rounding and the biased exponent
-11    number   encoding chosen, result register
-12    hold     result into the output register (or into the entry)
-13    scope    number at the head of the queue, taken by the scope stack
-14    scope    element bytes registered
-15    packer   element bytes taken by the packer
+6     number   five levels of 3:2 compression to sum and carry
+7     number   carry-propagate adds give ``H``, ``L``, ``A`` and ``B``
+8     number   step 4, the lower half of the product
+9     number   steps 5 to 8, rounding and the biased exponent
+10    hold     binary64 result into the output register (or into the entry)
+11    scope    number at the head of the queue, taken by the scope stack
+12    scope    element bytes registered
+13    packer   element bytes taken by the packer
 ===== ======== ================================================================
 
-Integers of the integer lane follow cycles 0 to 4 and then wait in the lane
-until cycle 11. A second binary64 number taken in the same cycle is one cycle
-later from cycle 3 on, so it reaches the head at cycle 14 and the packer at
-cycle 16. A number of several pieces is checked in cycles 0 and 1 and can leave
+A number without conversion can be at the head of the queue at cycle 6, but
+it waits there behind any earlier number that is still converting. A second
+binary64 number taken in the same cycle is one cycle later from cycle 2 on,
+so it reaches the head at cycle 12 and the packer at cycle 14. A number of several pieces is checked in cycles 0 and 1 and can leave
 at cycle 2 after its last piece.
 
 Flow control
@@ -139,7 +165,7 @@ The table sits in three ``sram_256x128`` macros, ``u_table_0`` to
 Entry ``q + 342`` holds ``T[q]``. Table writes from the ring are registered
 beside the macros and written the next cycle. They arrive only while the
 engine is idle, so they never meet a read. Only the macro that holds the
-entry is enabled, and its output is registered before any logic.
+entry is enabled, and its output passes one 3:1 select before the register.
 
 Flags
 ~~~~~
@@ -163,5 +189,7 @@ pieces. The testbench loads ``model/pow10_table.hex`` through the write port,
 plays the pieces with random offers and output stalls, and compares every
 field. A second run plays a stream of two tokens a cycle with a binary64
 number in every eight tokens, and checks that no input stall occurs and that
-every number leaves within 14 cycles. Set ``COUNT``, ``SEED`` and
-``BUILD_DIR`` to change the run.
+every number leaves within 14 cycles. A third run puts two binary64 numbers
+side by side in every eight tokens, so that they are taken together, and
+checks the same latency while it lets the input stall. Set ``COUNT``,
+``SEED`` and ``BUILD_DIR`` to change the run.

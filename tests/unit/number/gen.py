@@ -271,7 +271,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--count", type=int, default=10000, help="numbers of each class")
-    parser.add_argument("--mode", choices=["random", "stream"], default="random")
+    parser.add_argument("--mode", choices=["random", "stream", "pairs"], default="random")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     rng = random.Random(args.seed)
@@ -286,6 +286,17 @@ def main():
                 stream.other()
             stream.number(CLASSES[name](rng))
             counts[name] = counts.get(name, 0) + 1
+    elif args.mode == "pairs":
+        # Two binary64 numbers taken together in every eight tokens
+        for _ in range(args.count):
+            for slot in range(8):
+                if slot in (0, 1):
+                    stream.number(gen_model(rng))
+                elif slot == 5:
+                    stream.number(gen_int32(rng))
+                else:
+                    stream.piece(PK_STRING, 1, 1, 1, b"name%d" % slot, pad=False)
+        counts["pair groups"] = args.count
     else:
         # One binary64 number in every eight tokens
         for _ in range(args.count):

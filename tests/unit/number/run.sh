@@ -90,4 +90,11 @@ python3 "$HERE/gen.py" --mode stream --count 2000 --seed "$SEED" --out "$BUILD/s
 "$BUILD/obj/Vtb_number" "$TABLE" "$BUILD/stream/pieces.txt" "$BUILD/stream/expect.txt" stream "$SEED" \
   | tee "$BUILD/stream/run.log" || status=1
 
+# Two binary64 numbers taken together in every eight tokens, stalls allowed
+mkdir -p "$BUILD/pairs"
+echo "run: binary64 pairs, latency"
+python3 "$HERE/gen.py" --mode pairs --count 2000 --seed "$SEED" --out "$BUILD/pairs"
+"$BUILD/obj/Vtb_number" "$TABLE" "$BUILD/pairs/pieces.txt" "$BUILD/pairs/expect.txt" pairs "$SEED" \
+  | tee "$BUILD/pairs/run.log" || status=1
+
 exit $status

@@ -77,7 +77,8 @@ int main(int argc, char** argv) {
   }
   std::string mode = argv[4];
   unsigned seed = argc > 5 ? static_cast<unsigned>(std::atoi(argv[5])) : 1;
-  bool stream = mode == "stream";
+  bool stream = mode == "stream" || mode == "pairs";
+  bool stall_free = mode == "stream";
   std::mt19937 rng(seed);
 
   auto table = read_table(argv[1]);
@@ -241,7 +242,7 @@ int main(int argc, char** argv) {
   if (stream) {
     std::printf("tb: %lu input stall cycles, %lu numbers over 14 cycles\n", (unsigned long)stalls,
                 (unsigned long)late);
-    if (stalls || late) failed++;
+    if ((stall_free && stalls) || late) failed++;
   }
   std::printf("number: %lu passed, %lu failed\n", (unsigned long)passed, (unsigned long)failed);
   return failed ? 1 : 0;
