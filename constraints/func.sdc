@@ -80,14 +80,6 @@ set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 set_max_delay $crossing_limit -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 # Skip hold on the resets, because the synchronizers resolve their timing
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
-# Cut the core reset's path through the test bypass, which test_mode at 0 shuts. Synthesis builds the
-# bypass with a consensus term beside the asynchronous port, so case analysis alone leaves that arc open.
-# The exception names the bypass output's driver pin, since a net in -through crashes the timer.
-set core_bypass [get_pins -of_objects [get_nets u_core_reset.rst] -filter "direction == output"]
-set_false_path -from [get_ports core_rst_n] -through $core_bypass
-# Cut the ring reset's bypass path for the same reason
-set ring_bypass [get_pins -of_objects [get_nets u_ring_reset.rst] -filter "direction == output"]
-set_false_path -from [get_ports ring_rst_n] -through $ring_bypass
 
 # Clock crossings
 # Bound the paths between the asynchronous clocks to one core period, so the synchronizers see fresh data
