@@ -19,6 +19,7 @@ else
 fi
 {
   echo tb/cells/icg_model.sv
+  echo tb/cells/gate_models.sv
   ls tb/macros/*.sv
   echo tb/reset_x_tb.sv
 } >> "$build/files.f"

@@ -52,6 +52,9 @@ if {[info exists ::env(SYNTH_PARAMETERS)]} {
 }
 read_rtl -top $top {*}$parameters {*}$::env(SYNTH_SOURCES)
 
+# Keep the reset bypass gates as written, so that case analysis on test_mode cuts the port's arc
+set_dont_touch [get_cells {u_core_reset.u_* u_ring_reset.u_*}]
+
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
