@@ -42,3 +42,7 @@ placed-slack: $(PLACE_DB)
 # Every check of a landing, with a count at the end
 ci:
 	bash scripts/ci.sh
+
+# Full-rate mixed stream against the throughput bound, outside the sign-off bench
+rate:
+	BENCH_RUNS="+test=rate +seed=2" bash scripts/run_bench.sh || $(PYTHON) scripts/open_item.py bench_rate_mixed

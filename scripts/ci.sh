@@ -29,6 +29,7 @@ step vectors bash -c 'python3 model/make_cases.py > /dev/null && git diff --quie
 step units make unit
 step reset-x make reset-x
 step signoff-function make signoff-function
+step rate make rate
 step flow make flow THREADS="$threads"
 step floorplan-check-fails make check-fail THREADS="$threads"
 step placed-slack make placed-slack

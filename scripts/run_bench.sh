@@ -31,16 +31,12 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --threads 
 fi
 
 # Play each run as signoff does, with the core period appended
-runs=(
-  "+test=workload"
-  "+test=mixed +seed=2"
-  "+test=drops +seed=3"
-  "+test=numbers +seed=4"
-  "+test=long +seed=5"
-  "+test=stall +seed=6"
-  "+test=resets +seed=7"
-  "+test=ring +seed=8"
-)
+# Take the runs from design.json, or from BENCH_RUNS (one a line)
+if [ -n "${BENCH_RUNS:-}" ]; then
+  mapfile -t runs <<< "$BENCH_RUNS"
+else
+  mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+fi
 passed=0
 failed=0
 start=$(date +%s.%N)

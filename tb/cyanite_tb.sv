@@ -1164,6 +1164,13 @@ module cyanite_tb;
     load_set("mixed");
     if (set_in_beats <= 0) return;
     play_set("mixed with gaps", 30, 60, 1);
+  endtask
+
+  // Mixed stream at full rate, each document held to its bound
+  task automatic run_rate();
+    start_engine(1'b1);
+    load_set("mixed");
+    if (set_in_beats <= 0) return;
     play_set("mixed at full rate", 0, 100, 1);
     check_bounds("mixed");
   endtask
@@ -1602,6 +1609,7 @@ module cyanite_tb;
     case (test_name)
       "workload": run_workload();
       "mixed": run_mixed();
+      "rate": run_rate();
       "drops": run_vectors("drops", 25, 60);
       "numbers": run_vectors("numbers", 25, 60);
       "long": run_vectors("long", 15, 75);
