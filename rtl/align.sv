@@ -260,14 +260,20 @@ module align
   assign lane_slow[1] = (x_piece[1].kind == PK_STRING)
                       & (x_slow[1] | (lane0_done ? slow_token : (lane_slow[0] & ~x_piece[0].last)));
 
+  logic [255:0] engine_data [2];
+
+  assign engine_data[0] = x_piece[0].data;
+  assign engine_data[1] = x_piece[1].data;
+
   align_escape u_escape (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .in_data(x_piece[engine_lane].data),
+    .in_data(engine_data),
+    .in_lane(engine_lane),
     .in_len(x_piece[engine_lane].len),
     .in_backslash(x_backslash[engine_lane]),
-    .in_first_backslash(x_first[engine_lane]),
+    .in_first_backslash(x_first),
     .in_first(x_piece[engine_lane].first),
     .in_last(x_piece[engine_lane].last),
     .in_sep(x_piece[engine_lane].sep),
@@ -289,7 +295,6 @@ module align
     next_piece[1] = x_piece[1];
     next_valid = 2'b00;
     engine_take = 1'b0;
-    engine_lane = 1'b0;
     engine_out = 1'b0;
     x_taken = ~valid_x;
     lane0_done_next = lane0_done;
@@ -322,7 +327,6 @@ module align
             x_taken = 1'b1;
           end else if (lane_live[1] & lane_slow[1] & (used == 2'd0) & engine_ready) begin
             engine_take = 1'b1;
-            engine_lane = 1'b1;
             slow_token_next = ~x_piece[1].last;
             lane0_done_next = 1'b0;
             x_taken = 1'b1;
@@ -335,7 +339,6 @@ module align
         if (lane_slow[1]) begin
           if (engine_ready) begin
             engine_take = 1'b1;
-            engine_lane = 1'b1;
             slow_token_next = ~x_piece[1].last;
             lane0_done_next = 1'b0;
             x_taken = 1'b1;
@@ -353,6 +356,31 @@ module align
   end
 
   assign out_load = out_free;
+
+  // Keep the decoder's lane in a register, built from the next state of what picks it.
+  // It equals ~(lane_live[0] & lane_slow[0]) every cycle, and keeps the handshake and
+  // that logic off the decoder's data path.
+  logic engine_lane_next;
+
+  always_comb begin
+    logic live_next;
+    logic string_next;
+    logic slow_next;
+    logic done_next;
+    live_next = ready_x ? (valid_w & fine_valid[0]) : (valid_x & x_valid[0]);
+    string_next = load_x ? (fine[0].kind == PK_STRING) : (x_piece[0].kind == PK_STRING);
+    slow_next = load_x ? fine_slow[0] : x_slow[0];
+    done_next = (x_taken & valid_x) ? 1'b0 : lane0_done_next;
+    engine_lane_next = ~(live_next & ~done_next & string_next & (slow_next | slow_token_next));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      engine_lane <= 1'b1;
+    end else begin
+      engine_lane <= engine_lane_next;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -6,10 +6,11 @@ module align_escape
   input  logic clk,
   input  logic rst,
   input  logic scan_en,
-  input  logic [255:0] in_data,
+  input  logic [255:0] in_data [2],
+  input  logic in_lane,
   input  logic [5:0] in_len,
   input  logic [31:0] in_backslash,
-  input  logic [31:0] in_first_backslash,
+  input  logic [31:0] in_first_backslash [2],
   input  logic in_first,
   input  logic in_last,
   input  logic [1:0] in_sep,
@@ -34,13 +35,24 @@ module align_escape
   logic [BYTES-1:0] work_pending;
   logic [BYTES-1:0] work_next;
   logic work_split;
+  logic work_more;
+  logic [39:0] split_bytes;
   logic work_first;
   logic work_last;
   logic [1:0] work_sep;
   logic work_err_syntax;
   logic work_err_bson;
   logic work_has_nul;
-  logic work_done;
+
+  // Decoded escape waiting to be written, in the work buffer's frame
+  logic write_valid;
+  logic [BYTES-1:0] write_at;
+  logic [BYTES-1:0] write_below;
+  logic [5:0] write_position;
+  logic [2:0] write_count;
+  logic [7:0] write_bytes [4];
+  logic [5:0] write_shift;
+  logic [2:0] write_drop;
 
   // String state between pieces
   logic [39:0] carry_data;
@@ -49,79 +61,117 @@ module align_escape
   logic high_valid;
   logic [9:0] high_bits;
 
-  // Source of the edit: the work buffer, or a new piece taken straight in
-  logic load;
-  logic load_direct;
-  logic load_carry;
-  logic [8*BYTES-1:0] source_data;
-  logic [5:0] source_len;
-  logic [5:0] source_mark;
-  logic [BYTES-1:0] source_pending;
-  logic [BYTES-1:0] source_next;
-  logic edit;
-  logic has_escape;
-  logic carry_free;
+  // E1 reads the new piece once the work buffer has no escape left to read.
+  // work_more mirrors a live work_next, so the select of the E1 source comes
+  // straight from a register.
+  logic done;
+  logic take_input;
 
-  assign work_done = work_valid & (work_split | (work_next == '0));
-  assign out_valid = work_done;
-  // Take a new piece once the string state for it is settled, with the carry made this cycle
+  assign done = work_valid & ~work_more;
+  assign take_input = ~work_valid | done;
+  assign out_valid = done;
+
+  // Pick the carry for a new piece from registers only, because a load implies the handover
+  logic [2:0] leftover;
+  logic overflow;
+  logic [39:0] carry_next;
+  logic [39:0] carry_handover;
+  logic [2:0] carry_mark_next;
   logic [2:0] carry_len_now;
   logic [2:0] carry_mark_now;
   logic [39:0] carry_data_now;
-  logic handover;
+  logic carry_free;
+  logic load;
+  logic load_direct;
+  logic load_carry;
 
-  assign handover = work_valid & out_take & out_final & ~work_last;
-  assign carry_free = ~(high_valid & (work_last | (work_end != work_mark)));
-  assign in_ready = ~work_valid | (out_take & out_final & carry_free);
+  // Hold a new piece back while a carry would come from a write in flight, to keep
+  // E2 off the join. Only a joined piece of over 32 decoded bytes waits.
+  assign in_ready = ~work_valid | (out_take & out_final & carry_free & ~(write_valid & overflow));
   assign load = in_valid & in_ready;
-  assign carry_len_now = handover ? leftover : carry_len;
-  assign carry_mark_now = handover ? carry_mark_next : carry_mark;
-  assign carry_data_now = handover ? carry_next : carry_data;
-  assign load_direct = load & (carry_len_now == 3'd0);
-  assign load_carry = load & (carry_len_now != 3'd0);
 
   always_comb begin
-    if (load_direct) begin
-      source_data = {64'd0, in_data};
-      source_len = in_len;
-      source_mark = 6'd0;
-      source_pending = {8'd0, in_backslash};
-      source_next = {8'd0, in_first_backslash};
+    if (work_valid & ~work_last) begin
+      carry_len_now = leftover;
+      carry_mark_now = carry_mark_next;
+      carry_data_now = carry_handover;
+    end else if (work_valid) begin
+      carry_len_now = 3'd0;
+      carry_mark_now = 3'd0;
+      carry_data_now = carry_handover;
     end else begin
-      source_data = work_data;
-      source_len = work_len;
-      source_mark = work_mark;
-      source_pending = work_pending;
-      source_next = work_next;
+      carry_len_now = carry_len;
+      carry_mark_now = carry_mark;
+      carry_data_now = carry_data;
     end
   end
 
-  assign has_escape = |source_next;
-  assign edit = (load_direct | (work_valid & ~work_done)) & has_escape;
+  assign load_direct = load & (carry_len_now == 3'd0);
+  assign load_carry = load & (carry_len_now != 3'd0);
 
-  // Read the escape window at the next backslash
-  logic [8*(BYTES+6)-1:0] source_wide;
-  logic [7:0] window [6];
-  logic [5:0] position;
-  logic [BYTES-1:0] below;
-  logic [BYTES-1:0] in_range;
+  // E1 source: the work buffer, or a new piece taken straight in
+  logic [255:0] lane_data;
+  logic [31:0] lane_first [2];
+  logic [BYTES-1:0] work_first_escape;
+  logic [5:0] read_len;
+  logic [5:0] read_mark;
+  logic [BYTES-1:0] read_pending;
+  logic [BYTES-1:0] read_next;
 
-  assign source_wide = {48'd0, source_data};
-  assign below = source_next - 1'b1;
+  assign lane_data = in_data[in_lane];
 
   always_comb begin
-    for (int j = 0; j < 6; j++) begin
+    lane_first[0] = (take_input & ~in_lane) ? in_first_backslash[0] : 32'd0;
+    lane_first[1] = (take_input & in_lane) ? in_first_backslash[1] : 32'd0;
+    work_first_escape = take_input ? '0 : work_next;
+    read_next = work_first_escape | {8'd0, lane_first[0] | lane_first[1]};
+    if (take_input) begin
+      read_len = in_len;
+      read_mark = 6'd0;
+      read_pending = {8'd0, in_backslash};
+    end else begin
+      read_len = work_len;
+      read_mark = work_mark;
+      read_pending = work_pending;
+    end
+  end
+
+  logic edit;
+  logic edit_input;
+
+  assign edit_input = load_direct & (|in_first_backslash[in_lane]);
+  assign edit = edit_input | ~take_input;
+
+  // Read the escape window after the next backslash, from both lanes and the work buffer
+  // at once. The lane select then drives the one-hot masks and not the data.
+  logic [8*(BYTES+6)-1:0] work_wide;
+  logic [8*38-1:0] lane_wide [2];
+  logic [7:0] window [1:5];
+  logic [5:0] position;
+  logic [BYTES-1:0] in_range;
+
+  assign work_wide = {48'd0, work_data};
+  assign lane_wide[0] = {48'd0, in_data[0]};
+  assign lane_wide[1] = {48'd0, in_data[1]};
+
+  always_comb begin
+    for (int j = 1; j < 6; j++) begin
       window[j] = 8'd0;
       for (int i = 0; i < BYTES; i++) begin
-        window[j] = window[j] | ({8{source_next[i]}} & source_wide[8*(i+j) +: 8]);
+        window[j] = window[j] | ({8{work_first_escape[i]}} & work_wide[8*(i+j) +: 8]);
+      end
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int i = 0; i < 32; i++) begin
+          window[j] = window[j] | ({8{lane_first[lane][i]}} & lane_wide[lane][8*(i+j) +: 8]);
+        end
       end
     end
     position = '0;
     for (int i = 0; i < BYTES; i++) begin
-      position = position | ({6{source_next[i]}} & 6'(i));
+      position = position | ({6{read_next[i]}} & 6'(i));
     end
     for (int i = 0; i < BYTES; i++) begin
-      in_range[i] = 6'(i) < source_len;
+      in_range[i] = 6'(i) < read_len;
     end
   end
 
@@ -180,15 +230,16 @@ module align_escape
     reach_6 = 1'b0;
     for (int i = 0; i < BYTES; i++) begin
       if (i + 1 < BYTES) begin
-        reach_2 = reach_2 | (source_next[i] & in_range[i + 1 < BYTES ? i+1 : 0]);
+        reach_2 = reach_2 | (read_next[i] & in_range[i + 1 < BYTES ? i+1 : 0]);
       end
       if (i + 5 < BYTES) begin
-        reach_6 = reach_6 | (source_next[i] & in_range[i + 5 < BYTES ? i+5 : 0]);
+        reach_6 = reach_6 | (read_next[i] & in_range[i + 5 < BYTES ? i+5 : 0]);
       end
     end
     complete = is_u ? reach_6 : reach_2;
   end
 
+  // Find a low half right after a high half, still raw behind its pending write
   always_comb begin
     hex_ok = 1'b1;
     for (int j = 0; j < 4; j++) begin
@@ -198,7 +249,11 @@ module align_escape
     code = {digit[0][3:0], digit[1][3:0], digit[2][3:0], digit[3][3:0]};
     is_high = code[15:10] == 6'b110110;
     is_low = code[15:10] == 6'b110111;
-    adjacent = high_valid & (position == source_mark);
+    if (write_valid & ~take_input) begin
+      adjacent = high_valid & (|(read_next & (write_at << 6)));
+    end else begin
+      adjacent = high_valid & (position == read_mark);
+    end
   end
 
   always_comb begin
@@ -250,30 +305,40 @@ module align_escape
     shift = (is_u ? 3'd6 : 3'd2) - decoded_count;
   end
 
-  // Write the decoded bytes in place and pull the rest down by the saved bytes
-  logic [8*BYTES-1:0] edit_data;
-  logic [BYTES-1:0] edit_pending;
-  logic [BYTES-1:0] edit_next;
+  // Drop the escapes' backslashes and find the next one
   logic [BYTES-1:0] rest_pending;
   logic [BYTES-1:0] rest_first;
-  logic [BYTES+5:0] pending_wide;
-  logic [BYTES+5:0] first_wide;
 
   always_comb begin
     logic [BYTES-1:0] cover_2;
     logic [BYTES-1:0] cover_6;
     logic [BYTES-1:0] left_2;
     logic [BYTES-1:0] left_6;
-    cover_2 = source_next | (source_next << 1);
-    cover_6 = cover_2 | (source_next << 2) | (source_next << 3) | (source_next << 4) | (source_next << 5);
-    left_2 = source_pending & ~cover_2;
-    left_6 = source_pending & ~cover_6;
+    cover_2 = read_next | (read_next << 1);
+    cover_6 = cover_2 | (read_next << 2) | (read_next << 3) | (read_next << 4) | (read_next << 5);
+    left_2 = read_pending & ~cover_2;
+    left_6 = read_pending & ~cover_6;
     rest_pending = is_u ? left_6 : left_2;
     rest_first = is_u ? (left_6 & (~left_6 + 1'b1)) : (left_2 & (~left_2 + 1'b1));
   end
 
-  assign pending_wide = {6'd0, rest_pending};
-  assign first_wide = {6'd0, rest_first};
+  // Move E1 results into the frame after the pending write
+  logic [2:0] moved_by;
+  logic [BYTES-1:0] moved_at;
+  logic [BYTES-1:0] moved_below;
+  logic [BYTES-1:0] moved_pending;
+  logic [BYTES-1:0] moved_next;
+  logic [5:0] moved_position;
+
+  assign moved_by = (write_valid & ~take_input) ? write_drop : 3'd0;
+  assign moved_at = read_next >> moved_by;
+  assign moved_below = (read_next - 1'b1) >> moved_by;
+  assign moved_pending = rest_pending >> moved_by;
+  assign moved_next = rest_first >> moved_by;
+  assign moved_position = position - 6'(moved_by);
+
+  // E2: write the decoded bytes and pull the rest down by the bytes saved
+  logic [8*BYTES-1:0] edit_data;
 
   always_comb begin
     for (int i = 0; i < BYTES; i++) begin
@@ -284,24 +349,18 @@ module align_escape
       inserting = 1'b0;
       for (int k = 0; k < 4; k++) begin
         if (i >= k) begin
-          if (source_next[i >= k ? i-k : 0] & (3'(k) < decoded_count)) begin
+          if (write_at[i >= k ? i-k : 0] & (3'(k) < write_count)) begin
             inserting = 1'b1;
-            insert = insert | decoded[k];
+            insert = insert | write_bytes[k];
           end
         end
       end
       pulled = 8'd0;
-      edit_pending[i] = 1'b0;
-      edit_next[i] = 1'b0;
       for (int s = 1; s <= 6; s++) begin
-        if (shift == 3'(s)) begin
-          pulled = source_wide[8*(i+s) +: 8];
-          edit_pending[i] = pending_wide[i+s];
-          edit_next[i] = first_wide[i+s];
-        end
+        pulled = pulled | ({8{write_shift[s-1]}} & work_wide[8*(i+s) +: 8]);
       end
-      if (below[i]) begin
-        edit_data[8*i +: 8] = source_data[8*i +: 8];
+      if (~write_valid | write_below[i]) begin
+        edit_data[8*i +: 8] = work_data[8*i +: 8];
       end else if (inserting) begin
         edit_data[8*i +: 8] = insert;
       end else begin
@@ -310,42 +369,59 @@ module align_escape
     end
   end
 
-  // Output: the decoded bytes, at most 32 of them
-  logic overflow;
-  logic [5:0] out_len;
-  logic [2:0] leftover;
-  logic [39:0] carry_next;
-  logic [2:0] carry_mark_next;
-
-  assign overflow = work_end > 6'd32;
-  assign out_len = overflow ? 6'd32 : work_end;
-  assign out_final = ~(overflow & work_last);
-  assign leftover = 3'(work_len - out_len);
+  // Lengths and mark once the pending write is done
+  logic [5:0] post_len;
+  logic [5:0] post_end;
+  logic [5:0] post_mark;
 
   always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      out_piece.data[8*i +: 8] = (6'(i) < out_len) ? work_data[8*i +: 8] : 8'd0;
+    if (write_valid) begin
+      post_len = work_len - 6'(write_drop);
+      post_end = work_len - 6'(write_drop);
+      post_mark = write_position + 6'(write_count);
+    end else begin
+      post_len = work_len;
+      post_end = work_end;
+      post_mark = work_mark;
     end
+  end
+
+  // Output: the decoded bytes, at most 32 of them
+  logic [5:0] out_len;
+  logic high_open;
+
+  assign overflow = post_end > 6'd32;
+  assign out_len = overflow ? 6'd32 : post_end;
+  assign out_final = ~(overflow & work_last);
+  assign leftover = 3'(post_len - out_len);
+  assign high_open = high_valid & (work_last | (post_end != post_mark));
+  assign carry_free = ~high_open;
+
+  // Leave the bytes past the length as they are, since only len counts downstream
+  always_comb begin
+    out_piece.data = edit_data[255:0];
     out_piece.kind = PK_STRING;
     out_piece.first = work_first;
     out_piece.last = work_last & ~overflow;
     out_piece.sep = work_sep;
     out_piece.len = out_len;
     out_piece.err_syntax = work_err_syntax | (work_last & work_split);
-    out_piece.err_bson = work_err_bson | (high_valid & (work_last | (work_end != work_mark)));
+    out_piece.err_bson = work_err_bson | high_open;
     out_piece.has_nul = work_has_nul;
   end
 
   // Keep the bytes past the output for the next piece of the string
   always_comb begin
     if (overflow) begin
-      carry_next = work_data[8*32 +: 40];
-      carry_mark_next = 3'(work_end - 6'd32);
+      carry_next = edit_data[8*32 +: 40];
+      carry_mark_next = 3'(post_end - 6'd32);
     end else begin
-      carry_next = {window[4], window[3], window[2], window[1], window[0]};
+      carry_next = split_bytes;
       carry_mark_next = 3'd0;
     end
   end
+
+  assign carry_handover = overflow ? work_data[8*32 +: 40] : split_bytes;
 
   // Prepend the carried bytes to a new piece
   logic [8*BYTES-1:0] joined_data;
@@ -354,7 +430,7 @@ module align_escape
 
   always_comb begin
     logic [BYTES-1:0] carry_backslash;
-    joined_data = {64'd0, in_data} << (8 * carry_len_now);
+    joined_data = {64'd0, lane_data} << (8 * carry_len_now);
     for (int i = 0; i < 5; i++) begin
       if (3'(i) < carry_len_now) begin
         joined_data[8*i +: 8] = carry_data_now[8*i +: 8];
@@ -371,12 +447,16 @@ module align_escape
   // Keep the work buffer
   logic work_clk;
   logic emit;
+  logic split_now;
+  logic write_now;
 
-  assign emit = out_take & work_done;
+  assign emit = out_take & done;
+  assign split_now = edit & ~complete;
+  assign write_now = edit & complete;
 
   clock_gate u_gate_work (
     .clk(clk),
-    .enable(load | edit | emit),
+    .enable(load | edit | emit | write_valid),
     .test_enable(scan_en),
     .gated_clk(work_clk)
   );
@@ -390,34 +470,38 @@ module align_escape
       work_pending <= joined_pending;
       work_next <= joined_next;
       work_split <= 1'b0;
-    end else if (edit & complete) begin
-      work_data <= edit_data;
-      work_len <= source_len - 6'(shift);
-      work_mark <= position + 6'(decoded_count);
-      work_end <= source_len - 6'(shift);
-      work_pending <= edit_pending;
-      work_next <= edit_next;
-      work_split <= 1'b0;
-    end else if (edit) begin
-      work_data <= source_data;
-      work_len <= source_len;
-      work_mark <= source_mark;
-      work_end <= position;
-      work_pending <= source_pending;
-      work_next <= source_next;
-      work_split <= 1'b1;
+      work_more <= |joined_pending;
     end else if (load_direct) begin
-      work_data <= source_data;
-      work_len <= source_len;
+      work_data <= {64'd0, lane_data};
+      work_len <= in_len;
       work_mark <= 6'd0;
-      work_end <= source_len;
-      work_pending <= '0;
-      work_next <= '0;
-      work_split <= 1'b0;
+      work_end <= split_now ? position : in_len;
+      work_pending <= write_now ? rest_pending : '0;
+      work_next <= split_now ? read_next : (write_now ? rest_first : '0);
+      work_split <= split_now;
+      work_more <= write_now & (|rest_pending);
     end else if (emit) begin
-      work_data <= {256'd0, work_data[8*BYTES-1:256]};
-      work_len <= work_len - 6'd32;
-      work_end <= work_end - 6'd32;
+      work_data <= {256'd0, edit_data[8*BYTES-1:256]};
+      work_len <= post_len - 6'd32;
+      work_mark <= post_mark;
+      work_end <= post_end - 6'd32;
+    end else begin
+      work_data <= edit_data;
+      work_len <= post_len;
+      work_mark <= post_mark;
+      if (split_now) begin
+        work_end <= moved_position;
+        work_next <= moved_at;
+        work_split <= 1'b1;
+        work_more <= 1'b0;
+      end else begin
+        work_end <= post_end;
+        if (write_now) begin
+          work_pending <= moved_pending;
+          work_next <= moved_next;
+          work_more <= |rest_pending;
+        end
+      end
     end
   end
 
@@ -431,10 +515,47 @@ module align_escape
     end
   end
 
+  // Keep the raw bytes of an escape cut by the end of the piece
+  logic split_clk;
+
+  clock_gate u_gate_split (
+    .clk(clk),
+    .enable(split_now),
+    .test_enable(scan_en),
+    .gated_clk(split_clk)
+  );
+
+  always_ff @(posedge split_clk) begin
+    split_bytes <= {window[4], window[3], window[2], window[1], 8'h5C};
+  end
+
+  // Keep the decoded escape for E2
+  logic write_clk;
+
+  clock_gate u_gate_write (
+    .clk(clk),
+    .enable(write_now),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_at <= moved_at;
+    write_below <= moved_below;
+    write_position <= moved_position;
+    write_count <= decoded_count;
+    write_bytes <= decoded;
+    write_drop <= shift;
+    for (int s = 1; s <= 6; s++) begin
+      write_shift[s-1] <= shift == 3'(s);
+    end
+  end
+
   // Keep control state and the flags of the piece being built
   always_ff @(posedge clk) begin
     if (rst) begin
       work_valid <= 1'b0;
+      write_valid <= 1'b0;
       work_err_syntax <= 1'b0;
       work_err_bson <= 1'b0;
       work_has_nul <= 1'b0;
@@ -443,6 +564,8 @@ module align_escape
       high_valid <= 1'b0;
       high_bits <= '0;
     end else begin
+      write_valid <= write_now;
+
       if (emit) begin
         work_err_syntax <= 1'b0;
         work_err_bson <= 1'b0;
@@ -456,7 +579,7 @@ module align_escape
           end else begin
             carry_len <= leftover;
             carry_mark <= carry_mark_next;
-            if (high_valid & (work_end != work_mark)) begin
+            if (high_open) begin
               high_valid <= 1'b0;
             end
           end
@@ -472,7 +595,7 @@ module align_escape
         work_has_nul <= 1'b0;
       end
 
-      if (edit & complete) begin
+      if (write_now) begin
         work_err_syntax <= work_err_syntax & ~load | in_err & load | new_syntax;
         work_err_bson <= work_err_bson & ~load | new_bson;
         work_has_nul <= work_has_nul & ~load | new_nul;

@@ -21,14 +21,15 @@ module scan
   localparam int LANES = WINDOW_BYTES / 16;
   localparam int CLASS_W = $bits(class_t);
 
-  // Marks of one word, as the loop and the gather stage keep them
+  // Marks of one word, as the loop and the gather stage keep them.
+  // An end word has its PK_END event at lane 1 only, so is_end is one bit.
   typedef struct packed {
     logic [31:0] is_string;
     logic [31:0] is_scalar;
     logic [31:0] is_open;
     logic [31:0] is_close;
     logic [31:0] is_array;
-    logic [31:0] is_end;
+    logic is_end;
     logic [31:0] is_cut;
     logic [63:0] sep;
     logic [31:0] fault;
@@ -97,6 +98,8 @@ module scan
   logic [5:0] event_count;
   logic [4:0] last_start;
   logic end_fault_held;
+  logic [31:0] close_open;
+  logic close_held;
 
   assign ready_a = ~valid_a | ready_b;
   assign load_a = ready_a & (end_pending | head_valid);
@@ -117,9 +120,17 @@ module scan
   assign quote_ext = {word_in.quote_open, carry_quote};
   assign end_mark = end_word ? 32'h0000_0002 : 32'h0;
 
+  // End a string left open by the packet after its last byte, or at lane 0 of the end word
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      event_base[i] = (~scalar_ext[i+1] & scalar_ext[i]) | open_ext[i] | close_ext[i] | word_in.quote_close[i] | end_mark[i];
+      close_open[i] = word_in.word.last & word_in.open_string & (word_in.word.count == 6'(i));
+    end
+    close_open[0] = close_open[0] | (end_word & close_held);
+  end
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      event_base[i] = (~scalar_ext[i+1] & scalar_ext[i]) | open_ext[i] | close_ext[i] | word_in.quote_close[i] | close_open[i] | end_mark[i];
       raw_start[i] = (scalar_ext[i+1] & ~scalar_ext[i]) | quote_ext[i];
     end
   end
@@ -214,7 +225,7 @@ module scan
   logic [31:0] a_open;
   logic [31:0] a_close;
   logic [31:0] a_array;
-  logic [31:0] a_end;
+  logic a_end;
   logic [31:0] a_comma;
   logic [31:0] a_colon;
   logic [31:0] a_fault;
@@ -239,16 +250,16 @@ module scan
   always_ff @(posedge clk_a) begin
     a_event <= event_base;
     a_count <= event_count;
-    a_string <= word_in.quote_close;
+    a_string <= word_in.quote_close | close_open;
     a_scalar <= ~scalar_ext[32:1] & scalar_ext[31:0];
     a_open <= open_ext[31:0];
     a_close <= close_ext[31:0];
     a_array <= array_ext;
-    a_end <= end_mark;
+    a_end <= end_word;
     a_comma <= word_in.comma;
     a_colon <= word_in.colon;
     a_fault <= word_in.fault & ~word_in.quote_close;
-    a_own_fault <= (word_in.fault & word_in.quote_close) | (end_mark & {32{end_fault_held}});
+    a_own_fault <= (word_in.fault & word_in.quote_close) | close_open | (end_mark & {32{end_fault_held}});
     a_start <= raw_start;
     a_run_string <= run_string[5];
     a_run_scalar <= run_scalar[5];
@@ -263,8 +274,10 @@ module scan
   always_ff @(posedge clk) begin
     if (rst) begin
       end_fault_held <= 1'b0;
+      close_held <= 1'b0;
     end else if (load_a & ~end_pending) begin
       end_fault_held <= end_fault;
+      close_held <= word_in.open_string & (word_in.word.count == 6'd32);
     end
   end
 
@@ -525,7 +538,7 @@ module scan
   end
 
   // Stage G: gather the marks of each picked event from a copy of the word history
-  marks_t history [3];
+  marks_t history [1:2];
   logic [31:0] start_history [3];
   logic [1:0] seen [7][64];
   logic [63:0] first_pick;
@@ -591,7 +604,7 @@ module scan
     is_open = {newer.is_open, current.is_open};
     is_close = {newer.is_close, current.is_close};
     is_array = {newer.is_array, current.is_array};
-    is_end = {newer.is_end, current.is_end};
+    is_end = {30'd0, newer.is_end, 1'b0, 30'd0, current.is_end, 1'b0};
     is_cut = {newer.is_cut, current.is_cut};
     seps = {newer.sep, current.sep};
     fault = {newer.fault, current.fault};
@@ -629,10 +642,18 @@ module scan
 
   assign load_g = ready_g & valid_loop;
 
-  always_ff @(posedge clk) begin
+  logic clk_history;
+
+  clock_gate u_gate_history (
+    .clk(clk),
+    .enable(load_g & (l_shift | l_fill)),
+    .test_enable(scan_en),
+    .gated_clk(clk_history)
+  );
+
+  always_ff @(posedge clk_history) begin
     if (load_g) begin
       if (l_shift) begin
-        history[0] <= history[1];
         history[1] <= history[2];
         history[2] <= l_fill ? l_marks : '0;
         start_history[0] <= start_history[1];

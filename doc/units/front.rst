@@ -63,8 +63,10 @@ end at their closing quote, numbers and literals at the first byte after
 their run, and braces and brackets after their byte. A token longer than 32
 raw bytes also gets an event every 32 bytes from its first byte, at the same
 lane of each later word. A string's raw bytes are those between its quotes,
-and the quotes are not part of the piece. An end word is added after each
-packet's last word, with one event for ``PK_END``.
+and the quotes are not part of the piece. A string that is still open at the
+end of its packet ends after the packet's last byte, or at lane 0 of the end
+word when the last word is full, and its last piece gets ``err``. An end
+word is added after each packet's last word, with one event for ``PK_END``.
 
 The loop keeps the event masks of the current and the next word and takes
 the first ``WINDOW_BYTES/16`` events by priority each cycle. It moves to the
@@ -109,22 +111,35 @@ literal, and gets ``err_syntax`` unless it is exactly ``true``, ``false`` or
 A string piece that holds a backslash, and every later piece of that string,
 goes through the escape decoder. Stage X marks the piece's backslashes and
 its first one. The decoder takes the piece into a 40-byte work buffer and
-decodes one escape a cycle in place, starting in the cycle it takes the
-piece: the decoded bytes replace the escape, the bytes above it move down by
-the bytes saved, and the next backslash above the escape becomes the next
-one to decode. A piece with k escapes therefore takes k cycles, and at least
-one. The finished piece leaves in the cycle the next piece is taken, and
-fast pieces behind it leave beside it. While the decoder works on a piece,
-no later piece passes it.
+works on it in two stages, which overlap on successive escapes:
+
+===== ====================================================================
+Stage Work
+===== ====================================================================
+E1    read the escape at the next backslash, decode its bytes, flags and
+      the bytes it saves, find the next backslash above it
+E2    write the decoded bytes in place and move the bytes above the
+      escape down by the bytes saved (one to six)
+===== ====================================================================
+
+E1 reads the registered buffer, or the new piece in the cycle it is taken.
+It reads the escape before E2 has written the one below it, and moves the
+positions it keeps down by that escape's saving, so that they hold for the
+buffer as E2 leaves it. A piece with k escapes therefore takes k cycles, and
+at least one. The finished piece leaves in the cycle the next piece is
+taken, with the last write of E2 done on its way out, and fast pieces behind
+it leave beside it. While the decoder works on a piece, no later piece
+passes it. Bytes of a decoded piece past its length are left as they are.
 
 An escape cut by the end of a piece is kept raw, and its bytes are put in
 front of the next piece of the string. Decoded text past 32 bytes is carried
 the same way, so a piece that holds a carry can decode to more than 32
 bytes. A piece with a carry takes one more cycle, because its backslashes
-are found again after the join. A last piece of more than 32 decoded bytes
-leaves as two pieces. A surrogate pair is decoded as two escapes: the high
-half is kept and writes nothing, and the low half that follows it at once
-writes all four UTF-8 bytes.
+are found again after the join. A piece that would take a carry of decoded
+text while E2 still writes waits one cycle, to keep E2 off the join. A last
+piece of more than 32 decoded bytes leaves as two pieces. A surrogate pair
+is decoded as two escapes: the high half is kept and writes nothing, and the
+low half that follows it at once writes all four UTF-8 bytes.
 
 The decoder flags ``err_syntax`` for an unknown escape, bad hex digits or an
 escape cut by the closing quote, ``err_bson`` for an unpaired surrogate, and
@@ -145,5 +160,6 @@ aligner                  4
 The scanner holds a word in its next slot until the word before it is done,
 so its latency can grow by a cycle for a word with more than two events.
 The unit testbench (``tests/unit/front/run.sh``) plays hand-written and
-random packets and a stream of benchmark documents through all four units
-and compares the pieces with a reference model.
+random packets, packets that end inside a string, a stream of benchmark
+documents and a stream of escape-heavy documents through all four units and
+compares the pieces with a reference model.

@@ -135,7 +135,10 @@ def reference(packet, fault_beat):
             while j < len(data) and not (data[j] == 0x22 and not escaped[j]):
                 j += 1
             if j >= len(data):
+                # A packet that ends inside a string is a syntax fault of that string, and of its end
                 in_string = True
+                tokens.append(('open', sep, data[start:], [faults[k] for k in range(start, len(data))], True))
+                sep = 0
                 break
             raw = data[start:j]
             fault_marks = [faults[k] for k in range(start, j)]
@@ -293,6 +296,9 @@ def fixed_cases():
         b'[tru, nul, falsey, truex, xyz]',
         b'[+1, .5, -]',
         b'{"open":"never closed',
+        b'{"open":"' + b"o" * 33,
+        b'{"open":"' + b"o" * 64,
+        b'["' + b"o" * 40 + b'\\u00e9' + b"o" * 30,
         b'{"a":1},',
         b'{"a":1} x',
         b'[1,,2::3]',
@@ -307,6 +313,11 @@ def fixed_cases():
     packets.append((b'{"a":"' + b"b" * 60 + b'"}', 2))
     packets.append((b'{"a":1}', 0))
     return packets
+
+
+def ends_in_string(packet, fault):
+    """Whether the packet ends inside a string, by the reference."""
+    return any(token[0] == 'open' for token in reference(packet, fault))
 
 
 def escape_cases():
@@ -384,7 +395,7 @@ def escape_bound(packet):
     tokens = reference(packet, -1)
     escapes = 0
     for token in tokens:
-        if token[0] == 'string' and b"\\" in token[2]:
+        if token[0] in ('string', 'open') and b"\\" in token[2]:
             raw = token[2]
             i = 0
             while i < len(raw):
@@ -402,7 +413,13 @@ def main():
     sim = sys.argv[1]
     work = sys.argv[2]
     rng = random.Random(7)
-    packets = fixed_cases()
+    packets = []
+    open_strings = []
+    for packet, fault in fixed_cases():
+        if ends_in_string(packet, fault):
+            open_strings.append((packet, fault))
+        else:
+            packets.append((packet, fault))
     for _ in range(150):
         packets.append((random_json(rng).encode(), -1))
     bench = []
@@ -417,9 +434,11 @@ def main():
         ("cases, no stalls", packets, 0, 0, 0),
         ("cases, input gaps and output stalls", packets, 30, 40, 0),
         ("cases, long output stalls", packets, 10, 5, 600),
+        ("strings open at the packet end", open_strings, 10, 20, 0),
         ("benchmark stream", bench, 0, 0, 0),
         ("benchmark stream, long output stalls", bench, 0, 0, 900),
         ("escape stream", escaped, 0, 0, 0),
+        ("escape stream, input gaps and output stalls", escaped, 20, 30, 0),
     ]
     passed = failed = 0
     for name, run_packets, gap, stall, long_stall in runs:
