@@ -21,11 +21,15 @@ SCAN_DB := $(BUILD)/floorplan/2_scan.odb
 PDN_DB := $(BUILD)/floorplan/3_pdn.odb
 PLACE_DB := $(BUILD)/place/4_place.odb
 PICTURE := $(BUILD)/place/placed.png
+CTS_DB := $(BUILD)/cts/5_cts.odb
+CTS_PICTURE := $(BUILD)/cts/cts.png
+GRT_DB := $(BUILD)/grt/6_grt.odb
+CONGESTION := $(BUILD)/grt/congestion.png
 
 export BUILD TOP PLATFORM_DIR THREADS
 export FLOW_SDC := $(abspath $(FUNC_SDC))
 
-.PHONY: all flow synth floorplan place picture check check-fail versions clean FORCE
+.PHONY: all flow synth floorplan place picture check check-fail cts grt versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -36,6 +40,8 @@ synth: $(SYNTH_NETLIST)
 floorplan: $(PDN_DB)
 place: $(PLACE_DB)
 picture: $(PICTURE)
+cts: $(CTS_DB) $(CTS_PICTURE)
+grt: $(GRT_DB) $(CONGESTION)
 
 # Content stamps: a stage reruns when the sum of its inputs changes, whatever their dates
 define stamp
@@ -92,6 +98,32 @@ $(PICTURE): $(PLACE_DB) flow/picture.tcl
 	@echo "== picture"
 	FLOW_IN=$(PLACE_DB:.odb=.def) FLOW_OUT=$@ $(PICTURE_RUN) -log $(@D)/picture.log flow/picture.tcl
 
+# Clock trees with setup and hold repair
+$(STAMPS)/cts.sum: $(PLACE_DB) FORCE
+	$(call stamp,$(PLACE_DB) $(FUNC_SDC) $(SETTINGS) flow/cts.tcl,$(PNR_RUN))
+
+$(CTS_DB): $(STAMPS)/cts.sum
+	@echo "== clock tree"
+	@mkdir -p $(@D)
+	FLOW_IN=$(PLACE_DB) FLOW_OUT=$@ $(PNR_RUN) -log $(@D)/5_cts.log flow/cts.tcl
+
+$(CTS_PICTURE): $(CTS_DB) flow/picture.tcl
+	@echo "== picture after the tree"
+	FLOW_IN=$(CTS_DB:.odb=.def) FLOW_OUT=$@ $(PICTURE_RUN) -log $(@D)/picture.log flow/picture.tcl
+
+# Global route and its congestion picture
+$(STAMPS)/grt.sum: $(CTS_DB) FORCE
+	$(call stamp,$(CTS_DB) $(FUNC_SDC) $(SETTINGS) flow/grt.tcl,$(PNR_RUN))
+
+$(GRT_DB): $(STAMPS)/grt.sum
+	@echo "== global route"
+	@mkdir -p $(@D)
+	FLOW_IN=$(CTS_DB) FLOW_OUT=$@ $(PNR_RUN) -log $(@D)/6_grt.log flow/grt.tcl
+
+$(CONGESTION): $(GRT_DB) flow/congestion.py
+	@echo "== congestion picture"
+	python3 flow/congestion.py $(@D)/route.guide $@ 1000
+
 # Own checks of the floorplan and scan targets
 check: $(PLACE_DB)
 	FLOW_IN=$(PDN_DB) FLOW_STAGE=floorplan FLOW_CHECK_DIR=$(BUILD)/floorplan $(PNR_RUN) -log $(BUILD)/floorplan/check.log scripts/check_floorplan.tcl
@@ -109,7 +141,7 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(STAMPS)
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(STAMPS)
 
 FORCE:
 

@@ -62,15 +62,8 @@ set_input_delay {*}$ring_outside -min 0 $ring_in
 set_output_delay {*}$ring_outside -max 4000 $ring_out
 set_output_delay {*}$ring_outside -min 0 $ring_out
 
-# Scan chain ends
-set_input_delay {*}$core_outside -max 300 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 300 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
-set_input_delay {*}$ring_outside -max 3000 [get_ports scan_ring_in]
-set_input_delay {*}$ring_outside -min 0 [get_ports scan_ring_in]
-set_output_delay {*}$ring_outside -max 3000 [get_ports scan_ring_out]
-set_output_delay {*}$ring_outside -min 0 [get_ports scan_ring_out]
+# Scan chain ends take no delay in this mode: scan_en at 0 shuts the scan
+# inputs' arcs, and the chain's stitch gates every scan output with scan_en.
 
 # Reset inputs
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]

@@ -18,6 +18,7 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set out_dir [file dirname $::env(FLOW_OUT)]
 set buffer_master [$db findMaster $scan_enable_buffer]
+set scan_gate_master [$db findMaster $scan_output_gate]
 
 # Put a buffer between a port and its own net, at the port
 proc buffer_port {name} {
@@ -55,6 +56,10 @@ set enable_net [scan_enable_net]
 set_dont_touch [get_nets [$enable_net getName]]
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 unset_dont_touch [get_nets [$enable_net getName]]
+
+# Lift the floorplan's guides, so that repair and legalization may also use the channels
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
 # Find each flop's clock by tracing through buffers and clock gates
 proc driver_of {net} {
@@ -147,6 +152,16 @@ proc stitch {chain in_port out_port} {
             [$inst findITerm QN] connect $source
         }
     }
+
+    # Gate the chain's end with scan_en, so the scan output rests at 0 in functional mode
+    set gate [odb::dbInst_create $::block $::scan_gate_master "${out_port}_gate"]
+    [$gate findITerm A] connect $source
+    [$gate findITerm B] connect [[$::block findBTerm scan_en] getNet]
+    set source [odb::dbNet_create $::block "${out_port}_gated"]
+    [$gate findITerm Y] connect $source
+    lassign [[$::block findBTerm $out_port] getFirstPinLocation] ok gate_x gate_y
+    $gate setLocation $gate_x $gate_y
+    $gate setPlacementStatus PLACED
 
     # Drop the tie on the scan output and drive it from the chain
     set out_net [[$::block findBTerm $out_port] getNet]

@@ -47,6 +47,8 @@ set table_channel 8.0
 set backfill_row_width 180.0
 set back_gap 1.0
 set input_edge_gap 8.0
+set bank_region_depth 12.0
+set macro_guide_width 12.0
 
 # Taps
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -88,15 +90,41 @@ set core_chains 16
 set ring_chains 1
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_output_gate AND2x2_ASAP7_75t_R
+
 
 # First stages of the bit and reset synchronizers, which no chain may end on; brackets come escaped
 set sync_first_stage {(^|\.)u_\w*(sync|reset)\w*\.stage\\?\[0\\?\]}
 
 # Placement
 set place_density 0.60
+set trial_overflow 0.3
 set wire_layer_signal M3
 set wire_layer_clock M5
 set setup_margin 0.0
 
 # Largest share of SLVT in the logic area, for leakage
 set slvt_limit 28.0
+
+# Corner views, SRAM views last
+proc corner_libs {corner} {
+    set libs {}
+    foreach vt {LVT RVT SLVT} {
+        foreach group {INVBUF SIMPLE AO OA} {
+            lappend libs [lindex [lsort [glob $::lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
+        }
+        lappend libs [glob $::lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
+    }
+    foreach macro $::macro_masters { lappend libs $::lib_dir/$macro.lib }
+    return $libs
+}
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30.0
+set clock_slew_limit 60.0
+set hold_margin 5.0
+
+# Global route
+set route_adjustment 0.3

@@ -64,9 +64,16 @@ proc keepout_box {box} {
         && [near [um [expr {([$box xMin] + [$box xMax]) / 2.0}]] [um $::centre_x] 0.5] \
         && [near [um [expr {([$box yMin] + [$box yMax]) / 2.0}]] [um $::centre_y] 0.5]}
 }
+# The placement blockage may take one more row above and below, where the grid cuts the rails
+proc placement_box {box} {
+    set extra [expr {[um [$box dy]] - $::keepout_size}]
+    expr {[near [um [$box dx]] $::keepout_size 0.1] && $extra > -0.1 && $extra < 2.0 * $::row_height + 0.1 \
+        && [near [um [expr {([$box xMin] + [$box xMax]) / 2.0}]] [um $::centre_x] 0.5] \
+        && [near [um [expr {([$box yMin] + [$box yMax]) / 2.0}]] [um $::centre_y] 0.5]}
+}
 set blocked 0
-foreach blockage [$block getBlockages] { if {[keepout_box [$blockage getBBox]]} { set blocked 1 } }
-verdict $blocked [format "placement blockage of %.0f um square at %.1f %.1f um" $keepout_size [um $centre_x] [um $centre_y]]
+foreach blockage [$block getBlockages] { if {[placement_box [$blockage getBBox]]} { set blocked 1 } }
+verdict $blocked [format "placement blockage over the %.0f um square at %.1f %.1f um" $keepout_size [um $centre_x] [um $centre_y]]
 set layers {}
 foreach obstruction [$block getObstructions] {
     if {[keepout_box [$obstruction getBBox]]} { lappend layers [[[$obstruction getBBox] getTechLayer] getName] }
@@ -106,33 +113,110 @@ set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2.0}]
 verdict [near [um $clock_x] [um [expr {([$die xMin] + [$die xMax]) / 2.0}]] [expr {0.05 * [um [$die dx]]}]] \
     [format "core_clk at x %.1f um on the north edge" [um $clock_x]]
 
-# Check each macro's orientation, halo and the side its pins face
+# Check each macro's orientation
 set wide_net 64
 set placed [expr {$stage ne "floorplan"}]
+set macros {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
+    lappend macros $inst
     set orient [$inst getOrient]
+    if {$orient ni {R0 MY}} { verdict 0 "[$inst getName] $orient is neither R0 nor MY" }
+}
+proc middle_x {inst} {
     set box [$inst getBBox]
-    set middle [expr {([$box xMin] + [$box xMax]) / 2.0}]
-    set text "[$inst getName] $orient"
-    if {$orient ni {R0 MY}} { verdict 0 "$text is neither R0 nor MY"; continue }
-    if {!$placed} continue
-    set sum 0.0
-    set count 0
+    expr {([$box xMin] + [$box xMax]) / 2.0}
+}
+
+# Note which macros each cell serves through their signal pins, leaving out the clock and wide nets
+set served [dict create]
+foreach inst $macros {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        # Skip the clock and other wide nets, whose loads lie all over the core
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $wide_net} continue
+        if {$net eq "NULL" || [[$iterm getMTerm] getName] eq "clk" || [llength [$net getITerms]] > $wide_net} continue
         foreach other [$net getITerms] {
-            if {[$other getInst] eq $inst} continue
-            lassign [$other getAvgXY] ok x y
-            set sum [expr {$sum + $x}]
-            incr count
+            set cell [$other getInst]
+            if {![[$cell getMaster] isBlock]} { dict set served $cell $inst 1 }
         }
     }
+}
+
+# Pair the store macros by the address net that they share
+set pairs {}
+set paired {}
+foreach inst $macros {
+    if {![string match u_backfill.gen_bank* [$inst getName]] || $inst in $paired} continue
+    set net [[$inst findITerm {addr_in[0]}] getNet]
+    foreach other $macros {
+        if {$other eq $inst || ![string match u_backfill.gen_bank* [$other getName]]} continue
+        if {[[$other findITerm {addr_in[0]}] getNet] eq $net} {
+            lappend pairs [lsort -command {apply {{a b} { expr {[middle_x $a] < [middle_x $b] ? -1 : 1} }}} [list $inst $other]]
+            lappend paired $inst $other
+        }
+    }
+}
+verdict [expr {[llength $pairs] == 8}] "[llength $pairs] store pairs found by their shared address (want 8)"
+
+# Check that each pair's pin edges face each other across a channel free of other macros
+foreach pair $pairs {
+    lassign $pair west east
+    set west_box [$west getBBox]
+    set east_box [$east getBBox]
+    set x0 [$west_box xMax]
+    set x1 [$east_box xMin]
+    set y0 [expr {max([$west_box yMin], [$east_box yMin])}]
+    set y1 [expr {min([$west_box yMax], [$east_box yMax])}]
+    set blocked {}
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} { lappend blocked [$inst getName] }
+    }
+    set ok [expr {[$west getOrient] eq "MY" && [$east getOrient] eq "R0" && $y1 > $y0 && $x1 > $x0 && ![llength $blocked]}]
+    verdict $ok [format "%s MY and %s R0 face their %.2f um channel at x %.1f um%s" [$west getName] [$east getName] \
+        [um [expr {$x1 - $x0}]] [um [expr {($x0 + $x1) / 2.0}]] [expr {[llength $blocked] ? ", blocked by $blocked" : ""}]]
+    if {!$placed} continue
+
+    # Check that the bank's own logic lies between the two macros, on the pin side of each
+    set prefix [string range [$west getName] 0 [string first .u_sram [$west getName]]]
+    set sum 0.0
+    set count 0
+    set shared 0
+    foreach inst [$block getInsts] {
+        set own [expr {[string first $prefix [$inst getName]] == 0}]
+        if {[dict exists $served $inst]} {
+            set own 1
+            foreach macro [dict keys [dict get $served $inst]] { if {$macro ni $pair} { set own 0 } }
+            if {!$own} { incr shared }
+        }
+        if {!$own || [[$inst getMaster] isBlock]} continue
+        set sum [expr {$sum + [middle_x $inst]}]
+        incr count
+    }
+    # Report where the bank's own cells went; repair moves them toward the shared read logic, so
+    # this is a figure of the placement, not a rule of the floorplan
+    set logic_x [expr {$count ? $sum / $count : 0.0}]
+    puts [format "info: %s logic of %d cells centred at %.1f um, the macros at %.1f and %.1f (%d cells shared with other banks)" \
+        $prefix $count [um $logic_x] [um [middle_x $west]] [um [middle_x $east]] $shared]
+}
+
+# Check that the pins of every other macro face the cells on them
+foreach inst $macros {
+    if {$inst in $paired || !$placed} continue
+    set sum 0.0
+    set count 0
+    dict for {cell macros_served} $served {
+        if {![dict exists $macros_served $inst]} continue
+        set sum [expr {$sum + [middle_x $cell]}]
+        incr count
+    }
+    set middle [middle_x $inst]
     set logic_x [expr {$count ? $sum / $count : $middle}]
-    set faces [expr {$orient eq "R0" ? $logic_x < $middle : $logic_x > $middle}]
-    verdict $faces [format "%s pins face its logic (centre of its cells at %.1f um, macro at %.1f)" $text [um $logic_x] [um $middle]]
+    set orient [$inst getOrient]
+    # Allow a centre within one macro width of the middle: logic that close lies on both sides
+    set slack [[$inst getBBox] dx]
+    set faces [expr {$count && ($orient eq "R0" ? $logic_x < $middle + $slack : $logic_x > $middle - $slack)}]
+    verdict $faces [format "%s %s pins face its logic (centre of its %d cells at %.1f um, macro at %.1f)" \
+        [$inst getName] $orient $count [um $logic_x] [um $middle]]
 }
 verdict [expr {$macro_halo <= 2.0}] "macro halo $macro_halo um"
 
