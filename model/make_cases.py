@@ -294,6 +294,38 @@ def numbers_set():
     singles = [value for values in documents[:15] for value in values]
     for value in singles:
         packets.append(packet('{"v":%s}' % value, "single " + value[:40]))
+
+    # Add long numbers with every exponent form, valid and not
+    long_digits = "1234567890" * 4
+    long_forms = [long_digits + "e+5", long_digits + "E+12", long_digits + "e-5", "-" + long_digits + "E5",
+                  "0." + long_digits + "e+3", long_digits + ".25e+1"]
+    for value in long_forms:
+        packets.append(packet("[%s]" % value, "long number " + value[-6:]))
+    for value in (long_digits + "e+", long_digits + "e++5", long_digits + "+5", long_digits + ".e5"):
+        packets.append(packet("[%s]" % value, "bad long number " + value[-6:]))
+
+    # Add one nonzero dropped digit at each place past the nineteenth
+    for place in range(19, 31):
+        digits = ["0"] * 31
+        digits[0] = "7"
+        digits[place] = "3"
+        text = "".join(digits)
+        packets.append(packet("[%s,%s.5,%se-40]" % (text, text, text), "dropped digit at %d" % place))
+
+    # Add fractions behind every count of leading zeros
+    for zeros in range(0, 29):
+        packets.append(packet("[0.%s17,-0.%s9e3]" % ("0" * zeros, "0" * zeros), "leading zeros %d" % zeros))
+
+    # Add random doubles over the whole range
+    rng = random.Random(41)
+    for index in range(20):
+        values = []
+        for _ in range(16):
+            digits = str(rng.randrange(1, 10 ** rng.randint(1, 19)))
+            point = rng.randint(1, len(digits))
+            text = digits[:point] + "." + (digits[point:] or "0")
+            values.append("%s%se%d" % (rng.choice(["", "-"]), text, rng.randint(-330, 300)))
+        packets.append(packet("[" + ",".join(values) + "]", "random doubles %d" % index))
     return packets
 
 

@@ -21,7 +21,7 @@ fi
 echo "run_bench: $(wc -l < "$build/rtl.f") RTL files, building in $build"
 
 # Build the bench
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --threads 1 \
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --threads 1 --x-initial unique --x-assign unique \
      --top-module cyanite_tb -Mdir "$build/obj" -o cyanite_tb \
      -f "$build/rtl.f" -f tb/files.f > "$build/build.log" 2>&1; then
   grep -E '%Error' "$build/build.log" | head -20
@@ -45,7 +45,7 @@ for run in "${runs[@]}"; do
   log="$build/$name.log"
   t0=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 300 "$build/obj/cyanite_tb" $run "+period_ns=$period" > "$log" 2>&1
+  timeout 300 "$build/obj/cyanite_tb" "+verilator+seed+${BENCH_SEED:-1}" $run "+period_ns=$period" > "$log" 2>&1
   t1=$(date +%s.%N)
   last=$(grep -v '^- ' "$log" | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
