@@ -7,7 +7,8 @@ reading the plan. Each finding below gives its failing case, its severity, the
 fix that is now part of the specification, and the test or run that covers
 it. Testbench runs are named by their plusargs (see the testbench guide), and
 layout runs by their record in ``runs/``. The status column says whether the
-covering test or run has been seen to pass on the design as it stands.
+covering test or run has been seen to pass on the design as it stands, at
+commit ``703e93a`` and later.
 
 First review
 ------------
@@ -30,14 +31,14 @@ First review
        fills only while the classifier stalls, and drains with
        ``s_axis_tready`` low.
      - ``test=workload``, ``test=stall``
-     - see README
+     - passes (``bench-r1`` on)
    * - R2
      - The int32 length of a 9,000-byte string, and the type byte ahead of a
        600-byte name, are known hundreds of cycles after they are written.
      - serious
      - Both are written later as patches, like scope sizes.
      - ``test=long``
-     - see README
+     - passes
    * - R3
      - 136 cycles is not reachable for every 4 KB document of 256 tokens
        (254 doubles, 254 short strings, deep nests).
@@ -45,7 +46,7 @@ First review
      - The figure is defined on the benchmark document, and the interface
        gives a bound by resource, which the testbench checks on a mixed stream.
      - ``test=workload``, ``test=mixed``
-     - see README
+     - open: the benchmark passes at 134 cycles, the mixed stream misses (``bench_rate_mixed``)
    * - R4
      - A size field at bytes 30 to 33 of a word is split, and its second part
        lies in a word still in the packer's staging register.
@@ -53,7 +54,7 @@ First review
      - Patches are split at word boundaries. Staged parts are merged in the
        packer, and the engine writes only words already written.
      - ``test=mixed`` (size fields at offsets 28 to 31), ``test=stall``
-     - see README
+     - passes
    * - R5
      - ``9223372036854775808`` needs a binary64 product in the same cycle as
        another, and 21-digit integers wrap in a 64-bit significand.
@@ -62,21 +63,21 @@ First review
        keeps 19 digits with an exponent and a sticky test, and its last stage
        chooses int64, text or binary64.
      - ``test=numbers``
-     - see README
+     - passes
    * - R6
      - ``{"a\u0000b":1}`` and ``["\uD800"]`` give corrupt BSON.
      - serious
      - A fourth drop reason (bson) for a NUL in a name and an unpaired
        surrogate, with surrogate state carried across pieces.
      - ``test=drops``, ``test=mixed`` (split surrogate pair)
-     - see README
+     - passes
    * - R7
      - A conversion reads the table before or during its load.
      - serious
      - ENABLE resets to 0 and holds ``s_axis_tready`` low. Table writes are
        refused unless the engine is disabled and idle.
      - ``test=ring``, ``test=resets``
-     - see README
+     - passes
    * - R8
      - Counters on ``ring_clk`` miss events, copies read 0 after a ring reset,
        and a read right after a write returns the old value.
@@ -84,21 +85,21 @@ First review
      - Counters live in the core domain. Copies carry a valid bit, CONTROL's
        copy is written at once, and the refresh period is stated.
      - ``test=ring``, ``test=resets``
-     - see README
+     - passes
    * - R9
      - The middle band between the backfill rows is 67 to 77% full with the
        hold queue in it.
      - serious
      - The hold queue sits west of the converter column.
      - placement run (density map)
-     - see README
+     - placed at 57% overall (``place-r4``); the band's own density was not measured
    * - R10
      - Channels of 11.6 um between backfill macros get no taps.
      - serious
      - Halos of at most 2 um, and the floorplan script puts taps into every
        channel row.
      - ``signoff run --early`` in CI
-     - see README
+     - passes (early check, ``place-r4``)
    * - R11
      - The 16-cycle number bound was counted to the hold queue's head, not
        into the packer.
@@ -106,7 +107,7 @@ First review
      - At most 14 cycles to the head and one through the scope stack, with
        the stage table in the specification.
      - stage table (Units and pipeline), ``test=numbers``
-     - see README
+     - the number unit testbench measures at most 12 cycles to the head, and the scope adds 2; no top-level assertion yet
    * - R12
      - A short document tag can't tell apart the patches of more than four
        documents.
@@ -114,40 +115,40 @@ First review
      - A document's patches are always the youngest, so a drop rewinds the
        queue to the pointer recorded at the document's start.
      - ``test=drops``
-     - see README
+     - passes
    * - R13
      - ``{},`` followed by ``tlast`` was accepted.
      - minor
      - Only whitespace may follow the top-level value.
      - ``test=drops``
-     - see README
+     - passes
    * - R14
      - A ``tkeep`` hole on an inner beat breaks the classifier's alignment.
      - minor
      - ``tkeep`` is all ones but on the last beat, and any other beat makes
        the document invalid.
      - ``test=drops``
-     - see README
+     - passes
    * - R15
      - The timing budget was optimistic for scan flops.
      - minor
      - The budget table gives 557 ps of logic between registers.
      - placement run at SS
-     - see README
+     - no negative slack at placement (``place-r4``); not yet after the clock tree
    * - R16
      - The keep-out sketch disagreed with its stated position.
      - minor
      - The keep-out sits at 40% of the width and 25% of the height, in the
        converter column.
      - floorplan check in CI
-     - see README
+     - passes
    * - R17
      - The grid density for 3% static IR drop was unstated.
      - minor
      - Each rail covers at least 16% of M8 and M9, with M9 straps at most
        10 um apart.
      - first sign-off run (ir)
-     - see README
+     - not run yet
 
 Second review
 -------------
@@ -169,7 +170,7 @@ Second review
      - A document is released only after its packet's end has passed the
        scope stack with no fault.
      - ``test=drops``
-     - see README
+     - passes
    * - S2
      - ``[1`` followed by 2,000 zeros ``]`` can't wait in the hold queue for
        its last digit.
@@ -177,7 +178,7 @@ Second review
      - A number of more than 32 characters is taken as text at once, so its
        pieces need no conversion and never wait.
      - ``test=numbers``
-     - see README
+     - passes
    * - S3
      - A drop after the patch engine has read past the document's start
        pointer rewinds the write pointer behind the read pointer.
@@ -186,7 +187,7 @@ Second review
        document in its read-modify-write finishes or is cancelled before the
        next document writes.
      - ``test=drops``, store unit test
-     - see README
+     - passes
    * - S4
      - Raw invalid UTF-8 (0xFF, C0 80, a sequence cut by the closing quote)
        passes into BSON strings.
@@ -194,14 +195,14 @@ Second review
      - The classifier checks UTF-8 inside strings with the pending sequence
        carried across words, and a fault makes the document invalid.
      - ``test=drops``
-     - see README
+     - passes
    * - S5
      - Clearing ENABLE in mid-packet blocks the rest of the packet, so the
        engine never becomes idle.
      - serious
      - A cleared ENABLE takes effect at the next packet boundary.
      - ``test=ring``
-     - see README
+     - passes
    * - S6
      - A stale IDLE copy lets a table write through while a packet is still
        converting.
@@ -210,4 +211,4 @@ Second review
        earlier write, so a cleared ENABLE refuses them until a fresh idle
        snapshot arrives.
      - ``test=ring``, ring unit test
-     - see README
+     - passes

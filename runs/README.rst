@@ -13,6 +13,7 @@ bench-r1   909fae2  testbench   \-          \-           \-     \-       \-    5
 place-r1   9794ad4+ placement   -147.8      -204.0       \-     \-       \-    175,410 (47,579)
 place-r2   13f367d  placement   0           0            \-     \-       \-    176,736 (46,998)
 place-r3   1f2e3b7  placement   -145.1      -116.0       \-     \-       \-    158,480 (37,806)
+place-r4   703e93a  placement   0           0            \-     \-       \-    156,606 (37,855)
 ========== ======== =========== =========== ============ ====== ======== ===== =============================
 
 Hold, overflow and DRC are not reported until the clock tree and routing

@@ -9,42 +9,53 @@ SRAM macros, at a core clock of 1.35 GHz.
 
 ![Placed layout](doc/layout.png)
 
-The picture shows the placed design of run `place-r2` (see `runs/`): the
+The picture shows the placed design of run `place-r4` (see `runs/`): the
 input macros on the west edge, the three power-of-ten table macros on the
 north edge above the number converter, the sixteen backfill macros in two rows
-on the east side, and the keep-out in the converter's column.
+of facing pairs on the east side, the scope stack and patch table macros in
+the middle band, and the keep-out in the converter's column.
 
 ## Targets and results
 
-Figures are from commit FIGURES_COMMIT, by the runs named in the last column
-(records in `runs/`).
+Layout figures are from run `place-r4` (flow of commit 703e93a on the RTL of
+86b2d10), testbench figures from commit 131b100. The design is not signed
+off: the clock trees, routing and the full sign-off run are still to come.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, placed | 740.7 ps, no negative slack | WNS 0 ps (ideal clocks, 5% OCV, 22 ps uncertainty) | place-r2 |
-| Benchmark document | at most 136 cycles | 131 cycles | bench-r1 |
-| Throughput bound, mixed stream | every document within its bound | missed on escape-heavy documents | bench-r1 |
-| Outline | about 1.6 to 1 | 420.1 x 263.0 um core (1.597) | place-r2 |
-| Starting utilization | 56% | 51.8% before scan, 56.5% placed | place-r2 |
-| Keep-out | 24 x 24 um at 40% / 25% | placed, blocks placement and M1 to M4 | place-r2 |
-| SLVT share | at most 28% of cells | 3.0% of logic area | place-r2 |
-| Instances | about 80,000 | 176,736 synthesized cells (46,998 registers) | synth-r1 |
-| Static IR drop | at most 3% | not run yet | |
-| Setup and hold in every mode, routed | no negative slack | not run yet | |
+| Core clock, setup at SS | 740.7 ps, no negative slack | WNS 0 after placement (ideal clocks, 5% OCV, 22 ps uncertainty) | place-r4 |
+| Benchmark document | at most 136 cycles | 134 cycles (`FIGURE doc_cycles`) | bench, workload run |
+| Throughput bound, mixed stream | every document within its bound | 16 of 60 documents over, worst at 138% | bench, rate run |
+| Outline | about 1.6 to 1 | core 406.13 x 254.34 um (1.597) | place-r4 |
+| Starting utilization | 56% | 55.4% after scan swap, 57% placed | place-r4 |
+| Keep-out | 24 x 24 um at 40% / 25%, no cells, no M1 to M4 | placed and checked | place-r4 |
+| Pins | s_axis west, m_axis east, the rest north | checked | place-r4 |
+| SLVT share | at most 28% of cells | 4.4% of the logic area | place-r4 |
+| Instances | about 80,000 | 156,606 synthesized cells (37,855 registers) | place-r4 |
+| Ring clock, scan shift at 100 MHz | no negative slack | timed in the early check only | place-r4 |
+| Hold at FF, static IR drop, DRC, LVS | per the specification | not run yet | |
 
 ## Status
 
 Closed: the specification (`doc/`), the reference model and its vectors,
 the whole RTL at full size (all eleven units and 24 macros), the top-level
-testbench (eight runs), the constraints of the three modes, and the flow from
-synthesis through placement with scan stitched by location.
+testbench (eight runs, all passing), the constraints of the three modes, and
+the flow from synthesis through placement with scan stitched by location and
+no negative slack at placement.
 
-Open, each listed in `signoff/pending` or below:
+Open, each listed in `signoff/pending`:
 
-* The `mixed` run misses its throughput bound on escape-heavy documents.
-* The design is about twice the planned instance count.
-* Clock trees, routing, GDS and the full sign-off run have not been done, so
-  the design is not signed off.
+* `bench_rate_mixed`: escape-heavy documents exceed their throughput bound.
+* `unit_front_escape_rate`: the same cause, in the front end's unit
+  testbench.
+
+Open and not yet listed there, because the checks that would show them have
+not run:
+
+* The design is about twice the planned instance count, which is more than
+  the sign-off command fits on this machine in one run (about 110,000 cells).
+* Clock trees, routing, GDS and the full sign-off run.
+* Coverage and mutant figures are not yet part of the landing's checks.
 
 ## Building and testing
 
