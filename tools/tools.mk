@@ -21,3 +21,6 @@ TOOL_VERSIONS = $(GATESYN) --version | head -1; $(LAYPNR) -version | head -1; $(
 
 # Four-state reset check in the event-driven simulator
 RESET_X_RUN = bash tools/reset_x.sh
+
+# Scan shift through every chain of the placed netlist in the event-driven simulator
+SCAN_SHIFT_RUN = bash tools/scan_shift.sh
