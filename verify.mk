@@ -46,3 +46,29 @@ ci:
 # Full-rate mixed stream against the throughput bound, outside the sign-off bench
 rate:
 	BENCH_RUNS="+test=rate +seed=2" bash scripts/run_bench.sh || $(PYTHON) scripts/open_item.py bench_rate_mixed
+
+# Placed netlist, for gate-level runs
+SCAN_NETLIST := $(BUILD)/place/$(TOP)_placed.v
+SCAN_CHAINS := $(BUILD)/place/scan_chains.txt
+SCAN_BUILD := $(BUILD)/scan_shift
+SCAN_BROKEN_CHAIN := 5
+
+.PHONY: scan-shift scan-shift-fail
+
+$(SCAN_NETLIST): $(PLACE_DB) flow/write_netlist.tcl
+	@echo "== placed netlist"
+	FLOW_IN=$(PLACE_DB) FLOW_OUT=$@ $(PNR_RUN) -log $(@D)/write_netlist.log flow/write_netlist.tcl
+
+# Shift a pattern through every scan chain of the placed netlist
+scan-shift: $(SCAN_NETLIST)
+	SCAN_NETLIST=$(SCAN_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_BUILD=$(SCAN_BUILD) $(SCAN_SHIFT_RUN)
+
+# Show that the shift fails on a chain with one SI tied low, and on that chain alone
+scan-shift-fail: $(SCAN_NETLIST)
+	@if SCAN_BREAK=$(SCAN_BROKEN_CHAIN) SCAN_NETLIST=$(SCAN_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_BUILD=$(SCAN_BUILD) \
+	    $(SCAN_SHIFT_RUN); then echo "scan shift passed a broken chain"; exit 1; fi
+	@grep -q '^scan_shift: chain $(SCAN_BROKEN_CHAIN) (.*: FAIL$$' $(SCAN_BUILD)/scan_shift_broken.log \
+	    || { echo "scan shift failed, but not on chain $(SCAN_BROKEN_CHAIN)"; exit 1; }
+	@test "$$(grep -c '^scan_shift: chain .*: PASS$$' $(SCAN_BUILD)/scan_shift_broken.log)" -eq 16 \
+	    || { echo "scan shift failed on more chains than the broken one"; exit 1; }
+	@echo "scan shift failed on chain $(SCAN_BROKEN_CHAIN) with one SI tied low, as it must"

@@ -32,6 +32,8 @@ step signoff-function make signoff-function
 step rate make rate
 step flow make flow THREADS="$threads"
 step floorplan-check-fails make check-fail THREADS="$threads"
+step scan-shift make scan-shift THREADS="$threads"
+step scan-shift-fails make scan-shift-fail THREADS="$threads"
 step placed-slack make placed-slack
 step signoff-early make signoff-early
 
