@@ -15,9 +15,9 @@ module number_scan (
   output logic syntax_ok
 );
 
-  // Byte classes, two spare positions past the end
+  // Byte classes, spare positions past the end
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [33:0] valid;
+  logic [34:0] valid;
   logic [33:0] is_digit;
   logic [33:0] is_zero;
   logic [33:0] is_point;
@@ -42,7 +42,8 @@ module number_scan (
     assign low[i] = char[3:0];
   end
 
-  assign valid[33:32] = '0;
+  // Clear three positions, since the exponent check looks three bytes ahead of byte 31
+  assign valid[34:32] = '0;
   assign is_digit[33:32] = '0;
   assign is_zero[33:32] = '0;
   assign is_point[33:32] = '0;

@@ -184,12 +184,17 @@ expected held pieces from the reference model (``model/encoder.py`` and
 ``model/pow10.py``), with at least 10,000 numbers of each class by default:
 int32, int64, 19-digit integers, integers beyond int64, fractions, the
 model's conversion samples, numbers of 19 or more significant digits, edge
-cases of zero and exponent range, invalid texts and numbers of several
-pieces. The testbench loads ``model/pow10_table.hex`` through the write port,
-plays the pieces with random offers and output stalls, and compares every
-field. A second run plays a stream of two tokens a cycle with a binary64
+cases of zero and exponent range, texts of exactly 32 bytes that end in an
+exponent digit, invalid texts and numbers of several pieces. The testbench is
+built with unknown values made unique (``--x-assign unique --x-initial
+unique``), so a register that is used before it is loaded, or a bit select
+past the end of a vector, gives a different answer in each power-up state. The testbench loads
+``model/pow10_table.hex`` through the write port, plays the pieces with random
+offers and output stalls, and compares every field. The random stream is
+played once for each power-up seed in ``POWERUP_SEEDS`` (1, 2 and 3 by
+default). A second run plays a stream of two tokens a cycle with a binary64
 number in every eight tokens, and checks that no input stall occurs and that
 every number leaves within 14 cycles. A third run puts two binary64 numbers
 side by side in every eight tokens, so that they are taken together, and
 checks the same latency while it lets the input stall. Set ``COUNT``,
-``SEED`` and ``BUILD_DIR`` to change the run.
+``SEED``, ``POWERUP_SEEDS`` and ``BUILD_DIR`` to change the run.

@@ -148,6 +148,25 @@ def gen_edge(rng):
     return signed(rng, text)[:32]
 
 
+# Fill all 32 bytes, so the last exponent digit lands in byte 31
+def gen_full(rng):
+    power = str(rng.randint(0, 40)) if rng.random() < 0.8 else str(rng.randint(0, 999))
+    exponent = rng.choice(["e", "E", "e-", "e+", "E-"]) + rng.choice(["", "", "0", "00"]) + power
+    sign = "-" if rng.random() < 0.5 else ""
+    room = 32 - len(sign) - len(exponent)
+    significant = digits(rng, rng.randint(1, 17))
+    pick = rng.random()
+    if pick < 0.5:
+        mantissa = "0." + "0" * (room - 2 - len(significant)) + significant
+    elif pick < 0.8:
+        point = rng.randint(1, len(significant))
+        mantissa = significant[:point] + "." + significant[point:]
+        mantissa += "0" * (room - len(mantissa))
+    else:
+        mantissa = significant + "0" * (room - len(significant))
+    return sign + mantissa + exponent
+
+
 def gen_invalid(rng):
     while True:
         pick = rng.random()
@@ -202,6 +221,7 @@ CLASSES = {
     "model": gen_model,
     "many": gen_many,
     "edge": gen_edge,
+    "full": gen_full,
     "invalid": gen_invalid,
     "long": gen_long,
 }

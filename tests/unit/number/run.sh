@@ -7,6 +7,7 @@ HERE="$ROOT/tests/unit/number"
 BUILD=${BUILD_DIR:-$ROOT/build/unit/number}
 COUNT=${COUNT:-10000}
 SEED=${SEED:-1}
+POWERUP_SEEDS=${POWERUP_SEEDS:-1 2 3}
 JOBS=${JOBS:-2}
 mkdir -p "$BUILD"
 
@@ -63,6 +64,7 @@ done
 # Build the testbench
 echo "run: build testbench in $BUILD"
 verilator --cc --exe --build -j "$JOBS" -O2 -Wno-fatal -Wno-lint -Wno-style \
+  --x-assign unique --x-initial unique \
   --Mdir "$BUILD/obj" --top-module tb_number \
   "${SOURCES[@]}" "$HERE/tb_number.sv" "$HERE/tb_number.cpp" > "$BUILD/build.log" 2>&1 \
   || { tail -30 "$BUILD/build.log"; echo "number: 0 passed, 1 failed"; exit 1; }
@@ -80,14 +82,19 @@ status=0
 mkdir -p "$BUILD/random"
 echo "run: random stream, $COUNT numbers of each class, seed $SEED"
 python3 "$HERE/gen.py" --mode random --count "$COUNT" --seed "$SEED" --out "$BUILD/random"
-"$BUILD/obj/Vtb_number" "$TABLE" "$BUILD/random/pieces.txt" "$BUILD/random/expect.txt" random "$SEED" \
-  | tee "$BUILD/random/run.log" || status=1
+# Replay it from several power-up states, since unknown values take a random value in each
+for powerup in $POWERUP_SEEDS; do
+  echo "run: random stream, power-up state $powerup"
+  "$BUILD/obj/Vtb_number" "$TABLE" "$BUILD/random/pieces.txt" "$BUILD/random/expect.txt" random "$SEED" \
+    +verilator+seed+"$powerup" +verilator+rand+reset+2 | tee "$BUILD/random/run_$powerup.log" || status=1
+done
 
 # One binary64 number in every eight tokens, two tokens a cycle
 mkdir -p "$BUILD/stream"
 echo "run: steady stream, latency and stalls"
 python3 "$HERE/gen.py" --mode stream --count 2000 --seed "$SEED" --out "$BUILD/stream"
 "$BUILD/obj/Vtb_number" "$TABLE" "$BUILD/stream/pieces.txt" "$BUILD/stream/expect.txt" stream "$SEED" \
+  +verilator+seed+"$SEED" +verilator+rand+reset+2 \
   | tee "$BUILD/stream/run.log" || status=1
 
 # Two binary64 numbers taken together in every eight tokens, stalls allowed
@@ -95,6 +102,7 @@ mkdir -p "$BUILD/pairs"
 echo "run: binary64 pairs, latency"
 python3 "$HERE/gen.py" --mode pairs --count 2000 --seed "$SEED" --out "$BUILD/pairs"
 "$BUILD/obj/Vtb_number" "$TABLE" "$BUILD/pairs/pieces.txt" "$BUILD/pairs/expect.txt" pairs "$SEED" \
+  +verilator+seed+"$SEED" +verilator+rand+reset+2 \
   | tee "$BUILD/pairs/run.log" || status=1
 
 exit $status
