@@ -316,9 +316,61 @@ def numbers_set():
     for zeros in range(0, 29):
         packets.append(packet("[0.%s17,-0.%s9e3]" % ("0" * zeros, "0" * zeros), "leading zeros %d" % zeros))
 
+    # Put an exponent sign at every byte of a long number's second piece, in either lane
+    for shift in range(32):
+        body = "9" * (33 + shift)
+        packets.append(packet("[%se+7]" % body, "long plus at %d" % shift))
+        packets.append(packet("[1,-%sE+7]" % body, "long plus after one at %d" % shift))
+
+    # Put the one nonzero dropped digit at every place of numbers up to 32 characters, alone
+    for length in (20, 24, 28, 32):
+        for place in range(19, length):
+            digits = ["0"] * length
+            digits[0] = "4"
+            digits[place] = "6"
+            text = "".join(digits)
+            packets.append(packet("[%s]" % text, "dropped digit of %d at %d" % (length, place)))
+            packets.append(packet("[0,%s]" % text, "dropped digit of %d at %d, second" % (length, place)))
+
+    # Put an exponent sign at every byte of a long number's first piece
+    for place in range(1, 31):
+        text = "5" * place + "e+" + "0" * 40 + "3"
+        packets.append(packet("[%s]" % text, "long exponent sign at %d" % (place + 1)))
+        packets.append(packet("[2,%s]" % text, "long exponent sign at %d, second" % (place + 1)))
+
+    # Put the one nonzero dropped digit at every place of fractions up to 32 characters
+    for length in (24, 28):
+        for place in range(19, length):
+            digits = ["0"] * length
+            digits[0] = "4"
+            digits[place] = "6"
+            text = "".join(digits) + "e-5"
+            packets.append(packet("[%s]" % text, "dropped fraction digit of %d at %d" % (length, place)))
+            packets.append(packet("[0,%s]" % text, "dropped fraction digit of %d at %d, second" % (length, place)))
+
+    # Put the one nonzero dropped digit at every place of 32-character numbers with a point
+    for place in range(19, 30):
+        digits = ["0"] * 30
+        digits[0] = "4"
+        digits[place] = "6"
+        text = "".join(digits) + ".0"
+        packets.append(packet("[%s]" % text, "dropped digit before the point at %d" % place))
+        packets.append(packet("[0,%s]" % text, "dropped digit before the point at %d, second" % place))
+        packets.append(packet("[0,1,%s]" % text, "dropped digit before the point at %d, third" % place))
+
+    # Put a long fraction behind few leading zeros
+    for zeros in range(0, 10):
+        packets.append(packet("[0.%s1234567890123]" % ("0" * zeros), "long fraction behind %d zeros" % zeros))
+        packets.append(packet("[3,0.%s1234567890123]" % ("0" * zeros), "long fraction behind %d zeros, second" % zeros))
+
+    # Put leading zeros ahead of a lone fraction, in either lane
+    for zeros in range(0, 29):
+        packets.append(packet("[0.%s3]" % ("0" * zeros), "lone fraction behind %d zeros" % zeros))
+        packets.append(packet("[7,0.%s3]" % ("0" * zeros), "second fraction behind %d zeros" % zeros))
+
     # Add random doubles over the whole range
     rng = random.Random(41)
-    for index in range(20):
+    for index in range(60):
         values = []
         for _ in range(16):
             digits = str(rng.randrange(1, 10 ** rng.randint(1, 19)))
