@@ -2,7 +2,7 @@
 
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/cyanite_enc.toml
-SIGNOFF_FUNCTION ?= lock,design,bench
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 PLACE_DEF := $(basename $(PLACE_DB)).def
 
 .PHONY: model-test cases bench reset-x unit signoff-function signoff-early placed-slack ci
