@@ -25,11 +25,15 @@ CTS_DB := $(BUILD)/cts/5_cts.odb
 CTS_PICTURE := $(BUILD)/cts/cts.png
 GRT_DB := $(BUILD)/grt/6_grt.odb
 CONGESTION := $(BUILD)/grt/congestion.png
+ROUTE_DB := $(BUILD)/route/7_route.odb
+FINAL_DEF := $(BUILD)/final/$(TOP).def
+FINAL_GDS := $(BUILD)/final/$(TOP).gds
+KLAYOUT ?= klayout
 
 export BUILD TOP PLATFORM_DIR THREADS
 export FLOW_SDC := $(abspath $(FUNC_SDC))
 
-.PHONY: all flow synth floorplan place picture check check-fail cts grt versions clean FORCE
+.PHONY: all flow synth floorplan place picture check check-fail cts grt route gds versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -42,6 +46,8 @@ place: $(PLACE_DB)
 picture: $(PICTURE)
 cts: $(CTS_DB) $(CTS_PICTURE)
 grt: $(GRT_DB) $(CONGESTION)
+route: $(FINAL_DEF)
+gds: $(FINAL_GDS)
 
 # Content stamps: a stage reruns when the sum of its inputs changes, whatever their dates
 define stamp
@@ -119,10 +125,36 @@ $(GRT_DB): $(STAMPS)/grt.sum
 	@echo "== global route"
 	@mkdir -p $(@D)
 	FLOW_IN=$(CTS_DB) FLOW_OUT=$@ $(PNR_RUN) -log $(@D)/6_grt.log flow/grt.tcl
+	@{ sed -n '/GRT-0096/,/^Total/p' $(@D)/6_grt.log; grep -E 'GRT-90(10|11)' $(@D)/6_grt.log; } > $(@D)/overflow.rpt
+	@cat $(@D)/overflow.rpt
 
 $(CONGESTION): $(GRT_DB) flow/congestion.py
 	@echo "== congestion picture"
 	python3 flow/congestion.py $(@D)/route.guide $@ 1000
+
+# Detailed route and fill, with the final DEF beside the checkpoint
+$(STAMPS)/route.sum: $(GRT_DB) FORCE
+	$(call stamp,$(GRT_DB) $(FUNC_SDC) $(SETTINGS) flow/route.tcl,$(PNR_RUN))
+
+$(ROUTE_DB): $(STAMPS)/route.sum
+	@echo "== detailed route"
+	@mkdir -p $(@D)
+	FLOW_IN=$(GRT_DB) FLOW_OUT=$@ FLOW_DEF=$(abspath $(FINAL_DEF)) $(PNR_RUN) -log $(@D)/7_route.log flow/route.tcl
+
+$(FINAL_DEF): $(ROUTE_DB)
+	@test -s $@ || { echo "route: $@ is missing"; exit 1; }
+
+# GDS from the final DEF and the cell layouts, in the platform's layer map
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x128 fakeram_32x46 fakeram7_256x34,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	@echo "== GDS"
+	FLOW_TOP=$(TOP) FLOW_DEF=$(FINAL_DEF) FLOW_GDS=$@ FLOW_LYT=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	FLOW_CELL_GDS="$(CELL_GDS)" FLOW_LEFS="$(GDS_LEFS)" $(KLAYOUT) -zz -r flow/gds.py > $(@D)/gds.log 2>&1 \
+	    || { tail -20 $(@D)/gds.log; exit 1; }
+	@cat $(@D)/gds.log
 
 # Own checks of the floorplan and scan targets
 check: $(PLACE_DB)
@@ -141,7 +173,7 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(STAMPS)
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/final $(STAMPS)
 
 FORCE:
 

@@ -16,8 +16,8 @@ set_wire_rc -signal -layer $wire_layer_signal
 set_wire_rc -clock -layer $wire_layer_clock
 set_dont_use $dont_use_cells
 
+set db [ord::get_db]
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
 set out_dir [file dirname $::env(FLOW_OUT)]
 set start [clock seconds]
 
@@ -27,73 +27,194 @@ set sram_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
-    lappend sram_clocks [list $pin [$pin getNet]]
+    lappend sram_clocks [list [$inst getName] $pin]
     $pin disconnect
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins taken off for the tree"
 
-# Build both trees
-set_wire_rc -clock -layer $wire_layer_clock
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+# Build both trees. Non-default rules stay off the clock nets, because repair after the tree
+# stops on them (ODB-0445).
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none \
     -max_skew $clock_max_skew -max_sink_slew $clock_slew_limit
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+puts "cts: trees built in [expr {[clock seconds] - $start}] s"
 
-# Find the leaf nets of a tree, which drive registers or gates rather than its own buffers
-proc leaf_nets {root} {
-    set leaves {}
-    set queue [list $root]
-    while {[llength $queue]} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        set sinks 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} continue
-            set inst [$iterm getInst]
-            if {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
-                lappend queue [[$inst findITerm Y] getNet]
-            } else {
-                incr sinks
-            }
-        }
-        if {$sinks} { lappend leaves $net }
-    }
-    return $leaves
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
+
+# Find the driver of a net, or nothing at a port
+proc driver {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+    return ""
 }
 
-# Give each SRAM a leaf buffer of its own, fed from the net above the leaf nearest its clock pin
-set leaves [leaf_nets [[$block findBTerm core_clk] getNet]]
+# Step from a clock net to the net above its buffer
+proc parent {net} {
+    set inst [driver $net]
+    if {$inst eq ""} { return $net }
+    return [[$inst findITerm A] getNet]
+}
+
+# Tell whether a clock net reaches its port through buffers alone
+proc ungated {net} {
+    while {[set inst [driver $net]] ne ""} {
+        if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+        set net [[$inst findITerm A] getNet]
+    }
+    return 1
+}
+
+# Collect the clock pins of the registers that an SRAM reads from and writes to
+proc sram_neighbours {name} {
+    set cell [get_cells $name]
+    set clocks {}
+    foreach pin [get_fanin -to [get_pins -of_objects $cell -filter "direction == input"] -startpoints_only] {
+        if {![get_property $pin is_clock]} continue
+        if {[[[$::block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} continue
+        lappend clocks [get_full_name $pin]
+    }
+    foreach pin [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only] {
+        set owner [get_full_name [get_cells -of_objects $pin]]
+        if {[[[$::block findInst $owner] getMaster] isBlock]} continue
+        set clock [get_pins -quiet $owner/CLK]
+        if {[llength $clock]} { lappend clocks [get_full_name $clock] }
+    }
+    return [lsort -unique $clocks]
+}
+
+# Hang each SRAM on a buffer of its own, fed from the register tree above the leaf of its
+# nearest ungated neighbour, at the mean arrival of the registers it talks to
+set sizes $sram_clock_buffers
+set hooks {}
 set count 0
 foreach entry $sram_clocks {
-    lassign $entry pin old_net
+    lassign $entry name pin
+    set neighbours [sram_neighbours $name]
+    set late [mean [lmap clock $neighbours { get_property [get_pins $clock] arrival_max_rise }]]
+    set early [mean [lmap clock $neighbours { get_property [get_pins $clock] arrival_min_rise }]]
     lassign [$pin getAvgXY] ok px py
-    set best ""
-    set best_distance 0
-    foreach net $leaves {
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} continue
-            lassign [$iterm getAvgXY] ok x y
-            set distance [expr {abs($x - $px) + abs($y - $py)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $net
-                set best_distance $distance
-            }
+    set nearest ""
+    set nearest_distance 0
+    foreach clock $neighbours {
+        set iterm [$block findITerm $clock]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![ungated $net]} continue
+        lassign [$iterm getAvgXY] ok x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $net
+            set nearest_distance $distance
         }
     }
-    set driver ""
-    foreach iterm [$best getITerms] { if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] } }
-    set buffer [odb::dbInst_create $block [$driver getMaster] "sram_clock_buffer_$count"]
+    set size 1
+    set buffer [odb::dbInst_create $block [$db findMaster [lindex $sizes $size]] "sram_clock_buffer_$count"]
     set leaf [odb::dbNet_create $block "sram_clock_net_$count"]
-    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect [parent $nearest]
     [$buffer findITerm Y] connect $leaf
     $pin connect $leaf
     $buffer setLocation $px $py
     $buffer setPlacementStatus PLACED
+    dict set hooks $name [list $buffer $nearest $size $late $early]
     incr count
 }
-puts "cts: $count SRAM clock pins on leaf buffers of their own, beside [llength $leaves] leaf nets of the core tree"
+
+# Tune each SRAM's buffer: a size step moves it a few ps, a level of the tree about 30
+for {set round 0} {$round < $sram_clock_rounds} {incr round} {
+    estimate_parasitics -placement
+    set changed 0
+    dict for {name hook} $hooks {
+        lassign $hook buffer nearest size late early
+        set clock [get_pins $name/clk]
+        set gap [expr {([get_property $clock arrival_max_rise] - $late + [get_property $clock arrival_min_rise] - $early) / 2.0}]
+        if {abs($gap + $sram_clock_lead) <= $sram_clock_tolerance} continue
+        set input [$buffer findITerm A]
+        set tap [$input getNet]
+        if {$gap + $sram_clock_lead > 0} {
+            if {$size < [llength $sizes] - 1} { incr size } else {
+                set up [parent $tap]
+                if {$up eq $tap} continue
+                $input disconnect
+                $input connect $up
+                set size 0
+            }
+        } else {
+            if {$size > 0} { incr size -1 } else {
+                set down $nearest
+                while {[parent $down] ne $tap} { set down [parent $down] }
+                if {$down eq $nearest} continue
+                $input disconnect
+                $input connect $down
+                set size [expr {[llength $sizes] - 1}]
+            }
+        }
+        $buffer swapMaster [$db findMaster [lindex $sizes $size]]
+        dict set hooks $name [list $buffer $nearest $size $late $early]
+        incr changed
+    }
+    puts "cts: SRAM clock round $round, $changed buffers changed"
+    if {!$changed} break
+}
+
+# Walk back from a scan input through buffers and delay cells to the scan flop that drives it
+proc scan_source {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [set inst [driver $net]] ne ""} {
+        if {[$inst findITerm SI] ne "NULL"} { return $inst }
+        if {![string match BUF* [[$inst getMaster] getName]] && ![string match HB* [[$inst getMaster] getName]]} { return "" }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# Restitch the middle of every chain leaf by leaf, in the order the leaves first appear, so that
+# neighbours in a chain share their clock buffer. Shift hold across leaves and clock gates costs
+# a hold buffer on most links; the ends and the length of each chain stay.
+set next {}
+set heads {}
+foreach inst [$block getInsts] {
+    if {[set si [$inst findITerm SI]] eq "NULL"} continue
+    set source [scan_source $si]
+    if {$source eq ""} { lappend heads $inst } else { dict set next [$source getName] $inst }
+}
+set restitched 0
+foreach head $heads {
+    set chain [list $head]
+    while {[dict exists $next [[lindex $chain end] getName]]} { lappend chain [dict get $next [[lindex $chain end] getName]] }
+    set middle [lrange $chain 1 end-1]
+    set leaves {}
+    foreach inst $middle { dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst }
+    set order [concat [list [lindex $chain 0]] {*}[dict values $leaves] [list [lindex $chain end]]]
+    for {set index 1} {$index < [llength $order] - 1} {incr index} {
+        set si [[lindex $order $index] findITerm SI]
+        $si disconnect
+        $si connect [[[lindex $order [expr {$index - 1}]] findITerm QN] getNet]
+    }
+    set last [lindex $order end-1]
+    set si [[lindex $order end] findITerm SI]
+    if {[scan_source $si] ne $last} {
+        $si disconnect
+        $si connect [[$last findITerm QN] getNet]
+    }
+    incr restitched [llength $middle]
+}
+puts "cts: [llength $heads] scan chain sections restitched by clock leaf ($restitched flops)"
+
+# Legalize the new buffers
 detailed_placement
 estimate_parasitics -placement
-repair_clock_tree -no_timing -max_skew $clock_max_skew
+
+# Record each SRAM's clock against its registers
+set report [open $out_dir/sram_clocks.rpt w]
+puts $report "sram late_ps early_ps gap_late_ps gap_early_ps slew_ps"
+dict for {name hook} $hooks {
+    lassign $hook buffer nearest size late early
+    set clock [get_pins $name/clk]
+    puts $report [format "%s %.1f %.1f %+.1f %+.1f %.1f" $name $late $early \
+        [expr {[get_property $clock arrival_max_rise] - $late}] [expr {[get_property $clock arrival_min_rise] - $early}] \
+        [get_property $clock slew_max_rise]]
+}
+close $report
 
 # Time the built tree: read the constraints again, so that port budgets follow the tree
 set ::clock_tree_built 1
@@ -101,14 +222,22 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -corner ss > $out_dir/skew_before_repair.rpt
+report_tns -min > $out_dir/hold_before_repair.rpt
+report_wns -min >> $out_dir/hold_before_repair.rpt
+report_checks -corner ff -path_delay min -group_path_count 100000 -slack_max 0 -format end >> $out_dir/hold_before_repair.rpt
+set hold_ends [llength [regexp -all -inline VIOLATED [exec cat $out_dir/hold_before_repair.rpt]]]
+puts "cts: $hold_ends hold ends miss at FF before repair"
 
-# Repair setup at the slow corner, then hold at the fast one
+# Repair setup at the slow corner, then hold at the fast one. Hold may use the delay cells,
+# which the platform keeps from every other step.
 set cells_before [llength [$block getInsts]]
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 set setup_added [expr {[llength [$block getInsts]] - $cells_before}]
+unset_dont_use $hold_cells
 set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 set hold_added [expr {[llength [$block getInsts]] - $cells_before}]
+set_dont_use $hold_cells
 puts "cts: setup repair added $setup_added cells, hold repair $hold_added"
 
 # Legalize
@@ -118,17 +247,19 @@ check_placement -verbose
 # Report
 estimate_parasitics -placement
 report_clock_skew -corner ss > $out_dir/skew.rpt
+report_clock_skew -corner tt >> $out_dir/skew.rpt
 report_clock_skew -corner ff -hold >> $out_dir/skew.rpt
 report_clock_latency -corner ss > $out_dir/latency.rpt
+report_clock_latency -corner tt >> $out_dir/latency.rpt
+report_clock_latency -corner ff >> $out_dir/latency.rpt
 report_wns > $out_dir/wns.rpt
 report_tns > $out_dir/tns.rpt
-report_worst_slack -min -corner ff > $out_dir/hold.rpt
+report_wns -min > $out_dir/hold.rpt
 report_tns -min >> $out_dir/hold.rpt
-report_worst_slack -min -corner ss >> $out_dir/hold.rpt
 report_checks -corner ss -path_delay max -group_path_count 5 -format full_clock_expanded > $out_dir/paths.rpt
 report_checks -corner ff -path_delay min -group_path_count 5 -format full_clock_expanded > $out_dir/hold_paths.rpt
 
-# Measure the clock-pin slew at the typical corner
+# Measure the clock-pin slew over all corners, which bounds the typical one
 set worst_slew 0.0
 set worst_pin ""
 foreach pin [get_pins -hierarchical */CLK] {
@@ -136,7 +267,7 @@ foreach pin [get_pins -hierarchical */CLK] {
     if {$slew eq "" || $slew eq "INF"} continue
     if {$slew > $worst_slew} { set worst_slew $slew; set worst_pin [get_full_name $pin] }
 }
-puts [format "cts: worst clock-pin slew %.1f ps at %s (limit %.0f)" $worst_slew $worst_pin $clock_slew_limit]
+puts [format "cts: worst clock-pin slew over the corners %.1f ps at %s (limit at TT %.0f)" $worst_slew $worst_pin $clock_slew_limit]
 puts "cts: [expr {[clock seconds] - $start}] s"
 foreach file {skew wns tns hold} { puts [string trim [exec cat $out_dir/$file.rpt]] }
 

@@ -195,15 +195,25 @@ foreach term [$block getBTerms] {
 }
 set band_low [expr {$band_y0 + 1.0}]
 set band_high [expr {$band_y1 - 1.0}]
-place_pin -pin_name core_clk -layer $pin_ver_layer -location [list [expr {$die_width / 2.0}] [expr {$die_height - 0.2}]] \
-    -pin_size {0.048 0.4}
+
+# Snap a north pin to the nearest track of its layer, or the router leaves it off grid
+set pin_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $pin_ver_layer]] getGridX]
+set track_origin [lindex $pin_tracks 0]
+set track_step [expr {[lindex $pin_tracks 1] - $track_origin}]
+proc on_track {x} {
+    set steps [expr {round(([um $x] - $::track_origin) / double($::track_step))}]
+    expr {($::track_origin + $steps * $::track_step) / double($::dbu)}
+}
+
+place_pin -pin_name core_clk -layer $pin_ver_layer -location [list [on_track [expr {$die_width / 2.0}]] [expr {$die_height - 0.2}]] \
+    -pin_size {0.024 0.4}
 
 # Pair each chain's ports on the north edge, west to east in chain order
 set step [expr {($core_x1 - $core_x0) / $core_chains}]
 for {set index 0} {$index < $core_chains} {incr index} {
     set x [expr {$core_x0 + ($index + 0.5) * $step}]
-    place_pin -pin_name "scan_in\[$index\]" -layer $pin_ver_layer -location [list [expr {$x - 0.48}] [expr {$die_height - 0.2}]] -pin_size {0.048 0.4}
-    place_pin -pin_name "scan_out\[$index\]" -layer $pin_ver_layer -location [list [expr {$x + 0.48}] [expr {$die_height - 0.2}]] -pin_size {0.048 0.4}
+    place_pin -pin_name "scan_in\[$index\]" -layer $pin_ver_layer -location [list [on_track [expr {$x - 0.48}]] [expr {$die_height - 0.2}]] -pin_size {0.024 0.4}
+    place_pin -pin_name "scan_out\[$index\]" -layer $pin_ver_layer -location [list [on_track [expr {$x + 0.48}]] [expr {$die_height - 0.2}]] -pin_size {0.024 0.4}
 }
 set north [lsearch -all -inline -not -glob [lsearch -all -inline -not -glob $north {scan_in*}] {scan_out*}]
 set_io_pin_constraint -pin_names $west -region left:*

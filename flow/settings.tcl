@@ -126,5 +126,14 @@ set clock_max_skew 30.0
 set clock_slew_limit 60.0
 set hold_margin 5.0
 
-# Global route
-set route_adjustment 0.3
+# SRAM clocks: buffer sizes, smallest first, and the aim against their registers in ps
+set sram_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set sram_clock_lead 5.0
+set sram_clock_tolerance 8.0
+set sram_clock_rounds 10
+
+# Delay cells, kept for hold repair
+set hold_cells {HB*xp67_ASAP7_75t_*}
+
+# Global route: room kept on each layer for detailed routing
+set route_adjustments {M2 0.15 M3 0.05 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
