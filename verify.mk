@@ -72,3 +72,11 @@ scan-shift-fail: $(SCAN_NETLIST)
 	@test "$$(grep -c '^scan_shift: chain .*: PASS$$' $(SCAN_BUILD)/scan_shift_broken.log)" -eq 16 \
 	    || { echo "scan shift failed on more chains than the broken one"; exit 1; }
 	@echo "scan shift failed on chain $(SCAN_BROKEN_CHAIN) with one SI tied low, as it must"
+
+# Routed setup slack at SS, unless the miss is listed as open
+routed-slack:
+	$(PYTHON) scripts/slack_gate.py $(BUILD)/route/wns.rpt routed_setup_slack
+
+# Router violations after detailed routing
+router-violations:
+	$(PYTHON) scripts/drc_gate.py $(BUILD)/route/route_drc.rpt

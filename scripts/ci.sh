@@ -35,7 +35,12 @@ step floorplan-check-fails make check-fail THREADS="$threads"
 step scan-shift make scan-shift THREADS="$threads"
 step scan-shift-fails make scan-shift-fail THREADS="$threads"
 step placed-slack make placed-slack
+step slack-gate-fails bash -c 'printf "wns max -5.00\n" > build/bad_wns.rpt; ! python3 scripts/slack_gate.py build/bad_wns.rpt unlisted_slack_key'
 step signoff-early make signoff-early
+step route make gds THREADS="$threads"
+step routed-slack make routed-slack
+step router-violations make router-violations
+step drc-gate-fails bash -c 'mkdir -p build/bad_route && printf "Number of violations = 3.\n" > build/bad_route/7_route.log && : > build/bad_route/route_drc.rpt && ! python3 scripts/drc_gate.py build/bad_route/route_drc.rpt'
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
