@@ -14,8 +14,9 @@ place-r1   9794ad4+ placement   -147.8      -204.0       \-     \-       \-    1
 place-r2   13f367d  placement   0           0            \-     \-       \-    176,736 (46,998)
 place-r3   1f2e3b7  placement   -145.1      -116.0       \-     \-       \-    158,480 (37,806)
 place-r4   703e93a  placement   0           0            \-     \-       \-    156,606 (37,855)
+route-r1   65ab32e  routing     -7.04       -0.014       0      489      0     186,327 placed (156,606 synthesized)
 func-r1    dba8719  sign-off    \-          \-           \-     \-       \-    coverage 99.1% lines, 98.3% branches; mutants 86.7%, control 90%
 ========== ======== =========== =========== ============ ====== ======== ===== =============================
 
-Hold, overflow and DRC are not reported until the clock tree and routing
-stages run.
+Hold is at FF after repair; overflow is the count of global-route edges over
+their adjusted capacity; DRC is the router's count after detailed routing.

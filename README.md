@@ -17,57 +17,75 @@ the middle band, and the keep-out in the converter's column.
 
 ## Targets and results
 
-Layout figures are from run `place-r4` (flow of commit 703e93a on the RTL of
-86b2d10), testbench figures from commit 131b100. The design is not signed
-off: the clock trees, routing and the full sign-off run are still to come.
+Layout figures are from runs `place-r4` (placement, flow of commit 703e93a)
+and `route-r1` (clock trees and routing, flow of 65ab32e on the RTL of
+131b100); testbench, coverage and mutant figures from `func-r1` at commit
+dba8719. The figures after routing are the flow's own; sign-off's timing,
+power, drop, DRC and LVS checks have not been run on the layout, so the design
+is not signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 740.7 ps, no negative slack | WNS 0 after placement (ideal clocks, 5% OCV, 22 ps uncertainty) | place-r4 |
-| Benchmark document | at most 136 cycles | 134 cycles (`FIGURE doc_cycles`) | bench, workload run |
-| Throughput bound, mixed stream | every document within its bound | 16 of 60 documents over, worst at 138% | bench, rate run |
+| Core clock, setup at SS | 740.7 ps, no negative slack | -7.04 ps routed (TNS -14 ps); 0 after placement | route-r1, place-r4 |
+| Hold at FF | no negative slack | 0 routed, 4,842 hold cells | route-r1 |
+| Clock-pin slew at TT | at most 60 ps | 55.5 ps | route-r1 |
+| Benchmark document | at most 136 cycles | 134 cycles (`FIGURE doc_cycles`) | func-r1 |
+| Throughput bound, mixed stream | every document within its bound | 16 of 60 documents over, worst at 138% | bench-r1, rate run |
+| Coverage | 90% of lines and branches | 99.1% lines, 98.3% branches | func-r1 |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 90% | func-r1 |
 | Outline | about 1.6 to 1 | core 406.13 x 254.34 um (1.597) | place-r4 |
 | Starting utilization | 56% | 55.4% after scan swap, 57% placed | place-r4 |
 | Keep-out | 24 x 24 um at 40% / 25%, no cells, no M1 to M4 | placed and checked | place-r4 |
 | Pins | s_axis west, m_axis east, the rest north | checked | place-r4 |
-| SLVT share | at most 28% of cells | 4.4% of the logic area | place-r4 |
-| Instances | about 80,000 | 156,606 synthesized cells (37,855 registers) | place-r4 |
-| Ring clock, scan shift at 100 MHz | no negative slack | timed in the early check only | place-r4 |
-| Hold at FF, static IR drop, DRC, LVS | per the specification | not run yet | |
+| SLVT share | at most 28% of cells | 4.4% of the logic area at placement; not counted after routing | place-r4 |
+| Instances | about 80,000 | 186,327 routed cells without taps and fill (156,606 synthesized) | route-r1 |
+| Router violations, antennas | none | 0, 0 | route-r1 |
+| Static IR drop, DRC, LVS | per the specification | not run yet | |
 
 ## Status
 
 Closed: the specification (`doc/`), the reference model and its vectors,
 the whole RTL at full size (all eleven units and 24 macros), the top-level
-testbench (eight runs, all passing), the constraints of the three modes, and
-the flow from synthesis through placement with scan stitched by location and
-no negative slack at placement.
+testbench (eight runs, all passing, with coverage and mutants above their
+bars), the constraints of the three modes, and the flow from synthesis to a
+routed GDS with scan stitched by location, checked by its own floorplan, scan
+shift and reset checks.
 
 Open, each listed in `signoff/pending`:
 
 * `bench_rate_mixed`: escape-heavy documents exceed their throughput bound.
 * `unit_front_escape_rate`: the same cause, in the front end's unit
   testbench.
+* `routed_setup_slack`: -7 ps at SS after routing.
 
 Open and not yet listed there, because the checks that would show them have
 not run:
 
-* The design is about twice the planned instance count, which is more than
-  the sign-off command fits on this machine in one run (about 110,000 cells).
-* Clock trees, routing, GDS and the full sign-off run.
-* Coverage and mutant figures are not yet part of the landing's checks.
+* The full sign-off run. The design is more than twice the planned instance
+  count, which is more than the sign-off command has fitted on this machine
+  in one run (about 110,000 cells), so it has to be run in groups.
+* Equivalence of the routed netlist, the crossing check, power and IR drop.
+* The scan shift check simulates the placed netlist, before the chains are
+  stitched again by clock leaf after the tree.
+* Surviving mutants 10, 24, 26, 29 (all) and 91, 105 (control) still want
+  better tests (see `runs/func-r1.rst`).
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 self-tests, checks that the committed vectors are what the model writes, runs
-the unit testbenches and the four-state reset check, runs sign-off's design
-and testbench checks, takes the flow through placement, runs the floorplan
-check (and shows it failing on a moved pin), gates the placed slack against
-`signoff/pending`, and runs sign-off's early check on the placed design.
+the unit testbenches and the four-state reset check, runs sign-off's design,
+testbench, coverage and mutant checks, runs the full-rate bound check
+(`make rate`), takes the flow through placement, runs the floorplan
+check (and shows it failing on a moved pin), simulates a scan shift through
+every chain (and shows it failing on a broken chain), gates the placed slack
+against `signoff/pending`, runs sign-off's early check on the placed design,
+then routes to GDS and gates the routed slack and router violations the same
+way.
 
 Other targets: `make bench` (every testbench run), `make synth`,
-`make floorplan`, `make place`, `make picture`, `make check`, `make cases`.
+`make floorplan`, `make place`, `make cts`, `make grt`, `make route`,
+`make gds`, `make picture`, `make check`, `make scan-shift`, `make cases`.
 Everything is built under `build/`.
 
 The project needs these installed tools: the `signoff` command (the
