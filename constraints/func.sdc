@@ -62,8 +62,10 @@ set_input_delay {*}$ring_outside -min 0 $ring_in
 set_output_delay {*}$ring_outside -max 4000 $ring_out
 set_output_delay {*}$ring_outside -min 0 $ring_out
 
-# Scan chain ends take no delay in this mode: scan_en at 0 shuts the scan
-# inputs' arcs, and the chain's stitch gates every scan output with scan_en.
+# Scan chain ends take no delay in this mode: the chain's stitch gates every
+# scan output with scan_en.
+# Hold the scan inputs low in functional operation, where they carry no data
+set_case_analysis 0 [get_ports {scan_in[*] scan_ring_in}]
 
 # Reset inputs
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
