@@ -58,8 +58,8 @@ set_dont_touch [get_cells {u_core_reset.u_* u_ring_reset.u_*}]
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# Build
-synthesize
+# Build, with the inner stages that guide the equivalence checker
+synthesize -stages $out/stages
 
 # Write the netlist and reports
 write_verilog $out/$top.v

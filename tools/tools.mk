@@ -24,3 +24,9 @@ RESET_X_RUN = bash tools/reset_x.sh
 
 # Scan shift through every chain of the placed netlist in the event-driven simulator
 SCAN_SHIFT_RUN = bash tools/scan_shift.sh
+
+# Equivalence of the routed netlist and the RTL, with a wall budget that fits CI
+EQCHECK ?= eqcheck
+EQUIV_WALL ?= 600
+EQUIV_FAIL_WALL ?= 1200
+EQUIV_RUN = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) bash tools/equiv.sh
