@@ -80,3 +80,50 @@ routed-slack:
 # Router violations after detailed routing
 router-violations:
 	$(PYTHON) scripts/drc_gate.py $(BUILD)/route/route_drc.rpt
+
+.PHONY: signoff
+
+SIGNOFF_FAILED := $(BUILD)/signoff/failed.txt
+
+# Rebuild the layout, then sign it off with the project's own checks, outside CI.
+# Every step runs even after one fails, so a single pass shows all that is open.
+signoff: gds
+	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_FAILED)
+	@for step in check scan-shift reset-x placed-slack routed-slack; do \
+	    echo "== $$step"; \
+	    $(MAKE) --no-print-directory $$step || echo $$step >> $(SIGNOFF_FAILED); \
+	done
+	@echo "== signoff run $(SIGNOFF_CONFIG)"
+	signoff run $(SIGNOFF_CONFIG) -j 4 || echo signoff >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+	@echo "signoff: every check passed or is open"
+
+# Routed netlist, for the equivalence check
+ROUTED_NETLIST := $(BUILD)/route/$(TOP)_routed.v
+SYNTH_STAGES := $(BUILD)/synth/stages
+EQUIV_DIR := $(BUILD)/equiv
+EQUIV_FAULT_DIR := $(BUILD)/equiv_fault
+EQUIV_FAULT_REGISTER := u_egress.m_tvalid
+EQUIV_ENV = EQUIV_NETLIST=$(ROUTED_NETLIST) EQUIV_STAGES=$(SYNTH_STAGES) EQUIV_SOURCES="$(RTL_FILES)"
+
+.PHONY: equiv equiv-fail
+
+$(ROUTED_NETLIST): $(ROUTE_DB) flow/write_netlist.tcl
+	@echo "== routed netlist"
+	FLOW_IN=$(ROUTE_DB) FLOW_OUT=$@ $(PNR_RUN) -log $(@D)/write_netlist.log flow/write_netlist.tcl
+
+# Prove the routed netlist equal to the RTL
+equiv: $(ROUTED_NETLIST) $(SYNTH_NETLIST)
+	$(EQUIV_ENV) EQUIV_DIR=$(EQUIV_DIR) EQUIV_WALL=$(EQUIV_WALL) $(EQUIV_RUN)
+
+# Show that the check fails on one register's D inverted, at the output that the register drives
+equiv-fail: $(ROUTED_NETLIST) $(SYNTH_NETLIST)
+	@if $(EQUIV_ENV) EQUIV_DIR=$(EQUIV_FAULT_DIR) EQUIV_FAULT='--invert-data $(EQUIV_FAULT_REGISTER)' \
+	    EQUIV_WALL=$(EQUIV_FAIL_WALL) $(EQUIV_RUN); then echo "equivalence passed a netlist with one D inverted"; exit 1; fi
+	@grep -q '^equiv: D of $(EQUIV_FAULT_REGISTER) inverted' $(EQUIV_FAULT_DIR)/equiv.log \
+	    || { echo "equivalence failed before the D of $(EQUIV_FAULT_REGISTER) was inverted"; exit 1; }
+	@grep -q '^equiv: FAIL: not equivalent$$' $(EQUIV_FAULT_DIR)/equiv.log \
+	    || { echo "equivalence failed without a difference"; exit 1; }
+	@grep -q '^equiv: difference at m_axis_tvalid ' $(EQUIV_FAULT_DIR)/equiv.log \
+	    || { echo "equivalence failed, but not at m_axis_tvalid"; exit 1; }
+	@echo "equivalence failed at m_axis_tvalid with the D of $(EQUIV_FAULT_REGISTER) inverted, as it must"
