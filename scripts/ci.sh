@@ -40,7 +40,9 @@ step signoff-early make signoff-early
 step route make gds THREADS="$threads"
 step routed-slack make routed-slack
 step router-violations make router-violations
-step drc-gate-fails bash -c 'mkdir -p build/bad_route && printf "Number of violations = 3.\n" > build/bad_route/7_route.log && : > build/bad_route/route_drc.rpt && ! python3 scripts/drc_gate.py build/bad_route/route_drc.rpt'
+step equiv make equiv THREADS="$threads"
+step equiv-fails make equiv-fail THREADS="$threads"
+step drc-gate-fails bash -c 'mkdir -p build/bad_route && printf "Number of violations = 3.\n" > build/bad_route/7_route.log && : > build/bad_route/route_drc.rpt && ! python3 scripts/drc_gate.py build/bad_route/route_drc.rpt unlisted_router_key'
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -10,6 +10,7 @@ import slack_gate
 
 def main():
     report = sys.argv[1]
+    key = sys.argv[2] if len(sys.argv) > 2 else "router_violations"
     log = os.path.join(os.path.dirname(report), "7_route.log")
     try:
         with open(log) as handle:
@@ -25,8 +26,8 @@ def main():
     if violations == 0:
         print("drc_gate: PASS")
         return 0
-    if "router_violations" in slack_gate.pending_keys():
-        print("drc_gate: violations, and open as router_violations in signoff/pending")
+    if key in slack_gate.pending_keys():
+        print("drc_gate: violations, and open as %s in signoff/pending" % key)
         return 0
     print("drc_gate: FAIL, router violations that signoff/pending does not list")
     return 1
