@@ -17,18 +17,19 @@ the middle band, and the keep-out in the converter's column.
 
 ## Targets and results
 
-Layout figures are from runs `place-r4` (placement, flow of commit 703e93a)
-and `route-r1` (clock trees and routing, flow of 65ab32e on the RTL of
-131b100); testbench, coverage and mutant figures from `func-r1` at commit
-dba8719. The figures after routing are the flow's own; sign-off's timing,
-power, drop, DRC and LVS checks have not been run on the layout, so the design
-is not signed off.
+Layout figures are from runs `place-r4` (placement) and `route-r2` (clock
+trees, routing and equivalence, commit 8f6f8da as CI builds it with eight
+threads); sign-off timing from `signoff-t1` on the layout of `route-r1`;
+testbench, coverage and mutant figures from `func-r1` at commit dba8719. The
+full sign-off run has not been made, so the design is not signed off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 740.7 ps, no negative slack | -7.04 ps routed (TNS -14 ps); 0 after placement | route-r1, place-r4 |
-| Hold at FF | no negative slack | 0 routed, 4,842 hold cells | route-r1 |
+| Core clock, setup at SS | 740.7 ps, no negative slack | -1.79 ps routed (TNS -3 ps); met in sign-off's timing of route-r1 | route-r2, signoff-t1 |
+| Hold at FF | no negative slack | -0.13 ps routed, 8,569 hold cells; -0.7 ps in sign-off on route-r1 | route-r2, signoff-t1 |
+| Scan shift and capture | no negative slack | -2.9 ns on two reset paths, -72 ps hold on scan inputs | signoff-t1 |
 | Clock-pin slew at TT | at most 60 ps | 55.5 ps | route-r1 |
+| Equivalence, routed netlist to RTL | proved | proved | route-r2 |
 | Benchmark document | at most 136 cycles | 134 cycles (`FIGURE doc_cycles`) | func-r1 |
 | Throughput bound, mixed stream | every document within its bound | 16 of 60 documents over, worst at 138% | bench-r1, rate run |
 | Coverage | 90% of lines and branches | 99.1% lines, 98.3% branches | func-r1 |
@@ -38,8 +39,8 @@ is not signed off.
 | Keep-out | 24 x 24 um at 40% / 25%, no cells, no M1 to M4 | placed and checked | place-r4 |
 | Pins | s_axis west, m_axis east, the rest north | checked | place-r4 |
 | SLVT share | at most 28% of cells | 4.4% of the logic area at placement; not counted after routing | place-r4 |
-| Instances | about 80,000 | 186,327 routed cells without taps and fill (156,606 synthesized) | route-r1 |
-| Router violations, antennas | none | 0, 0 | route-r1 |
+| Instances | about 80,000 | 190,517 routed cells without taps and fill (156,606 synthesized) | route-r2 |
+| Router violations, antennas | none | 3 at one spot, 0 | route-r2 |
 | Static IR drop, DRC, LVS | per the specification | not run yet | |
 
 ## Status
@@ -56,7 +57,8 @@ Open, each listed in `signoff/pending`:
 * `bench_rate_mixed`: escape-heavy documents exceed their throughput bound.
 * `unit_front_escape_rate`: the same cause, in the front end's unit
   testbench.
-* `routed_setup_slack`: -7 ps at SS after routing.
+* `routed_setup_slack`: -1.8 ps at SS after routing.
+* `router_violations`: three markers at one spot after routing.
 
 Open and not yet listed there, because the checks that would show them have
 not run:
@@ -64,7 +66,8 @@ not run:
 * The full sign-off run. The design is more than twice the planned instance
   count, which is more than the sign-off command has fitted on this machine
   in one run (about 110,000 cells), so it has to be run in groups.
-* Equivalence of the routed netlist, the crossing check, power and IR drop.
+* The crossing check, power and IR drop, and sign-off's timing in the scan
+  modes (see `runs/signoff-t1.rst`).
 * The scan shift check simulates the placed netlist, before the chains are
   stitched again by clock leaf after the tree.
 * Surviving mutants 10, 24, 26, 29 (all) and 91, 105 (control) still want
