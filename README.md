@@ -50,7 +50,7 @@ the whole RTL at full size (all eleven units and 24 macros), the top-level
 testbench (eight runs, all passing, with coverage and mutants above their
 bars), the constraints of the three modes, and the flow from synthesis to a
 routed GDS with scan stitched by location, checked by its own floorplan, scan
-shift and reset checks.
+shift and reset checks, and proved equal to the RTL.
 
 Open, each listed in `signoff/pending`:
 
@@ -83,8 +83,9 @@ testbench, coverage and mutant checks, runs the full-rate bound check
 check (and shows it failing on a moved pin), simulates a scan shift through
 every chain (and shows it failing on a broken chain), gates the placed slack
 against `signoff/pending`, runs sign-off's early check on the placed design,
-then routes to GDS and gates the routed slack and router violations the same
-way.
+then routes to GDS, gates the routed slack and router violations the same
+way, and proves the routed netlist equal to the RTL (and shows that proof
+failing on a planted fault).
 
 Other targets: `make bench` (every testbench run), `make synth`,
 `make floorplan`, `make place`, `make cts`, `make grt`, `make route`,
