@@ -102,8 +102,59 @@ example ``scan_out_8_gate``) would avoid the fault.
 Decks
 -----
 
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 442 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram7_256x34, fakeram_256x128, fakeram_32x46
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+
+LVS passed, so the 226 cells that the grid check faults are joined to the
+rails in metal. Their fault is in the database's connections alone.
+
+The drc check had finished 58 of its 219 windows when it was stopped for
+lack of time, so it gave no verdict. Those windows already hold markers in
+rules that stock blocks do not break. The counts below are the raw markers of
+the finished windows, before sign-off drops those outside each window:
+
+================= ========= ==================
+Rule              Markers   Windows with any
+================= ========= ==================
+V6.S.1-2-3        59,753    54
+M7.W.2            5,426     54
+GCUT.AUX.1        102       19
+M4.W.5            76        20
+V1.M2.EN.2        16        7
+M2.A.1            9         7
+M5.W.5            8         4
+M3.A.1            3         3
+M6.W.5            2         1
+M3.W.1            1         1
+================= ========= ==================
+
+Nearly all are likely in the supply grid. ``flow/pdn.tcl`` joins the M2
+rails to the M9 straps, and the SRAM grid from M4 to M9, with
+``add_pdn_connect`` and no ``-cut_pitch``, so the V6 cuts of each stack stand
+closer than the deck allows. The M7.W.2 markers equal those of M5.W.2 in
+number (5,426 each), which the stock grids also break. A cut pitch on
+those two connections, as the M8 to M9 connection already has, is the likely
+fix. The few cell-level markers (GCUT, M2.A.1, M4.W.5) were not looked at.
+
 Logic
 -----
+
+Size, structure and equivalence passed. The crossings check ran on its own
+first (above).
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 48 s
+   PASS  structure    6 of 6 items passed, 73 s
+   PASS  equiv        6 of 6 items passed, 128 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_ring_out, scan_out[0], scan_out[1], scan_out[2], scan_out[3] and 12 more
+
+The rtl check was still running after 13 minutes when the run was
+stopped for lack of time, so it gave no verdict and is not listed as open.
 
 Open items
 ----------
@@ -116,4 +167,14 @@ Key                        Figure
 cyanite_enc:grid:pins      452 supply pins on 226 cells
 cyanite_enc:power          no figure (tool fault on its own SPEF)
 cyanite_enc:ir             not run (depends on power)
+cyanite_enc:drc            no verdict, 58 of 219 windows (V6.S.1-2-3 59,753, M7.W.2 5,426, 217 in eight more rules)
 ========================== ====================================================
+
+Not run or not finished
+-----------------------
+
+- drc stopped after 58 of 219 windows, and rtl after 13 minutes of its
+  proof. Neither gave a verdict.
+- power and ir stopped on the parasitics, so the feed points and the
+  workload setting are untried, and no power or drop figure exists yet.
+- The function and project groups were not run on this layout.
