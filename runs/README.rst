@@ -17,6 +17,7 @@ place-r4   703e93a  placement   0           0            \-     \-       \-    1
 route-r1   65ab32e  routing     -7.04       -0.014       0      489      0     186,327 placed (156,606 synthesized)
 route-r2   8f6f8da  routing     -1.79       -0.003       -0.13  504      3     190,517 placed (156,606 synthesized)
 signoff-t1 131b100  sign-off    func met    \-           -0.7   \-       \-    timing of route-r1's layout; shift and capture miss
+signoff-r1 131b100  sign-off    \-          \-           \-     \-       \-    crossings, placement, macros, routing, LVS, size, structure, equiv pass
 func-r1    dba8719  sign-off    \-          \-           \-     \-       \-    coverage 99.1% lines, 98.3% branches; mutants 86.7%, control 90%
 ========== ======== =========== =========== ============ ====== ======== ===== =============================
 

@@ -19,7 +19,8 @@ the middle band, and the keep-out in the converter's column.
 
 Layout figures are from runs `place-r4` (placement) and `route-r2` (clock
 trees, routing and equivalence, commit 8f6f8da as CI builds it with eight
-threads); sign-off timing from `signoff-t1` on the layout of `route-r1`;
+threads); sign-off timing from `signoff-t1` and the other sign-off groups from
+`signoff-r1`, both on the layout of `route-r1`;
 testbench, coverage and mutant figures from `func-r1` at commit dba8719. The
 full sign-off run has not been made, so the design is not signed off.
 
@@ -41,7 +42,8 @@ full sign-off run has not been made, so the design is not signed off.
 | SLVT share | at most 28% of cells | 4.4% of the logic area at placement; not counted after routing | place-r4 |
 | Instances | about 80,000 | 190,517 routed cells without taps and fill (156,606 synthesized) | route-r2 |
 | Router violations, antennas | none | 3 at one spot, 0 | route-r2 |
-| Static IR drop, DRC, LVS | per the specification | not run yet | |
+| Sign-off groups on route-r1 | pass | crossings, placement, macros, routing, LVS, size, structure and equiv pass; grid fails on 452 late cells' supply pins; DRC stopped without a verdict | signoff-r1 |
+| Static IR drop | at most 3% | not measured: sign-off's power check stops on its own parasitics | signoff-r1 |
 
 ## Status
 
@@ -60,14 +62,19 @@ Open, each listed in `signoff/pending`:
 * `routed_setup_slack`: -1.8 ps at SS after routing.
 * `router_violations`: three markers at one spot after routing.
 
+Sign-off's own misses on the layout of `route-r1` stand there too, each with
+its figure: scan-mode timing, one functional hold endpoint, slew at hold
+buffers, unbuffered scan inputs, supply pins of cells added after the grid,
+DRC in the grid's via stacks, and power and IR drop, which the command could
+not run on its own parasitics.
+
 Open and not yet listed there, because the checks that would show them have
 not run:
 
-* The full sign-off run. The design is more than twice the planned instance
-  count, which is more than the sign-off command has fitted on this machine
-  in one run (about 110,000 cells), so it has to be run in groups.
-* The crossing check, power and IR drop, and sign-off's timing in the scan
-  modes (see `runs/signoff-t1.rst`).
+* A whole sign-off run. The design is more than twice the planned instance
+  count, more than the sign-off command has fitted on this machine in one run
+  (about 110,000 cells), so `make signoff` may have to be run in groups as
+  `runs/signoff-r1.rst` shows.
 * The scan shift check simulates the placed netlist, before the chains are
   stitched again by clock leaf after the tree.
 * Surviving mutants 10, 24, 26, 29 (all) and 91, 105 (control) still want
@@ -89,7 +96,9 @@ failing on a planted fault).
 
 Other targets: `make bench` (every testbench run), `make synth`,
 `make floorplan`, `make place`, `make cts`, `make grt`, `make route`,
-`make gds`, `make picture`, `make check`, `make scan-shift`, `make cases`.
+`make gds`, `make picture`, `make check`, `make scan-shift`, `make equiv`,
+`make cases`, and `make signoff`, which rebuilds to GDS and runs the sign-off
+command with the project's own checks (outside CI).
 Everything is built under `build/`.
 
 The project needs these installed tools: the `signoff` command (the
