@@ -1213,7 +1213,7 @@ module cyanite_tb;
     check_counter_delta(count_start, count_end, want, "stall");
   endtask
 
-  // Helpers of the reset and ring runs
+  // Tasks of the reset and ring runs
 
   task automatic set_enable(bit on);
     expect_access(RT_WRITE, A_CONTROL, 32'(on), RT_RESP, 32'(on), 1'b1,

@@ -5,7 +5,7 @@ trap 'echo "FAIL: back unit tests stopped at line $LINENO"' ERR
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=${BUILD_DIR:-/var/cache/cyanite/back/unit}
+build=${BUILD_DIR:-$(cd "$(dirname "$0")/../../.." && pwd)/build/unit/back}
 mkdir -p "$build/cases"
 
 rtl=(

@@ -3,7 +3,7 @@
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-work=${FRONT_WORK:-/var/cache/cyanite/front/unit}
+work=${FRONT_WORK:-$(cd "$(dirname "$0")/../../.." && pwd)/build/unit/front}
 mkdir -p "$work"
 
 # Write the behavioural clock gate cell for the simulator

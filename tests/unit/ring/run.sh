@@ -5,7 +5,7 @@ trap 'echo "FAIL: ring unit tests stopped at line $LINENO"' ERR
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=${BUILD_DIR:-/var/cache/cyanite/ring/unit}
+build=${BUILD_DIR:-$(cd "$(dirname "$0")/../../.." && pwd)/build/unit/ring}
 mkdir -p "$build"
 
 rtl=(
