@@ -54,6 +54,20 @@ set_input_delay {*}$ring_outside -min 0 $ring_in
 set_output_delay {*}$ring_outside -max $tester_budget $ring_out
 set_output_delay {*}$ring_outside -min 0 $ring_out
 
+# Reset ports on both clocks
+# The tester drives the reset ports on both clocks' edges, and in this mode they reach
+# the registers of both domains past the bypassed synchronizers. Each reset port is timed
+# against each clock's own budget, and its launch on one clock is not timed into the
+# other domain, where the same change arrives on that domain's own edge.
+set_input_delay {*}$ring_outside -max $tester_budget -add_delay [get_ports core_rst_n]
+set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports core_rst_n]
+set_input_delay {*}$core_outside -max $tester_budget -add_delay [get_ports ring_rst_n]
+set_input_delay {*}$core_outside -min 0 -add_delay [get_ports ring_rst_n]
+# Skip the core clock's launch of core_rst_n into the ring domain, which the ring clock's launch times
+set_false_path -from [get_clocks core_clk] -through [get_ports core_rst_n] -to [get_clocks ring_clk]
+# Skip the ring clock's launch of ring_rst_n into the core domain, which the core clock's launch times
+set_false_path -from [get_clocks ring_clk] -through [get_ports ring_rst_n] -to [get_clocks core_clk]
+
 # Clock crossings
 # Bound the paths between the two clocks to one core period, as in functional mode, because the tester runs them apart
 set_max_delay $crossing_limit -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
