@@ -12,6 +12,7 @@ PACKAGES := $(addprefix $(RTL_DIR)/,cyanite_pkg.sv front_pkg.sv number_pkg.sv ba
 RTL_FILES ?= $(PACKAGES) $(sort $(wildcard $(RTL_DIR)/lib/*.sv)) $(filter-out $(PACKAGES),$(sort $(wildcard $(RTL_DIR)/*.sv)))
 
 FUNC_SDC := constraints/func.sdc
+SCAN_SDC := constraints/layout_scan.sdc
 SETTINGS := flow/settings.tcl
 STAMPS := $(BUILD)/stamps
 
@@ -26,14 +27,16 @@ CTS_PICTURE := $(BUILD)/cts/cts.png
 GRT_DB := $(BUILD)/grt/6_grt.odb
 CONGESTION := $(BUILD)/grt/congestion.png
 ROUTE_DB := $(BUILD)/route/7_route.odb
+ECO_DB := $(BUILD)/eco/8_eco.odb
 FINAL_DEF := $(BUILD)/final/$(TOP).def
 FINAL_GDS := $(BUILD)/final/$(TOP).gds
 KLAYOUT ?= klayout
 
 export BUILD TOP PLATFORM_DIR THREADS
 export FLOW_SDC := $(abspath $(FUNC_SDC))
+export FLOW_SCAN_SDC := $(abspath $(SCAN_SDC))
 
-.PHONY: all flow synth floorplan place picture check check-fail cts grt route gds versions clean FORCE
+.PHONY: all flow synth floorplan place picture check check-fail cts grt route eco gds versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -46,7 +49,8 @@ place: $(PLACE_DB)
 picture: $(PICTURE)
 cts: $(CTS_DB) $(CTS_PICTURE)
 grt: $(GRT_DB) $(CONGESTION)
-route: $(FINAL_DEF)
+route: $(ROUTE_DB)
+eco: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 
 # Content stamps: a stage reruns when the sum of its inputs changes, whatever their dates
@@ -92,7 +96,7 @@ $(PDN_DB): $(STAMPS)/pdn.sum
 
 # Placement with scan stitching and repair
 $(STAMPS)/place.sum: $(PDN_DB) FORCE
-	$(call stamp,$(PDN_DB) $(FUNC_SDC) $(SETTINGS) flow/place.tcl,$(PNR_RUN))
+	$(call stamp,$(PDN_DB) $(FUNC_SDC) $(SCAN_SDC) $(SETTINGS) flow/place.tcl,$(PNR_RUN))
 
 $(PLACE_DB): $(STAMPS)/place.sum
 	@echo "== placement"
@@ -106,7 +110,7 @@ $(PICTURE): $(PLACE_DB) flow/picture.tcl
 
 # Clock trees with setup and hold repair
 $(STAMPS)/cts.sum: $(PLACE_DB) FORCE
-	$(call stamp,$(PLACE_DB) $(FUNC_SDC) $(SETTINGS) flow/cts.tcl,$(PNR_RUN))
+	$(call stamp,$(PLACE_DB) $(FUNC_SDC) $(SCAN_SDC) $(SETTINGS) flow/cts.tcl,$(PNR_RUN))
 
 $(CTS_DB): $(STAMPS)/cts.sum
 	@echo "== clock tree"
@@ -119,7 +123,7 @@ $(CTS_PICTURE): $(CTS_DB) flow/picture.tcl
 
 # Global route and its congestion picture
 $(STAMPS)/grt.sum: $(CTS_DB) FORCE
-	$(call stamp,$(CTS_DB) $(FUNC_SDC) $(SETTINGS) flow/grt.tcl,$(PNR_RUN))
+	$(call stamp,$(CTS_DB) $(FUNC_SDC) $(SCAN_SDC) $(SETTINGS) flow/grt.tcl,$(PNR_RUN))
 
 $(GRT_DB): $(STAMPS)/grt.sum
 	@echo "== global route"
@@ -132,17 +136,26 @@ $(CONGESTION): $(GRT_DB) flow/congestion.py
 	@echo "== congestion picture"
 	python3 flow/congestion.py $(@D)/route.guide $@ 1000
 
-# Detailed route and fill, with the final DEF beside the checkpoint
+# Detailed route and fill
 $(STAMPS)/route.sum: $(GRT_DB) FORCE
-	$(call stamp,$(GRT_DB) $(FUNC_SDC) $(SETTINGS) flow/route.tcl,$(PNR_RUN))
+	$(call stamp,$(GRT_DB) $(FUNC_SDC) $(SCAN_SDC) $(SETTINGS) flow/route.tcl,$(PNR_RUN))
 
 $(ROUTE_DB): $(STAMPS)/route.sum
 	@echo "== detailed route"
 	@mkdir -p $(@D)
-	FLOW_IN=$(GRT_DB) FLOW_OUT=$@ FLOW_DEF=$(abspath $(FINAL_DEF)) $(PNR_RUN) -log $(@D)/7_route.log flow/route.tcl
+	FLOW_IN=$(GRT_DB) FLOW_OUT=$@ $(PNR_RUN) -log $(@D)/7_route.log flow/route.tcl
 
-$(FINAL_DEF): $(ROUTE_DB)
-	@test -s $@ || { echo "route: $@ is missing"; exit 1; }
+# Timing repair on the routed wires, with the final DEF beside the checkpoint
+$(STAMPS)/eco.sum: $(ROUTE_DB) FORCE
+	$(call stamp,$(ROUTE_DB) $(FUNC_SDC) $(SCAN_SDC) $(SETTINGS) flow/eco.tcl,$(PNR_RUN))
+
+$(ECO_DB): $(STAMPS)/eco.sum
+	@echo "== routed repair"
+	@mkdir -p $(@D)
+	FLOW_IN=$(ROUTE_DB) FLOW_OUT=$@ FLOW_DEF=$(abspath $(FINAL_DEF)) $(PNR_RUN) -log $(@D)/8_eco.log flow/eco.tcl
+
+$(FINAL_DEF): $(ECO_DB)
+	@test -s $@ || { echo "eco: $@ is missing"; exit 1; }
 
 # GDS from the final DEF and the cell layouts, in the platform's layer map
 CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -173,7 +186,7 @@ versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/final $(STAMPS)
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(STAMPS)
 
 FORCE:
 

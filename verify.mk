@@ -75,11 +75,24 @@ scan-shift-fail: $(SCAN_NETLIST)
 
 # Routed setup slack at SS, unless the miss is listed as open
 routed-slack:
-	$(PYTHON) scripts/slack_gate.py $(BUILD)/route/wns.rpt routed_setup_slack
+	$(PYTHON) scripts/slack_gate.py $(BUILD)/eco/wns.rpt routed_setup_slack
+
+# Skew and insertion delay of both clock trees on the final layout, at SS and FF
+clock-check: $(ECO_DB)
+	FLOW_IN=$(ECO_DB) $(PNR_RUN) -log $(BUILD)/eco/clock_check.log scripts/check_clock_tree.tcl
+
+# Show that the clock tree check fails on a skew limit of 1 ps, and on skew alone
+clock-check-fail: $(ECO_DB)
+	@if CLOCK_CHECK_MAX_SKEW=1 FLOW_IN=$(ECO_DB) $(PNR_RUN) -log $(BUILD)/eco/clock_check_fail.log \
+	    scripts/check_clock_tree.tcl; then echo "clock check passed a 1 ps skew limit"; exit 1; fi
+	@grep -q 'FAIL: core_clk ss skew' $(BUILD)/eco/clock_check_fail.log \
+	    || { echo "clock check failed, but not on the core clock's skew"; exit 1; }
+	@if grep -q 'FAIL: .* insertion' $(BUILD)/eco/clock_check_fail.log; then echo "clock check failed on insertion delay too"; exit 1; fi
+	@echo "clock check failed on a 1 ps skew limit, as it must"
 
 # Router violations after detailed routing
 router-violations:
-	$(PYTHON) scripts/drc_gate.py $(BUILD)/route/route_drc.rpt
+	$(PYTHON) scripts/drc_gate.py $(BUILD)/eco/route_drc.rpt
 
 .PHONY: signoff
 
@@ -89,7 +102,7 @@ SIGNOFF_FAILED := $(BUILD)/signoff/failed.txt
 # Every step runs even after one fails, so a single pass shows all that is open.
 signoff: gds
 	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_FAILED)
-	@for step in check scan-shift reset-x placed-slack routed-slack; do \
+	@for step in check scan-shift reset-x placed-slack routed-slack clock-check; do \
 	    echo "== $$step"; \
 	    $(MAKE) --no-print-directory $$step || echo $$step >> $(SIGNOFF_FAILED); \
 	done
@@ -99,7 +112,7 @@ signoff: gds
 	@echo "signoff: every check passed or is open"
 
 # Routed netlist, for the equivalence check
-ROUTED_NETLIST := $(BUILD)/route/$(TOP)_routed.v
+ROUTED_NETLIST := $(BUILD)/eco/$(TOP)_routed.v
 SYNTH_STAGES := $(BUILD)/synth/stages
 EQUIV_DIR := $(BUILD)/equiv
 EQUIV_FAULT_DIR := $(BUILD)/equiv_fault
@@ -108,9 +121,9 @@ EQUIV_ENV = EQUIV_NETLIST=$(ROUTED_NETLIST) EQUIV_STAGES=$(SYNTH_STAGES) EQUIV_S
 
 .PHONY: equiv equiv-fail
 
-$(ROUTED_NETLIST): $(ROUTE_DB) flow/write_netlist.tcl
+$(ROUTED_NETLIST): $(ECO_DB) flow/write_netlist.tcl
 	@echo "== routed netlist"
-	FLOW_IN=$(ROUTE_DB) FLOW_OUT=$@ $(PNR_RUN) -log $(@D)/write_netlist.log flow/write_netlist.tcl
+	FLOW_IN=$(ECO_DB) FLOW_OUT=$@ $(PNR_RUN) -log $(@D)/write_netlist.log flow/write_netlist.tcl
 
 # Prove the routed netlist equal to the RTL
 equiv: $(ROUTED_NETLIST) $(SYNTH_NETLIST)

@@ -110,4 +110,20 @@ feeds each rail through bumps every 50 um in each direction, and each rail
 covers at least 16% of M8 and M9 with M9 straps at most 10 um apart, which
 keeps the static drop under 3% with 2.5 mW for each SRAM macro.
 
+The grid's straps are 0.88 um wide every 4.8 um for each rail on both M8 and
+M9, so each rail covers 18.3% of both layers. The M1 and M2 rails join the M9
+straps above them by a stack of single cuts at each crossing, and the macros'
+M4 pins join them the same way. A stack keeps its cuts 0.114 um apart, as the
+deck's via spacing on V6 to V8 asks, and no more than two cuts wide, so it
+blocks one track on each layer from M3 to M7 instead of the strap's width.
+
+==================== ============================== ==========================
+Layer                Use                            Width and pitch (each rail)
+==================== ============================== ==========================
+M1, M2               standard-cell rails            0.018 um, every row
+M3 to M7             signals, single-cut stacks     \-
+M8                   horizontal straps              0.88 um every 4.8 um
+M9                   vertical straps, feed points   0.88 um every 4.8 um
+==================== ============================== ==========================
+
 .. include:: units/outline.rst

@@ -10,7 +10,7 @@ foreach corner {ss tt ff} upper {SS TT FF} {
     foreach lib [expr {$corner eq "ss" ? $slow_libs : [corner_libs $upper]}] { read_liberty -corner $corner $lib }
 }
 read_db $::env(FLOW_IN)
-read_sdc $::env(FLOW_SDC)
+read_constraints
 source $platform_dir/setRC.tcl
 set_wire_rc -signal -layer $wire_layer_signal
 set_wire_rc -clock -layer $wire_layer_clock
@@ -218,7 +218,7 @@ close $report
 
 # Time the built tree: read the constraints again, so that port budgets follow the tree
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -corner ss > $out_dir/skew_before_repair.rpt
@@ -237,8 +237,14 @@ unset_dont_use $hold_cells
 set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 set hold_added [expr {[llength [$block getInsts]] - $cells_before}]
-set_dont_use $hold_cells
 puts "cts: setup repair added $setup_added cells, hold repair $hold_added"
+
+# Repair the slew of the delay cells' long wires, then the hold that this repair takes back
+set cells_before [llength [$block getInsts]]
+repair_design -slew_margin $repair_slew_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+set_dont_use $hold_cells
+puts "cts: slew repair and hold again added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 
 # Legalize
 detailed_placement
@@ -270,6 +276,9 @@ foreach pin [get_pins -hierarchical */CLK] {
 puts [format "cts: worst clock-pin slew over the corners %.1f ps at %s (limit at TT %.0f)" $worst_slew $worst_pin $clock_slew_limit]
 puts "cts: [expr {[clock seconds] - $start}] s"
 foreach file {skew wns tns hold} { puts [string trim [exec cat $out_dir/$file.rpt]] }
+
+# Join the new cells to the rails
+connect_supplies
 
 # Record the checkpoint and a DEF for other tools
 write_db $::env(FLOW_OUT)

@@ -11,7 +11,7 @@ foreach corner {ss tt ff} upper {SS TT FF} {
 }
 read_db $::env(FLOW_IN)
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_constraints
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
@@ -31,9 +31,11 @@ report_wns > $out_dir/wns_before_repair.rpt
 report_tns >> $out_dir/wns_before_repair.rpt
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
 # Pad only the ends that now miss hold; the tree step already left its margin at the others
 unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_design -slew_margin $repair_slew_margin
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set_dont_use $hold_cells
 detailed_placement
@@ -50,6 +52,9 @@ report_checks -corner ss -path_delay max -group_path_count 5 -format full_clock_
 report_checks -corner ff -path_delay min -group_path_count 5 -format full_clock_expanded > $out_dir/hold_paths.rpt
 puts "grt: [expr {[clock seconds] - $start}] s"
 foreach file {wns tns hold} { puts [string trim [exec cat $out_dir/$file.rpt]] }
+
+# Join the new cells to the rails
+connect_supplies
 
 # Record the checkpoint
 write_db $::env(FLOW_OUT)

@@ -22,7 +22,9 @@ add_pdn_stripe -grid rails -layer M1 -width $rail_width -pitch $rail_pitch -offs
 add_pdn_stripe -grid rails -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid rails -layer M9 -width $m9_strap_width -spacing $m9_spacing -pitch $m9_strap_pitch -offset 0.5
 add_pdn_connect -grid rails -layers {M1 M2}
-add_pdn_connect -grid rails -layers {M2 M9}
+# Keep each stack to single cuts at the deck's via pitch, so that it blocks one track on each layer
+set stack_options [list -cut_pitch [list $stack_cut_pitch $stack_cut_pitch] -max_columns $stack_columns -min_width_layers $stack_thin_layers]
+add_pdn_connect -grid rails -layers {M2 M9} {*}$stack_options
 pdngen
 
 # Add the M8 straps in a second pass, because the generator looks for the rails' vias on M8 once it holds straps
@@ -36,7 +38,7 @@ add_pdn_connect -grid straps -layers {M8 M9} -cut_pitch [list $m8_m9_cut_pitch $
 # Reach the SRAMs' M4 supply pins from the M9 straps
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_masters \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid sram -layers {M4 M9}
+add_pdn_connect -grid sram -layers {M4 M9} {*}$stack_options
 pdngen
 
 # Report the straps' cover of each upper layer

@@ -7,7 +7,7 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 foreach lib $slow_libs { read_liberty $lib }
 read_db $::env(FLOW_IN)
-read_sdc $::env(FLOW_SDC)
+read_constraints
 source $platform_dir/setRC.tcl
 set_wire_rc -signal -layer $wire_layer_signal
 set_wire_rc -clock -layer $wire_layer_clock
@@ -20,12 +20,17 @@ set out_dir [file dirname $::env(FLOW_OUT)]
 set buffer_master [$db findMaster $scan_enable_buffer]
 set scan_gate_master [$db findMaster $scan_output_gate]
 
-# Put a buffer between a port and its own net, at the port
+# Name new cells and nets without brackets, which the parasitics' readers escape apart
+proc plain_name {port} { string map {[ _ ] {}} $port }
+
+# Put a buffer between a port and its own net, at the port. Repair may not remove it,
+# because the port needs its buffer.
 proc buffer_port {name} {
     set term [$::block findBTerm $name]
     set net [$term getNet]
-    set inner [odb::dbNet_create $::block "${name}_buffered"]
-    set buffer [odb::dbInst_create $::block $::buffer_master "${name}_buffer"]
+    set tag [plain_name $name]
+    set inner [odb::dbNet_create $::block "${tag}_buffered"]
+    set buffer [odb::dbInst_create $::block $::buffer_master "${tag}_buffer"]
     foreach iterm [$net getITerms] {
         $iterm disconnect
         $iterm connect $inner
@@ -35,6 +40,7 @@ proc buffer_port {name} {
     lassign [$term getFirstPinLocation] ok x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
     return $inner
 }
 
@@ -136,7 +142,7 @@ proc stitch {chain in_port out_port} {
         set buffer [[lindex $loads 0] getInst]
         set source [[$buffer findITerm Y] getNet]
         if {$source eq "NULL"} {
-            set source [odb::dbNet_create $::block "${in_port}_buffered"]
+            set source [odb::dbNet_create $::block "[plain_name $in_port]_buffered"]
             [$buffer findITerm Y] connect $source
         }
     } else {
@@ -154,10 +160,11 @@ proc stitch {chain in_port out_port} {
     }
 
     # Gate the chain's end with scan_en, so the scan output rests at 0 in functional mode
-    set gate [odb::dbInst_create $::block $::scan_gate_master "${out_port}_gate"]
+    set tag [plain_name $out_port]
+    set gate [odb::dbInst_create $::block $::scan_gate_master "${tag}_gate"]
     [$gate findITerm A] connect $source
     [$gate findITerm B] connect [[$::block findBTerm scan_en] getNet]
-    set source [odb::dbNet_create $::block "${out_port}_gated"]
+    set source [odb::dbNet_create $::block "${tag}_gated"]
     [$gate findITerm Y] connect $source
     lassign [[$::block findBTerm $out_port] getFirstPinLocation] ok gate_x gate_y
     $gate setLocation $gate_x $gate_y
@@ -180,7 +187,7 @@ proc stitch {chain in_port out_port} {
             return
         }
     }
-    set buffer [odb::dbInst_create $::block $::buffer_master "${out_port}_buffer"]
+    set buffer [odb::dbInst_create $::block $::buffer_master "${tag}_buffer"]
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $out_net
     lassign [[$::block findBTerm $out_port] getFirstPinLocation] ok x y
@@ -283,6 +290,9 @@ close $report
 set slvt_share [expr {100.0 * [dict get $vt_area SL] / $logic_area}]
 puts [format "cells: SLVT %.1f%% of the logic area (limit %.0f%%)" $slvt_share $slvt_limit]
 foreach file {wns tns worst_slack area} { puts [string trim [exec cat $out_dir/$file.rpt]] }
+
+# Join the new cells to the rails
+connect_supplies
 
 # Record the checkpoint and a DEF for other tools
 write_db $::env(FLOW_OUT)

@@ -11,7 +11,7 @@ foreach corner {ss tt ff} upper {SS TT FF} {
 }
 read_db $::env(FLOW_IN)
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_constraints
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
@@ -34,6 +34,7 @@ puts "route: antenna check done"
 set fill_cells [concat {*}[lmap cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} { list ${cell}_ASAP7_75t_R ${cell}_ASAP7_75t_L ${cell}_ASAP7_75t_SL }]]
 filler_placement $fill_cells
 check_placement -verbose
+connect_supplies
 
 # Time the routed design on its extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
@@ -46,7 +47,5 @@ report_checks -corner ff -path_delay min -group_path_count 5 -format full_clock_
 puts "route: [expr {[clock seconds] - $start}] s"
 foreach file {wns tns hold} { puts [string trim [exec cat $out_dir/$file.rpt]] }
 
-# Record the checkpoint and the final DEF
+# Record the checkpoint
 write_db $::env(FLOW_OUT)
-file mkdir [file dirname $::env(FLOW_DEF)]
-write_def $::env(FLOW_DEF)

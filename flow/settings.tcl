@@ -24,7 +24,7 @@ foreach vt {LVT RVT SLVT} {
 foreach macro $macro_masters { lappend slow_libs $lib_dir/$macro.lib }
 
 # Cells kept out of repair and placement
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
 
 # Floorplan
 set site asap7sc7p5t
@@ -76,6 +76,9 @@ set m8_strap_pitch 4.8
 set m9_strap_width 0.88
 set m9_strap_pitch 4.8
 set m8_m9_cut_pitch 0.114
+set stack_cut_pitch 0.114
+set stack_columns 2
+set stack_thin_layers {M3 M4 M5 M6 M7 M8}
 
 # Scan
 set scan_map {
@@ -102,6 +105,8 @@ set trial_overflow 0.3
 set wire_layer_signal M3
 set wire_layer_clock M5
 set setup_margin 0.0
+set route_setup_margin 10.0
+set eco_setup_margin 5.0
 
 # Largest share of SLVT in the logic area, for leakage
 set slvt_limit 28.0
@@ -124,7 +129,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30.0
 set clock_slew_limit 60.0
-set hold_margin 5.0
+set hold_margin 8.0
 
 # SRAM clocks: buffer sizes, smallest first, and the aim against their registers in ps
 set sram_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -132,8 +137,24 @@ set sram_clock_lead 5.0
 set sram_clock_tolerance 8.0
 set sram_clock_rounds 10
 
+# Slew room kept by repair after the hold buffers, in percent, for the detours of routing
+set repair_slew_margin 15
+
 # Delay cells, kept for hold repair
 set hold_cells {HB*xp67_ASAP7_75t_*}
 
 # Global route: room kept on each layer for detailed routing
 set route_adjustments {M2 0.15 M3 0.05 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
+
+# Join the supply pins of cells that a step inserted to the rails' nets
+proc connect_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    global_connect
+}
+
+# Read the functional constraints, then the scan paths' layout constraints
+proc read_constraints {} {
+    read_sdc $::env(FLOW_SDC)
+    read_sdc $::env(FLOW_SCAN_SDC)
+}

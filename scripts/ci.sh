@@ -40,6 +40,8 @@ step signoff-early make signoff-early
 step route make gds THREADS="$threads"
 step routed-slack make routed-slack
 step router-violations make router-violations
+step clock-check make clock-check THREADS="$threads"
+step clock-check-fails make clock-check-fail THREADS="$threads"
 step equiv make equiv THREADS="$threads"
 step equiv-fails make equiv-fail THREADS="$threads"
 step drc-gate-fails bash -c 'mkdir -p build/bad_route && printf "Number of violations = 3.\n" > build/bad_route/7_route.log && : > build/bad_route/route_drc.rpt && ! python3 scripts/drc_gate.py build/bad_route/route_drc.rpt unlisted_router_key'

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Router violation gate against the open items
 
+import glob
 import os
 import re
 import sys
@@ -11,13 +12,14 @@ import slack_gate
 def main():
     report = sys.argv[1]
     key = sys.argv[2] if len(sys.argv) > 2 else "router_violations"
-    log = os.path.join(os.path.dirname(report), "7_route.log")
-    try:
-        with open(log) as handle:
-            counts = re.findall(r"Number of violations = (\d+)", handle.read())
-    except FileNotFoundError:
-        print("drc_gate: FAIL, no router log at %s" % log)
+    # The stage's own log stands beside its report, numbered as the stage
+    logs = sorted(glob.glob(os.path.join(os.path.dirname(report), "[0-9]_*.log")))
+    if not logs:
+        print("drc_gate: FAIL, no router log beside %s" % report)
         return 1
+    log = logs[-1]
+    with open(log) as handle:
+        counts = re.findall(r"Number of violations = (\d+)", handle.read())
     if not counts or not os.path.exists(report):
         print("drc_gate: FAIL, no violation count in %s or no report %s" % (log, report))
         return 1
