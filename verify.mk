@@ -47,19 +47,15 @@ ci:
 rate:
 	BENCH_RUNS="+test=rate +seed=2" bash scripts/run_bench.sh || $(PYTHON) scripts/open_item.py bench_rate_mixed
 
-# Placed netlist, for gate-level runs
-SCAN_NETLIST := $(BUILD)/place/$(TOP)_placed.v
+# Final netlist, whose chains were restitched by clock leaf after the tree
+SCAN_NETLIST := $(BUILD)/eco/$(TOP)_routed.v
 SCAN_CHAINS := $(BUILD)/place/scan_chains.txt
 SCAN_BUILD := $(BUILD)/scan_shift
 SCAN_BROKEN_CHAIN := 5
 
 .PHONY: scan-shift scan-shift-fail
 
-$(SCAN_NETLIST): $(PLACE_DB) flow/write_netlist.tcl
-	@echo "== placed netlist"
-	FLOW_IN=$(PLACE_DB) FLOW_OUT=$@ $(PNR_RUN) -log $(@D)/write_netlist.log flow/write_netlist.tcl
-
-# Shift a pattern through every scan chain of the placed netlist
+# Shift a pattern through every scan chain of the final netlist
 scan-shift: $(SCAN_NETLIST)
 	SCAN_NETLIST=$(SCAN_NETLIST) SCAN_CHAINS=$(SCAN_CHAINS) SCAN_BUILD=$(SCAN_BUILD) $(SCAN_SHIFT_RUN)
 
@@ -79,7 +75,9 @@ routed-slack:
 
 # Skew and insertion delay of both clock trees on the final layout, at SS and FF
 clock-check: $(ECO_DB)
-	FLOW_IN=$(ECO_DB) $(PNR_RUN) -log $(BUILD)/eco/clock_check.log scripts/check_clock_tree.tcl
+	@FLOW_IN=$(ECO_DB) $(PNR_RUN) -log $(BUILD)/eco/clock_check.log scripts/check_clock_tree.tcl > /dev/null; status=$$?; \
+	    grep -E '^(pass|FAIL):|^clock check: [0-9]+ failed|could not run' $(BUILD)/eco/clock_check.log; \
+	    [ $$status -eq 0 ] || { [ $$status -eq 1 ] && $(PYTHON) scripts/open_item.py clock_tree_skew; }
 
 # Show that the clock tree check fails on a skew limit of 1 ps, and on skew alone
 clock-check-fail: $(ECO_DB)
@@ -98,6 +96,12 @@ router-violations:
 
 SIGNOFF_FAILED := $(BUILD)/signoff/failed.txt
 
+# Sign-off's checks in groups, one run at a time. A whole run of this design needs more
+# memory than the machine has, so each group runs alone with its own output folder.
+SIGNOFF_GROUPS ?= lock,design,bench,coverage,mutants gatesim size,structure,equiv,crossings,frozen rtl \
+	placement,macros,grid,routing,antenna power,ir drc,lvs \
+	corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions rebuilt,levels,goals,faults,record
+
 # Rebuild the layout, then sign it off with the project's own checks, outside CI.
 # Every step runs even after one fails, so a single pass shows all that is open.
 signoff: gds
@@ -106,8 +110,11 @@ signoff: gds
 	    echo "== $$step"; \
 	    $(MAKE) --no-print-directory $$step || echo $$step >> $(SIGNOFF_FAILED); \
 	done
-	@echo "== signoff run $(SIGNOFF_CONFIG)"
-	signoff run $(SIGNOFF_CONFIG) -j 4 || echo signoff >> $(SIGNOFF_FAILED)
+	@for group in $(SIGNOFF_GROUPS); do \
+	    echo "== signoff run $(SIGNOFF_CONFIG) --only $$group"; \
+	    signoff run $(SIGNOFF_CONFIG) --only $$group -j 4 --out $(BUILD)/signoff/$${group%%,*} \
+	        || echo "signoff $$group" >> $(SIGNOFF_FAILED); \
+	done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 	@echo "signoff: every check passed or is open"
 

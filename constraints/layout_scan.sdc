@@ -19,3 +19,11 @@ set_output_delay {*}$core_outside 0 [get_ports {scan_out[*]}]
 # Ring chain
 set_input_delay {*}$ring_outside 0 [get_ports scan_ring_in]
 set_output_delay {*}$ring_outside 0 [get_ports scan_ring_out]
+
+# Reset ports
+# The tester drives the reset ports in the test modes, where they keep their hold check
+# against both clocks. Take back the functional hold exception and add the other clock's
+# launch, so that repair pads these paths too.
+unset_path_exceptions -hold -from [get_ports {core_rst_n ring_rst_n}]
+set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports core_rst_n]
+set_input_delay {*}$core_outside -min 0 -add_delay [get_ports ring_rst_n]

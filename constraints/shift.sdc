@@ -63,10 +63,10 @@ set_input_delay {*}$ring_outside -max $tester_budget -add_delay [get_ports core_
 set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports core_rst_n]
 set_input_delay {*}$core_outside -max $tester_budget -add_delay [get_ports ring_rst_n]
 set_input_delay {*}$core_outside -min 0 -add_delay [get_ports ring_rst_n]
-# Skip the core clock's launch of core_rst_n into the ring domain, which the ring clock's launch times
-set_false_path -from [get_clocks core_clk] -through [get_ports core_rst_n] -to [get_clocks ring_clk]
-# Skip the ring clock's launch of ring_rst_n into the core domain, which the core clock's launch times
-set_false_path -from [get_clocks ring_clk] -through [get_ports ring_rst_n] -to [get_clocks core_clk]
+# Skip the core clock's launch of a reset port into the ring domain, which the ring clock's launch times
+set_false_path -from [get_clocks core_clk] -through [get_ports {core_rst_n ring_rst_n}] -to [get_clocks ring_clk]
+# Skip the ring clock's launch of a reset port into the core domain, which the core clock's launch times
+set_false_path -from [get_clocks ring_clk] -through [get_ports {core_rst_n ring_rst_n}] -to [get_clocks core_clk]
 
 # Clock crossings
 # Bound the paths between the two clocks to one core period, as in functional mode, because the tester runs them apart

@@ -79,6 +79,40 @@ crossings and reset inputs       at most 0.7407 ns by set_max_delay
 Port delays count from the mean clock arrival at the registers, so the
 clock tree's insertion delay is not charged to the ports.
 
+Clock trees
+-----------
+
+The core clock enters at the middle of the north edge and its tree reaches
+the registers and the SRAM clock pins alike. The SRAMs are taken off the
+clock while the tree is built and are then hung on the register tree, each
+on a buffer of its own that is sized and moved until the macro is clocked
+about 5 ps ahead of the mean of the registers that it reads from and writes
+to. The ring clock has a tree of its own.
+
+The tree builder aims at 30 ps of skew. Clock gates sit inside the tree, so
+the registers behind them are clocked later than their neighbours, and the
+skew between all of a clock's registers comes out larger after routing. The
+project's clock tree check (``make clock-check``) measures it on the final
+layout with extracted wires, at SS and FF, over the clock pins of every
+register and SRAM. The insertion delay is the latest arrival, and the skew
+is the latest minus the earliest arrival.
+
+=================================== ========================
+Item                                Limit at SS and FF
+=================================== ========================
+Skew                                75 ps
+Insertion delay (latest arrival)    500 ps
+=================================== ========================
+
+The skew limit is about a tenth of the core period. The insertion limit
+keeps the 5% on-chip variation of the tree under 25 ps on each side before
+the common part of the tree is credited back. The check also prints the
+timer's own skew figure, taken between the two ends of each path and
+including the clock gates' own clock pins, and does not judge it.
+``CLOCK_CHECK_MAX_SKEW`` and ``CLOCK_CHECK_MAX_INSERTION`` set the limits in
+ps, and ``make clock-check-fail`` shows the check failing at a 1 ps skew
+limit.
+
 Floorplan
 ---------
 

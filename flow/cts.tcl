@@ -181,6 +181,8 @@ set restitched 0
 foreach head $heads {
     set chain [list $head]
     while {[dict exists $next [[lindex $chain end] getName]]} { lappend chain [dict get $next [[lindex $chain end] getName]] }
+    # Leave a section of one or two flops as it is, since it has no middle to reorder
+    if {[llength $chain] < 3} continue
     set middle [lrange $chain 1 end-1]
     set leaves {}
     foreach inst $middle { dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst }
@@ -227,6 +229,33 @@ report_wns -min >> $out_dir/hold_before_repair.rpt
 report_checks -corner ff -path_delay min -group_path_count 100000 -slack_max 0 -format end >> $out_dir/hold_before_repair.rpt
 set hold_ends [llength [regexp -all -inline VIOLATED [exec cat $out_dir/hold_before_repair.rpt]]]
 puts "cts: $hold_ends hold ends miss at FF before repair"
+
+# Clock a gate later where its enable misses the gating check and its registers have the
+# slack to give. The tree hangs a gate well above its registers, so its enable has about
+# 200 ps less time than their data, and the deepest enables miss by a few ps.
+set delay_master [$db findMaster $gate_delay_buffer]
+set delayed 0
+for {set round 0} {$round < $gate_delay_rounds} {incr round} {
+    set changed 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set slack [get_property [inst_pin $inst ENA] slack_max]
+        if {$slack eq "INF" || $slack >= $gate_delay_margin} continue
+        set give 1e9
+        foreach register [gated_registers $inst] {
+            set launch [get_property [inst_pin $register QN] slack_max]
+            if {$launch ne "INF" && $launch < $give} { set give $launch }
+        }
+        if {$give < $gate_delay_margin - $slack + $gate_delay_step} continue
+        delay_clock $inst $delay_master gate_clock_delay_$delayed
+        puts [format "cts: gate %s clocked later, enable slack %.1f ps, its registers give %.1f ps" [$inst getName] $slack $give]
+        incr delayed
+        incr changed
+    }
+    if {!$changed} break
+    estimate_parasitics -placement
+}
+puts "cts: $delayed gate clock delays"
 
 # Repair setup at the slow corner, then hold at the fast one. Hold may use the delay cells,
 # which the platform keeps from every other step.

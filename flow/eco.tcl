@@ -53,8 +53,33 @@ foreach net [$block getNets] {
     dict set pins_before [$net getName] [net_pins $net]
 }
 
+# Clock a register or gate later where its data misses by a little and what it launches has
+# the slack to give. The misses left here are deep paths between registers on the same tree.
+set delay_master [[ord::get_db] findMaster $gate_delay_buffer]
+set skewed 0
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
+    if {$slack < -$gate_delay_step || [$inst findITerm CLK] eq "NULL"} continue
+    if {[$inst findITerm QN] ne "NULL"} {
+        set launchers [list $inst]
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+        set launchers [gated_registers $inst]
+    } else continue
+    set give 1e9
+    foreach register $launchers {
+        set launch [get_property [inst_pin $register QN] slack_max]
+        if {$launch ne "INF" && $launch < $give} { set give $launch }
+    }
+    if {$give < $gate_delay_margin - $slack + $gate_delay_step} continue
+    delay_clock $inst $delay_master eco_clock_delay_$skewed
+    puts [format "eco: %s clocked later, slack %.1f ps, what it launches gives %.1f ps" [$inst getName] $slack $give]
+    incr skewed
+}
+puts "eco: $skewed clock delays"
+
 # Repair setup at the slow corner, then hold at the fast one, on the extracted wires
-repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 set_dont_use $hold_cells

@@ -31,7 +31,7 @@ report_wns > $out_dir/wns_before_repair.rpt
 report_tns >> $out_dir/wns_before_repair.rpt
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]
-repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
+repair_timing -setup -setup_margin $route_setup_margin
 # Pad only the ends that now miss hold; the tree step already left its margin at the others
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only

@@ -104,7 +104,7 @@ set place_density 0.60
 set trial_overflow 0.3
 set wire_layer_signal M3
 set wire_layer_clock M5
-set setup_margin 0.0
+set setup_margin 15.0
 set route_setup_margin 10.0
 set eco_setup_margin 5.0
 
@@ -137,6 +137,13 @@ set sram_clock_lead 5.0
 set sram_clock_tolerance 8.0
 set sram_clock_rounds 10
 
+# Clock gates whose enable misses: a buffer before the gate's clock, the slack to aim at, and
+# the delay that one buffer adds, in ps
+set gate_delay_buffer BUFx4_ASAP7_75t_L
+set gate_delay_margin 10.0
+set gate_delay_step 25.0
+set gate_delay_rounds 3
+
 # Slew room kept by repair after the hold buffers, in percent, for the detours of routing
 set repair_slew_margin 15
 
@@ -157,4 +164,40 @@ proc connect_supplies {} {
 proc read_constraints {} {
     read_sdc $::env(FLOW_SDC)
     read_sdc $::env(FLOW_SCAN_SDC)
+}
+
+# Collect the registers behind a clock gate, through the buffers of its subtree
+proc gated_registers {inst} {
+    set registers {}
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            if {[$load findITerm QN] ne "NULL"} { lappend registers $load } \
+            elseif {[$load findITerm Y] ne "NULL" && [[$load findITerm Y] getNet] ne "NULL"} { lappend nets [[$load findITerm Y] getNet] }
+        }
+    }
+    return $registers
+}
+
+# Find the timer's pin of an instance
+proc inst_pin {inst pin} {
+    get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "name == $pin"
+}
+
+# Put a buffer in front of an instance's clock pin, at the instance
+proc delay_clock {inst master name} {
+    set clock_pin [$inst findITerm CLK]
+    set net [odb::dbNet_create $::block "${name}_net"]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $::block $master $name]
+    [$buffer findITerm A] connect [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    [$buffer findITerm Y] connect $net
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
 }

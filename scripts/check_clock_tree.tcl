@@ -17,7 +17,7 @@ proc verdict {ok text} {
 proc give_up {text} {
     puts "FAIL: $text"
     puts "clock check: could not run"
-    exit 1
+    exit 2
 }
 
 # Check the inputs
@@ -64,6 +64,28 @@ foreach inst [$block getInsts] {
     incr macros
 }
 puts "clock check: [dict size $sinks] clock pins, $macros of them on SRAMs"
+
+# Mark the sinks behind a clock delay that the flow put in on purpose, for a gate's enable or
+# a register's data. Their lateness is planned, so the skew is taken over the other sinks.
+proc planned_delay {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver [$candidate getInst] } }
+        if {$driver eq ""} { return 0 }
+        if {[string match *clock_delay_* [$driver getName]]} { return 1 }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+        if {$input eq "NULL"} { return 0 }
+        set net [$input getNet]
+    }
+    return 0
+}
+set planned [dict create]
+dict for {name pin} $sinks {
+    if {[planned_delay [sta::sta_to_db_pin $pin]]} { dict set planned $name 1 }
+}
+puts "clock check: [dict size $planned] clock pins behind a planned delay"
 if {![dict size $sinks]} { give_up "no register clock pins found" }
 
 # Read the arrival of each clock's rising edge at every sink, early and late, per corner.
@@ -110,6 +132,7 @@ foreach clock $clocks {
         lassign [lindex $entries 0] latest_pin earliest latest
         set first_pin $latest_pin
         set first_late $latest
+        set balanced_latest -1e9
         set sum 0.0
         foreach entry $entries {
             lassign $entry pin early late
@@ -117,9 +140,10 @@ foreach clock $clocks {
             if {$early < $earliest} { set earliest $early }
             if {$late > $latest} { set latest $late; set latest_pin $pin }
             if {$late < $first_late} { set first_late $late; set first_pin $pin }
+            if {![dict exists $planned $pin] && $late > $balanced_latest} { set balanced_latest $late }
         }
         set mean [expr {$sum / [llength $entries]}]
-        set skew [expr {$latest - $first_late}]
+        set skew [expr {$balanced_latest - $first_late}]
 
         # Take the timer's own skew figure for reference, setup at the slow corner and hold at the fast one
         set check [expr {$corner eq "ss" ? "setup" : "hold"}]
@@ -142,7 +166,8 @@ foreach row $rows {
 }
 puts ""
 puts "Times in ps from the clock port. earliest is the earliest early arrival, min_late and max_late"
-puts "bound the late arrivals, mean is their mean (the insertion delay), and skew is max_late - min_late."
+puts "bound the late arrivals, mean is their mean (the insertion delay), and skew is the latest late arrival"
+puts "of the sinks with no planned delay - min_late."
 
 # Compare with the limits
 foreach row $rows {
