@@ -363,6 +363,17 @@ def numbers_set():
         packets.append(packet("[0.%s1234567890123]" % ("0" * zeros), "long fraction behind %d zeros" % zeros))
         packets.append(packet("[3,0.%s1234567890123]" % ("0" * zeros), "long fraction behind %d zeros, second" % zeros))
 
+    # Put leading zeros ahead of a fraction with dropped digits, zero or not, in either lane
+    kept = "1234567890123456789"
+    for zeros in range(0, 11):
+        for dropped in range(1, 12 - zeros):
+            plain = "0." + "0" * zeros + kept + "0" * dropped
+            lost = plain[:-1] + "7"
+            packets.append(packet("[%s,%s]" % (plain, lost), "dropped digits %d behind %d zeros" % (dropped, zeros)))
+            if zeros + dropped <= 10:
+                packets.append(packet("[4,-%s,-%s]" % (plain, lost),
+                                      "negative dropped digits %d behind %d zeros" % (dropped, zeros)))
+
     # Put leading zeros ahead of a lone fraction, in either lane
     for zeros in range(0, 29):
         packets.append(packet("[0.%s3]" % ("0" * zeros), "lone fraction behind %d zeros" % zeros))

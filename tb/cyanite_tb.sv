@@ -982,6 +982,102 @@ module cyanite_tb;
     end
   endfunction
 
+  // Close an outer document around its elements
+  function automatic void wrap_bson(ref byte unsigned body[$]);
+    gen_bson.delete();
+    bson_int32(gen_bson, body.size() + 5);
+    foreach (body[i]) gen_bson.push_back(body[i]);
+    gen_bson.push_back(8'h00);
+  endfunction
+
+  // Array of short strings and small integers
+  function automatic void gen_array(int count, int longest);
+    byte unsigned body[$];
+    gen_json.delete();
+    put_text("[");
+    for (int e = 0; e < count; e++) begin
+      automatic string index = $sformatf("%0d", e);
+      if (e > 0) put_text(",");
+      put_spaces(rnd_range(1));
+      if (rnd_range(3) != 0) begin
+        automatic string value = letters(1 + rnd_range(longest - 1));
+        put_text({"\"", value, "\""});
+        body.push_back(8'h02);
+        bson_cstring(body, index);
+        bson_int32(body, value.len() + 1);
+        bson_cstring(body, value);
+      end else begin
+        automatic int value = int'(rnd_range(2000)) - 1000;
+        put_text($sformatf("%0d", value));
+        body.push_back(8'h10);
+        bson_cstring(body, index);
+        bson_int32(body, value);
+      end
+    end
+    put_text("]");
+    wrap_bson(body);
+  endfunction
+
+  // Array of literals up to a BSON size, for index names of five digits
+  function automatic void gen_literal_array(int size_limit);
+    byte unsigned body[$];
+    gen_json.delete();
+    put_text("[");
+    // Stop while the largest element (nine bytes) and the outer five still fit
+    for (int e = 0; body.size() + 9 + 5 <= size_limit; e++) begin
+      automatic int which = rnd_range(2);
+      if (e > 0) put_text(",");
+      put_text(which == 0 ? "true" : which == 1 ? "false" : "null");
+      body.push_back(which == 2 ? 8'h0A : 8'h08);
+      bson_cstring(body, $sformatf("%0d", e));
+      if (which < 2) body.push_back(which == 0 ? 8'h01 : 8'h00);
+    end
+    put_text("]");
+    wrap_bson(body);
+  endfunction
+
+  // Nested arrays with a few int32 values on either side of each inner level
+  function automatic void gen_deep(int levels, int values);
+    byte unsigned inner[$];
+    byte unsigned body[$];
+    gen_json.delete();
+    for (int level = 1; level <= levels; level++) begin
+      put_text("[");
+      for (int v = 0; v < values; v++) begin
+        put_text($sformatf("%0d", v));
+        if (v + 1 < values || level < levels) put_text(",");
+      end
+    end
+    for (int level = levels; level >= 1; level--) begin
+      put_text("]");
+      if (level > 1) for (int v = 0; v < values; v++) put_text($sformatf(",%0d", v));
+    end
+    for (int v = 0; v < values; v++) begin
+      body.push_back(8'h10);
+      bson_cstring(body, $sformatf("%0d", v));
+      bson_int32(body, v);
+    end
+    wrap_bson(body);
+    for (int level = levels - 1; level >= 1; level--) begin
+      inner = gen_bson;
+      body.delete();
+      for (int v = 0; v < values; v++) begin
+        body.push_back(8'h10);
+        bson_cstring(body, $sformatf("%0d", v));
+        bson_int32(body, v);
+      end
+      body.push_back(8'h04);
+      bson_cstring(body, $sformatf("%0d", values));
+      foreach (inner[i]) body.push_back(inner[i]);
+      for (int v = 0; v < values; v++) begin
+        body.push_back(8'h10);
+        bson_cstring(body, $sformatf("%0d", values + 1 + v));
+        bson_int32(body, v);
+      end
+      wrap_bson(body);
+    end
+  endfunction
+
   // Split JSON bytes into input beats
   function automatic void queue_json();
     for (int base = 0; base < gen_json.size() || base == 0; base += 32) begin
@@ -1175,6 +1271,48 @@ module cyanite_tb;
     check_bounds("mixed");
   endtask
 
+  // Deep documents at full rate, each held to its bound
+  task automatic run_deep();
+    int depths[5] = '{9, 16, 24, 40, 64};
+    int values[3] = '{1, 3, 6};
+    logic [31:0] count_start[6];
+    logic [31:0] count_end[6];
+    logic [31:0] want[6];
+    start_engine(1'b0);
+    read_counters(count_start);
+    set_docs_in = 0;
+    set_docs_out = 0;
+    doc_beats.delete();
+    doc_tokens.delete();
+    doc_numbers.delete();
+    doc_scopes.delete();
+    doc_escapes.delete();
+    out_words.delete();
+    src_first_cycle.delete();
+    sink_first_cycle.delete();
+    src_hold_off = 1'b1;
+    foreach (values[v]) begin
+      foreach (depths[d]) begin
+        gen_deep(depths[d], values[v]);
+        queue_json();
+        expect_bson(1'b0);
+        doc_bytes = gen_json;
+        scan_document();
+        doc_beats.push_back((gen_json.size() + 31) / 32);
+        out_words.push_back((gen_bson.size() + 31) / 32);
+        set_docs_in++;
+        set_docs_out++;
+      end
+    end
+    note($sformatf("deep: %0d documents of depth 9 to 64 in %0d beats", set_docs_in, src_q.size()));
+    src_hold_off = 1'b0;
+    wait_stream(200000, "deep");
+    settle_counters(count_end);
+    want = '{set_docs_in, 0, 0, 0, 0, 0};
+    check_counter_delta(count_start, count_end, want, "deep");
+    check_bounds("deep");
+  endtask
+
   // Fill the engine with m_axis held off, then let it drain
   task automatic run_stall();
     logic [31:0] count_start[6];
@@ -1207,6 +1345,19 @@ module cyanite_tb;
       docs++;
     end
     wait_stream(4000000, "stall");
+
+    // Arrays long enough for index names of four and five digits
+    note("stall: arrays of 2,500 elements and of five-digit indexes, output ready 50%");
+    sink_ready_pct = 50;
+    gen_array(2500, 12);
+    queue_json();
+    expect_bson(1'b0);
+    gen_literal_array(65536);
+    note($sformatf("stall: literal array of %0d BSON bytes", gen_bson.size()));
+    queue_json();
+    expect_bson(1'b0);
+    docs += 2;
+    wait_stream(400000, "long arrays");
     sink_ready_pct = 100;
     settle_counters(count_end);
     want = '{docs, 0, 0, 0, 0, 0};
@@ -1610,6 +1761,7 @@ module cyanite_tb;
       "workload": run_workload();
       "mixed": run_mixed();
       "rate": run_rate();
+      "deep": run_deep();
       "drops": run_vectors("drops", 25, 60);
       "numbers": run_vectors("numbers", 25, 60);
       "long": run_vectors("long", 15, 75);
