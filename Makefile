@@ -36,7 +36,7 @@ export BUILD TOP PLATFORM_DIR THREADS
 export FLOW_SDC := $(abspath $(FUNC_SDC))
 export FLOW_SCAN_SDC := $(abspath $(SCAN_SDC))
 
-.PHONY: all flow synth floorplan place picture check check-fail cts grt route eco gds versions clean FORCE
+.PHONY: all flow synth floorplan place picture check check-fail check-final check-final-fail cts grt route eco gds versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -173,6 +173,18 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 check: $(PLACE_DB)
 	FLOW_IN=$(PDN_DB) FLOW_STAGE=floorplan FLOW_CHECK_DIR=$(BUILD)/floorplan $(PNR_RUN) -log $(BUILD)/floorplan/check.log scripts/check_floorplan.tcl
 	FLOW_IN=$(PLACE_DB) FLOW_STAGE=place FLOW_CHECK_DIR=$(BUILD)/place $(PNR_RUN) -log $(BUILD)/place/check.log scripts/check_floorplan.tcl
+
+# The same checks on the final layout
+check-final: $(FINAL_DEF)
+	FLOW_IN=$(ECO_DB) FLOW_STAGE=final FLOW_CHECK_DIR=$(BUILD)/eco $(PNR_RUN) -log $(BUILD)/eco/check.log scripts/check_floorplan.tcl
+
+# Show that the threshold count fails on a limit of 1%
+check-final-fail: $(FINAL_DEF)
+	@if FLOW_IN=$(ECO_DB) FLOW_STAGE=final FLOW_SLVT_LIMIT=1 FLOW_CHECK_DIR=$(BUILD)/eco $(PNR_RUN) -log $(BUILD)/eco/check_fail.log \
+	    scripts/check_floorplan.tcl; then echo "check passed a 1% SLVT limit"; exit 1; fi
+	@grep -q '^FAIL: SLVT' $(BUILD)/eco/check_fail.log || { echo "check failed, but not on the SLVT share"; exit 1; }
+	@test "$$(grep -c '^FAIL' $(BUILD)/eco/check_fail.log)" -eq 1 || { echo "check failed on more than the SLVT share"; exit 1; }
+	@echo "check failed on a 1% SLVT limit, as it must"
 
 # Show that the check fails on a pin moved off its edge, and for that reason
 check-fail: $(PDN_DB)

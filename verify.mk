@@ -107,7 +107,7 @@ SIGNOFF_GROUPS ?= lock,design,bench,coverage,mutants gatesim size,structure,equi
 # Every step runs even after one fails, so a single pass shows all that is open.
 signoff: gds
 	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_FAILED)
-	@for step in check scan-shift reset-x placed-slack routed-slack clock-check; do \
+	@for step in check check-final scan-shift reset-x placed-slack routed-slack router-violations clock-check; do \
 	    echo "== $$step"; \
 	    $(MAKE) --no-print-directory $$step || echo $$step >> $(SIGNOFF_FAILED); \
 	done

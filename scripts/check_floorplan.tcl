@@ -296,5 +296,20 @@ if {$placed} {
     verdict [expr {$total == $all}] "$total of $all scan flops on a chain"
 }
 
+# Count the threshold flavours of the logic cells, leaving out taps, fill and decaps
+if {$placed} {
+    set flavours [dict create L 0 R 0 SL 0]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || [string match DECAP* [$master getName]]} continue
+        if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} { dict incr flavours $flavour }
+    }
+    set cells [tcl::mathop::+ {*}[dict values $flavours]]
+    set limit [expr {[info exists ::env(FLOW_SLVT_LIMIT)] ? $::env(FLOW_SLVT_LIMIT) : $slvt_limit}]
+    set share [expr {100.0 * [dict get $flavours SL] / max($cells, 1)}]
+    verdict [expr {$cells > 0 && $share <= $limit}] [format "SLVT %.1f%% of %d logic cells (limit %.0f%%), LVT %d, RVT %d" \
+        $share $cells $limit [dict get $flavours L] [dict get $flavours R]]
+}
+
 puts "check: $failures failed"
 if {$failures} { exit 1 }

@@ -40,6 +40,8 @@ step signoff-early make signoff-early
 step route make gds THREADS="$threads"
 step routed-slack make routed-slack
 step router-violations make router-violations
+step final-check make check-final THREADS="$threads"
+step final-check-fails make check-final-fail THREADS="$threads"
 step clock-check make clock-check THREADS="$threads"
 step clock-check-fails make clock-check-fail THREADS="$threads"
 step equiv make equiv THREADS="$threads"
