@@ -89,13 +89,23 @@ on a buffer of its own that is sized and moved until the macro is clocked
 about 5 ps ahead of the mean of the registers that it reads from and writes
 to. The ring clock has a tree of its own.
 
+Clock gates sit high in the tree, ahead of the registers that they feed, so
+an enable has about 200 ps less time than a register's data. After the tree
+is built, a gate whose enable misses its gating check is clocked later by a
+buffer in front of its clock pin, when the registers behind it have the
+slack to give (38 gates on the current layout, up to three buffers each). The
+post-route repair does the same for a register whose data misses by under
+25 ps, and for the gates again (10 registers on the current layout). These
+planned delays are named ``gate_clock_delay_*`` and ``eco_clock_delay_*``.
+
 The tree builder aims at 30 ps of skew. Clock gates sit inside the tree, so
 the registers behind them are clocked later than their neighbours, and the
 skew between all of a clock's registers comes out larger after routing. The
 project's clock tree check (``make clock-check``) measures it on the final
 layout with extracted wires, at SS and FF, over the clock pins of every
 register and SRAM. The insertion delay is the latest arrival, and the skew
-is the latest minus the earliest arrival.
+is the latest arrival among the registers with no planned delay minus the
+earliest arrival.
 
 =================================== ========================
 Item                                Limit at SS and FF
