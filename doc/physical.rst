@@ -93,7 +93,7 @@ Clock gates sit high in the tree, ahead of the registers that they feed, so
 an enable has about 200 ps less time than a register's data. After the tree
 is built, a gate whose enable misses its gating check is clocked later by a
 buffer in front of its clock pin, when the registers behind it have the
-slack to give (38 gates on the current layout, up to three buffers each). The
+slack to give (24 gates on the current layout, up to three buffers each). The
 post-route repair does the same for a register whose data misses by under
 25 ps, and for the gates again (10 registers on the current layout). These
 planned delays are named ``gate_clock_delay_*`` and ``eco_clock_delay_*``.
