@@ -99,9 +99,11 @@ SIGNOFF_FAILED := $(BUILD)/signoff/failed.txt
 
 # Sign-off's checks in groups, one run at a time. A whole run of this design needs more
 # memory than the machine has, so each group runs alone with its own output folder.
-SIGNOFF_GROUPS ?= lock,design,bench,coverage,mutants gatesim size,structure,equiv,crossings,frozen rtl \
-	placement,macros,grid,routing,antenna power,ir drc,lvs \
-	corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions rebuilt,levels,goals,faults,record
+# Each group compares its figures with runs/signoff.csv; SIGNOFF_RECORD=--record renews them.
+SIGNOFF_GROUPS ?= lock,design,bench,coverage,mutants,goals,record gatesim,record \
+	size,structure,equiv,crossings,frozen,rtl,record placement,macros,grid,routing,antenna,power,ir,record \
+	drc,lvs,record corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,record rebuilt,levels,faults
+SIGNOFF_RECORD ?=
 
 # Rebuild the layout, then sign it off with the project's own checks, outside CI.
 # Every step runs even after one fails, so a single pass shows all that is open.
@@ -113,7 +115,7 @@ signoff: gds
 	done
 	@for group in $(SIGNOFF_GROUPS); do \
 	    echo "== signoff run $(SIGNOFF_CONFIG) --only $$group"; \
-	    signoff run $(SIGNOFF_CONFIG) --only $$group -j 4 --out $(BUILD)/signoff/$${group%%,*} \
+	    signoff run $(SIGNOFF_CONFIG) --only $$group $(SIGNOFF_RECORD) -j 4 --out $(BUILD)/signoff/$${group%%,*} \
 	        || echo "signoff $$group" >> $(SIGNOFF_FAILED); \
 	done
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
