@@ -36,7 +36,7 @@ export BUILD TOP PLATFORM_DIR THREADS
 export FLOW_SDC := $(abspath $(FUNC_SDC))
 export FLOW_SCAN_SDC := $(abspath $(SCAN_SDC))
 
-.PHONY: all flow synth floorplan place picture check check-fail check-final check-final-fail cts grt route eco gds versions clean FORCE
+.PHONY: all flow synth floorplan place picture readme-picture check check-fail check-final check-final-fail cts grt route eco gds versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: flow
@@ -107,6 +107,11 @@ $(PLACE_DB): $(STAMPS)/place.sum
 $(PICTURE): $(PLACE_DB) flow/picture.tcl
 	@echo "== picture"
 	FLOW_IN=$(PLACE_DB:.odb=.def) FLOW_OUT=$@ $(PICTURE_RUN) -log $(@D)/picture.log flow/picture.tcl
+
+# Small copy of the picture for the README, which is committed
+CONVERT ?= convert
+readme-picture: $(PICTURE)
+	$(CONVERT) $(PICTURE) -resize 900x -colors 256 doc/layout.png
 
 # Clock trees with setup and hold repair
 $(STAMPS)/cts.sum: $(PLACE_DB) FORCE
