@@ -9,103 +9,110 @@ SRAM macros, at a core clock of 1.35 GHz.
 
 ![Placed layout](doc/layout.png)
 
-The picture shows the placed design of run `place-r4` (see `runs/`): the
-input macros on the west edge, the three power-of-ten table macros on the
-north edge above the number converter, the sixteen backfill macros in two rows
-of facing pairs on the east side, the scope stack and patch table macros in
-the middle band, and the keep-out in the converter's column.
+The picture shows the placed design of run `route-r3` (see `runs/`; made by
+`make readme-picture`): the input macros on the west edge, the three
+power-of-ten table macros on the north edge above the number converter, the
+sixteen backfill macros in two rows of facing pairs on the east side, the
+scope stack and patch table macros in the middle band, and the keep-out in the
+converter's column.
+
+## RTL freeze
+
+The RTL is frozen at commit `b3f4372`; `rtl/` has not changed since. The
+floorplan derives the outline from the synthesized area at the starting
+utilization of 56%: a core of 406.134 x 254.340 um inside a die of
+410.238 x 258.660 um, which is 106,112 um2 (aspect ratio 1.586).
 
 ## Targets and results
 
-Layout figures are from runs `place-r4` (placement) and `route-r2` (clock
-trees, routing and equivalence, commit 8f6f8da as CI builds it with eight
-threads); sign-off timing from `signoff-t1` and the other sign-off groups from
-`signoff-r1`, both on the layout of `route-r1`;
-testbench, coverage and mutant figures from `func-r1` at commit dba8719. The
-full sign-off run has not been made, so the design is not signed off.
+Layout figures are from run `route-r3` (commit `bb2ff9f`, built as CI builds
+it with eight threads) and sign-off figures from `signoff-r2` on that layout.
+Testbench, coverage and mutant figures are from `signoff-r2`'s function
+group at commit `70e51c0`. The sign-off command ran in groups, one output
+folder each, because a whole run of this design needs more memory than the
+machine has (`runs/signoff-r2.rst`). The design is not signed off: the items
+under Status below are open.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 740.7 ps, no negative slack | -1.79 ps routed (TNS -3 ps); met in sign-off's timing of route-r1 | route-r2, signoff-t1 |
-| Hold at FF | no negative slack | -0.13 ps routed, 8,569 hold cells; -0.7 ps in sign-off on route-r1 | route-r2, signoff-t1 |
-| Scan shift and capture | no negative slack | -2.9 ns on two reset paths, -72 ps hold on scan inputs | signoff-t1 |
-| Clock-pin slew at TT | at most 60 ps | 55.5 ps | route-r1 |
-| Equivalence, routed netlist to RTL | proved | proved | route-r2 |
-| Benchmark document | at most 136 cycles | 134 cycles (`FIGURE doc_cycles`) | func-r1 |
-| Throughput bound, mixed stream | every document within its bound | 16 of 60 documents over, worst at 138% | bench-r1, rate run |
-| Coverage | 90% of lines and branches | 99.1% lines, 98.3% branches | func-r1 |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7%, 90% | func-r1 |
-| Outline | about 1.6 to 1 | core 406.13 x 254.34 um (1.597) | place-r4 |
-| Starting utilization | 56% | 55.4% after scan swap, 57% placed | place-r4 |
-| Keep-out | 24 x 24 um at 40% / 25%, no cells, no M1 to M4 | placed and checked | place-r4 |
-| Pins | s_axis west, m_axis east, the rest north | checked | place-r4 |
-| SLVT share | at most 28% of cells | 4.4% of the logic area at placement; not counted after routing | place-r4 |
-| Instances | about 80,000 | 190,517 routed cells without taps and fill (156,606 synthesized) | route-r2 |
-| Router violations, antennas | none | 3 at one spot, 0 | route-r2 |
-| Sign-off groups on route-r1 | pass | crossings, placement, macros, routing, LVS, size, structure and equiv pass; grid fails on 452 late cells' supply pins; DRC stopped without a verdict | signoff-r1 |
-| Static IR drop | at most 3% | not measured: sign-off's power check stops on its own parasitics | signoff-r1 |
+| Core clock, setup at SS | 740.7 ps, no negative slack | +11.1 ps in sign-off; 0 in the flow's own extraction | signoff-r2, route-r3 |
+| Hold at SS, TT and FF | no negative slack | +7.3 ps at FF in sign-off | signoff-r2 |
+| Scan shift and capture at 100 MHz | no negative slack | met in every corner | signoff-r2 |
+| Slew, capacitance, port buffers | Liberty's limits, a buffer at each port | met | signoff-r2 |
+| Clock trees, own check | skew 75 ps, insertion 500 ps at SS and FF | skew 79.1 ps at SS (open), 45.3 at FF; insertion 488.7 ps | route-r3 |
+| Equivalence | routed netlist proved equal to the RTL | proved (own check and sign-off's equiv) | route-r3, signoff-r2 |
+| Gate-level simulation | every run on both netlists | 16 of 16 | signoff-r2 |
+| Scan chains | 16 core chains and one ring chain shift | 17 of 17 on the routed netlist | route-r3 |
+| Benchmark document | at most 136 cycles | 134 cycles | signoff-r2 |
+| Throughput bound at full rate | every document within its bound | mixed stream 16 of 60 over (worst 138%); deep nesting 2 of 15 over | rate runs |
+| Coverage | 90% of lines and branches | 99.18% lines, 98.36% branches | signoff-r2 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 90% | signoff-r2 |
+| Outline | about 1.6 to 1 | core 406.13 x 254.34 um (1.597) | route-r3 |
+| Starting utilization | 56% | 57% placed | route-r3 |
+| Keep-out | 24 x 24 um, no cells, no M1 to M4 | checked on the final layout | route-r3 |
+| Pins | s_axis west, m_axis east, the rest north | checked on the final layout | route-r3 |
+| SLVT share | at most 28% of cells | 10.6% of 185,756 logic cells | route-r3 |
+| Instances | about 80,000 | 187,094 final cells without taps and fill (156,606 synthesized) | route-r3 |
+| Router violations | none | 0 | route-r3 |
+| DRC, LVS | no class beyond a stock block's | pass (219 of 1,092 windows, as the command samples) | signoff-r2 |
+| Grid, placement, macros, routing | pass | see `runs/signoff-r2.rst` | signoff-r2 |
+| Static IR drop | at most 3% | see `runs/signoff-r2.rst` | signoff-r2 |
 
 ## Status
 
-Closed: the specification (`doc/`), the reference model and its vectors,
-the whole RTL at full size (all eleven units and 24 macros), the top-level
-testbench (eight runs, all passing, with coverage and mutants above their
-bars), the constraints of the three modes, and the flow from synthesis to a
-routed GDS with scan stitched by location, checked by its own floorplan, scan
-shift and reset checks, and proved equal to the RTL.
+Closed: the specification (`doc/`), the reference model and its vectors, the
+whole RTL at full size (all eleven units and 24 macros), the top-level
+testbench with coverage and mutants above their bars, the constraints of the
+three modes, and the flow from synthesis through scan, the power grid,
+placement, clock trees, routing and a post-route repair stage to GDS. The
+flow's own checks (floorplan and final layout, scan shift, four-state reset,
+clock trees, router and slack gates, equivalence) each show failing once on a
+bad input.
 
-Open, each listed in `signoff/pending`:
+Open, each listed in `signoff/pending` with its figure:
 
-* `bench_rate_mixed`: escape-heavy documents exceed their throughput bound.
-* `unit_front_escape_rate`: the same cause, in the front end's unit
-  testbench.
-* `routed_setup_slack`: -1.8 ps at SS after routing.
-* `router_violations`: three markers at one spot after routing.
+* `bench_rate_mixed`, `unit_front_escape_rate`: escape-heavy documents
+  exceed their throughput bound at full rate.
+* `bench_rate_deep`: deeply nested documents exceed their bound at full rate
+  (depth 40 and 64), because the scope stack waits for three levels in its
+  window.
+* `clock_tree_skew`: 79.1 ps of skew at SS against the own 75 ps target.
+* `placed_setup_slack`: -5.85 ps on ideal clocks after placement, closed by
+  the later stages.
 
-Sign-off's own misses on the layout of `route-r1` stand there too, each with
-its figure: scan-mode timing, one functional hold endpoint, slew at hold
-buffers, unbuffered scan inputs, supply pins of cells added after the grid,
-DRC in the grid's via stacks, and power and IR drop, which the command could
-not run on its own parasitics.
-
-Open and not yet listed there, because the checks that would show them have
-not run:
-
-* A whole sign-off run. The design is more than twice the planned instance
-  count, more than the sign-off command has fitted on this machine in one run
-  (about 110,000 cells), so `make signoff` may have to be run in groups as
-  `runs/signoff-r1.rst` shows.
-* The scan shift check simulates the placed netlist, before the chains are
-  stitched again by clock leaf after the tree.
-* Surviving mutants 10, 24, 26, 29 (all) and 91, 105 (control) still want
-  better tests (see `runs/func-r1.rst`).
+Known weaknesses that no check fails on: mutant 24 (all) cannot be reached by
+any input, and mutants 29 (all) and 91 (control) only move timing by a cycle,
+which the specification leaves free. Global routing leaves 230 gcell edges one
+track over the capacity it keeps for detailed routing (all with free tracks),
+and detailed routing is clean.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 self-tests, checks that the committed vectors are what the model writes, runs
 the unit testbenches and the four-state reset check, runs sign-off's design,
-testbench, coverage and mutant checks, runs the full-rate bound check
-(`make rate`), takes the flow through placement, runs the floorplan
-check (and shows it failing on a moved pin), simulates a scan shift through
-every chain (and shows it failing on a broken chain), gates the placed slack
-against `signoff/pending`, runs sign-off's early check on the placed design,
-then routes to GDS, gates the routed slack and router violations the same
-way, and proves the routed netlist equal to the RTL (and shows that proof
-failing on a planted fault).
+testbench, coverage and mutant checks, runs the full-rate bound checks
+(`make rate`), takes the flow to GDS, and runs the own checks on the placed
+and final layouts with their failing twins: floorplan and final-layout
+checks, scan shift of the routed netlist, slack and router gates against
+`signoff/pending`, the clock tree check, sign-off's early check on the placed
+design, and the proof that the routed netlist equals the RTL.
 
 Other targets: `make bench` (every testbench run), `make synth`,
 `make floorplan`, `make place`, `make cts`, `make grt`, `make route`,
-`make gds`, `make picture`, `make check`, `make scan-shift`, `make equiv`,
-`make cases`, and `make signoff`, which rebuilds to GDS and runs the sign-off
-command with the project's own checks (outside CI).
+`make eco` (post-route repair and the final DEF), `make gds`,
+`make picture`, `make check`, `make check-final`, `make scan-shift`,
+`make clock-check`, `make equiv`, `make cases`, and `make signoff`, which
+rebuilds to GDS and runs the own checks and the sign-off command group by
+group (`SIGNOFF_RECORD=--record` renews `runs/signoff.csv`), outside CI.
 Everything is built under `build/`.
 
 The project needs these installed tools: the `signoff` command (the
-project's sign-off), Verilator, OpenROAD, and the synthesis, layout,
-four-state simulation and equivalence tools that `tools/` names; see
-`tools/README.rst` for their versions and which tool runs each step. The flow
-uses the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
+project's sign-off), Verilator, OpenROAD, KLayout, ImageMagick for the README
+picture, and the synthesis, layout, four-state simulation and equivalence
+tools that `tools/` names; see `tools/README.rst` for their versions and which
+tool runs each step. The flow uses the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 ## Layout of the repository
 
@@ -116,8 +123,9 @@ uses the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `tb/` | top-level testbench, SRAM simulation models, four-state reset check |
 | `model/` | Python reference model, power-of-ten table, benchmark and vector generators |
 | `tests/` | vectors (`tests/cases/`) and unit testbenches (`tests/unit/`) |
-| `constraints/` | SDC of the `func`, `shift` and `capture` modes |
-| `flow/` | floorplan, scan, power grid and placement scripts |
+| `constraints/` | SDC of the `func`, `shift` and `capture` modes, and the scan paths' layout constraints |
+| `flow/` | floorplan, scan, power grid, placement, clock tree, routing and post-route repair scripts |
+| `scripts/` | own checks and gates, CI |
 | `tools/` | synthesis script and the commands of the tools |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | table of runs and a record of each run that decided something |
