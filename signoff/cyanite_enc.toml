@@ -106,7 +106,7 @@ reason = "the held snapshot stays stable from the request until its acknowledge 
 # bumps will. The two rails are offset by 25 um in both directions. The
 # default of feeding every strap along its length would hide the drop.
 [power]
-workload = "+test=workload"
+workload = "+test=workload +ring_period_ns=10"
 sources.VDD = [
   ["M9", 24.152, 25.0], ["M9", 76.952, 25.0], ["M9", 124.952, 25.0], ["M9", 172.952, 25.0], ["M9", 225.752, 25.0], ["M9", 273.752, 25.0], ["M9", 326.552, 25.0], ["M9", 374.552, 25.0],
   ["M9", 24.152, 75.0], ["M9", 76.952, 75.0], ["M9", 124.952, 75.0], ["M9", 172.952, 75.0], ["M9", 225.752, 75.0], ["M9", 273.752, 75.0], ["M9", 326.552, 75.0], ["M9", 374.552, 75.0],

@@ -125,6 +125,7 @@ module cyanite_tb;
     // load; the ring, resets and stall runs keep the nominal 10 ns.
     if (test_name == "ring" || test_name == "resets" || test_name == "stall") ring_period = 10.0;
     else ring_period = 2.0;
+    if ($value$plusargs("ring_period_ns=%f", ring_period)) note($sformatf("ring_clk period %0.1f ns", ring_period));
   endtask
 
   // Core clock
