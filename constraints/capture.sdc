@@ -39,7 +39,7 @@ set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
 
 # Core clock ports
-set core_in [get_ports {core_rst_n s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tvalid m_axis_tready scan_in[*]}]
+set core_in [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tvalid m_axis_tready scan_in[*]}]
 set core_out [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser m_axis_tvalid scan_out[*]}]
 set_input_delay {*}$core_outside -max $tester_budget $core_in
 set_input_delay {*}$core_outside -min 0 $core_in
@@ -47,26 +47,19 @@ set_output_delay {*}$core_outside -max $tester_budget $core_out
 set_output_delay {*}$core_outside -min 0 $core_out
 
 # Ring clock ports
-set ring_in [get_ports {ring_rst_n ring_in_valid ring_in_data[*] scan_ring_in}]
+set ring_in [get_ports {ring_in_valid ring_in_data[*] scan_ring_in}]
 set ring_out [get_ports {ring_out_valid ring_out_data[*] scan_ring_out}]
 set_input_delay {*}$ring_outside -max $tester_budget $ring_in
 set_input_delay {*}$ring_outside -min 0 $ring_in
 set_output_delay {*}$ring_outside -max $tester_budget $ring_out
 set_output_delay {*}$ring_outside -min 0 $ring_out
 
-# Reset ports on both clocks
-# The tester drives the reset ports on both clocks' edges, and in this mode they reach
-# the registers of both domains past the bypassed synchronizers. Each reset port is timed
-# against each clock's own budget, and its launch on one clock is not timed into the
-# other domain, where the same change arrives on that domain's own edge.
-set_input_delay {*}$ring_outside -max $tester_budget -add_delay [get_ports core_rst_n]
-set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports core_rst_n]
-set_input_delay {*}$core_outside -max $tester_budget -add_delay [get_ports ring_rst_n]
-set_input_delay {*}$core_outside -min 0 -add_delay [get_ports ring_rst_n]
-# Skip the core clock's launch of a reset port into the ring domain, which the ring clock's launch times
-set_false_path -from [get_clocks core_clk] -through [get_ports {core_rst_n ring_rst_n}] -to [get_clocks ring_clk]
-# Skip the ring clock's launch of a reset port into the core domain, which the core clock's launch times
-set_false_path -from [get_clocks ring_clk] -through [get_ports {core_rst_n ring_rst_n}] -to [get_clocks core_clk]
+# Reset inputs
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+
+# Bound the resets, which reach both domains past the bypassed synchronizers, to one core period
+set_max_delay $crossing_limit -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 
 # Clock crossings
 # Bound the paths between the two clocks to one core period, as in functional mode, because the tester runs them apart
