@@ -8,7 +8,7 @@ fix that is now part of the specification, and the test or run that covers
 it. Testbench runs are named by their plusargs (see the testbench guide), and
 layout runs by their record in ``runs/``. The status column says whether the
 covering test or run has been seen to pass on the design as it stands, at
-commit ``703e93a`` and later.
+commit ``703e93a`` and later, and for the layout items on ``route-r3``.
 
 First review
 ------------
@@ -133,8 +133,8 @@ First review
      - The timing budget was optimistic for scan flops.
      - minor
      - The budget table gives 557 ps of logic between registers.
-     - placement run at SS
-     - no negative slack at placement (``place-r4``); not yet after the clock tree
+     - sign-off timing at SS
+     - passes: +11.1 ps at SS after routing (``signoff-r2``)
    * - R16
      - The keep-out sketch disagreed with its stated position.
      - minor
@@ -148,7 +148,7 @@ First review
      - Each rail covers at least 16% of M8 and M9, with M9 straps at most
        10 um apart.
      - first sign-off run (ir)
-     - not run yet
+     - fails: 28.0% on VDD and 34.2% on VSS at 18.3% cover (``signoff-r2``), so the stated density is not enough
 
 Second review
 -------------

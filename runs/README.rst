@@ -19,6 +19,8 @@ route-r2   8f6f8da  routing     -1.79       -0.003       -0.13  504      3     1
 signoff-t1 131b100  sign-off    func met    \-           -0.7   \-       \-    timing of route-r1's layout; shift and capture miss
 signoff-r1 131b100  sign-off    \-          \-           \-     \-       \-    crossings, placement, macros, routing, LVS, size, structure, equiv pass
 func-r1    dba8719  sign-off    \-          \-           \-     \-       \-    coverage 99.1% lines, 98.3% branches; mutants 86.7%, control 90%
+route-r3   bb2ff9f  routing     0           0            0      230      0     187,094 final (156,606 synthesized)
+signoff-r2 bb2ff9f  sign-off    +11.1       \-           +7.3   \-       \-    all checks run in groups; IR 28.0%/34.2%, port skew 47.5 ps at SS fail
 ========== ======== =========== =========== ============ ====== ======== ===== =============================
 
 Hold is at FF after repair; overflow is the count of global-route edges over

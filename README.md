@@ -55,8 +55,11 @@ under Status below are open.
 | Instances | about 80,000 | 187,094 final cells without taps and fill (156,606 synthesized) | route-r3 |
 | Router violations | none | 0 | route-r3 |
 | DRC, LVS | no class beyond a stock block's | pass (219 of 1,092 windows, as the command samples) | signoff-r2 |
-| Grid, placement, macros, routing | pass | see `runs/signoff-r2.rst` | signoff-r2 |
-| Static IR drop | at most 3% | see `runs/signoff-r2.rst` | signoff-r2 |
+| Grid, placement, macros, routing, power | pass | pass | signoff-r2 |
+| Constraints (sdc, constrained, exceptions) | pass | pass on commit `4dcc70f`'s test-mode constraints | signoff-r2 |
+| Static IR drop | at most 3% per rail | 28.0% on VDD, 34.2% on VSS at 167 mW (open) | signoff-r2 |
+| Port registers on the clock | within 5% of the period of the mean arrival | 47.5 ps against 37.0 at SS on two registers (open); TT and FF pass | signoff-r2 |
+| Clock-pin slew at TT | at most 60 ps | 27.2 ps | signoff-r2 |
 
 ## Status
 
@@ -79,6 +82,13 @@ Open, each listed in `signoff/pending` with its figure:
 * `clock_tree_skew`: 79.1 ps of skew at SS against the own 75 ps target.
 * `placed_setup_slack`: -5.85 ps on ideal clocks after placement, closed by
   the later stages.
+* `cyanite_enc:ir:drop/VDD`, `cyanite_enc:ir:drop/VSS`: static drop of 28.0%
+  and 34.2% against 3%. The M8 and M9 straps (18.3% of each layer for each
+  rail) spread the current too weakly between the feed points 50 um apart,
+  so the plan's grid density does not hold; the grid needs wider straps and
+  more stacks into the macros.
+* `cyanite_enc:clocks:port_skew/func/SS/core_clk`: two port registers on a
+  late leaf, 47.5 ps after the mean arrival at SS against 37.0 ps.
 
 Known weaknesses that no check fails on: mutant 24 (all) cannot be reached by
 any input, and mutants 29 (all) and 91 (control) only move timing by a cycle,
