@@ -55,11 +55,15 @@ set_output_delay {*}$ring_outside -max $tester_budget $ring_out
 set_output_delay {*}$ring_outside -min 0 $ring_out
 
 # Reset inputs
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+# The resets are asynchronous at the port, so their delay counts from the port itself and
+# not from the mean clock arrival, which would add the tree's insertion delay to the bound
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 
 # Bound the resets, which reach both domains past the bypassed synchronizers, to one core period
 set_max_delay $crossing_limit -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+# Skip hold on the resets, as in functional mode, because the tester changes them with the clocks stopped
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # Clock crossings
 # Bound the paths between the two clocks to one core period, as in functional mode, because the tester runs them apart

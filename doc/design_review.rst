@@ -148,7 +148,7 @@ First review
      - Each rail covers at least 16% of M8 and M9, with M9 straps at most
        10 um apart.
      - first sign-off run (ir)
-     - fails: 28.0% on VDD and 34.2% on VSS at 18.3% cover (``signoff-r2``), so the stated density is not enough
+     - fails: 28.0% on VDD and 34.2% on VSS at 18.3% cover, 22.8% with twice the metal (``signoff-r2``); the stated density is not enough and the main cause is still open
 
 Second review
 -------------

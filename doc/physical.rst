@@ -42,8 +42,11 @@ Both resets are active low at the port and asynchronous. Each is sampled by
 a three-flop synchronizer (``reset_sync``) in its own domain and used as a
 synchronous reset, because the kit's scan flops have no asynchronous reset.
 In test mode the synchronizers are bypassed, so the ports act directly. The
-crossing logic in both domains is reset by either reset. The minimum lengths
-and what each reset alone does are given in :doc:`interface`.
+tester changes a reset port only while both clocks are stopped, so in the
+test modes the resets are timed like the functional ones: bounded to one core
+period from the port, with no hold check. The crossing logic in both domains
+is reset by either reset. The minimum lengths and what each reset alone does
+are given in :doc:`interface`.
 
 Scan
 ----

@@ -104,10 +104,16 @@ M9 straps between the feed points, 50 um apart, and is worst at the macros,
 which draw 2.5 mW each through the few stacks that land on their M4 pins,
 and at the north edge, 31 um from the nearest row of VDD feeds. The plan's
 density (each rail on at least 16% of M8 and M9) does not hold the drop
-under 3% at 1.57 W/mm2. The grid needs far more metal on M8 and M9 (the
-deck allows straps up to 2 um wide), more stacks into the macros' pins,
-and feed points spread over the straps under each bump's pad. Both drops
-stand open in ``signoff/pending``.
+under 3% at 1.57 W/mm2.
+
+A trial layout (not committed) with 1.2 um straps every 3.2 um on M8 and M9,
+37.5% of each layer for each rail, with the feed points moved onto its
+straps, gave 22.8% on VDD and 21.2% on VSS at 165 mW, with the worst
+standard cell at 105 mV and 29.7 mV on average. Twice the strap metal
+lowered the drop by a fifth only, so the straps are not the main cause. What
+remains to be found is how much comes from the single-cut stacks into the
+macros' pins, the model of one feed point for each bump, and the rails
+between stacks. Both drops stand open in ``signoff/pending``.
 
 Timing
 ------
@@ -130,8 +136,8 @@ shift       TT           +560.4       +13.0
 shift       FF           +610.7       +7.3
 =========== ============ ============ ============
 
-Setup and hold are the worst of each mode and corner; capture matches
-shift. Slew, capacitance and port buffers pass at every corner, and so do
+Setup and hold are the worst of each mode and corner, under the first
+test-mode constraints; capture matches shift. Slew, capacitance and port buffers pass at every corner, and so do
 the clock-pin slew (27.2 ps at TT, limit 60) and the ring clock's port
 registers.
 
@@ -166,6 +172,27 @@ a leaf that arrives 47.5 ps after the mean at SS, against 37.0 ps (5% of the
 period); TT (32.5 ps) and FF (24.3 ps) pass. Clocking such registers from
 the net above their leaf in the routed repair is the fix; it changes the
 layout, so it was left for the next round, and the miss stands open.
+
+Bounded so, the resets' arrival still counted from the mean clock arrival
+(their input delay took the reference pin of the port budgets), which added
+the tree's 392 ps of insertion to the bound, and setup in shift and capture
+at SS missed on 1,339 reset paths by up to 259 ps. The reset ports now take
+their zero input delay on the plain clock, and no hold check, as the
+tester changes them with both clocks stopped. A slack run on the same
+layout then left three paths:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 1449 s
+   FAIL  slack        52 of 54 items passed, 1452 s
+           fail setup/shift/SS: -0.025197 ns (at least 0), ring_rst_n to u_ring.u_node.sent[5]$_SDFFE_PP0P_/D;
+           3 of 77611 endpoints miss, by 0.04573 ns in all
+           fail setup/capture/SS: (the same)
+
+The layout steps time the resets only through their synchronizers, so
+repair never saw the bypassed reset's tree. Timing the test-mode reset in
+the layout constraints is the fix; it changes the layout, and the three
+paths stand open.
 
 The own audits of the timing group (constrained, exceptions, clocks, sdc)
 took about 90 minutes on this layout, single-threaded in each mode.

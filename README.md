@@ -37,7 +37,7 @@ under Status below are open.
 |---|---|---|---|
 | Core clock, setup at SS | 740.7 ps, no negative slack | +11.1 ps in sign-off; 0 in the flow's own extraction | signoff-r2, route-r3 |
 | Hold at SS, TT and FF | no negative slack | +7.3 ps at FF in sign-off | signoff-r2 |
-| Scan shift and capture at 100 MHz | no negative slack | met in every corner | signoff-r2 |
+| Scan shift and capture at 100 MHz | no negative slack | -25.2 ps at SS on 3 reset paths under the current test-mode constraints (open); met at TT and FF, and every other path | signoff-r2 |
 | Slew, capacitance, port buffers | Liberty's limits, a buffer at each port | met | signoff-r2 |
 | Clock trees, own check | skew 75 ps, insertion 500 ps at SS and FF | skew 79.1 ps at SS (open), 45.3 at FF; insertion 488.7 ps | route-r3 |
 | Equivalence | routed netlist proved equal to the RTL | proved (own check and sign-off's equiv) | route-r3, signoff-r2 |
@@ -56,7 +56,7 @@ under Status below are open.
 | Router violations | none | 0 | route-r3 |
 | DRC, LVS | no class beyond a stock block's | pass (219 of 1,092 windows, as the command samples) | signoff-r2 |
 | Grid, placement, macros, routing, power | pass | pass | signoff-r2 |
-| Constraints (sdc, constrained, exceptions) | pass | pass on commit `4dcc70f`'s test-mode constraints | signoff-r2 |
+| Constraints (sdc, constrained, exceptions) | pass | pass with the current test-mode constraints (early check on the placed design) | signoff-r2 |
 | Static IR drop | at most 3% per rail | 28.0% on VDD, 34.2% on VSS at 167 mW (open) | signoff-r2 |
 | Port registers on the clock | within 5% of the period of the mean arrival | 47.5 ps against 37.0 at SS on two registers (open); TT and FF pass | signoff-r2 |
 | Clock-pin slew at TT | at most 60 ps | 27.2 ps | signoff-r2 |
@@ -83,12 +83,16 @@ Open, each listed in `signoff/pending` with its figure:
 * `placed_setup_slack`: -5.85 ps on ideal clocks after placement, closed by
   the later stages.
 * `cyanite_enc:ir:drop/VDD`, `cyanite_enc:ir:drop/VSS`: static drop of 28.0%
-  and 34.2% against 3%. The M8 and M9 straps (18.3% of each layer for each
-  rail) spread the current too weakly between the feed points 50 um apart,
-  so the plan's grid density does not hold; the grid needs wider straps and
-  more stacks into the macros.
+  and 34.2% against 3%, worst at the macros. Twice the strap metal on M8 and
+  M9 lowered it only to 22.8% and 21.2% in a trial layout, so the cause is
+  still to be found (`runs/signoff-r2.rst`); the plan's grid density does
+  not hold.
 * `cyanite_enc:clocks:port_skew/func/SS/core_clk`: two port registers on a
   late leaf, 47.5 ps after the mean arrival at SS against 37.0 ps.
+* `cyanite_enc:slack:setup/shift/SS`, `cyanite_enc:slack:setup/capture/SS`:
+  three paths from `ring_rst_n` through the bypassed reset tree miss the
+  one-period bound by 25.2 ps, because the layout steps do not time the
+  test-mode reset.
 
 Known weaknesses that no check fails on: mutant 24 (all) cannot be reached by
 any input, and mutants 29 (all) and 91 (control) only move timing by a cycle,
