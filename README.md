@@ -26,7 +26,7 @@ utilization of 56%: a core of 406.134 x 254.340 um inside a die of
 ## Targets and results
 
 Layout figures are from run `route-r3` (commit `bb2ff9f`, built as CI builds
-it with eight threads) and sign-off figures from `signoff-r2` on that layout.
+it with eight threads); later commits change no input of the flow, so the current checkout builds the same layout, and sign-off figures from `signoff-r2` on that layout.
 Testbench, coverage and mutant figures are from `signoff-r2`'s function
 group at commit `70e51c0`. The sign-off command ran in groups, one output
 folder each, because a whole run of this design needs more memory than the
