@@ -97,15 +97,21 @@ router-violations:
 
 SIGNOFF_FAILED := $(BUILD)/signoff/failed.txt
 
-# Sign-off's checks in groups, one run at a time. A whole run of this design needs more
-# memory than the machine has, so each group runs alone with its own output folder.
-# Each group compares its figures with runs/signoff.csv; SIGNOFF_RECORD=--record renews them.
-SIGNOFF_GROUPS ?= lock,design,bench,coverage,mutants,goals,record gatesim,record \
-	size,structure,equiv,crossings,frozen,rtl,record placement,macros,grid,routing,antenna,power,ir,record \
-	drc,lvs,record corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,record rebuilt,levels,faults
+# One whole sign-off run: the verdict. SIGNOFF_JOBS and the configuration's patience
+# are set from the memory and time measured on a whole run of this design (see the
+# runs table). Used memory is sampled every 30 s into memory.log beside the run, and
+# signoff_profile.py gives the peak, the checks running at the peak and each check's
+# time. SIGNOFF_RECORD=--record renews runs/signoff.csv.
+SIGNOFF_JOBS ?= 3
+SIGNOFF_OUT := $(BUILD)/signoff/whole
 SIGNOFF_RECORD ?=
 
-# Rebuild the layout, then sign it off with the project's own checks, outside CI.
+# Groups with their own output folders, a working tool only: no verdict.
+SIGNOFF_GROUPS ?= lock,design,bench,coverage,mutants,goals gatesim \
+	size,structure,equiv,crossings,frozen,rtl placement,macros,grid,routing,antenna,power,ir \
+	drc,lvs corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions rebuilt,levels,faults
+
+# Rebuild the layout, then sign it off with the project's own checks and one whole run.
 # Every step runs even after one fails, so a single pass shows all that is open.
 signoff: gds
 	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_FAILED)
@@ -113,13 +119,22 @@ signoff: gds
 	    echo "== $$step"; \
 	    $(MAKE) --no-print-directory $$step || echo $$step >> $(SIGNOFF_FAILED); \
 	done
+	@echo "== signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)"
+	@scripts/memory_sample.sh $(BUILD)/signoff/memory.log 30 & sampler=$$!; \
+	    signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
+	        || echo "signoff run" >> $(SIGNOFF_FAILED); \
+	    kill $$sampler; \
+	    $(PYTHON) scripts/signoff_profile.py $(BUILD)/signoff/memory.log $(SIGNOFF_OUT) | tee $(BUILD)/signoff/profile.txt \
+	        || echo "signoff profile" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+	@echo "signoff: the own checks passed; whole run: $$(grep ^verdict $(BUILD)/signoff/profile.txt)"
+
+.PHONY: signoff-groups
+signoff-groups: gds
 	@for group in $(SIGNOFF_GROUPS); do \
 	    echo "== signoff run $(SIGNOFF_CONFIG) --only $$group"; \
-	    signoff run $(SIGNOFF_CONFIG) --only $$group $(SIGNOFF_RECORD) -j 4 --out $(BUILD)/signoff/$${group%%,*} \
-	        || echo "signoff $$group" >> $(SIGNOFF_FAILED); \
+	    signoff run $(SIGNOFF_CONFIG) --only $$group -j 4 --out $(BUILD)/signoff/$${group%%,*} || true; \
 	done
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
-	@echo "signoff: every check passed or is open"
 
 # Routed netlist, for the equivalence check
 ROUTED_NETLIST := $(BUILD)/eco/$(TOP)_routed.v

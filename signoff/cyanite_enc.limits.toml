@@ -90,3 +90,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_doc_cycles"
 max = 136
+
+# outline set at RTL freeze from the starting utilization of 56%:
+# die 410.238 x 258.660 um; it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 106113
