@@ -151,26 +151,47 @@ puts taps into every channel row and keeps macro halos at 2 um. Every macro is
 placed R0 or MY, with its pins (all on one vertical edge, on M4) toward the
 logic it serves.
 
-Signals route on M1 to M7. M8 and M9 carry the power grid, with stacked vias
-down to the standard-cell rails and to the macros' M4 supply pins. The chip
-feeds each rail through bumps every 50 um in each direction, and each rail
-covers at least 16% of M8 and M9 with M9 straps at most 10 um apart, which
-keeps the static drop under 3% with 2.5 mW for each SRAM macro.
+Signals route on M1 to M7. M8 and M9 carry the power grid, and thin M7
+straps under the M9 straps take the stacked vias from the standard-cell rails
+and the macros' M4 supply pins. The chip feeds each supply through bumps every
+50 um in each direction, the two supplies offset by 25 um, and sign-off feeds
+the grid at those points only.
 
-The grid's straps are 0.88 um wide every 4.8 um for each rail on both M8 and
-M9, so each rail covers 18.3% of both layers. The M1 and M2 rails join the M9
-straps above them by a stack of single cuts at each crossing, and the macros'
-M4 pins join them the same way. A stack keeps its cuts 0.114 um apart, as the
-deck's via spacing on V6 to V8 asks, and no more than two cuts wide, so it
-blocks one track on each layer from M3 to M7 instead of the strap's width.
+Each level of the grid runs across the one below it: the M1 and M2 rails run
+east to west, the M7 straps north to south, the M8 straps east to west and the
+M9 straps north to south. Every connection therefore lies where two layers
+cross, and no stack passes through a strap of the other supply. M8 and M9
+spread a bump's current in both directions before it goes down.
 
 ==================== ============================== ==========================
-Layer                Use                            Width and pitch (each rail)
+Layer                Use                            Width and pitch (each supply)
 ==================== ============================== ==========================
 M1, M2               standard-cell rails            0.018 um, every row
-M3 to M7             signals, single-cut stacks     \-
-M8                   horizontal straps              0.88 um every 4.8 um
-M9                   vertical straps, feed points   0.88 um every 4.8 um
+M3 to M6             signals, single-cut stacks     \-
+M7                   signals, straps under M9       0.16 um every 4.8 um
+M8                   horizontal straps              1.4 um every 4.8 um
+M9                   vertical straps, feed points   1.4 um every 4.8 um
 ==================== ============================== ==========================
+
+The M8 and M9 straps are as wide as the deck's spacing to a 1 um gap allows at
+this pitch, and cover 29.2% of each layer for each supply. Stacks are single
+cuts at the deck's via pitch of 0.114 um. A rail rises at every second strap
+of its supply, in a checkerboard from one rail to the next, so a stack column
+takes a quarter of the horizontal tracks that cross it on M2, M4 and M6
+instead of half; each rail piece keeps its first and last stack. The large
+macros take their stacks from the core straps that cross them. The scope stack
+and patch table macros, which are one or two core straps wide, have M7 straps
+of their own every 1.2 um.
+
+The grid's cost to signals is on M7 a strap of 0.16 um, which with its spacing
+takes about 4 of the 75 tracks in each 4.8 um, and on M3 to M6 one track at
+each stack.
+
+The drop was derived from sign-off's IR check on the layout of this grid (see
+the runs table): at 166 mW, with 2.5 mW added to each SRAM macro's own power,
+it is 2.4% on each supply against the limit of 3%. The worst VDD drop is at
+the north-east corner, furthest from the last row of VDD bumps, and the worst
+VSS drop is at the scope stack macros. See the run records for the split of
+the drop into the feed, strap, stack and rail parts.
 
 .. include:: units/outline.rst

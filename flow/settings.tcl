@@ -11,6 +11,8 @@ set lib_dir $platform_dir/lib/NLDM
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt {R L SL} { string cat $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
 set macro_masters {fakeram_256x128 fakeram_32x46 fakeram7_256x34}
+set large_macros {fakeram_256x128}
+set small_macros {fakeram_32x46 fakeram7_256x34}
 set macro_lefs [lmap macro $macro_masters { string cat $platform_dir/lef/$macro.lef }]
 
 # Slow corner, SRAM views last
@@ -69,16 +71,27 @@ set signal_max_layer M7
 set supply_layers {M8 M9}
 
 # Power grid
+# Rails on M1 and M2 rise by single-cut stacks to thin M7 straps under the M9 straps. M8 crosses M7 and M9,
+# so that each supply is a mesh on its two top layers.
 set rail_width 0.018
 set rail_pitch 0.54
-set m8_strap_width 0.88
-set m8_strap_pitch 4.8
-set m9_strap_width 0.88
-set m9_strap_pitch 4.8
-set m8_m9_cut_pitch 0.114
+set strap_pitch 4.8
+set m7_strap_width 0.16
+set m8_strap_width 1.4
+set m9_strap_width 1.4
+set m9_strap_center 0.94
+set m8_strap_center 0.94
 set stack_cut_pitch 0.114
-set stack_columns 2
-set stack_thin_layers {M3 M4 M5 M6 M7 M8}
+set stack_columns 1
+set stack_thin_layers {M3 M4 M5 M6 M7}
+set strap_cut_pitch 0.114
+set macro_strap_pitch 1.2
+set supply_volts 0.63
+set sram_ir_watts 0.0025
+set supply_resistance {
+    M1 1.268 V1 17.2 M2 0.832 V2 17.2 M3 0.654 V3 17.2 M4 0.487 V4 11.8 M5 0.463
+    V5 11.8 M6 0.38 V6 8.2 M7 0.401 V7 8.2 M8 0.401 V8 6.3 M9 0.401
+}
 
 # Scan
 set scan_map {
@@ -101,6 +114,8 @@ set sync_first_stage {(^|\.)u_\w*(sync|reset)\w*\.stage\\?\[0\\?\]}
 
 # Placement
 set place_density 0.60
+set read_band {300 95 360 165}
+set read_band_adjustment 0.3
 set trial_overflow 0.3
 set wire_layer_signal M3
 set wire_layer_clock M5
@@ -143,6 +158,9 @@ set gate_delay_buffer BUFx4_ASAP7_75t_L
 set gate_delay_margin 10.0
 set gate_delay_step 25.0
 set gate_delay_rounds 3
+set port_clock_tolerance 18.0
+set port_clock_rounds 4
+set port_clock_reach 20.0
 
 # Slew room kept by repair after the hold buffers, in percent, for the detours of routing
 set repair_slew_margin 15
@@ -187,6 +205,17 @@ proc inst_pin {inst pin} {
     get_pins -of_objects [sta::db_inst_to_sta $inst] -filter "name == $pin"
 }
 
+# Find the registers of the stream ports, whose budgets start at their mean clock arrival
+proc port_registers {} {
+    set registers {}
+    foreach pin [get_fanout -from [get_ports {s_axis_* m_axis_tready}] -endpoints_only] {
+        lappend registers [get_full_name [get_cells -of_objects $pin]]
+    }
+    foreach pin [get_fanin -to [get_ports {m_axis_* s_axis_tready}] -startpoints_only] {
+        if {[get_property $pin is_clock]} { lappend registers [get_full_name [get_cells -of_objects $pin]] }
+    }
+    return [lsort -unique $registers]
+}
 # Put a buffer in front of an instance's clock pin, at the instance
 proc delay_clock {inst master name} {
     set clock_pin [$inst findITerm CLK]

@@ -243,10 +243,26 @@ set routed_max [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
 set layers_ok [expr {$routed_min eq "M2" && $routed_max eq "M7" && $routed_min eq $signal_min_layer \
     && $routed_max eq $signal_max_layer && $supply_layers eq {M8 M9}}]
 verdict $layers_ok "signals on $routed_min to $routed_max (settings $signal_min_layer to $signal_max_layer), grid on $supply_layers"
-foreach {layer width pitch} [list M8 $m8_strap_width $m8_strap_pitch M9 $m9_strap_width $m9_strap_pitch] {
-    verdict [expr {$width / $pitch >= 0.16}] [format "%s: each rail covers %.1f%%" $layer [expr {100.0 * $width / $pitch}]]
+# Measure each supply's straps on the top layers from the layout, not from the settings
+set core_box [$block getCoreArea]
+set core_area [expr {double([$core_box dx]) * [$core_box dy]}]
+foreach {layer width} [list M8 $m8_strap_width M9 $m9_strap_width] {
+    set planned [expr {$width / $strap_pitch}]
+    foreach net {VDD VSS} {
+        set covered 0.0
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} { continue }
+                if {min([$box getDX], [$box getDY]) < 300} { continue }
+                set covered [expr {$covered + double([$box getDX]) * [$box getDY]}]
+            }
+        }
+        set share [expr {$covered / $core_area}]
+        verdict [expr {$share >= 0.9 * $planned}] [format "%s %s straps cover %.1f%% of the core (planned %.1f%%)" \
+            $layer $net [expr {100.0 * $share}] [expr {100.0 * $planned}]]
+    }
 }
-verdict [expr {$m9_strap_pitch <= 10.0}] "M9 straps of one rail $m9_strap_pitch um apart"
+verdict [expr {$strap_pitch <= 10.0}] "straps of one supply $strap_pitch um apart"
 
 # Check that each supply net is one connected grid
 foreach net {VDD VSS} {
