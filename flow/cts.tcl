@@ -82,8 +82,14 @@ proc sram_neighbours {name} {
     return [lsort -unique $clocks]
 }
 
-# Hang each SRAM on a buffer of its own, fed from the register tree above the leaf of its
-# nearest ungated neighbour, at the mean arrival of the registers it talks to
+# Hang each SRAM on a buffer of its own at its clock pin, fed from the register tree above the
+# leaf of the nearest ungated register, and tune it to the mean arrival of the registers it
+# talks to. The nearest register of any kind keeps the tap close to the pin, since the registers
+# that a macro talks to can sit far from its clock pin, and a long tap slows the whole branch.
+set register_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm QN] ne "NULL"} { lappend register_clock_pins [$inst findITerm CLK] }
+}
 set sizes $sram_clock_buffers
 set hooks {}
 set count 0
@@ -95,16 +101,14 @@ foreach entry $sram_clocks {
     lassign [$pin getAvgXY] ok px py
     set nearest ""
     set nearest_distance 0
-    foreach clock $neighbours {
-        set iterm [$block findITerm $clock]
+    foreach iterm $register_clock_pins {
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$nearest ne "" && $distance >= $nearest_distance} continue
         set net [$iterm getNet]
         if {$net eq "NULL" || ![ungated $net]} continue
-        lassign [$iterm getAvgXY] ok x y
-        set distance [expr {abs($x - $px) + abs($y - $py)}]
-        if {$nearest eq "" || $distance < $nearest_distance} {
-            set nearest $net
-            set nearest_distance $distance
-        }
+        set nearest $net
+        set nearest_distance $distance
     }
     set size 1
     set buffer [odb::dbInst_create $block [$db findMaster [lindex $sizes $size]] "sram_clock_buffer_$count"]
@@ -230,10 +234,84 @@ report_checks -corner ff -path_delay min -group_path_count 100000 -slack_max 0 -
 set hold_ends [llength [regexp -all -inline VIOLATED [exec cat $out_dir/hold_before_repair.rpt]]]
 puts "cts: $hold_ends hold ends miss at FF before repair"
 
+set delay_master [$db findMaster $gate_delay_buffer]
+# Bring the stream ports' registers near their mean clock arrival at SS, since the port budgets
+# are measured from that mean. A register far from the mean moves to the leaf of the nearest
+# port register under the same clock gate that lies near the mean.
+proc gate_of {net} {
+    while {[set inst [driver $net]] ne "" && [string match BUF* [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm A] getNet]
+    }
+    return [expr {$inst eq "" ? "" : [$inst getName]}]
+}
+set port_flops {}
+foreach name [port_registers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst findITerm QN] eq "NULL"} continue
+    lappend port_flops $inst
+}
+set port_moved 0
+set port_delayed 0
+for {set round 0} {$round < $port_clock_rounds} {incr round} {
+    set arrivals [lmap inst $port_flops { get_property [inst_pin $inst CLK] arrival_max_rise }]
+    set center [mean $arrivals]
+    set anchors {}
+    foreach inst $port_flops arrival $arrivals {
+        if {abs($arrival - $center) > $port_clock_tolerance / 2.0} continue
+        set net [[$inst findITerm CLK] getNet]
+        dict lappend anchors [gate_of $net] [list $inst $net]
+    }
+    set changed 0
+    foreach inst $port_flops arrival $arrivals {
+        if {abs($arrival - $center) <= $port_clock_tolerance} continue
+        set clock_pin [$inst findITerm CLK]
+        set leaf [$clock_pin getNet]
+        set gate [gate_of $leaf]
+        lassign [$inst getLocation] x y
+        set best ""
+        set best_distance 0
+        if {[dict exists $anchors $gate]} {
+            foreach anchor [dict get $anchors $gate] {
+                lassign $anchor other net
+                lassign [$other getLocation] ox oy
+                set distance [expr {double(abs($ox - $x) + abs($oy - $y)) / [$block getDbUnitsPerMicron]}]
+                if {$distance > $port_clock_reach} continue
+                if {$best eq "" || $distance < $best_distance} { set best $net; set best_distance $distance }
+            }
+        }
+        if {$best ne ""} {
+            $clock_pin disconnect
+            $clock_pin connect $best
+            set how [format "to the leaf %s, %.1f um away" [$best getName] $best_distance]
+        } elseif {$arrival < $center} {
+            delay_clock $inst $delay_master port_clock_delay_$port_delayed
+            incr port_delayed
+            set how "behind a delay buffer"
+        } else {
+            set buffer [driver $leaf]
+            if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+                puts [format "cts: port register %s at %.1f ps has no earlier leaf nearby" [$inst getName] $arrival]
+                continue
+            }
+            $clock_pin disconnect
+            $clock_pin connect [[$buffer findITerm A] getNet]
+            set how "to the net above its leaf"
+        }
+        puts [format "cts: port register %s at %.1f ps moved %s" [$inst getName] $arrival $how]
+        incr port_moved
+        incr changed
+    }
+    estimate_parasitics -placement
+    set arrivals [lmap inst $port_flops { get_property [inst_pin $inst CLK] arrival_max_rise }]
+    puts [format "cts: port registers round %d, %d moved, arrival %.1f to %.1f ps about a mean of %.1f" \
+        $round $changed [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean $arrivals]]
+    if {!$changed} break
+}
+puts "cts: [llength $port_flops] port registers, $port_moved moved, $port_delayed of them behind a delay buffer"
+
 # Clock a gate later where its enable misses the gating check and its registers have the
 # slack to give. The tree hangs a gate well above its registers, so its enable has about
 # 200 ps less time than their data, and the deepest enables miss by a few ps.
-set delay_master [$db findMaster $gate_delay_buffer]
 set delayed 0
 for {set round 0} {$round < $gate_delay_rounds} {incr round} {
     set changed 0

@@ -57,10 +57,17 @@ foreach net [$block getNets] {
 # the slack to give. The misses left here are deep paths between registers on the same tree.
 set delay_master [[ord::get_db] findMaster $gate_delay_buffer]
 set skewed 0
+# Leave the stream ports' registers at their place on the tree, since their budgets start there
+set port_register_names {}
+foreach name [port_registers] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { lappend port_register_names [$inst getName] }
+}
 foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
     set slack [get_property $path slack]
     set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
     if {$slack < -$gate_delay_step || [$inst findITerm CLK] eq "NULL"} continue
+    if {[$inst getName] in $port_register_names} continue
     if {[$inst findITerm QN] ne "NULL"} {
         set launchers [list $inst]
     } elseif {[string match ICG* [[$inst getMaster] getName]]} {
