@@ -21,9 +21,13 @@ set_input_delay {*}$ring_outside 0 [get_ports scan_ring_in]
 set_output_delay {*}$ring_outside 0 [get_ports scan_ring_out]
 
 # Reset ports
-# The tester drives the reset ports in the test modes, where they keep their hold check
-# against both clocks. Take back the functional hold exception and add the other clock's
-# launch, so that repair pads these paths too.
-unset_path_exceptions -hold -from [get_ports {core_rst_n ring_rst_n}]
-set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports core_rst_n]
-set_input_delay {*}$core_outside -min 0 -add_delay [get_ports ring_rst_n]
+# The tester drives the reset ports in the test modes from its clock edge, so their budget
+# starts at the edge itself rather than at the mean arrival. Hold stays unchecked, as in
+# every mode, because the tester changes a reset only with the clocks stopped.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
+
+# Test mode
+# Free test_mode, so that the layout steps also time each reset port through its synchronizer's
+# bypass, as the shift and capture modes do, and repair shortens that reset tree too.
+unset_case_analysis [get_ports test_mode]
