@@ -174,9 +174,11 @@ foreach inst $stacks {
     set y [expr {$y + $height + 2.0}]
 }
 
-# Put the patch table in the middle of the band
+# Put the patch table west of the scope stack, at the west end of the band and clear of the
+# banks' guides. In the middle of the band it stood where the banks' read buses cross the
+# band, and global routing ran over on M6 along its east edge.
 lassign [macro_size [lindex $patch_table 0]] width height
-put_macro [lindex $patch_table 0] [expr {$bank_x0 + $backfill_row_width / 2.0}] \
+put_macro [lindex $patch_table 0] [expr {$bank_x0 + 2.0 - $macro_guide_width - $width}] \
     [expr {($band_y0 + $band_y1 - $height) / 2.0}] R0
 
 # Place the pins by edge; the core clock enters at the middle of the north edge

@@ -56,11 +56,16 @@ proc scan_enable_net {} {
     error "scan: no scan flops"
 }
 
-# Place globally with timing. Keep its repair off the scan enable, which gets its own tree
-# after the stitching, or the tree would start from a few leftover pins.
+# Place globally with timing and routability. Keep its repair off the scan enable, which gets its
+# own tree after the stitching, or the tree would start from a few leftover pins. Routability
+# spreads the packer's band between the backfill rows, where global routing ran over on M6.
 set enable_net [scan_enable_net]
+# Tell the placer that the band between the backfill rows has less M6 than it seems, since the
+# banks' read buses cross it there. Its routability step then spreads the read multiplexers.
+# Global routing itself later sees the full capacity.
+set_global_routing_region_adjustment $read_band -layer M6 -adjustment $read_band_adjustment
 set_dont_touch [get_nets [$enable_net getName]]
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 unset_dont_touch [get_nets [$enable_net getName]]
 
 # Lift the floorplan's guides, so that repair and legalization may also use the channels
