@@ -59,6 +59,10 @@ The encoding is chosen by these rules, in this order:
 5. Every other number is converted to binary64 as below, and is taken as text
    where the conversion gives up.
 
+The limit of rule 1 counts every character of the number, its sign, point and
+exponent included, so ``0.`` with 29 zeros and a ``1`` (32 characters) is
+converted, and ``0.`` with 30 zeros and a ``1`` (33 characters) is text.
+
 The conversion keeps the first 19 significant digits as ``w`` and adds the
 count of the dropped ones to ``q``. If any dropped digit is not zero, it gives
 up. If ``w`` is zero, or ``q`` is below -342, the result is zero with the
@@ -121,3 +125,67 @@ size at the first token after which this running count passes 65,536.
 
 The rest of a dropped document's packet is consumed up to its ``tlast`` and
 read for nothing else.
+
+ECO 1: trailing comma
+---------------------
+
+In the base revision a comma ahead of a closing brace or bracket is a syntax
+fault, as RFC 8259 requires. With ECO 1, one comma may stand between the last
+member of an object or the last element of an array and its closing brace or
+bracket, with any whitespace before and after it (``[1,2,]``,
+``{"a":1, }``). The document is encoded as if the comma were absent, at every
+depth and after a value of any type. Only that one case changes. These stay
+syntax faults:
+
+* a comma with no member or element before it (``{,}``, ``[,]``, ``[,1]``,
+  ``{,"a":1}``),
+* two or more commas in a row (``[1,,]``, ``{"a":1,,}``, ``[1,,2]``),
+* a comma after the top-level value (``{},``).
+
+In the scope stack the change is the comma term of the close check, as the
+grammar of the scope stack in Units and pipeline describes.
+
+ECO 2
+-----
+
+ECO 2 encodes an integer beyond the int64 range as binary64, correctly
+rounded, and records each such conversion in STATUS.SOFT_INT64 (see the
+interface). Rules 1 to 3 and 5 stay as they are. Rule 4 becomes:
+
+4. An integer beyond the int64 range is converted to binary64 by the
+   conversion below, and is taken as text where the conversion gives up.
+
+Such an integer has at least 19 significant digits and, by rule 1, at most
+32 characters, so ``q`` is the count of dropped digits, 0 to 13. For these
+``q``, ``T[q]`` is 5 to the power ``q`` shifted with nothing truncated, and
+``Tl`` is zero. ``(H, L)`` is then the exact product, and step 4 changes
+nothing. The conversion differs from that of rule 5 in two places:
+
+* A dropped digit that is not zero does not make it give up. The number then
+  lies strictly between ``w`` and ``w + 1`` times ten to the power ``q``.
+* Step 6 does not give up. In its place:
+
+  a. If no dropped digit is other than zero, the value is exact. If ``L`` is
+     0, bits ``8 + u`` to 0 of ``H`` are zero and ``m & 3`` is 1, the value
+     lies halfway between two doubles, and ``m`` is lowered by one so that
+     step 7 rounds it to the even one.
+  b. If a dropped digit is not zero, the conversion gives up when ``m & 1``
+     is 0 and bits ``z`` to ``8 + u`` of ``H`` are all ones, with ``z`` the
+     count of leading zeros found in step 2. One more unit in ``w`` raises
+     the product by less than 2 to the power ``64 + z``, so only then can the
+     next halfway point lie below ``w + 1`` times ten to the power ``q``.
+     Otherwise the number rounds as ``w`` times ten to the power ``q`` does.
+
+So every integer beyond int64 of 19 digits, and every one whose dropped
+digits are all zero, becomes binary64. Of integers of 20 to 32 random digits,
+about 0.2% stay text by rule b. A converted integer does not set the software
+flag. A number that stays text sets it, as in the base revision.
+
+Integers of more than 32 characters (33 or more digits, or a sign and 32
+digits) are still taken as text by rule 1, so ECO 2 misses the change order
+for them. The cause is that such a token reaches the converter in pieces of
+32 bytes, and the converter takes only numbers of one piece. A longer number
+is only checked against the grammar in the hold queue, which passes no digits
+on. Converting it needs a path from the hold queue into the binary64 lane for
+the first 19 digits and the digit count of every piece. ECO 2 changes only
+the converter and the register ring, so it adds no such path.

@@ -213,3 +213,50 @@ Ordering where requests meet
 * Ring write against a core update of the same copy: CONTROL is written only
   by the ring. Status copies are written only by snapshots, so a read returns
   either the snapshot before or the one after, each whole.
+
+ECO 2
+-----
+
+In ECO 2 the engine encodes integers beyond int64 as binary64 (see the
+encoding). Such a number does not set the software flag, so STATUS bit 2,
+SOFT_INT64, records that a conversion of this kind took place. The bit is
+held until software clears it. These registers change:
+
+=========== ======== ====== ===== ===================================================
+Address     Name     Access Reset Contents
+=========== ======== ====== ===== ===================================================
+0x004       CONTROL  RW     0     bit 0 ENABLE, bit 1 CLEAR_SOFT_INT64 (write 1 to clear, reads 0)
+0x008       STATUS   R      copy  bit 0 IDLE, bit 1 ENABLED, bit 2 SOFT_INT64 (held, 0 after a core reset)
+=========== ======== ====== ===== ===================================================
+
+The bit is held in the core. It is set in the cycle after the converter
+gives a binary64 value for an integer beyond int64, and reaches the STATUS
+copy with the next snapshot. The converter sees every number of one piece in
+every packet, so a document that is dropped later, and a number that follows
+the fault in a dropped packet, can set the bit too. An integer that stays
+text does not set it.
+
+To clear the bit, you write CONTROL with bit 1 set and ENABLE at the value
+that it must keep, because the same write sets ENABLE. The write crosses to
+the core in the write queue like any CONTROL write, and the core clears the
+bit as the write arrives. A conversion in that cycle sets the bit again, so
+no conversion goes unrecorded. Reads come from the copy, so a read may still
+show the bit up to 110 ns after the write (10 ns in the queue and the 100 ns
+age of a copy). The write counts as a CONTROL write for the table rule.
+
+The clear is a bit of CONTROL because CONTROL writes already cross to the
+core in order, so the ring side, its error rules and the table rule are
+unchanged, and STATUS stays read-only. A clear on read would not fit this
+ring. Reads are served from the copies, so the clear would still have to
+cross to the core, and it could erase a conversion that happened after the
+copy was sampled, which the read never returned.
+
+=============== ===========================================================
+Reset           Effect on SOFT_INT64
+=============== ===========================================================
+core_rst_n      clears it, with the counters and CONTROL
+ring_rst_n      leaves it set in the core. The copy is invalid until the next
+                snapshot, which shows the bit again. A clear still in the
+                write queue is lost, like any CONTROL write, and must be
+                written again
+=============== ===========================================================

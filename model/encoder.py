@@ -83,7 +83,7 @@ class Result:
     def __repr__(self):
         if self.released:
             return "Result(%d bytes, flag=%d, soft_int64=%d)" % (len(self.bson), self.flag, self.soft_int64)
-        return "Result(drop %s at token %s)" % (self.reason, self.token)
+        return "Result(drop %s at token %s, soft_int64=%d)" % (self.reason, self.token, self.soft_int64)
 
 
 # UTF-8 and escapes
@@ -295,7 +295,7 @@ def encode_number(text, eco2=False):
             return INT64, struct.pack("<q", value), False, False
         if not eco2:
             return TEXT, as_string, True, False
-        bits = pow10.convert_digits(negative, digits, q)
+        bits = pow10.convert_digits(negative, digits, q, integer=True)
         if bits is None:
             return TEXT, as_string, True, False
         return DOUBLE, struct.pack("<Q", bits), False, True
@@ -373,12 +373,15 @@ def encode(data, keep_fault=False, eco1=False, eco2=False):
     size_offsets = []
     state = TOP
     flag = False
-    soft = False
     trailing = False
     ended_open = False
     index = 0
+    tokens = list(tokenize(bytes(data)))
 
-    tokens = tokenize(bytes(data))
+    # Take SOFT_INT64 from every number of the packet, since the converter also sees those after a drop
+    soft = eco2 and any(token.kind == NUMBER and not token.bad_syntax and encode_number(token.text, True)[3]
+                        for token in tokens[:-1])
+
     for token in tokens:
         if isinstance(token, tuple):
             commas, colons = token
@@ -394,16 +397,16 @@ def encode(data, keep_fault=False, eco1=False, eco2=False):
 
         # Check syntax
         if token.bad_syntax or not grammar_ok(state, token, eco1):
-            return Result(reason=SYNTAX, token=index)
+            return Result(reason=SYNTAX, soft_int64=soft, token=index)
         is_name = token.kind == STRING and state in (OBJECT_FIRST, OBJECT_NEXT)
 
         # Check what BSON can carry
         if token.kind == STRING and (token.unpaired or (is_name and token.has_nul)):
-            return Result(reason=BSON, token=index)
+            return Result(reason=BSON, soft_int64=soft, token=index)
 
         # Check depth
         if token.kind in OPENERS and len(stack) >= DEPTH_MAX:
-            return Result(reason=DEPTH, token=index)
+            return Result(reason=DEPTH, soft_int64=soft, token=index)
 
         # Place the element head of an array member
         scope = stack[-1] if stack else None
@@ -441,23 +444,22 @@ def encode(data, keep_fault=False, eco1=False, eco2=False):
         else:
             if scope.kind == OPEN_OBJECT:
                 head_offset = scope.name_type_offset
-            type_byte, value, number_flag, number_soft = value_bytes(token, eco2)
+            type_byte, value, number_flag, _ = value_bytes(token, eco2)
             out[head_offset] = type_byte
             out += value
             flag = flag or number_flag
-            soft = soft or number_soft
             state = OBJECT_NEXT if scope.kind == OPEN_OBJECT else ARRAY_NEXT
 
         # Check size after the token's bytes
         if len(out) > DOC_MAX_BYTES:
-            return Result(reason=SIZE, token=index)
+            return Result(reason=SIZE, soft_int64=soft, token=index)
 
         if not token.closed:
             ended_open = True
 
     # Check the packet's own faults
     if keep_fault or trailing or ended_open or state != DONE:
-        return Result(reason=SYNTAX, token=index + 1)
+        return Result(reason=SYNTAX, soft_int64=soft, token=index + 1)
     return Result(bson=bytes(out), flag=flag, soft_int64=soft, size_offsets=size_offsets)
 
 

@@ -32,8 +32,13 @@ def table_entry(q):
 TABLE = {q: table_entry(q) for q in range(Q_MIN, Q_MAX + 1)}
 
 
-def convert(negative, w, q, table=TABLE):
-    """Return the binary64 bits of (-1)^negative * w * 10^q, or None on give-up."""
+def convert(negative, w, q, table=TABLE, integer=False, sticky=False):
+    """Return the binary64 bits of (-1)^negative * w * 10^q, or None on give-up.
+
+    With integer set (an integer beyond int64, ECO 2) the product is exact, a
+    halfway value rounds to even, and sticky marks dropped digits that are not
+    zero, so the value lies strictly between w * 10^q and (w + 1) * 10^q.
+    """
     sign = (1 << 63) if negative else 0
     if w == 0 or q < Q_MIN:
         return sign
@@ -48,6 +53,7 @@ def convert(negative, w, q, table=TABLE):
 
     # Step 2: normalize w
     zeros = 64 - w.bit_length()
+    shift = zeros
     v = (w << zeros) & MASK64
 
     # Step 3: first product
@@ -74,7 +80,17 @@ def convert(negative, w, q, table=TABLE):
     zeros = zeros + 1 - top
 
     # Step 6: possible halfway case
-    if lower == 0 and (upper & 0x1FF) == 0 and (mantissa & 3) == 1:
+    if integer:
+        below = upper & ((1 << (top + 9)) - 1)
+        if sticky:
+            # Give up where (w + 1) * 10^q may reach the next halfway point
+            ones = below | ((1 << shift) - 1)
+            if (mantissa & 1) == 0 and ones == (1 << (top + 9)) - 1:
+                return None
+        elif lower == 0 and below == 0 and (mantissa & 3) == 1:
+            # Round an exact halfway value down to the even neighbour
+            mantissa -= 1
+    elif lower == 0 and (upper & 0x1FF) == 0 and (mantissa & 3) == 1:
         return None
 
     # Step 7: round
@@ -109,15 +125,17 @@ def split_decimal(text):
     return negative, digits, exponent - len(fraction)
 
 
-def convert_digits(negative, digits, q, table=TABLE):
+def convert_digits(negative, digits, q, table=TABLE, integer=False):
     """Keep 19 significant digits, then convert, or None on give-up."""
+    sticky = False
     if len(digits) > 19:
-        if digits[19:].strip("0"):
+        sticky = bool(digits[19:].strip("0"))
+        if sticky and not integer:
             return None
         q += len(digits) - 19
         digits = digits[:19]
     w = int(digits) if digits else 0
-    return convert(negative, w, q, table)
+    return convert(negative, w, q, table, integer, sticky)
 
 
 def convert_text(text, table=TABLE):

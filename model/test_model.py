@@ -239,10 +239,15 @@ class Options(unittest.TestCase):
         say("eco2 numbers")
         cases = [(b"[9223372036854775808]", 0x43E0000000000000),
                  (b"[-9223372036854775809]", 0xC3E0000000000000),
-                 (b"[18446744073709551615]", None),
+                 (b"[9223372036854776832]", 0x43E0000000000000),
+                 (b"[9223372036854778880]", 0x43E0000000000002),
+                 (b"[18446744073709551615]", 0x43F0000000000000),
+                 (b"[18446744073709553664]", None),
                  (b"[10000000000000000000]", 0x43E158E460913D00),
                  (b"[1000000000000000000000000]", pow10.float_bits("1e24")),
-                 (b"[1234567890123456789012345]", None),
+                 (b"[1234567890123456789012345]", pow10.float_bits("1234567890123456789012345")),
+                 (b"[99999999999999999999999999999999]", pow10.float_bits("1e32")),
+                 (b"[-99999999999999999999999999999999]", None),
                  (b"[1" + b"0" * 32 + b"]", None)]
         for data, bits in cases:
             with self.subTest(data=data):
@@ -258,6 +263,66 @@ class Options(unittest.TestCase):
                     self.assertEqual(result.bson[7:15], struct.pack("<Q", bits))
                     self.assertFalse(result.flag)
                     self.assertTrue(result.soft_int64)
+
+    def test_eco2_dropped(self):
+        say("eco2 status bit of dropped documents")
+        cases = [(b"[1,2 99999999999999999999]", True),
+                 (b"[99999999999999999999,]", True),
+                 (b"[1] 18446744073709551616", True),
+                 (b"[1,99999999999999999999.]", False),
+                 (b"[1,9223372036854775807 x]", False),
+                 (b"[18446744073709553664,}", False)]
+        for data, soft in cases:
+            with self.subTest(data=data):
+                self.assertFalse(encoder.encode(data).soft_int64)
+                result = encoder.encode(data, eco2=True)
+                self.assertFalse(result.released)
+                self.assertEqual(result.soft_int64, soft)
+
+    def test_eco2_random(self):
+        count = 200000
+        say("eco2 integers of 19 to 32 digits against float(), %d texts" % count)
+        rng = random.Random(19)
+        by_kind = {}
+        wrong = []
+        for _ in range(count):
+            length = rng.randint(19, 32)
+            digits = pow10.random_digits(rng, length)
+            pick = rng.random()
+            if pick < 0.7:
+                kind = "random digits"
+            elif pick < 0.9:
+                kind = "trailing zeros"
+                keep = rng.randint(1, 19)
+                digits = digits[:keep] + "0" * (length - keep)
+            else:
+                # Sit on or next to a halfway point between two doubles
+                kind = "near halfway"
+                value = (2 * rng.randrange(1 << 52, 1 << 53) + 1) << rng.randint(10, 53)
+                digits = str(value + rng.choice([0, 0, -1, 1]))
+            text = ("-" if rng.random() < 0.3 else "") + digits
+            if len(text) > 32 or -2**63 <= int(text) < 2**63:
+                continue
+            encoding, value, flag, soft = encoder.encode_number(text.encode(), eco2=True)
+            counts = by_kind.setdefault(kind, [0, 0])
+            counts[0] += 1
+            if encoding == encoder.TEXT:
+                counts[1] += 1
+                self.assertTrue(flag and not soft, text)
+                continue
+            self.assertEqual(encoding, encoder.DOUBLE, text)
+            self.assertTrue(soft and not flag, text)
+            if struct.unpack("<Q", value)[0] != pow10.float_bits(text):
+                wrong.append(text)
+        for kind, (total, flagged) in sorted(by_kind.items()):
+            say("  %-15s %6d integers, %6d exact, %5d flagged (%.2f%%)"
+                % (kind, total, total - flagged, flagged, 100.0 * flagged / total))
+        say("  %d wrong" % len(wrong))
+        self.assertEqual(wrong, [])
+
+        # Keep the flagged share of ordinary integers low
+        total, flagged = by_kind["random digits"]
+        self.assertLess(flagged, total // 100)
 
 
 class Random(unittest.TestCase):
