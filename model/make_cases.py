@@ -389,6 +389,47 @@ def numbers_set():
             text = digits[:point] + "." + (digits[point:] or "0")
             values.append("%s%se%d" % (rng.choice(["", "-"]), text, rng.randint(-330, 300)))
         packets.append(packet("[" + ",".join(values) + "]", "random doubles %d" % index))
+
+    # Put exactly convertible numbers of 32 characters, and the same forms with one more zero, which stay text
+    limit_pairs = [("0.%s1", 29), ("-0.%s1", 28), ("1%s.0", 29), ("-1%s.0", 28), ("2.5%s", 29), ("1.%se+10", 26),
+                   ("-7.%sE-5", 26), ("4%s", 31), ("-4%s", 30)]
+    for form, zeros in limit_pairs:
+        for extra in (0, 1):
+            text = form % ("0" * (zeros + extra))
+            assert len(text) == 32 + extra
+            packets.append(packet('{"v":%s}' % text, "%d characters %s" % (len(text), text)))
+            packets.append(packet("[1,%s,%s]" % (text, text), "%d characters in an array, %s" % (len(text), text)))
+
+    # Add the integers around and beyond int64, written out in full
+    beyond = ["-9223372036854775809", "-9223372036854775808", "9223372036854775807", "9223372036854775808",
+              "18446744073709551615", "18446744073709551616", "-18446744073709551616", "9" * 32, "-" + "9" * 31,
+              "1" + "0" * 31, "-1" + "0" * 30, "9" * 19 + "0" * 13, "-" + "9" * 19 + "0" * 12]
+    beyond += ["1" + "0" * zeros for zeros in range(19, 32)] + ["-1" + "0" * zeros for zeros in range(19, 31)]
+
+    # Add integers halfway between two doubles, whose tie goes to the even one, below or above
+    for exponent in (63, 64, 65, 70, 80, 90, 100, 103):
+        step = 1 << (exponent - 52)
+        beyond += [str((1 << exponent) + step // 2), str((1 << exponent) + 3 * step // 2),
+                   "-" + str((1 << exponent) + step // 2)]
+
+    # Add halfway integers that end in zeros, with at most 19 significant digits, both ways of the tie
+    for exponent, zeros in ((70, 3), (80, 6), (90, 9), (100, 12)):
+        odd = -(-(1 << 53) // 5 ** zeros) * 5 ** zeros
+        odd += 5 ** zeros if odd % 2 == 0 else 0
+        beyond += [str(odd << (exponent - 53)), str((odd + 2 * 5 ** zeros) << (exponent - 53))]
+
+    # Add integers of 20 to 32 digits with a nonzero digit past the nineteenth
+    rng = random.Random(43)
+    for length in range(20, 33):
+        for text in ("1" + "0" * 18 + "7" + "0" * (length - 20), "1" + "0" * (length - 2) + "3",
+                     str(rng.randrange(10 ** (length - 1), 10 ** length)),
+                     "-" + str(rng.randrange(10 ** (length - 1), 10 ** length))):
+            if text not in beyond:
+                beyond.append(text)
+    for start in range(0, len(beyond), 8):
+        packets.append(packet("[" + ",".join(beyond[start:start + 8]) + "]", "beyond int64 %d" % start))
+    for value in beyond:
+        packets.append(packet('{"v":%s}' % value, "single " + value))
     return packets
 
 
@@ -525,6 +566,42 @@ def drops_set():
     drop('{"a\\u0000":1} x', "bson ahead of text after the value")
     keep_fault = drop('{"k":"%s","b\\u0000":1}' % ("m" * 40), "bson ahead of a keep fault")
     keep_fault.beats[0][1] = 0x7FFFFFFF
+
+    # Trailing commas, a syntax fault in the base revision and accepted by ECO 1
+    values = ['"s"', '"%s"' % ("w" * 40), '"\\u00e9\\n"', "7", "-5000000000", "2.5", "1e400",
+              "123456789012345678901234567890", "true", "false", "null", '{"k":1}', "[1,2]", "{}", "[]"]
+    for value in values:
+        for text in ('[%s,]' % value, '[0,%s,]' % value, '{"a":%s,}' % value, '{"a":1,"b":%s,}' % value):
+            drop(text, "syntax trailing comma " + text)
+
+    # Put whitespace and line breaks around the trailing comma
+    for text in ['[1, ]', '[1,\n]', '[1 ,\r\n\t]', '{"a":1,\n}', '{"a":1\n,\n}', '{"a":"x" ,  \t\r\n }',
+                 '[\n  1,\n  2,\n]', '{\n  "a": [\n    1,\n  ],\n}']:
+        drop(text, "syntax trailing comma with whitespace %r" % text)
+
+    # Close two levels in one cycle after trailing commas, in either lane
+    for text in ['[[1,],]', '[0,[1,],]', '[[1,]]', '[0,[1,]]', '{"a":[1,],}', '{"a":{"b":1,},"c":[2,],}',
+                 '[{},]', '[0,{},]', '[[],[],]', '[0,[],[],]']:
+        drop(text, "syntax trailing comma at two closes " + text)
+
+    # Trailing commas at depth 64, at the deepest level and at every level
+    drop("[" * 63 + "[1,]" + "]" * 63, "syntax trailing comma at depth 64")
+    drop("[" * 63 + "[1,]" + ",]" * 63, "syntax trailing comma at every level of 64")
+    drop('{"a":' * 63 + '{"b":1,}' + "}" * 63, "syntax trailing comma in an object at depth 64")
+    drop('{"a":' * 63 + '{"b":1,}' + ",}" * 63, "syntax trailing comma in every object of 64")
+    drop("[" * 63 + "[]," + "]" * 63, "syntax trailing comma after an empty array at depth 64")
+
+    # Put the comma and the close in one window, and on either side of a window edge
+    for comma in (29, 30, 31, 32, 63):
+        for gap in ("", " ", "  \n"):
+            drop('["%s",%s]' % ("p" * (comma - 3), gap), "syntax array comma at byte %d, gap %r" % (comma, gap))
+            drop('{"k":"%s",%s}' % ("p" * (comma - 7), gap), "syntax object comma at byte %d, gap %r" % (comma, gap))
+
+    # Commas that stay invalid with ECO 1
+    for text in ['[,]', '{,}', '[ , ]', '{\n,\n}', '[,,]', '[1,,]', '{"a":1,,}', '[1,,,]', '[[],,]', '[,1]',
+                 '{,"a":1}', '[1,,2]', '{"a":,}', '[1,]]', '[1,],', '{"a":1,]', '[1,}']:
+        drop(text, "syntax comma still invalid %r" % text)
+    drop("[" * 64 + ",]" + "]" * 63, "syntax comma still invalid, alone at depth 64")
     return packets
 
 
@@ -543,12 +620,12 @@ def run_set(packets, eco1=False, eco2=False):
     for item in packets:
         data, fault = encoder.packet_bytes(item.beats)
         result = encoder.encode(data, fault, eco1=eco1, eco2=eco2)
+        soft_int64 = soft_int64 or result.soft_int64
         if not result.released:
             counters[result.reason] += 1
             continue
         counters["out"] += 1
         counters["flagged"] += int(result.flag)
-        soft_int64 = soft_int64 or result.soft_int64
         bson = result.bson
         for start in range(0, len(bson), WORD_BYTES):
             chunk = bson[start:start + WORD_BYTES]
@@ -561,12 +638,16 @@ def write_set(name, packets, eco1=False, eco2=False):
     size = json_bytes(packets)
     if size > SET_LIMIT:
         raise RuntimeError("set %s holds %d bytes of JSON" % (name, size))
+    lines, counters, soft_int64 = run_set(packets, eco1, eco2)
+
+    # The testbench expects SOFT_INT64 set after every eco2 set, and clear after the others
+    if soft_int64 != eco2:
+        raise RuntimeError("set %s %s an integer beyond int64 that converts" % (name, "lacks" if eco2 else "holds"))
     with open(os.path.join(CASES_DIR, name + ".in.hex"), "w") as handle:
         for item in packets:
             for data, keep, last in item.beats:
                 handle.write(beat_line(data, keep, last))
         handle.write(beat_line(bytes(WORD_BYTES), 0, False, end=True))
-    lines, counters, soft_int64 = run_set(packets, eco1, eco2)
     with open(os.path.join(CASES_DIR, name + ".out.hex"), "w") as handle:
         handle.writelines(lines)
         handle.write(beat_line(bytes(WORD_BYTES), 0, False, end=True))
@@ -593,9 +674,16 @@ def main():
     print("writing sets to %s" % CASES_DIR)
     for name, packets in sets.items():
         write_set(name, packets)
-    write_set("eco1_drops", sets["drops"], eco1=True)
-    write_set("eco1_mixed", sets["mixed"], eco1=True)
-    write_set("eco2_numbers", sets["numbers"], eco2=True)
+
+    # Write a set's ECO expectations, SOFT_INT64 included, wherever they differ from the base ones,
+    # since the testbench plays the base set otherwise. eco1_mixed is written although it equals mixed.
+    for name, packets in sets.items():
+        base = run_set(packets)
+        for eco in (1, 2):
+            options = {"eco1": eco == 1, "eco2": eco == 2}
+            label = "eco%d_%s" % (eco, name)
+            if label == "eco1_mixed" or run_set(packets, **options) != base:
+                write_set(label, packets, **options)
 
 
 if __name__ == "__main__":

@@ -30,6 +30,9 @@ module cyanite_tb;
   real ring_period;
   int unsigned seed;
   longint unsigned rng_state;
+  int eco;
+  logic [11:0] soft_addr;
+  int soft_bit;
 
   // Clocks, resets and the DUT ports
   logic core_clk = 1'b0;
@@ -119,6 +122,9 @@ module cyanite_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.7407;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("eco=%d", eco)) eco = 0;
+    if (!$value$plusargs("soft_addr=%h", soft_addr)) soft_addr = A_STATUS;
+    if (!$value$plusargs("soft_bit=%d", soft_bit)) soft_bit = 2;
     rng_state = 64'h9E37_79B9_7F4A_7C15 ^ {32'd0, seed};
     if (rng_state == 0) rng_state = 1;
     // Runs that load the whole table drive ring_clk at 2 ns to shorten the
@@ -607,6 +613,7 @@ module cyanite_tb;
   logic [295:0] vec_in[VEC_BEATS];
   logic [295:0] vec_out[VEC_BEATS];
   logic [31:0] vec_cnt[6];
+  string loaded_set;
   int set_in_beats;
   int set_out_beats;
   int set_docs_in;
@@ -713,6 +720,14 @@ module cyanite_tb;
     doc_escapes.push_back(escapes);
   endfunction
 
+  // Pick the ECO variant of a set where the model wrote one, as its output differs from the base
+  function automatic string eco_set(string name);
+    string variant = $sformatf("eco%0d_%s", eco, name);
+    if (eco == 0) return name;
+    if (file_exists({"tests/cases/", variant, ".in.hex"})) return variant;
+    return name;
+  endfunction
+
   // Read one set's vectors and work out its documents
   task automatic load_set(string name);
     string path_in = {"tests/cases/", name, ".in.hex"};
@@ -720,6 +735,7 @@ module cyanite_tb;
     string path_cnt = {"tests/cases/", name, ".cnt.hex"};
     int beats_in_doc = 0;
 
+    loaded_set = name;
     set_in_beats = -1;
     set_out_beats = -1;
     set_docs_in = 0;
@@ -851,6 +867,35 @@ module cyanite_tb;
                    count_end[4] - count_start[4], count_end[5] - count_start[5]));
   endtask
 
+  // Read the sticky SOFT_INT64 bit, retrying while its copy is not valid
+  task automatic read_soft(output bit value, output bit valid);
+    logic [2:0] rtype;
+    logic [31:0] rdata;
+    for (int tries = 0; tries < 20; tries++) begin
+      reg_read(soft_addr, rtype, rdata);
+      if (rtype == 3'd2) break;
+      #(40.0);
+    end
+    valid = (rtype == 3'd2);
+    value = rdata[soft_bit];
+    if (!valid) fail($sformatf("SOFT_INT64 at %h not readable (type %0d)", soft_addr, rtype));
+  endtask
+
+  // Every eco2 set sets SOFT_INT64, and no other set does
+  task automatic check_soft_after_set();
+    bit soft_want = (loaded_set.len() > 5) && (loaded_set.substr(0, 4) == "eco2_");
+    bit soft_seen;
+    bit valid;
+    if (soft_addr == A_STATUS) begin
+      expect_access(RT_READ, A_STATUS, 0, RT_RESP, 32'h3 | (32'(soft_want) << soft_bit), 1'b1,
+                    soft_want ? "STATUS after the set, SOFT_INT64 set" : "STATUS after the set, SOFT_INT64 clear");
+    end else begin
+      expect_access(RT_READ, A_STATUS, 0, RT_RESP, 32'h3, 1'b1, "STATUS after the set");
+      read_soft(soft_seen, valid);
+      if (valid && soft_seen != soft_want) fail($sformatf("SOFT_INT64 after set %s is %0d", loaded_set, soft_seen));
+    end
+  endtask
+
   // Play the loaded set once and check the output and counters
   task automatic play_set(string what, int gap_pct, int ready_pct, int repeats);
     logic [31:0] count_start[6];
@@ -869,7 +914,7 @@ module cyanite_tb;
     settle_counters(count_end);
     for (int i = 0; i < 6; i++) want[i] = vec_cnt[i] * repeats;
     check_counter_delta(count_start, count_end, want, what);
-    expect_access(RT_READ, A_STATUS, 0, RT_RESP, 32'h3, 1'b1, "STATUS after the set, SOFT_INT64 clear");
+    check_soft_after_set();
   endtask
 
   // Documents built by the bench, with their BSON
@@ -1231,16 +1276,16 @@ module cyanite_tb;
 
   task automatic run_vectors(string name, int gap_pct, int ready_pct);
     start_engine(1'b1);
-    load_set(name);
+    load_set(eco_set(name));
     if (set_in_beats <= 0) return;
-    play_set(name, gap_pct, ready_pct, 1);
+    play_set(loaded_set, gap_pct, ready_pct, 1);
   endtask
 
   task automatic run_workload();
     longint span;
     real cycles;
     start_engine(1'b1);
-    load_set("bench");
+    load_set(eco_set("bench"));
     if (set_in_beats <= 0) return;
     play_set("bench", 0, 100, 1);
     if (sink_first_cycle.size() < 2) begin
@@ -1258,7 +1303,7 @@ module cyanite_tb;
 
   task automatic run_mixed();
     start_engine(1'b1);
-    load_set("mixed");
+    load_set(eco_set("mixed"));
     if (set_in_beats <= 0) return;
     play_set("mixed with gaps", 30, 60, 1);
   endtask
@@ -1266,7 +1311,7 @@ module cyanite_tb;
   // Mixed stream at full rate, each document held to its bound
   task automatic run_rate();
     start_engine(1'b1);
-    load_set("mixed");
+    load_set(eco_set("mixed"));
     if (set_in_beats <= 0) return;
     play_set("mixed at full rate", 0, 100, 1);
     check_bounds("mixed");
@@ -1439,7 +1484,7 @@ module cyanite_tb;
   endtask
 
   // A short valid document given as JSON text and BSON hex
-  function automatic void queue_known(string json, string bson_hex);
+  function automatic void queue_known(string json, string bson_hex, bit user = 1'b0);
     gen_json.delete();
     gen_bson.delete();
     put_text(json);
@@ -1447,7 +1492,7 @@ module cyanite_tb;
       gen_bson.push_back(8'(bson_hex.substr(i, i + 1).atohex()));
     end
     queue_json();
-    expect_bson(1'b0);
+    expect_bson(user);
   endfunction
 
   // Resets run
@@ -1722,8 +1767,18 @@ module cyanite_tb;
     for (int i = 0; i < 160; i++) begin
       automatic int pick = rnd_range(9);
       if (pick <= 5) begin
-        queue_text(bad_syntax[rnd_range(17)]);
-        syntax++;
+        automatic int which = rnd_range(17);
+        // Take a trailing comma as a valid document with ECO 1
+        if (eco == 1 && bad_syntax[which] == "[1,]") begin
+          queue_known(bad_syntax[which], "0c0000001030000100000000");
+          good++;
+        end else if (eco == 1 && bad_syntax[which] == "{\"a\":1,}") begin
+          queue_known(bad_syntax[which], "0c0000001061000100000000");
+          good++;
+        end else begin
+          queue_text(bad_syntax[which]);
+          syntax++;
+        end
       end else if (pick == 6) begin
         queue_text(bad_bson[rnd_range(3)]);
         bson++;
@@ -1754,6 +1809,91 @@ module cyanite_tb;
     check_counter_delta(count_start, count_end, want, "drop bursts");
   endtask
 
+  // ECO 2 status run
+
+  // Compare SOFT_INT64 with what it must be
+  task automatic expect_soft(bit want, string what);
+    bit soft_seen;
+    bit valid;
+    read_soft(soft_seen, valid);
+    if (valid && soft_seen != want) begin
+      fail($sformatf("eco2_status: SOFT_INT64 is %0d %s, expected %0d", soft_seen, what, want));
+    end else if (valid) begin
+      note($sformatf("eco2_status: SOFT_INT64 %0d %s", soft_seen, what));
+    end
+  endtask
+
+  // Play documents that encode as in the base revision, then, if asked, ones with an integer beyond int64
+  task automatic play_soft_documents(bit beyond, string what);
+    queue_known("{\"v\":9223372036854775807}", "10000000127600ffffffffffffff7f00");
+    if (beyond) queue_known("{\"v\":9223372036854775808}", "10000000017600000000000000e04300");
+    queue_known("[-9223372036854775808,1.5]", "1b0000001230000000000000000080013100000000000000f83f00");
+    if (beyond) queue_known("[-9223372036854775809]", "10000000013000000000000000e0c300");
+    queue_known("{\"v\":100000000000000000000000000000000}",
+                "2e000000027600220000003130303030303030303030303030303030303030303030303030303030303030300000", 1'b1);
+    wait_stream(20000, what);
+    #(300.0);
+    wait_status(1'b1, 1'b1, 20000, {"idle after ", what});
+  endtask
+
+  // Sticky SOFT_INT64 of ECO 2: clear at first, set by a conversion, kept, cleared by software, and over
+  // each reset. Its address and bit, its clear and its value after each reset default to the interface
+  // and can be given as plusargs.
+  task automatic run_eco2_status();
+    logic [11:0] clear_addr;
+    logic [31:0] clear_data;
+    int after_core_reset;
+    int after_ring_reset;
+    logic [2:0] rtype;
+    logic [31:0] rdata;
+
+    if (!$value$plusargs("soft_clear_addr=%h", clear_addr)) clear_addr = A_CONTROL;
+    if (!$value$plusargs("soft_clear_data=%h", clear_data)) clear_data = 32'h3;
+    if (!$value$plusargs("soft_after_core_reset=%d", after_core_reset)) after_core_reset = 0;
+    if (!$value$plusargs("soft_after_ring_reset=%d", after_ring_reset)) after_ring_reset = 1;
+
+    start_engine(1'b1);
+    note($sformatf("eco2_status: SOFT_INT64 at %h bit %0d, cleared by writing %h to %h", soft_addr, soft_bit,
+                   clear_data, clear_addr));
+    expect_soft(1'b0, "after reset");
+    play_soft_documents(1'b0, "documents within int64 and one kept as text");
+    expect_soft(1'b0, "after documents within int64 and one kept as text");
+
+    // Set the bit and keep it over later documents
+    play_soft_documents(1'b1, "documents beyond int64");
+    play_soft_documents(1'b0, "documents within int64 after those beyond");
+    expect_soft(1'b1, "after an integer beyond int64 and later documents");
+    expect_soft(1'b1, "on a second read");
+
+    // Clear the bit, keeping ENABLE
+    reg_access(RT_WRITE, clear_addr, clear_data, rtype, rdata);
+    if (rtype != 3'd2) fail($sformatf("eco2_status: clear write to %h refused (type %0d)", clear_addr, rtype));
+    #(300.0);
+    expect_soft(1'b0, "after the clear");
+    expect_access(RT_READ, A_CONTROL, 0, RT_RESP, 1, 1'b1, "CONTROL after the clear");
+    play_soft_documents(1'b0, "documents within int64 after the clear");
+    expect_soft(1'b0, "after the clear and documents within int64");
+
+    // Set it from a dropped document, whose numbers the converter still sees
+    queue_text("[9223372036854775808 1]");
+    wait_stream(20000, "dropped document beyond int64");
+    #(300.0);
+    wait_status(1'b1, 1'b1, 20000, "idle after a dropped document");
+    expect_soft(1'b1, "after a dropped document with an integer beyond int64");
+
+    // Reset the core with the bit set, then set it again and reset the ring
+    pulse_resets(1'b1, 1'b0, 60.0);
+    repeat (8) @(posedge ring_clk);
+    expect_soft(after_core_reset[0], "after a core reset");
+    load_table(0, 768, "reload after core reset");
+    set_enable(1'b1);
+    wait_status(1'b1, 1'b1, 5000, "enabled after core reset");
+    play_soft_documents(1'b1, "documents beyond int64 before a ring reset");
+    pulse_resets(1'b0, 1'b1, 60.0);
+    repeat (8) @(posedge ring_clk);
+    expect_soft(after_ring_reset[0], "after a ring reset");
+  endtask
+
   // Main sequence and watchdog
 
   initial begin : main
@@ -1769,6 +1909,7 @@ module cyanite_tb;
       "stall": run_stall();
       "resets": run_resets();
       "ring": run_ring();
+      "eco2_status": run_eco2_status();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     #(200.0);

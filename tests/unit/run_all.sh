@@ -14,7 +14,7 @@ listed_miss() {
   [ -n "$row" ] || return 1
   local text
   text=$(echo "$row" | sed -E 's/^[^ ]+ +//; s/ +\(.*//')
-  grep -q -E '[0-9]+ passed, 1 failed' "$log" && grep -q -F "$text" "$log"
+  grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1 | grep -q -E ' 1 failed$' && grep -q -F "$text" "$log"
 }
 passed=0
 failed=0

@@ -262,6 +262,101 @@ def mutate(rng, data):
     return data.replace(b"[", b"[" * 70, 1)
 
 
+# Documents of structural pairs, each descending to one depth and back
+
+PAIR_KINDS = {encoder.OPEN_OBJECT: "o", encoder.OPEN_ARRAY: "o", encoder.CLOSE_OBJECT: "c",
+              encoder.CLOSE_ARRAY: "c"}
+
+
+def nest_levels(levels):
+    return "[" * levels + "]" * levels
+
+
+def empty_levels(levels):
+    return "" if levels == 0 else "[" + "[],[" * (levels - 1) + "]" * levels
+
+
+def scalar_levels(levels):
+    return "1" if levels == 0 else "[1," * (levels - 1) + "[1" + "],1" * (levels - 1) + "]"
+
+
+def object_levels(levels):
+    return "" if levels == 0 else '{"k":' * (levels - 1) + "{}" + "}" * (levels - 1)
+
+
+def rebound_levels(levels, climb):
+    """Descend, climb back some levels while the lower ones come back from the macros, descend again."""
+    if levels < 2:
+        return nest_levels(levels)
+    return "[" * levels + "]" * climb + "," + "[" * climb + "]" * levels
+
+
+PAIR_PATTERNS = [("nest", nest_levels), ("empties", empty_levels), ("scalars", scalar_levels),
+                 ("objects", object_levels), ("rebound", lambda levels: rebound_levels(levels, levels - 1)),
+                 ("half rebound", lambda levels: rebound_levels(levels, (levels + 1) // 2))]
+
+# Pairs at depths that the patterns above leave out
+PAIR_EDGES = ["[0,0,[0]]", "[[],[0]]"]
+
+
+def pair_kinds(text):
+    """Kinds of a short document's pieces: open, close, scalar, then its end."""
+    kinds = []
+    for token in encoder.tokenize(text.encode()):
+        if isinstance(token, tuple):
+            break
+        kinds.append(PAIR_KINDS.get(token.kind, "s"))
+    return kinds + ["e"]
+
+
+def pair_documents():
+    """Return (text, depth, label) of documents with an even count of pieces."""
+    documents = []
+    seen = set()
+    for depth in range(1, 65):
+        for name, build in PAIR_PATTERNS:
+            inner = build(depth - 1)
+            for lead in (0, 1):
+                # Shift the pairs by one piece with a leading element, and even the count with a trailing one
+                items = ["0"] * lead + ([inner] if inner else [])
+                text = "[" + ",".join(items) + "]"
+                if len(pair_kinds(text)) % 2:
+                    text = "[" + ",".join(items + ["0"]) + "]"
+                if text not in seen:
+                    seen.add(text)
+                    documents.append((text, depth, name + (" shifted" if lead else "")))
+    for text in PAIR_EDGES:
+        documents.append((text, 2, "edge"))
+    return documents
+
+
+def pair_coverage(documents):
+    """Depths before each pair, by the kinds of its two pieces."""
+    coverage = {}
+    for text, _, _ in documents:
+        kinds = pair_kinds(text)
+        level = 0
+        for index in range(0, len(kinds), 2):
+            pair = kinds[index] + kinds[index + 1]
+            coverage.setdefault(pair, set()).add(level)
+            level += sum(1 if kind == "o" else -1 if kind == "c" else 0 for kind in pair)
+    return coverage
+
+
+# Depths before each pair where it can occur in a document of whole pairs. A pair that ends in the
+# top-level close (at depth 0, 1 or 2) would leave the end piece to start a pair of its own.
+PAIR_DEPTHS = {"oo": range(0, 63), "oc": range(1, 64), "co": range(2, 65), "cc": range(3, 65),
+               "os": range(0, 64), "so": range(1, 64), "sc": range(2, 65), "cs": range(2, 65)}
+
+
+def check_pair_coverage(documents):
+    coverage = pair_coverage(documents)
+    for pair, depths in PAIR_DEPTHS.items():
+        missing = [depth for depth in depths if depth not in coverage.get(pair, set())]
+        if missing:
+            raise SystemExit("pairs: %s never seen at depth %s" % (pair, missing))
+
+
 def big_document(count, length):
     return ("[" + ",".join('"' + "b" * length + '"' for _ in range(count)) + "]").encode()
 
@@ -296,6 +391,10 @@ def case_set(name, seed):
     elif name.startswith("file="):
         with open(name[5:], "rb") as handle:
             packets = [(line.rstrip(b"\n"), False) for line in handle if line.strip()]
+    elif name == "pairs":
+        documents = pair_documents()
+        check_pair_coverage(documents)
+        packets = [(text.encode(), False) for text, _, _ in documents]
     elif name == "bench":
         packets = [(data, False) for data in benchmark.make_documents(12, seed)]
     else:
@@ -324,6 +423,12 @@ def main():
             handle.write("%085x\n" % word)
     with open(os.path.join(args.outdir, label + ".expected"), "w") as handle:
         handle.write("\n".join(expected) + "\n")
+    if args.set == "pairs":
+        # Plan of the rate check: pieces, depth, pattern and piece kinds of each document
+        with open(os.path.join(args.outdir, "pairs.plan"), "w") as handle:
+            for text, depth, name in pair_documents():
+                kinds = pair_kinds(text)
+                handle.write("%d %d %s %s\n" % (len(kinds), depth, name.replace(" ", "_"), "".join(kinds)))
     print("%s: %d packets, %d pieces" % (label, len(packets), len(pieces)))
 
 

@@ -54,6 +54,7 @@ verilator --binary --timing -Wall -Wno-fatal --timescale 1ns/1ps -j 2 \
   exit 1
 }
 
+passed=0
 failed=0
 run_set() {
   local set=$1 stall=$2 extra=${3:-}
@@ -67,7 +68,10 @@ run_set() {
   docs=$(wc -l < "$expected")
   "$build/obj/tb_back" +pieces="$pieces" +count="$count" +docs="$docs" +log="$log" \
     +stall="$stall" +seed="${SEED:-1}" +verilator+seed+"${SEED:-1}" | tail -n 3
-  if ! python3 "$here/back_check.py" "$log" "$expected" $extra; then
+  # shellcheck disable=SC2086
+  if python3 "$here/back_check.py" "$log" "$expected" $extra; then
+    passed=$((passed + 1))
+  else
     failed=$((failed + 1))
   fi
 }
@@ -79,8 +83,23 @@ done
 run_set bench 0 --bench
 run_set bench 1
 
+run_set pairs 0
+run_set pairs 1
+
+# Hold the scope stack alone to one cycle a pair at every depth, with every emit taken at once
+echo "== check scope pair rate"
+"$build/obj/tb_back" +pieces="$build/cases/pairs.pieces.hex" +count="$(wc -l < "$build/cases/pairs.pieces.hex")" \
+  +docs="$(wc -l < "$build/cases/pairs.expected")" +log="$build/pairs.rate.log" +rate=1 +free_emit=1 | tail -n 3
+if python3 "$here/pair_rate.py" "$build/pairs.rate.log" "$build/cases/pairs.plan"; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+fi
+
 if [ "$failed" -ne 0 ]; then
-  echo "FAIL: $failed back unit test runs failed"
+  echo "FAIL: $failed of $((passed + failed)) back unit checks failed"
+  echo "$passed passed, $failed failed"
   exit 1
 fi
 echo "PASS: back unit tests"
+echo "$passed passed, $failed failed"

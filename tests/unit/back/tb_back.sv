@@ -5,7 +5,7 @@ module tb_back;
   import cyanite_pkg::*;
   import back_pkg::*;
 
-  localparam int MAX_PIECES = 1 << 16;
+  localparam int MAX_PIECES = 1 << 17;
   localparam int HELD_BITS = $bits(held_t);
 
   logic clk = 1'b0;
@@ -27,6 +27,9 @@ module tb_back;
   int docs_expected;
   int docs_seen;
   int seed;
+  int rate;
+  int free_emit;
+  int offered;
 
   // Units under test
   held_t in_held [2];
@@ -35,6 +38,7 @@ module tb_back;
   emit_t emit;
   logic emit_valid;
   logic emit_ready;
+  logic packer_ready;
   logic scope_busy;
   logic wr_valid;
   logic wr_ready;
@@ -71,8 +75,8 @@ module tb_back;
     .rst(rst),
     .scan_en(1'b0),
     .in_emit(emit),
-    .in_valid(emit_valid),
-    .in_ready(emit_ready),
+    .in_valid(emit_valid && (free_emit == 0)),
+    .in_ready(packer_ready),
     .wr_valid(wr_valid),
     .wr_ready(wr_ready),
     .wr_data(wr_data),
@@ -90,6 +94,9 @@ module tb_back;
     .drop_reason(drop_reason),
     .busy(packer_busy)
   );
+
+  // Take every emit at once in scope-only runs, leaving the packer idle
+  assign emit_ready = (free_emit != 0) || packer_ready;
 
   // Load the pieces
   initial begin
@@ -111,6 +118,12 @@ module tb_back;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    if (!$value$plusargs("rate=%d", rate)) begin
+      rate = 0;
+    end
+    if (!$value$plusargs("free_emit=%d", free_emit)) begin
+      free_emit = 0;
+    end
     if (!$value$plusargs("cycles=%d", max_cycles)) begin
       max_cycles = 2000000;
     end
@@ -131,7 +144,9 @@ module tb_back;
       next_piece <= 0;
       in_held[0] <= '0;
       in_held[1] <= '0;
+      offered <= 0;
     end else if (!in_valid[0] || in_ready) begin
+      offered <= next_piece;
       lane_two = int'((stall == 0) || ($urandom % 4 != 0));
       if ((next_piece < count) && ((stall == 0) || ($urandom % 5 != 0))) begin
         in_held[0] <= pieces[next_piece][HELD_BITS-1:0];
@@ -194,8 +209,15 @@ module tb_back;
         $fwrite(log_handle, "E %0d %0d %0d\n", cycle, doc_drop, doc_flag);
         docs_seen <= docs_seen + 1;
       end
+      if ((free_emit != 0) && emit_valid && emit.done) begin
+        docs_seen <= docs_seen + 1;
+      end
       if (drop_valid) begin
         $fwrite(log_handle, "X %0d %0d\n", cycle, drop_reason);
+      end
+      // Log each offered pair as taken or held, for the rate check
+      if ((rate != 0) && in_valid[0]) begin
+        $fwrite(log_handle, "%s %0d %0d %0d\n", in_ready ? "A" : "S", cycle, offered, in_valid[1] ? 2 : 1);
       end
       if ((docs_seen == docs_expected) && !scope_busy && !packer_busy && !drop_valid) begin
         $fwrite(log_handle, "DONE %0d\n", cycle);

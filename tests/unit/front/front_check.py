@@ -409,6 +409,72 @@ def escape_bound(packet):
     return max(beats, (len(tokens) + 1) // 2, escapes)
 
 
+def play(sim, work, run_packets, gap, stall, long_stall, quiet=False):
+    """Play packets through the harness and compare the pieces. Return the run, the tokens and the mismatches."""
+    infile = "%s/in.txt" % work
+    outfile = "%s/out.txt" % work
+    with open(infile, "w") as handle:
+        for packet, fault in run_packets:
+            handle.write("%d %s\n" % (fault, packet.hex() if packet else "-"))
+    result = subprocess.run([sim, infile, outfile, "11", str(gap), str(stall), str(long_stall)],
+                            capture_output=True, text=True)
+    if not quiet:
+        print("front:   " + result.stdout.strip(), flush=True)
+    if result.returncode != 0:
+        print("front:   FAIL simulator exit %d" % result.returncode)
+        return None, [], []
+    with open(outfile) as handle:
+        got, errors = group_pieces(handle.read().splitlines())
+    expected = []
+    for packet, fault in run_packets:
+        expected.extend(expected_tokens(reference(packet, fault)))
+    mismatches = list(errors)
+    if len(got) != len(expected):
+        mismatches.append("token count %d, expected %d" % (len(got), len(expected)))
+    for index, (have, want) in enumerate(zip(got, expected)):
+        text_known = not (want[6] is None and want[3])
+        same = (have[:2] == want[:2] and have[3:6] == want[3:6] and (have[2] == want[2] or not text_known)
+                and (want[6] is None or have[6] == want[6]))
+        if not same:
+            mismatches.append("token %d: got %r expected %r" % (index, have, want))
+    return result, got, mismatches
+
+
+def result_span(result):
+    """Cycles from the first beat taken to the last piece out."""
+    fields = dict(zip(result.stdout.split()[0::2], result.stdout.split()[1::2]))
+    return int(fields["last_piece"]) - int(fields["first_beat"])
+
+
+def split_escape_forms():
+    """Streams of long strings with one escape cut by every piece boundary, for each split point."""
+    forms = []
+    escapes = [(b"\\u00e9", "\\u00e9"), (b"\\ud83d\\ude00", "surrogate pair"), (b"\\n", "\\n"),
+               (b"\\\\", "\\\\"), (b'\\"', '\\"')]
+    for escape, label in escapes:
+        for split in range(1, len(escape)):
+            raw = bytearray()
+            for cut in range(1, 16):
+                start = 32 * cut - split
+                raw += b"a" * (start - len(raw)) + escape
+            raw += b"z" * (32 * 16 - 4 - len(raw))
+            packet = b'["' + bytes(raw) + b'"]'
+            forms.append(("%s split %d|%d" % (label, split, len(escape) - split), [(packet, -1)] * 6))
+    return forms
+
+
+def plain_after_forms():
+    """Streams of strings of a few escapes, each followed by plain pieces."""
+    forms = []
+    for escapes in (1, 2, 4):
+        for plain in (1, 2, 3, 4):
+            group = b'"' + b"\\n" * escapes + b'"' + b"".join(b',"p%d"' % i if i % 2 else b",%d" % i
+                                                                for i in range(plain))
+            packet = b"[" + b",".join([group] * 12) + b"]"
+            forms.append(("%d-escape strings, %d plain after each" % (escapes, plain), [(packet, -1)] * 6))
+    return forms
+
+
 def main():
     sim = sys.argv[1]
     work = sys.argv[2]
@@ -443,43 +509,19 @@ def main():
     passed = failed = 0
     for name, run_packets, gap, stall, long_stall in runs:
         print("front: run '%s', %d packets" % (name, len(run_packets)), flush=True)
-        infile = "%s/in.txt" % work
-        outfile = "%s/out.txt" % work
-        with open(infile, "w") as handle:
-            for packet, fault in run_packets:
-                handle.write("%d %s\n" % (fault, packet.hex() if packet else "-"))
-        result = subprocess.run([sim, infile, outfile, "11", str(gap), str(stall), str(long_stall)],
-                                capture_output=True, text=True)
-        print("front:   " + result.stdout.strip(), flush=True)
-        if result.returncode != 0:
-            print("front:   FAIL simulator exit %d" % result.returncode)
+        result, got, mismatches = play(sim, work, run_packets, gap, stall, long_stall)
+        if result is None:
             failed += 1
             continue
-        with open(outfile) as handle:
-            got, errors = group_pieces(handle.read().splitlines())
-        expected = []
-        for packet, fault in run_packets:
-            expected.extend(expected_tokens(reference(packet, fault)))
-        mismatches = list(errors)
-        if len(got) != len(expected):
-            mismatches.append("token count %d, expected %d" % (len(got), len(expected)))
-        for index, (have, want) in enumerate(zip(got, expected)):
-            text_known = not (want[6] is None and want[3])
-            same = (have[:2] == want[:2] and have[3:6] == want[3:6] and (have[2] == want[2] or not text_known)
-                    and (want[6] is None or have[6] == want[6]))
-            if not same:
-                mismatches.append("token %d: got %r expected %r" % (index, have, want))
         if name.startswith("benchmark") and stall == 0 and long_stall == 0:
-            fields = dict(zip(result.stdout.split()[0::2], result.stdout.split()[1::2]))
-            span = int(fields["last_piece"]) - int(fields["first_beat"])
+            span = result_span(result)
             beats = 128 * len(run_packets)
             print("front:   %d beats, last piece %d cycles after the first beat (%.3f beats a cycle)"
                   % (beats, span, beats / span), flush=True)
             if span > beats + 24 * len(run_packets) + 40:
                 mismatches.append("benchmark too slow: %d cycles for %d beats" % (span, beats))
         if name == "escape stream":
-            fields = dict(zip(result.stdout.split()[0::2], result.stdout.split()[1::2]))
-            span = int(fields["last_piece"]) - int(fields["first_beat"])
+            span = result_span(result)
             allowed = sum(escape_bound(packet) + 8 for packet, _ in run_packets)
             print("front:   %d cycles, the throughput bound allows %d" % (span, allowed), flush=True)
             if span > allowed:
@@ -496,6 +538,34 @@ def main():
         else:
             passed += 1
             print("front:   pass, %d tokens" % len(got))
+
+    # Hold each stream of escape forms to the throughput bound, at full rate
+    checks = [("split escapes", split_escape_forms()), ("plain pieces behind a decoded piece", plain_after_forms())]
+    for name, forms in checks:
+        print("front: check '%s', %d streams" % (name, len(forms)), flush=True)
+        over = []
+        errors = []
+        for label, run_packets in forms:
+            result, _, mismatches = play(sim, work, run_packets, 0, 0, 0, quiet=True)
+            if result is None:
+                errors.append("%s: simulator failed" % label)
+                continue
+            span = result_span(result)
+            allowed = sum(escape_bound(packet) + 8 for packet, _ in run_packets)
+            print("front:   %-34s %5d cycles, bound %5d%s" % (label, span, allowed, "  OVER" if span > allowed else ""),
+                  flush=True)
+            if span > allowed:
+                over.append(label)
+            errors += ["%s: %s" % (label, line) for line in mismatches[:3]]
+        if over or errors:
+            failed += 1
+            if over:
+                print("front:   FAIL, %d of %d streams over the throughput bound" % (len(over), len(forms)))
+            for line in errors[:12]:
+                print("front:     " + line)
+        else:
+            passed += 1
+            print("front:   pass, every stream within its bound")
     print("%d passed, %d failed" % (passed, failed))
     return 1 if failed else 0
 
