@@ -209,3 +209,4 @@ FORCE:
 
 # Verification targets, after the flow's variables
 include verify.mk
+include views.mk
