@@ -238,6 +238,7 @@ module align
   logic slow_token;
   logic out_free;
   logic engine_busy;
+  logic engine_holding;
   logic engine_take;
   logic engine_ready;
   logic engine_lane;
@@ -284,74 +285,149 @@ module align
     .out_valid(engine_valid),
     .out_final(engine_final),
     .out_take(engine_out),
+    .holding(engine_holding),
     .busy(engine_busy)
   );
 
-  // Fill the output lanes in order: the decoder's piece, then lane 0, then lane 1
+  // Queue fast pieces around the decoder's piece, so that stage X can move on while it
+  // works. The first queue_ahead entries come before the decoder's piece, the rest after it.
+  localparam int QUEUE = 4;
+  localparam int COUNT_W = $clog2(QUEUE + 1);
+
+  piece_t queue_piece [QUEUE];
+  logic [COUNT_W-1:0] queue_count;
+  logic [COUNT_W-1:0] queue_ahead;
+  logic [COUNT_W-1:0] queue_count_next;
+  logic [COUNT_W-1:0] queue_ahead_next;
+  logic [QUEUE-1:0] queue_load;
+  piece_t queue_fill [QUEUE];
+
+  // Plan the output lanes as if they are free, so that out_ready steers no data.
+  // Lane 0 takes the first queued piece, the decoder's piece or stage X lane 0, and
+  // lane 1 what follows it. A fast piece of stage X leaves at once only behind nothing.
+  logic plan0_queue;
+  logic plan0_engine;
+  logic plan0_lane;
+  logic plan1_queue1;
+  logic plan1_engine;
+  logic plan1_queue0;
+  logic plan1_lane;
+
+  assign plan0_queue = queue_ahead != '0;
+  assign plan0_engine = (queue_ahead == '0) & engine_valid;
+  assign plan0_lane = (queue_count == '0) & ~engine_holding & lane_live[0] & ~lane_slow[0];
+  assign plan1_queue1 = queue_ahead >= COUNT_W'(2);
+  assign plan1_engine = (queue_ahead == COUNT_W'(1)) & engine_valid;
+  assign plan1_queue0 = (queue_ahead == '0) & (queue_count != '0) & engine_valid & engine_final;
+  assign plan1_lane = plan0_lane & lane_live[1] & ~lane_slow[1];
+  assign engine_out = out_free & (plan0_engine | plan1_engine);
+
+  // Find room in the queue from registers, with out_free taken last, because it leads to
+  // the decoder's take and the E1 path behind it
+  logic [COUNT_W-1:0] planned_pops;
+  logic room_one;
+  logic room_two;
+
+  assign planned_pops = COUNT_W'(plan0_queue) + COUNT_W'(plan1_queue1) + COUNT_W'(plan1_queue0);
+  assign room_one = out_free ? (queue_count - planned_pops != COUNT_W'(QUEUE))
+                             : (queue_count != COUNT_W'(QUEUE));
+  assign room_two = out_free ? (queue_count - planned_pops < COUNT_W'(QUEUE - 1))
+                             : (queue_count < COUNT_W'(QUEUE - 1));
+
   always_comb begin
-    logic blocked;
-    logic [1:0] used;
-    next_piece[0] = x_piece[0];
-    next_piece[1] = x_piece[1];
-    next_valid = 2'b00;
+    next_piece[0] = ({$bits(piece_t){plan0_queue}} & queue_piece[0])
+                  | ({$bits(piece_t){plan0_engine}} & engine_piece)
+                  | ({$bits(piece_t){plan0_lane}} & x_piece[0]);
+    next_piece[1] = ({$bits(piece_t){plan1_queue1}} & queue_piece[1])
+                  | ({$bits(piece_t){plan1_engine}} & engine_piece)
+                  | ({$bits(piece_t){plan1_queue0}} & queue_piece[0])
+                  | ({$bits(piece_t){plan1_lane}} & x_piece[1]);
+    next_valid[0] = plan0_queue | plan0_engine | plan0_lane;
+    next_valid[1] = plan1_queue1 | plan1_engine | plan1_queue0 | plan1_lane;
+  end
+
+  // Move stage X's pieces into the decoder, out, or into the queue
+  always_comb begin
+    logic engine_stays;
+    logic [COUNT_W-1:0] queue_pops;
+    logic [COUNT_W-1:0] queue_left;
+    logic [COUNT_W-1:0] pushes;
+    logic lane0_queued;
+    logic lane0_gone;
+    logic lane0_engine;
+    logic lane1_gone;
+    logic lane1_engine;
     engine_take = 1'b0;
-    engine_out = 1'b0;
     x_taken = ~valid_x;
     lane0_done_next = lane0_done;
     slow_token_next = slow_token;
-    blocked = ~out_free;
-    used = 2'd0;
-    if (out_free & engine_valid) begin
-      engine_out = 1'b1;
-      next_piece[0] = engine_piece;
-      next_valid[0] = 1'b1;
-      used = 2'd1;
-      blocked = ~engine_final;
-    end else if (engine_busy & ~engine_ready) begin
-      blocked = 1'b1;
-    end
-    if (~blocked & valid_x) begin
-      if (lane_live[0]) begin
-        if (lane_slow[0]) begin
-          if (engine_ready) begin
-            engine_take = 1'b1;
-            slow_token_next = ~x_piece[0].last;
-            lane0_done_next = lane_live[1];
-            x_taken = ~lane_live[1];
-          end
-        end else begin
-          next_valid[used[0]] = 1'b1;
-          next_piece[used[0]] = x_piece[0];
-          if (lane_live[1] & ~lane_slow[1] & (used == 2'd0)) begin
-            next_valid[1] = 1'b1;
-            x_taken = 1'b1;
-          end else if (lane_live[1] & lane_slow[1] & (used == 2'd0) & engine_ready) begin
-            engine_take = 1'b1;
-            slow_token_next = ~x_piece[1].last;
-            lane0_done_next = 1'b0;
-            x_taken = 1'b1;
-          end else begin
-            lane0_done_next = lane_live[1];
-            x_taken = ~lane_live[1];
-          end
+    queue_pops = out_free ? planned_pops : '0;
+    queue_left = queue_count - queue_pops;
+    engine_stays = engine_holding & ~(engine_out & engine_final);
+    pushes = '0;
+    lane0_queued = 1'b0;
+
+    lane0_gone = ~lane_live[0];
+    lane0_engine = 1'b0;
+    if (lane_live[0]) begin
+      if (lane_slow[0]) begin
+        if (engine_ready) begin
+          engine_take = 1'b1;
+          slow_token_next = ~x_piece[0].last;
+          lane0_gone = 1'b1;
+          lane0_engine = 1'b1;
         end
-      end else if (lane_live[1]) begin
-        if (lane_slow[1]) begin
-          if (engine_ready) begin
-            engine_take = 1'b1;
-            slow_token_next = ~x_piece[1].last;
-            lane0_done_next = 1'b0;
-            x_taken = 1'b1;
-          end
-        end else begin
-          next_piece[used[0]] = x_piece[1];
-          next_valid[used[0]] = 1'b1;
-          lane0_done_next = 1'b0;
-          x_taken = 1'b1;
-        end
-      end else begin
-        x_taken = 1'b1;
+      end else if (out_free & plan0_lane) begin
+        lane0_gone = 1'b1;
+      end else if (room_one) begin
+        pushes = COUNT_W'(1);
+        lane0_queued = 1'b1;
+        lane0_gone = 1'b1;
       end
+    end
+
+    lane1_gone = ~lane_live[1];
+    lane1_engine = 1'b0;
+    if (lane_live[1] & lane0_gone) begin
+      if (lane_slow[1]) begin
+        if (engine_ready & ~lane0_engine) begin
+          engine_take = 1'b1;
+          slow_token_next = ~x_piece[1].last;
+          lane1_gone = 1'b1;
+          lane1_engine = 1'b1;
+        end
+      end else if (out_free & plan1_lane) begin
+        lane1_gone = 1'b1;
+      end else if (lane0_queued ? room_two : room_one) begin
+        pushes = pushes + COUNT_W'(1);
+        lane1_gone = 1'b1;
+      end
+    end
+
+    if (valid_x) begin
+      x_taken = lane0_gone & lane1_gone;
+      lane0_done_next = lane0_gone & ~lane1_gone;
+    end
+
+    // Shift the queue down by the pieces sent and append the new ones
+    queue_count_next = queue_left + pushes;
+    for (int i = 0; i < QUEUE; i++) begin
+      queue_fill[i] = (COUNT_W'(i) == queue_left) ? (lane0_queued ? x_piece[0] : x_piece[1]) : x_piece[1];
+      for (int j = 1; j <= 2 && i + j < QUEUE; j++) begin
+        if ((COUNT_W'(i) < queue_left) & (queue_pops == COUNT_W'(j))) begin
+          queue_fill[i] = queue_piece[i + j];
+        end
+      end
+      queue_load[i] = (COUNT_W'(i) < queue_left) ? (queue_pops != '0) : (COUNT_W'(i) < queue_count_next);
+    end
+
+    // Count the entries ahead of the decoder's piece
+    if (engine_take) begin
+      queue_ahead_next = queue_left + COUNT_W'(lane0_queued & lane1_engine);
+    end else if (engine_stays) begin
+      queue_ahead_next = queue_ahead - queue_pops;
+    end else begin
+      queue_ahead_next = queue_count_next;
     end
   end
 
@@ -414,6 +490,34 @@ module align
     out_piece[1] <= next_piece[1];
   end
 
-  assign busy = head_valid | valid_w | valid_x | (|out_valid) | engine_busy | slow_token;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count <= '0;
+      queue_ahead <= '0;
+    end else begin
+      queue_count <= queue_count_next;
+      queue_ahead <= queue_ahead_next;
+    end
+  end
+
+  for (genvar i = 0; i < QUEUE; i++) begin : g_queue
+    logic clk_queue;
+    piece_t stored;
+
+    clock_gate u_gate_queue (
+      .clk(clk),
+      .enable(queue_load[i]),
+      .test_enable(scan_en),
+      .gated_clk(clk_queue)
+    );
+
+    always_ff @(posedge clk_queue) begin
+      stored <= queue_fill[i];
+    end
+
+    assign queue_piece[i] = stored;
+  end
+
+  assign busy = head_valid | valid_w | valid_x | (|out_valid) | engine_busy | slow_token | (queue_count != '0);
 
 endmodule

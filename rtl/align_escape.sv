@@ -21,22 +21,26 @@ module align_escape
   output logic out_valid,
   output logic out_final,
   input  logic out_take,
+  output logic holding,
   output logic busy
 );
 
   localparam int BYTES = 40;
 
-  // Work buffer: decoded bytes below mark, raw bytes up to len
+  // Work buffer: decoded bytes below mark, raw bytes up to len, raw tail held back at the end
   logic work_valid;
   logic [8*BYTES-1:0] work_data;
   logic [5:0] work_len;
   logic [5:0] work_mark;
   logic [5:0] work_end;
+  logic [2:0] work_tail;
+  logic [4:0] work_tail_pending;
+  logic [4:0] work_tail_backslash;
+  logic [39:0] work_tail_bytes;
   logic [BYTES-1:0] work_pending;
   logic [BYTES-1:0] work_next;
   logic work_split;
   logic work_more;
-  logic [39:0] split_bytes;
   logic work_first;
   logic work_last;
   logic [1:0] work_sep;
@@ -83,6 +87,7 @@ module align_escape
   logic carry_free;
   logic load;
   logic load_direct;
+  logic load_join;
   logic load_carry;
 
   // Hold a new piece back while a carry would come from a write in flight, to keep
@@ -106,57 +111,104 @@ module align_escape
     end
   end
 
+  // Find a carry of raw bytes only, whose escape E1 reads in the cycle the piece is taken.
+  // raw_ready says that the held tail is the carry, so the tail registers stay valid
+  // after the piece has left and the select of the E1 source comes from registers.
+  logic raw_ready;
+  logic [2:0] raw_len;
+  logic [39:0] tail_aligned;
+
+  assign raw_len = raw_ready ? work_tail : 3'd0;
+  assign tail_aligned = work_tail_bytes >> (8 * (3'd5 - work_tail));
+  assign load_join = load & (raw_len != 3'd0) & ~(work_valid & overflow);
   assign load_direct = load & (carry_len_now == 3'd0);
-  assign load_carry = load & (carry_len_now != 3'd0);
+  assign load_carry = load & (carry_len_now != 3'd0) & ~load_join;
 
   // E1 source: the work buffer, or a new piece taken straight in
   logic [255:0] lane_data;
   logic [31:0] lane_first [2];
+  logic join_first;
   logic [BYTES-1:0] work_first_escape;
   logic [5:0] read_len;
   logic [5:0] read_mark;
+  logic read_last;
   logic [BYTES-1:0] read_pending;
   logic [BYTES-1:0] read_next;
+  logic [BYTES-1:0] read_base;
+  logic [4:0] read_tail_pending;
+  logic [4:0] in_tail_pending;
 
   assign lane_data = in_data[in_lane];
 
+  // Take the backslashes of the last five bytes, nearest the end first
   always_comb begin
-    lane_first[0] = (take_input & ~in_lane) ? in_first_backslash[0] : 32'd0;
-    lane_first[1] = (take_input & in_lane) ? in_first_backslash[1] : 32'd0;
+    for (int k = 0; k < 5; k++) begin
+      in_tail_pending[k] = in_backslash[31-k];
+    end
+  end
+
+  always_comb begin
+    logic [BYTES-1:0] raw_backslash;
+    raw_backslash = '0;
+    for (int i = 0; i < 5; i++) begin
+      for (int k = 0; i + k < 5; k++) begin
+        if (raw_len == 3'(i + k + 1)) begin
+          raw_backslash[i] = work_tail_backslash[k];
+        end
+      end
+    end
+    join_first = take_input & (raw_len != 3'd0);
+    lane_first[0] = (take_input & ~in_lane & (raw_len == 3'd0)) ? in_first_backslash[0] : 32'd0;
+    lane_first[1] = (take_input & in_lane & (raw_len == 3'd0)) ? in_first_backslash[1] : 32'd0;
     work_first_escape = take_input ? '0 : work_next;
-    read_next = work_first_escape | {8'd0, lane_first[0] | lane_first[1]};
+    read_base = work_first_escape | {8'd0, lane_first[0] | lane_first[1]};
+    read_next = read_base | {39'd0, join_first};
     if (take_input) begin
-      read_len = in_len;
+      read_len = 6'(raw_len) + in_len;
       read_mark = 6'd0;
-      read_pending = {8'd0, in_backslash};
+      read_last = in_last;
+      read_pending = ({8'd0, in_backslash} << raw_len) | raw_backslash;
+      read_tail_pending = in_tail_pending;
     end else begin
       read_len = work_len;
       read_mark = work_mark;
+      read_last = work_last;
       read_pending = work_pending;
+      read_tail_pending = work_tail_pending;
     end
   end
 
   logic edit;
   logic edit_input;
 
-  assign edit_input = load_direct & (|in_first_backslash[in_lane]);
+  assign edit_input = load_join | (load_direct & (|in_first_backslash[in_lane]));
   assign edit = edit_input | ~take_input;
 
   // Read the escape window after the next backslash, from both lanes and the work buffer
   // at once. The lane select then drives the one-hot masks and not the data.
   logic [8*(BYTES+6)-1:0] work_wide;
   logic [8*38-1:0] lane_wide [2];
+  logic [7:0] join_window [1:5];
   logic [7:0] window [1:5];
   logic [5:0] position;
-  logic [BYTES-1:0] in_range;
 
   assign work_wide = {48'd0, work_data};
   assign lane_wide[0] = {48'd0, in_data[0]};
   assign lane_wide[1] = {48'd0, in_data[1]};
 
+  // Place a carried escape in front of the piece's first bytes
+  always_comb begin
+    logic [79:0] joined_front;
+    joined_front = {lane_data[39:0], 40'd0} >> (8 * (3'd5 - raw_len));
+    joined_front[39:0] = joined_front[39:0] | tail_aligned;
+    for (int j = 1; j < 6; j++) begin
+      join_window[j] = joined_front[8*j +: 8];
+    end
+  end
+
   always_comb begin
     for (int j = 1; j < 6; j++) begin
-      window[j] = 8'd0;
+      window[j] = {8{join_first}} & join_window[j];
       for (int i = 0; i < BYTES; i++) begin
         window[j] = window[j] | ({8{work_first_escape[i]}} & work_wide[8*(i+j) +: 8]);
       end
@@ -169,9 +221,6 @@ module align_escape
     position = '0;
     for (int i = 0; i < BYTES; i++) begin
       position = position | ({6{read_next[i]}} & 6'(i));
-    end
-    for (int i = 0; i < BYTES; i++) begin
-      in_range[i] = 6'(i) < read_len;
     end
   end
 
@@ -201,7 +250,12 @@ module align_escape
   endfunction
 
   logic is_u;
+  logic [9:0] end_hit;
+  logic [5:0] join_len;
+  logic [2:0] held_len;
   logic complete;
+  logic in_tail;
+  logic held;
   logic [8:0] simple;
   logic [4:0] digit [4];
   logic hex_ok;
@@ -223,21 +277,45 @@ module align_escape
   assign simple = simple_escape(window[1]);
   assign plane = {1'b0, high_bits} + 11'h040;
 
+  // Mark where the escape lies among the last ten bytes, bit k at k + 1 bytes from the end.
+  // Masks from the length keep an encoder and a subtraction off the E1 path. A carried
+  // escape starts at byte 0 of a joined piece, and the lane frame leaves it out.
   always_comb begin
-    logic reach_2;
-    logic reach_6;
-    reach_2 = 1'b0;
-    reach_6 = 1'b0;
-    for (int i = 0; i < BYTES; i++) begin
-      if (i + 1 < BYTES) begin
-        reach_2 = reach_2 | (read_next[i] & in_range[i + 1 < BYTES ? i+1 : 0]);
-      end
-      if (i + 5 < BYTES) begin
-        reach_6 = reach_6 | (read_next[i] & in_range[i + 5 < BYTES ? i+5 : 0]);
+    logic [5:0] base_len;
+    base_len = take_input ? in_len : work_len;
+    for (int k = 0; k < 10; k++) begin
+      end_hit[k] = 1'b0;
+      for (int i = 0; i < BYTES; i++) begin
+        if (i + k + 1 < 64) begin
+          end_hit[k] = end_hit[k] | (read_base[i] & (base_len == 6'(i + k + 1)));
+        end
       end
     end
-    complete = is_u ? reach_6 : reach_2;
   end
+
+  assign join_len = 6'(raw_len) + in_len;
+
+  // Hold back an escape that starts in the last five bytes of a piece that is not the
+  // string's last. Its raw bytes go in front of the next piece, which is always 32 raw
+  // bytes long here, so it never has to be found cut and read again.
+  always_comb begin
+    if (join_first) begin
+      complete = is_u ? (join_len > 6'd5) : (join_len > 6'd1);
+      in_tail = 1'b0;
+      held_len = 3'(join_len);
+    end else begin
+      complete = is_u ? ~(|end_hit[4:0]) : ~end_hit[0];
+      in_tail = ~read_last & (|end_hit[4:0]);
+      held_len = 3'd0;
+      for (int k = 0; k < 5; k++) begin
+        if (end_hit[k]) begin
+          held_len = 3'(k + 1);
+        end
+      end
+    end
+  end
+
+  assign held = read_last ? ~complete : in_tail;
 
   // Find a low half right after a high half, still raw behind its pending write
   always_comb begin
@@ -252,7 +330,7 @@ module align_escape
     if (write_valid & ~take_input) begin
       adjacent = high_valid & (|(read_next & (write_at << 6)));
     end else begin
-      adjacent = high_valid & (position == read_mark);
+      adjacent = high_valid & (|(read_next & (40'd1 << read_mark)));
     end
   end
 
@@ -305,21 +383,93 @@ module align_escape
     shift = (is_u ? 3'd6 : 3'd2) - decoded_count;
   end
 
+  // Lengths and mark once the pending write is done
+  logic [5:0] post_len;
+  logic [5:0] post_end;
+  logic [5:0] post_mark;
+
+  always_comb begin
+    if (write_valid) begin
+      post_len = work_len - 6'(write_drop);
+      post_end = work_end - 6'(write_drop);
+      post_mark = write_position + 6'(write_count);
+    end else begin
+      post_len = work_len;
+      post_end = work_end;
+      post_mark = work_mark;
+    end
+  end
+
   // Drop the escapes' backslashes and find the next one
   logic [BYTES-1:0] rest_pending;
   logic [BYTES-1:0] rest_first;
+  logic rest_more;
+  logic [4:0] rest_tail;
+  logic [2:0] rest_tail_len;
+  logic [5:0] rest_end;
+
+  // Take the length of a piece that is not the string's last from registers, since such a
+  // piece holds 32 raw bytes behind its carry. Only such a piece holds a tail back.
+  logic [5:0] body_len;
+  logic [5:0] body_end;
+
+  assign body_len = take_input ? {3'b100, raw_len} : work_len;
+  assign body_end = take_input ? {3'b100, raw_len} : post_len;
 
   always_comb begin
     logic [BYTES-1:0] cover_2;
     logic [BYTES-1:0] cover_6;
     logic [BYTES-1:0] left_2;
     logic [BYTES-1:0] left_6;
+    logic [BYTES-1:0] head;
+    logic [4:0] tail_2;
+    logic [4:0] tail_6;
+    logic more_2;
+    logic more_6;
+    logic [2:0] tail_len_2;
+    logic [2:0] tail_len_6;
     cover_2 = read_next | (read_next << 1);
     cover_6 = cover_2 | (read_next << 2) | (read_next << 3) | (read_next << 4) | (read_next << 5);
     left_2 = read_pending & ~cover_2;
     left_6 = read_pending & ~cover_6;
     rest_pending = is_u ? left_6 : left_2;
     rest_first = is_u ? (left_6 & (~left_6 + 1'b1)) : (left_2 & (~left_2 + 1'b1));
+
+    // Split the rest into the head and the last five bytes, counted from the end, for both
+    // lengths of escape, so that is_u chooses last
+    for (int i = 0; i < BYTES; i++) begin
+      head[i] = 6'(i) + 6'd5 < body_len;
+    end
+    more_2 = |(left_2 & head);
+    more_6 = |(left_6 & head);
+    for (int k = 0; k < 5; k++) begin
+      tail_2[k] = read_tail_pending[k] & ~(|end_hit[k +: 2]);
+      tail_6[k] = read_tail_pending[k] & ~(|end_hit[k +: 6]);
+    end
+
+    // Hold back the tail from its first backslash. While an escape is left before it, a
+    // later E1 finds the tail again, and it counts only once the piece is done.
+    tail_len_2 = 3'd0;
+    tail_len_6 = 3'd0;
+    for (int k = 0; k < 5; k++) begin
+      if (tail_2[k]) begin
+        tail_len_2 = 3'(k + 1);
+      end
+      if (tail_6[k]) begin
+        tail_len_6 = 3'(k + 1);
+      end
+    end
+
+    rest_tail = is_u ? tail_6 : tail_2;
+    if (read_last) begin
+      rest_more = |rest_pending;
+      rest_tail_len = 3'd0;
+      rest_end = take_input ? read_len : post_len;
+    end else begin
+      rest_more = is_u ? more_6 : more_2;
+      rest_tail_len = is_u ? tail_len_6 : tail_len_2;
+      rest_end = is_u ? body_end - 6'(tail_len_6) : body_end - 6'(tail_len_2);
+    end
   end
 
   // Move E1 results into the frame after the pending write
@@ -369,28 +519,11 @@ module align_escape
     end
   end
 
-  // Lengths and mark once the pending write is done
-  logic [5:0] post_len;
-  logic [5:0] post_end;
-  logic [5:0] post_mark;
-
-  always_comb begin
-    if (write_valid) begin
-      post_len = work_len - 6'(write_drop);
-      post_end = work_len - 6'(write_drop);
-      post_mark = write_position + 6'(write_count);
-    end else begin
-      post_len = work_len;
-      post_end = work_end;
-      post_mark = work_mark;
-    end
-  end
-
   // Output: the decoded bytes, at most 32 of them
   logic [5:0] out_len;
   logic high_open;
 
-  assign overflow = post_end > 6'd32;
+  assign overflow = work_end > {3'b100, write_valid ? write_drop : 3'd0};
   assign out_len = overflow ? 6'd32 : post_end;
   assign out_final = ~(overflow & work_last);
   assign leftover = 3'(post_len - out_len);
@@ -416,12 +549,12 @@ module align_escape
       carry_next = edit_data[8*32 +: 40];
       carry_mark_next = 3'(post_end - 6'd32);
     end else begin
-      carry_next = split_bytes;
+      carry_next = tail_aligned;
       carry_mark_next = 3'd0;
     end
   end
 
-  assign carry_handover = overflow ? work_data[8*32 +: 40] : split_bytes;
+  assign carry_handover = overflow ? work_data[8*32 +: 40] : tail_aligned;
 
   // Prepend the carried bytes to a new piece
   logic [8*BYTES-1:0] joined_data;
@@ -447,12 +580,12 @@ module align_escape
   // Keep the work buffer
   logic work_clk;
   logic emit;
-  logic split_now;
+  logic hold_now;
   logic write_now;
 
   assign emit = out_take & done;
-  assign split_now = edit & ~complete;
-  assign write_now = edit & complete;
+  assign hold_now = edit & held;
+  assign write_now = edit & ~held;
 
   clock_gate u_gate_work (
     .clk(clk),
@@ -467,19 +600,23 @@ module align_escape
       work_len <= 6'(carry_len_now) + in_len;
       work_mark <= 6'(carry_mark_now);
       work_end <= 6'(carry_len_now) + in_len;
+      work_tail <= 3'd0;
+      work_tail_pending <= in_tail_pending;
       work_pending <= joined_pending;
       work_next <= joined_next;
       work_split <= 1'b0;
       work_more <= |joined_pending;
-    end else if (load_direct) begin
-      work_data <= {64'd0, lane_data};
-      work_len <= in_len;
+    end else if (load) begin
+      work_data <= joined_data;
+      work_len <= read_len;
       work_mark <= 6'd0;
-      work_end <= split_now ? position : in_len;
+      work_end <= hold_now ? position : (write_now ? rest_end : read_len);
+      work_tail <= hold_now ? held_len : (write_now ? rest_tail_len : 3'd0);
+      work_tail_pending <= write_now ? rest_tail : in_tail_pending;
       work_pending <= write_now ? rest_pending : '0;
-      work_next <= split_now ? read_next : (write_now ? rest_first : '0);
-      work_split <= split_now;
-      work_more <= write_now & (|rest_pending);
+      work_next <= write_now ? rest_first : '0;
+      work_split <= hold_now;
+      work_more <= write_now & rest_more;
     end else if (emit) begin
       work_data <= {256'd0, edit_data[8*BYTES-1:256]};
       work_len <= post_len - 6'd32;
@@ -489,18 +626,19 @@ module align_escape
       work_data <= edit_data;
       work_len <= post_len;
       work_mark <= post_mark;
-      if (split_now) begin
+      work_end <= post_end;
+      if (hold_now) begin
         work_end <= moved_position;
-        work_next <= moved_at;
+        work_tail <= held_len;
         work_split <= 1'b1;
         work_more <= 1'b0;
-      end else begin
-        work_end <= post_end;
-        if (write_now) begin
-          work_pending <= moved_pending;
-          work_next <= moved_next;
-          work_more <= |rest_pending;
-        end
+      end else if (write_now) begin
+        work_end <= rest_end;
+        work_tail <= rest_tail_len;
+        work_tail_pending <= rest_tail;
+        work_pending <= moved_pending;
+        work_next <= moved_next;
+        work_more <= rest_more;
       end
     end
   end
@@ -510,31 +648,20 @@ module align_escape
       work_first <= in_first;
       work_last <= in_last;
       work_sep <= in_sep;
+      work_tail_bytes <= lane_data[8*27 +: 40];
+      work_tail_backslash <= in_tail_pending;
     end else if (emit) begin
       work_first <= 1'b0;
     end
   end
 
-  // Keep the raw bytes of an escape cut by the end of the piece
-  logic split_clk;
-
-  clock_gate u_gate_split (
-    .clk(clk),
-    .enable(split_now),
-    .test_enable(scan_en),
-    .gated_clk(split_clk)
-  );
-
-  always_ff @(posedge split_clk) begin
-    split_bytes <= {window[4], window[3], window[2], window[1], 8'h5C};
-  end
-
-  // Keep the decoded escape for E2
+  // Keep the decoded escape for E2. The registers load on every E1, because they count only
+  // while write_valid is set, and this keeps the decode out of the gate's enable.
   logic write_clk;
 
   clock_gate u_gate_write (
     .clk(clk),
-    .enable(write_now),
+    .enable(edit),
     .test_enable(scan_en),
     .gated_clk(write_clk)
   );
@@ -561,6 +688,7 @@ module align_escape
       work_has_nul <= 1'b0;
       carry_len <= '0;
       carry_mark <= '0;
+      raw_ready <= 1'b0;
       high_valid <= 1'b0;
       high_bits <= '0;
     end else begin
@@ -575,10 +703,12 @@ module align_escape
           if (work_last) begin
             carry_len <= '0;
             carry_mark <= '0;
+            raw_ready <= 1'b0;
             high_valid <= 1'b0;
           end else begin
             carry_len <= leftover;
             carry_mark <= carry_mark_next;
+            raw_ready <= ~overflow;
             if (high_open) begin
               high_valid <= 1'b0;
             end
@@ -590,6 +720,7 @@ module align_escape
         work_valid <= 1'b1;
         carry_len <= '0;
         carry_mark <= '0;
+        raw_ready <= ~in_last;
         work_err_syntax <= in_err;
         work_err_bson <= 1'b0;
         work_has_nul <= 1'b0;
@@ -615,6 +746,7 @@ module align_escape
     end
   end
 
+  assign holding = work_valid;
   assign busy = work_valid | (carry_len != 3'd0) | high_valid;
 
 endmodule

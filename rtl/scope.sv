@@ -186,7 +186,6 @@ module scope
   // Stack state
   logic [6:0] depth;
   logic [6:0] low;
-  logic [6:0] frontier;
   logic skip;
   logic cont;
   logic cont_name;
@@ -599,16 +598,18 @@ module scope
   logic [1:0] write_pending;
   logic [4:0] write_addr [2];
   entry_t write_data [2];
+  logic [6:0] frontier;
   logic read_issue;
   logic [6:0] read_hi;
   logic [6:0] read_lo;
-  logic request_valid;
-  logic [6:0] request_hi;
   logic land_valid;
   logic [6:0] land_hi;
   entry_t land_entry [2];
-  logic land_accept;
   logic [6:0] land_lo;
+  logic [6:0] land_gap;
+  logic [4:0] land_fits;
+  logic land_fit;
+  logic land_accept;
   logic kill;
   logic [1:0] hdr_write;
   logic [1:0][6:0] hdr_level;
@@ -637,21 +638,44 @@ module scope
     low_after = low + {6'd0, evict[0]} + {6'd0, evict[1]};
   end
 
-  // Issue refill reads from registered state only
+  // Issue refill reads below the pair in flight, from registered state only
+  assign land_lo = (land_hi == 7'd1) ? 7'd1 : land_hi - 7'd1;
+  assign frontier = land_valid ? land_lo : low;
   assign read_hi = frontier - 7'd1;
   assign read_lo = frontier - 7'd2;
-  assign read_issue = (frontier > 7'd1) && (write_pending == 2'b00)
-                    && ((depth + 7'd3 - frontier) <= 7'd12) && (span <= 7'd3) && (depth >= frontier);
-  assign land_lo = (land_hi == 7'd1) ? 7'd1 : land_hi - 7'd1;
-  assign land_accept = land_valid && (land_hi == low - 7'd1) && ((depth - land_lo) <= 7'd5)
-                     && !(fire && doc_reset);
+  assign read_issue = (frontier > 7'd1) && (write_pending == 2'b00) && ((depth - frontier) <= 7'd6);
+
+  // Check the landing pair's fit for each change of depth from -2 to +2
+  assign land_gap = depth - land_lo;
+  assign land_fits = {land_gap <= 7'd5, land_gap <= 7'd6, land_gap <= 7'd7, land_gap <= 7'd8,
+                      land_gap <= 7'd9};
+
+  // Land read data straight from the macros if the pair fits below the window after this cycle.
+  // The fit counts this cycle's pushes and pops, because a pair refused while pops drain the
+  // window would stall the next pop.
+  always_comb begin
+    land_fit = land_fits[2];
+    if (fire) begin
+      case ({pushes, pops})
+        {2'd1, 2'd0}: land_fit = land_fits[3];
+        {2'd2, 2'd0}: land_fit = land_fits[4];
+        {2'd0, 2'd1}: land_fit = land_fits[1];
+        {2'd0, 2'd2}: land_fit = land_fits[0];
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  assign land_accept = land_valid && land_fit && !(fire && doc_reset);
+  assign land_entry[0] = land_hi[0] ? macro_rdata[1][40:0] : macro_rdata[0][40:0];
+  assign land_entry[1] = land_hi[0] ? macro_rdata[0][40:0] : macro_rdata[1][40:0];
   assign kill = (fire && doc_reset) || (evict != 2'b00);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       depth <= 7'd0;
       low <= 7'd1;
-      frontier <= 7'd1;
       skip <= 1'b0;
       cont <= 1'b0;
       cont_name <= 1'b0;
@@ -661,7 +685,6 @@ module scope
       t1_type <= SCOPE_ROOT;
       t1_state <= ST_VALUE;
       t1_index <= '0;
-      request_valid <= 1'b0;
       land_valid <= 1'b0;
       write_pending <= 2'b00;
     end else begin
@@ -678,27 +701,17 @@ module scope
         t1_index <= t1_index_next;
       end
 
-      // Window bounds and refill frontier
+      // Window bounds
       if (fire && doc_reset) begin
         low <= 7'd1;
-        frontier <= 7'd1;
       end else if (evict != 2'b00) begin
         low <= low_after;
-        frontier <= low_after;
-      end else if (land_valid && !land_accept) begin
-        frontier <= low;
-      end else begin
-        if (land_accept) begin
-          low <= land_lo;
-        end
-        if (read_issue) begin
-          frontier <= (read_lo == 7'd0) ? 7'd1 : read_lo;
-        end
+      end else if (land_accept) begin
+        low <= land_lo;
       end
 
-      // Refill pipeline
-      request_valid <= read_issue && !kill && !(land_valid && !land_accept);
-      land_valid <= request_valid && !kill && !(land_valid && !land_accept);
+      // Refill pipeline, dropping a read behind a refused pair
+      land_valid <= read_issue && !kill && !(land_valid && !land_accept);
       write_pending[low[0]] <= evict[0];
       write_pending[~low[0]] <= evict[1];
     end
@@ -707,12 +720,7 @@ module scope
   // Refill and eviction registers
   always_ff @(posedge clk) begin
     if (read_issue) begin
-      request_hi <= read_hi;
-    end
-    if (request_valid) begin
-      land_hi <= request_hi;
-      land_entry[0] <= request_hi[0] ? macro_rdata[1][40:0] : macro_rdata[0][40:0];
-      land_entry[1] <= request_hi[0] ? macro_rdata[0][40:0] : macro_rdata[1][40:0];
+      land_hi <= read_hi;
     end
     if (evict[0]) begin
       write_data[low[0]] <= entry[low[2:0]];
@@ -763,6 +771,8 @@ module scope
   logic [2:0] slot_n1;
   logic [7:0] entry_load;
   entry_t entry_next [8];
+  logic [7:0] land_here;
+  entry_t land_pick [8];
 
   assign slot_n0 = depth_next[2:0];
   assign slot_n1 = depth_next[2:0] - 3'd1;
@@ -771,12 +781,11 @@ module scope
     for (int i = 0; i < 8; i++) begin
       entry_next[i] = entry[i];
       entry_load[i] = 1'b0;
-      if (land_accept && (land_hi[2:0] == i[2:0])) begin
-        entry_next[i] = land_entry[0];
-        entry_load[i] = 1'b1;
-      end
-      if (land_accept && (land_hi != 7'd1) && (land_lo[2:0] == i[2:0])) begin
-        entry_next[i] = land_entry[1];
+      land_here[i] = land_accept
+                   && ((land_hi[2:0] == i[2:0]) || ((land_hi != 7'd1) && (land_lo[2:0] == i[2:0])));
+      land_pick[i] = (land_hi[2:0] == i[2:0]) ? land_entry[0] : land_entry[1];
+      if (land_here[i]) begin
+        entry_next[i] = land_pick[i];
         entry_load[i] = 1'b1;
       end
       if (fire && !b_end && parent_write && (depth[2:0] == i[2:0])) begin
@@ -802,6 +811,12 @@ module scope
           entry_next[i].offset = hdr_offset[w];
           entry_load[i] = 1'b1;
         end
+      end
+
+      // Keep a landing level's offset over a header write, which can still name a level closed in
+      // this cycle whose slot the landing level takes
+      if (land_here[i]) begin
+        entry_next[i].offset = land_pick[i].offset;
       end
     end
   end

@@ -85,11 +85,13 @@ one cycle.
 
 When pushes grow the window past eight levels, its lowest one or two levels
 are written to the macros in the next cycle. They are consecutive, so each
-macro takes one write. While the window holds four levels or fewer, the stack
-reads the two levels below the last one asked for, one from each macro, so up
-to three reads are in flight. Read data is registered, and a pair is placed
-in the window in the cycle after that if it lies just below the window and
-the window then holds six levels or fewer, else it is dropped and read again.
+macro takes one write. While the window and the pair in flight span seven
+levels or fewer, the stack reads the two levels below the lowest one asked
+for, one from each macro, unless a write is pending. The read data goes into
+the window in the next cycle, straight from the macro pins, if the pair still
+fits below the window after that cycle's pushes and pops, and is otherwise
+dropped and read again. A level that lands takes its slot ahead of a header
+write in the same cycle.
 A pop needs the levels that become the top two to be in the window (or the
 whole stack to be there), and waits a cycle otherwise. A write takes the
 macro ahead of a read. The window loads under plain enables rather than clock

@@ -128,14 +128,19 @@ positions it keeps down by that escape's saving, so that they hold for the
 buffer as E2 leaves it. A piece with k escapes therefore takes k cycles, and
 at least one. The finished piece leaves in the cycle the next piece is
 taken, with the last write of E2 done on its way out, and fast pieces behind
-it leave beside it. While the decoder works on a piece, no later piece
-passes it. Bytes of a decoded piece past its length are left as they are.
+it leave beside it. A queue of four entries holds plain pieces around the
+piece being decoded and counts how many stand ahead of it, so the decoder can
+take the next string while plain pieces ahead of it leave, and the order of
+pieces is kept. Bytes of a decoded piece past its length are left as they
+are.
 
-An escape cut by the end of a piece is kept raw, and its bytes are put in
-front of the next piece of the string. Decoded text past 32 bytes is carried
-the same way, so a piece that holds a carry can decode to more than 32
-bytes. A piece with a carry takes one more cycle, because its backslashes
-are found again after the join. A piece that would take a carry of decoded
+A piece that is not the last of its string holds back any escape that starts
+in its last five bytes, and the escape's raw bytes are put in front of the
+next piece of the string, where they are decoded in the cycle that piece is
+taken, so a split escape costs no cycle of its own. Decoded text past 32
+bytes is carried the same way, so a piece that holds a carry can decode to
+more than 32 bytes. A piece with such a carry takes one or two more cycles,
+because its backslashes are found again after the join. A piece that would take a carry of decoded
 text while E2 still writes waits one cycle, to keep E2 off the join. A last
 piece of more than 32 decoded bytes leaves as two pieces. A surrogate pair
 is decoded as two escapes: the high half is kept and writes nothing, and the
