@@ -230,6 +230,7 @@ module backfill
   logic [9:0] read_ptr;
   logic [9:0] release_ptr;
   logic [9:0] fill_patches;
+  logic queue_drain;
   logic queue_held;
   logic table_ce;
   logic table_we;
@@ -255,6 +256,7 @@ module backfill
     .read_ptr(read_ptr),
     .release_ptr(release_ptr),
     .fill(fill_patches),
+    .drain(queue_drain),
     .held(queue_held),
     .table_ce(table_ce),
     .table_we(table_we),
@@ -274,25 +276,31 @@ module backfill
 
   // Room for the patch in the register and the one after it
   // The fill leaves out this cycle's dispatch and rewind, which only free
-  // room.
+  // room. The queue also pauses the patches while it drains the table.
   logic [1:0] patch_adds;
+  logic patch_room;
 
   assign patch_adds = 2'(patch_fire) + 2'(patch_reg_valid);
+
+  always_comb begin
+    case (patch_adds)
+      2'd0: patch_room = fill_patches < 10'd256;
+      2'd1: patch_room = fill_patches < 10'd255;
+      default: patch_room = fill_patches < 10'd254;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       patch_ready <= 1'b0;
     end else begin
-      case (patch_adds)
-        2'd0: patch_ready <= fill_patches < 10'd256;
-        2'd1: patch_ready <= fill_patches < 10'd255;
-        default: patch_ready <= fill_patches < 10'd254;
-      endcase
+      patch_ready <= patch_room && !queue_drain;
     end
   end
 
   // Patch dispatcher
   logic [7:0] slot_idle;
+  logic [7:0] slot_free;
   logic [7:0] slot_merge;
   logic [7:0][7:0] slot_row;
   logic [7:0][9:0] slot_seq;
@@ -313,7 +321,7 @@ module backfill
     .end_valid(end_valid),
     .end_drop(end_drop),
     .open_words(open_words),
-    .slot_idle(slot_idle),
+    .slot_free(slot_free),
     .slot_merge(slot_merge),
     .slot_row(slot_row),
     .load(load),
@@ -423,8 +431,10 @@ module backfill
   logic [7:0] slot_macro;
   logic [7:0] slot_write;
   logic [7:0] extra_valid;
+  logic [7:0] third_valid;
   logic [7:0][23:0] first_part;
   logic [7:0][23:0] extra_part;
+  logic [7:0][23:0] third_part;
   logic merge_free;
   logic [255:0] merged_data;
 
@@ -460,6 +470,7 @@ module backfill
       .slot_token(slot_token[b]),
       .merge_free(merge_free),
       .slot_idle(slot_idle[b]),
+      .slot_free(slot_free[b]),
       .slot_merge(slot_merge[b]),
       .slot_macro(slot_macro[b]),
       .slot_write(slot_write[b]),
@@ -467,7 +478,9 @@ module backfill
       .slot_seq(slot_seq[b]),
       .first_part(first_part[b]),
       .extra_part(extra_part[b]),
+      .third_part(third_part[b]),
       .extra_valid(extra_valid[b]),
+      .third_valid(third_valid[b]),
       .sram_ce(sram_ce),
       .sram_we(sram_we),
       .sram_merged(sram_merged),
@@ -498,22 +511,22 @@ module backfill
 
   // Pick the parts of the slot whose read data is on the pins
   logic merge_load;
-  logic [23:0] merge_first;
-  logic [23:0] merge_extra;
-  logic merge_extra_valid;
+  logic [2:0][23:0] merge_part;
+  logic [2:0] merge_valid;
   logic [255:0] merge_read;
 
   assign merge_load = slot_macro != 8'd0 && merge_free;
 
   always_comb begin
-    merge_first = '0;
-    merge_extra = '0;
-    merge_extra_valid = 1'b0;
+    merge_part = '0;
+    merge_valid = 3'b001;
     merge_read = '0;
     for (int b = 0; b < 8; b++) begin
-      merge_first = merge_first | (first_part[b] & {24{slot_macro[b]}});
-      merge_extra = merge_extra | (extra_part[b] & {24{slot_macro[b]}});
-      merge_extra_valid = merge_extra_valid | (extra_valid[b] && slot_macro[b]);
+      merge_part[0] = merge_part[0] | (first_part[b] & {24{slot_macro[b]}});
+      merge_part[1] = merge_part[1] | (extra_part[b] & {24{slot_macro[b]}});
+      merge_part[2] = merge_part[2] | (third_part[b] & {24{slot_macro[b]}});
+      merge_valid[1] = merge_valid[1] | (extra_valid[b] && slot_macro[b]);
+      merge_valid[2] = merge_valid[2] | (third_valid[b] && slot_macro[b]);
       merge_read = merge_read | (bank_data[b] & {256{slot_macro[b]}});
     end
   end
@@ -539,15 +552,15 @@ module backfill
     return bytes;
   endfunction
 
-  logic [31:0] first_mask;
-  logic [31:0] first_bytes;
-  logic [31:0] extra_mask;
-  logic [31:0] extra_bytes;
+  logic [2:0][31:0] part_lanes;
+  logic [2:0][31:0] part_data;
 
-  assign first_mask = part_mask(merge_first[23], merge_first[22], merge_first[21:17]);
-  assign first_bytes = part_bytes(merge_first[18:17], merge_first[16:0]);
-  assign extra_mask = part_mask(merge_extra[23], merge_extra[22], merge_extra[21:17]);
-  assign extra_bytes = part_bytes(merge_extra[18:17], merge_extra[16:0]);
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      part_lanes[p] = merge_valid[p] ? part_mask(merge_part[p][23], merge_part[p][22], merge_part[p][21:17]) : '0;
+      part_data[p] = part_bytes(merge_part[p][18:17], merge_part[p][16:0]);
+    end
+  end
 
   // Merge the parts into the word read back, the later part on top
   logic [255:0] merged_next;
@@ -555,10 +568,10 @@ module backfill
   always_comb begin
     for (int lane = 0; lane < 32; lane++) begin
       merged_next[8*lane +: 8] = merge_read[8*lane +: 8];
-      if (merge_extra_valid && extra_mask[lane]) begin
-        merged_next[8*lane +: 8] = extra_bytes[8*(lane % 4) +: 8];
-      end else if (first_mask[lane]) begin
-        merged_next[8*lane +: 8] = first_bytes[8*(lane % 4) +: 8];
+      for (int p = 0; p < 3; p++) begin
+        if (part_lanes[p][lane]) begin
+          merged_next[8*lane +: 8] = part_data[p][8*(lane % 4) +: 8];
+        end
       end
     end
   end

@@ -30,6 +30,7 @@ module backfill_bank (
 
   // Patch slot state
   output logic slot_idle,
+  output logic slot_free,
   output logic slot_merge,
   output logic slot_macro,
   output logic slot_write,
@@ -37,7 +38,9 @@ module backfill_bank (
   output logic [9:0] slot_seq,
   output logic [23:0] first_part,
   output logic [23:0] extra_part,
+  output logic [23:0] third_part,
   output logic extra_valid,
+  output logic third_valid,
 
   // Macro pins
   output logic sram_ce,
@@ -54,15 +57,18 @@ module backfill_bank (
 
   logic [2:0] state;
   logic open;
+  logic macro_copy;
 
   // Decode the slot state
+  // MACRO also has a register of its own, because it selects the merge
+  // inputs at the head of the longest path.
   logic slot_read;
 
   assign slot_read = state == SLOT_READ;
   assign slot_write = state == SLOT_WRITE;
-  assign slot_macro = state == SLOT_MACRO;
+  assign slot_macro = macro_copy;
   assign slot_idle = state == SLOT_IDLE;
-  assign slot_merge = (state == SLOT_READ || state == SLOT_PINS) && !extra_valid;
+  assign slot_merge = (state == SLOT_READ || state == SLOT_PINS) && !third_valid;
   assign slot_request = slot_read;
 
   // Arbitrate the bank
@@ -79,15 +85,24 @@ module backfill_bank (
   assign egress_go = read_hit && !word_hit && !slot_read && !slot_macro && !slot_write;
   assign read_grant = egress_go;
 
+  // Take a new word in the cycle that the last write is granted
+  // The next read reaches the pins a cycle after that write, so a word
+  // that needs a second read-modify-write sees the first one's bytes.
+  assign slot_free = slot_idle || write_go;
+
   // Step the slot
   // A slot whose read data finds the merge register held for another
   // slot's write reads again, since the data is gone after this cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= SLOT_IDLE;
+      macro_copy <= 1'b0;
       extra_valid <= 1'b0;
+      third_valid <= 1'b0;
       open <= 1'b0;
     end else begin
+      macro_copy <= state == SLOT_PINS && !(cancel && open);
+
       case (state)
         SLOT_IDLE: begin
           if (load) begin
@@ -103,7 +118,7 @@ module backfill_bank (
           state <= SLOT_MACRO;
         end
         SLOT_MACRO: begin
-          if (!merge_free) begin
+          if (!merge_free || load) begin
             state <= SLOT_READ;
           end else if (word_hit) begin
             state <= SLOT_WRITE;
@@ -113,16 +128,17 @@ module backfill_bank (
         end
         default: begin
           if (write_go) begin
-            state <= SLOT_IDLE;
+            state <= load ? SLOT_READ : SLOT_IDLE;
           end
         end
       endcase
 
       if (load) begin
-        extra_valid <= !slot_idle;
+        extra_valid <= !slot_free;
+        third_valid <= !slot_free && extra_valid;
       end
 
-      if (load && slot_idle) begin
+      if (load && slot_free) begin
         open <= load_open;
       end else if (settle) begin
         open <= 1'b0;
@@ -135,22 +151,30 @@ module backfill_bank (
     end
   end
 
-  // Hold the part's word, order and field, the second field for a merge
+  // Hold the part's word, order and field, and up to two more fields for a merge
   logic first_clk;
   logic extra_clk;
+  logic third_clk;
 
   clock_gate u_first_gate (
     .clk(clk),
-    .enable(load && slot_idle),
+    .enable(load && slot_free),
     .test_enable(scan_en),
     .gated_clk(first_clk)
   );
 
   clock_gate u_extra_gate (
     .clk(clk),
-    .enable(load && !slot_idle),
+    .enable(load && !slot_free && !extra_valid),
     .test_enable(scan_en),
     .gated_clk(extra_clk)
+  );
+
+  clock_gate u_third_gate (
+    .clk(clk),
+    .enable(load && !slot_free && extra_valid),
+    .test_enable(scan_en),
+    .gated_clk(third_clk)
   );
 
   always_ff @(posedge first_clk) begin
@@ -161,6 +185,10 @@ module backfill_bank (
 
   always_ff @(posedge extra_clk) begin
     extra_part <= load_part;
+  end
+
+  always_ff @(posedge third_clk) begin
+    third_part <= load_part;
   end
 
   // Drive the macro pins from registers

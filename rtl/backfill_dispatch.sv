@@ -17,7 +17,7 @@ module backfill_dispatch (
   input  logic [11:0] open_words,
 
   // Patch slots, one a bank
-  input  logic [7:0] slot_idle,
+  input  logic [7:0] slot_free,
   input  logic [7:0] slot_merge,
   input  logic [7:0][7:0] slot_row,
 
@@ -83,8 +83,8 @@ module backfill_dispatch (
 
   assign need = written;
   assign next_need = crossing && next_written;
-  assign take = slot_idle[bank] || (slot_merge[bank] && slot_row[bank] == row);
-  assign next_take = slot_idle[next_bank] || (slot_merge[next_bank] && slot_row[next_bank] == next_row);
+  assign take = slot_free[bank] || (slot_merge[bank] && slot_row[bank] == row);
+  assign next_take = slot_free[next_bank] || (slot_merge[next_bank] && slot_row[next_bank] == next_row);
   assign pop = head_valid && !stall && (!need || take) && (!next_need || next_take);
 
   always_comb begin

@@ -24,6 +24,7 @@ module backfill_queue (
   output logic [9:0] read_ptr,
   output logic [9:0] release_ptr,
   output logic [9:0] fill,
+  output logic drain,
   output logic held,
 
   // Patch table pins
@@ -65,6 +66,12 @@ module backfill_queue (
   assign table_write = push && !direct;
   assign table_read = !push && !drop && fetch_ptr != write_ptr && 3'(count) + 3'(inflight) < 3'(DEPTH);
   assign refill = fetch_stage[2] && !drop;
+
+  // Hold new patches off while the table can refill the register queue
+  // A table write wins the port, so a stream of patches would otherwise keep
+  // every read out. The pause also covers the reads in flight, so that the
+  // next patch finds the table empty and goes straight to the register queue.
+  assign drain = (fetch_ptr != write_ptr || inflight != 2'd0) && 3'(count) + 3'(inflight) < 3'(DEPTH);
 
   // Rewind on a drop to the later of the document's start and the read pointer
   // The open start is kept no earlier than the read pointer, so it is the

@@ -81,7 +81,11 @@ no table read is in flight. Otherwise it is written to the table, and the
 table is read in order as room in the register queue allows, counting the
 reads in flight. A write to the table wins its port over a read. A table read
 reaches the register queue three cycles after it is issued, so while the
-table is in use the queue delivers four entries every five cycles.
+table is in use the queue delivers four entries every five cycles. While the
+table holds entries or reads are in flight, and the register queue has room,
+``patch_ready`` is held low, so the table drains ahead of new patches and the
+next patch goes straight to the register queue. The table fills only while
+the dispatcher waits on its slots.
 
 Patch engine
 ~~~~~~~~~~~~
@@ -101,11 +105,14 @@ the packer merged it before sending that word.
 Each bank has one patch slot, which holds the part's word and its fields
 (24 bits each) but no data. The needed parts of the head entry go to the
 slots of their banks in one cycle, and the entry waits while a slot can't
-take its part. A slot takes a part when it is idle, or when it holds a part
-for the same row in READ or PINS and no second part yet. The second part is
-merged into the same write, so two fields in one word cost one
-read-modify-write. A later part overrides an earlier one where
-both cover a byte.
+take its part. A slot takes a part when it is idle, when its write is
+granted in that cycle, or when it holds fewer than three parts for the same
+row in READ or PINS. The parts are merged into one write, so up to three
+fields in one word cost one read-modify-write. A later part overrides an
+earlier one where both cover a byte. A slot that takes a new word in the
+cycle of its write reads it in the next cycle, after that write has reached
+the pins. The engine therefore takes a stream of size patches at one a
+cycle, however closely their headers lie.
 
 A slot reads its word, merges its parts into the read data on the way into
 ``merged_data`` and writes that register back. The slots share this path, so
@@ -121,7 +128,8 @@ READ   request a read, stays while the packer writes the bank or
 PINS   read on the macro pins
 MACRO  macro read, merged data into ``merged_data`` and the write
        granted unless the packer writes the bank, or back to READ
-       while another slot's write waits
+       while another slot's write waits, or on to READ for a new part
+       taken in that cycle
 WRITE  request the bank for the write of ``merged_data``, stays while
        the packer writes the bank
 ====== =============================================================
@@ -284,8 +292,9 @@ few seeds (``SEEDS`` and ``DOCS`` set the run). The testbench plays a packer
 that sends random documents of 5 bytes to 64 KB as words, patches and ends,
 with random gaps. Patches include type bytes and int32 fields across word
 boundaries, clusters of fields in one word, patches sent before their word
-(which the packer model merges) and documents with up to 500 patches, which
-overflow the table. Drops come mid-document, at the end, right after a
+(which the packer model merges) and documents with up to 500 patches. Since
+the table drains ahead of new patches, these fill it to 8 to 12 entries at
+most, so the guard on a full table is no longer reached by any test. Drops come mid-document, at the end, right after a
 document whose patches are still queued, and right after their own patches,
 so that slots are cancelled. Ends are also taken in the same cycle as a word
 or a patch. ``m_axis_tready`` stalls at random and for long stretches that
