@@ -147,8 +147,10 @@ First review
      - minor
      - Each rail covers at least 16% of M8 and M9, with M9 straps at most
        10 um apart.
-     - first sign-off run (ir)
-     - fails: 28.0% on VDD and 34.2% on VSS at 18.3% cover, 22.8% with twice the metal (``signoff-r2``); the stated density is not enough and the main cause is still open
+     - sign-off's ir check
+     - passes on the crossing mesh (C2 below): 2.35% on VDD and 2.44% on VSS
+       (``grid-r1``); the 18.3% cover of ``route-r3`` failed because most of
+       its M8 straps were never built
 
 Second review
 -------------
@@ -211,4 +213,90 @@ Second review
        earlier write, so a cleared ENABLE refuses them until a fresh idle
        snapshot arrives.
      - ``test=ring``, ring unit test
+     - passes
+
+Closure review
+--------------
+
+The routed and signed-off base design was reviewed again before closure. These
+findings came from its sign-off runs and its own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - Sign-off ran only in groups, so no run could give a verdict.
+     - serious
+     - ``make signoff`` runs the command whole and samples the machine's used
+       memory every 30 s.
+     - ``signoff-w1``
+     - fails: the first whole run was stopped by the out-of-memory killer
+       after 85 minutes at 44.5 GB in use, with other jobs beside it
+   * - C2
+     - Static IR drop was 28.0% on VDD and 34.2% on VSS against 3%.
+     - serious
+     - The grid became a crossing mesh (M2, M7, M8, M9 in turn), so the M8
+       straps are all built and spread the bumps' current.
+     - sign-off's ir check, ``grid-r1``
+     - passes: 2.35% and 2.44%
+   * - C3
+     - Two port registers were clocked 47.5 ps after the mean arrival at SS,
+       against 37.0 ps.
+     - serious
+     - After the tree, each stream port register far from the mean moves to a
+       leaf near it.
+     - sign-off's clocks check
+     - see ``route-r4``
+   * - C4
+     - Shift and capture missed setup at SS by 25.2 ps on three paths from
+       ``ring_rst_n`` through the bypassed reset tree.
+     - serious
+     - The layout constraints time the reset ports through the bypass from
+       the tester's clock edge.
+     - sign-off's slack check
+     - passes: shift and capture setup met at SS (``route-r4``)
+   * - C5
+     - A document nested 64 deep took 184 cycles against 136, because a pair
+       of structural events waited for the scope stack's window to refill.
+     - serious
+     - The window takes read data straight from the stack macros and accepts
+       a landing pair that fits after the cycle's pushes and pops. The size
+       patches then queued in the backfill, so each bank's patch slot merges
+       three fields and the patch table drains ahead of new patches.
+     - back unit's pair rate at every depth 1 to 64, ``test=deep``
+     - passes: depth 64 in 129 cycles against 136
+   * - C6
+     - Escape-heavy documents took up to 138% of their bound.
+     - serious
+     - A piece holds back an escape cut at its end for the next piece, and a
+       queue lets plain pieces pass one being decoded.
+     - front unit's split-escape and plain-piece checks, ``test=rate``
+     - passes: worst document at 97% of its bound
+   * - C7
+     - Global routing left 230 edges over the capacity kept for detailed
+       routing.
+     - minor
+     - The patch table moved out of the band's middle, where the banks' read
+       buses cross it.
+     - global route
+     - fails: 150 to 218 edges, all with free tracks
+   * - C8
+     - The clock tree missed its own 75 ps skew target by 4 ps.
+     - minor
+     - SRAM clock buffers tap the branch of the register nearest their pin.
+     - ``make clock-check``
+     - passes: 53.1 ps at SS, 34.1 ps at FF
+   * - C9
+     - A number of more than 32 characters is always text, which a user of
+       the block can't see.
+     - minor
+     - The limit is stated in the encoding and the integration notes.
+     - numbers set at 32 and 33 characters
      - passes

@@ -14,6 +14,7 @@ the ports and registers in :doc:`interface`.
    interface
    pipeline
    physical
+   integration
    design_review
 
 Sizing parameter

@@ -18,10 +18,22 @@ converter's column.
 
 ## RTL freeze
 
-The RTL is frozen at commit `b3f4372`; `rtl/` has not changed since. The
-floorplan derives the outline from the synthesized area at the starting
-utilization of 56%: a core of 406.134 x 254.340 um inside a die of
-410.238 x 258.660 um, which is 106,112 um2 (aspect ratio 1.586).
+The RTL was frozen at commit `b3f4372`. The floorplan derives the outline
+from the synthesized area at the starting utilization of 56%: a core of
+406.134 x 254.340 um inside a die of 410.238 x 258.660 um, which is
+106,112 um2 (aspect ratio 1.586). The outline stays as set.
+
+Three changes were made after the freeze, each for a throughput bound that
+the full-rate runs missed, each with a unit check that failed before it:
+
+| Commit | Unit | Change | Reason |
+|---|---|---|---|
+| `1eb7c65` | scope stack (`scope.sv`) | the window takes read data straight from the stack macros and accepts a landing pair that fits after the cycle's pushes and pops | a pair of structural events waited for the window to refill (back unit pair rate: 667 of 749 documents over one cycle a pair) |
+| `1eb7c65` | aligner (`align.sv`, `align_escape.sv`) | an escape cut at a piece's end is decoded with the next piece, and a queue lets plain pieces pass one being decoded | escape-heavy documents took up to 138% of their bound |
+| `8ada948` | backfill patch engine (`backfill*.sv`) | a bank's patch slot merges three fields and takes its next word at its write, and the patch table drains ahead of new patches | with the scope fix in, the size patches starved the register queue (depth 64: 179 cycles against 136) |
+
+Synthesis grew from 156,606 to about 161,500 cells. The netlist is not
+frozen yet.
 
 ## Targets and results
 
