@@ -141,15 +141,26 @@ foreach inst $macros {
     }
 }
 
-# Pair the store macros by the address net that they share
+# Pair the store macros by the address net that they share, traced back through the buffers
+# and hold buffers that repair puts on one side of it
+proc address_source {inst} {
+    set net [[$inst findITerm {addr_in[0]}] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
+}
 set pairs {}
 set paired {}
 foreach inst $macros {
     if {![string match u_backfill.gen_bank* [$inst getName]] || $inst in $paired} continue
-    set net [[$inst findITerm {addr_in[0]}] getNet]
+    set net [address_source $inst]
     foreach other $macros {
         if {$other eq $inst || ![string match u_backfill.gen_bank* [$other getName]]} continue
-        if {[[$other findITerm {addr_in[0]}] getNet] eq $net} {
+        if {[address_source $other] eq $net} {
             lappend pairs [lsort -command {apply {{a b} { expr {[middle_x $a] < [middle_x $b] ? -1 : 1} }}} [list $inst $other]]
             lappend paired $inst $other
         }
