@@ -23,7 +23,7 @@ route-r3   bb2ff9f  routing     0           0            0      230      0     1
 signoff-r2 bb2ff9f  sign-off    +11.1       \-           +7.3   \-       \-    all checks run in groups; IR 28.0%/34.2%, port skew 47.5 ps at SS fail
 signoff-w1 7ef9a23  sign-off    \-          \-           \-     \-       \-    first whole run, of route-r3; stopped by the out-of-memory killer after 85 min
 grid-r1    e9fe602  sign-off    \-          \-           \-     \-       \-    M8 straps missing found; crossing mesh 2.35%/2.44% static drop
-route-p    1831c6c+ routing     -54.8 to 0  \-           -14.7..0 150-425  0     trials of grid, port registers, overflow and SRAM clocks
+route-p    1831c6c+ routing     -54.8 to 0  \-           -14.7  150-425  0         trials of grid, port registers, overflow and SRAM clocks
 route-r4   a649c04  routing     0           0            0      179      0     161,308 synthesized (39,074 registers), 187,480 final logic cells
 ========== ======== =========== =========== ============ ====== ======== ===== =============================
 
