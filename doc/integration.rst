@@ -132,8 +132,8 @@ between them. In the shift and capture modes both clocks run at
 10 ns (100 MHz) from the tester.
 
 The clock tree check limits the latest arrival at any register or SRAM to
-500 ps and the skew to 75 ps, at SS and FF. On the layout of ``route-r3``
-the latest arrival was 488.7 ps.
+500 ps and the skew to 75 ps, at SS and FF. On the layout of ``route-r4``
+the latest arrival was 497.9 ps and the skew 52.0 ps at SS.
 
 Resets
 ------
@@ -356,30 +356,17 @@ and ECO 2, and *Interface*, ECO 2.
 Open items
 ----------
 
-The block is not signed off while any open sign-off item stands. These items
-are listed, with the figures measured when each was entered:
+The block is not signed off while any open sign-off item stands. These are
+listed, with the figures of the last layout, ``route-r4``:
 
 =============================================== ==================================================
 Item                                            Figure
 =============================================== ==================================================
-bench_rate_mixed                                escape-heavy documents exceed their throughput
-                                                bound at full rate, 16 of 60, worst at 138%
-unit_front_escape_rate                          front unit's escape stream takes 5,957 cycles
-                                                against a bound of 5,484
-bench_rate_deep                                 documents nested 40 and 64 deep take 94 and 184
-                                                cycles against bounds of 88 and 136
-clock_tree_skew                                 79.1 ps of skew at SS against the 75 ps target
-placed_setup_slack                              -5.85 ps at SS on ideal clocks after placement,
-                                                closed by the later stages
-cyanite_enc:clocks:port_skew/func/SS/core_clk   two of 878 port registers on a late leaf,
-                                                47.5 ps from the mean arrival against 37.0 ps
-                                                at SS
-cyanite_enc:ir:drop/VDD                         28.0% static drop against 3%
-cyanite_enc:ir:drop/VSS                         34.2% static drop against 3%
-cyanite_enc:slack:setup/shift/SS                -25.2 ps on 3 paths from ``ring_rst_n``
-                                                through the bypassed reset tree
-cyanite_enc:slack:setup/capture/SS              -25.2 ps on the same 3 paths
-global_route_overflow                           230 global-route edges one track over the
-                                                capacity kept for detailed routing, which is
-                                                clean
+global_route_overflow                           179 global-route edges one track over the
+                                                capacity kept for detailed routing, all with
+                                                free tracks; detailed routing is clean
 =============================================== ==================================================
+
+A number of more than 32 characters is always encoded as text, in the base
+revision and in both ECO revisions, so an integer of more than 32 characters
+stays text under ECO 2 as well.

@@ -124,14 +124,28 @@ checks, scan shift of the routed netlist, slack and router gates against
 `signoff/pending`, the clock tree check, sign-off's early check on the placed
 design, and the proof that the routed netlist equals the RTL.
 
-Other targets: `make bench` (every testbench run), `make synth`,
-`make floorplan`, `make place`, `make cts`, `make grt`, `make route`,
-`make eco` (post-route repair and the final DEF), `make gds`,
-`make picture`, `make check`, `make check-final`, `make scan-shift`,
-`make clock-check`, `make equiv`, `make cases`, and `make signoff`, which
-rebuilds to GDS and runs the own checks and the sign-off command group by
-group (`SIGNOFF_RECORD=--record` renews `runs/signoff.csv`), outside CI.
-Everything is built under `build/`.
+Other targets: `make bench` (every testbench run), `make rate` (the
+full-rate bound runs), `make synth`, `make floorplan`, `make place`,
+`make cts`, `make grt`, `make route`, `make eco` (post-route repair and the
+final DEF), `make gds`, `make picture`, `make check`, `make check-final`,
+`make scan-shift`, `make clock-check`, `make equiv`, `make cases`,
+`make views` (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF at
+each corner and the modes' SDC, under `build/views/REV/`), and
+`make signoff`, which rebuilds to GDS, runs the own checks and then one whole
+run of the sign-off command at `-j 3`, sampling the machine's used memory
+every 30 s (`build/signoff/memory.log`, summed up in
+`build/signoff/profile.txt`). A whole run needs about 26 GB and most of three
+hours for this design, so run nothing else large beside it.
+`SIGNOFF_RECORD=--record` renews `runs/signoff.csv`, and
+`make signoff-groups` runs the checks group by group in folders of their own,
+as a working tool that gives no verdict. Give every layout target the same
+`THREADS` (CI and `make signoff` use 8): the thread count is part of each
+stage's stamp, and another count builds the layout again. Everything is built
+under `build/`.
+
+The ECO revisions' RTL changes are patches in `eco/` (see `eco/README.rst`),
+applied by make to a copy of the tree; the ECO flow on the routed database is
+not in the repository yet.
 
 The project needs these installed tools: the `signoff` command (the
 project's sign-off), Verilator, OpenROAD, KLayout, ImageMagick for the README
@@ -144,7 +158,7 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, encoding, units and pipeline, clocks and floorplan, design review |
+| `doc/` | specification, interface, encoding, units and pipeline, clocks and floorplan, integration notes, design review |
 | `rtl/` | SystemVerilog, one module per file; `rtl/lib/` holds the SRAM, clock-gate and synchronizer wrappers |
 | `tb/` | top-level testbench, SRAM simulation models, four-state reset check |
 | `model/` | Python reference model, power-of-ten table, benchmark and vector generators |
@@ -153,5 +167,6 @@ OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `flow/` | floorplan, scan, power grid, placement, clock tree, routing and post-route repair scripts |
 | `scripts/` | own checks and gates, CI |
 | `tools/` | synthesis script and the commands of the tools |
+| `eco/` | RTL patches of ECO 1 and ECO 2 |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | table of runs and a record of each run that decided something |
