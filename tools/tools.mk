@@ -30,3 +30,6 @@ EQCHECK ?= eqcheck
 EQUIV_WALL ?= 600
 EQUIV_FAIL_WALL ?= 1200
 EQUIV_RUN = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) bash tools/equiv.sh
+
+# SAT solver of the equivalence checker, for the cone proofs of a functional ECO
+ECO_SAT_RUN = $(EQCHECK) sat
