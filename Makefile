@@ -210,3 +210,6 @@ FORCE:
 # Verification targets, after the flow's variables
 include verify.mk
 include views.mk
+
+# Functional ECOs on the routed base
+include eco.mk
