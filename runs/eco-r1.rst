@@ -1,9 +1,10 @@
 eco-r1: first functional ECO runs
 =================================
 
-``make eco1`` and ``make eco2`` ran on the routed database of ``route-r3``
-(built from the RTL of commit ``a649c04``, whose synthesis gives a netlist
-identical to the one routed), with four threads, before netlist freeze. Each
+``make eco1`` and ``make eco2`` ran on a routed database of the RTL and flow
+of commit ``a649c04`` (route-r4's, whose synthesis gives the same netlist),
+laid out with four threads rather than the eight of ``route-r4``, with four
+threads, before netlist freeze. Each
 applies its patch from ``eco/`` to a copy of the tree, synthesizes it,
 writes the logic patch against the routed netlist, places and routes the
 changed cells only, and counts the instances against the base's final DEF.
