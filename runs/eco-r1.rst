@@ -3,9 +3,8 @@ eco-r1: first functional ECO runs
 
 ``make eco1`` and ``make eco2`` ran on a routed database of the RTL and flow
 of commit ``a649c04`` (route-r4's, whose synthesis gives the same netlist),
-laid out with four threads rather than the eight of ``route-r4``,
-threads, before netlist freeze. Each
-applies its patch from ``eco/`` to a copy of the tree, synthesizes it,
+laid out with four threads rather than the eight of ``route-r4``, before
+netlist freeze. Each applies its patch from ``eco/`` to a copy of the tree, synthesizes it,
 writes the logic patch against the routed netlist, places and routes the
 changed cells only, and counts the instances against the base's final DEF.
 
