@@ -236,16 +236,17 @@ findings came from its sign-off runs and its own checks.
      - serious
      - ``make signoff`` runs the command whole and samples the machine's used
        memory every 30 s.
-     - ``signoff-w1``
-     - fails: the first whole run was stopped by the out-of-memory killer
-       after 85 minutes at 44.5 GB in use, with other jobs beside it
+     - ``signoff-w1``, ``signoff-w2``
+     - open: the first whole run was stopped by the out-of-memory killer
+       after 85 minutes; the second passed every check it ended (21) but
+       had not ended after 2.5 hours, peak 37.3 GB
    * - C2
      - Static IR drop was 28.0% on VDD and 34.2% on VSS against 3%.
      - serious
      - The grid became a crossing mesh (M2, M7, M8, M9 in turn), so the M8
        straps are all built and spread the bumps' current.
-     - sign-off's ir check, ``grid-r1``
-     - passes: 2.35% and 2.44%
+     - sign-off's ir check, ``grid-r1``, ``signoff-w2``
+     - passes: 2.55% on each supply on ``route-r4``
    * - C3
      - Two port registers were clocked 47.5 ps after the mean arrival at SS,
        against 37.0 ps.
@@ -253,7 +254,8 @@ findings came from its sign-off runs and its own checks.
      - After the tree, each stream port register far from the mean moves to a
        leaf near it.
      - sign-off's clocks check
-     - see ``route-r4``
+     - open: the whole run on ``route-r4`` had not reached it; at the tree
+       step the port registers lie within 14 ps of their mean
    * - C4
      - Shift and capture missed setup at SS by 25.2 ps on three paths from
        ``ring_rst_n`` through the bypassed reset tree.
@@ -261,7 +263,7 @@ findings came from its sign-off runs and its own checks.
      - The layout constraints time the reset ports through the bypass from
        the tester's clock edge.
      - sign-off's slack check
-     - passes: shift and capture setup met at SS (``route-r4``)
+     - passes: shift and capture setup +175.6 ps at SS (``signoff-w2``)
    * - C5
      - A document nested 64 deep took 184 cycles against 136, because a pair
        of structural events waited for the scope stack's window to refill.
@@ -286,13 +288,14 @@ findings came from its sign-off runs and its own checks.
      - The patch table moved out of the band's middle, where the banks' read
        buses cross it.
      - global route
-     - fails: 150 to 218 edges, all with free tracks
+     - fails: 179 edges on ``route-r4``, all with free tracks, after three
+       changes (``route-p``)
    * - C8
      - The clock tree missed its own 75 ps skew target by 4 ps.
      - minor
      - SRAM clock buffers tap the branch of the register nearest their pin.
      - ``make clock-check``
-     - passes: 53.1 ps at SS, 34.1 ps at FF
+     - passes: 52.0 ps at SS, 28.8 ps at FF (``route-r4``)
    * - C9
      - A number of more than 32 characters is always text, which a user of
        the block can't see.

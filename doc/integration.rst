@@ -284,15 +284,14 @@ VSS       50, 100, 150, 200, 250 um        the VSS M9 strap nearest to
 This gives 40 points for each supply. The drop below holds only if the chip
 feeds the block's M9 straps at these points.
 
-On the latest layout that passes, with the grid as a crossing mesh,
-sign-off's static drop at SS is 2.35% on VDD and 2.44% on VSS. It was taken
+On the layout of ``route-r4``, with the grid as a crossing mesh, sign-off's
+static drop is 2.55% on each supply. It was taken
 at about 166 mW, with 2.5 mW added for each SRAM macro (see *Design review*,
 Closure review, C2). The limit is 3% on each supply. The worst VDD drop is
 at the north-east corner, and the worst VSS drop at the scope stack macros.
 In a hierarchy the levels share the limit, because their drops add. With the
-block's figures that leaves your grid about 0.65% of VDD and 0.56% of VSS
-(about 4.1 and 3.5 mV at 0.63 V) between the bump and the block's feed
-points.
+block's figure that leaves your grid about 0.45% of each supply (about
+2.8 mV at 0.63 V) between the bump and the block's feed points.
 
 Timing views
 ------------

@@ -25,6 +25,8 @@ signoff-w1 7ef9a23  sign-off    \-          \-           \-     \-       \-    f
 grid-r1    e9fe602  sign-off    \-          \-           \-     \-       \-    M8 straps missing found; crossing mesh 2.35%/2.44% static drop
 route-p    1831c6c+ routing     -54.8 to 0  \-           -14.7  150-425  0         trials of grid, port registers, overflow and SRAM clocks
 route-r4   a649c04  routing     0           0            0      179      0     161,308 synthesized (39,074 registers), 187,480 final logic cells
+signoff-w2 a649c04  sign-off    +27.6       \-           +6.3   \-       \-    whole run of route-r4: 21 checks passed, not ended at landing (drc, mutants, clocks, audits)
+eco-r1     a649c04  ECO         -307.9      -166.7       0      \-       0     ECO 1 3,153 and ECO 2 1,290 counted cells against 600; both proved equal
 ========== ======== =========== =========== ============ ====== ======== ===== =============================
 
 Hold is at FF after repair; overflow is the count of global-route edges over

@@ -9,12 +9,12 @@ SRAM macros, at a core clock of 1.35 GHz.
 
 ![Placed layout](doc/layout.png)
 
-The picture shows the placed design of run `route-r3` (see `runs/`; made by
+The picture shows the placed design of run `route-r4` (see `runs/`; made by
 `make readme-picture`): the input macros on the west edge, the three
 power-of-ten table macros on the north edge above the number converter, the
 sixteen backfill macros in two rows of facing pairs on the east side, the
-scope stack and patch table macros in the middle band, and the keep-out in the
-converter's column.
+patch table and scope stack macros at the west end of the middle band, and
+the keep-out in the converter's column.
 
 ## RTL freeze
 
@@ -37,80 +37,79 @@ frozen yet.
 
 ## Targets and results
 
-Layout figures are from run `route-r3` (commit `bb2ff9f`, built as CI builds
-it with eight threads); later commits change no input of the flow, so the current checkout builds the same layout, and sign-off figures from `signoff-r2` on that layout.
-Testbench, coverage and mutant figures are from `signoff-r2`'s function
-group at commit `70e51c0`. The sign-off command ran in groups, one output
-folder each, because a whole run of this design needs more memory than the
-machine has (`runs/signoff-r2.rst`). The design is not signed off: the items
-under Status below are open.
+Layout figures are from run `route-r4` (commit `a649c04`, built by
+`make signoff` from a clean checkout with eight threads; later commits change
+no input of the flow). Sign-off figures are from `signoff-w2`, the whole run
+of `make signoff` on that layout (`runs/signoff-w2.rst`). These are the base
+revision's. The ECO revisions have no signed-off layout yet (see Status).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 740.7 ps, no negative slack | +11.1 ps in sign-off; 0 in the flow's own extraction | signoff-r2, route-r3 |
-| Hold at SS, TT and FF | no negative slack | +7.3 ps at FF in sign-off | signoff-r2 |
-| Scan shift and capture at 100 MHz | no negative slack | -25.2 ps at SS on 3 reset paths under the current test-mode constraints (open); met at TT and FF, and every other path | signoff-r2 |
-| Slew, capacitance, port buffers | Liberty's limits, a buffer at each port | met | signoff-r2 |
-| Clock trees, own check | skew 75 ps, insertion 500 ps at SS and FF | skew 79.1 ps at SS (open), 45.3 at FF; insertion 488.7 ps | route-r3 |
-| Equivalence | routed netlist proved equal to the RTL | proved (own check and sign-off's equiv) | route-r3, signoff-r2 |
-| Gate-level simulation | every run on both netlists | 16 of 16 | signoff-r2 |
-| Scan chains | 16 core chains and one ring chain shift | 17 of 17 on the routed netlist | route-r3 |
-| Benchmark document | at most 136 cycles | 134 cycles | signoff-r2 |
-| Throughput bound at full rate | every document within its bound | mixed stream 16 of 60 over (worst 138%); deep nesting 2 of 15 over | rate runs |
-| Coverage | 90% of lines and branches | 99.18% lines, 98.36% branches | signoff-r2 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 90% | signoff-r2 |
-| Outline | about 1.6 to 1 | core 406.13 x 254.34 um (1.597) | route-r3 |
-| Starting utilization | 56% | 57% placed | route-r3 |
-| Keep-out | 24 x 24 um, no cells, no M1 to M4 | checked on the final layout | route-r3 |
-| Pins | s_axis west, m_axis east, the rest north | checked on the final layout | route-r3 |
-| SLVT share | at most 28% of cells | 10.6% of 185,756 logic cells | route-r3 |
-| Instances | about 80,000 | 187,094 final cells without taps and fill (156,606 synthesized) | route-r3 |
-| Router violations | none | 0 | route-r3 |
-| DRC, LVS | no class beyond a stock block's | pass (219 of 1,092 windows, as the command samples) | signoff-r2 |
-| Grid, placement, macros, routing, power | pass | pass | signoff-r2 |
-| Constraints (sdc, constrained, exceptions) | pass | pass with the current test-mode constraints (early check on the placed design) | signoff-r2 |
-| Static IR drop | at most 3% per rail | 28.0% on VDD, 34.2% on VSS at 167 mW (open) | signoff-r2 |
-| Port registers on the clock | within 5% of the period of the mean arrival | 47.5 ps against 37.0 at SS on two registers (open); TT and FF pass | signoff-r2 |
-| Clock-pin slew at TT | at most 60 ps | 27.2 ps | signoff-r2 |
+| Core clock, setup at SS | 740.7 ps, no negative slack | +27.6 ps | signoff-w2 |
+| Hold at SS, TT and FF | no negative slack | +6.3 ps at FF | signoff-w2 |
+| Scan shift and capture at 100 MHz | no negative slack | setup +175.6 ps at SS, hold +6.3 ps at FF | signoff-w2 |
+| Slew, capacitance, port buffers | Liberty's limits, a buffer at each port | met | signoff-w2 |
+| Port registers on the clock | within 5% of the period of the mean arrival | moved to leaves near the mean at the tree step; sign-off's clocks check had not ended (see Status) | signoff-w2 |
+| Clock trees, own check | skew 75 ps, insertion 500 ps at SS and FF | skew 52.0 ps at SS, 28.8 at FF; latest arrival 497.9 ps | route-r4 |
+| Static IR drop | at most 3% per supply, 2.5 mW for each SRAM | 2.55% on VDD and on VSS at 166 mW | signoff-w2 |
+| Equivalence | final netlist proved equal to the RTL | proved (own check, sign-off's equiv and rtl) | route-r4, signoff-w2 |
+| Gate-level simulation | every run on both netlists | 16 of 16 | signoff-w2 |
+| Scan chains | 16 core chains and one ring chain shift | 17 of 17 on the routed netlist | route-r4 |
+| Benchmark document | at most 136 cycles | 132 cycles | signoff-w2 |
+| Throughput bound at full rate | every document within its bound | met: mixed stream worst at 97%, deep nesting worst at 98% | `make rate` at `8ada948` |
+| Coverage | 90% of lines and branches | 98.72% lines, 98.36% branches | CI at `6274d81` (same RTL and testbench) |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 90% | CI at `6274d81` |
+| Outline | about 1.6 to 1, never grows | core 406.134 x 254.340 um, die 410.238 x 258.660 um (106,112 um2) | route-r4 |
+| Starting utilization | 56% | 56.8% placed, 57.9% final | route-r4 |
+| Keep-out | 24 x 24 um, no cells, no M1 to M4 | checked on the final layout | route-r4 |
+| Pins | s_axis west, m_axis east, the rest north | checked on the final layout | route-r4 |
+| SLVT share | at most 28% of cells | 11.9% of 187,480 logic cells | route-r4 |
+| Instances | about 80,000 | 187,480 final logic cells (161,308 synthesized), the planned size since the window moves only the token scanner | route-r4 |
+| Global route | no overflow | 179 edges one track over the kept capacity (open) | route-r4 |
+| Router violations | none | 0 | route-r4 |
+| DRC, LVS | no class beyond a stock block's | DRC had not ended in the whole run; LVS passes | signoff-w2 |
+| Grid, placement, macros, routing, power | pass | pass | signoff-w2 |
+| Constraints (sdc, constrained, exceptions) | pass | pass in sign-off's early check on the placed design; the whole run's audits had not ended | CI at `6274d81`, signoff-w2 |
 
 ## Status
 
-Closed: the specification (`doc/`), the reference model and its vectors, the
-whole RTL at full size (all eleven units and 24 macros), the top-level
-testbench with coverage and mutants above their bars, the constraints of the
-three modes, and the flow from synthesis through scan, the power grid,
-placement, clock trees, routing and a post-route repair stage to GDS. The
-flow's own checks (floorplan and final layout, scan shift, four-state reset,
-clock trees, router and slack gates, equivalence) each show failing once on a
-bad input.
+The base revision is not signed off. The whole run of `make signoff` on
+`route-r4` (`signoff-w2`) passed every check that it ended, 21 of them,
+among them slack in every mode and corner, IR drop, LVS, power and
+gate-level simulation, but it had not ended its DRC, mutant, clock and
+constraint audits when this revision landed, so it gave no verdict. Its
+first whole run (`signoff-w1`, on `route-r3`) was stopped by the
+out-of-memory killer. A whole run needs about 26 GB and three hours alone.
+
+Closed since `route-r3`: the static drop (the grid's M8 straps had never been
+built; a crossing mesh gives 2.55%), the port registers' clock arrival, the
+test-mode reset paths, the clock tree's own skew, and the full-rate
+throughput of deeply nested and escape-heavy documents (three RTL changes,
+listed under RTL freeze).
 
 Open, each listed in `signoff/pending` with its figure:
 
-* `bench_rate_mixed`, `unit_front_escape_rate`: escape-heavy documents
-  exceed their throughput bound at full rate.
-* `bench_rate_deep`: deeply nested documents exceed their bound at full rate
-  (depth 40 and 64), because the scope stack waits for three levels in its
-  window.
-* `clock_tree_skew`: 79.1 ps of skew at SS against the own 75 ps target.
-* `placed_setup_slack`: -5.85 ps on ideal clocks after placement, closed by
-  the later stages.
-* `cyanite_enc:ir:drop/VDD`, `cyanite_enc:ir:drop/VSS`: static drop of 28.0%
-  and 34.2% against 3%, worst at the macros. Twice the strap metal on M8 and
-  M9 lowered it only to 22.8% and 21.2% in a trial layout, so the cause is
-  still to be found (`runs/signoff-r2.rst`); the plan's grid density does
-  not hold.
-* `cyanite_enc:clocks:port_skew/func/SS/core_clk`: two port registers on a
-  late leaf, 47.5 ps after the mean arrival at SS against 37.0 ps.
-* `cyanite_enc:slack:setup/shift/SS`, `cyanite_enc:slack:setup/capture/SS`:
-  three paths from `ring_rst_n` through the bypassed reset tree miss the
-  one-period bound by 25.2 ps, because the layout steps do not time the
-  test-mode reset.
+* `global_route_overflow`: 179 gcell edges one track over the capacity that
+  global routing keeps for detailed routing, all with free tracks, in the
+  band where the banks' read buses cross; three changes were tried
+  (`runs/route-p.rst`), and detailed routing is clean.
+* `eco1_instance_count`, `eco2_instance_count`: the ECO flow's patches of a
+  routed database of this RTL take 3,153 and 1,290 counted cells against
+  600, because they copy whole register cones.
+* `eco1_setup_slack`, `eco2_setup_slack`: those ECO databases miss setup at
+  SS by 307.9 and 209.9 ps.
+
+Not done yet: netlist freeze, ECO databases within the limit, their sign-off
+runs, the hand-off views of the ECO revisions and the release. Integers of
+more than 32 characters stay text under ECO 2, a stated miss of its change
+order (see the encoding's ECO 2 section). The latest clock arrival at SS is
+497.9 ps against the own 500 ps limit.
 
 Known weaknesses that no check fails on: mutant 24 (all) cannot be reached by
 any input, and mutants 29 (all) and 91 (control) only move timing by a cycle,
-which the specification leaves free. Global routing leaves 230 gcell edges one
-track over the capacity it keeps for detailed routing (all with free tracks),
-and detailed routing is clean.
+which the specification leaves free. The patch table's guard on a full table
+is no longer reached by any test, since the table now drains ahead of new
+patches.
 
 ## Building and testing
 
@@ -144,8 +143,10 @@ stage's stamp, and another count builds the layout again. Everything is built
 under `build/`.
 
 The ECO revisions' RTL changes are patches in `eco/` (see `eco/README.rst`),
-applied by make to a copy of the tree; the ECO flow on the routed database is
-not in the repository yet.
+applied by make to a copy of the tree. `make eco1` and `make eco2` apply them
+to the routed base database (see `runs/eco-r1.rst`), `make ecoN-equiv` proves
+the result equal to the patched RTL, and `signoff/cyanite_enc_eco1.toml` and
+`_eco2.toml` configure their sign-off.
 
 The project needs these installed tools: the `signoff` command (the
 project's sign-off), Verilator, OpenROAD, KLayout, ImageMagick for the README
