@@ -23,7 +23,9 @@ ECO_COUNT = $(ECO_BUILD)/final/count.rpt
 ECO_REPORT = $(ECO_BUILD)/final/report.txt
 ECO_TIMES = $(ECO_BUILD)/times.txt
 ECO_LIMIT ?= 600
-ECO_PATCH_OPTIONS = --prefix $(ECO_NAME) --ignore-port scan_out --ignore-port scan_ring_out --threads $(THREADS)
+ECO_SUBSTITUTIONS = $(wildcard eco/$(ECO_NAME).substitutions)
+ECO_PATCH_OPTIONS = --prefix $(ECO_NAME) --ignore-port scan_out --ignore-port scan_ring_out --threads $(THREADS) \
+	$(addprefix --substitute ,$(ECO_SUBSTITUTIONS))
 
 # Bench of each change: its own vector sets in every run, and runs of its own
 ECO_PLUSARGS = +eco=$(ECO)
@@ -100,7 +102,7 @@ $(ECO_DUMP): $(ECO_STAMPS)/dump.sum | eco-source
 
 # Logic patch: the new netlist's cones that the routed base lacks
 $(ECO_STAMPS)/patch.sum: $(ECO_DUMP) eco-synth FORCE
-	$(call stamp,$(ECO_DUMP) $(ECO_SYNTH) $(ECO_BASE_NETLIST) scripts/eco_patch.py,$(ECO_PATCH_OPTIONS) $(ECO_SAT_RUN))
+	$(call stamp,$(ECO_DUMP) $(ECO_SYNTH) $(ECO_BASE_NETLIST) $(ECO_SUBSTITUTIONS) scripts/eco_patch.py,$(ECO_PATCH_OPTIONS) $(ECO_SAT_RUN))
 
 $(ECO_EDITS): $(ECO_STAMPS)/patch.sum
 	@$(call eco_base,$(ECO_BASE_NETLIST))

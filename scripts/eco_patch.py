@@ -614,6 +614,337 @@ def solve_group(index):
     return answers, prover.counts, prover.seconds, prover.sizes, prover.unproved, prover.examples
 
 
+# Edits for the layout, with the names of new cells and nets, shared by every phase
+class Names:
+    def __init__(self, prefix, cells=None):
+        self.prefix = prefix
+        self.edits = []
+        self.counter = Counter()
+        self.added_masters = Counter()
+        self.cells = cells
+        self.new_cells = set()
+
+    def apply(self, cells):
+        """Mirror the cells and connections of later edits into a cell table, so that a later
+        phase sees them as routed."""
+        self.cells = cells
+
+    def add(self, line):
+        self.edits.append(line)
+        if self.cells is None:
+            return
+        fields = line.split()
+        if fields[0] == "cell":
+            self.cells[fields[1]] = {"master": fields[2], "status": "NEW", "pins": {}}
+        elif fields[0] in ("connect", "reconnect"):
+            self.cells[fields[1]]["pins"][fields[2]] = fields[3]
+
+    def fresh_net(self):
+        self.counter["net"] += 1
+        name = "%s_net_%d" % (self.prefix, self.counter["net"])
+        self.add("net %s" % name)
+        return name
+
+    def fresh_cell(self, master):
+        self.counter["cell"] += 1
+        name = "%s_cell_%d" % (self.prefix, self.counter["cell"])
+        self.add("cell %s %s" % (name, master))
+        self.added_masters[master] += 1
+        self.new_cells.add(name)
+        return name
+
+
+# Builds what the layout lacks from the new netlist, on demand, over the routed nets that carry
+# the new netlist's signals
+class Builder:
+    def __init__(self, args, masters, new, new_cells, new_ids, routed, routed_ids, routed_cells, routed_opaque, names):
+        self.args = args
+        self.masters = masters
+        self.new = new
+        self.new_cells = new_cells
+        self.new_ids = new_ids
+        self.routed = routed
+        self.routed_opaque = routed_opaque
+        self.names = names
+        self.built = {}
+        self.created = {}
+        self.verified = {}
+
+        # A routed net for each signal: at its driver, or after the buffer of an input port
+        self.carriers = {}
+        for net, signal in routed_ids.items():
+            driver = routed.driver.get(net)
+            if driver is None:
+                continue
+            through = driver[0] != "port" and masters[routed_cells[driver[0]]["master"]].kind in ("buffer", "inverter")
+            rank = 0 if through == (signal[0][0] == "P") else 1
+            if signal not in self.carriers or rank < self.carriers[signal][1]:
+                self.carriers[signal] = (net, rank)
+        self.shared = sum(1 for signal in set(new_ids.values()) if signal in self.carriers)
+
+    def signal(self, net, inverted):
+        source, polarity = self.new_ids[net]
+        return (source, polarity ^ inverted)
+
+    def need(self, net, inverted=False):
+        """A routed or new net that carries the new netlist's net, or its complement."""
+        if (net, inverted) in self.built:
+            return self.built[(net, inverted)]
+        names = self.names
+        masters = self.masters
+        source, _ = self.new_ids[net]
+        signal = self.signal(net, inverted)
+        if signal in self.carriers and (exact(signal) or self.verified.get((net, inverted))):
+            return self.carriers[signal][0]
+        driver = self.new.driver.get(net)
+        if source == ("C",):
+            master = self.args.tie_high if signal[1] else self.args.tie_low
+            cell = names.fresh_cell(master)
+            result = names.fresh_net()
+            names.add("connect %s %s %s" % (cell, masters[master].outputs[0], result))
+        elif driver is None or driver[0] == "port":
+            sys.exit("eco_patch: FAIL, nothing can drive %s" % net)
+        else:
+            name, pin = driver
+            master = masters[self.new_cells[name]["master"]]
+            if master.kind == "buffer":
+                result = self.need(self.new_cells[name]["pins"][master.inputs[0]], inverted)
+            elif master.kind == "inverter" and inverted:
+                result = self.need(self.new_cells[name]["pins"][master.inputs[0]])
+            elif inverted:
+                driving = self.need(net)
+                cell = names.fresh_cell(self.args.inverter)
+                result = names.fresh_net()
+                names.add("connect %s %s %s" % (cell, masters[self.args.inverter].inputs[0], driving))
+                names.add("connect %s %s %s" % (cell, masters[self.args.inverter].outputs[0], result))
+            elif master.kind == "inverter":
+                driving = self.need(self.new_cells[name]["pins"][master.inputs[0]], True)
+                return driving
+            else:
+                self.build(name)
+                result = self.built[(net, False)]
+        self.built[(net, inverted)] = result
+        return result
+
+    def explore(self, roots, pending):
+        """Walk the cones that need would build, and collect the routed nets that could stand in
+        for a new net but are not proved to yet."""
+        seen = set()
+        stack = list(roots)
+        while stack:
+            net, inverted = stack.pop()
+            if (net, inverted) in seen:
+                continue
+            seen.add((net, inverted))
+            source, _ = self.new_ids[net]
+            signal = self.signal(net, inverted)
+            if signal in self.carriers and not exact(signal) and (net, inverted) not in self.verified:
+                pending.append((net, inverted))
+                continue
+            if signal in self.carriers and (exact(signal) or self.verified[(net, inverted)]):
+                continue
+            driver = self.new.driver.get(net)
+            if source == ("C",) or driver is None or driver[0] == "port":
+                continue
+            cell = self.new_cells[driver[0]]
+            master = self.masters[cell["master"]]
+            if master.kind == "buffer":
+                stack.append((cell["pins"][master.inputs[0]], inverted))
+            elif master.kind == "inverter":
+                stack.append((cell["pins"][master.inputs[0]], not inverted))
+            elif inverted:
+                stack.append((net, False))
+            else:
+                stack.extend((cell["pins"][pin], False) for pin in master.inputs if pin in cell["pins"] and pin != "CLK")
+
+    def prove(self, prover, roots):
+        """Prove every routed net that is to stand in for a new one, round by round, as the cones
+        grow where one is refused."""
+        while True:
+            pending = []
+            self.explore(roots, pending)
+            if not pending:
+                break
+            answers = prover.equal_parallel([(self.new, net, self.routed, self.carriers[self.signal(net, inverted)][0], inverted)
+                                             for net, inverted in pending], self.args.threads, self.args.group)
+            for key, answer in zip(pending, answers):
+                self.verified[key] = bool(answer)
+        refused = [key for key, answer in self.verified.items() if not answer]
+        return len(self.verified) - len(refused), len(refused)
+
+    def root_name(self, net):
+        source, polarity = self.new_ids[net]
+        if polarity or source[0] not in ("P", "O"):
+            sys.exit("eco_patch: FAIL, the clock %s comes from neither a port nor a clock gate" % net)
+        if source[0] == "P":
+            return "port:%s" % source[1]
+        return "cell:%s" % self.created.get(source[1], self.routed_opaque.get(source[1], database_name(source[1])))
+
+    def build(self, name):
+        if name in self.created:
+            return
+        names = self.names
+        cell = self.new_cells[name]
+        master = self.masters[cell["master"]]
+        opaque = master.kind == "opaque"
+        if opaque:
+            self.created[name] = database_name(name)
+            names.add("cell %s %s" % (self.created[name], cell["master"]))
+            names.added_masters[cell["master"]] += 1
+        else:
+            self.created[name] = names.fresh_cell(cell["master"])
+        for pin in master.outputs:
+            if pin in cell["pins"]:
+                result = names.fresh_net()
+                self.built[(cell["pins"][pin], False)] = result
+                names.add("connect %s %s %s" % (self.created[name], pin, result))
+        for pin in master.inputs:
+            if pin not in cell["pins"]:
+                continue
+            if opaque and pin == "CLK":
+                names.add("clock %s %s" % (self.created[name], self.root_name(cell["pins"][pin])))
+            else:
+                names.add("connect %s %s %s" % (self.created[name], pin, self.need(cell["pins"][pin])))
+        if opaque:
+            names.add("flop %s" % self.created[name])
+
+
+# Names from registers and ports are exact
+def exact(signal):
+    return signal[0][0] in ("C", "P", "O")
+
+
+# Substitutions. A point of the routed base is the output of a cell, such as a register. Each of
+# its readers that is a logic cell takes a net of the new netlist instead, where that reader leads
+# to a register whose inputs change. Registers, clock gates and macros keep the point, as do the
+# cells that build the new net. The substitutions are made in order, each on the base that the
+# ones before it left, so that a later one can use what an earlier one changed.
+
+def read_substitutions(path):
+    points = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.split("#")[0].strip()
+            if not line:
+                continue
+            fields = line.split()
+            if len(fields) != 2 or ":" not in fields[0]:
+                sys.exit("eco_patch: FAIL, %s:%d is not 'CELL:PIN NET' or 'CELL:PIN !NET': %s" % (path, number, line))
+            cell, pin = fields[0].rsplit(":", 1)
+            points.append((cell, pin, fields[1].lstrip("!"), fields[1].startswith("!"), number))
+    if not points:
+        sys.exit("eco_patch: FAIL, %s lists no substitution" % path)
+    return points
+
+
+def substitute(args, masters, new_cells, new_inputs, routed_cells, routed_ports, routed_opaque, pairs, prover, names):
+    by_plain = {plain(name): name for name in routed_cells}
+    names.apply(routed_cells)
+    for cell_name, pin, target, inverted, number in read_substitutions(args.substitute):
+        routed_name = by_plain.get(cell_name)
+        if routed_name is None or pin not in routed_cells[routed_name]["pins"]:
+            sys.exit("eco_patch: FAIL, substitution %d: the routed base has no pin %s:%s" % (number, cell_name, pin))
+        point = routed_cells[routed_name]["pins"][pin]
+        table = {}
+        simulation = Simulation(args.patterns, args.seed, args.busy)
+        routed = Graph(routed_cells, masters, routed_ports, "R")
+        routed_ids = routed.hash(table, simulation, plain)
+        new = Graph(new_cells, masters, {port: port for port in new_inputs}, "N")
+        new_ids = new.hash(table, simulation, lambda name: plain(pairs.get(name, name)))
+        if target not in new_ids:
+            sys.exit("eco_patch: FAIL, substitution %d: the new netlist has no net %s" % (number, target))
+
+        # Registers, clock gates and macros that the new net leads to in the new netlist
+        new_readers = {}
+        for name, cell in new_cells.items():
+            for reader_pin, net in cell["pins"].items():
+                if reader_pin in masters[cell["master"]].inputs:
+                    new_readers.setdefault(net, []).append(name)
+        changing = set()
+        stack = [target]
+        seen = {target}
+        while stack:
+            net = stack.pop()
+            for reader in new_readers.get(net, []):
+                cell = new_cells[reader]
+                if masters[cell["master"]].kind == "opaque":
+                    changing.add(pairs.get(reader, reader))
+                    continue
+                for output in masters[cell["master"]].outputs:
+                    following = cell["pins"].get(output)
+                    if following is not None and following not in seen:
+                        seen.add(following)
+                        stack.append(following)
+
+        # Build the new net over the routed base
+        before = sum(names.added_masters.values())
+        first_cell = names.counter["cell"]
+        builder = Builder(args, masters, new, new_cells, new_ids, routed, routed_ids, routed_cells, routed_opaque, names)
+        builder.prove(prover, [(target, inverted)])
+        carrier = builder.need(target, inverted)
+        built = {"%s_cell_%d" % (args.prefix, index) for index in range(first_cell + 1, names.counter["cell"] + 1)}
+
+        # Readers of the point, through its buffers and inverters
+        readers = {}
+        for name, cell in routed_cells.items():
+            for reader_pin, net in cell["pins"].items():
+                if reader_pin in masters[cell["master"]].inputs:
+                    readers.setdefault(net, []).append((name, reader_pin))
+
+        def reach(name):
+            """Registers, clock gates and macros that a cell's outputs lead to."""
+            found = set()
+            stack = [name]
+            seen = {name}
+            while stack:
+                current = stack.pop()
+                cell = routed_cells[current]
+                for output in masters[cell["master"]].outputs:
+                    for reader, _ in readers.get(cell["pins"].get(output), []):
+                        if masters[routed_cells[reader]["master"]].kind == "opaque":
+                            found.add(reader)
+                        elif reader not in seen:
+                            seen.add(reader)
+                            stack.append(reader)
+            return found
+
+        complement = None
+        moved = kept = 0
+        stack = [(point, False)]
+        seen = set()
+        while stack:
+            net, flipped = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for reader, reader_pin in readers.get(net, []):
+                cell = routed_cells[reader]
+                master = masters[cell["master"]]
+                if reader in built or master.kind == "opaque":
+                    continue
+                if master.kind in ("buffer", "inverter"):
+                    output = cell["pins"].get(master.outputs[0])
+                    if output is not None:
+                        stack.append((output, flipped ^ (master.kind == "inverter")))
+                    continue
+                if not reach(reader) & changing:
+                    kept += 1
+                    continue
+                if flipped and complement is None:
+                    first_cell = names.counter["cell"]
+                    complement = builder.need(target, not inverted)
+                    built |= {"%s_cell_%d" % (args.prefix, index) for index in range(first_cell + 1, names.counter["cell"] + 1)}
+                names.add("reconnect %s %s %s" % (reader, reader_pin, complement if flipped else carrier))
+                moved += 1
+        print("eco_patch: substitution %d: %d readers of %s:%s take %s%s, %d readers lead to no changing register and "
+              "keep it; %d registers, clock gates and macros read the new net; %d cells added for it"
+              % (number, moved, cell_name, pin, "!" if inverted else "", target, kept, len(changing),
+                 sum(names.added_masters.values()) - before))
+        if not moved:
+            sys.exit("eco_patch: FAIL, substitution %d moves no reader" % number)
+    names.apply(None)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("dump", help="connectivity of the routed base")
@@ -637,6 +968,7 @@ def main():
     parser.add_argument("--group", type=int, default=20, help="pairs in one miter")
     parser.add_argument("--rounds", type=int, default=4, help="rounds of simulation with the counterexamples")
     parser.add_argument("--examples", type=int, default=1024, help="most counterexamples in the words")
+    parser.add_argument("--substitute", help="points of the routed base whose readers take a net of the new netlist")
     args = parser.parse_args()
 
     masters, ports, routed_cells = read_dump(args.dump)
@@ -691,9 +1023,6 @@ def main():
     # Names from registers and ports are exact. A name from a simulated word is trusted only
     # where every net below it also has a name that the base has, since a cone that holds a new
     # signal may hide a rare difference behind an equal word. Other names are proved.
-    def exact(signal):
-        return signal[0][0] in ("C", "P", "O")
-
     def is_tainted(start):
         stack = [start]
         while stack:
@@ -751,6 +1080,19 @@ def main():
             stack.pop()
         return memo[start]
 
+    prover = Prover(args.solver, args.work, args.group_timeout, args.pair_timeout, args.largest_cone)
+    routed_ports = {net: port for port, (direction, net) in ports.items() if direction == "INPUT"}
+    names = Names(args.prefix)
+    base_port_nets = {port: port for port in base_inputs}
+    base_outputs = {port: port for port in new_outputs}
+    if args.substitute:
+        substitute(args, masters, new_cells, new_inputs, routed_cells, routed_ports, routed_opaque, pairs, prover, names)
+        # From here the routed base with its substitutions is the base that the new netlist is
+        # compared with
+        base_cells = {plain(name): cell for name, cell in routed_cells.items()}
+        base_port_nets = routed_ports
+        base_outputs = {port: net for port, (direction, net) in ports.items() if direction == "OUTPUT"}
+
     # The pins to compare: every input of a paired register, clock gate and macro, and every
     # output port that the layout does not drive itself
     suspects = []
@@ -762,21 +1104,19 @@ def main():
                 suspects.append((routed_name, pin, cell["pins"][pin], base_pins.get(pin)))
     for port in new_outputs:
         if not any(port == ignored or port.startswith(ignored + "[") for ignored in args.ignore_port):
-            suspects.append((None, None, port, port))
+            suspects.append((None, None, port, base_outputs[port]))
 
     # Compare them with the base netlist, which the routed base was proved equal to. Where the
     # names differ but the words agree, the solver decides. A pin whose cone meets the cone of a
     # changed pin is proved in the next round even where its words agree, and the solver's
     # counterexamples join those words.
-    prover = Prover(args.solver, args.work, args.group_timeout, args.pair_timeout, args.largest_cone)
-    routed_ports = {net: port for port, (direction, net) in ports.items() if direction == "INPUT"}
     different = set()
     proven = set()
     examples = []
     for round_number in range(1, args.rounds + 1):
         table = {}
         simulation = Simulation(args.patterns, args.seed, args.busy, examples)
-        base = Graph(base_cells, masters, {port: port for port in base_inputs}, "B")
+        base = Graph(base_cells, masters, base_port_nets, "B")
         base_ids = base.hash(table, simulation, plain)
         routed = Graph(routed_cells, masters, routed_ports, "R")
         routed_ids = routed.hash(table, simulation, plain)
@@ -812,144 +1152,8 @@ def main():
             break
         examples = prover.examples[:args.examples]
 
-    # Find a routed net for each signal: at its driver, or after the buffer of an input port
-    carriers = {}
-    for net, signal in routed_ids.items():
-        driver = routed.driver.get(net)
-        if driver is None:
-            continue
-        through = driver[0] != "port" and masters[routed_cells[driver[0]]["master"]].kind in ("buffer", "inverter")
-        rank = 0 if through == (signal[0][0] == "P") else 1
-        if signal not in carriers or rank < carriers[signal][1]:
-            carriers[signal] = (net, rank)
-    shared = sum(1 for signal in set(new_ids.values()) if signal in carriers)
-    print("eco_patch: %d signals of the new netlist, %d of them on a routed net" % (len(set(new_ids.values())), shared))
-
-    # Build what the layout lacks from the new netlist, on demand
-    edits = []
-    counter = Counter()
-    added_masters = Counter()
-    built = {}
-    created = {}
-    verified = {}
-
-    def fresh_net():
-        counter["net"] += 1
-        name = "%s_net_%d" % (args.prefix, counter["net"])
-        edits.append("net %s" % name)
-        return name
-
-    def fresh_cell(master):
-        counter["cell"] += 1
-        name = "%s_cell_%d" % (args.prefix, counter["cell"])
-        edits.append("cell %s %s" % (name, master))
-        added_masters[master] += 1
-        return name
-
-    def need(net, inverted=False):
-        """A routed or new net that carries the new netlist's net, or its complement."""
-        if (net, inverted) in built:
-            return built[(net, inverted)]
-        source, polarity = new_ids[net]
-        signal = (source, polarity ^ inverted)
-        if signal in carriers and (exact(signal) or verified.get((net, inverted))):
-            return carriers[signal][0]
-        driver = new.driver.get(net)
-        if source == ("C",):
-            master = args.tie_high if signal[1] else args.tie_low
-            cell = fresh_cell(master)
-            result = fresh_net()
-            edits.append("connect %s %s %s" % (cell, masters[master].outputs[0], result))
-        elif driver is None or driver[0] == "port":
-            sys.exit("eco_patch: FAIL, nothing can drive %s" % net)
-        else:
-            name, pin = driver
-            master = masters[new_cells[name]["master"]]
-            if master.kind == "buffer":
-                result = need(new_cells[name]["pins"][master.inputs[0]], inverted)
-            elif master.kind == "inverter" and inverted:
-                result = need(new_cells[name]["pins"][master.inputs[0]])
-            elif inverted:
-                driving = need(net)
-                cell = fresh_cell(args.inverter)
-                result = fresh_net()
-                edits.append("connect %s %s %s" % (cell, masters[args.inverter].inputs[0], driving))
-                edits.append("connect %s %s %s" % (cell, masters[args.inverter].outputs[0], result))
-            elif master.kind == "inverter":
-                driving = need(new_cells[name]["pins"][master.inputs[0]], True)
-                return driving
-            else:
-                build(name)
-                result = built[(net, False)]
-        built[(net, inverted)] = result
-        return result
-
-    def explore(roots, pending):
-        """Walk the cones that need would build, and collect the routed nets that could stand in
-        for a new net but are not proved to yet."""
-        seen = set()
-        stack = list(roots)
-        while stack:
-            net, inverted = stack.pop()
-            if (net, inverted) in seen:
-                continue
-            seen.add((net, inverted))
-            source, polarity = new_ids[net]
-            signal = (source, polarity ^ inverted)
-            if signal in carriers and not exact(signal) and (net, inverted) not in verified:
-                pending.append((net, inverted))
-                continue
-            if signal in carriers and (exact(signal) or verified[(net, inverted)]):
-                continue
-            driver = new.driver.get(net)
-            if source == ("C",) or driver is None or driver[0] == "port":
-                continue
-            cell = new_cells[driver[0]]
-            master = masters[cell["master"]]
-            if master.kind == "buffer":
-                stack.append((cell["pins"][master.inputs[0]], inverted))
-            elif master.kind == "inverter":
-                stack.append((cell["pins"][master.inputs[0]], not inverted))
-            elif inverted:
-                stack.append((net, False))
-            else:
-                stack.extend((cell["pins"][pin], False) for pin in master.inputs if pin in cell["pins"] and pin != "CLK")
-
-    def root_name(net):
-        source, polarity = new_ids[net]
-        if polarity or source[0] not in ("P", "O"):
-            sys.exit("eco_patch: FAIL, the clock %s comes from neither a port nor a clock gate" % net)
-        if source[0] == "P":
-            return "port:%s" % source[1]
-        return "cell:%s" % created.get(source[1], routed_opaque.get(source[1], database_name(source[1])))
-
-    def build(name):
-        if name in created:
-            return
-        cell = new_cells[name]
-        master = masters[cell["master"]]
-        opaque = master.kind == "opaque"
-        if opaque:
-            created[name] = database_name(name)
-            edits.append("cell %s %s" % (created[name], cell["master"]))
-            added_masters[cell["master"]] += 1
-        else:
-            created[name] = fresh_cell(cell["master"])
-        for pin in master.outputs:
-            if pin in cell["pins"]:
-                result = fresh_net()
-                built[(cell["pins"][pin], False)] = result
-                edits.append("connect %s %s %s" % (created[name], pin, result))
-        for pin in master.inputs:
-            if pin not in cell["pins"]:
-                continue
-            if opaque and pin == "CLK":
-                edits.append("clock %s %s" % (created[name], root_name(cell["pins"][pin])))
-            else:
-                edits.append("connect %s %s %s" % (created[name], pin, need(cell["pins"][pin])))
-        if opaque:
-            edits.append("flop %s" % created[name])
-
+    builder = Builder(args, masters, new, new_cells, new_ids, routed, routed_ids, routed_cells, routed_opaque, names)
+    print("eco_patch: %d signals of the new netlist, %d of them on a routed net" % (len(set(new_ids.values())), builder.shared))
     changed = []
     clocks = []
     outputs = []
@@ -967,46 +1171,34 @@ def main():
     print("eco_patch: %d register, clock gate and macro pins read something new, %d clock pins move, %d outputs change"
           % (len(changed), len(clocks), len(outputs)))
 
-    # Prove every routed net that is to stand in for a new one, round by round, as the cones
-    # grow where one is refused
     roots = [(net, False) for _, _, net in changed] + [(port, False) for _, _, port in outputs]
     for name in added_opaque:
         cell = new_cells[name]
         roots += [(cell["pins"][pin], False) for pin in masters[cell["master"]].inputs if pin in cell["pins"] and pin != "CLK"]
-    while True:
-        pending = []
-        explore(roots, pending)
-        if not pending:
-            break
-        answers = prover.equal_parallel([(new, net, routed, carriers[(new_ids[net][0], new_ids[net][1] ^ inverted)][0], inverted)
-                                         for net, inverted in pending], args.threads, args.group)
-        for key, answer in zip(pending, answers):
-            verified[key] = bool(answer)
-    refused = [key for key, answer in verified.items() if not answer]
-    print("eco_patch: %d routed nets proved to stand in for new ones, %d refused"
-          % (len(verified) - len(refused), len(refused)))
+    proved, refused = builder.prove(prover, roots)
+    print("eco_patch: %d routed nets proved to stand in for new ones, %d refused" % (proved, refused))
 
     # Write the edits: new registers, then the turned pins with the cones they need
     for name in added_opaque:
-        build(name)
+        builder.build(name)
     for routed_name, pin, net in changed:
-        before = sum(added_masters.values())
-        edits.append("reconnect %s %s %s" % (routed_name, pin, need(net)))
+        before = sum(names.added_masters.values())
+        names.add("reconnect %s %s %s" % (routed_name, pin, builder.need(net)))
         print("eco_patch: %s/%s reads a new cone, %d cells added for it"
-              % (plain(routed_name), pin, sum(added_masters.values()) - before))
+              % (plain(routed_name), pin, sum(names.added_masters.values()) - before))
     for routed_name, pin, net in clocks:
-        edits.append("clock %s %s" % (routed_name, root_name(net)))
-        print("eco_patch: %s/%s moves to %s" % (plain(routed_name), pin, root_name(net)))
+        names.add("clock %s %s" % (routed_name, builder.root_name(net)))
+        print("eco_patch: %s/%s moves to %s" % (plain(routed_name), pin, builder.root_name(net)))
     for buffer, pin, port in outputs:
-        edits.append("reconnect %s %s %s" % (buffer, pin, need(port)))
+        names.add("reconnect %s %s %s" % (buffer, pin, builder.need(port)))
         print("eco_patch: output %s through %s reads a new cone" % (port, buffer))
     for name in removed_opaque:
-        edits.append("remove %s" % name)
+        names.add("remove %s" % name)
 
     # Give a register the name that the new synthesis gave it, where only its suffix changed,
     # because the equivalence checker's hints name the registers as that synthesis did
     for name in renamed:
-        edits.append("rename %s %s" % (pairs[name], database_name(name)))
+        names.add("rename %s %s" % (pairs[name], database_name(name)))
     print("eco_patch: solver: %s; %.0f s encoding, %.0f s solving, %.0f s for the longest group, largest miter %d clauses"
           % (", ".join("%d %s" % (count, what) for what, count in sorted(prover.counts.items())),
              prover.seconds["encoding"], prover.seconds["solving"], prover.seconds["longest group"], max(prover.sizes, default=0)))
@@ -1014,11 +1206,11 @@ def main():
         print("eco_patch: no proof in time for the net %s, so its cone is rebuilt" % net)
 
     with open(args.patch, "w") as handle:
-        handle.write("\n".join(edits) + "\n")
-    total = sum(added_masters.values())
+        handle.write("\n".join(names.edits) + "\n")
+    total = sum(names.added_masters.values())
     print("eco_patch: %d cells to add, %d registers to remove, %d nets to add; written to %s"
-          % (total, len(removed_opaque), counter["net"], args.patch))
-    for master, count in sorted(added_masters.items()):
+          % (total, len(removed_opaque), names.counter["net"], args.patch))
+    for master, count in sorted(names.added_masters.items()):
         print("eco_patch:   %5d %s" % (count, master))
 
 
