@@ -814,7 +814,9 @@ def exact(signal):
     return signal[0][0] in ("C", "P", "O")
 
 
-# Substitutions. A point of the routed base is the output of a cell, such as a register. Each of
+# Substitutions. A point of the routed base is the output of a cell, such as a register (CELL:PIN),
+# or the routed net that is proved to carry a net of the new netlist (net:NET), which the changed
+# RTL keeps under its old function for this. Each of
 # its readers that is a logic cell takes a net of the new netlist instead, where that reader leads
 # to a register whose inputs change. Registers, clock gates and macros keep the point, as do the
 # cells that build the new net. The substitutions are made in order, each on the base that the
@@ -829,7 +831,8 @@ def read_substitutions(path):
                 continue
             fields = line.split()
             if len(fields) != 2 or ":" not in fields[0]:
-                sys.exit("eco_patch: FAIL, %s:%d is not 'CELL:PIN NET' or 'CELL:PIN !NET': %s" % (path, number, line))
+                sys.exit("eco_patch: FAIL, %s:%d is not 'CELL:PIN NET', 'net:NET NET' or either with '!NET': %s"
+                         % (path, number, line))
             cell, pin = fields[0].rsplit(":", 1)
             points.append((cell, pin, fields[1].lstrip("!"), fields[1].startswith("!"), number))
     if not points:
@@ -841,10 +844,12 @@ def substitute(args, masters, new_cells, new_inputs, routed_cells, routed_ports,
     by_plain = {plain(name): name for name in routed_cells}
     names.apply(routed_cells)
     for cell_name, pin, target, inverted, number in read_substitutions(args.substitute):
-        routed_name = by_plain.get(cell_name)
-        if routed_name is None or pin not in routed_cells[routed_name]["pins"]:
-            sys.exit("eco_patch: FAIL, substitution %d: the routed base has no pin %s:%s" % (number, cell_name, pin))
-        point = routed_cells[routed_name]["pins"][pin]
+        by_net = cell_name == "net"
+        if not by_net:
+            routed_name = by_plain.get(cell_name)
+            if routed_name is None or pin not in routed_cells[routed_name]["pins"]:
+                sys.exit("eco_patch: FAIL, substitution %d: the routed base has no pin %s:%s" % (number, cell_name, pin))
+            point = routed_cells[routed_name]["pins"][pin]
         table = {}
         simulation = Simulation(args.patterns, args.seed, args.busy)
         routed = Graph(routed_cells, masters, routed_ports, "R")
@@ -880,6 +885,21 @@ def substitute(args, masters, new_cells, new_inputs, routed_cells, routed_ports,
         before = sum(names.added_masters.values())
         first_cell = names.counter["cell"]
         builder = Builder(args, masters, new, new_cells, new_ids, routed, routed_ids, routed_cells, routed_opaque, names)
+
+        # A point named by a net of the new netlist is the routed net that is proved to carry it
+        if by_net:
+            if pin not in new_ids:
+                sys.exit("eco_patch: FAIL, substitution %d: the new netlist has no net %s" % (number, pin))
+            signal = builder.signal(pin, False)
+            if signal not in builder.carriers:
+                sys.exit("eco_patch: FAIL, substitution %d: no routed net carries %s" % (number, pin))
+            if not exact(signal):
+                builder.prove(prover, [(pin, False)])
+                if not builder.verified.get((pin, False)):
+                    sys.exit("eco_patch: FAIL, substitution %d: the routed net %s is not proved to carry %s"
+                             % (number, builder.carriers[signal][0], pin))
+            point = builder.carriers[signal][0]
+            print("eco_patch: substitution %d: the routed net %s carries %s" % (number, point, pin))
         builder.prove(prover, [(target, inverted)])
         carrier = builder.need(target, inverted)
         built = {"%s_cell_%d" % (args.prefix, index) for index in range(first_cell + 1, names.counter["cell"] + 1)}
