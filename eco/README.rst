@@ -25,14 +25,32 @@ ECO 1
 
 After a value, a closing brace or bracket may have one comma ahead of it. A
 lone comma (``{,}``, ``[,]``), two commas (``[1,,]``) and a comma before the
-first element are still syntax faults. The patch adds one term to the scope
-stack's close check (``close_allowed``) and changes nothing else. The
+first element are still syntax faults. Only lane a of the scope stack takes
+the change: a comma between a value and a closing bracket reads as no
+separator in its grammar. The hold queue releases a close after a comma
+alone when it would be the second piece of a pair, so lane b never holds one
+and keeps the base grammar. Such a close then costs a cycle of its own. The
 reference model gives the same results with ``eco1=True``.
+
+The separator is changed at its own registers, the skid register and the
+hold queue's output, before the head pair's multiplexer, so that the layout
+takes it by substitution (``eco1.substitutions``): the logic cells that read
+bit 0 of the two registers read the new bit instead, while the registers
+that copy it keep the old bit. Each line of the file names a routed pin, or
+``net:NAME`` for the routed net that carries a kept net of the changed
+netlist, and the net whose value its readers take (``!`` for the
+complement). The logic patch then checks every register pin against the
+changed netlist, and rebuilds any that still differs. Lane b's grammar was
+tried the same way first, but its separator is read early and the state
+after lane a late, so a changed separator put the whole grammar behind that
+state and missed setup by 175 ps.
 
 To check a patched copy, run the top-level bench with ``+eco=1`` added to
 every run, so that the testbench plays the ``eco1_*`` vector sets in place of
-the base ones. For the unit bench, write the expected results with
-``back_cases.py --eco1``.
+the base ones. The scope stack's unit bench feeds pairs straight into the
+stack, so a close after a comma can reach lane b there, which the hold queue
+never lets happen: its expected results from ``back_cases.py --eco1`` hold
+for the cases that keep such a close in lane a.
 
 ECO 2
 -----
@@ -42,6 +60,15 @@ correctly rounded binary64 where its first 19 digits decide the rounding, and
 sets STATUS.SOFT_INT64, which software clears through
 CONTROL.CLEAR_SOFT_INT64. The patch changes the number converter
 (``number.sv``, ``number_lane.sv``, ``number_scan.sv``) and the ring's core
-side (``ring_core.sv``), and adds two flops. To check a patched copy, run the
+side (``ring_core.sv``), and adds four flops. To check a patched copy, run the
 top-level bench with ``+eco=2`` added to every run, and the run
 ``+test=eco2_status``.
+
+The patch keeps the base logic wherever the change allows. An integer of 19
+or more digits still leaves the early path as in the base, and also enters the
+binary64 lane marked by low and high together, where one that fits int64 is
+dropped and one beyond int64 is held back from the early results by its valid
+bit alone. Old terms are kept on wires that the routed base carries, and
+``eco2.substitutions`` turns the readers of ``whole_2`` and ``exponent_1`` of
+each lane and of ``low_9`` to the new terms, so that the logic patch adds
+about 70 cells.

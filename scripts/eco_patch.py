@@ -623,6 +623,7 @@ class Names:
         self.added_masters = Counter()
         self.cells = cells
         self.new_cells = set()
+        self.registers = {}
 
     def apply(self, cells):
         """Mirror the cells and connections of later edits into a cell table, so that a later
@@ -787,8 +788,14 @@ class Builder:
         cell = self.new_cells[name]
         master = self.masters[cell["master"]]
         opaque = master.kind == "opaque"
+
+        # A new register is built once, by whichever phase needs it first
+        if opaque and name in names.registers:
+            self.created[name] = names.registers[name]
+            return
         if opaque:
             self.created[name] = database_name(name)
+            names.registers[name] = self.created[name]
             names.add("cell %s %s" % (self.created[name], cell["master"]))
             names.added_masters[cell["master"]] += 1
         else:
@@ -891,13 +898,12 @@ def substitute(args, masters, new_cells, new_inputs, routed_cells, routed_ports,
             if pin not in new_ids:
                 sys.exit("eco_patch: FAIL, substitution %d: the new netlist has no net %s" % (number, pin))
             signal = builder.signal(pin, False)
-            if signal not in builder.carriers:
-                sys.exit("eco_patch: FAIL, substitution %d: no routed net carries %s" % (number, pin))
-            if not exact(signal):
+            if signal in builder.carriers and not exact(signal):
                 builder.prove(prover, [(pin, False)])
-                if not builder.verified.get((pin, False)):
-                    sys.exit("eco_patch: FAIL, substitution %d: the routed net %s is not proved to carry %s"
-                             % (number, builder.carriers[signal][0], pin))
+            if signal not in builder.carriers or not (exact(signal) or builder.verified.get((pin, False))):
+                print("eco_patch: substitution %d: no routed net is proved to carry %s, so the registers that "
+                      "read it are patched by their cones" % (number, pin))
+                continue
             point = builder.carriers[signal][0]
             print("eco_patch: substitution %d: the routed net %s carries %s" % (number, point, pin))
         builder.prove(prover, [(target, inverted)])
