@@ -97,37 +97,56 @@ router-violations:
 
 SIGNOFF_FAILED := $(BUILD)/signoff/failed.txt
 
-# One whole sign-off run: the verdict. SIGNOFF_JOBS and the configuration's patience
-# are set from the memory and time measured on a whole run of this design (see the
-# runs table). Used memory is sampled every 30 s into memory.log beside the run, and
-# signoff_profile.py gives the peak, the checks running at the peak and each check's
-# time. SIGNOFF_RECORD=--record renews runs/signoff.csv.
+# One whole sign-off run a revision: the verdict. SIGNOFF_JOBS and the configuration's patience
+# are set from the memory and time measured on a whole run of this design (see the runs table).
+# Used memory is sampled every 30 s into memory.log beside each run, and signoff_profile.py gives
+# the peak, the checks running at the peak and each check's time. SIGNOFF_RECORD=--record renews
+# runs/signoff.csv. SIGNOFF_REVISIONS picks the revisions, in order; one run at a time fits.
 SIGNOFF_JOBS ?= 3
-SIGNOFF_OUT := $(BUILD)/signoff/whole
 SIGNOFF_RECORD ?=
+SIGNOFF_REVISIONS ?= base eco1 eco2
+SIGNOFF_CONFIG_base := $(SIGNOFF_CONFIG)
+SIGNOFF_CONFIG_eco1 := signoff/cyanite_enc_eco1.toml
+SIGNOFF_CONFIG_eco2 := signoff/cyanite_enc_eco2.toml
+SIGNOFF_OUT := $(BUILD)/signoff/whole
+
+# Own checks of each revision before its run
+SIGNOFF_STEPS_base := check check-final scan-shift reset-x placed-slack routed-slack router-violations clock-check
+SIGNOFF_STEPS_eco1 := eco1 eco1-count-fail eco1-equiv eco1-scan-shift eco1-slack
+SIGNOFF_STEPS_eco2 := eco2 eco2-count-fail eco2-equiv eco2-scan-shift eco2-slack
 
 # Groups with their own output folders, a working tool only: no verdict.
 SIGNOFF_GROUPS ?= lock,design,bench,coverage,mutants,goals gatesim \
 	size,structure,equiv,crossings,frozen,rtl placement,macros,grid,routing,antenna,power,ir \
 	drc,lvs corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions rebuilt,levels,faults
 
-# Rebuild the layout, then sign it off with the project's own checks and one whole run.
-# Every step runs even after one fails, so a single pass shows all that is open.
+# Rebuild the layout and each ECO revision on it, then sign each off with the project's own checks
+# and one whole run. Every step runs even after one fails, so a single pass shows all that is open.
 signoff: gds
-	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_FAILED)
-	@for step in check check-final scan-shift reset-x placed-slack routed-slack router-violations clock-check; do \
-	    echo "== $$step"; \
-	    $(MAKE) --no-print-directory $$step || echo $$step >> $(SIGNOFF_FAILED); \
-	done
-	@echo "== signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)"
-	@scripts/memory_sample.sh $(BUILD)/signoff/memory.log 30 & sampler=$$!; \
-	    signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
-	        || echo "signoff run" >> $(SIGNOFF_FAILED); \
+	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_FAILED) $(BUILD)/signoff/verdicts.txt
+	@for revision in $(SIGNOFF_REVISIONS); do \
+	    case $$revision in \
+	        base) steps="$(SIGNOFF_STEPS_base)"; config=$(SIGNOFF_CONFIG_base); out=$(SIGNOFF_OUT) ;; \
+	        eco1) steps="$(SIGNOFF_STEPS_eco1)"; config=$(SIGNOFF_CONFIG_eco1); out=$(BUILD)/eco1/signoff ;; \
+	        eco2) steps="$(SIGNOFF_STEPS_eco2)"; config=$(SIGNOFF_CONFIG_eco2); out=$(BUILD)/eco2/signoff ;; \
+	        *) echo "signoff: no revision $$revision"; echo "revision $$revision" >> $(SIGNOFF_FAILED); continue ;; \
+	    esac; \
+	    for step in $$steps; do \
+	        echo "== $$revision: $$step"; \
+	        $(MAKE) --no-print-directory $$step || echo "$$revision $$step" >> $(SIGNOFF_FAILED); \
+	    done; \
+	    echo "== $$revision: signoff run $$config -j $(SIGNOFF_JOBS)"; \
+	    scripts/memory_sample.sh $$out.memory.log 30 & sampler=$$!; \
+	    signoff run $$config $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $$out \
+	        || echo "$$revision signoff run" >> $(SIGNOFF_FAILED); \
 	    kill $$sampler; \
-	    $(PYTHON) scripts/signoff_profile.py $(BUILD)/signoff/memory.log $(SIGNOFF_OUT) | tee $(BUILD)/signoff/profile.txt \
-	        || echo "signoff profile" >> $(SIGNOFF_FAILED)
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
-	@echo "signoff: the own checks passed; whole run: $$(grep ^verdict $(BUILD)/signoff/profile.txt)"
+	    $(PYTHON) scripts/signoff_profile.py $$out.memory.log $$out | tee $$out.profile.txt \
+	        || echo "$$revision signoff profile" >> $(SIGNOFF_FAILED); \
+	    echo "$$revision: $$(grep ^verdict $$out.profile.txt)" >> $(BUILD)/signoff/verdicts.txt; \
+	done
+	@cat $(BUILD)/signoff/verdicts.txt
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(tr '\n' ',' < $(SIGNOFF_FAILED))"; exit 1; fi
+	@echo "signoff: the own checks and the whole runs passed"
 
 .PHONY: signoff-groups
 signoff-groups: gds
