@@ -143,11 +143,7 @@ syntax faults:
 * a comma after the top-level value (``{},``).
 
 In the scope stack the change is the comma term of the close check, as the
-grammar of the scope stack in Units and pipeline describes. Only the first
-of the two tokens that the stack takes in a cycle reads the comma term, and
-the hold queue sends a close after a comma as the first of its pair, alone
-if it would have been second. Such a close therefore takes a cycle of its
-own, one more than in a pair.
+grammar of the scope stack in Units and pipeline describes.
 
 ECO 2
 -----

@@ -25,32 +25,30 @@ ECO 1
 
 After a value, a closing brace or bracket may have one comma ahead of it. A
 lone comma (``{,}``, ``[,]``), two commas (``[1,,]``) and a comma before the
-first element are still syntax faults. Only lane a of the scope stack takes
-the change: a comma between a value and a closing bracket reads as no
-separator in its grammar. The hold queue releases a close after a comma
-alone when it would be the second piece of a pair, so lane b never holds one
-and keeps the base grammar. Such a close then costs a cycle of its own. The
-reference model gives the same results with ``eco1=True``.
+first element are still syntax faults. The patch changes the separator that
+the grammar of each lane reads: a comma between a value and a closing
+bracket reads as no separator, so that the close check accepts it. It is
+applied at the separator's own registers, the skid register and the hold
+queue's output, before the head pair's multiplexer. The reference model
+gives the same results with ``eco1=True``.
 
-The separator is changed at its own registers, the skid register and the
-hold queue's output, before the head pair's multiplexer, so that the layout
-takes it by substitution (``eco1.substitutions``): the logic cells that read
-bit 0 of the two registers read the new bit instead, while the registers
-that copy it keep the old bit. Each line of the file names a routed pin, or
-``net:NAME`` for the routed net that carries a kept net of the changed
-netlist, and the net whose value its readers take (``!`` for the
-complement). The logic patch then checks every register pin against the
-changed netlist, and rebuilds any that still differs. Lane b's grammar was
-tried the same way first, but its separator is read early and the state
-after lane a late, so a changed separator put the whole grammar behind that
-state and missed setup by 175 ps.
+The layout takes the change by substitution (``eco1.substitutions``): the
+logic cells that read bit 0 of the four separator registers read the new bit
+instead, while the registers that copy it keep the old bit. Each line of the
+file names a routed pin, or ``net:NAME`` for the routed net that carries a
+kept net of the changed netlist, and the net whose value its readers take
+(``!`` for the complement). The logic patch then checks every register pin
+against the changed netlist, and rebuilds any that still differs.
+
+Lane b's new separator depends on the state after lane a, which comes late,
+while the routed base reads lane b's separator early and deep in its
+grammar. The patch therefore misses setup (see the runs table). The other
+forms that were tried, and why each fell short, are in the run records.
 
 To check a patched copy, run the top-level bench with ``+eco=1`` added to
 every run, so that the testbench plays the ``eco1_*`` vector sets in place of
-the base ones. The scope stack's unit bench feeds pairs straight into the
-stack, so a close after a comma can reach lane b there, which the hold queue
-never lets happen: its expected results from ``back_cases.py --eco1`` hold
-for the cases that keep such a close in lane a.
+the base ones. For the unit bench, write the expected results with
+``back_cases.py --eco1``.
 
 ECO 2
 -----
