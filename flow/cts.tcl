@@ -235,79 +235,80 @@ set hold_ends [llength [regexp -all -inline VIOLATED [exec cat $out_dir/hold_bef
 puts "cts: $hold_ends hold ends miss at FF before repair"
 
 set delay_master [$db findMaster $gate_delay_buffer]
-# Bring the stream ports' registers near their mean clock arrival at SS, since the port budgets
-# are measured from that mean. A register far from the mean moves to the leaf of the nearest
-# port register under the same clock gate that lies near the mean.
-proc gate_of {net} {
-    while {[set inst [driver $net]] ne "" && [string match BUF* [[$inst getMaster] getName]]} {
-        set net [[$inst findITerm A] getNet]
-    }
-    return [expr {$inst eq "" ? "" : [$inst getName]}]
-}
+# Bring the stream ports' registers near the mean clock arrival of all the clock's registers at
+# SS, since the port budgets are measured from that mean. A leaf that clocks a late port register
+# takes its clock from one buffer higher, round by round, so that the leaf keeps its load and the
+# net above gains one input. Under a clock gate the gate is lifted instead. An early port register
+# goes behind a delay buffer.
 set port_flops {}
 foreach name [port_registers] {
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [$inst findITerm QN] eq "NULL"} continue
     lappend port_flops $inst
 }
-set port_moved 0
+set port_lifted 0
 set port_delayed 0
 for {set round 0} {$round < $port_clock_rounds} {incr round} {
+    set center [mean_clock_arrival core_clk ss]
     set arrivals [lmap inst $port_flops { get_property [inst_pin $inst CLK] arrival_max_rise }]
-    set center [mean $arrivals]
-    set anchors {}
-    foreach inst $port_flops arrival $arrivals {
-        if {abs($arrival - $center) > $port_clock_tolerance / 2.0} continue
-        set net [[$inst findITerm CLK] getNet]
-        dict lappend anchors [gate_of $net] [list $inst $net]
-    }
+    set late_leaves [dict create]
     set changed 0
     foreach inst $port_flops arrival $arrivals {
-        if {abs($arrival - $center) <= $port_clock_tolerance} continue
-        set clock_pin [$inst findITerm CLK]
-        set leaf [$clock_pin getNet]
-        set gate [gate_of $leaf]
-        lassign [$inst getLocation] x y
-        set best ""
-        set best_distance 0
-        if {[dict exists $anchors $gate]} {
-            foreach anchor [dict get $anchors $gate] {
-                lassign $anchor other net
-                lassign [$other getLocation] ox oy
-                set distance [expr {double(abs($ox - $x) + abs($oy - $y)) / [$block getDbUnitsPerMicron]}]
-                if {$distance > $port_clock_reach} continue
-                if {$best eq "" || $distance < $best_distance} { set best $net; set best_distance $distance }
-            }
-        }
-        if {$best ne ""} {
-            $clock_pin disconnect
-            $clock_pin connect $best
-            set how [format "to the leaf %s, %.1f um away" [$best getName] $best_distance]
-        } elseif {$arrival < $center} {
+        if {$arrival < $center - $port_clock_tolerance} {
             delay_clock $inst $delay_master port_clock_delay_$port_delayed
             incr port_delayed
-            set how "behind a delay buffer"
-        } else {
-            set buffer [driver $leaf]
-            if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
-                puts [format "cts: port register %s at %.1f ps has no earlier leaf nearby" [$inst getName] $arrival]
-                continue
-            }
-            $clock_pin disconnect
-            $clock_pin connect [[$buffer findITerm A] getNet]
-            set how "to the net above its leaf"
+            incr changed
+        } elseif {$arrival > $center + $port_clock_tolerance} {
+            set leaf [driver [[$inst findITerm CLK] getNet]]
+            if {$leaf ne "" && [string match BUF* [[$leaf getMaster] getName]]} { dict set late_leaves [$leaf getName] $leaf }
         }
-        puts [format "cts: port register %s at %.1f ps moved %s" [$inst getName] $arrival $how]
-        incr port_moved
+    }
+    set late_gates [dict create]
+    dict for {name leaf} $late_leaves {
+        set above [driver [[$leaf findITerm A] getNet]]
+        if {$above ne "" && [$above findITerm GCLK] ne "NULL"} {
+            dict set late_gates [$above getName] $above
+            continue
+        }
+        if {$above eq "" || ![string match BUF* [[$above getMaster] getName]]} continue
+        set input [$leaf findITerm A]
+        $input disconnect
+        $input connect [[$above findITerm A] getNet]
+        incr port_lifted
+        incr changed
+    }
+
+    # A clock gate whose leaves clock late port registers takes its clock from one buffer higher,
+    # which moves its whole branch
+    dict for {name gate} $late_gates {
+        set clock_pin [$gate findITerm CLK]
+        set above [driver [$clock_pin getNet]]
+        if {$above eq "" || ![string match BUF* [[$above getMaster] getName]]} continue
+        $clock_pin disconnect
+        $clock_pin connect [[$above findITerm A] getNet]
+        incr port_lifted
         incr changed
     }
     estimate_parasitics -placement
     set arrivals [lmap inst $port_flops { get_property [inst_pin $inst CLK] arrival_max_rise }]
-    puts [format "cts: port registers round %d, %d moved, arrival %.1f to %.1f ps about a mean of %.1f" \
-        $round $changed [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean $arrivals]]
+    puts [format "cts: port registers round %d, %d leaves lifted or registers delayed, arrival %.1f to %.1f ps about the clock's mean of %.1f" \
+        $round $changed [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean_clock_arrival core_clk ss]]
     if {!$changed} break
 }
-puts "cts: [llength $port_flops] port registers, $port_moved moved, $port_delayed of them behind a delay buffer"
+puts "cts: [llength $port_flops] port registers, $port_lifted leaf lifts, $port_delayed registers behind a delay buffer"
+set center [mean_clock_arrival core_clk ss]
+foreach inst $port_flops {
+    set arrival [get_property [inst_pin $inst CLK] arrival_max_rise]
+    if {abs($arrival - $center) <= $port_clock_tolerance} continue
+    set chain {}
+    set net [[$inst findITerm CLK] getNet]
+    while {[set cell [driver $net]] ne "" && [llength $chain] < 12} {
+        lappend chain "[$cell getName] ([[$cell getMaster] getName])"
+        if {[$cell findITerm A] eq "NULL"} break
+        set net [[$cell findITerm A] getNet]
+    }
+    puts [format "cts: port register %s at %.1f ps stays off the mean: %s" [$inst getName] $arrival [join $chain " < "]]
+}
 
 # Clock a gate later where its enable misses the gating check and its registers have the
 # slack to give. The tree hangs a gate well above its registers, so its enable has about

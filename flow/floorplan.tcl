@@ -34,13 +34,13 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core so that cells after scan and repair fill the target with the macros
+# Take the core fixed at RTL freeze, and report the utilization that the cells after scan and
+# repair give it with the macros
 set final_cells [expr {($cell_area + $scan_growth) * (1.0 + $repair_growth)}]
-set core_area [expr {($macro_area + $final_cells) / $target_utilization}]
-set core_height [expr {$row_height * 2 * round(sqrt($core_area / $aspect_ratio) / ($row_height * 2))}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
-puts [format "floorplan: cells %.0f um2, scan adds %.0f, macros %.0f, core %.2f x %.2f um (ratio %.3f)" \
-    $cell_area $scan_growth $macro_area $core_width $core_height [expr {$core_width / $core_height}]]
+lassign $core_size core_width core_height
+puts [format "floorplan: cells %.0f um2, scan adds %.0f, macros %.0f, core %.3f x %.3f um (ratio %.3f), %.1f%% full" \
+    $cell_area $scan_growth $macro_area $core_width $core_height [expr {$core_width / $core_height}] \
+    [expr {100.0 * ($macro_area + $final_cells) / ($core_width * $core_height)}]]
 
 # Make the die and rows, with the margin on the site grid
 set margin_x [expr {$site_width * ceil($die_margin / $site_width)}]

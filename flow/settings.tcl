@@ -36,6 +36,9 @@ set target_utilization 0.56
 set aspect_ratio 1.6
 set repair_growth 0.04
 set die_margin 2.0
+
+# The outline fixed at RTL freeze, from the synthesized area at the target utilization then
+set core_size {406.134 254.340}
 set macro_halo 2.0
 
 # Keep-out, as shares of the core from the south-west corner
@@ -160,7 +163,6 @@ set gate_delay_step 25.0
 set gate_delay_rounds 3
 set port_clock_tolerance 18.0
 set port_clock_rounds 4
-set port_clock_reach 20.0
 
 # Slew room kept by repair after the hold buffers, in percent, for the detours of routing
 set repair_slew_margin 15
