@@ -21,13 +21,31 @@ set block [ord::get_db_block]
 set out_dir [file dirname $::env(FLOW_OUT)]
 set start [clock seconds]
 
+# Find the driver of a net, or nothing at a port
+proc driver {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+    return ""
+}
+
+# Name the port that a clock net reaches through buffers alone, or nothing behind a gate
+proc clock_port {net} {
+    while {[set inst [driver $net]] ne ""} {
+        if {![string match BUF* [[$inst getMaster] getName]]} { return "" }
+        set net [[$inst findITerm A] getNet]
+    }
+    set terms [$net getBTerms]
+    return [expr {[llength $terms] ? [[lindex $terms 0] getName] : ""}]
+}
+
 # Take the SRAM clock pins off the clock before the tree. The tree builder would give the macros
 # a tree of their own, balanced apart from the registers; they join the register tree afterwards.
 set sram_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
-    lappend sram_clocks [list [$inst getName] $pin]
+    set port [clock_port [$pin getNet]]
+    if {$port eq ""} { error "cts: [$inst getName] takes its clock from no port through buffers" }
+    lappend sram_clocks [list [$inst getName] $pin $port]
     $pin disconnect
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins taken off for the tree"
@@ -42,12 +60,6 @@ puts "cts: trees built in [expr {[clock seconds] - $start}] s"
 
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
 
-# Find the driver of a net, or nothing at a port
-proc driver {net} {
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
-    return ""
-}
-
 # Step from a clock net to the net above its buffer
 proc parent {net} {
     set inst [driver $net]
@@ -55,14 +67,6 @@ proc parent {net} {
     return [[$inst findITerm A] getNet]
 }
 
-# Tell whether a clock net reaches its port through buffers alone
-proc ungated {net} {
-    while {[set inst [driver $net]] ne ""} {
-        if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
-        set net [[$inst findITerm A] getNet]
-    }
-    return 1
-}
 
 # Collect the clock pins of the registers that an SRAM reads from and writes to
 proc sram_neighbours {name} {
@@ -83,9 +87,10 @@ proc sram_neighbours {name} {
 }
 
 # Hang each SRAM on a buffer of its own at its clock pin, fed from the register tree above the
-# leaf of the nearest ungated register, and tune it to the mean arrival of the registers it
-# talks to. The nearest register of any kind keeps the tap close to the pin, since the registers
-# that a macro talks to can sit far from its clock pin, and a long tap slows the whole branch.
+# leaf of the nearest ungated register on the macro's own clock, and tune it to the mean arrival
+# of the registers it talks to. The nearest such register keeps the tap close to the pin, since
+# the registers that a macro talks to can sit far from its clock pin, and a long tap slows the
+# whole branch.
 set register_clock_pins {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm QN] ne "NULL"} { lappend register_clock_pins [$inst findITerm CLK] }
@@ -94,7 +99,7 @@ set sizes $sram_clock_buffers
 set hooks {}
 set count 0
 foreach entry $sram_clocks {
-    lassign $entry name pin
+    lassign $entry name pin port
     set neighbours [sram_neighbours $name]
     set late [mean [lmap clock $neighbours { get_property [get_pins $clock] arrival_max_rise }]]
     set early [mean [lmap clock $neighbours { get_property [get_pins $clock] arrival_min_rise }]]
@@ -106,7 +111,7 @@ foreach entry $sram_clocks {
         set distance [expr {abs($x - $px) + abs($y - $py)}]
         if {$nearest ne "" && $distance >= $nearest_distance} continue
         set net [$iterm getNet]
-        if {$net eq "NULL" || ![ungated $net]} continue
+        if {$net eq "NULL" || [clock_port $net] ne $port} continue
         set nearest $net
         set nearest_distance $distance
     }
