@@ -114,7 +114,7 @@ $(ECO_EDITS): $(ECO_STAMPS)/patch.sum
 
 # Patch, place, repair and route on a copy of the routed base
 $(ECO_STAMPS)/layout.sum: $(ECO_EDITS) FORCE
-	$(call stamp,$(ECO_EDITS) $(ECO_BASE_DB) $(ECO_BASE_CHAINS) $(FUNC_SDC) $(SCAN_SDC) $(SETTINGS) flow/eco_apply.tcl,$(PNR_RUN))
+	$(call stamp,$(ECO_EDITS) $(ECO_BASE_DB) $(ECO_BASE_CHAINS) $(FUNC_SDC) $(SCAN_SDC) $(SETTINGS) flow/eco_settings.tcl flow/eco_apply.tcl,$(PNR_RUN))
 
 $(ECO_LAYOUT_DB): $(ECO_STAMPS)/layout.sum
 	@$(call eco_base,$(ECO_BASE_CHAINS))

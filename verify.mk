@@ -80,13 +80,15 @@ clock-check: $(ECO_DB)
 	    grep -E '^(pass|FAIL):|^clock check: [0-9]+ failed|could not run' $(BUILD)/eco/clock_check.log; \
 	    [ $$status -eq 0 ] || { [ $$status -eq 1 ] && $(PYTHON) scripts/open_item.py clock_tree_skew; }
 
-# Show that the clock tree check fails on a skew limit of 1 ps, and on skew alone
+# Show that the clock tree check fails on a skew limit of 1 ps, on every clock and corner's skew,
+# and on no insertion delay that the normal limit passes
 clock-check-fail: $(ECO_DB)
 	@if CLOCK_CHECK_MAX_SKEW=1 FLOW_IN=$(ECO_DB) $(PNR_RUN) -log $(BUILD)/eco/clock_check_fail.log \
 	    scripts/check_clock_tree.tcl; then echo "clock check passed a 1 ps skew limit"; exit 1; fi
-	@grep -q 'FAIL: core_clk ss skew' $(BUILD)/eco/clock_check_fail.log \
-	    || { echo "clock check failed, but not on the core clock's skew"; exit 1; }
-	@if grep -q 'FAIL: .* insertion' $(BUILD)/eco/clock_check_fail.log; then echo "clock check failed on insertion delay too"; exit 1; fi
+	@test "$$(grep -c '^FAIL: .* skew' $(BUILD)/eco/clock_check_fail.log)" -eq 4 \
+	    || { echo "clock check failed, but not on the skew of both clocks at SS and FF"; exit 1; }
+	@test "$$(grep -c '^FAIL: .* insertion' $(BUILD)/eco/clock_check_fail.log)" -eq "$$(grep -c '^FAIL: .* insertion' $(BUILD)/eco/clock_check.log)" \
+	    || { echo "clock check failed on an insertion delay that the normal limit passes"; exit 1; }
 	@echo "clock check failed on a 1 ps skew limit, as it must"
 
 # Router violations after detailed routing

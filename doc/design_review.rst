@@ -236,10 +236,10 @@ findings came from its sign-off runs and its own checks.
      - serious
      - ``make signoff`` runs the command whole and samples the machine's used
        memory every 30 s.
-     - ``signoff-w1``, ``signoff-w2``
-     - open: the first whole run was stopped by the out-of-memory killer
-       after 85 minutes; the second passed every check it ended (21) but
-       had not ended after 2.5 hours, peak 37.3 GB
+     - ``signoff-w1``, ``signoff-w2``, ``signoff-w3``
+     - done on ``route-r4``: the third whole run ended in 3 hours with a
+       verdict, SIGNOFF FAIL on clocks and goals with 26 checks passed;
+       ``route-r5`` has had no whole run yet
    * - C2
      - Static IR drop was 28.0% on VDD and 34.2% on VSS against 3%.
      - serious
@@ -251,11 +251,15 @@ findings came from its sign-off runs and its own checks.
      - Two port registers were clocked 47.5 ps after the mean arrival at SS,
        against 37.0 ps.
      - serious
-     - After the tree, each stream port register far from the mean moves to a
-       leaf near it.
+     - After the tree, the leaves and clock gates of late stream port
+       registers are lifted a buffer higher, until the registers lie within
+       18 ps of the mean arrival of all the clock's registers, the budgets'
+       reference.
      - sign-off's clocks check
-     - open: the whole run on ``route-r4`` had not reached it; at the tree
-       step the port registers lie within 14 ps of their mean
+     - open: ``signoff-w3`` failed it on ``route-r4`` (49.6 ps at SS, the
+       registers had been centred on their own mean); on ``route-r5`` they
+       lie within 13 ps of the clock's mean at the tree step, not yet
+       signed off
    * - C4
      - Shift and capture missed setup at SS by 25.2 ps on three paths from
        ``ring_rst_n`` through the bypassed reset tree.
@@ -288,14 +292,17 @@ findings came from its sign-off runs and its own checks.
      - The patch table moved out of the band's middle, where the banks' read
        buses cross it.
      - global route
-     - fails: 179 edges on ``route-r4``, all with free tracks, after three
-       changes (``route-p``)
+     - fails: 123 edges on ``route-r5`` (179 on ``route-r4``), all with free
+       tracks, after three changes (``route-p``)
    * - C8
      - The clock tree missed its own 75 ps skew target by 4 ps.
      - minor
-     - SRAM clock buffers tap the branch of the register nearest their pin.
+     - SRAM clock buffers tap the branch of the register nearest their pin
+       on the macro's own clock.
      - ``make clock-check``
-     - passes: 52.0 ps at SS, 28.8 ps at FF (``route-r4``)
+     - fails again on ``route-r5``: the port registers' lifts (C3) took the
+       skew to 131.2 ps at SS and 78.4 ps at FF, and the latest arrival to
+       506.2 ps against 500 ps; it passed on ``route-r4`` (52.0 and 28.8 ps)
    * - C9
      - A number of more than 32 characters is always text, which a user of
        the block can't see.

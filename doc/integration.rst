@@ -328,7 +328,8 @@ ECO revisions
 
 Each ECO revision is made on the frozen base layout. The SRAM placement, the
 power grid and the clock tree stay as they are, and only the few gates that
-the order needs change. The ports, outline, pins, keep-out and feed points are
+the order needs change: 45 instances for ECO 1 and 191 for ECO 2, counted
+against a limit of 600. The ports, outline, pins, keep-out and feed points are
 therefore the same in all revisions.
 
 ======== ==================================================================
@@ -355,15 +356,23 @@ and ECO 2, and *Interface*, ECO 2.
 Open items
 ----------
 
-The block is not signed off while any open sign-off item stands. These are
-listed, with the figures of the last layout, ``route-r4``:
+No revision is signed off yet. The last whole sign-off run, on the layout
+before netlist freeze (``route-r4``), failed the port skew (the stream port
+registers 49.6 ps after the mean arrival at SS, against 37.0 ps) and the die
+area (107,606 um2). The frozen layout, ``route-r5``, mends both but has had
+no whole run yet. These items are open, with the figures of ``route-r5``
+and its ECO revisions:
 
 =============================================== ==================================================
 Item                                            Figure
 =============================================== ==================================================
-global_route_overflow                           179 global-route edges one track over the
+global_route_overflow                           123 global-route edges one track over the
                                                 capacity kept for detailed routing, all with
                                                 free tracks; detailed routing is clean
+clock_tree_skew                                 own check: core clock skew 131.2 ps at SS
+                                                against 75 ps, latest arrival 506.2 ps
+                                                against 500 ps
+eco1_routed_setup_slack                         ECO 1 misses setup at SS by 181.3 ps
 =============================================== ==================================================
 
 A number of more than 32 characters is always encoded as text, in the base

@@ -1,6 +1,7 @@
 # Functional ECO on the routed database
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] eco_settings.tcl]
 
 # Read the routed base with the three corners
 read_lef $tech_lef
@@ -485,7 +486,7 @@ foreach net [$block getNets] {
 }
 set cells_before_repair [llength [$block getInsts]]
 repair_design -slew_margin $repair_slew_margin
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -setup -setup_margin $functional_eco_setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
@@ -536,6 +537,57 @@ report_tns -min >> $out_dir/hold.rpt
 report_checks -corner ss -path_delay max -group_path_count 5 -format full_clock_expanded > $out_dir/paths.rpt
 report_checks -corner ff -path_delay min -group_path_count 5 -format full_clock_expanded > $out_dir/hold_paths.rpt
 foreach file {wns tns hold} { say [string map {\n { }} [string trim [exec cat $out_dir/$file.rpt]]] }
+
+# Size the cells of the paths that still miss setup on the routed wires, and route their nets
+# again. Sizes alone change, with no buffers, copies or moves, so each cell keeps its place unless
+# legalization needs room for a larger one.
+if {[sta::worst_slack -max] < 0} {
+    remove_fillers
+    global_route -start_incremental
+    set cells_routed [snapshot]
+    set held {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK" && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    repair_timing -setup -setup_margin $functional_eco_setup_margin -skip_pin_swap -skip_gate_cloning \
+        -skip_buffering -skip_buffer_removal -skip_cell_moves
+    foreach net $held { $net setDoNotTouch 0 }
+    legalize
+    set sized {}
+    dict for {name record} [snapshot] {
+        if {[dict exists $cells_routed $name] && [dict get $cells_routed $name] ne $record} { lappend sized $name }
+    }
+    set nets [dict create]
+    foreach name $sized {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+        }
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    say "route: [llength $sized] cells sized on the routed wires, [dict size $nets] nets to route again"
+    global_route -end_incremental -guide_file $out_dir/route_sized.guide
+    detailed_route -bottom_routing_layer $signal_min_layer -top_routing_layer $signal_max_layer \
+        -output_drc $out_dir/route_drc.rpt -verbose 1
+    check_antennas -report_file $out_dir/antenna.rpt
+    filler_placement $fill_cells
+    check_placement -verbose
+    connect_supplies
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+    report_wns > $out_dir/wns.rpt
+    report_tns > $out_dir/tns.rpt
+    report_wns -min > $out_dir/hold.rpt
+    report_tns -min >> $out_dir/hold.rpt
+    report_checks -corner ss -path_delay max -group_path_count 5 -format full_clock_expanded > $out_dir/paths.rpt
+    report_checks -corner ff -path_delay min -group_path_count 5 -format full_clock_expanded > $out_dir/hold_paths.rpt
+    foreach file {wns tns hold} { say [string map {\n { }} [string trim [exec cat $out_dir/$file.rpt]]] }
+}
 say "layout: [expr {[clock seconds] - $start}] s"
 close $summary
 

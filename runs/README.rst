@@ -27,6 +27,10 @@ route-p    1831c6c+ routing     -54.8 to 0  \-           -14.7  150-425  0      
 route-r4   a649c04  routing     0           0            0      179      0     161,308 synthesized (39,074 registers), 187,480 final logic cells
 signoff-w2 a649c04  sign-off    +27.6       \-           +6.3   \-       \-    whole run of route-r4: 21 checks passed, not ended at landing (drc, mutants, clocks, audits)
 eco-r1     a649c04  ECO         -307.9      -166.7       0      \-       0     ECO 1 3,153 and ECO 2 1,290 counted cells against 600; both proved equal
+signoff-w3 21bee4f  sign-off    +27.6       \-           +6.3   \-       \-    whole run of route-r4: FAIL on port skew (49.6 ps at SS) and die area; 26 checks passed
+eco-r2     3918d5c  ECO         -175.6 / 0  -112.8 / 0   0      \-       0     on route-r4: ECO 1 21 and ECO 2 84 counted cells, both proved; ECO 1 misses setup
+route-r5   6d73d36  routing     0           0            0      123      0     outline fixed at freeze; port registers retuned; own clock check misses (131.2 ps skew)
+eco-r3     6d73d36+ ECO         -181.3 / 0  -96.5 / 0    0      \-       0     on route-r5: ECO 1 45 and ECO 2 191 counted cells, both proved; ECO 1 misses setup
 ========== ======== =========== =========== ============ ====== ======== ===== =============================
 
 Hold is at FF after repair; overflow is the count of global-route edges over

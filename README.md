@@ -9,7 +9,7 @@ SRAM macros, at a core clock of 1.35 GHz.
 
 ![Placed layout](doc/layout.png)
 
-The picture shows the placed design of run `route-r4` (see `runs/`; made by
+The picture shows the placed design of run `route-r5` (see `runs/`; made by
 `make readme-picture`): the input macros on the west edge, the three
 power-of-ten table macros on the north edge above the number converter, the
 sixteen backfill macros in two rows of facing pairs on the east side, the
@@ -32,84 +32,99 @@ the full-rate runs missed, each with a unit check that failed before it:
 | `1eb7c65` | aligner (`align.sv`, `align_escape.sv`) | an escape cut at a piece's end is decoded with the next piece, and a queue lets plain pieces pass one being decoded | escape-heavy documents took up to 138% of their bound |
 | `8ada948` | backfill patch engine (`backfill*.sv`) | a bank's patch slot merges three fields and takes its next word at its write, and the patch table drains ahead of new patches | with the scope fix in, the size patches starved the register queue (depth 64: 179 cycles against 136) |
 
-Synthesis grew from 156,606 to about 161,500 cells. The netlist is not
-frozen yet.
+Synthesis grew from 156,606 to 161,308 cells. The floorplan kept deriving
+the core from that area, so `route-r4` came out 0.8% wider and taller than
+the outline. The core is now fixed at the freeze's outline in the settings.
+
+## Netlist freeze
+
+The netlist was frozen at commit `6d73d36`, on the layout of run `route-r5`:
+the RTL of commit `8ada948`, synthesized to 161,308 cells (39,074
+registers), with the SRAM placement, the power grid and the clock tree of
+that layout. From there the base's RTL, flow and settings stay as they are,
+and both ECO revisions are made on that routed database by `make eco1` and
+`make eco2` (see `eco/README.rst`). Later commits change only the ECO
+flow, checks and documents.
 
 ## Targets and results
 
-Layout figures are from run `route-r4` (commit `a649c04`, built by
-`make signoff` from a clean checkout with eight threads; later commits change
-no input of the flow). Sign-off figures are from `signoff-w2`, the whole run
-of `make signoff` on that layout (`runs/signoff-w2.rst`). These are the base
-revision's. The ECO revisions have no signed-off layout yet (see Status).
+The base layout's figures are from run `route-r5` (commit `6d73d36`, built
+with eight threads). Its whole sign-off run is still to come, so the
+sign-off figures are from `signoff-w3`, the whole run of `make signoff` on
+`route-r4` (commit `21bee4f`, `runs/signoff-w3.rst`), whose RTL, netlist
+and flow differ from `route-r5` only in the outline, the port registers'
+clocking and the SRAM clock taps. The ECO columns are from run `eco-r3` on
+`route-r5`; neither ECO revision has had a sign-off run.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at SS | 740.7 ps, no negative slack | +27.6 ps | signoff-w2 |
-| Hold at SS, TT and FF | no negative slack | +6.3 ps at FF | signoff-w2 |
-| Scan shift and capture at 100 MHz | no negative slack | setup +175.6 ps at SS, hold +6.3 ps at FF | signoff-w2 |
-| Slew, capacitance, port buffers | Liberty's limits, a buffer at each port | met | signoff-w2 |
-| Port registers on the clock | within 5% of the period of the mean arrival | moved to leaves near the mean at the tree step; sign-off's clocks check had not ended (see Status) | signoff-w2 |
-| Clock trees, own check | skew 75 ps, insertion 500 ps at SS and FF | skew 52.0 ps at SS, 28.8 at FF; latest arrival 497.9 ps | route-r4 |
-| Static IR drop | at most 3% per supply, 2.5 mW for each SRAM | 2.55% on VDD and on VSS at 166 mW | signoff-w2 |
-| Equivalence | final netlist proved equal to the RTL | proved (own check, sign-off's equiv and rtl) | route-r4, signoff-w2 |
-| Gate-level simulation | every run on both netlists | 16 of 16 | signoff-w2 |
-| Scan chains | 16 core chains and one ring chain shift | 17 of 17 on the routed netlist | route-r4 |
-| Benchmark document | at most 136 cycles | 132 cycles | signoff-w2 |
-| Throughput bound at full rate | every document within its bound | met: mixed stream worst at 97%, deep nesting worst at 98% | `make rate` at `8ada948` |
-| Coverage | 90% of lines and branches | 98.72% lines, 98.36% branches | CI at `6274d81` (same RTL and testbench) |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3%, 90% | CI at `6274d81` |
-| Outline | about 1.6 to 1, never grows | core 406.134 x 254.340 um, die 410.238 x 258.660 um (106,112 um2) | route-r4 |
-| Starting utilization | 56% | 56.8% placed, 57.9% final | route-r4 |
-| Keep-out | 24 x 24 um, no cells, no M1 to M4 | checked on the final layout | route-r4 |
-| Pins | s_axis west, m_axis east, the rest north | checked on the final layout | route-r4 |
-| SLVT share | at most 28% of cells | 11.9% of 187,480 logic cells | route-r4 |
-| Instances | about 80,000 | 187,480 final logic cells (161,308 synthesized), the planned size since the window moves only the token scanner | route-r4 |
-| Global route | no overflow | 179 edges one track over the kept capacity (open) | route-r4 |
-| Router violations | none | 0 | route-r4 |
-| DRC, LVS | no class beyond a stock block's | DRC had not ended in the whole run; LVS passes | signoff-w2 |
-| Grid, placement, macros, routing, power | pass | pass | signoff-w2 |
-| Constraints (sdc, constrained, exceptions) | pass | pass in sign-off's early check on the placed design; the whole run's audits had not ended | CI at `6274d81`, signoff-w2 |
+| Target | Limit | Base | ECO 1 | ECO 2 | Run |
+|---|---|---|---|---|---|
+| Core clock, setup at SS | 740.7 ps, no negative slack | +27.6 ps (sign-off); 0 (own, routed) | -181.3 ps (own, open) | 0 (own) | signoff-w3, route-r5, eco-r3 |
+| Hold at SS, TT and FF | no negative slack | +6.3 ps at FF | 0 (own, FF) | 0 (own, FF) | signoff-w3, eco-r3 |
+| Scan shift and capture at 100 MHz | no negative slack | setup +175.6 ps at SS, hold +6.3 ps at FF | not run | not run | signoff-w3 |
+| Slew, capacitance, port buffers | Liberty's limits | met | not run | not run | signoff-w3 |
+| Port registers on the clock | within 5% of the period (37.0 ps) of the mean arrival | 49.6 ps at SS on route-r4 (fail); route-r5 retuned, sign-off not run | \- | \- | signoff-w3 |
+| Clock trees, own check | skew 75 ps, insertion 500 ps at SS and FF | skew 131.2 ps at SS, 78.4 at FF, latest 506.2 ps (open) | frozen | frozen | route-r5 |
+| Static IR drop | at most 3% per supply, 2.5 mW for each SRAM | 2.55% on VDD and VSS at 166 mW | grid frozen | grid frozen | signoff-w3 |
+| Equivalence | final netlist proved equal to its RTL | proved | proved to the patched RTL | proved to the patched RTL | route-r5, eco-r3 |
+| ECO size | at most 600 instances added or moved | \- | 45 | 191 | eco-r3 |
+| Gate-level simulation | every run on both netlists | 16 of 16 | not run | not run | signoff-w3 |
+| Scan chains | 16 core chains and one ring chain shift | 17 of 17 | 17 of 17 | 17 of 17 | route-r5, eco-r3 |
+| Benchmark document | at most 136 cycles | 132 cycles | bench 8 of 8 with +eco=1 | bench 9 of 9 with +eco=2 | signoff-w3, eco-r2 |
+| Throughput bound at full rate | every document within its bound | mixed worst 97%, deep worst 98% | \- | \- | `make rate` at `8ada948` |
+| Coverage | 90% of lines and branches | 98.72% lines, 98.36% branches | \- | \- | CI at `6274d81` |
+| Mutants | 85% of 30, 70% of 20 in control | pass | \- | \- | signoff-w3 |
+| Outline | about 1.6 to 1, never grows; die at most 106,113 um2 | core 406.134 x 254.340 um, die 410.238 x 258.660 um (106,112 um2); route-r4 was 107,606 (fail) | same | same | route-r5, signoff-w3 |
+| Starting utilization | 56% | 57.5% placed, 58.8% final | \- | \- | route-r5 |
+| SLVT share | at most 28% of cells | 11.1% of 187,836 logic cells | \- | \- | route-r5 |
+| Instances | about 80,000 | 187,836 final logic cells (161,308 synthesized), the planned size since the window moves only the token scanner | +19 | +86 | route-r5, eco-r3 |
+| Global route | no overflow | 123 edges one track over the kept capacity (open) | \- | \- | route-r5 |
+| Router violations | none | 0 | 0 | 0 | route-r5, eco-r3 |
+| DRC, LVS | no class beyond a stock block's | pass | not run | not run | signoff-w3 |
+| Grid, placement, macros, routing, power, constraints | pass | pass | not run | not run | signoff-w3 |
 
 ## Status
 
-The base revision is not signed off. The whole run of `make signoff` on
-`route-r4` (`signoff-w2`) passed every check that it ended, 21 of them,
-among them slack in every mode and corner, IR drop, LVS, power and
-gate-level simulation, but it had not ended its DRC, mutant, clock and
-constraint audits when this revision landed, so it gave no verdict. Its
-first whole run (`signoff-w1`, on `route-r3`) was stopped by the
-out-of-memory killer. A whole run needs about 26 GB and three hours alone.
+Release 1.0 is not marked: no revision is signed off.
 
-Closed since `route-r3`: the static drop (the grid's M8 straps had never been
-built; a crossing mesh gives 2.55%), the port registers' clock arrival, the
-test-mode reset paths, the clock tree's own skew, and the full-rate
-throughput of deeply nested and escape-heavy documents (three RTL changes,
-listed under RTL freeze).
+The base revision's whole run of `make signoff` on `route-r4`
+(`signoff-w3`, three hours at `-j 3`) gave SIGNOFF FAIL with 26 checks
+passed and two failed: port skew (the stream port registers 49.6 ps after
+the mean arrival at SS, against 37.0 ps) and the die area (107,606 um2,
+because the floorplan still sized the core from the grown netlist). Both
+are mended in `route-r5`: the core is fixed at the freeze's outline, and the
+port registers' leaves and clock gates are lifted a buffer higher after the
+tree, with delay buffers on those that then come early. `route-r5` passes
+the own checks on timing, routing, scan, equivalence and the floorplan, but
+its own clock tree check now misses (skew 131.2 ps against 75 ps, latest
+arrival 506.2 ps against 500 ps), and it has had no whole sign-off run yet.
+
+Both ECO revisions are built by `make eco1` and `make eco2` on `route-r5`
+and proved equal to their patched RTL, within the 600-instance limit, with
+their new flops stitched into the scan chains. ECO 2 meets setup and hold.
+ECO 1 misses setup by 181.3 ps, because its change to lane b's separator
+waits for the state after lane a (see `runs/eco-r2.rst` for the forms
+tried). Neither has had a sign-off run.
 
 Open, each listed in `signoff/pending` with its figure:
 
-* `global_route_overflow`: 179 gcell edges one track over the capacity that
-  global routing keeps for detailed routing, all with free tracks, in the
-  band where the banks' read buses cross; three changes were tried
-  (`runs/route-p.rst`), and detailed routing is clean.
-* `eco1_instance_count`, `eco2_instance_count`: the ECO flow's patches of a
-  routed database of this RTL take 3,153 and 1,290 counted cells against
-  600, because they copy whole register cones.
-* `eco1_setup_slack`, `eco2_setup_slack`: those ECO databases miss setup at
-  SS by 307.9 and 209.9 ps.
+* `global_route_overflow`: 123 gcell edges one track over the capacity that
+  global routing keeps for detailed routing, all with free tracks; detailed
+  routing is clean.
+* `clock_tree_skew`: the own clock tree check on `route-r5`, as above.
+* `eco1_routed_setup_slack`: ECO 1 misses setup by 181.3 ps at SS.
 
-Not done yet: netlist freeze, ECO databases within the limit, their sign-off
-runs, the hand-off views of the ECO revisions and the release. Integers of
-more than 32 characters stay text under ECO 2, a stated miss of its change
-order (see the encoding's ECO 2 section). The latest clock arrival at SS is
-497.9 ps against the own 500 ps limit.
+Not done yet: a whole sign-off run of `route-r5` and of each ECO revision,
+the hand-off views of the ECO revisions, and the release. Integers of more
+than 32 characters stay text under ECO 2, a stated miss of its change order
+(see the encoding's ECO 2 section).
 
 Known weaknesses that no check fails on: mutant 24 (all) cannot be reached by
 any input, and mutants 29 (all) and 91 (control) only move timing by a cycle,
 which the specification leaves free. The patch table's guard on a full table
 is no longer reached by any test, since the table now drains ahead of new
-patches.
+patches. The number unit bench has no ECO 2 expectations, so a patched copy
+fails it where the base's expectations change. The ECO patch script's limits
+are listed in `runs/eco-r2.rst`.
 
 ## Building and testing
 
@@ -130,11 +145,12 @@ final DEF), `make gds`, `make picture`, `make check`, `make check-final`,
 `make scan-shift`, `make clock-check`, `make equiv`, `make cases`,
 `make views` (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF at
 each corner and the modes' SDC, under `build/views/REV/`), and
-`make signoff`, which rebuilds to GDS, runs the own checks and then one whole
-run of the sign-off command at `-j 3`, sampling the machine's used memory
-every 30 s (`build/signoff/memory.log`, summed up in
-`build/signoff/profile.txt`). A whole run needs about 26 GB and most of three
-hours for this design, so run nothing else large beside it.
+`make signoff`, which rebuilds to GDS, runs the own checks and one whole run
+of the sign-off command at `-j 3` for the base, then builds, checks and runs
+each ECO revision the same way (`SIGNOFF_REVISIONS` picks them), sampling
+the machine's used memory every 30 s into a profile beside each run. A whole
+run needs about 30 GB and three hours for this design, so run nothing else
+large beside it.
 `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`, and
 `make signoff-groups` runs the checks group by group in folders of their own,
 as a working tool that gives no verdict. Give every layout target the same
@@ -144,9 +160,11 @@ under `build/`.
 
 The ECO revisions' RTL changes are patches in `eco/` (see `eco/README.rst`),
 applied by make to a copy of the tree. `make eco1` and `make eco2` apply them
-to the routed base database (see `runs/eco-r1.rst`), `make ecoN-equiv` proves
-the result equal to the patched RTL, and `signoff/cyanite_enc_eco1.toml` and
-`_eco2.toml` configure their sign-off.
+to the routed base database (see `runs/eco-r2.rst`), `make ecoN-equiv` proves
+the result equal to the patched RTL, `make ecoN-scan-shift` shifts its
+chains, `make ecoN-count-fail` shows the instance count failing on a limit
+of one, and `signoff/cyanite_enc_eco1.toml` and `_eco2.toml` configure their
+sign-off.
 
 The project needs these installed tools: the `signoff` command (the
 project's sign-off), Verilator, OpenROAD, KLayout, ImageMagick for the README
