@@ -1,9 +1,15 @@
 # Hand-off views
 
-# Name the revision and its final layout
+# Name the revision and its final layout: base, or eco1 and eco2 on the frozen base, whose
+# layouts the ECO rules build (ECO=1 or ECO=2 goes with them, as views-eco1 and views-eco2 set)
 VIEWS_REV ?= base
+ifeq ($(VIEWS_REV),base)
 VIEWS_DB ?= $(ECO_DB)
 VIEWS_GDS ?= $(FINAL_GDS)
+else
+VIEWS_DB ?= $(BUILD)/$(VIEWS_REV)/layout/eco.odb
+VIEWS_GDS ?= $(BUILD)/$(VIEWS_REV)/final/$(TOP).gds
+endif
 
 VIEWS_DIR := $(BUILD)/views/$(VIEWS_REV)
 VIEWS_WORK := $(BUILD)/views_work/$(VIEWS_REV)
@@ -21,7 +27,10 @@ VIEWS_TIMER ?= /usr/bin/time
 TCLSH ?= tclsh
 views_timed = $(VIEWS_TIMER) -f '%e s, %M kB peak' -o $(VIEWS_WORK)/$(1).time
 
-.PHONY: views
+.PHONY: views views-eco1 views-eco2
+
+views-eco1 views-eco2: views-eco%:
+	@$(MAKE) --no-print-directory views VIEWS_REV=eco$* ECO=$*
 
 # Copy the GDS and the modes' constraints, as sign-off reads them
 $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_GDS)

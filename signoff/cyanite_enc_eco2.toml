@@ -125,21 +125,30 @@ sources.VSS = [
 ]
 
 # What the ECO may not change, against the base's final layout. Placement holds the SRAMs and
-# every base cell in place. The cells that the ECO sweeps because they drive nothing any more
-# keep their synthesis names (an underscore first) or the names that repair gave them, and the
-# fill is taken out for the new cells and placed again, so both are listed as exceptions. The
-# clock tree keeps its buffers, places and sinks but for the two registers that the ECO adds,
-# which join existing leaves, and for u_align.slow_token, which keeps its place but takes the
-# name that the new synthesis gave it, because the equivalence checker's hints name it so. The
-# power grid is frozen by its layers: signals end on M7, so M8, M9 and the cuts V7 and V8 carry
-# the grid alone. Its rails and stacks on M1 to M7 share layers with signal wires.
+# every base cell in place. The exceptions are named one by one: the eight cells that the patch
+# sweeps because they drive nothing any more (u_align.slow_token among them, which the new
+# synthesis renames in place, because the equivalence checker's hints name it so), and the fifteen
+# cells that the routed sizing round gave a larger size and moved to legal sites nearby. Fill is
+# taken out for the new cells and placed again, which the check does not count. The clock tree
+# keeps its buffers, places and sinks but for the four registers that the ECO adds, which join
+# existing leaves, and the renamed register. The power grid is frozen by its layers: signals end on
+# M7, so M8, M9 and the cuts V7 and V8 carry the grid alone. Its rails and stacks on M1 to M7 share
+# layers with signal wires.
 [frozen]
 start = "build/final/cyanite_enc.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
-except = ["_*", "rebuffer*", "hold*", "remap*", "load_slew*", "FILLER_*", "u_number.soft_int64*", "u_ring.u_core.soft_seen*",
-  "u_align.slow_token*"]
-reason = "dead gates of the replaced cones are removed, the fill is placed again, new registers join existing clock leaves, and one register is renamed in place"
+except = [
+  # removed
+  "_179037_", "_239194_", "_240092_", "_259747_", "_271208_", "hold43580", "rebuffer9104", "u_align.slow_token*",
+  # sized and moved
+  "_176197_", "_236454_", "_237334_", "_258650_", "_276708_", "_285416_", "rebuffer31291", "rebuffer35030",
+  "rebuffer36938", "rebuffer37513", "rebuffer39347", "remap39635", "u_number.power_3[3]$_DFF_P_",
+  "u_packer.u_store.end_queue[0][13]$_DFFE_PP_", "u_packer.u_store.end_queue[0][9]$_DFFE_PP_",
+  # added registers
+  "u_number.g_lane[0].u_lane.digit_32_1*", "u_number.g_lane[1].u_lane.digit_32_1*", "u_number.soft_int64*",
+  "u_ring.u_core.soft_seen*"]
+reason = "dead gates of the replaced cones are removed, sized cells move to legal sites nearby, new registers join existing clock leaves, and one register is renamed in place"
 
 # At most 600 instances added, moved or replaced in place
 [[goal]]
