@@ -142,8 +142,11 @@ syntax faults:
 * two or more commas in a row (``[1,,]``, ``{"a":1,,}``, ``[1,,2]``),
 * a comma after the top-level value (``{},``).
 
-In the scope stack the change is the comma term of the close check, as the
-grammar of the scope stack in Units and pipeline describes.
+In the scope stack the change is the separator that the close check reads,
+as the grammar of the scope stack in Units and pipeline describes: a comma
+ahead of a close reads as none where the close's scope holds a value. The
+hold queue registers the token's part of that term with each pair, so that
+the scope stack's one-cycle loop adds only its top's state to it.
 
 ECO 2
 -----

@@ -296,9 +296,11 @@ block's figure that leaves your grid about 0.45% of each supply (about
 Timing views
 ------------
 
-``make views`` writes the views of one revision into ``build/views/REV/``,
-where ``REV`` is ``base``, ``eco1`` or ``eco2`` (``VIEWS_REV``, ``base`` by
-default). The target ends with a check of all views.
+``make views`` writes the views of the base revision into
+``build/views/base/``, and ``make views-eco1`` and ``make views-eco2`` those
+of each ECO revision, from its own routed database, into
+``build/views/eco1/`` and ``build/views/eco2/``. Each target ends with a
+check of all views.
 
 ================================= ======================================================
 File                              Contents
@@ -328,7 +330,7 @@ ECO revisions
 
 Each ECO revision is made on the frozen base layout. The SRAM placement, the
 power grid and the clock tree stay as they are, and only the few gates that
-the order needs change: 45 instances for ECO 1 and 191 for ECO 2, counted
+the order needs change: 73 instances for ECO 1 and 191 for ECO 2, counted
 against a limit of 600. The ports, outline, pins, keep-out and feed points are
 therefore the same in all revisions.
 
@@ -372,7 +374,6 @@ global_route_overflow                           123 global-route edges one track
 clock_tree_skew                                 own check: core clock skew 131.2 ps at SS
                                                 against 75 ps, latest arrival 506.2 ps
                                                 against 500 ps
-eco1_routed_setup_slack                         ECO 1 misses setup at SS by 181.3 ps
 =============================================== ==================================================
 
 A number of more than 32 characters is always encoded as text, in the base

@@ -1,7 +1,8 @@
 Engineering change orders
 =========================
 
-Each patch in this folder holds the RTL side of one engineering change order.
+Each patch in this folder holds the RTL side of one engineering change order,
+or, for ``eco1_unit.patch``, the side of a unit bench.
 The routed database takes the same change through the ECO flow, so a patch
 changes only the few gates that its order needs. A patch is a unified diff
 against the repository root.
@@ -12,13 +13,16 @@ the layout was built from::
     cd COPY
     patch -p1 < eco/eco1.patch
 
-========== ============ =====================================================
-Patch      Files        Change
-========== ============ =====================================================
-eco1.patch rtl/scope.sv A trailing comma before ``}`` or ``]`` is accepted
-eco2.patch rtl/number*, Integers beyond int64 become binary64, with the
-           ring_core.sv sticky STATUS.SOFT_INT64
-========== ============ =====================================================
+=============== ====================================== ===============================================
+Patch           Files                                  Change
+=============== ====================================== ===============================================
+eco1.patch      rtl/scope.sv, rtl/hold.sv,             A trailing comma before ``}`` or ``]`` is
+                rtl/cyanite_enc.sv                     accepted
+eco1_unit.patch tests/unit/back/tb_back.sv             The scope stack's unit bench drives ECO 1's new
+                                                       input
+eco2.patch      rtl/number*, rtl/ring_core.sv          Integers beyond int64 become binary64, with the
+                                                       sticky STATUS.SOFT_INT64
+=============== ====================================== ===============================================
 
 ECO 1
 -----
@@ -26,29 +30,40 @@ ECO 1
 After a value, a closing brace or bracket may have one comma ahead of it. A
 lone comma (``{,}``, ``[,]``), two commas (``[1,,]``) and a comma before the
 first element are still syntax faults. The patch changes the separator that
-the grammar of each lane reads: a comma between a value and a closing
-bracket reads as no separator, so that the close check accepts it. It is
-applied at the separator's own registers, the skid register and the hold
-queue's output, before the head pair's multiplexer. The reference model
-gives the same results with ``eco1=True``.
+the grammar of each lane reads: a comma ahead of a close whose scope holds a
+value reads as no separator, so that the close check accepts it. The
+reference model gives the same results with ``eco1=True``.
+
+The change stays off the scope stack's one-cycle loop as far as it can. The
+hold queue registers three terms of each pair's tokens with the pair
+(``out_close_terms``: lane a is a close with neither a colon nor two commas
+ahead of it; so is lane b, after lane a's first piece that is no open, or
+while lane a continues a token), and the scope stack's skid register keeps a
+copy. Only the separator bit and bit 1 of the registered top's state, which
+ST_VALUE alone sets, then join those terms. Lane b never waits for the state
+after lane a: its scope holds a value unless lane a is the first piece of an
+open, or lane a continues a token while the top holds none. A close after a
+member name, or at the root, fails with a comma or without one, so the terms
+need tell only a scope that holds a value from one just opened. The patch
+changes ``hold.sv``, ``scope.sv`` and ``cyanite_enc.sv``, and adds six flops.
 
 The layout takes the change by substitution (``eco1.substitutions``): the
-logic cells that read bit 0 of the four separator registers read the new bit
-instead, while the registers that copy it keep the old bit. Each line of the
-file names a routed pin, or ``net:NAME`` for the routed net that carries a
-kept net of the changed netlist, and the net whose value its readers take
-(``!`` for the complement). The logic patch then checks every register pin
-against the changed netlist, and rebuilds any that still differs.
-
-Lane b's new separator depends on the state after lane a, which comes late,
-while the routed base reads lane b's separator early and deep in its
-grammar. The patch therefore misses setup (see the runs table). The other
-forms that were tried, and why each fell short, are in the run records.
+logic cells that read the inverted output of each of the four separator
+registers (bit 0, the skid register and the hold queue's output for each
+lane) read the kept complement of the new bit instead, while the registers
+that copy the bit keep the old one. Each line of the file names a routed
+pin, or ``net:NAME`` for the routed net that carries a kept net of the
+changed netlist, and the net whose value its readers take (``!`` for the
+complement). The logic patch then checks every register pin against the
+changed netlist, and rebuilds any that still differs. The forms that were
+tried on the way, and the path that each missed on, are in the run records
+(``eco-r2`` to ``eco-r4``).
 
 To check a patched copy, run the top-level bench with ``+eco=1`` added to
 every run, so that the testbench plays the ``eco1_*`` vector sets in place of
-the base ones. For the unit bench, write the expected results with
-``back_cases.py --eco1``.
+the base ones. For the unit bench, apply ``eco1_unit.patch`` as well, which
+drives the scope stack's new input from the pair that the bench presents,
+and write the expected results with ``back_cases.py --eco1``.
 
 ECO 2
 -----

@@ -125,18 +125,23 @@ sources.VSS = [
 ]
 
 # What the ECO may not change, against the base's final layout. Placement holds the SRAMs and
-# every base cell in place. The cells that the ECO sweeps because they drive nothing any more
-# keep their synthesis names (an underscore first) or the names that repair gave them, and the
-# fill is taken out for the new cells and placed again, so both are listed as exceptions. The
-# clock tree keeps its buffers, places and sinks, since this ECO adds no register. The power
-# grid is frozen by its layers: signals end on M7, so M8, M9 and the cuts V7 and V8 carry the
-# grid alone. Its rails and stacks on M1 to M7 share layers with signal wires.
+# every base cell in place. ECO 1 removes no cell; the exceptions are the eight cells that the
+# sizing round after routing gave a larger size and moved by a site to legalize, and, for the
+# clock tree, the six registers that the ECO adds (the close terms of the hold queue's output
+# pair and their copy in the scope stack's skid register), which join existing leaves. Fill is
+# taken out for the new cells and placed again, which the check does not count. The power grid
+# is frozen by its layers: signals end on M7, so M8, M9 and the cuts V7 and V8 carry the grid
+# alone. Its rails and stacks on M1 to M7 share layers with signal wires.
 [frozen]
 start = "build/final/cyanite_enc.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
-except = ["_*", "rebuffer*", "hold*", "remap*", "load_slew*", "FILLER_*"]
-reason = "dead gates of the replaced cones are removed and the fill is placed again"
+except = [
+  # sized and moved
+  "_236564_", "_275335_", "_285187_", "_285415_", "_285416_", "rebuffer25599", "rebuffer35030", "rebuffer36895",
+  # added registers
+  "u_hold.out_close_terms*", "u_scope.skid_close_terms*"]
+reason = "cells that the sizing round after routing gave a larger size move to legal sites nearby, and the new registers join existing clock leaves"
 
 # At most 600 instances added, moved or replaced in place
 [[goal]]

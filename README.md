@@ -53,32 +53,33 @@ with eight threads). Its whole sign-off run is still to come, so the
 sign-off figures are from `signoff-w3`, the whole run of `make signoff` on
 `route-r4` (commit `21bee4f`, `runs/signoff-w3.rst`), whose RTL, netlist
 and flow differ from `route-r5` only in the outline, the port registers'
-clocking and the SRAM clock taps. The ECO columns are from run `eco-r3` on
+clocking and the SRAM clock taps. The ECO 1 column is from run `eco-r4`
+(commit of this change) and the ECO 2 column from `eco-r3`, both on
 `route-r5`; neither ECO revision has had a sign-off run.
 
 | Target | Limit | Base | ECO 1 | ECO 2 | Run |
 |---|---|---|---|---|---|
-| Core clock, setup at SS | 740.7 ps, no negative slack | +27.6 ps (sign-off); 0 (own, routed) | -181.3 ps (own, open) | 0 (own) | signoff-w3, route-r5, eco-r3 |
-| Hold at SS, TT and FF | no negative slack | +6.3 ps at FF | 0 (own, FF) | 0 (own, FF) | signoff-w3, eco-r3 |
+| Core clock, setup at SS | 740.7 ps, no negative slack | +27.6 ps (sign-off); 0 (own, routed) | 0 (own) | 0 (own) | signoff-w3, route-r5, eco-r4, eco-r3 |
+| Hold at SS, TT and FF | no negative slack | +6.3 ps at FF | 0 (own, FF) | 0 (own, FF) | signoff-w3, eco-r4, eco-r3 |
 | Scan shift and capture at 100 MHz | no negative slack | setup +175.6 ps at SS, hold +6.3 ps at FF | not run | not run | signoff-w3 |
 | Slew, capacitance, port buffers | Liberty's limits | met | not run | not run | signoff-w3 |
 | Port registers on the clock | within 5% of the period (37.0 ps) of the mean arrival | 49.6 ps at SS on route-r4 (fail); route-r5 retuned, sign-off not run | \- | \- | signoff-w3 |
 | Clock trees, own check | skew 75 ps, insertion 500 ps at SS and FF | skew 131.2 ps at SS, 78.4 at FF, latest 506.2 ps (open) | frozen | frozen | route-r5 |
 | Static IR drop | at most 3% per supply, 2.5 mW for each SRAM | 2.55% on VDD and VSS at 166 mW | grid frozen | grid frozen | signoff-w3 |
-| Equivalence | final netlist proved equal to its RTL | proved | proved to the patched RTL | proved to the patched RTL | route-r5, eco-r3 |
-| ECO size | at most 600 instances added or moved | \- | 45 | 191 | eco-r3 |
+| Equivalence | final netlist proved equal to its RTL | proved | proved to the patched RTL | proved to the patched RTL | route-r5, eco-r4, eco-r3 |
+| ECO size | at most 600 instances added or moved | \- | 73 (6 new flops) | 191 (4 new flops) | eco-r4, eco-r3 |
 | Gate-level simulation | every run on both netlists | 16 of 16 | not run | not run | signoff-w3 |
-| Scan chains | 16 core chains and one ring chain shift | 17 of 17 | 17 of 17 | 17 of 17 | route-r5, eco-r3 |
-| Benchmark document | at most 136 cycles | 132 cycles | bench 8 of 8 with +eco=1 | bench 9 of 9 with +eco=2 | signoff-w3, eco-r2 |
+| Scan chains | 16 core chains and one ring chain shift | 17 of 17 | 17 of 17 | 17 of 17 | route-r5, eco-r4, eco-r3 |
+| Benchmark document | at most 136 cycles | 132 cycles | bench 8 of 8 with +eco=1 | bench 9 of 9 with +eco=2 | signoff-w3, eco-r4, eco-r2 |
 | Throughput bound at full rate | every document within its bound | mixed worst 97%, deep worst 98% | \- | \- | `make rate` at `8ada948` |
 | Coverage | 90% of lines and branches | 98.72% lines, 98.36% branches | \- | \- | CI at `6274d81` |
 | Mutants | 85% of 30, 70% of 20 in control | pass | \- | \- | signoff-w3 |
 | Outline | about 1.6 to 1, never grows; die at most 106,113 um2 | core 406.134 x 254.340 um, die 410.238 x 258.660 um (106,112 um2); route-r4 was 107,606 (fail) | same | same | route-r5, signoff-w3 |
 | Starting utilization | 56% | 57.5% placed, 58.8% final | \- | \- | route-r5 |
 | SLVT share | at most 28% of cells | 11.1% of 187,836 logic cells | \- | \- | route-r5 |
-| Instances | about 80,000 | 187,836 final logic cells (161,308 synthesized), the planned size since the window moves only the token scanner | +19 | +86 | route-r5, eco-r3 |
+| Instances | about 80,000 | 187,836 final logic cells (161,308 synthesized), the planned size since the window moves only the token scanner | +31 | +86 | route-r5, eco-r4, eco-r3 |
 | Global route | no overflow | 123 edges one track over the kept capacity (open) | \- | \- | route-r5 |
-| Router violations | none | 0 | 0 | 0 | route-r5, eco-r3 |
+| Router violations | none | 0 | 0 | 0 | route-r5, eco-r4, eco-r3 |
 | DRC, LVS | no class beyond a stock block's | pass | not run | not run | signoff-w3 |
 | Grid, placement, macros, routing, power, constraints | pass | pass | not run | not run | signoff-w3 |
 
@@ -100,10 +101,12 @@ arrival 506.2 ps against 500 ps), and it has had no whole sign-off run yet.
 
 Both ECO revisions are built by `make eco1` and `make eco2` on `route-r5`
 and proved equal to their patched RTL, within the 600-instance limit, with
-their new flops stitched into the scan chains. ECO 2 meets setup and hold.
-ECO 1 misses setup by 181.3 ps, because its change to lane b's separator
-waits for the state after lane a (see `runs/eco-r2.rst` for the forms
-tried). Neither has had a sign-off run.
+their new flops stitched into the scan chains, and both meet setup and hold
+on their routed databases. ECO 1 missed setup by 181.3 ps in `eco-r3`; its
+patch now registers the token's part of the trailing comma term with each
+pair in the hold queue, so that lane b never waits for the state after lane
+a and the scope stack's loop adds only its top's state (`eco-r4`, 73
+instances). Neither ECO revision has had a sign-off run.
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -111,7 +114,6 @@ Open, each listed in `signoff/pending` with its figure:
   global routing keeps for detailed routing, all with free tracks; detailed
   routing is clean.
 * `clock_tree_skew`: the own clock tree check on `route-r5`, as above.
-* `eco1_routed_setup_slack`: ECO 1 misses setup by 181.3 ps at SS.
 
 Not done yet: a whole sign-off run of `route-r5` and of each ECO revision,
 the hand-off views of the ECO revisions, and the release. Integers of more
@@ -144,7 +146,8 @@ full-rate bound runs), `make synth`, `make floorplan`, `make place`,
 final DEF), `make gds`, `make picture`, `make check`, `make check-final`,
 `make scan-shift`, `make clock-check`, `make equiv`, `make cases`,
 `make views` (GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF at
-each corner and the modes' SDC, under `build/views/REV/`), and
+each corner and the modes' SDC, under `build/views/base/`), `make views-eco1`
+and `make views-eco2` (the same for each ECO revision), and
 `make signoff`, which rebuilds to GDS, runs the own checks and one whole run
 of the sign-off command at `-j 3` for the base, then builds, checks and runs
 each ECO revision the same way (`SIGNOFF_REVISIONS` picks them), sampling
