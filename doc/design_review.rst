@@ -236,17 +236,18 @@ findings came from its sign-off runs and its own checks.
      - serious
      - ``make signoff`` runs the command whole and samples the machine's used
        memory every 30 s.
-     - ``signoff-w1``, ``signoff-w2``, ``signoff-w3``
-     - done on ``route-r4``: the third whole run ended in 3 hours with a
-       verdict, SIGNOFF FAIL on clocks and goals with 26 checks passed;
-       ``route-r5`` has had no whole run yet
+     - ``signoff-w1`` to ``signoff-w4``
+     - done: on ``route-r4`` the third whole run ended in 3 hours with
+       SIGNOFF FAIL on clocks and goals, 26 checks passed; on ``route-r5``
+       the fourth ended in 2 hours 28 minutes at ``-j 4`` (31.5 GiB alone)
+       with SIGNOFF FAIL on port skew alone, 27 checks passed
    * - C2
      - Static IR drop was 28.0% on VDD and 34.2% on VSS against 3%.
      - serious
      - The grid became a crossing mesh (M2, M7, M8, M9 in turn), so the M8
        straps are all built and spread the bumps' current.
-     - sign-off's ir check, ``grid-r1``, ``signoff-w2``
-     - passes: 2.55% on each supply on ``route-r4``
+     - sign-off's ir check, ``grid-r1``, ``signoff-w2``, ``signoff-w4``
+     - passes: 2.42% on VDD and 2.62% on VSS on ``route-r5``
    * - C3
      - Two port registers were clocked 47.5 ps after the mean arrival at SS,
        against 37.0 ps.
@@ -256,10 +257,13 @@ findings came from its sign-off runs and its own checks.
        18 ps of the mean arrival of all the clock's registers, the budgets'
        reference.
      - sign-off's clocks check
-     - open: ``signoff-w3`` failed it on ``route-r4`` (49.6 ps at SS, the
-       registers had been centred on their own mean); on ``route-r5`` they
-       lie within 13 ps of the clock's mean at the tree step, not yet
-       signed off
+     - open after three attempts, listed: ``signoff-w3`` failed it on
+       ``route-r4`` (49.6 ps late at SS, the registers had been centred on
+       their own mean); ``signoff-w4`` on ``route-r5`` (46.8 ps early at
+       SS, 39.9 at TT, 38.8 at FF): tuned within 13 ps of the clock's mean
+       on the tree step's estimated wires, whose mean differs from the
+       routed one by 27 ps; the cure, a tuning on the extracted clock nets
+       after routing, would change the frozen clock tree
    * - C4
      - Shift and capture missed setup at SS by 25.2 ps on three paths from
        ``ring_rst_n`` through the bypassed reset tree.

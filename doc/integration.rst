@@ -284,14 +284,15 @@ VSS       50, 100, 150, 200, 250 um        the VSS M9 strap nearest to
 This gives 40 points for each supply. The drop below holds only if the chip
 feeds the block's M9 straps at these points.
 
-On the layout of ``route-r4``, with the grid as a crossing mesh, sign-off's
-static drop is 2.55% on each supply. It was taken
-at about 166 mW, with 2.5 mW added for each SRAM macro (see *Design review*,
-Closure review, C2). The limit is 3% on each supply. The worst VDD drop is
-at the north-east corner, and the worst VSS drop at the scope stack macros.
-In a hierarchy the levels share the limit, because their drops add. With the
-block's figure that leaves your grid about 0.45% of each supply (about
-2.8 mV at 0.63 V) between the bump and the block's feed points.
+On the frozen layout (``route-r5``, whole sign-off run ``signoff-w4``),
+with the grid as a crossing mesh, sign-off's static drop is 2.42% on VDD and
+2.62% on VSS, both worst at the scope stack's odd macro. It was taken at
+165.6 mW, with 2.5 mW added for each SRAM macro (see *Design review*,
+Closure review, C2). The limit is 3% on each supply. On ``route-r4`` it was
+2.55% on each. In a hierarchy the levels share the limit, because their
+drops add. With the block's figure that leaves your grid about 0.38% of each
+supply (about 2.4 mV at 0.63 V) between the bump and the block's feed
+points.
 
 Timing views
 ------------
@@ -358,12 +359,14 @@ and ECO 2, and *Interface*, ECO 2.
 Open items
 ----------
 
-No revision is signed off yet. The last whole sign-off run, on the layout
-before netlist freeze (``route-r4``), failed the port skew (the stream port
-registers 49.6 ps after the mean arrival at SS, against 37.0 ps) and the die
-area (107,606 um2). The frozen layout, ``route-r5``, mends both but has had
-no whole run yet. These items are open, with the figures of ``route-r5``
-and its ECO revisions:
+No revision is signed off yet. The whole sign-off run of the frozen layout
+(``route-r5``, ``signoff-w4``) passed every check but the port skew: the
+stream port registers of the ingress are clocked up to 46.8 ps before the
+clock's mean arrival at SS (39.9 ps at TT, 38.8 at FF), against 37.0 ps.
+A top level that times these ports against the block's budgets should take
+that much more hold and setup margin on them, or read the block's timing
+views, which carry the real clock arrivals. These items are open, with the
+figures of ``route-r5`` and its ECO revisions:
 
 =============================================== ==================================================
 Item                                            Figure
@@ -374,6 +377,9 @@ global_route_overflow                           123 global-route edges one track
 clock_tree_skew                                 own check: core clock skew 131.2 ps at SS
                                                 against 75 ps, latest arrival 506.2 ps
                                                 against 500 ps
+cyanite_enc:clocks:port_skew/func/\*/core_clk   sign-off: stream port registers up to 46.8 ps
+                                                from the clock's mean arrival at SS, against
+                                                37.0 ps
 =============================================== ==================================================
 
 A number of more than 32 characters is always encoded as text, in the base

@@ -31,7 +31,8 @@ signoff-w3 21bee4f  sign-off    +27.6       \-           +6.3   \-       \-    w
 eco-r2     3918d5c  ECO         -175.6 / 0  -112.8 / 0   0      \-       0     on route-r4: ECO 1 21 and ECO 2 84 counted cells, both proved; ECO 1 misses setup
 route-r5   6d73d36  routing     0           0            0      123      0     outline fixed at freeze; port registers retuned; own clock check misses (131.2 ps skew)
 eco-r3     6d73d36+ ECO         -181.3 / 0  -96.5 / 0    0      \-       0     on route-r5: ECO 1 45 and ECO 2 191 counted cells, both proved; ECO 1 misses setup
-eco-r4     1b85f52+ ECO         0           0            0      \-       0     on route-r5: ECO 1 with registered close terms, 73 counted cells, proved; eleven forms judged
+signoff-w4 badfaf5  sign-off    +14.1       \-           +4.2   \-       \-    whole run of route-r5: FAIL on port skew alone (46.8 ps early at SS); 27 checks passed
+eco-r4     cdf677c  ECO         0           0            0      \-       0     on route-r5: ECO 1 with registered close terms, 73 counted cells, proved; eleven forms judged
 ========== ======== =========== =========== ============ ====== ======== ===== =============================
 
 Hold is at FF after repair; overflow is the count of global-route edges over

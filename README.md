@@ -49,55 +49,55 @@ flow, checks and documents.
 ## Targets and results
 
 The base layout's figures are from run `route-r5` (commit `6d73d36`, built
-with eight threads). Its whole sign-off run is still to come, so the
-sign-off figures are from `signoff-w3`, the whole run of `make signoff` on
-`route-r4` (commit `21bee4f`, `runs/signoff-w3.rst`), whose RTL, netlist
-and flow differ from `route-r5` only in the outline, the port registers'
-clocking and the SRAM clock taps. The ECO 1 column is from run `eco-r4`
-(commit of this change) and the ECO 2 column from `eco-r3`, both on
-`route-r5`; neither ECO revision has had a sign-off run.
+with eight threads), and its sign-off figures from `signoff-w4`, the whole
+run of `make signoff` on a clean checkout of commit `badfaf5`, which rebuilt
+`route-r5` (`runs/signoff-w4.rst`). The ECO 1 column is from run `eco-r4`
+(commit `cdf677c`) and the ECO 2 column from `eco-r3`, both on `route-r5`;
+neither ECO revision has had a whole sign-off run.
 
 | Target | Limit | Base | ECO 1 | ECO 2 | Run |
 |---|---|---|---|---|---|
-| Core clock, setup at SS | 740.7 ps, no negative slack | +27.6 ps (sign-off); 0 (own, routed) | 0 (own) | 0 (own) | signoff-w3, route-r5, eco-r4, eco-r3 |
-| Hold at SS, TT and FF | no negative slack | +6.3 ps at FF | 0 (own, FF) | 0 (own, FF) | signoff-w3, eco-r4, eco-r3 |
-| Scan shift and capture at 100 MHz | no negative slack | setup +175.6 ps at SS, hold +6.3 ps at FF | not run | not run | signoff-w3 |
-| Slew, capacitance, port buffers | Liberty's limits | met | not run | not run | signoff-w3 |
-| Port registers on the clock | within 5% of the period (37.0 ps) of the mean arrival | 49.6 ps at SS on route-r4 (fail); route-r5 retuned, sign-off not run | \- | \- | signoff-w3 |
+| Core clock, setup at SS | 740.7 ps, no negative slack | +14.1 ps (sign-off); 0 (own, routed) | 0 (own) | 0 (own) | signoff-w4, route-r5, eco-r4, eco-r3 |
+| Hold at SS, TT and FF | no negative slack | +4.2 ps at FF | 0 (own, FF) | 0 (own, FF) | signoff-w4, eco-r4, eco-r3 |
+| Scan shift and capture at 100 MHz | no negative slack | setup +198.9 ps at SS, hold +4.2 ps at FF | not run | not run | signoff-w4 |
+| Slew, capacitance, port buffers | Liberty's limits | met | not run | not run | signoff-w4 |
+| Port registers on the clock | within 5% of the period (37.0 ps) of the mean arrival | 46.8 ps at SS, 39.9 at TT, 38.8 at FF (open, listed) | not run | not run | signoff-w4 |
 | Clock trees, own check | skew 75 ps, insertion 500 ps at SS and FF | skew 131.2 ps at SS, 78.4 at FF, latest 506.2 ps (open) | frozen | frozen | route-r5 |
-| Static IR drop | at most 3% per supply, 2.5 mW for each SRAM | 2.55% on VDD and VSS at 166 mW | grid frozen | grid frozen | signoff-w3 |
+| Static IR drop | at most 3% per supply, 2.5 mW for each SRAM | 2.42% on VDD, 2.62% on VSS at 165.6 mW | grid frozen | grid frozen | signoff-w4 |
 | Equivalence | final netlist proved equal to its RTL | proved | proved to the patched RTL | proved to the patched RTL | route-r5, eco-r4, eco-r3 |
 | ECO size | at most 600 instances added or moved | \- | 73 (6 new flops) | 191 (4 new flops) | eco-r4, eco-r3 |
-| Gate-level simulation | every run on both netlists | 16 of 16 | not run | not run | signoff-w3 |
+| Gate-level simulation | every run on both netlists | 16 of 16 | not run | not run | signoff-w4 |
 | Scan chains | 16 core chains and one ring chain shift | 17 of 17 | 17 of 17 | 17 of 17 | route-r5, eco-r4, eco-r3 |
-| Benchmark document | at most 136 cycles | 132 cycles | bench 8 of 8 with +eco=1 | bench 9 of 9 with +eco=2 | signoff-w3, eco-r4, eco-r2 |
+| Benchmark document | at most 136 cycles | 132 cycles | bench 8 of 8 with +eco=1 | bench 9 of 9 with +eco=2 | signoff-w4, eco-r4, eco-r2 |
 | Throughput bound at full rate | every document within its bound | mixed worst 97%, deep worst 98% | \- | \- | `make rate` at `8ada948` |
-| Coverage | 90% of lines and branches | 98.72% lines, 98.36% branches | \- | \- | CI at `6274d81` |
-| Mutants | 85% of 30, 70% of 20 in control | pass | \- | \- | signoff-w3 |
-| Outline | about 1.6 to 1, never grows; die at most 106,113 um2 | core 406.134 x 254.340 um, die 410.238 x 258.660 um (106,112 um2); route-r4 was 107,606 (fail) | same | same | route-r5, signoff-w3 |
+| Coverage | 90% of lines and branches | 98.72% lines, 98.35% branches | \- | \- | signoff-w4 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% of all, 90% of control | \- | \- | signoff-w4 |
+| Outline | about 1.6 to 1, never grows; die at most 106,113 um2 | core 406.134 x 254.340 um, die 410.238 x 258.660 um (106,112 um2, goal met); route-r4 was 107,606 (fail) | same | same | signoff-w4, signoff-w3 |
 | Starting utilization | 56% | 57.5% placed, 58.8% final | \- | \- | route-r5 |
 | SLVT share | at most 28% of cells | 11.1% of 187,836 logic cells | \- | \- | route-r5 |
 | Instances | about 80,000 | 187,836 final logic cells (161,308 synthesized), the planned size since the window moves only the token scanner | +31 | +86 | route-r5, eco-r4, eco-r3 |
 | Global route | no overflow | 123 edges one track over the kept capacity (open) | \- | \- | route-r5 |
 | Router violations | none | 0 | 0 | 0 | route-r5, eco-r4, eco-r3 |
-| DRC, LVS | no class beyond a stock block's | pass | not run | not run | signoff-w3 |
-| Grid, placement, macros, routing, power, constraints | pass | pass | not run | not run | signoff-w3 |
+| DRC, LVS | no class beyond a stock block's | pass | not run | not run | signoff-w4 |
+| Grid, placement, macros, routing, power, constraints | pass | pass | not run | not run | signoff-w4 |
 
 ## Status
 
 Release 1.0 is not marked: no revision is signed off.
 
-The base revision's whole run of `make signoff` on `route-r4`
-(`signoff-w3`, three hours at `-j 3`) gave SIGNOFF FAIL with 26 checks
-passed and two failed: port skew (the stream port registers 49.6 ps after
-the mean arrival at SS, against 37.0 ps) and the die area (107,606 um2,
-because the floorplan still sized the core from the grown netlist). Both
-are mended in `route-r5`: the core is fixed at the freeze's outline, and the
-port registers' leaves and clock gates are lifted a buffer higher after the
-tree, with delay buffers on those that then come early. `route-r5` passes
-the own checks on timing, routing, scan, equivalence and the floorplan, but
-its own clock tree check now misses (skew 131.2 ps against 75 ps, latest
-arrival 506.2 ps against 500 ps), and it has had no whole sign-off run yet.
+The base revision's whole run of `make signoff` on `route-r5`
+(`signoff-w4`, 2 hours 28 minutes at `-j 4`, 31.5 GiB at its peak) gave
+SIGNOFF FAIL with 27 checks passed and one failed: port skew. The stream
+port registers of the ingress came up to 46.8 ps before the clock's mean
+arrival at SS (39.9 ps at TT, 38.8 at FF), against 37.0 ps. The tree step
+had tuned them to within 13 ps of the mean on its estimated clock wires,
+whose mean lies 27 ps from the routed one, so the tuning belongs after
+routing, on the extracted clock nets; the clock tree is frozen at netlist
+freeze, so the miss is listed after its three attempts (route-r3, route-r4,
+route-r5). Every other check passed, the die area goal (106,112 um2) and
+drc, lvs, ir and the timing in every mode among them. The base's own clock
+tree check misses too (skew 131.2 ps against 75 ps, latest arrival 506.2 ps
+against 500 ps), because of the same port register lifts.
 
 Both ECO revisions are built by `make eco1` and `make eco2` on `route-r5`
 and proved equal to their patched RTL, within the 600-instance limit, with
@@ -114,9 +114,12 @@ Open, each listed in `signoff/pending` with its figure:
   global routing keeps for detailed routing, all with free tracks; detailed
   routing is clean.
 * `clock_tree_skew`: the own clock tree check on `route-r5`, as above.
+* `cyanite_enc:clocks:port_skew/func/*/core_clk`: sign-off's port skew on
+  `route-r5`, as above.
 
-Not done yet: a whole sign-off run of `route-r5` and of each ECO revision,
-the hand-off views of the ECO revisions, and the release. Integers of more
+Not done yet: a whole sign-off run of each ECO revision, and the release.
+The hand-off views of all three revisions build and pass their own check
+(`make views`, `make views-eco1`, `make views-eco2`). Integers of more
 than 32 characters stay text under ECO 2, a stated miss of its change order
 (see the encoding's ECO 2 section).
 
