@@ -33,6 +33,7 @@ route-r5   6d73d36  routing     0           0            0      123      0     o
 eco-r3     6d73d36+ ECO         -181.3 / 0  -96.5 / 0    0      \-       0     on route-r5: ECO 1 45 and ECO 2 191 counted cells, both proved; ECO 1 misses setup
 signoff-w4 badfaf5  sign-off    +14.1       \-           +4.2   \-       \-    whole run of route-r5: FAIL on port skew alone (46.8 ps early at SS); 27 checks passed
 eco-r4     cdf677c  ECO         0           0            0      \-       0     on route-r5: ECO 1 with registered close terms, 73 counted cells, proved; eleven forms judged
+signoff-w5 e3d329a  sign-off    +11.0       \-           +4.2   \-       \-    whole run of ECO 1: FAIL on the base's port skew alone; 28 checks passed, frozen and goals too
 ========== ======== =========== =========== ============ ====== ======== ===== =============================
 
 Hold is at FF after repair; overflow is the count of global-route edges over

@@ -53,20 +53,21 @@ with eight threads), and its sign-off figures from `signoff-w4`, the whole
 run of `make signoff` on a clean checkout of commit `badfaf5`, which rebuilt
 `route-r5` (`runs/signoff-w4.rst`). The ECO 1 column is from run `eco-r4`
 (commit `cdf677c`) and the ECO 2 column from `eco-r3`, both on `route-r5`;
-neither ECO revision has had a whole sign-off run.
+ECO 1's sign-off figures are from `signoff-w5`, its whole run at commit
+`e3d329a`; ECO 2 has had no whole sign-off run.
 
 | Target | Limit | Base | ECO 1 | ECO 2 | Run |
 |---|---|---|---|---|---|
-| Core clock, setup at SS | 740.7 ps, no negative slack | +14.1 ps (sign-off); 0 (own, routed) | 0 (own) | 0 (own) | signoff-w4, route-r5, eco-r4, eco-r3 |
-| Hold at SS, TT and FF | no negative slack | +4.2 ps at FF | 0 (own, FF) | 0 (own, FF) | signoff-w4, eco-r4, eco-r3 |
-| Scan shift and capture at 100 MHz | no negative slack | setup +198.9 ps at SS, hold +4.2 ps at FF | not run | not run | signoff-w4 |
-| Slew, capacitance, port buffers | Liberty's limits | met | not run | not run | signoff-w4 |
-| Port registers on the clock | within 5% of the period (37.0 ps) of the mean arrival | 46.8 ps at SS, 39.9 at TT, 38.8 at FF (open, listed) | not run | not run | signoff-w4 |
+| Core clock, setup at SS | 740.7 ps, no negative slack | +14.1 ps (sign-off); 0 (own, routed) | +11.0 ps (sign-off); 0 (own) | 0 (own) | signoff-w4, signoff-w5, route-r5, eco-r4, eco-r3 |
+| Hold at SS, TT and FF | no negative slack | +4.2 ps at FF | +4.2 ps at FF | 0 (own, FF) | signoff-w4, signoff-w5, eco-r3 |
+| Scan shift and capture at 100 MHz | no negative slack | setup +198.9 ps at SS, hold +4.2 ps at FF | met | not run | signoff-w4, signoff-w5 |
+| Slew, capacitance, port buffers | Liberty's limits | met | met | not run | signoff-w4, signoff-w5 |
+| Port registers on the clock | within 5% of the period (37.0 ps) of the mean arrival | 46.8 ps at SS, 39.9 at TT, 38.8 at FF (open, listed) | the same (open, listed) | not run | signoff-w4, signoff-w5 |
 | Clock trees, own check | skew 75 ps, insertion 500 ps at SS and FF | skew 131.2 ps at SS, 78.4 at FF, latest 506.2 ps (open) | frozen | frozen | route-r5 |
-| Static IR drop | at most 3% per supply, 2.5 mW for each SRAM | 2.42% on VDD, 2.62% on VSS at 165.6 mW | grid frozen | grid frozen | signoff-w4 |
+| Static IR drop | at most 3% per supply, 2.5 mW for each SRAM | 2.42% on VDD, 2.62% on VSS at 165.6 mW | 2.62% at 165.6 mW (grid frozen) | grid frozen | signoff-w4, signoff-w5 |
 | Equivalence | final netlist proved equal to its RTL | proved | proved to the patched RTL | proved to the patched RTL | route-r5, eco-r4, eco-r3 |
 | ECO size | at most 600 instances added or moved | \- | 73 (6 new flops) | 191 (4 new flops) | eco-r4, eco-r3 |
-| Gate-level simulation | every run on both netlists | 16 of 16 | not run | not run | signoff-w4 |
+| Gate-level simulation | every run on both netlists | 16 of 16 | 16 of 16 | not run | signoff-w4, signoff-w5 |
 | Scan chains | 16 core chains and one ring chain shift | 17 of 17 | 17 of 17 | 17 of 17 | route-r5, eco-r4, eco-r3 |
 | Benchmark document | at most 136 cycles | 132 cycles | bench 8 of 8 with +eco=1 | bench 9 of 9 with +eco=2 | signoff-w4, eco-r4, eco-r2 |
 | Throughput bound at full rate | every document within its bound | mixed worst 97%, deep worst 98% | \- | \- | `make rate` at `8ada948` |
@@ -78,8 +79,8 @@ neither ECO revision has had a whole sign-off run.
 | Instances | about 80,000 | 187,836 final logic cells (161,308 synthesized), the planned size since the window moves only the token scanner | +31 | +86 | route-r5, eco-r4, eco-r3 |
 | Global route | no overflow | 123 edges one track over the kept capacity (open) | \- | \- | route-r5 |
 | Router violations | none | 0 | 0 | 0 | route-r5, eco-r4, eco-r3 |
-| DRC, LVS | no class beyond a stock block's | pass | not run | not run | signoff-w4 |
-| Grid, placement, macros, routing, power, constraints | pass | pass | not run | not run | signoff-w4 |
+| DRC, LVS | no class beyond a stock block's | pass | pass | not run | signoff-w4, signoff-w5 |
+| Grid, placement, macros, routing, power, constraints | pass | pass | pass, frozen too | not run | signoff-w4, signoff-w5 |
 
 ## Status
 
@@ -106,7 +107,11 @@ on their routed databases. ECO 1 missed setup by 181.3 ps in `eco-r3`; its
 patch now registers the token's part of the trailing comma term with each
 pair in the hold queue, so that lane b never waits for the state after lane
 a and the scope stack's loop adds only its top's state (`eco-r4`, 73
-instances). Neither ECO revision has had a sign-off run.
+instances). ECO 1's whole sign-off run (`signoff-w5`, 2 hours 25 minutes at
+`-j 5`) gave SIGNOFF FAIL on the base's port skew alone, which it keeps with
+the frozen clock tree, with 28 checks passed, frozen and the 600-instance
+goal among them; its row in `signoff/pending` was added after the run had
+started. ECO 2 has had no whole sign-off run.
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -117,7 +122,7 @@ Open, each listed in `signoff/pending` with its figure:
 * `cyanite_enc:clocks:port_skew/func/*/core_clk`: sign-off's port skew on
   `route-r5`, as above.
 
-Not done yet: a whole sign-off run of each ECO revision, and the release.
+Not done yet: a whole sign-off run of ECO 2, and the release.
 The hand-off views of all three revisions build and pass their own check
 (`make views`, `make views-eco1`, `make views-eco2`). Integers of more
 than 32 characters stay text under ECO 2, a stated miss of its change order
