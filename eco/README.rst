@@ -75,7 +75,22 @@ CONTROL.CLEAR_SOFT_INT64. The patch changes the number converter
 (``number.sv``, ``number_lane.sv``, ``number_scan.sv``) and the ring's core
 side (``ring_core.sv``), and adds four flops. To check a patched copy, run the
 top-level bench with ``+eco=2`` added to every run, and the run
-``+test=eco2_status``.
+``+test=eco2_status``. For the converter's unit bench, run
+``tests/unit/number/run.sh`` with ``NUMBER_ECO=2`` set and no unit patch,
+since the converter's ports are the same. Every stream then expects the ECO 2
+results and carries integers beyond int64 of up to 32 characters, and the
+bench checks that ``soft_int64`` is asserted for one cycle for each of them
+that converts. The bit is held in the ring's core, so its clear is checked
+only by the top-level run.
+
+On the patched copy the unit bench's ECO 2 mode fails. Values, encodings
+and ``soft_int64`` all match, but ``num_beyond_int64`` stays clear on every
+integer beyond int64 of one piece (19,806 of 207,426 pieces of the random
+stream at seed 1), where *Hold queue and number converter*, Flags, sets it.
+The patch returns those integers through the binary64 lane, whose flag the
+hold queue ties low. No logic reads the flag, so synthesis removes it and no
+port, register or netlist shows the difference. The miss is listed, and the
+patch stays as it was signed off.
 
 The patch keeps the base logic wherever the change allows. An integer of 19
 or more digits still leaves the early path as in the base, and also enters the

@@ -198,3 +198,11 @@ every number leaves within 14 cycles. A third run puts two binary64 numbers
 side by side in every eight tokens, so that they are taken together, and
 checks the same latency while it lets the input stall. Set ``COUNT``,
 ``SEED``, ``POWERUP_SEEDS`` and ``BUILD_DIR`` to change the run.
+
+With ``NUMBER_ECO=2``, on a copy patched for ECO 2, every run expects the ECO
+2 results. The random stream then adds integers beyond int64 of up to 32
+characters and the boundary values around plus and minus 2^63 and 2^64, and
+the testbench checks that ``soft_int64`` is asserted for one cycle for each of
+them that converts. On the patched copy this mode fails on
+``num_beyond_int64``, as the ECO 2 section of the engineering change orders
+describes.

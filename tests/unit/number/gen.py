@@ -21,29 +21,29 @@ MASK64 = (1 << 64) - 1
 JUNK = b"0123456789.eE+-x \"a"
 
 
-def expected_number(text):
-    """Return (enc, value, beyond, err) of one number text, from the model."""
+def expected_number(text, eco2=False):
+    """Return (enc, value, beyond, err, soft) of one number text, from the model."""
     raw = text.encode()
     valid = encoder.NUMBER_PATTERN.fullmatch(raw) is not None
     integer = valid and not any(mark in text for mark in ".eE")
     if len(text) > encoder.TEXT_MAX_CHARS:
-        return NUM_TEXT, 0, int(integer), int(not valid)
+        return NUM_TEXT, 0, int(integer), int(not valid), 0
     if not valid:
-        return NUM_TEXT, 0, 0, 1
+        return NUM_TEXT, 0, 0, 1, 0
     beyond = 0
     if integer:
         negative, digits, _ = pow10.split_decimal(text)
         value = -int(digits or "0") if negative else int(digits or "0")
         beyond = int(not -2**63 <= value < 2**63)
-    enc, value_bytes, _, _ = encoder.encode_number(raw)
+    enc, value_bytes, _, soft = encoder.encode_number(raw, eco2)
     code = ENCODING[enc]
     if code == NUM_TEXT:
-        return code, 0, beyond, 0
+        return code, 0, beyond, 0, int(soft)
     if code == 0:
         value = struct.unpack("<i", value_bytes)[0] & MASK64
     else:
         value = int.from_bytes(value_bytes, "little") & MASK64
-    return code, value, beyond, 0
+    return code, value, beyond, 0, int(soft)
 
 
 # Number texts by class
@@ -86,6 +86,58 @@ def gen_beyond(rng):
     if rng.random() < 0.4:
         keep = rng.randint(1, 19)
         text = text[:keep] + "0" * (count - keep)
+    return signed(rng, text)
+
+
+# Integers beyond int64 that ECO 2 converts, and the boundaries around them
+WIDE_EDGES = ([str(value) for value in (-2**63 - 1, -2**63, 2**63 - 1, 2**63, 2**64, -2**64, 2**64 - 1)]
+              + [sign + "1" + "0" * power for power in range(19, 32) for sign in ("", "-")]
+              + ["9" * 32, "-" + "9" * 31, "9" * 31, "-" + "9" * 30, "9" * 33, "-" + "9" * 32,
+                 "1" + "0" * 32, "-1" + "0" * 31])
+
+
+def gen_tie(rng):
+    # Write out a midpoint of two doubles with at most 19 significant digits, so that it is exact
+    while True:
+        shift = rng.randint(10, 52)
+        power = rng.randint(max(1, (3 * shift) // 10 - 2), 13)
+        if power > shift:
+            continue
+        scale = 5 ** power
+        odd = rng.randrange((1 << 53) // scale + 1, (1 << 54) // scale) | 1
+        value = (odd * scale) << shift
+        text = str(value)
+        if value >= 2**63 and len(text) <= 32 and len(text.rstrip("0")) <= 19:
+            return signed(rng, text, 0.5 if len(text) < 32 else 0)
+
+
+def gen_near_tie(rng):
+    # Write out a midpoint, or one unit either side of it, with digits past the nineteenth
+    shift = rng.randint(11, 53)
+    odd = rng.randrange(1 << 53, 1 << 54) | 1
+    value = (odd << (shift - 1)) + rng.choice([-1, 0, 0, 1])
+    text = str(value)
+    return signed(rng, text, 0.5 if len(text) < 32 else 0)
+
+
+def gen_wide(rng):
+    pick = rng.random()
+    if pick < 0.15:
+        return rng.choice(WIDE_EDGES)
+    if pick < 0.3:
+        return gen_tie(rng)
+    if pick < 0.45:
+        return gen_near_tie(rng)
+    if pick < 0.55:
+        return str(rng.choice([1, -1]) * rng.randint(2**63, 10**19 - 1))
+    count = rng.randint(20, 32)
+    text = digits(rng, count)
+    # Put a nonzero digit past the nineteenth, with zeros between it and the window
+    if rng.random() < 0.5:
+        spot = rng.randint(19, count - 1)
+        text = text[:19] + "0" * (spot - 19) + rng.choice("123456789") + text[spot + 1:]
+    if count == 32:
+        return text
     return signed(rng, text)
 
 
@@ -212,6 +264,18 @@ def gen_long_valid(rng):
     return "0." + "0" * rng.randint(40, 70) + "1"
 
 
+# Integers beyond int64 in the binary64 slots, since ECO 2 converts them there
+def gen_binary_eco2(rng):
+    pick = rng.random()
+    if pick < 0.1:
+        return gen_int19(rng)
+    if pick < 0.5:
+        text = gen_wide(rng)
+        if len(text) <= 32:
+            return text
+    return gen_model(rng)
+
+
 CLASSES = {
     "int32": gen_int32,
     "int64": gen_int64,
@@ -230,12 +294,14 @@ CLASSES = {
 # Pieces
 
 class Stream:
-    def __init__(self, rng):
+    def __init__(self, rng, eco2=False):
         self.rng = rng
+        self.eco2 = eco2
+        self.converted = 0
         self.pieces = []
         self.expect = []
 
-    def piece(self, kind, first, last, sep, data, err_syntax=0, err_bson=0, has_nul=0, result=(0, 0, 0, 0),
+    def piece(self, kind, first, last, sep, data, err_syntax=0, err_bson=0, has_nul=0, result=(0, 0, 0, 0, 0),
               pad=True, text=""):
         raw = bytearray(data)
         if pad:
@@ -245,26 +311,30 @@ class Stream:
         word = int.from_bytes(bytes(raw), "little")
         fields = [kind, first, last, sep, len(data), err_syntax, err_bson, has_nul]
         self.pieces.append(" ".join(str(f) for f in fields) + " %064x" % word)
-        enc, value, beyond, err = result
+        enc, value, beyond, err, soft = result
         out_word = word
         if kind == PK_NUMBER and enc != NUM_TEXT:
             out_word = (word & ~MASK64) | value
         out_fields = [kind, first, last, sep, len(data), err_syntax | err, err_bson, has_nul]
-        self.expect.append(" ".join(str(f) for f in out_fields)
-                           + " %064x %d %016x %d %s" % (out_word, enc, value, beyond, text or "-"))
+        line = " ".join(str(f) for f in out_fields) + " %064x %d %016x %d" % (out_word, enc, value, beyond)
+        # Put the soft_int64 column ahead of the text, which may hold spaces
+        if self.eco2:
+            line += " %d" % soft
+        self.expect.append(line + " " + (text or "-"))
 
     def number(self, text, sep=None):
         sep = self.rng.randint(0, 3) if sep is None else sep
         err_in = int(self.rng.random() < 0.02)
-        enc, value, beyond, err = expected_number(text)
+        enc, value, beyond, err, soft = expected_number(text, self.eco2)
+        self.converted += soft
         raw = text.encode()
         if len(raw) <= 32:
-            self.piece(PK_NUMBER, 1, 1, sep, raw, err_in, result=(enc, value, beyond, err), text=text)
+            self.piece(PK_NUMBER, 1, 1, sep, raw, err_in, result=(enc, value, beyond, err, soft), text=text)
             return
         chunks = [raw[i:i + 32] for i in range(0, len(raw), 32)]
         for index, chunk in enumerate(chunks):
             last = index == len(chunks) - 1
-            result = (NUM_TEXT, 0, beyond if last else 0, err if last else 0)
+            result = (NUM_TEXT, 0, beyond if last else 0, err if last else 0, 0)
             self.piece(PK_NUMBER, int(index == 0), int(last), sep if index == 0 else 0, chunk,
                        err_in if last else 0, result=result, text=text)
 
@@ -293,25 +363,31 @@ def main():
     parser.add_argument("--count", type=int, default=10000, help="numbers of each class")
     parser.add_argument("--mode", choices=["random", "stream", "pairs"], default="random")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--eco2", action="store_true", help="expect the results of ECO 2")
     args = parser.parse_args()
     rng = random.Random(args.seed)
-    stream = Stream(rng)
+    stream = Stream(rng, args.eco2)
     counts = {}
+    binary = gen_binary_eco2 if args.eco2 else gen_model
 
     if args.mode == "random":
-        order = [name for name in CLASSES for _ in range(args.count)]
+        classes = dict(CLASSES, wide=gen_wide) if args.eco2 else CLASSES
+        order = [name for name in classes for _ in range(args.count)]
+        # Take every boundary of ECO 2 once besides the random integers
+        boundaries = list(WIDE_EDGES) if args.eco2 else []
+        order += ["boundary"] * len(boundaries)
         rng.shuffle(order)
         for name in order:
             if rng.random() < 0.5:
                 stream.other()
-            stream.number(CLASSES[name](rng))
+            stream.number(boundaries.pop() if name == "boundary" else classes[name](rng))
             counts[name] = counts.get(name, 0) + 1
     elif args.mode == "pairs":
         # Two binary64 numbers taken together in every eight tokens
         for _ in range(args.count):
             for slot in range(8):
                 if slot in (0, 1):
-                    stream.number(gen_model(rng))
+                    stream.number(binary(rng))
                 elif slot == 5:
                     stream.number(gen_int32(rng))
                 else:
@@ -322,7 +398,7 @@ def main():
         for _ in range(args.count):
             for slot in range(8):
                 if slot == 1:
-                    stream.number(gen_model(rng))
+                    stream.number(binary(rng))
                 elif slot in (3, 7):
                     stream.number(gen_int32(rng))
                 else:
@@ -335,6 +411,8 @@ def main():
         handle.write("\n".join(stream.expect) + "\n")
     summary = ", ".join("%s %d" % item for item in counts.items())
     print("gen: %d pieces (%s)" % (len(stream.pieces), summary))
+    if args.eco2:
+        print("gen: ECO 2 expectations, %d integers beyond int64 converted" % stream.converted)
 
 
 if __name__ == "__main__":

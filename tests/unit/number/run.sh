@@ -11,6 +11,23 @@ POWERUP_SEEDS=${POWERUP_SEEDS:-1 2 3}
 JOBS=${JOBS:-2}
 mkdir -p "$BUILD"
 
+# Pick the revision whose results are expected
+GEN_ECO=()
+BENCH_ECO=()
+case "${NUMBER_ECO:-}" in
+  "" | 0) ;;
+  2)
+    echo "run: ECO 2 expectations"
+    GEN_ECO=(--eco2)
+    BENCH_ECO=(+eco=2)
+    ;;
+  *)
+    echo "run: NUMBER_ECO=$NUMBER_ECO has no expectations, use 2 or leave it unset"
+    echo "number: 0 passed, 1 failed"
+    exit 1
+    ;;
+esac
+
 # Behavioural model of the kit's clock gate, for simulation only
 cat > "$BUILD/ICGx1_ASAP7_75t_R.sv" <<'MODEL'
 module ICGx1_ASAP7_75t_R (
@@ -81,28 +98,29 @@ status=0
 # Every class of number, random offers and output stalls
 mkdir -p "$BUILD/random"
 echo "run: random stream, $COUNT numbers of each class, seed $SEED"
-python3 "$HERE/gen.py" --mode random --count "$COUNT" --seed "$SEED" --out "$BUILD/random"
+python3 "$HERE/gen.py" --mode random --count "$COUNT" --seed "$SEED" --out "$BUILD/random" "${GEN_ECO[@]}"
 # Replay it from several power-up states, since unknown values take a random value in each
 for powerup in $POWERUP_SEEDS; do
   echo "run: random stream, power-up state $powerup"
   "$BUILD/obj/Vtb_number" "$TABLE" "$BUILD/random/pieces.txt" "$BUILD/random/expect.txt" random "$SEED" \
-    +verilator+seed+"$powerup" +verilator+rand+reset+2 | tee "$BUILD/random/run_$powerup.log" || status=1
+    +verilator+seed+"$powerup" +verilator+rand+reset+2 "${BENCH_ECO[@]}" \
+    | tee "$BUILD/random/run_$powerup.log" || status=1
 done
 
 # One binary64 number in every eight tokens, two tokens a cycle
 mkdir -p "$BUILD/stream"
 echo "run: steady stream, latency and stalls"
-python3 "$HERE/gen.py" --mode stream --count 2000 --seed "$SEED" --out "$BUILD/stream"
+python3 "$HERE/gen.py" --mode stream --count 2000 --seed "$SEED" --out "$BUILD/stream" "${GEN_ECO[@]}"
 "$BUILD/obj/Vtb_number" "$TABLE" "$BUILD/stream/pieces.txt" "$BUILD/stream/expect.txt" stream "$SEED" \
-  +verilator+seed+"$SEED" +verilator+rand+reset+2 \
+  +verilator+seed+"$SEED" +verilator+rand+reset+2 "${BENCH_ECO[@]}" \
   | tee "$BUILD/stream/run.log" || status=1
 
 # Two binary64 numbers taken together in every eight tokens, stalls allowed
 mkdir -p "$BUILD/pairs"
 echo "run: binary64 pairs, latency"
-python3 "$HERE/gen.py" --mode pairs --count 2000 --seed "$SEED" --out "$BUILD/pairs"
+python3 "$HERE/gen.py" --mode pairs --count 2000 --seed "$SEED" --out "$BUILD/pairs" "${GEN_ECO[@]}"
 "$BUILD/obj/Vtb_number" "$TABLE" "$BUILD/pairs/pieces.txt" "$BUILD/pairs/expect.txt" pairs "$SEED" \
-  +verilator+seed+"$SEED" +verilator+rand+reset+2 \
+  +verilator+seed+"$SEED" +verilator+rand+reset+2 "${BENCH_ECO[@]}" \
   | tee "$BUILD/pairs/run.log" || status=1
 
 exit $status

@@ -22,6 +22,7 @@ struct Piece {
   unsigned enc;
   uint64_t value;
   unsigned beyond;
+  unsigned soft;
   std::string text;
   uint64_t accepted;
 };
@@ -33,7 +34,7 @@ void parse_word(const std::string& hex, uint32_t* words, int count) {
   }
 }
 
-std::vector<Piece> read_pieces(const std::string& path, bool expected) {
+std::vector<Piece> read_pieces(const std::string& path, bool expected, bool eco2 = false) {
   std::vector<Piece> pieces;
   std::ifstream file(path);
   std::string line;
@@ -46,7 +47,9 @@ std::vector<Piece> read_pieces(const std::string& path, bool expected) {
     parse_word(data, p.data, 8);
     if (expected) {
       std::string value;
-      fields >> p.enc >> value >> p.beyond >> p.text;
+      fields >> p.enc >> value >> p.beyond;
+      if (eco2) fields >> p.soft;
+      fields >> p.text;
       p.value = std::stoull(value, nullptr, 16);
     }
     pieces.push_back(p);
@@ -77,13 +80,15 @@ int main(int argc, char** argv) {
   }
   std::string mode = argv[4];
   unsigned seed = argc > 5 ? static_cast<unsigned>(std::atoi(argv[5])) : 1;
+  bool eco2 = false;
+  for (int i = 5; i < argc; i++) eco2 |= std::strcmp(argv[i], "+eco=2") == 0;
   bool stream = mode == "stream" || mode == "pairs";
   bool stall_free = mode == "stream";
   std::mt19937 rng(seed);
 
   auto table = read_table(argv[1]);
   auto pieces = read_pieces(argv[2], false);
-  auto expect = read_pieces(argv[3], true);
+  auto expect = read_pieces(argv[3], true, eco2);
   if (table.size() != 768 || pieces.empty() || pieces.size() != expect.size()) {
     std::printf("tb: bad inputs (%zu table lines, %zu pieces, %zu expected)\n", table.size(), pieces.size(),
                 expect.size());
@@ -124,7 +129,7 @@ int main(int argc, char** argv) {
   tick();
   tick();
 
-  std::printf("tb: playing %zu pieces, mode %s\n", pieces.size(), mode.c_str());
+  std::printf("tb: playing %zu pieces, mode %s%s\n", pieces.size(), mode.c_str(), eco2 ? ", ECO 2" : "");
   size_t next_in = 0;
   size_t next_out = 0;
   unsigned offered = 0;
@@ -136,6 +141,35 @@ int main(int argc, char** argv) {
   uint64_t late = 0;
   uint64_t start = cycle;
   uint64_t idle_cycles = 0;
+
+  // Match soft_int64 to the conversions of integers beyond int64 (ECO 2). Each one raises it for the
+  // cycle in which its binary64 result returns, 10 cycles after its piece is taken, or 11 when it
+  // waited behind the other slot's binary64 number.
+  std::deque<size_t> soft_due;
+  uint64_t soft_cycles = 0;
+  uint64_t soft_matched = 0;
+  uint64_t soft_missed = 0;
+  uint64_t soft_extra = 0;
+  auto check_soft = [&]() {
+    if (!eco2) return;
+    while (!soft_due.empty() && cycle > pieces[soft_due.front()].accepted + 11) {
+      size_t index = soft_due.front();
+      if (++soft_missed <= 10) {
+        std::printf("tb: piece %zu (%s) taken in cycle %lu, no soft_int64 in cycles %lu to %lu\n", index,
+                    expect[index].text.c_str(), (unsigned long)pieces[index].accepted,
+                    (unsigned long)(pieces[index].accepted + 10), (unsigned long)(pieces[index].accepted + 11));
+      }
+      soft_due.pop_front();
+    }
+    if (!dut.soft_int64) return;
+    soft_cycles++;
+    if (!soft_due.empty() && cycle >= pieces[soft_due.front()].accepted + 10) {
+      soft_due.pop_front();
+      soft_matched++;
+    } else if (++soft_extra <= 10) {
+      std::printf("tb: soft_int64 in cycle %lu with no conversion due\n", (unsigned long)cycle);
+    }
+  };
 
   while (next_out < expect.size()) {
     // Offer up to two pieces; an offer holds until it is taken
@@ -161,6 +195,7 @@ int main(int argc, char** argv) {
     dut.eval();
 
     if (dut.request_refused) refused++;
+    check_soft();
     bool accept = (dut.in_valid & 1) && dut.in_ready;
     if (offered && !dut.in_ready && cycle - start > 4) stalls++;
     bool take = (dut.out_valid & 1) && dut.out_ready;
@@ -208,7 +243,10 @@ int main(int argc, char** argv) {
       }
     }
     if (accept) {
-      for (unsigned l = 0; l < offered; l++) pieces[next_in + l].accepted = cycle;
+      for (unsigned l = 0; l < offered; l++) {
+        pieces[next_in + l].accepted = cycle;
+        if (expect[next_in + l].soft) soft_due.push_back(next_in + l);
+      }
       next_in += offered;
       offered = 0;
     }
@@ -224,7 +262,10 @@ int main(int argc, char** argv) {
   }
 
   // Let the engine drain and fall idle
-  for (int i = 0; i < 20; i++) tick();
+  for (int i = 0; i < 20; i++) {
+    tick();
+    check_soft();
+  }
   if (dut.busy_hold || dut.busy_number) {
     std::printf("tb: still busy after the stream\n");
     failed++;
@@ -236,6 +277,14 @@ int main(int argc, char** argv) {
   if (dut.soft_int64) {
     std::printf("tb: soft_int64 is set\n");
     failed++;
+  }
+  if (eco2) {
+    soft_missed += soft_due.size();
+    std::printf("tb: soft_int64 high in %lu cycles, %lu of %lu conversions matched, %lu missed, %lu unexpected\n",
+                (unsigned long)soft_cycles, (unsigned long)soft_matched,
+                (unsigned long)(soft_matched + soft_missed), (unsigned long)soft_missed,
+                (unsigned long)soft_extra);
+    failed += soft_missed + soft_extra;
   }
   std::printf("tb: %lu cycles, largest number latency %lu cycles\n", (unsigned long)(cycle - start),
               (unsigned long)max_latency);

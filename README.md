@@ -132,8 +132,10 @@ Known weaknesses that no check fails on: mutant 24 (all) cannot be reached by
 any input, and mutants 29 (all) and 91 (control) only move timing by a cycle,
 which the specification leaves free. The patch table's guard on a full table
 is no longer reached by any test, since the table now drains ahead of new
-patches. The number unit bench has no ECO 2 expectations, so a patched copy
-fails it where the base's expectations change. The ECO patch script's limits
+patches. The number converter's unit bench fails in its ECO 2 mode on a patched
+copy, because ECO 2 leaves the converter's internal `num_beyond_int64` flag
+clear on integers beyond int64 that arrive in one piece. No logic reads
+the flag, so no port or netlist shows it (see `eco/README.rst`). The ECO patch script's limits
 are listed in `runs/eco-r2.rst`.
 
 ## Building and testing
