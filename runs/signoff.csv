@@ -28,3 +28,18 @@ cyanite_enc-eco1,setup_slack_ns,0.010997
 cyanite_enc-eco1,synth_cells,161471
 cyanite_enc-eco1,timed_endpoints,241217
 cyanite_enc-eco1,wire_length_um,2.05404e+06
+cyanite_enc-eco2,bench_doc_cycles,132
+cyanite_enc-eco2,cell_area_um2,30231
+cyanite_enc-eco2,core_area_um2,103296
+cyanite_enc-eco2,die_area_um2,106112
+cyanite_enc-eco2,eco_cells,206
+cyanite_enc-eco2,excepted_endpoints,7236
+cyanite_enc-eco2,exceptions,25
+cyanite_enc-eco2,hold_slack_ns,0.004155
+cyanite_enc-eco2,max_delays_ns,0.7407
+cyanite_enc-eco2,period_ns,0.7407
+cyanite_enc-eco2,power_mw,165.581
+cyanite_enc-eco2,setup_slack_ns,0.016598
+cyanite_enc-eco2,synth_cells,161811
+cyanite_enc-eco2,timed_endpoints,241205
+cyanite_enc-eco2,wire_length_um,2.05668e+06
