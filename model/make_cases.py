@@ -198,6 +198,15 @@ def split_across_word(prefix, piece, split, suffix):
     return prefix + '"' + "p" * pad + piece + 'q"' + suffix
 
 
+def sticky_changes(kept, q, tie):
+    """Tell whether a nonzero dropped digit changes an exact integer's binary64, by its tie or by a give-up."""
+    exact = pow10.convert(False, kept, q, integer=True)
+    inexact = pow10.convert(False, kept, q, integer=True, sticky=True)
+    if exact is None:
+        return False
+    return inexact is not None and inexact != exact if tie else inexact is None
+
+
 # Vector sets
 
 def bench_set():
@@ -254,6 +263,19 @@ def mixed_set():
                                        render_string(rng, random_text(rng, 650), 0.3)), "long name and string"))
     packets.append(packet('{%s:[%s]}' % (render_string(rng, "n" * 40), render_string(rng, "v" * 33)),
                           "name and string over one word"))
+
+    # Close eight arrays whose size fields share one bank, so their patches are still queued at the end.
+    # The next document then opens behind that backlog, with patches that race the words they patch.
+    # The patches of these documents are numbered from about 720, which puts most of them in 768 to 1023,
+    # a range where bit 8 of the queue's pointers is set.
+    rng = random.Random(13)
+    writer = Writer(rng, no_text=True)
+    for number in range(4):
+        text = '"e"'
+        for _ in range(8):
+            text = '["%s",%s]' % ("s" * 241, text)
+        packets.append(packet(text, "eight closes in one bank %d" % number))
+        packets.append(packet(writer.container(1, True, 8), "random behind a backlog %d" % number))
     return packets
 
 
@@ -430,6 +452,22 @@ def numbers_set():
         packets.append(packet("[" + ",".join(beyond[start:start + 8]) + "]", "beyond int64 %d" % start))
     for value in beyond:
         packets.append(packet('{"v":%s}' % value, "single " + value))
+
+    # Add 32-digit integers ending in 13 zeros that would convert differently with a nonzero 32nd digit.
+    # The 32nd digit is folded into the dropped ones, so a zero there must leave the sticky bit clear.
+    rng = random.Random(47)
+    for shift, count in ((37, 2), (38, 2), (39, 2), (40, 2), (0, 4)):
+        for _ in range(count):
+            while True:
+                kept = rng.randrange(10 ** 18 >> shift, 10 ** 19 >> shift) << shift | (1 << shift)
+                if 10 ** 18 <= kept < 10 ** 19 and sticky_changes(kept, 13, bool(shift)):
+                    break
+            text = str(kept) + "0" * 13
+            kind = "tie" if shift else "give-up"
+            packets.append(packet("[%s]" % text, "32 digits, %s with a zero last digit %s" % (kind, text)))
+            packets.append(packet("[0,%s]" % text, "32 digits, %s with a zero last digit, second" % kind))
+            packets.append(packet('{"v":%s,"w":%s}' % (text, text),
+                                  "32 digits, %s with a zero last digit, twice" % kind))
     return packets
 
 
