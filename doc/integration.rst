@@ -359,10 +359,13 @@ and ECO 2, and *Interface*, ECO 2.
 Open items
 ----------
 
-No revision is signed off yet. The whole sign-off run of the frozen layout
-(``route-r5``, ``signoff-w4``) passed every check but the port skew: the
-stream port registers of the ingress are clocked up to 46.8 ps before the
-clock's mean arrival at SS (39.9 ps at TT, 38.8 at FF), against 37.0 ps.
+No revision is signed off yet. The whole sign-off runs of the frozen layout
+(``route-r5``, ``signoff-w4``) and of its ECO revisions (``signoff-w5``,
+``signoff-w6``) passed every check but the port skew. For ECO 2 the sign-off
+command's equivalence check also leaves four points undecided, which the
+equivalence tool proves. The stream port registers of the ingress are
+clocked up to 46.8 ps before the clock's mean arrival at SS (39.9 ps at TT,
+38.8 at FF), against 37.0 ps.
 A top level that times these ports against the block's budgets should take
 that much more hold and setup margin on them, or read the block's timing
 views, which carry the real clock arrivals. These items are open, with the
@@ -379,7 +382,15 @@ clock_tree_skew                                 own check: core clock skew 131.2
                                                 against 500 ps
 cyanite_enc:clocks:port_skew/func/\*/core_clk   sign-off: stream port registers up to 46.8 ps
                                                 from the clock's mean arrival at SS, against
-                                                37.0 ps
+                                                37.0 ps; the same in both ECO revisions (ECO 2:
+                                                46.9 ps), which keep the clock tree
+cyanite_enc-eco2:equiv:registers                sign-off's equivalence check leaves 4 bits of the
+                                                token scanner's count undecided in ECO 2; the
+                                                equivalence tool proves the routed ECO 2 netlist
+                                                equal to its RTL
+eco2_number_beyond_flag                         ECO 2 leaves the converter's internal
+                                                ``num_beyond_int64`` flag clear on integers beyond
+                                                int64; nothing reads it, and no port shows it
 =============================================== ==================================================
 
 A number of more than 32 characters is always encoded as text, in the base

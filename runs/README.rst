@@ -34,6 +34,9 @@ eco-r3     6d73d36+ ECO         -181.3 / 0  -96.5 / 0    0      \-       0     o
 signoff-w4 badfaf5  sign-off    +14.1       \-           +4.2   \-       \-    whole run of route-r5: FAIL on port skew alone (46.8 ps early at SS); 27 checks passed
 eco-r4     cdf677c  ECO         0           0            0      \-       0     on route-r5: ECO 1 with registered close terms, 73 counted cells, proved; eleven forms judged
 signoff-w5 e3d329a  sign-off    +11.0       \-           +4.2   \-       \-    whole run of ECO 1: FAIL on the base's port skew alone; 28 checks passed, frozen and goals too
+signoff-w6 ea9f669  sign-off    +16.6       \-           +4.2   \-       \-    whole run of ECO 2: FAIL on 4 undecided equivalence points; port skew open as listed; 27 passed
+signoff-w7 f664c60  sign-off    \-          \-           \-     \-       \-    ECO 2 again with the tool row: equiv open as listed; stopped after 28 min, no verdict
+func-e2    66c0057  sign-off    \-          \-           \-     \-       \-    ECO 2 function group with the new vectors: mutants 93.3%, survivors 1 and 20 caught
 ========== ======== =========== =========== ============ ====== ======== ===== =============================
 
 Hold is at FF after repair; overflow is the count of global-route edges over
