@@ -44,7 +44,7 @@ registers), with the SRAM placement, the power grid and the clock tree of
 that layout. From there the base's RTL, flow and settings stay as they are,
 and both ECO revisions are made on that routed database by `make eco1` and
 `make eco2` (see `eco/README.rst`). Later commits change only the ECO
-flow, checks and documents.
+flow, the vectors and unit benches, the checks and the documents.
 
 ## Targets and results
 
