@@ -236,11 +236,14 @@ findings came from its sign-off runs and its own checks.
      - serious
      - ``make signoff`` runs the command whole and samples the machine's used
        memory every 30 s.
-     - ``signoff-w1`` to ``signoff-w4``
+     - ``signoff-w1`` to ``signoff-w4``, ``signoff-w8``
      - done: on ``route-r4`` the third whole run ended in 3 hours with
        SIGNOFF FAIL on clocks and goals, 26 checks passed; on ``route-r5``
        the fourth ended in 2 hours 28 minutes at ``-j 4`` (31.5 GiB alone)
-       with SIGNOFF FAIL on port skew alone, 27 checks passed
+       with SIGNOFF FAIL on port skew alone, 27 checks passed; at commit
+       ``9ca0e4b`` (``signoff-w8``, 2 hours 6 minutes at ``-j 5``, 29.0 GiB)
+       SIGNOFF OPEN, port skew open under its row, 26 checks passed and
+       none failed
    * - C2
      - Static IR drop was 28.0% on VDD and 34.2% on VSS against 3%.
      - serious

@@ -284,15 +284,15 @@ VSS       50, 100, 150, 200, 250 um        the VSS M9 strap nearest to
 This gives 40 points for each supply. The drop below holds only if the chip
 feeds the block's M9 straps at these points.
 
-On the frozen layout (``route-r5``, whole sign-off run ``signoff-w4``),
-with the grid as a crossing mesh, sign-off's static drop is 2.42% on VDD and
-2.62% on VSS, both worst at the scope stack's odd macro. It was taken at
-165.6 mW, with 2.5 mW added for each SRAM macro (see *Design review*,
-Closure review, C2). The limit is 3% on each supply. On ``route-r4`` it was
-2.55% on each. In a hierarchy the levels share the limit, because their
-drops add. With the block's figure that leaves your grid about 0.38% of each
-supply (about 2.4 mV at 0.63 V) between the bump and the block's feed
-points.
+On the frozen layout (``route-r5``, whole sign-off runs ``signoff-w4`` and
+``signoff-w8``), with the grid as a crossing mesh, sign-off's static drop is
+2.42% on VDD and 2.62% on VSS, both worst at the scope stack's odd macro. It
+was taken at 165.6 mW, with 2.5 mW added for each SRAM macro (see *Design
+review*, Closure review, C2). The limit is 3% on each supply. On
+``route-r4`` it was 2.55% on each. In a hierarchy the levels share the
+limit, because their drops add. With the block's figure that leaves your
+grid about 0.38% of each supply (about 2.4 mV at 0.63 V) between the bump
+and the block's feed points.
 
 Timing views
 ------------
@@ -360,8 +360,9 @@ Open items
 ----------
 
 No revision is signed off yet. The whole sign-off runs of the frozen layout
-(``route-r5``, ``signoff-w4``) and of its ECO revisions (``signoff-w5``,
-``signoff-w6``) passed every check but the port skew. For ECO 2 the sign-off
+(``route-r5``, ``signoff-w4`` and ``signoff-w8``) and of its ECO revisions
+(``signoff-w9`` for ECO 1, ``signoff-w6`` for ECO 2) passed every check but
+the port skew. For ECO 2 the sign-off
 command's equivalence check also leaves four points undecided, which the
 equivalence tool proves. The stream port registers of the ingress are
 clocked up to 46.8 ps before the clock's mean arrival at SS (39.9 ps at TT,

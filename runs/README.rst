@@ -37,6 +37,8 @@ signoff-w5 e3d329a  sign-off    +11.0       \-           +4.2   \-       \-    w
 signoff-w6 ea9f669  sign-off    +16.6       \-           +4.2   \-       \-    whole run of ECO 2: FAIL on 4 undecided equivalence points; port skew open as listed; 27 passed
 signoff-w7 f664c60  sign-off    \-          \-           \-     \-       \-    ECO 2 again with the tool row: equiv open as listed; stopped after 28 min, no verdict
 func-e2    66c0057  sign-off    \-          \-           \-     \-       \-    ECO 2 function group with the new vectors: mutants 93.3%, survivors 1 and 20 caught
+signoff-w8 9ca0e4b  sign-off    +14.1       \-           +4.2   \-       \-    base at the release candidate: OPEN, port skew open under its row; 26 passed, none failed
+signoff-w9 9ca0e4b  sign-off    +11.0       \-           +4.2   \-       \-    ECO 1 at the release candidate: OPEN, port skew open under its row; 27 passed, none failed
 ========== ======== =========== =========== ============ ====== ======== ===== =============================
 
 Hold is at FF after repair; overflow is the count of global-route edges over

@@ -149,3 +149,17 @@ The run was stopped after 28 minutes, once the vectors in ``tests/cases``
 had been written again under it for the better tests of the two survivors
 above. Its bench, coverage and mutant checks would have read a mix of old
 and new vectors, so it gives no other figure and no verdict.
+
+Equivalence check tried again
+-----------------------------
+
+A run of the equivalence check alone (``--only equiv``, its own output
+folder) at commit ``9ca0e4b``, with the same sign-off command, ended open
+after 149 s on the same four registers, so the ``tool:`` row stands:
+
+.. code-block:: text
+
+   OPEN  equiv        5 of 6 items passed, 149 s
+           error registers: 4 of 39078 registers' next states are undecided:
+           u_scan.a_count[1], u_scan.a_count[2], u_scan.a_count[3],
+           u_scan.a_count[4] [open: tool: ...]

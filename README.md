@@ -49,57 +49,66 @@ flow, the vectors and unit benches, the checks and the documents.
 ## Targets and results
 
 The base layout's figures are from run `route-r5` (commit `6d73d36`, built
-with eight threads), and its sign-off figures from `signoff-w4`, the whole
-run of `make signoff` on a clean checkout of commit `badfaf5`, which rebuilt
-`route-r5` (`runs/signoff-w4.rst`). The ECO 1 column is from run `eco-r4`
-(commit `cdf677c`) and the ECO 2 column from `eco-r3`, both on `route-r5`;
-ECO 1's sign-off figures are from `signoff-w5`, its whole run at commit
-`e3d329a`, and ECO 2's from `signoff-w6`, its whole run at commit
-`ea9f669`.
+with eight threads). The ECO 1 column is from run `eco-r4` (commit
+`cdf677c`) and the ECO 2 column from `eco-r3`, both on `route-r5`. The
+sign-off figures of the base and of ECO 1 are from `signoff-w8` and
+`signoff-w9`, the whole runs of one `make signoff` call at commit `9ca0e4b`
+(`runs/signoff-w8.rst`, `runs/signoff-w9.rst`). The base's equal those of
+`signoff-w4`, which rebuilt `route-r5` from a clean checkout of commit
+`badfaf5`. ECO 2's are from `signoff-w6`, its whole run at commit `ea9f669`,
+and from `func-e2`, its function checks at commit `66c0057` with the vectors
+that `9ca0e4b` holds.
 
 | Target | Limit | Base | ECO 1 | ECO 2 | Run |
 |---|---|---|---|---|---|
-| Core clock, setup at SS | 740.7 ps, no negative slack | +14.1 ps (sign-off); 0 (own, routed) | +11.0 ps (sign-off); 0 (own) | +16.6 ps (sign-off); 0 (own) | signoff-w4, signoff-w5, signoff-w6, route-r5, eco-r4, eco-r3 |
-| Hold at SS, TT and FF | no negative slack | +4.2 ps at FF | +4.2 ps at FF | +4.2 ps at FF | signoff-w4, signoff-w5, signoff-w6 |
-| Scan shift and capture at 100 MHz | no negative slack | setup +198.9 ps at SS, hold +4.2 ps at FF | met | setup +184.7 ps at SS, hold +4.2 ps at FF | signoff-w4, signoff-w5, signoff-w6 |
-| Slew, capacitance, port buffers | Liberty's limits | met | met | met | signoff-w4, signoff-w5, signoff-w6 |
-| Port registers on the clock | within 5% of the period (37.0 ps) of the mean arrival | 46.8 ps at SS, 39.9 at TT, 38.8 at FF (open, listed) | the same (open, listed) | 46.9 ps at SS (open, listed) | signoff-w4, signoff-w5, signoff-w6 |
+| Core clock, setup at SS | 740.7 ps, no negative slack | +14.1 ps (sign-off); 0 (own, routed) | +11.0 ps (sign-off); 0 (own) | +16.6 ps (sign-off); 0 (own) | signoff-w8, signoff-w9, signoff-w6, route-r5, eco-r4, eco-r3 |
+| Hold at SS, TT and FF | no negative slack | +4.2 ps at FF | +4.2 ps at FF | +4.2 ps at FF | signoff-w8, signoff-w9, signoff-w6 |
+| Scan shift and capture at 100 MHz | no negative slack | setup +199.0 ps at SS, hold +4.2 ps at FF | setup +199.0 ps at SS, hold +4.2 ps at FF | setup +184.7 ps at SS, hold +4.2 ps at FF | signoff-w8, signoff-w9, signoff-w6 |
+| Slew, capacitance, port buffers | Liberty's limits | met | met | met | signoff-w8, signoff-w9, signoff-w6 |
+| Port registers on the clock | within 5% of the period (37.0 ps) of the mean arrival | 46.8 ps at SS, 39.9 at TT, 38.8 at FF (open, listed) | the same (open, listed) | 46.9 ps at SS (open, listed) | signoff-w8, signoff-w9, signoff-w6 |
 | Clock trees, own check | skew 75 ps, insertion 500 ps at SS and FF | skew 131.2 ps at SS, 78.4 at FF, latest 506.2 ps (open) | frozen | frozen | route-r5 |
-| Static IR drop | at most 3% per supply, 2.5 mW for each SRAM | 2.42% on VDD, 2.62% on VSS at 165.6 mW | 2.62% at 165.6 mW (grid frozen) | 2.62% at 165.6 mW (grid frozen) | signoff-w4, signoff-w5, signoff-w6 |
+| Static IR drop | at most 3% per supply, 2.5 mW for each SRAM | 2.42% on VDD, 2.62% on VSS at 165.6 mW | 2.62% at 165.6 mW (grid frozen) | 2.62% at 165.6 mW (grid frozen) | signoff-w8, signoff-w9, signoff-w6 |
 | Equivalence | final netlist proved equal to its RTL | proved | proved to the patched RTL | proved to the patched RTL by the equivalence tool; sign-off's check leaves 4 registers undecided (open, listed as a tool limit) | route-r5, eco-r4, eco-r3, signoff-w6 |
-| ECO size | at most 600 instances added or moved | \- | 73 (6 new flops); sign-off counts 81 | 191 (4 new flops); sign-off counts 206 | eco-r4, eco-r3, signoff-w5, signoff-w6 |
-| Gate-level simulation | every run on both netlists | 16 of 16 | 16 of 16 | 18 of 18 | signoff-w4, signoff-w5, signoff-w6 |
+| ECO size | at most 600 instances added or moved | \- | 73 (6 new flops); sign-off counts 81 | 191 (4 new flops); sign-off counts 206 | eco-r4, eco-r3, signoff-w9, signoff-w6 |
+| Gate-level simulation | every run on both netlists | 16 of 16 | 16 of 16 | 18 of 18 | signoff-w8, signoff-w9, signoff-w6 |
 | Scan chains | 16 core chains and one ring chain shift | 17 of 17 | 17 of 17 | 17 of 17 | route-r5, eco-r4, eco-r3 |
-| Benchmark document | at most 136 cycles | 132 cycles | bench 8 of 8 with +eco=1 | 132 cycles, bench 9 of 9 with +eco=2 | signoff-w4, eco-r4, signoff-w6 |
+| Benchmark document | at most 136 cycles | 132 cycles | 132 cycles, bench 8 of 8 with +eco=1 | 132 cycles, bench 9 of 9 with +eco=2 | signoff-w8, signoff-w9, signoff-w6 |
 | Throughput bound at full rate | every document within its bound | mixed worst 97%, deep worst 98% | \- | \- | `make rate` at `8ada948` |
-| Coverage | 90% of lines and branches | 98.72% lines, 98.35% branches | 98.72% lines, 98.36% branches | 98.72% lines, 98.37% branches | signoff-w4, signoff-w5, signoff-w6 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% of all, 90% of control | 93.3%, 90% | 86.7%, 90% (signoff-w6); 93.3%, 90% with the new vectors (func-e2) | signoff-w4, signoff-w5, signoff-w6, func-e2 |
-| Outline | about 1.6 to 1, never grows; die at most 106,113 um2 | core 406.134 x 254.340 um, die 410.238 x 258.660 um (106,112 um2, goal met); route-r4 was 107,606 (fail) | same | same | signoff-w4, signoff-w3 |
+| Coverage | 90% of lines and branches | 98.72% lines, 98.35% branches | 98.72% lines, 98.36% branches | 98.72% lines, 98.37% branches | signoff-w8, signoff-w9, signoff-w6 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% of all, 90% of control | 93.3%, 90% | 86.7%, 90% (signoff-w6); 93.3%, 90% with the new vectors (func-e2) | signoff-w8, signoff-w9, signoff-w6, func-e2 |
+| Outline | about 1.6 to 1, never grows; die at most 106,113 um2 | core 406.134 x 254.340 um, die 410.238 x 258.660 um (106,112 um2, goal met); route-r4 was 107,606 (fail) | same | same | signoff-w8, signoff-w3 |
 | Starting utilization | 56% | 57.5% placed, 58.8% final | \- | \- | route-r5 |
 | SLVT share | at most 28% of cells | 11.1% of 187,836 logic cells | \- | \- | route-r5 |
 | Instances | about 80,000 | 187,836 final logic cells (161,308 synthesized), the planned size since the window moves only the token scanner | +31 | +86 | route-r5, eco-r4, eco-r3 |
 | Global route | no overflow | 123 edges one track over the kept capacity (open) | \- | \- | route-r5 |
 | Router violations | none | 0 | 0 | 0 | route-r5, eco-r4, eco-r3 |
-| DRC, LVS | no class beyond a stock block's | pass | pass | pass | signoff-w4, signoff-w5, signoff-w6 |
-| Grid, placement, macros, routing, power, constraints | pass | pass | pass, frozen too | pass, frozen too | signoff-w4, signoff-w5, signoff-w6 |
+| DRC, LVS | no class beyond a stock block's | pass | pass | pass | signoff-w8, signoff-w9, signoff-w6 |
+| Grid, placement, macros, routing, power, constraints | pass | pass | pass, frozen too | pass, frozen too | signoff-w8, signoff-w9, signoff-w6 |
 
 ## Status
 
-Release 1.0 is not marked: no revision is signed off.
+Release 1.0 is not marked yet, and no revision is signed off. Commit
+`9ca0e4b` is the release candidate: one `make signoff` call at it ran the
+base and ECO 1 whole (`signoff-w8`, `signoff-w9`), and neither failed a
+check. ECO 2's whole run at that commit is still to be made, so the ECO 2
+column above comes from `signoff-w6` at `ea9f669` and `func-e2`.
 
-The base revision's whole run of `make signoff` on `route-r5`
-(`signoff-w4`, 2 hours 28 minutes at `-j 4`, 31.5 GiB at its peak) gave
-SIGNOFF FAIL with 27 checks passed and one failed: port skew. The stream
-port registers of the ingress came up to 46.8 ps before the clock's mean
-arrival at SS (39.9 ps at TT, 38.8 at FF), against 37.0 ps. The tree step
-had tuned them to within 13 ps of the mean on its estimated clock wires,
-whose mean lies 27 ps from the routed one, so the tuning belongs after
-routing, on the extracted clock nets; the clock tree is frozen at netlist
-freeze, so the miss is listed after its three attempts (route-r3, route-r4,
-route-r5). Every other check passed, the die area goal (106,112 um2) and
-drc, lvs, ir and the timing in every mode among them. The base's own clock
-tree check misses too (skew 131.2 ps against 75 ps, latest arrival 506.2 ps
-against 500 ps), because of the same port register lifts.
+The base revision's whole run (`signoff-w8`, 2 hours 6 minutes at `-j 5`,
+29.0 GiB at its peak) gave SIGNOFF OPEN, with 26 checks passed, none failed
+and port skew open under its row. The stream port registers of the ingress
+are clocked up to 46.8 ps before the clock's mean arrival at SS (39.9 ps at
+TT, 38.8 at FF), against 37.0 ps. The tree step had tuned them to within
+13 ps of the mean on its estimated clock wires, whose mean lies 27 ps from
+the routed one, so the tuning belongs after routing, on the extracted clock
+nets. The clock tree is frozen at netlist freeze, so the miss is listed
+after its three attempts (route-r3, route-r4, route-r5). Every other check
+passed, the die area goal (106,112 um2) and drc, lvs, ir and the timing in
+every mode among them. The lock check had no locked copy beside that
+checkout to compare, and the same commit's limits passed it in the working
+checkout. The base's own clock tree check misses too (skew 131.2 ps against
+75 ps, latest arrival 506.2 ps against 500 ps), because of the same port
+register lifts. `signoff-w4`, which rebuilt `route-r5` from a clean
+checkout, gave the same figures.
 
 Both ECO revisions are built by `make eco1` and `make eco2` on `route-r5`
 and proved equal to their patched RTL by the equivalence tool, within the
@@ -108,12 +117,14 @@ both meet setup and hold on their routed databases. ECO 1 missed setup by
 181.3 ps in `eco-r3`; its patch now registers the token's part of the
 trailing comma term with each pair in the hold queue, so that lane b never
 waits for the state after lane a and the scope stack's loop adds only its
-top's state (`eco-r4`, 73 instances). ECO 1's whole sign-off run
-(`signoff-w5`, 2 hours 25 minutes at `-j 5`) gave SIGNOFF FAIL on the base's
-port skew alone, which it keeps with the frozen clock tree, with 28 checks
-passed, frozen and the 600-instance goal among them. Its pending row was then
+top's state (`eco-r4`, 73 instances). ECO 1's whole run (`signoff-w9`,
+2 hours 28 minutes at `-j 5`, 34.8 GiB at its peak) gave SIGNOFF OPEN, with
+27 checks passed, none failed and the base's port skew, which it keeps
+with the frozen clock tree, open under its row. Frozen and the 600-instance
+goal passed (the sign-off command counts 81). Its earlier run
+(`signoff-w5`) had failed on the same figures, because the row was then
 keyed by the configuration's file name, which the sign-off command does not
-read; the rows of both ECO revisions now carry the configuration's name.
+read.
 
 ECO 2's whole sign-off run (`signoff-w6`, 2 hours 5 minutes at `-j 5`, 32.2
 GiB at its peak) gave SIGNOFF FAIL with 27 checks passed. The port skew,
@@ -123,7 +134,8 @@ its solver's fixed limit, which more patience does not raise. ECO 2 does not
 touch that unit, whose logic its synthesis mapped differently from the base's.
 The equivalence tool proves the routed ECO 2 netlist equal to the patched
 RTL, and that proof stands in. The miss is listed as a tool row, which a
-second run (`signoff-w7`) showed read as open. The mutants of ECO 2's draw
+second run (`signoff-w7`) showed read as open. A run of the check alone at
+`9ca0e4b` left the same four registers undecided (149 s). The mutants of ECO 2's draw
 passed at 86.7%, with two survivors in the number scanner and the backfill
 queue that the base's draw lacks. Both now have vectors that catch them, and
 a group run of ECO 2's function checks with them (`func-e2`) gave 93.3%,
@@ -146,8 +158,8 @@ Open, each listed in `signoff/pending` with its figure:
   converter's unit bench fails in its ECO 2 mode on it alone (see
   `eco/README.rst`).
 
-Not done yet: release 1.0. It needs the whole runs of all three revisions
-from one commit, about 7 hours of machine time, and no commit has had them.
+Not done yet: release 1.0, which waits for ECO 2's whole run at `9ca0e4b`
+(about 2 hours).
 The hand-off views of all three revisions build and pass their own check
 (`make views`, `make views-eco1`, `make views-eco2`). Integers of more
 than 32 characters stay text under ECO 2, a stated miss of its change order
@@ -190,7 +202,7 @@ and `make views-eco2` (the same for each ECO revision), and
 of the sign-off command at `-j 3` for the base, then builds, checks and runs
 each ECO revision the same way (`SIGNOFF_REVISIONS` picks them), sampling
 the machine's used memory every 30 s into a profile beside each run. A whole
-run needs up to 33 GiB and took 2 hours 5 minutes to 2 hours 28 minutes at
+run needs up to 35 GiB (34.8 GiB in `signoff-w9`) and took 2 hours 5 minutes to 2 hours 28 minutes at
 `-j 4` and `-j 5` (`SIGNOFF_JOBS`), so run nothing else large beside it.
 `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`, and
 `make signoff-groups` runs the checks group by group in folders of their own,
