@@ -359,12 +359,13 @@ and ECO 2, and *Interface*, ECO 2.
 Open items
 ----------
 
-No revision is signed off yet. The whole sign-off runs of the frozen layout
-(``route-r5``, ``signoff-w4`` and ``signoff-w8``) and of its ECO revisions
-(``signoff-w9`` for ECO 1, ``signoff-w6`` for ECO 2) passed every check but
-the port skew. For ECO 2 the sign-off
-command's equivalence check also leaves four points undecided, which the
-equivalence tool proves. The stream port registers of the ingress are
+Release 1.0 is commit ``9ca0e4b``, and no revision of it is signed off. The
+whole sign-off runs of the frozen layout (``route-r5``, ``signoff-w4`` and
+``signoff-w8``) and of its ECO revisions (``signoff-w9`` for ECO 1,
+``signoff-w10`` for ECO 2) passed every check but the port skew, and each
+ended SIGNOFF OPEN with that miss listed. For ECO 2 the sign-off command's
+equivalence check also leaves four points undecided, which the equivalence
+tool proves. The stream port registers of the ingress are
 clocked up to 46.8 ps before the clock's mean arrival at SS (39.9 ps at TT,
 38.8 at FF), against 37.0 ps.
 A top level that times these ports against the block's budgets should take

@@ -16,82 +16,60 @@ sixteen backfill macros in two rows of facing pairs on the east side, the
 patch table and scope stack macros at the west end of the middle band, and
 the keep-out in the converter's column.
 
-## RTL freeze
-
-The RTL was frozen at commit `b3f4372`. The floorplan derives the outline
-from the synthesized area at the starting utilization of 56%: a core of
-406.134 x 254.340 um inside a die of 410.238 x 258.660 um, which is
-106,112 um2 (aspect ratio 1.586). The outline stays as set.
-
-Three changes were made after the freeze, each for a throughput bound that
-the full-rate runs missed, each with a unit check that failed before it:
-
-| Commit | Unit | Change | Reason |
-|---|---|---|---|
-| `1eb7c65` | scope stack (`scope.sv`) | the window takes read data straight from the stack macros and accepts a landing pair that fits after the cycle's pushes and pops | a pair of structural events waited for the window to refill (back unit pair rate: 667 of 749 documents over one cycle a pair) |
-| `1eb7c65` | aligner (`align.sv`, `align_escape.sv`) | an escape cut at a piece's end is decoded with the next piece, and a queue lets plain pieces pass one being decoded | escape-heavy documents took up to 138% of their bound |
-| `8ada948` | backfill patch engine (`backfill*.sv`) | a bank's patch slot merges three fields and takes its next word at its write, and the patch table drains ahead of new patches | with the scope fix in, the size patches starved the register queue (depth 64: 179 cycles against 136) |
-
-Synthesis grew from 156,606 to 161,308 cells. The floorplan kept deriving
-the core from that area, so `route-r4` came out 0.8% wider and taller than
-the outline. The core is now fixed at the freeze's outline in the settings.
-
-## Netlist freeze
-
-The netlist was frozen at commit `6d73d36`, on the layout of run `route-r5`:
-the RTL of commit `8ada948`, synthesized to 161,308 cells (39,074
-registers), with the SRAM placement, the power grid and the clock tree of
-that layout. From there the base's RTL, flow and settings stay as they are,
-and both ECO revisions are made on that routed database by `make eco1` and
-`make eco2` (see `eco/README.rst`). Later commits change only the ECO
-flow, the vectors and unit benches, the checks and the documents.
+Release 1.0 is commit `9ca0e4b`. No revision is signed off: the sign-off
+command's whole runs of the base and both ECO revisions at that commit
+ended SIGNOFF OPEN, with no check failed and the misses listed below.
 
 ## Targets and results
 
 The base layout's figures are from run `route-r5` (commit `6d73d36`, built
-with eight threads). The ECO 1 column is from run `eco-r4` (commit
-`cdf677c`) and the ECO 2 column from `eco-r3`, both on `route-r5`. The
-sign-off figures of the base and of ECO 1 are from `signoff-w8` and
-`signoff-w9`, the whole runs of one `make signoff` call at commit `9ca0e4b`
-(`runs/signoff-w8.rst`, `runs/signoff-w9.rst`). The base's equal those of
+with eight threads). The ECO 1 column's layout figures are from run `eco-r4`
+(commit `cdf677c`) and the ECO 2 column's from `eco-r3`, both on `route-r5`.
+Every sign-off figure is from `make signoff` at commit `9ca0e4b`, release
+1.0: `signoff-w8` for the base, `signoff-w9` for ECO 1 and `signoff-w10` for
+ECO 2, the whole runs of the sign-off command (`runs/signoff-w8.rst`,
+`runs/signoff-w9.rst`, `runs/signoff-w10.rst`). The base's equal those of
 `signoff-w4`, which rebuilt `route-r5` from a clean checkout of commit
-`badfaf5`. ECO 2's are from `signoff-w6`, its whole run at commit `ea9f669`,
-and from `func-e2`, its function checks at commit `66c0057` with the vectors
-that `9ca0e4b` holds.
+`badfaf5`.
 
 | Target | Limit | Base | ECO 1 | ECO 2 | Run |
 |---|---|---|---|---|---|
-| Core clock, setup at SS | 740.7 ps, no negative slack | +14.1 ps (sign-off); 0 (own, routed) | +11.0 ps (sign-off); 0 (own) | +16.6 ps (sign-off); 0 (own) | signoff-w8, signoff-w9, signoff-w6, route-r5, eco-r4, eco-r3 |
-| Hold at SS, TT and FF | no negative slack | +4.2 ps at FF | +4.2 ps at FF | +4.2 ps at FF | signoff-w8, signoff-w9, signoff-w6 |
-| Scan shift and capture at 100 MHz | no negative slack | setup +199.0 ps at SS, hold +4.2 ps at FF | setup +199.0 ps at SS, hold +4.2 ps at FF | setup +184.7 ps at SS, hold +4.2 ps at FF | signoff-w8, signoff-w9, signoff-w6 |
-| Slew, capacitance, port buffers | Liberty's limits | met | met | met | signoff-w8, signoff-w9, signoff-w6 |
-| Port registers on the clock | within 5% of the period (37.0 ps) of the mean arrival | 46.8 ps at SS, 39.9 at TT, 38.8 at FF (open, listed) | the same (open, listed) | 46.9 ps at SS (open, listed) | signoff-w8, signoff-w9, signoff-w6 |
+| Core clock, setup at SS | 740.7 ps, no negative slack | +14.1 ps (sign-off); 0 (own, routed) | +11.0 ps (sign-off); 0 (own) | +16.6 ps (sign-off); 0 (own) | signoff-w8, signoff-w9, signoff-w10, route-r5, eco-r4, eco-r3 |
+| Hold at SS, TT and FF | no negative slack | +4.2 ps at FF | +4.2 ps at FF | +4.2 ps at FF | signoff-w8, signoff-w9, signoff-w10 |
+| Scan shift and capture at 100 MHz | no negative slack | setup +199.0 ps at SS, hold +4.2 ps at FF | setup +199.0 ps at SS, hold +4.2 ps at FF | setup +184.7 ps at SS, hold +4.2 ps at FF | signoff-w8, signoff-w9, signoff-w10 |
+| Slew, capacitance, port buffers | Liberty's limits | met | met | met | signoff-w8, signoff-w9, signoff-w10 |
+| Port registers on the clock | within 5% of the period (37.0 ps) of the mean arrival | 46.8 ps at SS, 39.9 at TT, 38.8 at FF (open, listed) | the same (open, listed) | 46.9 ps at SS, 40.0 at TT, 38.9 at FF (open, listed) | signoff-w8, signoff-w9, signoff-w10 |
 | Clock trees, own check | skew 75 ps, insertion 500 ps at SS and FF | skew 131.2 ps at SS, 78.4 at FF, latest 506.2 ps (open) | frozen | frozen | route-r5 |
-| Static IR drop | at most 3% per supply, 2.5 mW for each SRAM | 2.42% on VDD, 2.62% on VSS at 165.6 mW | 2.62% at 165.6 mW (grid frozen) | 2.62% at 165.6 mW (grid frozen) | signoff-w8, signoff-w9, signoff-w6 |
-| Equivalence | final netlist proved equal to its RTL | proved | proved to the patched RTL | proved to the patched RTL by the equivalence tool; sign-off's check leaves 4 registers undecided (open, listed as a tool limit) | route-r5, eco-r4, eco-r3, signoff-w6 |
-| ECO size | at most 600 instances added or moved | \- | 73 (6 new flops); sign-off counts 81 | 191 (4 new flops); sign-off counts 206 | eco-r4, eco-r3, signoff-w9, signoff-w6 |
-| Gate-level simulation | every run on both netlists | 16 of 16 | 16 of 16 | 18 of 18 | signoff-w8, signoff-w9, signoff-w6 |
+| Static IR drop | at most 3% per supply, 2.5 mW for each SRAM | 2.42% on VDD, 2.62% on VSS at 165.6 mW | 2.62% at 165.6 mW (grid frozen) | 2.62% at 165.6 mW (grid frozen) | signoff-w8, signoff-w9, signoff-w10 |
+| Equivalence | final netlist proved equal to its RTL | proved | proved to the patched RTL | proved to the patched RTL by the equivalence tool; sign-off's check leaves 4 registers undecided (open, listed as a tool limit) | route-r5, eco-r4, eco-r3, signoff-w10 |
+| ECO size | at most 600 instances added or moved | \- | 73 (6 new flops); sign-off counts 81 | 191 (4 new flops); sign-off counts 206 | eco-r4, eco-r3, signoff-w9, signoff-w10 |
+| Gate-level simulation | every run on both netlists | 16 of 16 | 16 of 16 | 18 of 18 | signoff-w8, signoff-w9, signoff-w10 |
 | Scan chains | 16 core chains and one ring chain shift | 17 of 17 | 17 of 17 | 17 of 17 | route-r5, eco-r4, eco-r3 |
-| Benchmark document | at most 136 cycles | 132 cycles | 132 cycles, bench 8 of 8 with +eco=1 | 132 cycles, bench 9 of 9 with +eco=2 | signoff-w8, signoff-w9, signoff-w6 |
+| Benchmark document | at most 136 cycles | 132 cycles | 132 cycles, bench 8 of 8 with +eco=1 | 132 cycles, bench 9 of 9 with +eco=2 | signoff-w8, signoff-w9, signoff-w10 |
 | Throughput bound at full rate | every document within its bound | mixed worst 97%, deep worst 98% | \- | \- | `make rate` at `8ada948` |
-| Coverage | 90% of lines and branches | 98.72% lines, 98.35% branches | 98.72% lines, 98.36% branches | 98.72% lines, 98.37% branches | signoff-w8, signoff-w9, signoff-w6 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% of all, 90% of control | 93.3%, 90% | 86.7%, 90% (signoff-w6); 93.3%, 90% with the new vectors (func-e2) | signoff-w8, signoff-w9, signoff-w6, func-e2 |
+| Coverage | 90% of lines and branches | 98.72% lines, 98.35% branches | 98.72% lines, 98.36% branches | 98.72% lines, 98.37% branches | signoff-w8, signoff-w9, signoff-w10 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% of all, 90% of control | 93.3%, 90% | 93.3%, 90% | signoff-w8, signoff-w9, signoff-w10 |
 | Outline | about 1.6 to 1, never grows; die at most 106,113 um2 | core 406.134 x 254.340 um, die 410.238 x 258.660 um (106,112 um2, goal met); route-r4 was 107,606 (fail) | same | same | signoff-w8, signoff-w3 |
 | Starting utilization | 56% | 57.5% placed, 58.8% final | \- | \- | route-r5 |
 | SLVT share | at most 28% of cells | 11.1% of 187,836 logic cells | \- | \- | route-r5 |
 | Instances | about 80,000 | 187,836 final logic cells (161,308 synthesized), the planned size since the window moves only the token scanner | +31 | +86 | route-r5, eco-r4, eco-r3 |
 | Global route | no overflow | 123 edges one track over the kept capacity (open) | \- | \- | route-r5 |
 | Router violations | none | 0 | 0 | 0 | route-r5, eco-r4, eco-r3 |
-| DRC, LVS | no class beyond a stock block's | pass | pass | pass | signoff-w8, signoff-w9, signoff-w6 |
-| Grid, placement, macros, routing, power, constraints | pass | pass | pass, frozen too | pass, frozen too | signoff-w8, signoff-w9, signoff-w6 |
+| DRC, LVS | no class beyond a stock block's | pass | pass | pass | signoff-w8, signoff-w9, signoff-w10 |
+| Grid, placement, macros, routing, power, constraints | pass | pass | pass, frozen too | pass, frozen too | signoff-w8, signoff-w9, signoff-w10 |
 
 ## Status
 
-Release 1.0 is not marked yet, and no revision is signed off. Commit
-`9ca0e4b` is the release candidate: one `make signoff` call at it ran the
-base and ECO 1 whole (`signoff-w8`, `signoff-w9`), and neither failed a
-check. ECO 2's whole run at that commit is still to be made, so the ECO 2
-column above comes from `signoff-w6` at `ea9f669` and `func-e2`.
+**Release 1.0 is commit `9ca0e4b`.** Its `make signoff` runs gave every
+sign-off figure in the table above: `signoff-w8` (base) and `signoff-w9`
+(ECO 1) in one call, `signoff-w10` (ECO 2) in a second. **No revision is
+signed off.** Each whole run ended SIGNOFF OPEN: no check failed, and the
+checks that missed are open under their rows in `signoff/pending`, listed
+below. Both calls used the build folder that earlier runs had made, in
+which make found every layout stage up to date and streamed only the GDS
+again; `signoff-w4` showed that a
+clean checkout rebuilds `route-r5` with the same figures. The commits after
+`9ca0e4b` change only the documents and records.
 
 The base revision's whole run (`signoff-w8`, 2 hours 6 minutes at `-j 5`,
 29.0 GiB at its peak) gave SIGNOFF OPEN, with 26 checks passed, none failed
@@ -126,20 +104,20 @@ goal passed (the sign-off command counts 81). Its earlier run
 keyed by the configuration's file name, which the sign-off command does not
 read.
 
-ECO 2's whole sign-off run (`signoff-w6`, 2 hours 5 minutes at `-j 5`, 32.2
-GiB at its peak) gave SIGNOFF FAIL with 27 checks passed. The port skew,
-which ECO 2 keeps, counted as open under its row. The sign-off command's
-equivalence check left four bits of the token scanner's count undecided at
-its solver's fixed limit, which more patience does not raise. ECO 2 does not
-touch that unit, whose logic its synthesis mapped differently from the base's.
-The equivalence tool proves the routed ECO 2 netlist equal to the patched
-RTL, and that proof stands in. The miss is listed as a tool row, which a
-second run (`signoff-w7`) showed read as open. A run of the check alone at
-`9ca0e4b` left the same four registers undecided (149 s). The mutants of ECO 2's draw
-passed at 86.7%, with two survivors in the number scanner and the backfill
-queue that the base's draw lacks. Both now have vectors that catch them, and
-a group run of ECO 2's function checks with them (`func-e2`) gave 93.3%,
-the base's survivors alone.
+ECO 2's whole run (`signoff-w10`, 2 hours 38 minutes at `-j 5`, 32.3 GiB
+at its peak) gave SIGNOFF OPEN, with 27 checks passed and none failed; the
+lock, frozen and the 600-instance goal passed (the sign-off command counts
+206). The port skew, which ECO 2 keeps, is open under its row. The sign-off
+command's equivalence check leaves four bits of the token scanner's count
+undecided at its solver's fixed limit, which more patience does not raise.
+ECO 2 does not touch that unit, whose logic its synthesis maps differently
+from the base's. The equivalence tool proves the routed ECO 2 netlist equal
+to the patched RTL, and that proof stands in; the miss is open under a tool
+row. ECO 2's earlier whole run (`signoff-w6`, at `ea9f669`) had failed on
+those four registers before the row listed them, and its mutants passed at
+86.7%, with two survivors in the number scanner and the backfill queue that
+the base's draw lacks. The vectors of `9ca0e4b` catch both, and
+`signoff-w10` gives 93.3%, the base's survivors alone.
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -158,8 +136,6 @@ Open, each listed in `signoff/pending` with its figure:
   converter's unit bench fails in its ECO 2 mode on it alone (see
   `eco/README.rst`).
 
-Not done yet: release 1.0, which waits for ECO 2's whole run at `9ca0e4b`
-(about 2 hours).
 The hand-off views of all three revisions build and pass their own check
 (`make views`, `make views-eco1`, `make views-eco2`). Integers of more
 than 32 characters stay text under ECO 2, a stated miss of its change order
@@ -177,6 +153,36 @@ formal proof. The patch table's guard on a full table
 is no longer reached by any test, since the table now drains ahead of new
 patches. The ECO patch script's limits
 are listed in `runs/eco-r2.rst`.
+
+## RTL freeze
+
+The RTL was frozen at commit `b3f4372`. The floorplan derives the outline
+from the synthesized area at the starting utilization of 56%: a core of
+406.134 x 254.340 um inside a die of 410.238 x 258.660 um, which is
+106,112 um2 (aspect ratio 1.586). The outline stays as set.
+
+Three changes were made after the freeze, each for a throughput bound that
+the full-rate runs missed, each with a unit check that failed before it:
+
+| Commit | Unit | Change | Reason |
+|---|---|---|---|
+| `1eb7c65` | scope stack (`scope.sv`) | the window takes read data straight from the stack macros and accepts a landing pair that fits after the cycle's pushes and pops | a pair of structural events waited for the window to refill (back unit pair rate: 667 of 749 documents over one cycle a pair) |
+| `1eb7c65` | aligner (`align.sv`, `align_escape.sv`) | an escape cut at a piece's end is decoded with the next piece, and a queue lets plain pieces pass one being decoded | escape-heavy documents took up to 138% of their bound |
+| `8ada948` | backfill patch engine (`backfill*.sv`) | a bank's patch slot merges three fields and takes its next word at its write, and the patch table drains ahead of new patches | with the scope fix in, the size patches starved the register queue (depth 64: 179 cycles against 136) |
+
+Synthesis grew from 156,606 to 161,308 cells. The floorplan kept deriving
+the core from that area, so `route-r4` came out 0.8% wider and taller than
+the outline. The core is now fixed at the freeze's outline in the settings.
+
+## Netlist freeze
+
+The netlist was frozen at commit `6d73d36`, on the layout of run `route-r5`:
+the RTL of commit `8ada948`, synthesized to 161,308 cells (39,074
+registers), with the SRAM placement, the power grid and the clock tree of
+that layout. From there the base's RTL, flow and settings stay as they are,
+and both ECO revisions are made on that routed database by `make eco1` and
+`make eco2` (see `eco/README.rst`). Later commits change only the ECO
+flow, the vectors and unit benches, the checks and the documents.
 
 ## Building and testing
 
@@ -202,7 +208,7 @@ and `make views-eco2` (the same for each ECO revision), and
 of the sign-off command at `-j 3` for the base, then builds, checks and runs
 each ECO revision the same way (`SIGNOFF_REVISIONS` picks them), sampling
 the machine's used memory every 30 s into a profile beside each run. A whole
-run needs up to 35 GiB (34.8 GiB in `signoff-w9`) and took 2 hours 5 minutes to 2 hours 28 minutes at
+run needs up to 35 GiB (34.8 GiB in `signoff-w9`) and took 2 hours 5 minutes to 2 hours 38 minutes at
 `-j 4` and `-j 5` (`SIGNOFF_JOBS`), so run nothing else large beside it.
 `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`, and
 `make signoff-groups` runs the checks group by group in folders of their own,
