@@ -28,9 +28,10 @@ with eight threads). The ECO 1 column's layout figures are from run `eco-r4`
 Every sign-off figure is from `make signoff` at commit `9ca0e4b`, release
 1.0: `signoff-w8` for the base, `signoff-w9` for ECO 1 and `signoff-w10` for
 ECO 2, the whole runs of the sign-off command (`runs/signoff-w8.rst`,
-`runs/signoff-w9.rst`, `runs/signoff-w10.rst`). The base's equal those of
-`signoff-w4`, which rebuilt `route-r5` from a clean checkout of commit
-`badfaf5`.
+`runs/signoff-w9.rst`, `runs/signoff-w10.rst`); the outline row also
+quotes `signoff-w3` on the earlier layout `route-r4`. The base's figures
+equal those of `signoff-w4`, which rebuilt `route-r5` from a clean checkout
+of commit `badfaf5`.
 
 | Target | Limit | Base | ECO 1 | ECO 2 | Run |
 |---|---|---|---|---|---|
@@ -52,7 +53,7 @@ ECO 2, the whole runs of the sign-off command (`runs/signoff-w8.rst`,
 | Outline | about 1.6 to 1, never grows; die at most 106,113 um2 | core 406.134 x 254.340 um, die 410.238 x 258.660 um (106,112 um2, goal met); route-r4 was 107,606 (fail) | same | same | signoff-w8, signoff-w3 |
 | Starting utilization | 56% | 57.5% placed, 58.8% final | \- | \- | route-r5 |
 | SLVT share | at most 28% of cells | 11.1% of 187,836 logic cells | \- | \- | route-r5 |
-| Instances | about 80,000 | 187,836 final logic cells (161,308 synthesized), the planned size since the window moves only the token scanner | +31 | +86 | route-r5, eco-r4, eco-r3 |
+| Instances | about 80,000 | 187,836 final logic cells (161,308 synthesized), the planned size since the window moves only the token scanner | +31 logic cells (31 added) | +81 logic cells (89 added, 8 removed) | route-r5, eco-r4, eco-r3 |
 | Global route | no overflow | 123 edges one track over the kept capacity (open) | \- | \- | route-r5 |
 | Router violations | none | 0 | 0 | 0 | route-r5, eco-r4, eco-r3 |
 | DRC, LVS | no class beyond a stock block's | pass | pass | pass | signoff-w8, signoff-w9, signoff-w10 |
