@@ -115,3 +115,13 @@ Nothing was left out with ``--only``. The run used the ECO 2 database that
 earlier runs had built, so it does not show a rebuild from a clean
 checkout; the layout stages are redone when their inputs' content changes,
 and none had changed since ``eco-r3``.
+
+Hand-off views after the run
+----------------------------
+
+``make views views-eco1 views-eco2 THREADS=8`` then ran in the same
+checkout. It wrote every view of the three revisions again from their
+databases (abstract and netlist in one session, each corner's SPEF and
+Liberty in a session of its own, 15 to 20 s and 2.3 GB each), and the views
+check passed for each revision (``views check: all passed``, 1,300
+clock-to-output tables, each arc slower at SS than TT than FF).

@@ -138,7 +138,9 @@ Open, each listed in `signoff/pending` with its figure:
   `eco/README.rst`).
 
 The hand-off views of all three revisions build and pass their own check
-(`make views`, `make views-eco1`, `make views-eco2`). Integers of more
+(`make views`, `make views-eco1`, `make views-eco2`); at `9ca0e4b` they were
+written again from the release's databases after `signoff-w10`, each corner
+in a session of its own (about 20 s and 2.3 GB each), and passed. Integers of more
 than 32 characters stay text under ECO 2, a stated miss of its change order
 (see the encoding's ECO 2 section).
 
