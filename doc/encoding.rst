@@ -106,10 +106,11 @@ when BSON can't carry it (bson), when it nests deeper than 64 levels
 (depth), or when its encoded size is over 65,536 bytes (size). Only objects
 and arrays count as levels, the top-level one being level 1, so the depth
 fault is the opening brace or bracket that would start level 65. BSON can't carry a name that decodes to a 0x00 byte, nor an
-unpaired surrogate in a name or a string. A document is also invalid when its
-string bytes are not well-formed UTF-8 (RFC 3629: no overlong forms, no
-surrogates, nothing above U+10FFFF), when a string holds a byte below 0x20,
-and when a ``s_axis_tkeep`` fault is seen on any of its beats.
+unpaired surrogate in a name or a string. A document is also invalid JSON
+(syntax) when its string bytes are not well-formed UTF-8 (RFC 3629: no
+overlong forms, no surrogates, nothing above U+10FFFF), when a string holds a
+byte below 0x20, and when a ``s_axis_tkeep`` fault is seen on any of its
+beats.
 
 The reason is taken from the first token, in stream order, that shows one.
 Within one token the order is syntax, bson, depth, size. A packet that ends

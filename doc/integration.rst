@@ -139,7 +139,8 @@ Resets
 ------
 
 Both resets are active low and asynchronous at the port. Each is synchronized
-into its own domain by three flops, and neither clears any memory. Each must
+into its own domain by three flops with no asynchronous clear, so a reset
+starts only while its clock runs, and neither clears any memory. Each must
 be held low for at least 40 ns with both clocks running, which covers four
 ``ring_clk`` cycles and the synchronizers of both domains.
 
@@ -154,17 +155,26 @@ core_rst_n      clears the core, its counters and CONTROL in both domains,
 ring_rst_n      clears the ring node and CONTROL in both domains, and
                 invalidates the copies. The cleared ENABLE stops the input
                 at the next packet boundary, and documents already accepted
-                are finished and sent. While it is held, ``ring_out_valid``
-                is low and ``ring_in`` is ignored, so the ring is broken at
-                this node.
+                are finished and sent. While it acts inside the ring
+                domain, ``ring_out_valid`` is low and ``ring_in`` is
+                ignored, so the ring is broken at this node.
 both            both effects together
 =============== ============================================================
 
-A reset ends inside its domain three cycles of that domain's clock after its
-port rises, and the ports take no transfer before then. The first ring word
-or stream beat may come in the next cycle. Core registers still give the
-error response until the ring side has seen the core reset end, at most four
-``ring_clk`` cycles after ``core_rst_n`` rises.
+A reset acts inside its domain three cycles of that domain's clock after its
+port falls, and ends there three cycles after its port rises. The domain's
+outputs follow it at the next edge, so ``s_axis_tready`` and
+``m_axis_tvalid`` can stay high until the fourth ``core_clk`` edge after
+``core_rst_n`` falls, and the ring node answers and passes words until the
+fourth ``ring_clk`` edge after ``ring_rst_n`` falls. The ports can still take
+transfers at the first four edges after the fall (a word on ``ring_in`` at
+the fourth edge is already ignored). After the release they take no transfer
+until the reset has ended inside the domain, and the first ring word or
+stream beat may come in the next cycle. The ring side sees a core reset at
+most four ``ring_clk`` cycles after ``core_rst_n`` falls, and core registers
+answer normally until then. They still give the error response until the
+ring side has seen the core reset end, at most four ``ring_clk`` cycles after
+``core_rst_n`` rises.
 
 Register ring and table loading
 -------------------------------
@@ -323,8 +333,12 @@ from the single RC model of the platform, and the three differ only in the
 rounding of a few couplings.
 
 The SDC copies source ``/opt/signoff/sdc.tcl``, which comes with the sign-off
-command and places the port budgets at the mean clock arrival. Your timing
-setup must provide that file, or the copies do not read.
+command. Your timing setup must provide that file, or the copies do not read.
+The file places the port budgets at the mean clock arrival only when the Tcl
+variable ``clock_tree_built`` is 1, and otherwise counts every budget from the
+clock port, which moves each stream budget by the core tree's insertion delay
+(about 390 ps at SS). On a layout with its clock tree, set the variable to 1
+before you read the copies.
 
 ECO revisions
 -------------

@@ -64,7 +64,8 @@ Each released document leaves ``m_axis`` as a packet of whole 32-byte beats,
 high on every beat of a document that holds a number taken as text. A
 document is released only after its packet's ``tlast`` has been checked, so
 a document that turns out invalid never leaves. Documents leave in the order
-in which their packets arrived. ``m_axis_tvalid`` is low during a core reset.
+in which their packets arrived. ``m_axis_tvalid`` follows a core reset
+inside the core domain (see *Resets*) and is low while it lasts.
 
 Throughput
 ----------
@@ -107,12 +108,15 @@ same frame slot: the header leaves with type 2 or 3, and the data word holds
 the register's value for a read, the written value for a write, and zero for
 an error. A request with a higher hop count leaves with the count less one.
 Responses pass unchanged. Every word leaves ``ring_out`` two ``ring_clk``
-cycles after it arrived, so the ring never stalls. During a ring reset
-``ring_out_valid`` is low and ``ring_in`` is ignored.
+cycles after it arrived, so the ring never stalls. While a ring reset acts
+inside the ring domain (see *Resets*), ``ring_out_valid`` is low and
+``ring_in`` is ignored.
 
 An error response is given for an unknown address, a write to a read-only
 register, a read of a copy that is not valid, any access to a core register
-while the core is in reset, and a table write that the rules below refuse.
+while the core is in reset, a write to CONTROL or TABLE_DATA0 to TABLE_DATA3
+that finds the write queue full, and a table write that the rules below
+refuse. A write that gets the error response changes nothing.
 
 Registers
 ---------
@@ -135,6 +139,8 @@ Address     Name         Access Reset Contents
 0x030       DROP_DEPTH   R      copy  documents dropped for depth
 0x034       DROP_SIZE    R      copy  documents dropped for size
 =========== ============ ====== ===== ================================================
+
+Bits that the table does not name read as 0 and are ignored on a write.
 
 ID and TABLE_INDEX are ring registers. The others are core registers. The
 counters are 32 bits wide, wrap, and are cleared by a core reset. A document
@@ -177,23 +183,38 @@ Resets
 ------
 
 Both resets are active low and asynchronous at the port, and each is
-synchronized into its own domain. They clear no memory.
+sampled into its own domain by a synchronizer of three flops with no
+asynchronous clear, so a reset starts only while its clock runs. They clear
+no memory.
 
 * A core reset clears the core, its counters and CONTROL (in both domains),
   and invalidates the ring's copies. During it the ring node keeps passing
   words, and accesses to core registers get the error response. Software
-  must load the table again.
+  must load the table again. The response type is decided at the header and
+  a write acts at its data word, so a write to a core register whose header
+  was answered before the ring side saw the core reset, and whose data word
+  arrives while the ring side sees the core in reset, is lost although its
+  response was normal.
 * A ring reset clears the ring node and CONTROL (in both domains) and
   invalidates the copies. A cleared ENABLE stops the input at the next packet
   boundary. Documents already accepted are finished and sent.
 
 Each reset must be held low for at least 40 ns, which covers four
-``ring_clk`` cycles and the synchronizers of both domains. A reset ends
-inside its domain three cycles of that domain's clock after its port rises,
-because of the synchronizer, and the ports take no transfer before then. The
-first ring word or stream beat may come in the first cycle after that. Core
-registers give the error response until the ring side has seen a core reset
-end, at most four ``ring_clk`` cycles after ``core_rst_n`` rises.
+``ring_clk`` cycles and the synchronizers of both domains. Because of the
+synchronizer, a reset acts inside its domain three cycles of that domain's
+clock after its port falls, and ends there three cycles after its port
+rises. The domain's outputs follow it at the next edge, so ``s_axis_tready``
+and ``m_axis_tvalid`` can stay high until the fourth ``core_clk`` edge after
+``core_rst_n`` falls, and the ring node answers and passes words until the
+fourth ``ring_clk`` edge after ``ring_rst_n`` falls. The ports can still take
+transfers at the first four edges after the fall (a word on ``ring_in`` at
+the fourth edge is already ignored). After the release they take no transfer
+until the reset has ended inside the domain, and the first ring word or
+stream beat may come in the cycle after that. The ring side sees a core reset
+at most four ``ring_clk`` cycles after ``core_rst_n`` falls, and core
+registers answer normally until then. They give the error response until the
+ring side has seen the core reset end, at most four ``ring_clk`` cycles after
+``core_rst_n`` rises.
 
 A write to CONTROL and a snapshot both cross between the domains, so the
 table rule counts CONTROL writes only. Table writes need no snapshot of their

@@ -231,7 +231,8 @@ ones on every beat but the last, where it is a run of ``in_count`` ones from
 lane 0. ``m_axis_tuser`` is the flag of the document's first word, held for
 all its beats. ``doc_out`` pulses in the cycle after a last beat is taken,
 and ``doc_flagged`` with it for a flagged document. ``m_axis_tvalid`` is
-cleared at the first clock edge of reset.
+cleared at the first clock edge at which the synchronized core reset is
+asserted, the fourth edge after ``core_rst_n`` falls.
 
 Stage tables
 ~~~~~~~~~~~~
