@@ -70,7 +70,8 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 set_max_delay $crossing_limit -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Bound the ring to core paths the same way
 set_max_delay $crossing_limit -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# Skip hold between the clocks, because no phase relation exists
+# Skip hold between the two clocks, because the tester pulses at most one of them in each capture
+# cycle. The ring to core crossings are direct flop-to-flop paths that would need it otherwise.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Skip hold from ring to core for the same reason
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

@@ -70,7 +70,7 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 set_max_delay $crossing_limit -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Bound the ring to core paths the same way
 set_max_delay $crossing_limit -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# Skip hold between the clocks, because no phase relation exists
+# Skip hold between the two clocks, because no shift path joins the chains of the two clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Skip hold from ring to core for the same reason
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

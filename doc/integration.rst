@@ -235,9 +235,13 @@ capture 0       1         both at 10 ns, reset synchronizers bypassed
 
 In both test modes ``test_mode`` bypasses the reset synchronizers, so the
 reset ports act directly on the registers. The tester must change a reset
-port only while both clocks are stopped. All ports have 3 ns, 30% of the
-tester period, on each side. After a scan test the table must be loaded
-again.
+port only while both clocks are stopped. In capture mode it must pulse at
+most one of the two clocks in each capture cycle, because the ring to core
+crossings (from write_gray in ``u_ring.u_fifo`` to its ``u_write_sync``, and
+from acknowledge in ``u_ring.u_snapshot`` to its ``u_acknowledge_sync``) are
+direct flop-to-flop paths whose hold between the clocks is not timed in
+capture mode. All ports have 3 ns, 30% of the tester period, on each side.
+After a scan test the table must be loaded again.
 
 Physical
 --------
