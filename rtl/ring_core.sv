@@ -59,9 +59,9 @@ module ring_core
     end
   end
 
-  // Assemble the table entry
+  // Assemble the table entry. A ring reset keeps the words, so only a core reset clears them.
   always_ff @(posedge clk) begin
-    if (cross_rst) begin
+    if (rst) begin
       table_data <= '0;
       table_index <= '0;
     end else if (write_valid) begin
