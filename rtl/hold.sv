@@ -421,12 +421,18 @@ module hold
     end
   end
 
-  // Queue pointers and the registered input ready
+  // Queue pointers and the registered input ready. The backlog of the binary64 lane is counted as
+  // the converter counts it, so that a pair is never offered when it could overfill the lane.
   logic [COUNT_BITS-1:0] count_next;
-  logic binary_pair;
+  logic [1:0] binary_take;
+  logic [1:0] backlog;
+  logic [2:0] backlog_sum;
+  logic [1:0] backlog_next;
 
   assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
-  assign binary_pair = accept & (&single_number) & (&binary);
+  assign binary_take = {2{accept}} & single_number & binary;
+  assign backlog_sum = 3'(backlog) + 3'(binary_take[0]) + 3'(binary_take[1]);
+  assign backlog_next = (backlog_sum == 3'd0) ? 2'd0 : 2'(backlog_sum - 3'd1);
 
   // Step the read pointer of every bank that gives up its head entry
   logic [1:0] bank_pop;
@@ -449,12 +455,14 @@ module hold
       head_bank <= 1'b0;
       tail <= '0;
       count <= '0;
+      backlog <= '0;
       in_ready <= 1'b0;
     end else begin
       head_bank <= head_bank ^ pop[0];
       tail <= advance(tail, push);
       count <= count_next;
-      in_ready <= (count_next <= COUNT_BITS'(DEPTH - 2)) & ~binary_pair;
+      backlog <= backlog_next;
+      in_ready <= (count_next <= COUNT_BITS'(DEPTH - 2)) & ~backlog_next[1];
     end
   end
 

@@ -23,20 +23,28 @@ module number
   // Integers beyond int64 stay text in this revision
   assign soft_int64 = 1'b0;
 
-  // Take requests; two binary64 numbers leave a free cycle behind them
+  // Take requests. The binary64 lane takes one number a cycle and up to two more wait for it. The
+  // count runs two cycles ahead of the lane, so ready falls only when one more pair could overfill it.
   logic ready;
   logic [1:0] take;
-  logic binary_pair;
+  logic [1:0] binary_take;
+  logic [1:0] backlog;
+  logic [2:0] backlog_sum;
+  logic [1:0] backlog_next;
 
   assign take[0] = conv_req.slot[0].valid & ready;
   assign take[1] = conv_req.slot[1].valid & ready;
-  assign binary_pair = (&take) & conv_req.slot[0].binary & conv_req.slot[1].binary;
+  assign binary_take = take & {conv_req.slot[1].binary, conv_req.slot[0].binary};
+  assign backlog_sum = 3'(backlog) + 3'(binary_take[0]) + 3'(binary_take[1]);
+  assign backlog_next = (backlog_sum == 3'd0) ? 2'd0 : 2'(backlog_sum - 3'd1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      backlog <= '0;
       ready <= 1'b1;
     end else begin
-      ready <= ~binary_pair;
+      backlog <= backlog_next;
+      ready <= ~backlog_next[1];
     end
   end
 
@@ -62,7 +70,6 @@ module number
   logic [1:0] lane_excess;
   logic [1:0] lane_syntax_ok;
   logic [1:0][63:0] lane_value;
-  logic defer;
 
   for (genvar b = 0; b < 2; b++) begin : g_lane
     number_lane u_lane (
@@ -74,7 +81,6 @@ module number
       .in_tag({conv_req.slot[b].bank, conv_req.slot[b].tag}),
       .in_used(conv_req.slot[b].used),
       .in_text(conv_req.slot[b].data),
-      .hold_window((b == 1) & defer),
       .window_valid(window_valid[b]),
       .window_convert(window_convert[b]),
       .window_tag(window_tag[b]),
@@ -97,24 +103,32 @@ module number
     );
   end
 
-  // Stage 3, one number into the binary64 lane, slot 0 first, its bank and entry as its slot
+  // Stage 3, one number into the binary64 lane: a waiting one first, then slot 0, then slot 1
+  typedef struct packed {
+    logic lane;
+    logic [TAG_BITS:0] tag;
+    logic [9:0] power;
+    logic [9:0] index;
+    logic low;
+    logic high;
+    logic negative;
+    logic zero;
+    logic sticky;
+  } candidate_t;
+
   logic [1:0] wants;
-  logic pick;
+  candidate_t [1:0] arrival;
+  candidate_t [1:0] waiting;
+  logic [1:0][63:0] waiting_value;
+  logic [1:0] waiting_fresh;
+  logic wait_head;
+  logic [1:0] wait_count;
+  logic have_wait;
+  candidate_t picked;
   logic pick_valid;
-  logic [1:0][11:0] lane_power;
-  logic [1:0][9:0] lane_index;
-  logic [1:0] lane_low;
-  logic [1:0] lane_high;
-  logic [9:0] power;
-  logic [9:0] index;
-  logic power_low;
-  logic power_high;
   logic read;
 
   assign wants = window_valid & window_convert;
-  assign defer = &wants;
-  assign pick = ~wants[0];
-  assign pick_valid = |wants;
 
   // Find q and the table entry in both lanes, then pick one, to keep the pick off the adders
   for (genvar b = 0; b < 2; b++) begin : g_power
@@ -123,22 +137,94 @@ module number
     assign exponent_signed = window_exponent_negative[b] ? -12'sd0 - 12'(window_exponent[b])
                                                          : 12'(window_exponent[b]);
     assign power_lane = exponent_signed - 12'(window_fraction[b]) + 12'(window_dropped[b]);
-    assign lane_power[b] = power_lane;
-    assign lane_index[b] = 10'(power_lane + 12'sd342);
-    assign lane_low[b] = power_lane < -12'sd342;
-    assign lane_high[b] = power_lane > 12'sd308;
+    assign arrival[b].lane = 1'(b);
+    assign arrival[b].tag = window_tag[b];
+    assign arrival[b].power = 10'(power_lane);
+    assign arrival[b].index = 10'(power_lane + 12'sd342);
+    assign arrival[b].low = power_lane < -12'sd342;
+    assign arrival[b].high = power_lane > 12'sd308;
+    assign arrival[b].negative = window_negative[b];
+    assign arrival[b].zero = window_zero[b];
+    assign arrival[b].sticky = window_sticky[b];
   end
 
-  assign power = 10'(lane_power[pick]);
-  assign index = lane_index[pick];
-  assign power_low = lane_low[pick];
-  assign power_high = lane_high[pick];
-  assign read = pick_valid & ~power_low & ~power_high;
+  assign have_wait = wait_count != 2'd0;
+  assign picked = have_wait ? waiting[wait_head] : (wants[0] ? arrival[0] : arrival[1]);
+  assign pick_valid = have_wait | (|wants);
+  assign read = pick_valid & ~picked.low & ~picked.high;
+
+  // Queue the numbers that find the lane taken, in order, at the entries after the head
+  logic [1:0] queued;
+  logic wait_tail;
+  logic [1:0] wait_write;
+  logic [1:0] wait_source;
+
+  assign queued[0] = wants[0] & have_wait;
+  assign queued[1] = wants[1] & (have_wait | wants[0]);
+  assign wait_tail = wait_head ^ wait_count[0];
+
+  for (genvar e = 0; e < 2; e++) begin : g_wait
+    logic clk_entry;
+    logic clk_value;
+    candidate_t entry_q;
+    logic [63:0] value_q;
+
+    assign wait_source[e] = ~(queued[0] & (wait_tail == 1'(e)));
+    assign wait_write[e] = (queued[0] & (wait_tail == 1'(e)))
+                         | (queued[1] & ((queued[0] ? ~wait_tail : wait_tail) == 1'(e)));
+
+    // Take w from the lane the cycle after the entry is written
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        waiting_fresh[e] <= 1'b0;
+      end else begin
+        waiting_fresh[e] <= wait_write[e];
+      end
+    end
+
+    clock_gate u_gate_entry (
+      .clk(clk),
+      .enable(wait_write[e]),
+      .test_enable(scan_en),
+      .gated_clk(clk_entry)
+    );
+
+    clock_gate u_gate_value (
+      .clk(clk),
+      .enable(waiting_fresh[e]),
+      .test_enable(scan_en),
+      .gated_clk(clk_value)
+    );
+
+    always_ff @(posedge clk_entry) begin
+      entry_q <= arrival[wait_source[e]];
+    end
+
+    always_ff @(posedge clk_value) begin
+      value_q <= next_value[entry_q.lane];
+    end
+
+    assign waiting[e] = entry_q;
+    assign waiting_value[e] = value_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wait_head <= 1'b0;
+      wait_count <= '0;
+    end else begin
+      wait_head <= wait_head ^ have_wait;
+      wait_count <= wait_count - 2'(have_wait) + 2'(queued[0]) + 2'(queued[1]);
+    end
+  end
 
   logic valid_3;
   logic clk_3;
+  logic clk_waited;
   logic [TAG_BITS:0] slot_3;
   logic lane_3;
+  logic waited_3;
+  logic [63:0] value_3;
   logic [9:0] power_3;
   logic [1:0] bank_3;
   logic read_3;
@@ -165,17 +251,30 @@ module number
   );
 
   always_ff @(posedge clk_3) begin
-    slot_3 <= window_tag[pick];
-    lane_3 <= pick;
-    power_3 <= power;
-    bank_3 <= index[9:8];
+    slot_3 <= picked.tag;
+    lane_3 <= picked.lane;
+    waited_3 <= have_wait;
+    power_3 <= picked.power;
+    bank_3 <= picked.index[9:8];
     read_3 <= read;
-    address_3 <= index[7:0];
-    negative_3 <= window_negative[pick];
-    zero_3 <= window_zero[pick];
-    sticky_3 <= window_sticky[pick];
-    low_3 <= power_low;
-    high_3 <= power_high;
+    address_3 <= picked.index[7:0];
+    negative_3 <= picked.negative;
+    zero_3 <= picked.zero;
+    sticky_3 <= picked.sticky;
+    low_3 <= picked.low;
+    high_3 <= picked.high;
+  end
+
+  // A waiting number brings its w along, from its lane if it waited only a cycle
+  clock_gate u_gate_waited (
+    .clk(clk),
+    .enable(have_wait),
+    .test_enable(scan_en),
+    .gated_clk(clk_waited)
+  );
+
+  always_ff @(posedge clk_waited) begin
+    value_3 <= waiting_fresh[wait_head] ? next_value[waiting[wait_head].lane] : waiting_value[wait_head];
   end
 
   // Table writes, registered beside the macros
@@ -303,7 +402,7 @@ module number
     slot_4 <= slot_3;
     bank_4 <= bank_3;
     read_4 <= read_3;
-    value_4 <= next_value[lane_3];
+    value_4 <= waited_3 ? value_3 : next_value[lane_3];
     scaled_power_4 <= scaled_power[28:16];
   end
 
@@ -658,7 +757,7 @@ module number
     if (rst) begin
       busy <= 1'b0;
     end else begin
-      busy <= (|take) | (|window_valid) | (|lane_valid) | valid_3 | valid_4 | valid_5 | valid_6 | valid_7
+      busy <= (|take) | (|window_valid) | (|lane_valid) | have_wait | valid_3 | valid_4 | valid_5 | valid_6 | valid_7
             | valid_8 | valid_9 | valid_10 | conv_res.slot[0].valid | conv_res.slot[1].valid;
     end
   end

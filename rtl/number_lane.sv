@@ -12,7 +12,6 @@ module number_lane
   input  logic [TAG_BITS:0] in_tag,
   input  logic [31:0] in_used,
   input  logic [255:0] in_text,
-  input  logic hold_window,
 
   output logic window_valid,
   output logic window_convert,
@@ -134,7 +133,6 @@ module number_lane
     .exponent_value(exponent_value)
   );
 
-  // A deferred number keeps its stage 2 register for one more cycle
   logic load_2;
   logic valid_2;
   logic clk_2;
@@ -145,12 +143,12 @@ module number_lane
   logic whole_2;
   logic syntax_ok_2;
 
-  assign load_2 = valid_1 & ~hold_window;
+  assign load_2 = valid_1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_2 <= 1'b0;
-    end else if (~hold_window) begin
+    end else begin
       valid_2 <= valid_1;
     end
   end
@@ -201,7 +199,7 @@ module number_lane
   logic excess_3;
   logic syntax_ok_3;
 
-  assign load_3 = valid_2 & ~hold_window;
+  assign load_3 = valid_2;
 
   always_ff @(posedge clk) begin
     if (rst) begin

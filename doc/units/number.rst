@@ -27,9 +27,10 @@ the release path. A result that arrives for an entry at the head is taken
 straight into the output register, so the entry need not be written first.
 Results come back out of order, each to the entry that its tag names. An
 entry is held from the cycle after its piece is taken until the result is
-back, at most 10 cycles for a binary64 number, so pieces behind a number fill
-at most 20 entries at two a cycle. The other two cover the registered
-``in_ready``. A stall of the scope stack lowers ``in_ready`` as soon as the
+back, at most 10 cycles for a binary64 number that does not wait, so pieces
+behind such a number fill at most 20 entries at two a cycle. The other two
+cover the registered ``in_ready``. Behind a number that waits, the queue can
+fill and lower ``in_ready`` for a cycle or two. A stall of the scope stack lowers ``in_ready`` as soon as the
 queue fills.
 
 The queue entries and the output register load through ``clock_gate``
@@ -103,9 +104,11 @@ text with ``beyond_int64`` set.
 Every other number enters the binary64 lane, which reads the table entry
 ``T[q]`` and runs the conversion of the encoding chapter. The result is
 binary64 unless the conversion gives up, which leaves the number text. The
-binary64 lane takes one number a cycle. When both slots carry such a number,
-slot 1 waits one cycle in its window register. ``soft_int64`` is held at 0 in
-this revision.
+binary64 lane takes one number a cycle, the one that has waited first, then
+slot 0, then slot 1. A number that finds the lane taken waits in one of two
+wait entries with its ``q`` and table entry, and takes its ``w`` from its
+parse lane in the next cycle, so the parse lane goes on with the next number.
+``soft_int64`` is held at 0 in this revision.
 
 Stage table
 ~~~~~~~~~~~
@@ -141,18 +144,21 @@ Cycle Unit     Work
 ===== ======== ================================================================
 
 A number without conversion can be at the head of the queue at cycle 6, but
-it waits there behind any earlier number that is still converting. A second
-binary64 number taken in the same cycle is one cycle later from cycle 2 on,
-so it reaches the head at cycle 12 and the packer at cycle 14. A number of several pieces is checked in cycles 0 and 1 and can leave
+it waits there behind any earlier number that is still converting. A
+binary64 number that waits for the lane is one or two cycles later from
+cycle 2 on, so it reaches the head by cycle 13 and the packer by cycle 15. A number of several pieces is checked in cycles 0 and 1 and can leave
 at cycle 2 after its last piece.
 
 Flow control
 ~~~~~~~~~~~~
 
 ``in_ready`` comes from a register. It is low when fewer than two entries
-would be free in the next cycle, and for one cycle after two binary64 numbers
-were taken together. ``conv_req_ready`` is low for the cycle after the
-converter took two binary64 requests, which the hold queue's own pacing
+would be free in the next cycle, and when one more pair of binary64 numbers
+could overfill the two wait entries. For that, both units count the binary64
+lane's backlog at the input, two cycles ahead of the lane: the count grows by
+the numbers with ``binary`` set that are taken in a cycle, falls by one a
+cycle, and lowers the ready for a cycle whenever it reaches two.
+``conv_req_ready`` is the converter's own copy, which the hold queue's pacing
 already respects. A low ``out_ready`` holds the output register and lets the
 queue fill. With a stream of two tokens a cycle that has a binary64 number in
 every eight tokens, ``in_ready`` never falls.
