@@ -939,6 +939,29 @@ module cyanite_tb;
     bytes.push_back(8'h00);
   endfunction
 
+  function automatic void bson_double(ref byte unsigned bytes[$], input string name, input logic [63:0] bits);
+    bytes.push_back(8'h01);
+    bson_cstring(bytes, name);
+    for (int i = 0; i < 8; i++) bytes.push_back(bits[8*i +: 8]);
+  endfunction
+
+  function automatic void bson_text(ref byte unsigned bytes[$], input string name, input string text);
+    bytes.push_back(8'h02);
+    bson_cstring(bytes, name);
+    bson_int32(bytes, text.len() + 1);
+    bson_cstring(bytes, text);
+  endfunction
+
+  // Embedded document or array (type 03 or 04) around its elements
+  function automatic void bson_embed(ref byte unsigned bytes[$], input logic [7:0] kind, input string name,
+                                     ref byte unsigned elements[$]);
+    bytes.push_back(kind);
+    bson_cstring(bytes, name);
+    bson_int32(bytes, elements.size() + 5);
+    foreach (elements[i]) bytes.push_back(elements[i]);
+    bytes.push_back(8'h00);
+  endfunction
+
   function automatic string letters(int count);
     string text = "";
     for (int i = 0; i < count; i++) text = {text, string'(8'(8'h61 + rnd_range(25)))};
@@ -1357,6 +1380,178 @@ module cyanite_tb;
     want = '{set_docs_in, 0, 0, 0, 0, 0};
     check_counter_delta(count_start, count_end, want, "deep");
     check_bounds("deep");
+  endtask
+
+  // Throughput shapes
+
+  localparam int SHAPES = 8;
+  localparam int SHAPE_COPIES = 25;
+  localparam int SHAPE_SETTLE = 8;
+
+  // 12345678901234567890 as ECO 2 converts it
+  localparam logic [63:0] LONG_INTEGER_BITS = 64'h43E5_6A95_319D_63E1;
+
+  function automatic string element_name(ref int index);
+    element_name = $sformatf("%0d", index);
+    index++;
+  endfunction
+
+  function automatic void bson_int32_element(ref byte unsigned bytes[$], input string name, input int value);
+    bytes.push_back(8'h10);
+    bson_cstring(bytes, name);
+    bson_int32(bytes, value);
+  endfunction
+
+  // Top-level array of one shape's group, repeated
+  function automatic void gen_shape(int shape, output string name, output bit flagged);
+    string names[SHAPES] = '{"arrays of three fractions", "two fractions and an empty array",
+                             "objects of one fraction", "arrays of a long integer and a fraction",
+                             "three fractions and an empty array", "fractions alone", "empty arrays alone",
+                             "arrays of three integers"};
+    int groups[SHAPES] = '{100, 100, 100, 60, 80, 100, 100, 100};
+    byte unsigned body[$];
+    byte unsigned inner[$];
+    int index = 0;
+    name = names[shape];
+    flagged = (shape == 3) && (eco != 2);
+    gen_json.delete();
+    put_text("[");
+    for (int g = 0; g < groups[shape]; g++) begin
+      if (g > 0) put_text(",");
+      inner.delete();
+      case (shape)
+        0: begin
+          put_text("[1.5,2.5,3.5]");
+          bson_double(inner, "0", $realtobits(1.5));
+          bson_double(inner, "1", $realtobits(2.5));
+          bson_double(inner, "2", $realtobits(3.5));
+          bson_embed(body, 8'h04, element_name(index), inner);
+        end
+        1: begin
+          put_text("1.5,2.5,[]");
+          bson_double(body, element_name(index), $realtobits(1.5));
+          bson_double(body, element_name(index), $realtobits(2.5));
+          bson_embed(body, 8'h04, element_name(index), inner);
+        end
+        2: begin
+          put_text("{\"a\":1.5}");
+          bson_double(inner, "a", $realtobits(1.5));
+          bson_embed(body, 8'h03, element_name(index), inner);
+        end
+        3: begin
+          put_text("[12345678901234567890,2.5]");
+          if (eco == 2) bson_double(inner, "0", LONG_INTEGER_BITS);
+          else bson_text(inner, "0", "12345678901234567890");
+          bson_double(inner, "1", $realtobits(2.5));
+          bson_embed(body, 8'h04, element_name(index), inner);
+        end
+        4: begin
+          put_text("1.5,1.5,1.5,[]");
+          for (int i = 0; i < 3; i++) bson_double(body, element_name(index), $realtobits(1.5));
+          bson_embed(body, 8'h04, element_name(index), inner);
+        end
+        5: begin
+          put_text("1.5,2.5,3.5");
+          bson_double(body, element_name(index), $realtobits(1.5));
+          bson_double(body, element_name(index), $realtobits(2.5));
+          bson_double(body, element_name(index), $realtobits(3.5));
+        end
+        6: begin
+          put_text("[]");
+          bson_embed(body, 8'h04, element_name(index), inner);
+        end
+        default: begin
+          put_text("[1,2,3]");
+          for (int i = 0; i < 3; i++) bson_int32_element(inner, $sformatf("%0d", i), i + 1);
+          bson_embed(body, 8'h04, element_name(index), inner);
+        end
+      endcase
+    end
+    put_text("]");
+    wrap_bson(body);
+  endfunction
+
+  // Hold the spans between first beats, after the settling documents, to the bound. Each span is
+  // held on m_axis, and only their sum on s_axis, because the input store takes packets ahead of
+  // the engine and bunches the first input beats even where every document meets its bound.
+  task automatic check_spans(string what, string side, ref longint firsts[$], input int bound, input bit each);
+    int spans = SHAPE_COPIES - 1 - SHAPE_SETTLE;
+    int over = 0;
+    int first_over = -1;
+    longint worst = 0;
+    longint total;
+    string line = "";
+    if (firsts.size() != SHAPE_COPIES) begin
+      fail($sformatf("%s: %0d documents timed on %s, %0d sent", what, firsts.size(), side, SHAPE_COPIES));
+      return;
+    end
+    for (int d = 0; d + 1 < SHAPE_COPIES; d++) begin
+      automatic longint span = firsts[d + 1] - firsts[d];
+      line = {line, $sformatf(" %0d", span)};
+      if (d >= SHAPE_SETTLE) begin
+        if (span > worst) worst = span;
+        if (span > bound && first_over < 0) first_over = d;
+        if (span > bound) over++;
+      end
+    end
+    total = firsts[SHAPE_COPIES - 1] - firsts[SHAPE_SETTLE];
+    note($sformatf("%s: %s spans%s", what, side, line));
+    note($sformatf("%s: %s %0.1f cycles a document from document %0d on, worst %0d, bound %0d", what, side,
+                   real'(total) / spans, SHAPE_SETTLE, worst, bound));
+    if (each && over > 0) begin
+      fail($sformatf("%s: %s %0d of %0d documents over the bound of %0d cycles, document %0d took %0d", what,
+                     side, over, spans, bound, first_over, firsts[first_over + 1] - firsts[first_over]));
+    end else if (!each && total > longint'(spans) * bound) begin
+      fail($sformatf("%s: %s %0d documents took %0d cycles, %0.1f a document against a bound of %0d", what,
+                     side, spans, total, real'(total) / spans, bound));
+    end
+  endtask
+
+  // Identical packets of each shape at full rate, each document held to its own bound
+  task automatic run_shapes();
+    logic [31:0] count_start[6];
+    logic [31:0] count_end[6];
+    logic [31:0] want[6];
+    string name;
+    bit flagged;
+    int words;
+    int bound;
+    start_engine(1'b1);
+    for (int shape = 0; shape < SHAPES; shape++) begin
+      gen_shape(shape, name, flagged);
+
+      // Count the bound terms from the document itself
+      doc_beats.delete();
+      doc_tokens.delete();
+      doc_numbers.delete();
+      doc_scopes.delete();
+      doc_escapes.delete();
+      doc_bytes = gen_json;
+      scan_document();
+      doc_beats.push_back((gen_json.size() + 31) / 32);
+      words = (gen_bson.size() + 31) / 32;
+      bound = doc_bound(0, words);
+      note($sformatf("%s: %0d bytes in %0d beats, %0d tokens, %0d numbers, %0d escapes, %0d words, %0d scopes, bound %0d",
+                     name, gen_json.size(), doc_beats[0], doc_tokens[0], doc_numbers[0], doc_escapes[0], words,
+                     doc_scopes[0], bound));
+
+      // Stream the copies at full rate
+      read_counters(count_start);
+      src_gap_pct = 0;
+      sink_ready_pct = 100;
+      src_first_cycle.delete();
+      sink_first_cycle.delete();
+      for (int c = 0; c < SHAPE_COPIES; c++) begin
+        queue_json();
+        expect_bson(flagged);
+      end
+      wait_stream(longint'(SHAPE_COPIES) * 4 * bound + 20000, name);
+      settle_counters(count_end);
+      want = '{SHAPE_COPIES, flagged ? SHAPE_COPIES : 0, 0, 0, 0, 0};
+      check_counter_delta(count_start, count_end, want, name);
+      check_spans(name, "s_axis", src_first_cycle, bound, 1'b0);
+      check_spans(name, "m_axis", sink_first_cycle, bound, 1'b1);
+    end
   endtask
 
   // Fill the engine with m_axis held off, then let it drain
@@ -1903,6 +2098,7 @@ module cyanite_tb;
       "mixed": run_mixed();
       "rate": run_rate();
       "deep": run_deep();
+      "shapes": run_shapes();
       "drops": run_vectors("drops", 25, 60);
       "numbers": run_vectors("numbers", 25, 60);
       "long": run_vectors("long", 15, 75);
