@@ -264,6 +264,8 @@ module cyanite_tb;
   realtime sink_last_time = 0;
   longint sink_first_cycle[$];
   int sink_doc_beat = 0;
+  bit sink_capture = 1'b0;
+  byte unsigned sink_bytes[$];
   logic stall_valid = 1'b0;
   out_beat_t stall_beat;
 
@@ -304,6 +306,9 @@ module cyanite_tb;
       end
       sink_mid <= !m_axis_tlast;
       sink_beats <= sink_beats + 1;
+      if (sink_capture) begin
+        for (int i = 0; i < 32; i++) if (m_axis_tkeep[i]) sink_bytes.push_back(m_axis_tdata[8*i +: 8]);
+      end
       if (m_axis_tlast) begin
         sink_docs <= sink_docs + 1;
         sink_last_time = $realtime;
@@ -1690,6 +1695,70 @@ module cyanite_tb;
     expect_bson(user);
   endfunction
 
+  // Table words written before a ring reset must still complete the entry after it
+  task automatic check_table_over_ring_reset();
+    logic [127:0] entry = 128'h83126E97_8D4FDF3B_645A1CAC_083126EA;
+    string numbers[6] = '{"15e-3", "1e-3", "987654321e-3", "2.5e-2", "0.007", "123.456e-0"};
+    logic [63:0] values[6] = '{64'h3F8E_B851_EB85_1EB8, 64'h3F50_624D_D2F1_A9FC, 64'h412E_240C_A45A_1CAC,
+                               64'h3F99_9999_9999_999A, 64'h3F7C_AC08_3126_E979, 64'h405E_DD2F_1A9F_BE77};
+    byte unsigned body[$];
+    int index = 0;
+    int wrong = 0;
+
+    note("resets: table words written before a ring reset");
+    set_enable(1'b0);
+    wait_status(1'b1, 1'b0, 5000, "idle before the table words");
+    load_table(337, 11, "entries for 10^-5 to 10^5");
+
+    // Write the low words of 10^-3, then reset the ring alone
+    for (int w = 0; w < 3; w++) begin
+      expect_access(RT_WRITE, A_TABLE_DATA0 + 12'(4 * w), entry[32*w +: 32], RT_RESP, entry[32*w +: 32], 1'b1,
+                    $sformatf("TABLE_DATA%0d before the ring reset", w));
+    end
+    note("resets: ring reset of 40 ns with TABLE_DATA0 to TABLE_DATA2 written");
+    pulse_resets(1'b0, 1'b1, 40.0);
+    repeat (4) @(posedge ring_clk);
+    wait_status(1'b1, 1'b0, 5000, "idle and disabled after the ring reset");
+
+    // Complete entry 339 with its top word
+    expect_access(RT_WRITE, A_TABLE_INDEX, 339, RT_RESP, 339, 1'b1, "TABLE_INDEX after the ring reset");
+    expect_access(RT_WRITE, A_TABLE_DATA3, entry[127:96], RT_RESP, entry[127:96], 1'b1,
+                  "TABLE_DATA3 after the ring reset");
+    set_enable(1'b1);
+
+    // Convert numbers that all scale by entry 339, 10^-3
+    gen_json.delete();
+    put_text("[");
+    foreach (numbers[i]) begin
+      put_text(i == 0 ? numbers[i] : {", ", numbers[i]});
+      bson_double(body, element_name(index), values[i]);
+    end
+    put_text("]");
+    wrap_bson(body);
+    sink_bytes.delete();
+    sink_capture = 1'b1;
+    queue_json();
+    expect_bson(1'b0);
+    wait_stream(20000, "numbers after the ring reset");
+    sink_capture = 1'b0;
+
+    // Name every value that came out wrong
+    if (sink_bytes.size() != gen_bson.size()) begin
+      fail($sformatf("numbers after the ring reset: %0d BSON bytes, expected %0d", sink_bytes.size(),
+                     gen_bson.size()));
+    end else begin
+      foreach (values[i]) begin
+        automatic logic [63:0] seen;
+        for (int b = 0; b < 8; b++) seen[8*b +: 8] = sink_bytes[4 + 11 * i + 3 + b];
+        if (seen != values[i]) begin
+          fail($sformatf("entry 339 after a ring reset: %s gave %h, expected %h", numbers[i], seen, values[i]));
+          wrong++;
+        end
+      end
+      note($sformatf("resets: %0d of 6 numbers wrong with entry 339 completed after the ring reset", wrong));
+    end
+  endtask
+
   // Resets run
 
   task automatic run_resets();
@@ -1792,6 +1861,8 @@ module cyanite_tb;
         wait_stream(200000, what);
       end
     end
+
+    check_table_over_ring_reset();
   endtask
 
   // Ring run
