@@ -27,7 +27,7 @@ module hold
 );
 
   // Entries of each bank, even and odd queue positions
-  localparam int BANK_ENTRIES = 11;
+  localparam int BANK_ENTRIES = 13;
   localparam int DEPTH = 2 * BANK_ENTRIES;
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = $clog2(DEPTH + 1);

@@ -150,15 +150,17 @@ module scope_emit
   logic [16:0] hdr_close_a;
   logic [16:0] hdr_close_b;
 
-  // Leave lane b for the next cycle when a held name and its value fill both slots, so the
-  // held piece is only ever a lone name and no later piece is delayed
+  // Leave lane b for the next cycle when a held piece and lane a fill both slots. A lone name or a
+  // close in lane b is held instead, so that a close behind a held name and its value never stalls
+  // the stack.
   logic hold_b;
   logic open_member;
 
   // Write an object member's open into the held name's slot, since its int32 is only zeros
-  assign open_member = carry_valid && !dropped && (lane_a.role == ROLE_OPEN);
+  assign open_member = carry_valid && carry_lone && !dropped && (lane_a.role == ROLE_OPEN);
   assign advance = !out_valid || out_ready;
-  assign hold_b = carry_valid && !dropped && !lone_b && (lane_b.role != ROLE_END) && !open_member;
+  assign hold_b = carry_valid && !dropped && !lone_b && (lane_b.role != ROLE_END) && (lane_b.role != ROLE_CLOSE)
+                && !open_member;
   assign take_a = advance && lane_pending[0];
   assign take_b = advance && lane_pending[1] && !end_a && !hold_b;
   assign lane_take = {take_b, take_a};

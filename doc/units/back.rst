@@ -130,10 +130,12 @@ closing 0x00 after a name's or string's last piece, and for ``}`` and ``]``
 A name that fits one piece is held in S2 until its value arrives, so it is
 written with its real type byte. When that value is ``{`` or ``[``, its int32
 is only zeros, and it is written as four more bytes of the name's slot. S2
-sends at most two slots a cycle, so a piece that comes behind a held name and
-a scalar value waits one cycle. Such a piece is a name, a close or a later
-piece of that value, so a converted number always spends two cycles in the
-scope, and only a later piece of a long number kept as text can take three. A slot never spans two documents, and a packet end
+sends at most two slots a cycle. A lone name or a close in lane b that finds
+a piece held and lane a taken is held in its place for the next cycle, so it
+never stalls the stack. Any other piece there waits one cycle in S1. A
+converted number therefore spends two cycles in the scope, or three when it
+comes behind a held close and its own name, and a later piece of a long
+number kept as text can also take three. A slot never spans two documents, and a packet end
 that comes in lane 0 with a piece of the next packet in lane 1 is taken
 alone.
 

@@ -12,7 +12,7 @@ against the grammar. The queue releases up to two pieces a cycle, in order, as
 Queue
 ~~~~~
 
-The queue holds 22 entries in two banks of 11, even positions in bank 0 and
+The queue holds 26 entries in two banks of 13, even positions in bank 0 and
 odd positions in bank 1. The two pieces of a cycle always land in different
 banks, so each bank has one write port and one read port. Each entry holds
 the piece, the number's encoding and a pending bit. For a converted number (int32, int64 or binary64) the value
@@ -27,10 +27,9 @@ the release path. A result that arrives for an entry at the head is taken
 straight into the output register, so the entry need not be written first.
 Results come back out of order, each to the entry that its tag names. An
 entry is held from the cycle after its piece is taken until the result is
-back, at most 10 cycles for a binary64 number that does not wait, so pieces
-behind such a number fill at most 20 entries at two a cycle. The other two
-cover the registered ``in_ready``. Behind a number that waits, the queue can
-fill and lower ``in_ready`` for a cycle or two. A stall of the scope stack lowers ``in_ready`` as soon as the
+back, at most 12 cycles for a binary64 number that waits two cycles for its
+lane, so pieces behind a number fill at most 24 entries at two a cycle. The
+other two cover the registered ``in_ready``. A stall of the scope stack lowers ``in_ready`` as soon as the
 queue fills.
 
 The queue entries and the output register load through ``clock_gate``
@@ -146,7 +145,8 @@ Cycle Unit     Work
 A number without conversion can be at the head of the queue at cycle 6, but
 it waits there behind any earlier number that is still converting. A
 binary64 number that waits for the lane is one or two cycles later from
-cycle 2 on, so it reaches the head by cycle 13 and the packer by cycle 15. A number of several pieces is checked in cycles 0 and 1 and can leave
+cycle 2 on, so it reaches the head by cycle 13 and the packer by cycle 15,
+or by cycle 16 when it also waits a cycle in the scope stack. A number of several pieces is checked in cycles 0 and 1 and can leave
 at cycle 2 after its last piece.
 
 Flow control
