@@ -2,17 +2,17 @@ ECO 2: integers beyond int64 as binary64, SOFT_INT64 held until cleared
 
 --- a/rtl/number.sv
 +++ b/rtl/number.sv
-@@ -20,9 +20,6 @@
+@@ -20,9 +20,6 @@ module number
    output logic busy
  );
  
 -  // Integers beyond int64 stay text in this revision
 -  assign soft_int64 = 1'b0;
 -
-   // Take requests; two binary64 numbers leave a free cycle behind them
+   // Take requests. The binary64 lane takes one number a cycle and up to two more wait for it. The
+   // count runs two cycles ahead of the lane, so ready falls only when one more pair could overfill it.
    logic ready;
-   logic [1:0] take;
-@@ -45,6 +42,7 @@
+@@ -53,6 +50,7 @@ module number
    // Parse lanes, one per request slot
    logic [1:0] window_valid;
    logic [1:0] window_convert;
@@ -20,73 +20,56 @@ ECO 2: integers beyond int64 as binary64, SOFT_INT64 held until cleared
    logic [1:0][TAG_BITS:0] window_tag;
    logic [1:0] window_zero;
    logic [1:0] window_sticky;
-@@ -62,6 +60,7 @@
-   logic [1:0] lane_excess;
-   logic [1:0] lane_syntax_ok;
-   logic [1:0][63:0] lane_value;
-+  logic [1:0] lane_beyond;
-   logic defer;
- 
-   for (genvar b = 0; b < 2; b++) begin : g_lane
-@@ -77,6 +76,7 @@
-       .hold_window((b == 1) & defer),
+@@ -83,6 +81,7 @@ module number
+       .in_text(conv_req.slot[b].data),
        .window_valid(window_valid[b]),
        .window_convert(window_convert[b]),
 +      .window_whole(window_whole[b]),
        .window_tag(window_tag[b]),
        .window_zero(window_zero[b]),
        .window_sticky(window_sticky[b]),
-@@ -129,10 +129,16 @@
-     assign lane_high[b] = power_lane > 12'sd308;
-   end
+@@ -141,8 +140,10 @@ module number
+     assign arrival[b].tag = window_tag[b];
+     assign arrival[b].power = 10'(power_lane);
+     assign arrival[b].index = 10'(power_lane + 12'sd342);
+-    assign arrival[b].low = power_lane < -12'sd342;
+-    assign arrival[b].high = power_lane > 12'sd308;
++    // Mark an integer of 19 or more digits by low and high together, which no other number has, so
++    // that it still reads the table
++    assign arrival[b].low = (power_lane < -12'sd342) | window_whole[b];
++    assign arrival[b].high = (power_lane > 12'sd308) | window_whole[b];
+     assign arrival[b].negative = window_negative[b];
+     assign arrival[b].zero = window_zero[b];
+     assign arrival[b].sticky = window_sticky[b];
+@@ -151,7 +152,7 @@ module number
+   assign have_wait = wait_count != 2'd0;
+   assign picked = have_wait ? waiting[wait_head] : (wants[0] ? arrival[0] : arrival[1]);
+   assign pick_valid = have_wait | (|wants);
+-  assign read = pick_valid & ~picked.low & ~picked.high;
++  assign read = pick_valid & ~(picked.low ^ picked.high);
  
-+  // Keep the range flags as wires, so that the integer mark below reuses their routed gates
-+  (* keep *) logic power_low_keep;
-+  (* keep *) logic power_high_keep;
-+
-   assign power = 10'(lane_power[pick]);
-   assign index = lane_index[pick];
-   assign power_low = lane_low[pick];
-   assign power_high = lane_high[pick];
-+  assign power_low_keep = power_low;
-+  assign power_high_keep = power_high;
-   assign read = pick_valid & ~power_low & ~power_high;
- 
-   logic valid_3;
-@@ -164,6 +170,7 @@
-     .gated_clk(clk_3)
-   );
- 
-+  // Mark an integer of 19 or more digits by low and high together, which no other number has
-   always_ff @(posedge clk_3) begin
-     slot_3 <= window_tag[pick];
-     lane_3 <= pick;
-@@ -174,8 +181,8 @@
-     negative_3 <= window_negative[pick];
-     zero_3 <= window_zero[pick];
-     sticky_3 <= window_sticky[pick];
--    low_3 <= power_low;
--    high_3 <= power_high;
-+    low_3 <= power_low_keep | window_whole[pick];
-+    high_3 <= power_high_keep | window_whole[pick];
-   end
- 
-   // Table writes, registered beside the macros
-@@ -328,11 +335,12 @@
+   // Queue the numbers that find the lane taken, in order, at the entries after the head
+   logic [1:0] queued;
+@@ -427,11 +428,17 @@ module number
      .count(leading)
    );
  
-+  // Drop an integer that fits int64 here, since its lane returns it as int64 in this cycle
++  // Drop an integer that fits int64 here, since its lane returns it as int64. It has no dropped
++  // digit exactly when its q, and so its scaled power, is zero.
++  logic fits_4;
++
++  assign fits_4 = (scaled_power_4 == 13'd0) & (~value_4[63] | (negative_4 & (value_4[62:0] == 63'd0)));
++
    always_ff @(posedge clk) begin
      if (rst) begin
        valid_5 <= 1'b0;
      end else begin
 -      valid_5 <= valid_4;
-+      valid_5 <= valid_4 & ~(low_4 & high_4 & ~(|lane_beyond));
++      valid_5 <= valid_4 & ~(low_4 & high_4 & fits_4);
      end
    end
  
-@@ -440,9 +448,15 @@
+@@ -539,9 +546,15 @@ module number
      .gated_clk(clk_8)
    );
  
@@ -103,7 +86,7 @@ ECO 2: integers beyond int64 as binary64, SOFT_INT64 held until cleared
      beside_6.exponent <= base_5 - 13'sd1 - 13'(leading_5);
      beside_6.negative <= negative_5;
      beside_6.zero <= zero_5;
-@@ -479,6 +493,24 @@
+@@ -578,6 +591,24 @@ module number
    // The lower sum is all ones exactly when the upper half of v*Tl is ~L
    assign widen_fail = (&(high_lower ^ low_upper)) & low_carry;
  
@@ -128,7 +111,7 @@ ECO 2: integers beyond int64 as binary64, SOFT_INT64 held until cleared
    logic valid_9;
    logic clk_9;
    logic [63:0] upper_9;
-@@ -507,13 +539,14 @@
+@@ -606,13 +637,14 @@ module number
      .gated_clk(clk_9)
    );
  
@@ -144,7 +127,7 @@ ECO 2: integers beyond int64 as binary64, SOFT_INT64 held until cleared
      sticky_9 <= beside_8.sticky;
      low_9 <= beside_8.low;
      high_9 <= beside_8.high;
-@@ -532,9 +565,16 @@
+@@ -631,9 +663,16 @@ module number
    logic signed [12:0] biased;
    logic biased_ok;
    logic give_up;
@@ -161,7 +144,7 @@ ECO 2: integers beyond int64 as binary64, SOFT_INT64 held until cleared
    assign top = upper_9[63];
    assign mantissa = top ? upper_9[63:10] : upper_9[62:9];
    assign halfway = (lower_9 == 64'd0) & (upper_9[8:0] == 9'd0) & (mantissa[1:0] == 2'b01);
-@@ -543,9 +583,15 @@
+@@ -642,9 +681,15 @@ module number
    assign biased = exponent_9 + 13'(top) + 13'(carry_out);
    assign biased_ok = (biased >= 13'sd1) & (biased <= 13'sd2046);
    assign give_up = fail_9 | halfway | ~biased_ok;
@@ -180,7 +163,7 @@ ECO 2: integers beyond int64 as binary64, SOFT_INT64 held until cleared
  
    logic valid_10;
    logic clk_10;
-@@ -556,8 +602,10 @@
+@@ -655,8 +700,10 @@ module number
    always_ff @(posedge clk) begin
      if (rst) begin
        valid_10 <= 1'b0;
@@ -191,26 +174,15 @@ ECO 2: integers beyond int64 as binary64, SOFT_INT64 held until cleared
      end
    end
  
-@@ -576,14 +624,18 @@
- 
-   // Numbers that need no binary64 conversion leave as soon as their encoding is chosen
+@@ -677,6 +724,7 @@ module number
    result_t [1:0] chosen;
-+  (* keep *) logic [1:0] early_number;
    logic [1:0] early;
  
 +  // An integer of 19 or more digits that fits int64 leaves here, and one beyond int64 as binary64
    for (genvar l = 0; l < 2; l++) begin : g_choose
      logic [63:0] signed_value;
      logic fits_int32;
-     logic fits_int64;
- 
-     assign early[l] = lane_valid[l] & ~(lane_binary[l] & lane_syntax_ok[l] & ~lane_whole[l]);
-+    assign early_number[l] = chosen[l].enc != NUM_TEXT;
-+    assign lane_beyond[l] = lane_valid[l] & lane_whole[l] & lane_syntax_ok[l] & ~early_number[l];
-     assign signed_value = lane_negative[l] ? 64'd0 - lane_value[l] : lane_value[l];
-     assign fits_int32 = lane_negative[l] ? (lane_value[l] <= 64'h8000_0000) : (lane_value[l] < 64'h8000_0000);
-     assign fits_int64 = ~lane_excess[l] & (lane_negative[l] ? (lane_value[l] <= 64'h8000_0000_0000_0000)
-@@ -621,11 +673,19 @@
+@@ -720,11 +768,19 @@ module number
      assign lane = (early[0] & (lane_tag[0][TAG_BITS] == 1'(b))) ? 1'b0 : 1'b1;
      assign load = early[lane] & (lane_tag[lane][TAG_BITS] == 1'(b));
  
@@ -231,7 +203,7 @@ ECO 2: integers beyond int64 as binary64, SOFT_INT64 held until cleared
        end
      end
  
-@@ -637,7 +697,7 @@
+@@ -736,7 +792,7 @@ module number
      );
  
      always_ff @(posedge clk_early) begin
@@ -242,7 +214,7 @@ ECO 2: integers beyond int64 as binary64, SOFT_INT64 held until cleared
      always_comb begin
 --- a/rtl/number_lane.sv
 +++ b/rtl/number_lane.sv
-@@ -16,6 +16,7 @@
+@@ -15,6 +15,7 @@ module number_lane
  
    output logic window_valid,
    output logic window_convert,
@@ -250,7 +222,7 @@ ECO 2: integers beyond int64 as binary64, SOFT_INT64 held until cleared
    output logic [TAG_BITS:0] window_tag,
    output logic window_zero,
    output logic window_sticky,
-@@ -47,6 +48,7 @@
+@@ -46,6 +47,7 @@ module number_lane
    logic scan_exponent_negative;
    logic scan_negative;
    logic scan_whole;
@@ -258,7 +230,7 @@ ECO 2: integers beyond int64 as binary64, SOFT_INT64 held until cleared
    logic scan_syntax_ok;
  
    number_scan u_scan (
-@@ -61,6 +63,7 @@
+@@ -60,6 +62,7 @@ module number_lane
      .exponent_negative(scan_exponent_negative),
      .negative(scan_negative),
      .whole(scan_whole),
@@ -266,7 +238,7 @@ ECO 2: integers beyond int64 as binary64, SOFT_INT64 held until cleared
      .syntax_ok(scan_syntax_ok)
    );
  
-@@ -77,6 +80,7 @@
+@@ -76,6 +79,7 @@ module number_lane
    logic exponent_negative_1;
    logic negative_1;
    logic whole_1;
@@ -274,7 +246,7 @@ ECO 2: integers beyond int64 as binary64, SOFT_INT64 held until cleared
    logic syntax_ok_1;
  
    always_ff @(posedge clk) begin
-@@ -106,10 +110,13 @@
+@@ -105,10 +109,13 @@ module number_lane
      exponent_negative_1 <= scan_exponent_negative;
      negative_1 <= scan_negative;
      whole_1 <= scan_whole;
@@ -289,7 +261,7 @@ ECO 2: integers beyond int64 as binary64, SOFT_INT64 held until cleared
    logic [18:0][3:0] window;
    logic zero;
    logic excess;
-@@ -118,12 +125,14 @@
+@@ -117,12 +124,14 @@ module number_lane
    logic [4:0] fraction;
    logic [9:0] exponent_value;
  
@@ -305,7 +277,7 @@ ECO 2: integers beyond int64 as binary64, SOFT_INT64 held until cleared
      .exponent_big(exponent_big_1),
      .window(window),
      .zero(zero),
-@@ -178,8 +187,14 @@
+@@ -176,8 +185,14 @@ module number_lane
      syntax_ok_2 <= syntax_ok_1;
    end
  
@@ -323,7 +295,7 @@ ECO 2: integers beyond int64 as binary64, SOFT_INT64 held until cleared
    // Stage 3, digits into carry-save rows
 --- a/rtl/number_scan.sv
 +++ b/rtl/number_scan.sv
-@@ -12,6 +12,7 @@
+@@ -12,6 +12,7 @@ module number_scan (
    output logic exponent_negative,
    output logic negative,
    output logic whole,
@@ -331,7 +303,7 @@ ECO 2: integers beyond int64 as binary64, SOFT_INT64 held until cleared
    output logic syntax_ok
  );
  
-@@ -118,6 +119,14 @@
+@@ -118,6 +119,14 @@ module number_scan (
    assign syntax_ok = ~(|fault) & ~start_fault;
    assign whole = ~(|is_exp[31:0]) & ~(|is_point[31:0]);
  
@@ -346,7 +318,7 @@ ECO 2: integers beyond int64 as binary64, SOFT_INT64 held until cleared
    // Gather the last three exponent digits
    logic [31:0] last;
  
-@@ -164,10 +173,16 @@
+@@ -164,10 +173,16 @@ module number_scan (
    assign unsigned_digit[32] = 1'b0;
    assign unsigned_first[32] = 1'b0;
  
@@ -366,7 +338,7 @@ ECO 2: integers beyond int64 as binary64, SOFT_INT64 held until cleared
  endmodule
 --- a/rtl/ring_core.sv
 +++ b/rtl/ring_core.sv
-@@ -41,6 +41,7 @@
+@@ -41,6 +41,7 @@ module ring_core
    localparam logic [2:0] KIND_DATA3 = 3'd7;
  
    logic [2:0] enabled_hold;
@@ -374,7 +346,7 @@ ECO 2: integers beyond int64 as binary64, SOFT_INT64 held until cleared
  
    // Apply queued writes
    always_ff @(posedge clk) begin
-@@ -92,7 +93,18 @@
+@@ -92,7 +93,18 @@ module ring_core
      end
    end
  

@@ -143,8 +143,8 @@ int main(int argc, char** argv) {
   uint64_t idle_cycles = 0;
 
   // Match soft_int64 to the conversions of integers beyond int64 (ECO 2). Each one raises it for the
-  // cycle in which its binary64 result returns, 10 cycles after its piece is taken, or 11 when it
-  // waited behind the other slot's binary64 number.
+  // cycle in which its binary64 result returns, 10 cycles after its piece is taken, or up to 12 when
+  // it waited for the binary64 lane.
   std::deque<size_t> soft_due;
   uint64_t soft_cycles = 0;
   uint64_t soft_matched = 0;
@@ -152,12 +152,12 @@ int main(int argc, char** argv) {
   uint64_t soft_extra = 0;
   auto check_soft = [&]() {
     if (!eco2) return;
-    while (!soft_due.empty() && cycle > pieces[soft_due.front()].accepted + 11) {
+    while (!soft_due.empty() && cycle > pieces[soft_due.front()].accepted + 12) {
       size_t index = soft_due.front();
       if (++soft_missed <= 10) {
         std::printf("tb: piece %zu (%s) taken in cycle %lu, no soft_int64 in cycles %lu to %lu\n", index,
                     expect[index].text.c_str(), (unsigned long)pieces[index].accepted,
-                    (unsigned long)(pieces[index].accepted + 10), (unsigned long)(pieces[index].accepted + 11));
+                    (unsigned long)(pieces[index].accepted + 10), (unsigned long)(pieces[index].accepted + 12));
       }
       soft_due.pop_front();
     }
