@@ -317,3 +317,48 @@ findings came from its sign-off runs and its own checks.
      - The limit is stated in the encoding and the integration notes.
      - numbers set at 32 and 33 characters
      - passes
+
+Release review
+--------------
+
+Release 1.0 (commit ``9ca0e4b``) was reviewed again against the
+specification. These findings came from new testbench runs and from reading
+the constraints, and each changed the base and both ECO revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Fractions beside inner containers and objects of one member missed
+       the throughput bound (``[[1.5,2.5,3.5],...]`` 351.5 cycles against
+       308, ``[{"a":1.5},...]`` 252 against 209).
+     - serious
+     - The binary64 lane takes a waiting number in every cycle, from two
+       wait entries, and pauses the input only when they could overfill.
+       The hold queue holds 26 entries. The scope stack holds a close that
+       comes behind a held name and its value instead of stalling.
+     - ``test=shapes`` in ``make rate``
+     - passes in all three revisions (``bench-r2``)
+   * - R2
+     - A ring reset cleared TABLE_DATA0 to TABLE_DATA2 in the core, so an
+       entry finished after it was wrong.
+     - serious
+     - Only the core reset clears the assembled words.
+     - ``test=resets``
+     - passes in all three revisions (``bench-r2``)
+   * - R3
+     - Capture mode cut hold between ``core_clk`` and ``ring_clk`` for a
+       reason that is false there, since the tester drives both clocks.
+     - minor
+     - The exception stands, with the reason that the tester pulses at most
+       one of the clocks in each capture cycle, a rule that the integration
+       notes now state.
+     - reading of ``constraints/capture.sdc``
+     - done

@@ -89,14 +89,18 @@ integer beyond int64 of one piece (19,806 of 207,426 pieces of the random
 stream at seed 1), where *Hold queue and number converter*, Flags, sets it.
 The patch returns those integers through the binary64 lane, whose flag the
 hold queue ties low. No logic reads the flag, so synthesis removes it and no
-port, register or netlist shows the difference. The miss is listed, and the
-patch stays as it was signed off.
+port, register or netlist shows the difference. The miss is listed.
 
 The patch keeps the base logic wherever the change allows. An integer of 19
 or more digits still leaves the early path as in the base, and also enters the
-binary64 lane marked by low and high together, where one that fits int64 is
-dropped and one beyond int64 is held back from the early results by its valid
-bit alone. Old terms are kept on wires that the routed base carries, and
-``eco2.substitutions`` turns the readers of ``whole_2`` and ``exponent_1`` of
-each lane and of ``low_9`` to the new terms, so that the logic patch adds
-about 70 cells.
+binary64 lane marked by low and high together, which no other number has. It
+keeps that mark while it waits for the lane, and still reads the table. One
+that fits int64 (no dropped digit, so a scaled power of zero, and a value
+within the range) is dropped at stage 5, and one beyond int64 is held back
+from the early results by its valid bit alone. Old terms are kept on wires
+that the routed base carries, and ``eco2.substitutions`` turns the readers of
+``whole_2`` and ``exponent_1`` of each lane and of ``low_9`` to the new terms.
+
+``r1.0/eco2.patch`` is the form of ECO 2 that release 1.0 (commit
+``9ca0e4b``) applied to its base, route-r5. It applies to that commit's RTL
+only, and neither the build nor CI reads it.
