@@ -236,21 +236,22 @@ findings came from its sign-off runs and its own checks.
      - serious
      - ``make signoff`` runs the command whole and samples the machine's used
        memory every 30 s.
-     - ``signoff-w1`` to ``signoff-w4``, ``signoff-w8``
+     - ``signoff-w1`` to ``signoff-w4``, ``signoff-w8``, ``signoff-w11``
      - done: on ``route-r4`` the third whole run ended in 3 hours with
        SIGNOFF FAIL on clocks and goals, 26 checks passed; on ``route-r5``
        the fourth ended in 2 hours 28 minutes at ``-j 4`` (31.5 GiB alone)
        with SIGNOFF FAIL on port skew alone, 27 checks passed; at commit
        ``9ca0e4b`` (``signoff-w8``, 2 hours 6 minutes at ``-j 5``, 29.0 GiB)
        SIGNOFF OPEN, port skew open under its row, 26 checks passed and
-       none failed
+       none failed; on ``route-r6`` (``signoff-w11``, 2 hours 46 minutes,
+       35.3 GiB) SIGNOFF OPEN the same way, 27 checks passed
    * - C2
      - Static IR drop was 28.0% on VDD and 34.2% on VSS against 3%.
      - serious
      - The grid became a crossing mesh (M2, M7, M8, M9 in turn), so the M8
        straps are all built and spread the bumps' current.
      - sign-off's ir check, ``grid-r1``, ``signoff-w2``, ``signoff-w4``
-     - passes: 2.42% on VDD and 2.62% on VSS on ``route-r5``
+     - passes: 2.42% on VDD and 2.61% on VSS on ``route-r6``
    * - C3
      - Two port registers were clocked 47.5 ps after the mean arrival at SS,
        against 37.0 ps.
@@ -265,8 +266,10 @@ findings came from its sign-off runs and its own checks.
        their own mean); ``signoff-w4`` on ``route-r5`` (46.8 ps early at
        SS, 39.9 at TT, 38.8 at FF): tuned within 13 ps of the clock's mean
        on the tree step's estimated wires, whose mean differs from the
-       routed one by 27 ps; the cure, a tuning on the extracted clock nets
-       after routing, would change the frozen clock tree
+       routed one by 27 ps; ``signoff-w11`` on ``route-r6`` (52.1 ps early
+       at SS, 43.1 at TT, 37.3 at FF), the same tuning on a routed mean 29 ps
+       lower; the cure, a tuning on the extracted clock nets after routing,
+       is not made
    * - C4
      - Shift and capture missed setup at SS by 25.2 ps on three paths from
        ``ring_rst_n`` through the bypassed reset tree.
@@ -299,17 +302,18 @@ findings came from its sign-off runs and its own checks.
      - The patch table moved out of the band's middle, where the banks' read
        buses cross it.
      - global route
-     - fails: 123 edges on ``route-r5`` (179 on ``route-r4``), all with free
-       tracks, after three changes (``route-p``)
+     - fails: 134 edges on ``route-r6`` (123 on ``route-r5``, 179 on
+       ``route-r4``), all with free tracks, after three changes (``route-p``)
    * - C8
      - The clock tree missed its own 75 ps skew target by 4 ps.
      - minor
      - SRAM clock buffers tap the branch of the register nearest their pin
        on the macro's own clock.
      - ``make clock-check``
-     - fails again on ``route-r5``: the port registers' lifts (C3) took the
-       skew to 131.2 ps at SS and 78.4 ps at FF, and the latest arrival to
-       506.2 ps against 500 ps; it passed on ``route-r4`` (52.0 and 28.8 ps)
+     - fails on ``route-r6``: 101.9 ps at SS, from the port registers'
+       lifts (C3), while FF (62.9 ps) and the latest arrival (494.0 ps)
+       pass; on ``route-r5`` it was 131.2 and 78.4 ps with a latest arrival
+       of 506.2 ps, and it passed on ``route-r4`` (52.0 and 28.8 ps)
    * - C9
      - A number of more than 32 characters is always text, which a user of
        the block can't see.

@@ -298,9 +298,9 @@ VSS       50, 100, 150, 200, 250 um        the VSS M9 strap nearest to
 This gives 40 points for each supply. The drop below holds only if the chip
 feeds the block's M9 straps at these points.
 
-On the frozen layout (``route-r5``, whole sign-off runs ``signoff-w4`` and
-``signoff-w8``), with the grid as a crossing mesh, sign-off's static drop is
-2.42% on VDD and 2.62% on VSS, both worst at the scope stack's odd macro. It
+On the frozen layout (``route-r6``, whole sign-off run ``signoff-w11``),
+with the grid as a crossing mesh, sign-off's static drop is 2.42% on VDD and
+2.61% on VSS, both worst at the scope stack's odd macro. It
 was taken at 165.6 mW, with 2.5 mW added for each SRAM macro (see *Design
 review*, Closure review, C2). The limit is 3% on each supply. On
 ``route-r4`` it was 2.55% on each. In a hierarchy the levels share the
@@ -377,37 +377,35 @@ and ECO 2, and *Interface*, ECO 2.
 Open items
 ----------
 
-Release 1.0 is commit ``9ca0e4b``, and no revision of it is signed off. The
-whole sign-off runs of the frozen layout (``route-r5``, ``signoff-w4`` and
-``signoff-w8``) and of its ECO revisions (``signoff-w9`` for ECO 1,
-``signoff-w10`` for ECO 2) passed every check but the port skew, and each
-ended SIGNOFF OPEN with that miss listed. For ECO 2 the sign-off command's
-equivalence check also leaves four points undecided, which the equivalence
-tool proves. The stream port registers of the ingress are
-clocked up to 46.8 ps before the clock's mean arrival at SS (39.9 ps at TT,
-38.8 at FF), against 37.0 ps.
+The base's layout is ``route-r6``, and its whole sign-off run
+(``signoff-w11``) ended SIGNOFF OPEN, with no check failed and the port skew listed. The stream port registers of the ingress are clocked up to 52.1 ps
+before the clock's mean arrival at SS (43.1 ps at TT, 37.3 at FF), against
+37.0 ps.
 A top level that times these ports against the block's budgets should take
 that much more hold and setup margin on them, or read the block's timing
-views, which carry the real clock arrivals. These items are open, with the
-figures of ``route-r5`` and its ECO revisions:
+views, which carry the real clock arrivals. Both ECO revisions are still to
+be made and signed off on ``route-r6``. Release 1.0 (commit ``9ca0e4b``, on
+``route-r5``) is the last release, and its hand-off views are those of that
+commit. These items are open:
 
 =============================================== ==================================================
 Item                                            Figure
 =============================================== ==================================================
-global_route_overflow                           123 global-route edges one track over the
+global_route_overflow                           134 global-route edges one track over the
                                                 capacity kept for detailed routing, all with
                                                 free tracks; detailed routing is clean
-clock_tree_skew                                 own check: core clock skew 131.2 ps at SS
-                                                against 75 ps, latest arrival 506.2 ps
-                                                against 500 ps
-cyanite_enc:clocks:port_skew/func/\*/core_clk   sign-off: stream port registers up to 46.8 ps
+clock_tree_skew                                 own check: core clock skew 101.9 ps at SS
+                                                against 75 ps
+cyanite_enc:clocks:port_skew/func/\*/core_clk   sign-off: stream port registers up to 52.1 ps
                                                 from the clock's mean arrival at SS, against
-                                                37.0 ps; the same in both ECO revisions (ECO 2:
-                                                46.9 ps), which keep the clock tree
-cyanite_enc-eco2:equiv:registers                sign-off's equivalence check leaves 4 bits of the
-                                                token scanner's count undecided in ECO 2; the
-                                                equivalence tool proves the routed ECO 2 netlist
-                                                equal to its RTL
+                                                37.0 ps; the ECO revisions keep the clock tree
+ECO 1 and ECO 2 on ``route-r6``                 ECO 1's patch rebuilds the token scanner's
+                                                count and misses setup by 283.4 ps; ECO 2 is
+                                                not yet made; neither has a whole sign-off run
+cyanite_enc-eco2:equiv:registers                on release 1.0, sign-off's equivalence check
+                                                left 4 bits of the token scanner's count
+                                                undecided in ECO 2; the equivalence tool proves
+                                                the routed ECO 2 netlist equal to its RTL
 eco2_number_beyond_flag                         ECO 2 leaves the converter's internal
                                                 ``num_beyond_int64`` flag clear on integers beyond
                                                 int64; nothing reads it, and no port shows it

@@ -187,10 +187,11 @@ The grid's cost to signals is on M7 a strap of 0.16 um, which with its spacing
 takes about 4 of the 75 tracks in each 4.8 um, and on M3 to M6 one track at
 each stack.
 
-The drop is sign-off's IR check on ``route-r5`` in the whole run
-``signoff-w4`` (see the runs table): at 165.6 mW, with 2.5 mW added to each
-SRAM macro's own power, it is 2.42% on VDD and 2.62% on VSS against the
-limit of 3%, both worst at the scope stack's odd macro. On ``route-r4`` it
+The drop is sign-off's IR check on ``route-r6`` in the whole run
+``signoff-w11`` (see the runs table): at 165.6 mW, with 2.5 mW added to each
+SRAM macro's own power, it is 2.42% on VDD and 2.61% on VSS against the
+limit of 3%, both worst at the scope stack's odd macro (2.62% on VSS on
+``route-r5``). On ``route-r4`` it
 was 2.55% on each supply, with the worst VDD drop at the north-east corner,
 furthest from the last row of VDD bumps, and the worst VSS drop at the scope
 stack macros. See the run records for the split of
