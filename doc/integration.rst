@@ -384,7 +384,7 @@ before the clock's mean arrival at SS (43.1 ps at TT, 37.3 at FF), against
 A top level that times these ports against the block's budgets should take
 that much more hold and setup margin on them, or read the block's timing
 views, which carry the real clock arrivals. Both ECO revisions are still to
-be made and signed off on ``route-r6``. Release 1.0 (commit ``9ca0e4b``, on
+be signed off on ``route-r6``, and ECO 1 misses setup there. Release 1.0 (commit ``9ca0e4b``, on
 ``route-r5``) is the last release, and its hand-off views are those of that
 commit. These items are open:
 
@@ -400,8 +400,8 @@ cyanite_enc:clocks:port_skew/func/\*/core_clk   sign-off: stream port registers 
                                                 from the clock's mean arrival at SS, against
                                                 37.0 ps; the ECO revisions keep the clock tree
 ECO 1 and ECO 2 on ``route-r6``                 ECO 1's patch rebuilds the token scanner's
-                                                count and misses setup by 283.4 ps; ECO 2 is
-                                                not yet made; neither has a whole sign-off run
+                                                count and misses setup by 283.4 ps; neither
+                                                revision has a whole sign-off run
 cyanite_enc-eco2:equiv:registers                on release 1.0, sign-off's equivalence check
                                                 left 4 bits of the token scanner's count
                                                 undecided in ECO 2; the equivalence tool proves

@@ -42,7 +42,7 @@ signoff-w9  9ca0e4b  sign-off    +11.0       \-           +4.2   \-       \-    
 signoff-w10 9ca0e4b  sign-off    +16.6       \-           +4.2   \-       \-    ECO 2 at the release candidate: OPEN, equiv and port skew open under their rows; 27 passed, none failed
 bench-r2    31d2a43  testbench   \-          \-           \-     \-       \-    shapes and ring reset: fail at fb35fcd in all three revisions, pass from 31d2a43
 route-r6    75a4d31  routing     0           0            0      134      0     164,364 synthesized (40,450 registers), 191,062 final; own clock check misses (101.9 ps)
-eco-r5      31d2a43  ECO         0 / -283.4  0 / -0.86    0      \-       0     first build: ECO 1 29 and ECO 2 220 counted, both met; final: ECO 1 143, count cone rebuilt
+eco-r5      31d2a43  ECO         -283.4 / 0  -0.86 / 0    0      \-       0     on route-r6: ECO 1 143 counted, count cone rebuilt, misses setup; ECO 2 138, met; both proved
 signoff-w11 b7cb4d1  sign-off    +27.3       \-           +5.9   \-       \-    base on route-r6: OPEN, port skew (52.1 ps at SS) open under its row; 27 passed, none failed
 =========== ======== =========== =========== ============ ====== ======== ===== =============================
 

@@ -37,17 +37,17 @@ The throughput rows are from `runs/bench-r2.rst`.
 
 | Target | Limit | Base | ECO 1 | ECO 2 | Run |
 |---|---|---|---|---|---|
-| Core clock, setup at SS | 740.7 ps, no negative slack | +27.3 ps (sign-off); 0 (own, routed) | -283.4 ps (own, routed; open) | not made on route-r6 | signoff-w11, route-r6, eco-r5 |
+| Core clock, setup at SS | 740.7 ps, no negative slack | +27.3 ps (sign-off); 0 (own, routed) | -283.4 ps (own, routed; open) | 0 (own, routed) | signoff-w11, route-r6, eco-r5 |
 | Hold at SS, TT and FF | no negative slack | +5.9 ps at FF | not run | not run | signoff-w11 |
 | Scan shift and capture at 100 MHz | no negative slack | setup +215.3 ps at SS, hold +5.9 ps at FF | not run | not run | signoff-w11 |
 | Slew, capacitance, port buffers | Liberty's limits | met | not run | not run | signoff-w11 |
 | Port registers on the clock | within 5% of the period (37.0 ps) of the mean arrival | 52.1 ps at SS, 43.1 at TT, 37.3 at FF (open, listed) | keeps the base's tree | keeps the base's tree | signoff-w11 |
 | Clock trees, own check | skew 75 ps, insertion 500 ps at SS and FF | skew 101.9 ps at SS (open), 62.9 at FF, latest 494.0 ps | frozen | frozen | route-r6 |
 | Static IR drop | at most 3% per supply, 2.5 mW for each SRAM | 2.42% on VDD, 2.61% on VSS at 165.6 mW | grid frozen | grid frozen | signoff-w11 |
-| Equivalence | final netlist proved equal to its RTL | proved (equivalence tool and sign-off) | proved to the patched RTL | not made | route-r6, signoff-w11, eco-r5 |
-| ECO size | at most 600 instances added or moved | \- | 143 counted (open, the count cone rebuilt) | not made (220 on the first build) | eco-r5 |
+| Equivalence | final netlist proved equal to its RTL | proved (equivalence tool and sign-off) | proved to the patched RTL | proved to the patched RTL | route-r6, signoff-w11, eco-r5 |
+| ECO size | at most 600 instances added or moved | \- | 143 counted (open, the count cone rebuilt) | 138 counted | eco-r5 |
 | Gate-level simulation | every run on both netlists | 16 of 16 | not run | not run | signoff-w11 |
-| Scan chains | 16 core chains and one ring chain shift | 17 of 17 | 17 of 17 | not made | route-r6, eco-r5 |
+| Scan chains | 16 core chains and one ring chain shift | 17 of 17 | 17 of 17 | 17 of 17 | route-r6, eco-r5 |
 | Benchmark document | at most 136 cycles | 130 cycles | 130 cycles | 130 cycles | signoff-w11, bench-r2 |
 | Throughput bound at full rate | every document within its bound | mixed worst 97%, deep worst 98%, every shape within its bound | the same | the same | bench-r2 |
 | Coverage | 90% of lines and branches | 99.21% lines, 98.82% branches | not run | not run | signoff-w11 |
@@ -55,9 +55,9 @@ The throughput rows are from `runs/bench-r2.rst`.
 | Outline | about 1.6 to 1, never grows; die at most 106,113 um2 | core 406.134 x 254.340 um, die 410.238 x 258.660 um (106,112 um2, goal met) | same | same | signoff-w11 |
 | Starting utilization | 56% | 58.4% placed, 59.4% final | \- | \- | route-r6 |
 | SLVT share | at most 28% of cells | 11.0% of 191,062 logic cells | \- | \- | route-r6 |
-| Instances | about 80,000 | 191,062 final logic cells (164,364 synthesized), the planned size since the window moves only the token scanner | +61 logic cells (72 added, 11 removed) | not made | route-r6, eco-r5 |
+| Instances | about 80,000 | 191,062 final logic cells (164,364 synthesized), the planned size since the window moves only the token scanner | +61 logic cells (72 added, 11 removed) | +87 logic cells (116 added, 29 removed) | route-r6, eco-r5 |
 | Global route | no overflow | 134 edges one track over the kept capacity (open) | \- | \- | route-r6 |
-| Router violations | none | 0 | 0 | not made | route-r6, eco-r5 |
+| Router violations | none | 0 | 0 | 0 | route-r6, eco-r5 |
 | DRC, LVS | no class beyond a stock block's | pass | not run | not run | signoff-w11 |
 | Grid, placement, macros, routing, power, constraints | pass | pass | not run | not run | signoff-w11 |
 
@@ -90,9 +90,11 @@ setup and hold, and both were proved and shifted. On the final `route-r6` the
 logic patch of ECO 1 could not prove the token scanner's count cone unchanged
 within its solver's time limits (8 runs out of time, the same when run
 again with less load beside it), so it rebuilt that cone: 143 counted instances and -283.4 ps of
-setup at SS, with proof and scan shift passing (`eco-r5`). ECO 2 was not made
-on the final `route-r6`. Both ECO revisions of the current RTL are therefore
-open, with no whole sign-off run. The last whole runs of the ECO revisions
+setup at SS, with proof and scan shift passing (`eco-r5`). ECO 2 on the
+final `route-r6`, made alone on the machine, came to 138 counted instances,
+met setup and hold and was proved and shifted. Both ECO revisions of the
+current RTL are still open, ECO 1 for its setup miss and both for their
+whole sign-off runs. The last whole runs of the ECO revisions
 are release 1.0's (`signoff-w9`, `signoff-w10`), both OPEN.
 
 Open, each listed in `signoff/pending` with its figure, or in this README:
@@ -104,7 +106,7 @@ Open, each listed in `signoff/pending` with its figure, or in this README:
 * `cyanite_enc:clocks:port_skew/func/*/core_clk`: sign-off's port skew on
   `route-r6`, as above, with a row for each ECO revision.
 * ECO 1 and ECO 2 on `route-r6`: ECO 1's setup miss from the rebuilt count
-  cone, ECO 2 not made, and neither revision's whole sign-off run made. The
+  cone, and neither revision's whole sign-off run made. The
   rows of both revisions in `signoff/pending` still describe release 1.0's
   runs where they cite them.
 * `cyanite_enc-eco2:equiv:registers` and `eco2_number_beyond_flag`: as in
