@@ -24,8 +24,9 @@ ECO_REPORT = $(ECO_BUILD)/final/report.txt
 ECO_TIMES = $(ECO_BUILD)/times.txt
 ECO_LIMIT ?= 600
 ECO_SUBSTITUTIONS = $(wildcard eco/$(ECO_NAME).substitutions)
+ECO_KEPT = $(wildcard eco/$(ECO_NAME).kept)
 ECO_PATCH_OPTIONS = --prefix $(ECO_NAME) --ignore-port scan_out --ignore-port scan_ring_out --threads $(THREADS) \
-	$(addprefix --substitute ,$(ECO_SUBSTITUTIONS))
+	$(addprefix --substitute ,$(ECO_SUBSTITUTIONS)) $(addprefix --kept ,$(ECO_KEPT))
 
 # Bench of each change: its own vector sets in every run, and runs of its own
 ECO_PLUSARGS = +eco=$(ECO)
@@ -102,7 +103,7 @@ $(ECO_DUMP): $(ECO_STAMPS)/dump.sum | eco-source
 
 # Logic patch: the new netlist's cones that the routed base lacks
 $(ECO_STAMPS)/patch.sum: $(ECO_DUMP) eco-synth FORCE
-	$(call stamp,$(ECO_DUMP) $(ECO_SYNTH) $(ECO_BASE_NETLIST) $(ECO_SUBSTITUTIONS) scripts/eco_patch.py,$(ECO_PATCH_OPTIONS) $(ECO_SAT_RUN))
+	$(call stamp,$(ECO_DUMP) $(ECO_SYNTH) $(ECO_BASE_NETLIST) $(ECO_SUBSTITUTIONS) $(ECO_KEPT) scripts/eco_patch.py,$(ECO_PATCH_OPTIONS) $(ECO_SAT_RUN))
 
 $(ECO_EDITS): $(ECO_STAMPS)/patch.sum
 	@$(call eco_base,$(ECO_BASE_NETLIST))

@@ -971,6 +971,26 @@ def substitute(args, masters, new_cells, new_inputs, routed_cells, routed_ports,
     names.apply(None)
 
 
+# Kept registers. A register that the change leaves alone, by the RTL, keeps the routed cone of
+# each of its input pins where the solver runs out of time on that pin, in place of having the cone
+# rebuilt from the new netlist. A pin that the solver tells apart still takes the new cone. Such a
+# pin rests on the equivalence proof of the patched layout against the changed RTL, which follows
+# the patch in the flow. One name a line, with * as the only wildcard; # starts a comment.
+def read_kept(path):
+    patterns = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.split("#", 1)[0].strip()
+            if not text:
+                continue
+            if len(text.split()) != 1:
+                sys.exit("eco_patch: FAIL, %s line %d: one register name a line" % (path, number))
+            patterns.append((text, re.compile("^" + ".*".join(re.escape(part) for part in text.split("*")) + "$")))
+    if not patterns:
+        sys.exit("eco_patch: FAIL, %s lists no register" % path)
+    return patterns
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("dump", help="connectivity of the routed base")
@@ -995,7 +1015,9 @@ def main():
     parser.add_argument("--rounds", type=int, default=4, help="rounds of simulation with the counterexamples")
     parser.add_argument("--examples", type=int, default=1024, help="most counterexamples in the words")
     parser.add_argument("--substitute", help="points of the routed base whose readers take a net of the new netlist")
+    parser.add_argument("--kept", help="registers whose routed cone stays where the solver runs out of time on it")
     args = parser.parse_args()
+    kept_patterns = read_kept(args.kept) if args.kept else []
 
     masters, ports, routed_cells = read_dump(args.dump)
     print("eco_patch: routed base has %d cells with a function" % len(routed_cells))
@@ -1138,6 +1160,8 @@ def main():
     # counterexamples join those words.
     different = set()
     proven = set()
+    kept = set()
+    kept_used = set()
     examples = []
     for round_number in range(1, args.rounds + 1):
         table = {}
@@ -1160,7 +1184,7 @@ def main():
         near = {}
         open_points = []
         for index, (_, _, net, base_net) in enumerate(suspects):
-            if index in different or index in proven:
+            if index in different or index in proven or index in kept:
                 continue
             signal = new_ids[net]
             if signal == base_ids.get(base_net) and (exact(signal) or not is_tainted(net)) and not reaches(net, seeds, near):
@@ -1169,7 +1193,18 @@ def main():
         asked = [index for index, alike in open_points if alike]
         answers = dict(zip(asked, prover.equal_parallel([(new, suspects[index][2], base, suspects[index][3], False)
                                                          for index in asked], args.threads, args.group)))
-        found = {index for index, alike in open_points if not alike or not answers[index]}
+        for index, answer in answers.items():
+            routed_name = suspects[index][0]
+            if answer is not None or routed_name is None:
+                continue
+            for text, pattern in kept_patterns:
+                if pattern.match(register_key(routed_name)) or pattern.match(plain(routed_name)):
+                    kept.add(index)
+                    kept_used.add(text)
+                    print("eco_patch: %s/%s keeps its routed cone: no proof in time, and the register is listed as kept (%s)"
+                          % (plain(routed_name), suspects[index][1], text))
+                    break
+        found = {index for index, alike in open_points if (not alike or not answers[index]) and index not in kept}
         proven |= {index for index, answer in answers.items() if answer}
         print("eco_patch: round %d: %d pins open, %d of them proved unchanged, %d new differences"
               % (round_number, len(open_points), sum(1 for answer in answers.values() if answer), len(found)))
@@ -1228,8 +1263,15 @@ def main():
     print("eco_patch: solver: %s; %.0f s encoding, %.0f s solving, %.0f s for the longest group, largest miter %d clauses"
           % (", ".join("%d %s" % (count, what) for what, count in sorted(prover.counts.items())),
              prover.seconds["encoding"], prover.seconds["solving"], prover.seconds["longest group"], max(prover.sizes, default=0)))
-    for net in sorted(set(prover.unproved)):
+    kept_nets = {suspects[index][2] for index in kept}
+    for net in sorted(set(prover.unproved) - kept_nets):
         print("eco_patch: no proof in time for the net %s, so its cone is rebuilt" % net)
+    if kept:
+        print("eco_patch: %d pins keep their routed cone without a proof here; the equivalence proof of the patched "
+              "layout against the changed RTL decides them" % len(kept))
+    for text, _ in kept_patterns:
+        if text not in kept_used:
+            print("eco_patch: kept register %s was not needed: every pin of it was proved or told apart" % text)
 
     with open(args.patch, "w") as handle:
         handle.write("\n".join(names.edits) + "\n")
