@@ -540,8 +540,12 @@ foreach file {wns tns hold} { say [string map {\n { }} [string trim [exec cat $o
 
 # Size the cells of the paths that still miss setup on the routed wires, and route their nets
 # again. Sizes alone change, with no buffers, copies or moves, so each cell keeps its place unless
-# legalization needs room for a larger one.
-if {[sta::worst_slack -max] < 0} {
+# legalization needs room for a larger one. Each round times the new wires of the last one, so a
+# round follows while setup still misses and the last round gained, up to the settings' limit.
+set sizing_round 0
+set sizing_worst [sta::worst_slack -max]
+while {$sizing_worst < 0 && $sizing_round < $functional_eco_sizing_rounds} {
+    incr sizing_round
     remove_fillers
     global_route -start_incremental
     set cells_routed [snapshot]
@@ -571,7 +575,7 @@ if {[sta::worst_slack -max] < 0} {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    say "route: [llength $sized] cells sized on the routed wires, [dict size $nets] nets to route again"
+    say "route: sizing round $sizing_round: [llength $sized] cells sized on the routed wires, [dict size $nets] nets to route again"
     global_route -end_incremental -guide_file $out_dir/route_sized.guide
     detailed_route -bottom_routing_layer $signal_min_layer -top_routing_layer $signal_max_layer \
         -output_drc $out_dir/route_drc.rpt -verbose 1
@@ -587,6 +591,12 @@ if {[sta::worst_slack -max] < 0} {
     report_checks -corner ss -path_delay max -group_path_count 5 -format full_clock_expanded > $out_dir/paths.rpt
     report_checks -corner ff -path_delay min -group_path_count 5 -format full_clock_expanded > $out_dir/hold_paths.rpt
     foreach file {wns tns hold} { say [string map {\n { }} [string trim [exec cat $out_dir/$file.rpt]]] }
+    set sizing_last $sizing_worst
+    set sizing_worst [sta::worst_slack -max]
+    if {$sizing_worst <= $sizing_last} {
+        say "route: sizing round $sizing_round gained nothing, so no further round"
+        break
+    }
 }
 say "layout: [expr {[clock seconds] - $start}] s"
 close $summary
