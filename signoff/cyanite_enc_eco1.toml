@@ -125,23 +125,29 @@ sources.VSS = [
 ]
 
 # What the ECO may not change, against the base's final layout. Placement holds the SRAMs and
-# every base cell in place. ECO 1 removes no cell; the exceptions are the eight cells that the
-# sizing round after routing gave a larger size and moved by a site to legalize, and, for the
-# clock tree, the six registers that the ECO adds (the close terms of the hold queue's output
-# pair and their copy in the scope stack's skid register), which join existing leaves. Fill is
-# taken out for the new cells and placed again, which the check does not count. The power grid
-# is frozen by its layers: signals end on M7, so M8, M9 and the cuts V7 and V8 carry the grid
-# alone. Its rails and stacks on M1 to M7 share layers with signal wires.
+# every base cell in place. ECO 1 removes no cell; the exceptions are named one by one, as
+# scripts/frozen_changes.py lists them from the two DEF files: the 31 cells that the sizing rounds
+# after routing gave a larger size and moved to legal sites nearby, and, for the clock tree, the
+# six registers that the ECO adds (the close terms of the hold queue's output pair and their copy
+# in the scope stack's skid register), which join existing leaves. Fill is taken out for the new
+# cells and placed again, which the check does not count. The power grid is frozen by its layers:
+# signals end on M7, so M8, M9 and the cuts V7 and V8 carry the grid alone. Its rails and stacks on
+# M1 to M7 share layers with signal wires.
 [frozen]
 start = "build/final/cyanite_enc.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
 except = [
   # sized and moved
-  "_236564_", "_275335_", "_285187_", "_285415_", "_285416_", "rebuffer25599", "rebuffer35030", "rebuffer36895",
+  "_199729_", "_250607_", "_250866_", "_251395_", "_251412_", "_251418_", "_251444_", "_251479_", "_251511_",
+  "_251592_", "_251594_", "_251598_", "_268619_", "_281394_", "_287617_", "_287623_", "_291215_",
+  "rebuffer15242", "rebuffer15688", "rebuffer30289", "rebuffer30355", "rebuffer37015", "rebuffer37366",
+  "rebuffer40392", "remap32137", "remap32139", "u_scope.entry[3][17]$_DFFE_PP_",
+  "u_scope.entry[3][34]$_DFFE_PP_", "u_scope.entry[4][0]$_DFFE_PP_", "u_scope.entry[4][17]$_DFFE_PP_",
+  "u_scope.entry[4][26]$_DFFE_PP_",
   # added registers
   "u_hold.out_close_terms*", "u_scope.skid_close_terms*"]
-reason = "cells that the sizing round after routing gave a larger size move to legal sites nearby, and the new registers join existing clock leaves"
+reason = "cells that the sizing rounds after routing gave a larger size move to legal sites nearby, and the new registers join existing clock leaves"
 
 # At most 600 instances added, moved or replaced in place
 [[goal]]

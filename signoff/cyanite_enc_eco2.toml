@@ -125,26 +125,27 @@ sources.VSS = [
 ]
 
 # What the ECO may not change, against the base's final layout. Placement holds the SRAMs and
-# every base cell in place. The exceptions are named one by one: the eight cells that the patch
-# sweeps because they drive nothing any more (u_align.slow_token among them, which the new
-# synthesis renames in place, because the equivalence checker's hints name it so), and the fifteen
-# cells that the routed sizing round gave a larger size and moved to legal sites nearby. Fill is
-# taken out for the new cells and placed again, which the check does not count. The clock tree
-# keeps its buffers, places and sinks but for the four registers that the ECO adds, which join
-# existing leaves, and the renamed register. The power grid is frozen by its layers: signals end on
-# M7, so M8, M9 and the cuts V7 and V8 carry the grid alone. Its rails and stacks on M1 to M7 share
-# layers with signal wires.
+# every base cell in place. The exceptions are named one by one, as scripts/frozen_changes.py lists
+# them from the two DEF files: the 29 cells that the patch sweeps because they drive nothing any
+# more (u_align.slow_token among them, which the new synthesis renames in place, because the
+# equivalence checker's hints name it so), and the one cell that the routed sizing round gave a
+# larger size and moved to a legal site nearby. Fill is taken out for the new cells and placed
+# again, which the check does not count. The clock tree keeps its buffers, places and sinks but
+# for the four registers that the ECO adds, which join existing leaves, and the renamed register.
+# The power grid is frozen by its layers: signals end on M7, so M8, M9 and the cuts V7 and V8
+# carry the grid alone. Its rails and stacks on M1 to M7 share layers with signal wires.
 [frozen]
 start = "build/final/cyanite_enc.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
 except = [
   # removed
-  "_179037_", "_239194_", "_240092_", "_259747_", "_271208_", "hold43580", "rebuffer9104", "u_align.slow_token*",
+  "_188121_", "_205154_", "_232352_", "_239748_", "_254473_", "_254474_", "_255792_", "_255793_", "_258097_",
+  "_270605_", "_270606_", "_270729_", "_270731_", "_270732_", "_270733_", "_270734_", "_270747_", "_270748_",
+  "_270788_", "_270789_", "_270790_", "_270791_", "_270792_", "_274054_", "_274245_", "hold44497", "rebuffer9472",
+  "rebuffer9492", "u_align.slow_token*",
   # sized and moved
-  "_176197_", "_236454_", "_237334_", "_258650_", "_276708_", "_285416_", "rebuffer31291", "rebuffer35030",
-  "rebuffer36938", "rebuffer37513", "rebuffer39347", "remap39635", "u_number.power_3[3]$_DFF_P_",
-  "u_packer.u_store.end_queue[0][13]$_DFFE_PP_", "u_packer.u_store.end_queue[0][9]$_DFFE_PP_",
+  "_198565_",
   # added registers
   "u_number.g_lane[0].u_lane.digit_32_1*", "u_number.g_lane[1].u_lane.digit_32_1*", "u_number.soft_int64*",
   "u_ring.u_core.soft_seen*"]
