@@ -16,6 +16,7 @@ WORD_BYTES = 32
 FULL_KEEP = 0xFFFFFFFF
 END_MARKER = 1 << 295
 SET_LIMIT = 300 * 1024
+HOLD_POSITIONS = 26
 
 
 # Packets and beats
@@ -196,6 +197,32 @@ def split_across_word(prefix, piece, split, suffix):
     start = len(prefix.encode("utf-8")) + 1
     pad = (-(start + split)) % WORD_BYTES
     return prefix + '"' + "p" * pad + piece + 'q"' + suffix
+
+
+def hold_pieces(text):
+    """Count the pieces that a document of brackets, numbers and literals puts into the hold queue."""
+    pieces = 1
+    for token in encoder.tokenize(text.encode("ascii")):
+        if isinstance(token, encoder.Token):
+            assert token.kind != encoder.STRING, text
+            pieces += max(1, -(-len(token.raw) // WORD_BYTES))
+    return pieces
+
+
+def every_position(documents, index):
+    """Check that number index of each document, by its last piece, meets every hold queue position.
+
+    Positions are counted from the first document, so the check holds wherever the queue stands at the start."""
+    seen = set()
+    start = 0
+    for text in documents:
+        numbers = [token for token in encoder.tokenize(text.encode("ascii"))
+                   if isinstance(token, encoder.Token) and token.kind == encoder.NUMBER]
+        through = hold_pieces(text[:numbers[index].end]) - 1
+        seen.add((start + through - 1) % HOLD_POSITIONS)
+        start += hold_pieces(text)
+    if len(seen) != HOLD_POSITIONS:
+        raise RuntimeError("sweep of %d documents meets %d hold queue positions" % (len(documents), len(seen)))
 
 
 def sticky_changes(kept, q, tie):
@@ -468,6 +495,27 @@ def numbers_set():
             packets.append(packet("[0,%s]" % text, "32 digits, %s with a zero last digit, second" % kind))
             packets.append(packet('{"v":%s,"w":%s}' % (text, text),
                                   "32 digits, %s with a zero last digit, twice" % kind))
+
+    # Step a number that the converter finds faulty through every hold queue position, one a document.
+    # The binary64 number ahead of it is still converting when the fault returns, so the fault waits
+    # in its entry instead of passing straight to the output.
+    faults = ["01", "-01", "1.", "1e", "1e+", "-", "1.e5", "1.5.5", "--1", "1ee5", "0x10", "2-1", "1e5e5"]
+    documents = ["[1.5,%s]" % faults[step % len(faults)] for step in range(HOLD_POSITIONS)]
+    every_position(documents, 1)
+    for step, text in enumerate(documents):
+        packets.append(packet(text, "converter fault at hold step %d" % step))
+
+    # Step faulty long numbers and long integers through every hold queue position
+    bad_long = [long_digits + "e+", long_digits + "e++5", long_digits + "+5", long_digits + ".e5",
+                "0" + long_digits, long_digits + "-"]
+    documents = ["[%s]" % bad_long[step % len(bad_long)] for step in range(HOLD_POSITIONS)]
+    every_position(documents, 0)
+    for step, text in enumerate(documents):
+        packets.append(packet(text, "bad long number at hold step %d" % step))
+    documents = ["[%s%d%s]" % ("-" if step % 2 else "", step + 1, "0" * 32) for step in range(HOLD_POSITIONS)]
+    every_position(documents, 0)
+    for step, text in enumerate(documents):
+        packets.append(packet(text, "long integer at hold step %d" % step))
     return packets
 
 
