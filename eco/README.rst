@@ -59,6 +59,21 @@ changed netlist, and rebuilds any that still differs. The forms that were
 tried on the way, and the path that each missed on, are in the run records
 (``eco-r2`` to ``eco-r4``).
 
+``eco1.kept`` names the registers whose routed cone stays where the patch's
+solver runs out of time on one of their pins: the token scanner's count
+``u_scan.a_count``, a 32-input population count, which synthesis of the
+changed RTL maps to another adder tree than the base's. A pin that the
+solver tells apart still takes the new cone. A kept pin rests on the
+equivalence proof of the patched layout against the changed RTL
+(``make eco1-equiv``), and sign-off's own equivalence check, which compares
+the layout with the changed RTL's synthesized netlist, leaves those
+registers undecided (listed in ``signoff/pending``, run ``eco-r6``).
+
+ECO 1 adds one gate on the path from lane a's separator register at the
+hold queue's output into the scope stack's entries. On route-r6 the own
+timing misses there by 4.58 ps after the routed sizing rounds, and sign-off's
+timing of the same layout gives that path +2.2 ps (``eco-r6``).
+
 To check a patched copy, run the top-level bench with ``+eco=1`` added to
 every run, so that the testbench plays the ``eco1_*`` vector sets in place of
 the base ones. For the unit bench, apply ``eco1_unit.patch`` as well, which
