@@ -89,7 +89,12 @@ at ``d43003a`` was stopped after about 15 minutes, because its frozen check
 failed on the except list of release 1.0's layout (29 changes unlisted, 22
 names that match nothing). Its equivalence check had by then left
 ``u_scan.a_count[1]`` to ``[4]`` undecided again (4 of 40,454), under its
-row.
+row. With the new list, ``signoff run signoff/cyanite_enc_eco2.toml --only
+frozen`` passes (11 of 11 items, 284 s, at ``87ebcc5``)::
+
+   PASS  frozen       11 of 11 items passed, 284 s
+           note: placement: frozen.except allows 30 changes
+           note: clock_tree: frozen.except allows 6 changes
 
 Frozen lists
 ------------
