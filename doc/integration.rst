@@ -349,8 +349,8 @@ ECO revisions
 
 Each ECO revision is made on the frozen base layout. The SRAM placement, the
 power grid and the clock tree stay as they are, and only the few gates that
-the order needs change: 73 instances for ECO 1 and 191 for ECO 2, counted
-against a limit of 600. The ports, outline, pins, keep-out and feed points are
+the order needs change: 162 instances for ECO 1 and 138 for ECO 2, counted
+against a limit of 600 (run ``eco-r6``). The ports, outline, pins, keep-out and feed points are
 therefore the same in all revisions.
 
 ======== ==================================================================
@@ -383,10 +383,11 @@ before the clock's mean arrival at SS (43.1 ps at TT, 37.3 at FF), against
 37.0 ps.
 A top level that times these ports against the block's budgets should take
 that much more hold and setup margin on them, or read the block's timing
-views, which carry the real clock arrivals. Both ECO revisions are still to
-be signed off on ``route-r6``, and ECO 1 misses setup there. Release 1.0 (commit ``9ca0e4b``, on
-``route-r5``) is the last release, and its hand-off views are those of that
-commit. These items are open:
+views, which carry the real clock arrivals. ECO 1's whole sign-off run
+(``signoff-w12``) ended SIGNOFF OPEN with no check failed, and ECO 2 has no
+whole run on ``route-r6`` yet. Release 1.0
+(commit ``9ca0e4b``, on ``route-r5``) is the last release, and its hand-off
+views are those of that commit. These items are open:
 
 =============================================== ==================================================
 Item                                            Figure
@@ -399,13 +400,14 @@ clock_tree_skew                                 own check: core clock skew 101.9
 cyanite_enc:clocks:port_skew/func/\*/core_clk   sign-off: stream port registers up to 52.1 ps
                                                 from the clock's mean arrival at SS, against
                                                 37.0 ps; the ECO revisions keep the clock tree
-ECO 1 and ECO 2 on ``route-r6``                 ECO 1's patch rebuilds the token scanner's
-                                                count and misses setup by 283.4 ps; neither
-                                                revision has a whole sign-off run
-cyanite_enc-eco2:equiv:registers                on release 1.0, sign-off's equivalence check
-                                                left 4 bits of the token scanner's count
-                                                undecided in ECO 2; the equivalence tool proves
-                                                the routed ECO 2 netlist equal to its RTL
+eco1_routed_setup_slack                         own timing: ECO 1 misses setup by 4.58 ps on
+                                                one path into the scope stack, which sign-off's
+                                                timing gives +2.2 ps
+cyanite_enc-eco1:equiv:registers,               sign-off's equivalence check leaves 4 bits of
+cyanite_enc-eco2:equiv:registers                the token scanner's count undecided in both ECO
+                                                revisions; the equivalence tool proves each
+                                                routed ECO netlist equal to its RTL
+ECO 2 on ``route-r6``                           no whole sign-off run
 eco2_number_beyond_flag                         ECO 2 leaves the converter's internal
                                                 ``num_beyond_int64`` flag clear on integers beyond
                                                 int64; nothing reads it, and no port shows it

@@ -22,44 +22,51 @@ reset, and its capture constraints gave a false reason for one exception.
 The current base mends all three and is laid out again as `route-r6`. Its
 whole sign-off run `signoff-w11` ended SIGNOFF OPEN, with no check failed
 and the port skew open under its row, so the base is not signed off. Both
-ECO revisions are still to be made again on `route-r6` and signed off, so no
-revision of the current RTL is a release yet.
+ECO revisions are made again on `route-r6` (`eco-r6`). ECO 1's whole sign-off run `signoff-w12` ended SIGNOFF OPEN, with no check
+failed, the port skew open under its row and sign-off's equivalence check
+open under a row that lists it as a limit of the sign-off command. ECO 2
+has had no whole sign-off run on `route-r6`, so no revision of the current
+RTL is a release yet.
 
 ## Targets and results
 
 The base's figures are from run `route-r6` (RTL of commit `75a4d31`, built
 with eight threads) and its whole sign-off run `signoff-w11` at commit
 `b7cb4d1`, which changes only the open items (`runs/route-r6.rst`,
-`runs/signoff-w11.rst`). The ECO columns are from run `eco-r5`, both ECOs
-made on `route-r6` (`runs/eco-r5.rst`). No whole sign-off run of either ECO
-revision has been made on `route-r6` yet, so their sign-off rows are empty.
-The throughput rows are from `runs/bench-r2.rst`.
+`runs/signoff-w11.rst`). The ECO columns are from run `eco-r6`, both ECOs
+made on `route-r6` at commit `f732edd` (`runs/eco-r6.rst`), and ECO 1's
+sign-off rows from its whole run `signoff-w12` at the same commit
+(`runs/signoff-w12.rst`). ECO 2 has no whole sign-off run on `route-r6`, so
+its sign-off rows are empty. The base's mutant figures are from `func-r2`,
+sign-off's function checks at commit `87ebcc5` with the vectors that step
+fault cases through every hold queue entry (`runs/func-r2.rst`). The
+throughput rows are from `runs/bench-r2.rst`.
 
 | Target | Limit | Base | ECO 1 | ECO 2 | Run |
 |---|---|---|---|---|---|
-| Core clock, setup at SS | 740.7 ps, no negative slack | +27.3 ps (sign-off); 0 (own, routed) | -283.4 ps (own, routed; open) | 0 (own, routed) | signoff-w11, route-r6, eco-r5 |
-| Hold at SS, TT and FF | no negative slack | +5.9 ps at FF | not run | not run | signoff-w11 |
-| Scan shift and capture at 100 MHz | no negative slack | setup +215.3 ps at SS, hold +5.9 ps at FF | not run | not run | signoff-w11 |
-| Slew, capacitance, port buffers | Liberty's limits | met | not run | not run | signoff-w11 |
-| Port registers on the clock | within 5% of the period (37.0 ps) of the mean arrival | 52.1 ps at SS, 43.1 at TT, 37.3 at FF (open, listed) | keeps the base's tree | keeps the base's tree | signoff-w11 |
+| Core clock, setup at SS | 740.7 ps, no negative slack | +27.3 ps (sign-off); 0 (own, routed) | +2.2 ps (sign-off); -4.58 ps (own, routed; open) | 0 (own, routed) | signoff-w11, signoff-w12, route-r6, eco-r6 |
+| Hold at SS, TT and FF | no negative slack | +5.9 ps at FF | +5.9 ps at FF | 0 (own, routed) | signoff-w11, signoff-w12, eco-r6 |
+| Scan shift and capture at 100 MHz | no negative slack | setup +215.3 ps at SS, hold +5.9 ps at FF | setup +214.5 ps at SS, hold +5.9 ps at FF | not run | signoff-w11, signoff-w12 |
+| Slew, capacitance, port buffers | Liberty's limits | met | met | not run | signoff-w11, signoff-w12 |
+| Port registers on the clock | within 5% of the period (37.0 ps) of the mean arrival | 52.1 ps at SS, 43.1 at TT, 37.3 at FF (open, listed) | 52.1 ps at SS (open, the base's tree) | keeps the base's tree | signoff-w11, signoff-w12 |
 | Clock trees, own check | skew 75 ps, insertion 500 ps at SS and FF | skew 101.9 ps at SS (open), 62.9 at FF, latest 494.0 ps | frozen | frozen | route-r6 |
-| Static IR drop | at most 3% per supply, 2.5 mW for each SRAM | 2.42% on VDD, 2.61% on VSS at 165.6 mW | grid frozen | grid frozen | signoff-w11 |
-| Equivalence | final netlist proved equal to its RTL | proved (equivalence tool and sign-off) | proved to the patched RTL | proved to the patched RTL | route-r6, signoff-w11, eco-r5 |
-| ECO size | at most 600 instances added or moved | \- | 143 counted (open, the count cone rebuilt) | 138 counted | eco-r5 |
-| Gate-level simulation | every run on both netlists | 16 of 16 | not run | not run | signoff-w11 |
-| Scan chains | 16 core chains and one ring chain shift | 17 of 17 | 17 of 17 | 17 of 17 | route-r6, eco-r5 |
-| Benchmark document | at most 136 cycles | 130 cycles | 130 cycles | 130 cycles | signoff-w11, bench-r2 |
+| Static IR drop | at most 3% per supply, 2.5 mW for each SRAM | 2.42% on VDD, 2.61% on VSS at 165.6 mW | 2.42% on VDD, 2.61% on VSS at 165.7 mW | grid frozen | signoff-w11, signoff-w12 |
+| Equivalence | final netlist proved equal to its RTL | proved (equivalence tool and sign-off) | proved to the patched RTL by the equivalence tool; sign-off leaves 4 bits undecided (open, tool) | proved to the patched RTL by the equivalence tool; sign-off leaves 4 bits undecided (open, tool) | route-r6, signoff-w11, signoff-w12, eco-r6 |
+| ECO size | at most 600 instances added or moved | \- | 162 counted (193 by sign-off, which counts 31 sized cells as moved) | 138 counted | eco-r6, signoff-w12 |
+| Gate-level simulation | every run on both netlists | 16 of 16 | 16 of 16 | not run | signoff-w11, signoff-w12 |
+| Scan chains | 16 core chains and one ring chain shift | 17 of 17 | 17 of 17 | 17 of 17 | route-r6, eco-r6 |
+| Benchmark document | at most 136 cycles | 130 cycles | 130 cycles | 130 cycles | signoff-w11, signoff-w12, bench-r2 |
 | Throughput bound at full rate | every document within its bound | mixed worst 97%, deep worst 98%, every shape within its bound | the same | the same | bench-r2 |
-| Coverage | 90% of lines and branches | 99.21% lines, 98.82% branches | not run | not run | signoff-w11 |
-| Mutants | 85% of 30, 70% of 20 in control | 90% of all, 85% of control | not run | not run | signoff-w11 |
+| Coverage | 90% of lines and branches | 99.21% lines, 98.82% branches | 99.22% lines, 98.82% branches | not run | signoff-w11, signoff-w12 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% of all, 90% of control | 86.7% of all, 85% of control (vectors before the hold queue sweeps) | not run | func-r2, signoff-w12 |
 | Outline | about 1.6 to 1, never grows; die at most 106,113 um2 | core 406.134 x 254.340 um, die 410.238 x 258.660 um (106,112 um2, goal met) | same | same | signoff-w11 |
 | Starting utilization | 56% | 58.4% placed, 59.4% final | \- | \- | route-r6 |
 | SLVT share | at most 28% of cells | 11.0% of 191,062 logic cells | \- | \- | route-r6 |
-| Instances | about 80,000 | 191,062 final logic cells (164,364 synthesized), the planned size since the window moves only the token scanner | +61 logic cells (72 added, 11 removed) | +87 logic cells (116 added, 29 removed) | route-r6, eco-r5 |
+| Instances | about 80,000 | 191,062 final logic cells (164,364 synthesized), the planned size since the window moves only the token scanner | +25 logic cells (25 added, none removed) | +87 logic cells (116 added, 29 removed) | route-r6, eco-r6 |
 | Global route | no overflow | 134 edges one track over the kept capacity (open) | \- | \- | route-r6 |
-| Router violations | none | 0 | 0 | 0 | route-r6, eco-r5 |
-| DRC, LVS | no class beyond a stock block's | pass | not run | not run | signoff-w11 |
-| Grid, placement, macros, routing, power, constraints | pass | pass | not run | not run | signoff-w11 |
+| Router violations | none | 0 | 0 | 0 | route-r6, eco-r6 |
+| DRC, LVS | no class beyond a stock block's | pass | pass | not run | signoff-w11, signoff-w12 |
+| Grid, placement, macros, routing, power, constraints | pass | pass | pass, and frozen passes | not run | signoff-w11, signoff-w12 |
 
 ## Status
 
@@ -84,18 +91,24 @@ again from `route-r6` and pass their own check (`make views`).
 rebased on the converter's wait entries (see `eco/README.rst`), and the
 release 1.0 form stays in `eco/r1.0/`. Both revisions pass every testbench
 run with `+eco=1` and `+eco=2`, the shapes and the ring reset check included
-(`bench-r2`). On a first build of `route-r6`, before the scope stack and hold
-queue mends, ECO 1 came to 29 counted instances and ECO 2 to 220, both met
-setup and hold, and both were proved and shifted. On the final `route-r6` the
-logic patch of ECO 1 could not prove the token scanner's count cone unchanged
-within its solver's time limits (8 runs out of time, the same when run
-again with less load beside it), so it rebuilt that cone: 143 counted instances and -283.4 ps of
-setup at SS, with proof and scan shift passing (`eco-r5`). ECO 2 on the
-final `route-r6`, made alone on the machine, came to 138 counted instances,
-met setup and hold and was proved and shifted. Both ECO revisions of the
-current RTL are still open, ECO 1 for its setup miss and both for their
-whole sign-off runs. The last whole runs of the ECO revisions
-are release 1.0's (`signoff-w9`, `signoff-w10`), both OPEN.
+(`bench-r2`). On `route-r6` (`eco-r6`), ECO 1 comes to 162 counted
+instances and ECO 2 to 138, both are proved equal to their patched RTL by
+the equivalence tool, and both shift 17 of 17 chains. The logic patch keeps
+the token scanner's count cone, which synthesis of the changed RTL maps to
+another adder tree, where its solver cannot prove the two equal in time
+(`eco/eco1.kept`). ECO 2 meets setup and hold in the own timing. ECO 1 adds
+a gate on the path from lane a's separator register into the scope stack's
+entries, and the own timing misses there by 4.58 ps after the routed sizing
+rounds, while sign-off's timing gives the same path +2.2 ps. Its whole
+sign-off run `signoff-w12` (2 hours 33 minutes at `-j 5`) ended SIGNOFF
+OPEN: 26 checks passed, none failed, and two are open under their rows, the
+base's port skew and the equivalence check's four undecided bits of the
+token scanner's count, which the equivalence tool proves.
+ECO 2 has had no whole sign-off run on `route-r6`: one started at `d43003a`
+was stopped when its frozen check failed on release 1.0's except list,
+which both revisions now take from their own layouts. Both revisions' hand-off views were
+written from their routed databases and pass their own check
+(`make views-eco1`, `make views-eco2`).
 
 Open, each listed in `signoff/pending` with its figure, or in this README:
 
@@ -104,13 +117,18 @@ Open, each listed in `signoff/pending` with its figure, or in this README:
   routing is clean.
 * `clock_tree_skew`: the own clock tree check on `route-r6`, as above.
 * `cyanite_enc:clocks:port_skew/func/*/core_clk`: sign-off's port skew on
-  `route-r6`, as above, with a row for each ECO revision.
-* ECO 1 and ECO 2 on `route-r6`: ECO 1's setup miss from the rebuilt count
-  cone, and neither revision's whole sign-off run made. The
-  rows of both revisions in `signoff/pending` still describe release 1.0's
-  runs where they cite them.
-* `cyanite_enc-eco2:equiv:registers` and `eco2_number_beyond_flag`: as in
-  release 1.0, the first to be tried again on ECO 2's next whole run.
+  `route-r6`, as above, with a row for each ECO revision, which keeps the
+  base's clock tree.
+* `eco1_routed_setup_slack`: ECO 1's own setup miss of 4.58 ps, as above.
+* `cyanite_enc-eco1:equiv:registers` and `cyanite_enc-eco2:equiv:registers`:
+  sign-off's equivalence check leaves the four bits of the token scanner's
+  count undecided in both ECO revisions, because the layout keeps the base's
+  adder tree and the resynthesized netlist has another. It is listed as a
+  limit of the sign-off command, and the equivalence tool's proof of each
+  routed ECO netlist against its patched RTL stands in.
+* `eco2_number_beyond_flag`: ECO 2 leaves the converter's internal
+  `num_beyond_int64` flag clear on an integer beyond int64 of one piece.
+* ECO 2's whole sign-off run on `route-r6`.
 
 Known weaknesses that no check fails on: mutants 24 (all) cannot be reached
 by any input, and mutants 29 (all) and 91 (control) only move timing by a
@@ -120,16 +138,21 @@ output nor a cycle: while the window's low level is above one, its span
 stays between 3 and 7, so the other terms already present the pair. That
 rests on reasoning and on a bench with the fault and a check of the span in
 every cycle, over the deep, rate and random deep-walk runs (no pair held
-back), not on a formal proof. Mutants 2 (all) and 104 (control) survive in
-`signoff-w11` since the hold queue grew to 26 entries: a syntax fault
-returned by the converter to bank 1's entry 5, and a long number's beyond
-flag at bank 0's entry 1, which the vectors no longer reach at those
-entries. They need vectors that put every queue position under both cases.
+back), not on a formal proof. Mutants 2 (all) and 104 (control), in the
+hold queue's grown entries, survived in `signoff-w11` and are caught since
+the numbers set steps its fault cases through every entry (`func-r2`). The
+hold queue's beyond-int64 mark of a long integer is read nowhere after the
+queue, so a fault on it alone cannot be seen at the outputs. In ECO 1's run
+(`signoff-w12`, before those sweeps), mutant 25 (all, the backfill
+dispatch's `head_open` inverted for bank 0's `load_open`) also survives,
+since ECO 1 plays its own expectations for the mixed and drops sets, while
+the base's vectors catch it; it needs a test in ECO 1's sets.
 The patch table's guard on a full table is no longer reached by any test,
 since the table now drains ahead of new patches. The ECO patch script's
 limits are listed in `runs/eco-r2.rst`. Its solver's time limits are
 wall-clock time, so its result can depend on the machine's load
-(`eco-r5`).
+(`eco-r5`), except for the registers that `eco/eco1.kept` lists, which keep
+their routed cone when the solver runs out of time (`eco-r6`).
 
 ## RTL freeze
 
@@ -191,8 +214,9 @@ of the sign-off command at `-j 3` for the base, then builds, checks and runs
 each ECO revision the same way (`SIGNOFF_REVISIONS` picks them), sampling
 the machine's used memory every 30 s into a profile beside each run. A whole
 run needs up to 35 GiB (34.8 GiB in `signoff-w9`, 35.3 GiB in `signoff-w11`
-with an ECO patch beside it) and took 2 hours 5 minutes to 2 hours 46 minutes at
-`-j 4` and `-j 5` (`SIGNOFF_JOBS`), so run nothing else large beside it.
+with an ECO patch beside it, 35.4 GiB in `signoff-w12` with a small sign-off
+run beside it) and took 2 hours 5 minutes to 2 hours 46 minutes at `-j 4`
+and `-j 5` (`SIGNOFF_JOBS`), so run nothing else large beside it.
 `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`, and
 `make signoff-groups` runs the checks group by group in folders of their own,
 as a working tool that gives no verdict. Give every layout target the same
