@@ -96,6 +96,16 @@ frozen`` passes (11 of 11 items, 284 s, at ``87ebcc5``)::
            note: placement: frozen.except allows 30 changes
            note: clock_tree: frozen.except allows 6 changes
 
+Sign-off's timing of ECO 2 on the same layout
+(``signoff run signoff/cyanite_enc_eco2.toml --only slack,electrical -j 4``
+at ``87ebcc5``, 1,733 s, beside sign-off's function checks of the base)
+passes both checks: setup +22.6 ps at SS in func and +198.8 ps in shift and
+capture, hold +5.8 ps at FF::
+
+   PASS  electrical   19 of 19 items passed, 1728 s
+   PASS  slack        54 of 54 items passed, 1733 s
+   figures: period_ns=0.7407 setup_slack_ns=0.02256 hold_slack_ns=0.005846
+
 Frozen lists
 ------------
 

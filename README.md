@@ -37,17 +37,18 @@ with eight threads) and its whole sign-off run `signoff-w11` at commit
 made on `route-r6` at commit `f732edd` (`runs/eco-r6.rst`), and ECO 1's
 sign-off rows from its whole run `signoff-w12` at the same commit
 (`runs/signoff-w12.rst`). ECO 2 has no whole sign-off run on `route-r6`, so
-its sign-off rows are empty. The base's mutant figures are from `func-r2`,
+its sign-off rows hold only sign-off's slack and electrical checks, run
+alone in `eco-r6`, or are empty. The base's mutant figures are from `func-r2`,
 sign-off's function checks at commit `87ebcc5` with the vectors that step
 fault cases through every hold queue entry (`runs/func-r2.rst`). The
 throughput rows are from `runs/bench-r2.rst`.
 
 | Target | Limit | Base | ECO 1 | ECO 2 | Run |
 |---|---|---|---|---|---|
-| Core clock, setup at SS | 740.7 ps, no negative slack | +27.3 ps (sign-off); 0 (own, routed) | +2.2 ps (sign-off); -4.58 ps (own, routed; open) | 0 (own, routed) | signoff-w11, signoff-w12, route-r6, eco-r6 |
-| Hold at SS, TT and FF | no negative slack | +5.9 ps at FF | +5.9 ps at FF | 0 (own, routed) | signoff-w11, signoff-w12, eco-r6 |
-| Scan shift and capture at 100 MHz | no negative slack | setup +215.3 ps at SS, hold +5.9 ps at FF | setup +214.5 ps at SS, hold +5.9 ps at FF | not run | signoff-w11, signoff-w12 |
-| Slew, capacitance, port buffers | Liberty's limits | met | met | not run | signoff-w11, signoff-w12 |
+| Core clock, setup at SS | 740.7 ps, no negative slack | +27.3 ps (sign-off); 0 (own, routed) | +2.2 ps (sign-off); -4.58 ps (own, routed; open) | +22.6 ps (sign-off slack check); 0 (own, routed) | signoff-w11, signoff-w12, route-r6, eco-r6 |
+| Hold at SS, TT and FF | no negative slack | +5.9 ps at FF | +5.9 ps at FF | +5.8 ps at FF (sign-off slack check) | signoff-w11, signoff-w12, eco-r6 |
+| Scan shift and capture at 100 MHz | no negative slack | setup +215.3 ps at SS, hold +5.9 ps at FF | setup +214.5 ps at SS, hold +5.9 ps at FF | setup +198.8 ps at SS, hold +5.8 ps at FF (sign-off slack check) | signoff-w11, signoff-w12, eco-r6 |
+| Slew, capacitance, port buffers | Liberty's limits | met | met | met (sign-off electrical check) | signoff-w11, signoff-w12, eco-r6 |
 | Port registers on the clock | within 5% of the period (37.0 ps) of the mean arrival | 52.1 ps at SS, 43.1 at TT, 37.3 at FF (open, listed) | 52.1 ps at SS (open, the base's tree) | keeps the base's tree | signoff-w11, signoff-w12 |
 | Clock trees, own check | skew 75 ps, insertion 500 ps at SS and FF | skew 101.9 ps at SS (open), 62.9 at FF, latest 494.0 ps | frozen | frozen | route-r6 |
 | Static IR drop | at most 3% per supply, 2.5 mW for each SRAM | 2.42% on VDD, 2.61% on VSS at 165.6 mW | 2.42% on VDD, 2.61% on VSS at 165.7 mW | grid frozen | signoff-w11, signoff-w12 |
@@ -96,7 +97,9 @@ instances and ECO 2 to 138, both are proved equal to their patched RTL by
 the equivalence tool, and both shift 17 of 17 chains. The logic patch keeps
 the token scanner's count cone, which synthesis of the changed RTL maps to
 another adder tree, where its solver cannot prove the two equal in time
-(`eco/eco1.kept`). ECO 2 meets setup and hold in the own timing. ECO 1 adds
+(`eco/eco1.kept`). ECO 2 meets setup and hold in the own timing, and
+sign-off's slack and electrical checks, run alone on it, pass (setup
++22.6 ps at SS, hold +5.8 ps at FF). ECO 1 adds
 a gate on the path from lane a's separator register into the scope stack's
 entries, and the own timing misses there by 4.58 ps after the routed sizing
 rounds, while sign-off's timing gives the same path +2.2 ps. Its whole
