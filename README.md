@@ -94,8 +94,8 @@ release 1.0 form stays in `eco/r1.0/`. Both revisions pass every testbench
 run with `+eco=1` and `+eco=2`, the shapes and the ring reset check included
 (`bench-r2`). On `route-r6` (`eco-r6`), ECO 1 comes to 162 counted
 instances and ECO 2 to 138, both are proved equal to their patched RTL by
-the equivalence tool, and both shift 17 of 17 chains. The logic patch keeps
-the token scanner's count cone, which synthesis of the changed RTL maps to
+the equivalence tool, and both shift 17 of 17 chains. ECO 1's logic patch
+keeps the token scanner's count cone, which synthesis of the changed RTL maps to
 another adder tree, where its solver cannot prove the two equal in time
 (`eco/eco1.kept`). ECO 2 meets setup and hold in the own timing, and
 sign-off's slack and electrical checks, run alone on it, pass (setup
@@ -109,7 +109,8 @@ base's port skew and the equivalence check's four undecided bits of the
 token scanner's count, which the equivalence tool proves.
 ECO 2 has had no whole sign-off run on `route-r6`: one started at `d43003a`
 was stopped when its frozen check failed on release 1.0's except list,
-which both revisions now take from their own layouts. Both revisions' hand-off views were
+which both revisions now take from their own layouts, and ECO 2's frozen
+check passes alone with its new list. Both revisions' hand-off views were
 written from their routed databases and pass their own check
 (`make views-eco1`, `make views-eco2`).
 
