@@ -46,7 +46,7 @@ eco-r5      31d2a43  ECO         -283.4 / 0  -0.86 / 0    0      \-       0     
 signoff-w11 b7cb4d1  sign-off    +27.3       \-           +5.9   \-       \-    base on route-r6: OPEN, port skew (52.1 ps at SS) open under its row; 27 passed, none failed
 eco-r6      f732edd  ECO         -4.58 / 0   -0.008 / 0   0      \-       0     ECO 1 162 counted, count cone kept, own setup misses (sign-off +2.2 ps); ECO 2 as in eco-r5
 signoff-w12 f732edd  sign-off    +2.2        \-           +5.9   \-       \-    ECO 1 on route-r6: OPEN, equiv (tool row) and port skew open under their rows; 26 passed, none failed
-func-r2     87ebcc5  sign-off    \-          \-           \-     \-       \-    hold queue sweeps: mutants 93.3%, control 90%; survivors 2 and 104 caught
+func-r2     87ebcc5  sign-off    \-          \-           \-     \-       \-    hold queue sweeps: base mutants 93.3%/90%, ECO 1 90%/90%; survivors 2 and 104 caught
 =========== ======== =========== =========== ============ ====== ======== ===== =============================
 
 Hold is at FF after repair; overflow is the count of global-route edges over

@@ -50,5 +50,13 @@ new sets.
 The survivors are 24 and 29 (all) and 91 and 105 (control), which the
 README lists. The long integers' beyond-int64 mark in the hold queue is
 read nowhere after the queue, so a fault on it alone cannot be seen at the
-outputs. Only the function checks ran. Neither ECO revision's mutants were
-run with the new vectors.
+outputs.
+
+The same checks of ECO 1 (``signoff run signoff/cyanite_enc_eco1.toml
+--only design,bench,coverage,mutants -j 5`` at ``2317dd7``, 1,596 s) pass
+with 90% of all (27 of 30) and 90% of control (18 of 20), against 86.7% and
+85% in ``signoff-w12``. Mutants 2 and 104 are caught there by the numbers
+run too. Mutant 25 still survives in ECO 1 (the backfill dispatch's
+``head_open`` inverted for bank 0's ``load_open``), with 24, 29, 91 and
+105. Coverage is 99.22% of lines and 98.82% of branches. ECO 2's function
+checks were not run with the new vectors.

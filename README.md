@@ -38,9 +38,10 @@ made on `route-r6` at commit `f732edd` (`runs/eco-r6.rst`), and ECO 1's
 sign-off rows from its whole run `signoff-w12` at the same commit
 (`runs/signoff-w12.rst`). ECO 2 has no whole sign-off run on `route-r6`, so
 its sign-off rows hold only sign-off's slack and electrical checks, run
-alone in `eco-r6`, or are empty. The base's mutant figures are from `func-r2`,
-sign-off's function checks at commit `87ebcc5` with the vectors that step
-fault cases through every hold queue entry (`runs/func-r2.rst`). The
+alone in `eco-r6`, or are empty. The mutant figures of the base and ECO 1 are from
+`func-r2`, sign-off's function checks at commits `87ebcc5` and `2317dd7`
+with the vectors that step fault cases through every hold queue entry
+(`runs/func-r2.rst`). The
 throughput rows are from `runs/bench-r2.rst`.
 
 | Target | Limit | Base | ECO 1 | ECO 2 | Run |
@@ -59,7 +60,7 @@ throughput rows are from `runs/bench-r2.rst`.
 | Benchmark document | at most 136 cycles | 130 cycles | 130 cycles | 130 cycles | signoff-w11, signoff-w12, bench-r2 |
 | Throughput bound at full rate | every document within its bound | mixed worst 97%, deep worst 98%, every shape within its bound | the same | the same | bench-r2 |
 | Coverage | 90% of lines and branches | 99.21% lines, 98.82% branches | 99.22% lines, 98.82% branches | not run | signoff-w11, signoff-w12 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% of all, 90% of control | 86.7% of all, 85% of control (vectors before the hold queue sweeps) | not run | func-r2, signoff-w12 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% of all, 90% of control | 90% of all, 90% of control | not run | func-r2 |
 | Outline | about 1.6 to 1, never grows; die at most 106,113 um2 | core 406.134 x 254.340 um, die 410.238 x 258.660 um (106,112 um2, goal met) | same | same | signoff-w11 |
 | Starting utilization | 56% | 58.4% placed, 59.4% final | \- | \- | route-r6 |
 | SLVT share | at most 28% of cells | 11.0% of 191,062 logic cells | \- | \- | route-r6 |
@@ -146,11 +147,11 @@ back), not on a formal proof. Mutants 2 (all) and 104 (control), in the
 hold queue's grown entries, survived in `signoff-w11` and are caught since
 the numbers set steps its fault cases through every entry (`func-r2`). The
 hold queue's beyond-int64 mark of a long integer is read nowhere after the
-queue, so a fault on it alone cannot be seen at the outputs. In ECO 1's run
-(`signoff-w12`, before those sweeps), mutant 25 (all, the backfill
+queue, so a fault on it alone cannot be seen at the outputs. In ECO 1
+(`signoff-w12`, and `func-r2` with the sweeps), mutant 25 (all, the backfill
 dispatch's `head_open` inverted for bank 0's `load_open`) also survives,
 since ECO 1 plays its own expectations for the mixed and drops sets, while
-the base's vectors catch it; it needs a test in ECO 1's sets.
+the base's vectors catch it. It needs a test in ECO 1's sets.
 The patch table's guard on a full table is no longer reached by any test,
 since the table now drains ahead of new patches. The ECO patch script's
 limits are listed in `runs/eco-r2.rst`. Its solver's time limits are
