@@ -107,8 +107,16 @@ module scope_emit
   logic take_b;
   slot_t slot_a;
   slot_t slot_b;
+  slot_t held_slot;
+  logic use_a;
+  logic use_b;
   logic live_a;
   logic live_b;
+  logic fold_a;
+  logic fold_b;
+  logic own_a;
+  logic own_b;
+  logic sent_b;
   logic lone_a;
   logic lone_b;
   logic last_a;
@@ -150,19 +158,10 @@ module scope_emit
   logic [16:0] hdr_close_a;
   logic [16:0] hdr_close_b;
 
-  // Leave lane b for the next cycle when a held piece and lane a fill both slots. A lone name or a
-  // close in lane b is held instead, so that a close behind a held name and its value never stalls
-  // the stack.
-  logic hold_b;
-  logic open_member;
-
-  // Write an object member's open into the held name's slot, since its int32 is only zeros
-  assign open_member = carry_valid && carry_lone && !dropped && (lane_a.role == ROLE_OPEN);
   assign advance = !out_valid || out_ready;
-  assign hold_b = carry_valid && !dropped && !lone_b && (lane_b.role != ROLE_END) && (lane_b.role != ROLE_CLOSE)
-                && !open_member;
+  assign end_a = lane_pending[0] && (lane_a.role == ROLE_END);
   assign take_a = advance && lane_pending[0];
-  assign take_b = advance && lane_pending[1] && !end_a && !hold_b;
+  assign take_b = advance && lane_pending[1] && !end_a;
   assign lane_take = {take_b, take_a};
 
   // Header offset of a closing scope, from the stack unless written since its read
@@ -187,12 +186,31 @@ module scope_emit
   always_comb begin
     slot_a = build_slot(lane_a);
     slot_b = build_slot(lane_b);
-    end_a = lane_pending[0] && (lane_a.role == ROLE_END);
     end_b = take_b && (lane_b.role == ROLE_END);
-    live_a = take_a && !dropped && (lane_a.role != ROLE_SKIP) && (lane_a.role != ROLE_END);
-    live_b = take_b && !dropped && (lane_b.role != ROLE_SKIP) && (lane_b.role != ROLE_END);
+    use_a = lane_pending[0] && !dropped && (lane_a.role != ROLE_SKIP) && (lane_a.role != ROLE_END);
+    use_b = lane_pending[1] && !end_a && !dropped && (lane_b.role != ROLE_SKIP) && (lane_b.role != ROLE_END);
+    live_a = advance && use_a;
+    live_b = advance && use_b;
     lone_a = (lane_a.role == ROLE_NAME) && lane_a.held.piece.first && lane_a.held.piece.last;
     lone_b = (lane_b.role == ROLE_NAME) && lane_b.held.piece.first && lane_b.held.piece.last;
+
+    // Fold a piece into the slot ahead of it when its bytes are only zeros: an object member's
+    // open into its held name, and a close into the piece before it
+    fold_a = carry_valid && use_a && (carry_lone ? (lane_a.role == ROLE_OPEN) : (lane_a.role == ROLE_CLOSE));
+    fold_b = use_a && use_b && !lone_a && (lane_b.role == ROLE_CLOSE);
+    own_a = use_a && !fold_a;
+    own_b = use_b && !fold_b;
+    held_slot = carry;
+    held_slot.length = carry.length + (fold_a ? lane_a.length : 6'd0) + ((fold_a && fold_b) ? lane_b.length : 6'd0);
+    if (carry_lone) begin
+      held_slot.type_byte = lane_a.type_byte;
+    end
+    if (fold_b && !fold_a) begin
+      slot_a.length = slot_a.length + lane_b.length;
+    end
+    if (lone_a) begin
+      slot_a.type_byte = lane_b.type_byte;
+    end
     last_a = lane_a.held.piece.last || (lane_a.role == ROLE_END) || (lane_a.role == ROLE_SKIP);
     last_b = lane_b.held.piece.last || (lane_b.role == ROLE_END) || (lane_b.role == ROLE_SKIP);
 
@@ -240,6 +258,7 @@ module scope_emit
     carry_lone_next = carry_lone;
     carry_next = slot_a;
     carry_load = 1'b0;
+    sent_b = 1'b0;
     emit_next = '0;
     hdr_write = 2'b00;
     hdr_level[0] = lane_a.level;
@@ -351,76 +370,58 @@ module scope_emit
         end
       end
 
-      // Pair each lone name with the value that gives its type byte
-      if (carry_valid) begin
-        if (live_a && open_member) begin
-          emit_next.slot_valid = 2'b01;
-          emit_next.slot[0] = carry;
-          emit_next.slot[0].length = carry.length + 6'd4;
-          carry_valid_next = 1'b0;
-          if (live_b && lone_b) begin
-            carry_valid_next = 1'b1;
-            carry_lone_next = 1'b1;
-            carry_next = slot_b;
-            carry_load = 1'b1;
-          end else if (live_b) begin
-            emit_next.slot_valid = 2'b11;
-            emit_next.slot[1] = slot_b;
-          end
-        end else if (live_a && live_b) begin
+      // Send the pieces in order, two at most, and hold the last one while it is a lone name or
+      // the third
+      if (carry_valid && (!carry_lone || use_a)) begin
+        emit_next.slot_valid = 2'b01;
+        emit_next.slot[0] = held_slot;
+        carry_valid_next = 1'b0;
+        if (own_a && own_b) begin
           emit_next.slot_valid = 2'b11;
-          emit_next.slot[0] = carry;
           emit_next.slot[1] = slot_a;
-          if (lone_a) begin
-            emit_next.slot[1].type_byte = lane_b.type_byte;
-          end
           carry_valid_next = 1'b1;
           carry_lone_next = lone_b;
           carry_next = slot_b;
           carry_load = 1'b1;
-        end else if (live_a && lone_a) begin
-          emit_next.slot_valid = 2'b01;
-          emit_next.slot[0] = carry;
+        end else if (own_a && lone_a) begin
           carry_valid_next = 1'b1;
           carry_lone_next = 1'b1;
           carry_next = slot_a;
           carry_load = 1'b1;
-        end else if (live_a) begin
+        end else if (own_a) begin
           emit_next.slot_valid = 2'b11;
-          emit_next.slot[0] = carry;
           emit_next.slot[1] = slot_a;
-          carry_valid_next = 1'b0;
-        end else if (!carry_lone) begin
-          emit_next.slot_valid = 2'b01;
-          emit_next.slot[0] = carry;
-          carry_valid_next = 1'b0;
+        end else if (own_b && lone_b) begin
+          carry_valid_next = 1'b1;
+          carry_lone_next = 1'b1;
+          carry_next = slot_b;
+          carry_load = 1'b1;
+        end else if (own_b) begin
+          emit_next.slot_valid = 2'b11;
+          emit_next.slot[1] = slot_b;
+          sent_b = 1'b1;
         end
-        if (carry_lone) begin
-          emit_next.slot[0].type_byte = lane_a.type_byte;
-        end
-      end else begin
-        if (live_a && live_b && lone_b) begin
+      end else if (!carry_valid) begin
+        if (own_a && own_b && lone_b) begin
           emit_next.slot_valid = 2'b01;
           emit_next.slot[0] = slot_a;
           carry_valid_next = 1'b1;
           carry_lone_next = 1'b1;
           carry_next = slot_b;
           carry_load = 1'b1;
-        end else if (live_a && live_b) begin
+        end else if (own_a && own_b) begin
           emit_next.slot_valid = 2'b11;
           emit_next.slot[0] = slot_a;
           emit_next.slot[1] = slot_b;
-        end else if (live_a && lone_a) begin
+          sent_b = 1'b1;
+        end else if (own_a && lone_a) begin
           carry_valid_next = 1'b1;
           carry_lone_next = 1'b1;
           carry_next = slot_a;
           carry_load = 1'b1;
-        end else if (live_a) begin
+        end else if (own_a) begin
           emit_next.slot_valid = 2'b01;
           emit_next.slot[0] = slot_a;
-        end
-        if (lone_a) begin
-          emit_next.slot[0].type_byte = lane_b.type_byte;
         end
       end
 
@@ -430,7 +431,7 @@ module scope_emit
         carry_valid_next = 1'b0;
       end
       if (over_b && live_b) begin
-        emit_next.slot_valid = (carry_valid && !open_member) ? emit_next.slot_valid : (emit_next.slot_valid & 2'b01);
+        emit_next.slot_valid[1] = emit_next.slot_valid[1] && !sent_b;
         carry_valid_next = 1'b0;
       end
 

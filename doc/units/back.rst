@@ -128,16 +128,17 @@ closing 0x00 after a name's or string's last piece, and for ``}`` and ``]``
 ============ ==================================================================
 
 A name that fits one piece is held in S2 until its value arrives, so it is
-written with its real type byte. When that value is ``{`` or ``[``, its int32
-is only zeros, and it is written as four more bytes of the name's slot. S2
-sends at most two slots a cycle. A lone name or a close in lane b that finds
-a piece held and lane a taken is held in its place for the next cycle, so it
-never stalls the stack. Any other piece there waits one cycle in S1. A
-converted number therefore spends two cycles in the scope, or three when it
-comes behind a held close and its own name, and a later piece of a long
-number kept as text can also take three. A slot never spans two documents, and a packet end
-that comes in lane 0 with a piece of the next packet in lane 1 is taken
-alone.
+written with its real type byte. S2 sends at most two slots a cycle and takes
+both lanes in every cycle in which ``out_emit`` can load. When a piece is
+held and both lanes bring one, S2 sends the held piece and lane a's, and holds
+lane b's in its place. A piece whose bytes are only zeros is written as more
+bytes of the slot ahead of it while that slot is still in S2. The 0x00 of a
+close follows the piece before it, and the int32 of an object member's ``{``
+or ``[`` follows its held name. A converted number therefore spends two
+cycles in the scope, or three when it is held in S2, and a later piece of a
+long number kept as text can also take three. A slot never spans two
+documents, and a packet end that comes in lane 0 with a piece of the next
+packet in lane 1 is taken alone.
 
 Size and drop reasons
 ~~~~~~~~~~~~~~~~~~~~~
