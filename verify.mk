@@ -43,11 +43,14 @@ placed-slack: $(PLACE_DB)
 ci:
 	bash scripts/ci.sh
 
-# Full-rate mixed, deeply nested and repeated-shape streams against the throughput bound, outside the sign-off bench
+# Full-rate mixed, deeply nested, repeated-shape, random and uneven streams against the throughput bound,
+# outside the sign-off bench
 rate:
 	BENCH_RUNS="+test=rate +seed=2" bash scripts/run_bench.sh || $(PYTHON) scripts/open_item.py bench_rate_mixed
 	BENCH_RUNS="+test=deep +seed=9" bash scripts/run_bench.sh || $(PYTHON) scripts/open_item.py bench_rate_deep
 	BENCH_RUNS="+test=shapes +seed=10" bash scripts/run_bench.sh || $(PYTHON) scripts/open_item.py bench_rate_shapes
+	BENCH_RUNS="+test=steady +seed=11" bash scripts/run_bench.sh || $(PYTHON) scripts/open_item.py bench_rate_steady
+	BENCH_RUNS="+test=uneven +seed=12" bash scripts/run_bench.sh || $(PYTHON) scripts/open_item.py bench_rate_uneven
 
 # Final netlist, whose chains were restitched by clock leaf after the tree
 SCAN_NETLIST := $(BUILD)/eco/$(TOP)_routed.v

@@ -1389,7 +1389,7 @@ module cyanite_tb;
 
   // Throughput shapes
 
-  localparam int SHAPES = 8;
+  localparam int SHAPES = 14;
   localparam int SHAPE_COPIES = 25;
   localparam int SHAPE_SETTLE = 8;
 
@@ -1407,13 +1407,23 @@ module cyanite_tb;
     bson_int32(bytes, value);
   endfunction
 
+  function automatic string repeated(byte unsigned letter, int count);
+    string text = "";
+    for (int i = 0; i < count; i++) text = {text, string'(letter)};
+    return text;
+  endfunction
+
   // Top-level array of one shape's group, repeated
   function automatic void gen_shape(int shape, output string name, output bit flagged);
     string names[SHAPES] = '{"arrays of three fractions", "two fractions and an empty array",
                              "objects of one fraction", "arrays of a long integer and a fraction",
                              "three fractions and an empty array", "fractions alone", "empty arrays alone",
-                             "arrays of three integers"};
-    int groups[SHAPES] = '{100, 100, 100, 60, 80, 100, 100, 100};
+                             "arrays of three integers", "strings of 40 bytes and eight integers",
+                             "strings of 60 bytes and eight integers", "objects of one string of 60 bytes",
+                             "objects of a string of 60 bytes and three integers",
+                             "strings of four escapes and eight integers",
+                             "strings of three escapes and six integers"};
+    int groups[SHAPES] = '{100, 100, 100, 60, 80, 100, 100, 100, 60, 60, 100, 60, 60, 80};
     byte unsigned body[$];
     byte unsigned inner[$];
     int index = 0;
@@ -1465,10 +1475,39 @@ module cyanite_tb;
           put_text("[]");
           bson_embed(body, 8'h04, element_name(index), inner);
         end
-        default: begin
+        7: begin
           put_text("[1,2,3]");
           for (int i = 0; i < 3; i++) bson_int32_element(inner, $sformatf("%0d", i), i + 1);
           bson_embed(body, 8'h04, element_name(index), inner);
+        end
+        8, 9: begin
+          automatic string text = repeated("a", (shape == 8) ? 40 : 60);
+          put_text({"\"", text, "\",1,1,1,1,1,1,1,1"});
+          bson_text(body, element_name(index), text);
+          for (int i = 0; i < 8; i++) bson_int32_element(body, element_name(index), 1);
+        end
+        10, 11: begin
+          automatic string text = repeated("n", 60);
+          put_text({"{\"name\":\"", text, "\""});
+          bson_text(inner, "name", text);
+          if (shape == 11) begin
+            put_text(",\"a\":1,\"b\":2,\"c\":3");
+            bson_int32_element(inner, "a", 1);
+            bson_int32_element(inner, "b", 2);
+            bson_int32_element(inner, "c", 3);
+          end
+          put_text("}");
+          bson_embed(body, 8'h03, element_name(index), inner);
+        end
+        12: begin
+          put_text("\"\\n\\t\\n\\t\",1,1,1,1,1,1,1,1");
+          bson_text(body, element_name(index), "\n\t\n\t");
+          for (int i = 0; i < 8; i++) bson_int32_element(body, element_name(index), 1);
+        end
+        default: begin
+          put_text("\"\\u00e9\\n\\t\",1,2,3,4,5,6");
+          bson_text(body, element_name(index), {string'(8'hC3), string'(8'hA9), "\n\t"});
+          for (int i = 0; i < 6; i++) bson_int32_element(body, element_name(index), i + 1);
         end
       endcase
     end
@@ -1479,13 +1518,15 @@ module cyanite_tb;
   // Hold the spans between first beats, after the settling documents, to the bound. Each span is
   // held on m_axis, and only their sum on s_axis, because the input store takes packets ahead of
   // the engine and bunches the first input beats even where every document meets its bound.
-  task automatic check_spans(string what, string side, ref longint firsts[$], input int bound, input bit each);
+  task automatic check_spans(string what, string side, ref longint firsts[$], input int bound, input bit each,
+                             output real average);
     int spans = SHAPE_COPIES - 1 - SHAPE_SETTLE;
     int over = 0;
     int first_over = -1;
     longint worst = 0;
     longint total;
     string line = "";
+    average = 0.0;
     if (firsts.size() != SHAPE_COPIES) begin
       fail($sformatf("%s: %0d documents timed on %s, %0d sent", what, firsts.size(), side, SHAPE_COPIES));
       return;
@@ -1500,6 +1541,7 @@ module cyanite_tb;
       end
     end
     total = firsts[SHAPE_COPIES - 1] - firsts[SHAPE_SETTLE];
+    average = real'(total) / spans;
     note($sformatf("%s: %s spans%s", what, side, line));
     note($sformatf("%s: %s %0.1f cycles a document from document %0d on, worst %0d, bound %0d", what, side,
                    real'(total) / spans, SHAPE_SETTLE, worst, bound));
@@ -1512,51 +1554,534 @@ module cyanite_tb;
     end
   endtask
 
-  // Identical packets of each shape at full rate, each document held to its own bound
-  task automatic run_shapes();
+  // Name the largest bound term
+  function automatic string largest_term(int doc, int words);
+    int value[6] = '{doc_beats[doc], (doc_tokens[doc] + 1) / 2, doc_numbers[doc], doc_escapes[doc], words,
+                     2 * doc_scopes[doc]};
+    string names[6] = '{"beats", "tokens", "numbers", "escapes", "words", "scopes"};
+    int pick = 0;
+    for (int i = 1; i < 6; i++) if (value[i] > value[pick]) pick = i;
+    return names[pick];
+  endfunction
+
+  // Stream 25 copies and hold each to its bound
+  task automatic play_copies(string name, bit flagged);
     logic [31:0] count_start[6];
     logic [31:0] count_end[6];
     logic [31:0] want[6];
-    string name;
-    bit flagged;
     int words;
     int bound;
+    real in_cycles;
+    real out_cycles;
+
+    // Count the bound terms from the document itself
+    doc_beats.delete();
+    doc_tokens.delete();
+    doc_numbers.delete();
+    doc_scopes.delete();
+    doc_escapes.delete();
+    doc_bytes = gen_json;
+    scan_document();
+    doc_beats.push_back((gen_json.size() + 31) / 32);
+    words = (gen_bson.size() + 31) / 32;
+    bound = doc_bound(0, words);
+    note($sformatf("%s: %0d bytes in %0d beats, %0d tokens, %0d numbers, %0d escapes, %0d words, %0d scopes, bound %0d",
+                   name, gen_json.size(), doc_beats[0], doc_tokens[0], doc_numbers[0], doc_escapes[0], words,
+                   doc_scopes[0], bound));
+
+    // Stream the copies at full rate
+    read_counters(count_start);
+    src_gap_pct = 0;
+    sink_ready_pct = 100;
+    src_first_cycle.delete();
+    sink_first_cycle.delete();
+    for (int c = 0; c < SHAPE_COPIES; c++) begin
+      queue_json();
+      expect_bson(flagged);
+    end
+    wait_stream(longint'(SHAPE_COPIES) * 4 * bound + 20000, name);
+    settle_counters(count_end);
+    want = '{SHAPE_COPIES, flagged ? SHAPE_COPIES : 0, 0, 0, 0, 0};
+    check_counter_delta(count_start, count_end, want, name);
+    check_spans(name, "s_axis", src_first_cycle, bound, 1'b0, in_cycles);
+    check_spans(name, "m_axis", sink_first_cycle, bound, 1'b1, out_cycles);
+    $display("RESULT %s | %0d bytes | beats %0d | tokens %0d (%0d) | numbers %0d | escapes %0d | words %0d | scopes %0d (%0d) | bound %0d by %s | in %0.1f | out %0.1f",
+             name, gen_json.size(), doc_beats[0], doc_tokens[0], (doc_tokens[0] + 1) / 2, doc_numbers[0],
+             doc_escapes[0], words, doc_scopes[0], 2 * doc_scopes[0], bound, largest_term(0, words), in_cycles,
+             out_cycles);
+  endtask
+
+  // Identical packets of each shape at full rate, each document held to its own bound
+  task automatic run_shapes();
+    string name;
+    bit flagged;
     start_engine(1'b1);
     for (int shape = 0; shape < SHAPES; shape++) begin
       gen_shape(shape, name, flagged);
-
-      // Count the bound terms from the document itself
-      doc_beats.delete();
-      doc_tokens.delete();
-      doc_numbers.delete();
-      doc_scopes.delete();
-      doc_escapes.delete();
-      doc_bytes = gen_json;
-      scan_document();
-      doc_beats.push_back((gen_json.size() + 31) / 32);
-      words = (gen_bson.size() + 31) / 32;
-      bound = doc_bound(0, words);
-      note($sformatf("%s: %0d bytes in %0d beats, %0d tokens, %0d numbers, %0d escapes, %0d words, %0d scopes, bound %0d",
-                     name, gen_json.size(), doc_beats[0], doc_tokens[0], doc_numbers[0], doc_escapes[0], words,
-                     doc_scopes[0], bound));
-
-      // Stream the copies at full rate
-      read_counters(count_start);
-      src_gap_pct = 0;
-      sink_ready_pct = 100;
-      src_first_cycle.delete();
-      sink_first_cycle.delete();
-      for (int c = 0; c < SHAPE_COPIES; c++) begin
-        queue_json();
-        expect_bson(flagged);
-      end
-      wait_stream(longint'(SHAPE_COPIES) * 4 * bound + 20000, name);
-      settle_counters(count_end);
-      want = '{SHAPE_COPIES, flagged ? SHAPE_COPIES : 0, 0, 0, 0, 0};
-      check_counter_delta(count_start, count_end, want, name);
-      check_spans(name, "s_axis", src_first_cycle, bound, 1'b0);
-      check_spans(name, "m_axis", sink_first_cycle, bound, 1'b1);
+      play_copies(name, flagged);
     end
+  endtask
+
+  // Random documents
+
+  localparam int STEADY_DEPTH = 6;
+  localparam logic [63:0] INT64_TOP = 64'h8000_0000_0000_0000;
+
+  byte unsigned gen_text[$];
+
+  // Append one code point as UTF-8
+  function automatic void put_utf8(ref byte unsigned bytes[$], input int code);
+    if (code < 'h80) begin
+      bytes.push_back(8'(code));
+    end else if (code < 'h800) begin
+      bytes.push_back(8'('hC0 | (code >> 6)));
+      bytes.push_back(8'('h80 | (code & 'h3F)));
+    end else if (code < 'h10000) begin
+      bytes.push_back(8'('hE0 | (code >> 12)));
+      bytes.push_back(8'('h80 | ((code >> 6) & 'h3F)));
+      bytes.push_back(8'('h80 | (code & 'h3F)));
+    end else begin
+      bytes.push_back(8'('hF0 | (code >> 18)));
+      bytes.push_back(8'('h80 | ((code >> 12) & 'h3F)));
+      bytes.push_back(8'('h80 | ((code >> 6) & 'h3F)));
+      bytes.push_back(8'('h80 | (code & 'h3F)));
+    end
+  endfunction
+
+  // Write \uXXXX with hex letters of either case
+  function automatic void put_unicode_escape(int code);
+    string hex = $sformatf("%04x", code);
+    put_text("\\u");
+    for (int i = 0; i < 4; i++) begin
+      automatic byte unsigned c = hex[i];
+      if (c >= "a" && rnd_range(1) == 1) c = c - 8'h20;
+      gen_json.push_back(c);
+    end
+  endfunction
+
+  // Code point of the basic plane outside the surrogates
+  function automatic int plane_code(bit allow_nul);
+    int code;
+    case (rnd_range(3))
+      0: code = rnd_range('h7F);
+      1: code = 'h80 + rnd_range('h77F);
+      default: code = 'h800 + rnd_range('hF7FF);
+    endcase
+    if (code >= 'hD800 && code <= 'hDFFF) code = code - 'h1000;
+    if (code == 0 && !allow_nul) code = 'h41;
+    return code;
+  endfunction
+
+  function automatic int text_length();
+    int pick = rnd_range(9);
+    if (pick <= 4) return rnd_range(16);
+    if (pick <= 7) return 17 + rnd_range(47);
+    return 65 + rnd_range(40);
+  endfunction
+
+  // Write a string of at least the given raw length, decoded into gen_text
+  function automatic void put_json_string(int length, bit name);
+    int start = gen_json.size();
+    int pick = rnd_range(9);
+    int escape_pct = (pick <= 5) ? 0 : (pick <= 8) ? 10 : 45;
+    string simple = "\"\\/bfnrt";
+    byte unsigned decoded[8] = '{8'h22, 8'h5C, 8'h2F, 8'h08, 8'h0C, 8'h0A, 8'h0D, 8'h09};
+    gen_text.delete();
+    gen_json.push_back(8'h22);
+    while (gen_json.size() - start - 1 < length) begin
+      pick = rnd_range(99);
+      if (pick < escape_pct) begin
+        automatic int kind = rnd_range(9);
+        if (kind <= 4) begin
+          automatic int which = rnd_range(7);
+          gen_json.push_back(8'h5C);
+          gen_json.push_back(simple[which]);
+          gen_text.push_back(decoded[which]);
+        end else if (kind <= 7) begin
+          automatic int code = plane_code(!name);
+          put_unicode_escape(code);
+          put_utf8(gen_text, code);
+        end else begin
+          automatic int code = 'h10000 + rnd_range('hFFFFF);
+          put_unicode_escape('hD800 + ((code - 'h10000) >> 10));
+          put_unicode_escape('hDC00 + ((code - 'h10000) & 'h3FF));
+          put_utf8(gen_text, code);
+        end
+      end else if (pick < escape_pct + 8) begin
+        automatic int code = (rnd_range(3) == 0) ? 'h10000 + rnd_range('hFFFFF) : plane_code(1'b0);
+        if (code < 'h80) code = 'hE9;
+        put_utf8(gen_json, code);
+        put_utf8(gen_text, code);
+      end else begin
+        automatic byte unsigned c = 8'(8'h20 + rnd_range(94));
+        if (c == 8'h22 || c == 8'h5C) c = "_";
+        gen_json.push_back(c);
+        gen_text.push_back(c);
+      end
+    end
+    gen_json.push_back(8'h22);
+  endfunction
+
+  // Put whitespace between tokens
+  function automatic void put_blank();
+    byte unsigned blanks[4] = '{8'h20, 8'h09, 8'h0A, 8'h0D};
+    int pick = rnd_range(9);
+    if (pick <= 5) return;
+    if (pick <= 8) gen_json.push_back(8'h20);
+    else for (int i = rnd_range(5); i >= 0; i--) gen_json.push_back(blanks[rnd_range(3)]);
+  endfunction
+
+  function automatic string digit_text(int count, bit leading);
+    string text = "";
+    for (int i = 0; i < count; i++) begin
+      automatic int digit = (i == 0 && leading) ? 1 + rnd_range(8) : rnd_range(9);
+      text = {text, string'(8'("0" + digit))};
+    end
+    return text;
+  endfunction
+
+  // Pick a number's text
+  function automatic string number_text();
+    int pick = rnd_range(199);
+    string sign = (rnd_range(3) == 0) ? "-" : "";
+    string text;
+    if (pick < 60) return $sformatf("%0d", int'(rnd_range(2000)) - 1000);
+    if (pick < 75) return $sformatf("%0d", int'(rnd()));
+    if (pick < 90) return {sign, digit_text(10 + rnd_range(8), 1'b1)};
+    if (pick < 100) begin
+      // 19 digits within int64
+      automatic longint unsigned magnitude = 64'd1_000_000_000_000_000_000 +
+                                             {rnd(), rnd()} % 64'd8_223_372_036_854_775_808;
+      return {sign, $sformatf("%0d", magnitude)};
+    end
+    if (pick < 102) begin
+      // Beyond int64, 19 digits or zeros after the 19th, so ECO 2 always converts it
+      automatic longint unsigned magnitude = INT64_TOP + 1 + {rnd(), rnd()} % 64'd776_627_963_145_224_190;
+      text = {sign, $sformatf("%0d", magnitude)};
+      if (rnd_range(1) == 1) text = {text, repeated("0", 1 + rnd_range(12 - sign.len()))};
+      return text;
+    end
+    if (pick < 106) return (rnd_range(1) == 1) ? "0" : "-0";
+    if (pick < 107) begin
+      // Kept as text
+      return (rnd_range(1) == 1) ? {sign, "0.", repeated("0", 31), "1"} : {sign, digit_text(12, 1'b1), ".", digit_text(9, 1'b0), "7"};
+    end
+
+    // Fraction or exponent
+    text = {sign, (rnd_range(1) == 1) ? "0" : digit_text(1 + rnd_range(8), 1'b1)};
+    pick = rnd_range(9);
+    if (pick <= 6) text = {text, ".", digit_text(1 + rnd_range(9), 1'b0)};
+    if (pick >= 4) begin
+      automatic int power = (rnd_range(19) == 0) ? rnd_range(300) : rnd_range(30);
+      text = {text, (rnd_range(1) == 1) ? "e" : "E"};
+      case (rnd_range(2))
+        0: text = {text, "-"};
+        1: text = {text, "+"};
+        default: ;
+      endcase
+      text = {text, $sformatf("%0d", power)};
+    end
+    return text;
+  endfunction
+
+  // Convert D times ten to the q as the engine does, 0 where it gives up
+  function automatic bit convert_binary64(bit negative, ref byte unsigned digits[$], input int q,
+                                          output logic [63:0] bits);
+    logic [63:0] w = '0;
+    logic [127:0] entry;
+    logic [127:0] product;
+    logic [64:0] sum;
+    logic [63:0] high;
+    logic [63:0] low;
+    logic [63:0] mantissa;
+    int zeros = 0;
+    int upper;
+    int exponent;
+    int scale = q;
+
+    bits = '0;
+    if (digits.size() > 19) begin
+      for (int i = 19; i < digits.size(); i++) if (digits[i] != 0) return 1'b0;
+      scale += digits.size() - 19;
+    end
+    for (int i = 0; i < digits.size() && i < 19; i++) w = w * 10 + 64'(digits[i]);
+    if (w == 0 || scale < -342) begin
+      bits = {negative, 63'd0};
+      return 1'b1;
+    end
+    if (scale > 308) return 1'b0;
+
+    // Lemire's steps 1 to 9
+    exponent = ((217706 * scale) >>> 16) + 1087;
+    while (!w[63]) begin
+      w = w << 1;
+      zeros++;
+    end
+    entry = pow10_table[scale + 342];
+    product = {64'd0, w} * {64'd0, entry[127:64]};
+    high = product[127:64];
+    low = product[63:0];
+    if (high[8:0] == 9'h1FF && ({1'b0, low} + {1'b0, w}) > {1'b0, 64'hFFFF_FFFF_FFFF_FFFF}) begin
+      automatic logic [127:0] second = {64'd0, w} * {64'd0, entry[63:0]};
+      automatic logic [63:0] next_low;
+      automatic logic [63:0] next_high;
+      sum = {1'b0, low} + {1'b0, second[127:64]};
+      next_low = sum[63:0];
+      next_high = high + 64'(sum[64]);
+      if (next_low == '1 && next_high[8:0] == 9'h1FF
+          && ({1'b0, second[63:0]} + {1'b0, w}) > {1'b0, 64'hFFFF_FFFF_FFFF_FFFF}) return 1'b0;
+      high = next_high;
+      low = next_low;
+    end
+    upper = int'(high[63]);
+    mantissa = high >> (upper + 9);
+    zeros = zeros + 1 - upper;
+    if (low == 0 && high[8:0] == 0 && mantissa[1:0] == 2'b01) return 1'b0;
+    mantissa = (mantissa + 64'(mantissa[0])) >> 1;
+    if (mantissa >= 64'h0020_0000_0000_0000) begin
+      mantissa = 64'h0010_0000_0000_0000;
+      zeros--;
+    end
+    exponent = exponent - zeros;
+    if (exponent < 1 || exponent > 2046) return 1'b0;
+    bits = {negative, 11'(exponent), mantissa[51:0]};
+    return 1'b1;
+  endfunction
+
+  // Encode one number for the revision played, 1 where it stays text
+  function automatic bit encode_number(string text, output logic [7:0] kind, ref byte unsigned value[$]);
+    bit negative = (text[0] == "-");
+    bit fraction = 1'b0;
+    bit power = 1'b0;
+    bit power_negative = 1'b0;
+    int power_value = 0;
+    int fraction_digits = 0;
+    int pos = negative ? 1 : 0;
+    byte unsigned digits[$];
+    logic [63:0] bits;
+    longint unsigned magnitude = 0;
+
+    // Split into significant digits, fraction digits and exponent
+    while (pos < text.len() && text[pos] >= "0" && text[pos] <= "9") begin
+      if (digits.size() > 0 || text[pos] != "0") digits.push_back(text[pos] - "0");
+      pos++;
+    end
+    if (pos < text.len() && text[pos] == ".") begin
+      fraction = 1'b1;
+      pos++;
+      while (pos < text.len() && text[pos] >= "0" && text[pos] <= "9") begin
+        if (digits.size() > 0 || text[pos] != "0") digits.push_back(text[pos] - "0");
+        fraction_digits++;
+        pos++;
+      end
+    end
+    if (pos < text.len() && (text[pos] == "e" || text[pos] == "E")) begin
+      power = 1'b1;
+      pos++;
+      if (text[pos] == "-" || text[pos] == "+") begin
+        power_negative = (text[pos] == "-");
+        pos++;
+      end
+      while (pos < text.len()) begin
+        if (power_value < 100000) power_value = power_value * 10 + (text[pos] - "0");
+        pos++;
+      end
+    end
+    value.delete();
+
+    // Integers within int64
+    if (text.len() <= 32 && !fraction && !power && digits.size() <= 19) begin
+      foreach (digits[i]) magnitude = magnitude * 10 + 64'(digits[i]);
+      if (digits.size() <= 18 || magnitude < INT64_TOP || (negative && magnitude == INT64_TOP)) begin
+        automatic longint signed_value = negative ? -longint'(magnitude) : longint'(magnitude);
+        kind = (signed_value >= -64'sd2147483648 && signed_value <= 64'sd2147483647) ? 8'h10 : 8'h12;
+        for (int i = 0; i < ((kind == 8'h10) ? 4 : 8); i++) value.push_back(8'(signed_value >> (8 * i)));
+        return 1'b0;
+      end
+    end
+
+    // Integers beyond int64 convert in ECO 2 alone. The generator keeps every digit after the
+    // 19th at zero, so the conversion never gives up and equals the correctly rounded value.
+    if (text.len() <= 32 && !fraction && !power && eco == 2) begin
+      bits = $realtobits(text.atoreal());
+      for (int i = 0; i < 8; i++) value.push_back(bits[8*i +: 8]);
+      kind = 8'h01;
+      return 1'b0;
+    end
+
+    // Fractions and exponents
+    if (text.len() <= 32 && (fraction || power)
+        && convert_binary64(negative, digits, (power_negative ? -power_value : power_value) - fraction_digits,
+                            bits)) begin
+      automatic logic [63:0] reference = $realtobits(text.atoreal());
+      if (bits != reference && bits[62:0] != 0) begin
+        fail($sformatf("bench conversion of %s gave %h, the C library %h", text, bits, reference));
+      end
+      for (int i = 0; i < 8; i++) value.push_back(bits[8*i +: 8]);
+      kind = 8'h01;
+      return 1'b0;
+    end
+
+    // Kept as text
+    kind = 8'h02;
+    bson_int32(value, text.len() + 1);
+    for (int i = 0; i < text.len(); i++) value.push_back(text[i]);
+    value.push_back(8'h00);
+    return 1'b1;
+  endfunction
+
+  // Build a random valid document of about the given size
+  function automatic void gen_random_document(int size, output bit flagged, output int deepest);
+    logic [7:0] kinds[STEADY_DEPTH];
+    int counts[STEADY_DEPTH];
+    int offsets[STEADY_DEPTH];
+    int depth = 1;
+    flagged = 1'b0;
+    deepest = 1;
+    gen_json.delete();
+    gen_bson.delete();
+    put_blank();
+    kinds[0] = (rnd_range(1) == 1) ? 8'h03 : 8'h04;
+    counts[0] = 0;
+    offsets[0] = 0;
+    gen_json.push_back(kinds[0] == 8'h03 ? "{" : "[");
+    bson_int32(gen_bson, 0);
+
+    while (depth > 0) begin
+      automatic int level = depth - 1;
+      automatic byte unsigned name[$];
+      automatic int pick;
+      name.delete();
+
+      // Close a scope
+      if (gen_json.size() >= size || (depth > 1 && counts[level] > 0 && rnd_range(99) < 4 + 5 * depth)) begin
+        automatic int length;
+        put_blank();
+        gen_json.push_back(kinds[level] == 8'h03 ? "}" : "]");
+        gen_bson.push_back(8'h00);
+        length = gen_bson.size() - offsets[level];
+        for (int i = 0; i < 4; i++) gen_bson[offsets[level] + i] = 8'(length >> (8 * i));
+        depth--;
+        continue;
+      end
+
+      // Write its name
+      if (counts[level] > 0) gen_json.push_back(",");
+      put_blank();
+      if (kinds[level] == 8'h03) begin
+        put_json_string(text_length(), 1'b1);
+        name = gen_text;
+        put_blank();
+        gen_json.push_back(":");
+        put_blank();
+      end else begin
+        automatic string index = $sformatf("%0d", counts[level]);
+        for (int i = 0; i < index.len(); i++) name.push_back(index[i]);
+      end
+      name.push_back(8'h00);
+      counts[level]++;
+
+      // Pick its value
+      pick = rnd_range(99);
+      if (pick < 16 && depth < STEADY_DEPTH) begin
+        kinds[depth] = (rnd_range(1) == 1) ? 8'h03 : 8'h04;
+        counts[depth] = 0;
+        gen_json.push_back(kinds[depth] == 8'h03 ? "{" : "[");
+        gen_bson.push_back(kinds[depth]);
+        foreach (name[i]) gen_bson.push_back(name[i]);
+        offsets[depth] = gen_bson.size();
+        bson_int32(gen_bson, 0);
+        depth++;
+        if (depth > deepest) deepest = depth;
+      end else if (pick < 50) begin
+        put_json_string(text_length(), 1'b0);
+        gen_bson.push_back(8'h02);
+        foreach (name[i]) gen_bson.push_back(name[i]);
+        bson_int32(gen_bson, gen_text.size() + 1);
+        foreach (gen_text[i]) gen_bson.push_back(gen_text[i]);
+        gen_bson.push_back(8'h00);
+      end else if (pick < 88) begin
+        automatic string text = number_text();
+        automatic logic [7:0] kind;
+        automatic byte unsigned value[$];
+        if (encode_number(text, kind, value)) flagged = 1'b1;
+        put_text(text);
+        gen_bson.push_back(kind);
+        foreach (name[i]) gen_bson.push_back(name[i]);
+        foreach (value[i]) gen_bson.push_back(value[i]);
+      end else begin
+        automatic int which = rnd_range(2);
+        put_text(which == 0 ? "true" : which == 1 ? "false" : "null");
+        gen_bson.push_back(which == 2 ? 8'h0A : 8'h08);
+        foreach (name[i]) gen_bson.push_back(name[i]);
+        if (which < 2) gen_bson.push_back(which == 0 ? 8'h01 : 8'h00);
+      end
+    end
+    put_blank();
+  endfunction
+
+  // Random documents of 2 to 3.5 KB, each in its own steady state
+  task automatic run_steady();
+    int documents;
+    bit flagged;
+    int deepest;
+    longint unsigned clocked_state;
+    longint unsigned document_state = 64'hD1B5_4A32_D192_ED03 ^ {32'd0, seed};
+    if (!$value$plusargs("documents=%d", documents)) documents = 20;
+    start_engine(1'b1);
+    for (int d = 0; d < documents; d++) begin
+      // Draw the documents from their own state, because the clocked processes take from the shared
+      // one as the engine's timing allows, and every revision must play the same documents
+      clocked_state = rng_state;
+      rng_state = document_state;
+      gen_random_document(2048 + rnd_range(1250), flagged, deepest);
+      document_state = rng_state;
+      rng_state = clocked_state;
+      note($sformatf("steady: document %0d of %0d bytes, depth %0d%s", d, gen_json.size(), deepest,
+                     flagged ? ", with numbers kept as text" : ""));
+      play_copies($sformatf("random document %0d", d), flagged);
+    end
+  endtask
+
+  // Join dense stretches of integers and sparse ones of one string
+  function automatic void gen_stretches(int lengths[10], bit dense_first);
+    byte unsigned body[$];
+    int index = 0;
+    bit dense = dense_first;
+    gen_json.delete();
+    put_text("[");
+    for (int s = 0; s < 10 && lengths[s] > 0; s++) begin
+      if (dense) begin
+        for (int i = 0; i < lengths[s] / 2; i++) begin
+          if (index > 0) put_text(",");
+          put_text("1");
+          bson_int32_element(body, element_name(index), 1);
+        end
+      end else begin
+        automatic string text = repeated("a", lengths[s] - 3);
+        if (index > 0) put_text(",");
+        put_text({"\"", text, "\""});
+        bson_text(body, element_name(index), text);
+      end
+      dense = !dense;
+    end
+    put_text("]");
+    wrap_bson(body);
+  endfunction
+
+  // Uneven documents
+  task automatic run_uneven();
+    start_engine(1'b1);
+    gen_stretches('{0: 200, 1: 1400, default: 0}, 1'b1);
+    play_copies("100 integers then a string of 1400 bytes", 1'b0);
+    gen_stretches('{0: 1400, 1: 200, default: 0}, 1'b0);
+    play_copies("a string of 1400 bytes then 100 integers", 1'b0);
+    gen_stretches('{0: 1500, 1: 1500, default: 0}, 1'b1);
+    play_copies("1500 bytes of integers then a string of 1500 bytes", 1'b0);
+    gen_stretches('{default: 300}, 1'b1);
+    play_copies("five times 300 bytes of integers and a string of 300 bytes", 1'b0);
+    gen_stretches('{0: 300, 1: 1500, 2: 1500, 3: 300, default: 0}, 1'b0);
+    play_copies("strings of 300 and 1500 bytes around 1500 and 300 bytes of integers", 1'b0);
   endtask
 
   // Fill the engine with m_axis held off, then let it drain
@@ -2170,6 +2695,8 @@ module cyanite_tb;
       "rate": run_rate();
       "deep": run_deep();
       "shapes": run_shapes();
+      "steady": run_steady();
+      "uneven": run_uneven();
       "drops": run_vectors("drops", 25, 60);
       "numbers": run_vectors("numbers", 25, 60);
       "long": run_vectors("long", 15, 75);
@@ -2190,7 +2717,11 @@ module cyanite_tb;
 
   initial begin : watchdog
     real limit_us;
-    if (!$value$plusargs("timeout_us=%f", limit_us)) limit_us = 600.0;
+    string name;
+    // Allow the steady and uneven runs longer
+    if (!$value$plusargs("test=%s", name)) name = "";
+    limit_us = (name == "steady" || name == "uneven") ? 3000.0 : 600.0;
+    if ($value$plusargs("timeout_us=%f", limit_us)) $display("watchdog at %0.0f us", limit_us);
     #(limit_us * 1000.0);
     $display("ERROR: watchdog expired after %0.0f us", limit_us);
     $display("BENCH FAIL: watchdog");
