@@ -139,12 +139,8 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
 except = [
   # sized and moved
-  "_199729_", "_250607_", "_250866_", "_251395_", "_251412_", "_251418_", "_251444_", "_251479_", "_251511_",
-  "_251592_", "_251594_", "_251598_", "_268619_", "_281394_", "_287617_", "_287623_", "_291215_",
-  "rebuffer15242", "rebuffer15688", "rebuffer30289", "rebuffer30355", "rebuffer37015", "rebuffer37366",
-  "rebuffer40392", "remap32137", "remap32139", "u_scope.entry[3][17]$_DFFE_PP_",
-  "u_scope.entry[3][34]$_DFFE_PP_", "u_scope.entry[4][0]$_DFFE_PP_", "u_scope.entry[4][17]$_DFFE_PP_",
-  "u_scope.entry[4][26]$_DFFE_PP_",
+  "_212108_", "_238623_", "_238934_", "_291146_", "_291152_", "_293997_", "_295501_", "rebuffer15954",
+  "rebuffer21490", "rebuffer31617",
   # added registers
   "u_hold.out_close_terms*", "u_scope.skid_close_terms*"]
 reason = "cells that the sizing rounds after routing gave a larger size move to legal sites nearby, and the new registers join existing clock leaves"

@@ -140,15 +140,19 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
 except = [
   # removed
-  "_188121_", "_205154_", "_232352_", "_239748_", "_254473_", "_254474_", "_255792_", "_255793_", "_258097_",
-  "_270605_", "_270606_", "_270729_", "_270731_", "_270732_", "_270733_", "_270734_", "_270747_", "_270748_",
-  "_270788_", "_270789_", "_270790_", "_270791_", "_270792_", "_274054_", "_274245_", "hold44497", "rebuffer9472",
-  "rebuffer9492", "u_align.slow_token*",
+  "_191694_", "_226994_", "_239109_", "_259981_", "_259982_", "_263607_", "_266059_", "_282564_",
+  "_282773_", "_282782_", "_282785_", "_282849_", "_282859_", "_288971_", "_290427_", "_290428_",
+  "_290429_", "_293678_", "_293679_", "_293680_", "_293699_", "_293700_", "_293701_", "_293702_",
+  "_295418_", "_295423_", "_295424_", "_295425_", "_295427_", "_295428_", "hold38203", "hold39219",
+  "hold40904", "rebuffer6003", "rebuffer9160", "rebuffer9165", "remap28773",
+  "u_align.slow_token$_SDFFE_PP0P_",
   # sized and moved
-  "_198565_",
+  "_194181_", "_200652_", "_228164_", "_267105_", "_267108_", "_280917_", "rebuffer14781", "rebuffer6002",
+  "u_number.g_lane[0].u_lane.window_exponent_negative$_DFF_P_",
+  "u_number.g_lane[1].u_lane.window_exponent_negative$_DFF_P_",
   # added registers
-  "u_number.g_lane[0].u_lane.digit_32_1*", "u_number.g_lane[1].u_lane.digit_32_1*", "u_number.soft_int64*",
-  "u_ring.u_core.soft_seen*"]
+  "u_align.slow_token*", "u_number.g_lane[0].u_lane.digit_32_1*", "u_number.g_lane[1].u_lane.digit_32_1*",
+  "u_number.soft_int64*", "u_ring.u_core.soft_seen*"]
 reason = "dead gates of the replaced cones are removed, sized cells move to legal sites nearby, new registers join existing clock leaves, and one register is renamed in place"
 
 # At most 600 instances added, moved or replaced in place
