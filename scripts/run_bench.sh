@@ -20,9 +20,10 @@ else
 fi
 echo "run_bench: $(wc -l < "$build/rtl.f") RTL files, building in $build"
 
-# Build the bench
+# Build the bench without optimization: its C++ compiles in minutes at -O0 and in tens of
+# minutes optimized, while every run takes under a minute either way
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --threads 1 --x-initial unique --x-assign unique \
-     --top-module cyanite_tb -Mdir "$build/obj" -o cyanite_tb \
+     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --top-module cyanite_tb -Mdir "$build/obj" -o cyanite_tb \
      -f "$build/rtl.f" -f tb/files.f > "$build/build.log" 2>&1; then
   grep -E '%Error' "$build/build.log" | head -20
   echo "run_bench: build failed, see $build/build.log"
