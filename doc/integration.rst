@@ -298,9 +298,10 @@ VSS       50, 100, 150, 200, 250 um        the VSS M9 strap nearest to
 This gives 40 points for each supply. The drop below holds only if the chip
 feeds the block's M9 straps at these points.
 
-On the frozen layout (``route-r6``, whole sign-off run ``signoff-w11``),
-with the grid as a crossing mesh, sign-off's static drop is 2.42% on VDD and
-2.61% on VSS, both worst at the scope stack's odd macro. It
+On ``route-r6`` (whole sign-off run ``signoff-w11``), with the grid as a
+crossing mesh, sign-off's static drop is 2.42% on VDD and 2.61% on VSS, both
+worst at the scope stack's odd macro. The frozen layout ``route-r7`` has the
+same grid and has had no sign-off run. It
 was taken at 165.6 mW, with 2.5 mW added for each SRAM macro (see *Design
 review*, Closure review, C2). The limit is 3% on each supply. On
 ``route-r4`` it was 2.55% on each. In a hierarchy the levels share the
@@ -349,8 +350,8 @@ ECO revisions
 
 Each ECO revision is made on the frozen base layout. The SRAM placement, the
 power grid and the clock tree stay as they are, and only the few gates that
-the order needs change: 162 instances for ECO 1 and 138 for ECO 2, counted
-against a limit of 600 (run ``eco-r6``). The ports, outline, pins, keep-out and feed points are
+the order needs change: 96 instances for ECO 1 and 192 for ECO 2, counted
+against a limit of 600 (run ``eco-r7``). The ports, outline, pins, keep-out and feed points are
 therefore the same in all revisions.
 
 ======== ==================================================================
@@ -377,37 +378,43 @@ and ECO 2, and *Interface*, ECO 2.
 Open items
 ----------
 
-The base's layout is ``route-r6``, and its whole sign-off run
-(``signoff-w11``) ended SIGNOFF OPEN, with no check failed and the port skew listed. The stream port registers of the ingress are clocked up to 52.1 ps
+The base's layout is ``route-r7``, which meets setup and hold in the own
+timing and in sign-off's slack check, run alone (``signoff-r3``: +12.9 ps at
+SS, +7.1 ps at FF). It has had no whole sign-off run, and the ECO revisions
+made on it have had no sign-off run. The last whole runs, of the base (``signoff-w11``) and of ECO 1
+(``signoff-w12``) on ``route-r6``, ended SIGNOFF OPEN with no check failed.
+There the stream port registers of the ingress were clocked up to 52.1 ps
 before the clock's mean arrival at SS (43.1 ps at TT, 37.3 at FF), against
-37.0 ps.
-A top level that times these ports against the block's budgets should take
-that much more hold and setup margin on them, or read the block's timing
-views, which carry the real clock arrivals. ECO 1's whole sign-off run
-(``signoff-w12``) ended SIGNOFF OPEN with no check failed, and ECO 2 has no
-whole run on ``route-r6`` yet. Release 1.0
+37.0 ps. A top level that times these ports against the block's budgets
+should take that much more hold and setup margin on them, or read the
+block's timing views, which carry the real clock arrivals. Release 1.0
 (commit ``9ca0e4b``, on ``route-r5``) is the last release, and its hand-off
 views are those of that commit. These items are open:
 
 =============================================== ==================================================
 Item                                            Figure
 =============================================== ==================================================
-global_route_overflow                           134 global-route edges one track over the
+bench_rate_shapes, bench_rate_steady,           the throughput bound is missed on five of the
+bench_rate_uneven                               fourteen shapes, on 20 of 20 random and on 5 of
+                                                5 uneven documents of ``make rate``
+                                                (``bench-r3``), in all three revisions; plan
+                                                for the stated bound with that margin
+placed_setup_slack                              the placement misses setup by 18.31 ps, which
+                                                the routed repair closes
+global_route_overflow                           151 global-route edges one track over the
                                                 capacity kept for detailed routing, all with
                                                 free tracks; detailed routing is clean
-clock_tree_skew                                 own check: core clock skew 101.9 ps at SS
+clock_tree_skew                                 own check: core clock skew 121.0 ps at SS
                                                 against 75 ps
-cyanite_enc:clocks:port_skew/func/\*/core_clk   sign-off: stream port registers up to 52.1 ps
-                                                from the clock's mean arrival at SS, against
-                                                37.0 ps; the ECO revisions keep the clock tree
-eco1_routed_setup_slack                         own timing: ECO 1 misses setup by 4.58 ps on
-                                                one path into the scope stack, which sign-off's
-                                                timing gives +2.2 ps
-cyanite_enc-eco1:equiv:registers,               sign-off's equivalence check leaves 4 bits of
-cyanite_enc-eco2:equiv:registers                the token scanner's count undecided in both ECO
-                                                revisions; the equivalence tool proves each
-                                                routed ECO netlist equal to its RTL
-ECO 2 on ``route-r6``                           no whole sign-off run
+cyanite_enc:clocks:port_skew/func/\*/core_clk   sign-off, on ``route-r6``: stream port registers
+                                                up to 52.1 ps from the clock's mean arrival at
+                                                SS, against 37.0 ps; the ECO revisions keep the
+                                                clock tree
+cyanite_enc-eco1:equiv:registers,               sign-off's equivalence check left 4 bits of the
+cyanite_enc-eco2:equiv:registers                token scanner's count undecided in both ECO
+                                                revisions on ``route-r6``; the equivalence tool
+                                                proves each routed ECO netlist equal to its RTL
+sign-off on ``route-r7``                        no whole run of any revision
 eco2_number_beyond_flag                         ECO 2 leaves the converter's internal
                                                 ``num_beyond_int64`` flag clear on integers beyond
                                                 int64; nothing reads it, and no port shows it

@@ -47,6 +47,11 @@ signoff-w11 b7cb4d1  sign-off    +27.3       \-           +5.9   \-       \-    
 eco-r6      f732edd  ECO         -4.58 / 0   -0.008 / 0   0      \-       0     ECO 1 162 counted, count cone kept, own setup misses (sign-off +2.2 ps); ECO 2 as in eco-r5
 signoff-w12 f732edd  sign-off    +2.2        \-           +5.9   \-       \-    ECO 1 on route-r6: OPEN, equiv (tool row) and port skew open under their rows; 26 passed, none failed
 func-r2     87ebcc5  sign-off    \-          \-           \-     \-       \-    hold queue sweeps: base mutants 93.3%/90%, ECO 1 90%/90%; survivors 2 and 104 caught
+bench-r3    fcf6522  testbench   \-          \-           \-     \-       \-    new shapes, random and uneven runs fail at 62d045c; emit mend meets one shape, 30 cases still miss
+route-r7    fcf6522  routing     0           0            0      151      0     164,181 synthesized (40,450 registers), 192,683 final; builds with aligner and packer mends missed setup
+eco-r7      fcf6522  ECO         0 / 0       0 / 0        0      \-       0     on route-r7: ECO 1 96 and ECO 2 192 counted cells, both met after one sizing round, both proved
+func-r3     fcf6522  sign-off    \-          \-           \-     \-       \-    mutants 90%/85% (survivors 24, 25, 29; 91, 104, 106), lines 99.27%, branches 98.81%
+signoff-r3  fcf6522  sign-off    +12.9       \-           +7.1   \-       \-    slack and electrical alone on route-r7: both pass; shift and capture +224.2 ps
 =========== ======== =========== =========== ============ ====== ======== ===== =============================
 
 Hold is at FF after repair; overflow is the count of global-route edges over

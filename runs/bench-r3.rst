@@ -1,5 +1,5 @@
 bench-r3: throughput beside long strings, escapes and object members
-==================================================================
+====================================================================
 
 The full-rate runs of ``make rate`` gained six shapes and two runs, written
 from the specification's bound: strings of 40 and 60 bytes among integers,

@@ -39,7 +39,9 @@ Latest clock arrival at SS (own)    494.0 ps     468.9 ps
 The own clock tree check still misses at SS (``clock_tree_skew``), now by
 46 ps. The global-route overflow stays on M6, its tightest gcell at
 (334, 121) um between the two rows of backfill banks, and detailed routing
-is clean. Route-r7 has had no sign-off run.
+is clean. Route-r7 has had no whole sign-off run. Sign-off's slack and
+electrical checks, run alone, pass (``signoff-r3``: setup +12.9 ps at SS,
+hold +7.1 ps at FF).
 
 Builds that were not kept
 -------------------------

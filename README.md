@@ -9,149 +9,157 @@ SRAM macros, at a core clock of 1.35 GHz.
 
 ![Placed layout](doc/layout.png)
 
-The picture shows the placed design of run `route-r6` (see `runs/`; made by
+The picture shows the placed design of run `route-r7` (see `runs/`; made by
 `make readme-picture`): the input macros on the west edge, the three
 power-of-ten table macros on the north edge above the number converter, the
 sixteen backfill macros in two rows of facing pairs on the east side, the
-patch table and scope stack macros at the west end of the middle band, and
-the keep-out in the converter's column.
+patch table and scope stack macros in the middle band, and the keep-out in
+the converter's column.
 
 Release 1.0 is commit `9ca0e4b`, on the layout `route-r5`. Its RTL missed
 the throughput bound beside inner containers and lost table words on a ring
 reset, and its capture constraints gave a false reason for one exception.
-The current base mends all three and is laid out again as `route-r6`. Its
-whole sign-off run `signoff-w11` ended SIGNOFF OPEN, with no check failed
-and the port skew open under its row, so the base is not signed off. Both
-ECO revisions are made again on `route-r6` (`eco-r6`). ECO 1's whole sign-off run `signoff-w12` ended SIGNOFF OPEN, with no check
-failed, the port skew open under its row and sign-off's equivalence check
-open under a row that lists it as a limit of the sign-off command. ECO 2
-has had no whole sign-off run on `route-r6`, so no revision of the current
-RTL is a release yet.
+The current base mends all three, and its scope stack no longer stalls on
+object members with a long string. It is laid out as `route-r7`, which
+meets setup and hold in the own timing and in sign-off's slack check, and
+both ECO revisions are made on it (`eco-r7`). None of the three has had a whole sign-off run on
+`route-r7`. The last whole runs, of the base (`signoff-w11`) and of ECO 1
+(`signoff-w12`) on `route-r6`, ended SIGNOFF OPEN, so no revision of the
+current RTL is signed off or a release.
+
+The throughput bound is still missed, in all three revisions, on five of
+the fourteen shapes, on all 20 random documents and on all five uneven
+documents of `make rate` (`bench-r3`). The causes are known for the shapes
+and are open: tokens of more than 32 raw bytes, strings of escapes among
+many tokens, and two slots of more than 64 bytes. The uneven documents show
+that a scanner of one 32-byte word a cycle cannot meet the bound as stated
+where a long stretch of small tokens and a long string follow each other.
 
 ## Targets and results
 
-The base's figures are from run `route-r6` (RTL of commit `75a4d31`, built
-with eight threads) and its whole sign-off run `signoff-w11` at commit
-`b7cb4d1`, which changes only the open items (`runs/route-r6.rst`,
-`runs/signoff-w11.rst`). The ECO columns are from run `eco-r6`, both ECOs
-made on `route-r6` at commit `f732edd` (`runs/eco-r6.rst`), and ECO 1's
-sign-off rows from its whole run `signoff-w12` at the same commit
-(`runs/signoff-w12.rst`). ECO 2 has no whole sign-off run on `route-r6`, so
-its sign-off rows hold only sign-off's slack and electrical checks, run
-alone in `eco-r6`, or are empty. The mutant figures of the base and ECO 1 are from
-`func-r2`, sign-off's function checks at commits `87ebcc5` and `2317dd7`
-with the vectors that step fault cases through every hold queue entry
-(`runs/func-r2.rst`). The
-throughput rows are from `runs/bench-r2.rst`.
+The base's figures are from run `route-r7` (RTL of commit `b7508e7`, built
+with eight threads, `runs/route-r7.rst`) and the ECO columns from run
+`eco-r7` on it (`runs/eco-r7.rst`). Sign-off's slack and electrical
+checks were run alone on `route-r7` (`signoff-r3`, `runs/signoff-r3.rst`). The coverage and mutant
+figures of the base are from `func-r3`, sign-off's function checks at commit
+`fcf6522` (`runs/func-r3.rst`), and the throughput rows from
+`runs/bench-r3.rst`. Rows marked "not run" have no run on `route-r7`; the
+last whole runs, on `route-r6`, are summed up below the table.
 
 | Target | Limit | Base | ECO 1 | ECO 2 | Run |
 |---|---|---|---|---|---|
-| Core clock, setup at SS | 740.7 ps, no negative slack | +27.3 ps (sign-off); 0 (own, routed) | +2.2 ps (sign-off); -4.58 ps (own, routed; open) | +22.6 ps (sign-off slack check); 0 (own, routed) | signoff-w11, signoff-w12, route-r6, eco-r6 |
-| Hold at SS, TT and FF | no negative slack | +5.9 ps at FF | +5.9 ps at FF | +5.8 ps at FF (sign-off slack check) | signoff-w11, signoff-w12, eco-r6 |
-| Scan shift and capture at 100 MHz | no negative slack | setup +215.3 ps at SS, hold +5.9 ps at FF | setup +214.5 ps at SS, hold +5.9 ps at FF | setup +198.8 ps at SS, hold +5.8 ps at FF (sign-off slack check) | signoff-w11, signoff-w12, eco-r6 |
-| Slew, capacitance, port buffers | Liberty's limits | met | met | met (sign-off electrical check) | signoff-w11, signoff-w12, eco-r6 |
-| Port registers on the clock | within 5% of the period (37.0 ps) of the mean arrival | 52.1 ps at SS, 43.1 at TT, 37.3 at FF (open, listed) | 52.1 ps at SS (open, the base's tree) | keeps the base's tree | signoff-w11, signoff-w12 |
-| Clock trees, own check | skew 75 ps, insertion 500 ps at SS and FF | skew 101.9 ps at SS (open), 62.9 at FF, latest 494.0 ps | frozen | frozen | route-r6 |
-| Static IR drop | at most 3% per supply, 2.5 mW for each SRAM | 2.42% on VDD, 2.61% on VSS at 165.6 mW | 2.42% on VDD, 2.61% on VSS at 165.7 mW | grid frozen | signoff-w11, signoff-w12 |
-| Equivalence | final netlist proved equal to its RTL | proved (equivalence tool and sign-off) | proved to the patched RTL by the equivalence tool; sign-off leaves 4 bits undecided (open, tool) | proved to the patched RTL by the equivalence tool; sign-off leaves 4 bits undecided (open, tool) | route-r6, signoff-w11, signoff-w12, eco-r6 |
-| ECO size | at most 600 instances added or moved | \- | 162 counted (193 by sign-off, which counts 31 sized cells as moved) | 138 counted | eco-r6, signoff-w12 |
-| Gate-level simulation | every run on both netlists | 16 of 16 | 16 of 16 | not run | signoff-w11, signoff-w12 |
-| Scan chains | 16 core chains and one ring chain shift | 17 of 17 | 17 of 17 | 17 of 17 | route-r6, eco-r6 |
-| Benchmark document | at most 136 cycles | 130 cycles | 130 cycles | 130 cycles | signoff-w11, signoff-w12, bench-r2 |
-| Throughput bound at full rate | every document within its bound | mixed worst 97%, deep worst 98%, every shape within its bound | the same | the same | bench-r2 |
-| Coverage | 90% of lines and branches | 99.21% lines, 98.82% branches | 99.22% lines, 98.82% branches | not run | signoff-w11, signoff-w12 |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% of all, 90% of control | 90% of all, 90% of control | not run | func-r2 |
-| Outline | about 1.6 to 1, never grows; die at most 106,113 um2 | core 406.134 x 254.340 um, die 410.238 x 258.660 um (106,112 um2, goal met) | same | same | signoff-w11 |
-| Starting utilization | 56% | 58.4% placed, 59.4% final | \- | \- | route-r6 |
-| SLVT share | at most 28% of cells | 11.0% of 191,062 logic cells | \- | \- | route-r6 |
-| Instances | about 80,000 | 191,062 final logic cells (164,364 synthesized), the planned size since the window moves only the token scanner | +25 logic cells (25 added, none removed) | +87 logic cells (116 added, 29 removed) | route-r6, eco-r6 |
-| Global route | no overflow | 134 edges one track over the kept capacity (open) | \- | \- | route-r6 |
-| Router violations | none | 0 | 0 | 0 | route-r6, eco-r6 |
-| DRC, LVS | no class beyond a stock block's | pass | pass | not run | signoff-w11, signoff-w12 |
-| Grid, placement, macros, routing, power, constraints | pass | pass | pass, and frozen passes | not run | signoff-w11, signoff-w12 |
+| Core clock, setup at SS | 740.7 ps, no negative slack | +12.9 ps (sign-off slack check); 0 (own, routed) | 0 (own, routed) | 0 (own, routed) | route-r7, eco-r7 |
+| Hold at SS, TT and FF | no negative slack | +7.1 ps at FF (sign-off slack check); 0 (own, routed) | 0 (own, routed) | 0 (own, routed) | route-r7, eco-r7 |
+| Scan shift and capture at 100 MHz | no negative slack | setup +224.2 ps at SS, hold +7.1 ps at FF (sign-off slack check) | not run | not run | signoff-r3 |
+| Slew, capacitance, port buffers | Liberty's limits | met (sign-off electrical check) | not run | not run | signoff-r3 |
+| Port registers on the clock | within 5% of the period (37.0 ps) of the mean arrival | not run (open, listed); the tree step tuned them to 347.5 to 404.7 ps about its estimated mean of 383.1 ps | keeps the base's tree | keeps the base's tree | route-r7 |
+| Clock trees, own check | skew 75 ps, insertion 500 ps at SS and FF | skew 121.0 ps at SS (open), 67.8 at FF, latest 468.9 ps | frozen | frozen | route-r7 |
+| Static IR drop | at most 3% per supply, 2.5 mW for each SRAM | not run (grid of route-r6) | grid frozen | grid frozen | \- |
+| Equivalence | final netlist proved equal to its RTL | proved by the equivalence tool; sign-off not run | proved to the patched RTL by the equivalence tool | proved to the patched RTL by the equivalence tool | route-r7, eco-r7 |
+| ECO size | at most 600 instances added or moved | \- | 96 counted | 192 counted | eco-r7 |
+| Gate-level simulation | every run on both netlists | not run | not run | not run | \- |
+| Scan chains | 16 core chains and one ring chain shift | 17 of 17 | 17 of 17 | 17 of 17 | route-r7, eco-r7 |
+| Benchmark document | at most 136 cycles | 130 cycles | 130 cycles | 130 cycles | bench-r3 |
+| Throughput bound at full rate | every document within its bound | missed on 5 of 14 shapes, 20 of 20 random and 5 of 5 uneven documents (open); mixed worst 97%, deep worst 98% | the same | the same | bench-r3 |
+| Coverage | 90% of lines and branches | 99.27% lines, 98.81% branches | not run | not run | func-r3 |
+| Mutants | 85% of 30, 70% of 20 in control | 90% of all, 85% of control | not run | not run | func-r3 |
+| Outline | about 1.6 to 1, never grows; die at most 106,113 um2 | core 406.134 x 254.340 um, die 410.238 x 258.660 um (106,112 um2) | same | same | route-r7 |
+| Starting utilization | 56% | 58% placed, 59.6% final | \- | \- | route-r7 |
+| SLVT share | at most 28% of cells | 10.0% of 192,683 logic cells | \- | \- | route-r7 |
+| Instances | about 80,000 | 192,683 final logic cells (164,181 synthesized), the planned size since the window moves only the token scanner | +29 logic cells (29 added, none removed) | +114 logic cells (152 added, 38 removed) | route-r7, eco-r7 |
+| Global route | no overflow | 151 edges one track over the kept capacity (open) | \- | \- | route-r7 |
+| Router violations | none | 0 | 0 | 0 | route-r7, eco-r7 |
+| DRC, LVS | no class beyond a stock block's | not run | not run | not run | \- |
+| Grid, placement, macros, routing, power, constraints | pass | not run | not run | not run | \- |
+
+The last whole sign-off runs were made on `route-r6`, the layout before
+`route-r7`, whose RTL lacks the emit stage's mend:
+
+| Run | Revision | Verdict | Setup at SS | Hold at FF | IR drop VDD / VSS | Coverage lines / branches | Mutants all / control |
+|---|---|---|---|---|---|---|---|
+| `signoff-w11` at `b7cb4d1` | base | OPEN: port skew 52.1 ps at SS (listed), 27 passed, none failed | +27.3 ps | +5.9 ps | 2.42% / 2.61% | 99.21% / 98.82% | 93.3% / 90% (`func-r2`) |
+| `signoff-w12` at `f732edd` | ECO 1 | OPEN: port skew and equivalence (listed), 26 passed, none failed | +2.2 ps | +5.9 ps | 2.42% / 2.61% | 99.22% / 98.82% | 90% / 90% (`func-r2`) |
+
+ECO 2 had no whole run on `route-r6`. Its slack and electrical checks, run
+alone there, passed (setup +22.6 ps, hold +5.8 ps).
 
 ## Status
 
-**Base.** `route-r6` carries the mends of the throughput bound beside inner
+**Base.** `route-r7` carries the mends of the throughput bound beside inner
 containers (the converter's wait entries, a hold queue of 26 entries, a close
-held in the scope stack's place) and of the table words across a ring reset.
-Its whole sign-off run `signoff-w11` (2 hours 46 minutes at `-j 5`,
-35.3 GiB at its peak) ended SIGNOFF OPEN, with 27 checks passed, none failed
-and the port skew open under its row. The stream port registers of the
-ingress are clocked up to 52.1 ps before the clock's mean arrival at SS
-(43.1 ps at TT, 37.3 at FF), against 37.0 ps, since the tree step tunes them
-on its estimated clock wires, whose mean lies 29 ps above the routed one.
-The cure, a tuning on the extracted clock nets after routing, is not made,
-and the miss is listed. The own clock tree
-check misses at SS (101.9 ps against 75 ps, FF and the latest arrival pass),
-and global routing leaves 134 edges one track over the kept capacity, both
-listed. Every other check passed, the die area goal and drc, lvs, ir and the
-timing in every mode among them. The hand-off views of the base were written
-again from `route-r6` and pass their own check (`make views`).
+held in the scope stack's place), of the table words across a ring reset,
+and of object members with a long string (the scope stack's emit stage
+holds any piece and folds a close into the slot ahead of it). It meets setup
+and hold in the own timing, its routing is clean, its 17 chains shift and
+the equivalence tool proves it equal to the RTL. The own clock tree check
+misses at SS (121.0 ps against 75 ps, FF and the latest arrival pass), and
+global routing leaves 151 edges one track over the kept capacity, both
+listed. Sign-off's slack and electrical checks, run alone on it,
+pass (setup +12.9 ps at SS, hold +7.1 ps at FF, `signoff-r3`). Its whole sign-off run is not made: one takes about
+2.5 hours, and the RTL is still to change for the open throughput causes.
+The hand-off views were written again from `route-r7` and pass their own
+check (`make views`). On `route-r6` the stream port registers of the ingress were
+clocked up to 52.1 ps before the clock's mean arrival at SS, against
+37.0 ps, since the tree step tunes them on its estimated clock wires; the
+cure, a tuning on the extracted clock nets after routing, is not made.
 
-**ECO revisions.** Both patches apply to the current RTL. ECO 2's patch was
-rebased on the converter's wait entries (see `eco/README.rst`), and the
-release 1.0 form stays in `eco/r1.0/`. Both revisions pass every testbench
-run with `+eco=1` and `+eco=2`, the shapes and the ring reset check included
-(`bench-r2`). On `route-r6` (`eco-r6`), ECO 1 comes to 162 counted
-instances and ECO 2 to 138, both are proved equal to their patched RTL by
-the equivalence tool, and both shift 17 of 17 chains. ECO 1's logic patch
-keeps the token scanner's count cone, which synthesis of the changed RTL maps to
-another adder tree, where its solver cannot prove the two equal in time
-(`eco/eco1.kept`). ECO 2 meets setup and hold in the own timing, and
-sign-off's slack and electrical checks, run alone on it, pass (setup
-+22.6 ps at SS, hold +5.8 ps at FF). ECO 1 adds
-a gate on the path from lane a's separator register into the scope stack's
-entries, and the own timing misses there by 4.58 ps after the routed sizing
-rounds, while sign-off's timing gives the same path +2.2 ps. Its whole
-sign-off run `signoff-w12` (2 hours 33 minutes at `-j 5`) ended SIGNOFF
-OPEN: 26 checks passed, none failed, and two are open under their rows, the
-base's port skew and the equivalence check's four undecided bits of the
-token scanner's count, which the equivalence tool proves.
-ECO 2 has had no whole sign-off run on `route-r6`: one started at `d43003a`
-was stopped when its frozen check failed on release 1.0's except list,
-which both revisions now take from their own layouts, and ECO 2's frozen
-check passes alone with its new list. Both revisions' hand-off views were
-written from their routed databases and pass their own check
-(`make views-eco1`, `make views-eco2`).
+**ECO revisions.** Both patches apply to the current RTL, and both
+revisions pass every testbench run with `+eco=1` and `+eco=2`, and fail the
+shapes, steady and uneven runs on their bounds alone, as the base does
+(`bench-r3`). ECO 2's patch was rebased on the converter's wait entries
+(see `eco/README.rst`), and the release 1.0 form stays in `eco/r1.0/`. On
+`route-r7` (`eco-r7`), ECO 1 comes to 96 counted instances and ECO 2 to
+192, both meet setup and hold in the own timing after one sizing round on
+the routed wires, both are proved equal to their patched RTL by the
+equivalence tool, and both shift 17 of 17 chains. The patch solver decided
+every pin of the token scanner's count, so `eco/eco1.kept` was not needed on
+`route-r7`. Neither revision has had a sign-off run on `route-r7`, and the
+[frozen] lists of their sign-off configurations are written from its
+layouts. Their hand-off views were written from their routed databases and
+pass their own check (`make views-eco1`, `make views-eco2`).
 
 Open, each listed in `signoff/pending` with its figure, or in this README:
 
-* `global_route_overflow`: 134 gcell edges one track over the capacity that
+* `bench_rate_shapes`, `bench_rate_steady`, `bench_rate_uneven`: the
+  throughput bound, as above.
+* `placed_setup_slack`: the placement of `route-r7` misses setup by
+  18.31 ps on estimated wires, which the repair after global routing
+  closes.
+* `global_route_overflow`: 151 gcell edges one track over the capacity that
   global routing keeps for detailed routing, all with free tracks; detailed
   routing is clean.
-* `clock_tree_skew`: the own clock tree check on `route-r6`, as above.
-* `cyanite_enc:clocks:port_skew/func/*/core_clk`: sign-off's port skew on
-  `route-r6`, as above, with a row for each ECO revision, which keeps the
+* `clock_tree_skew`: the own clock tree check on `route-r7`, as above.
+* `cyanite_enc:clocks:port_skew/func/*/core_clk`: sign-off's port skew,
+  measured on `route-r6`, with a row for each ECO revision, which keeps the
   base's clock tree.
-* `eco1_routed_setup_slack`: ECO 1's own setup miss of 4.58 ps, as above.
 * `cyanite_enc-eco1:equiv:registers` and `cyanite_enc-eco2:equiv:registers`:
-  sign-off's equivalence check leaves the four bits of the token scanner's
-  count undecided in both ECO revisions, because the layout keeps the base's
-  adder tree and the resynthesized netlist has another. It is listed as a
+  on `route-r6`, sign-off's equivalence check left the four bits of the
+  token scanner's count undecided in both ECO revisions. It is listed as a
   limit of the sign-off command, and the equivalence tool's proof of each
-  routed ECO netlist against its patched RTL stands in.
+  routed ECO netlist stands in.
 * `eco2_number_beyond_flag`: ECO 2 leaves the converter's internal
   `num_beyond_int64` flag clear on an integer beyond int64 of one piece.
-* ECO 2's whole sign-off run on `route-r6`.
+* Whole sign-off runs of all three revisions on `route-r7`, with
+  gate-level simulation.
 
-Known weaknesses that no check fails on: mutants 24 (all) cannot be reached
-by any input, and mutants 29 (all) and 91 (control) only move timing by a
-cycle, which the specification leaves free. Mutant 105 (control, the scope
-stack's `pops == 2'd0` term of `present` stuck at 0) changes neither an
-output nor a cycle: while the window's low level is above one, its span
-stays between 3 and 7, so the other terms already present the pair. That
-rests on reasoning and on a bench with the fault and a check of the span in
-every cycle, over the deep, rate and random deep-walk runs (no pair held
-back), not on a formal proof. Mutants 2 (all) and 104 (control), in the
-hold queue's grown entries, survived in `signoff-w11` and are caught since
-the numbers set steps its fault cases through every entry (`func-r2`). The
-hold queue's beyond-int64 mark of a long integer is read nowhere after the
-queue, so a fault on it alone cannot be seen at the outputs. In ECO 1
-(`signoff-w12`, and `func-r2` with the sweeps), mutant 25 (all, the backfill
-dispatch's `head_open` inverted for bank 0's `load_open`) also survives,
-since ECO 1 plays its own expectations for the mixed and drops sets, while
-the base's vectors catch it. It needs a test in ECO 1's sets.
+Known weaknesses that no check fails on. The survivors of `func-r3` are
+mutants 24, 25 and 29 (all) and 91, 104 and 106 (control). Mutant 24
+cannot be reached by any input, and mutant 29 only moves timing by a cycle,
+which the specification leaves free. Mutant 104 (the emit stage's fold of a
+close in lane b stuck off) sends the same bytes in another slot, so it can
+only move timing. Mutant 106 (the scope stack's `pops == 2'd0` term of
+`present` stuck at 0) changes neither an output nor a cycle: while the
+window's low level is above one, its span stays between 3 and 7, so the
+other terms already present the pair. That rests on reasoning and on a
+bench with the fault and a check of the span in every cycle, over the deep,
+rate and random deep-walk runs (no pair held back), not on a formal proof.
+Mutant 91 (a constant flipped on the emit stage's size-limit branch of
+lane b) was not looked into. Mutant 25 (the backfill dispatch's `head_open`
+inverted for bank 0's `load_open`) survives in the base since the emit
+mend, and in ECO 1's sets since `signoff-w12`, while the base's vectors
+caught it before; it needs a better test. The hold queue's beyond-int64
+mark of a long integer is read nowhere after the queue, so a fault on it
+alone cannot be seen at the outputs.
 The patch table's guard on a full table is no longer reached by any test,
 since the table now drains ahead of new patches. The ECO patch script's
 limits are listed in `runs/eco-r2.rst`. Its solver's time limits are
@@ -166,9 +174,9 @@ from the synthesized area at the starting utilization of 56%: a core of
 406.134 x 254.340 um inside a die of 410.238 x 258.660 um, which is
 106,112 um2 (aspect ratio 1.586). The outline stays as set.
 
-Six changes were made after the freeze, five for throughput bounds that the
-full-rate runs missed and one for the table words across a ring reset, each
-with a check that failed before it:
+Seven changes were made after the freeze, six for throughput bounds that
+the full-rate runs missed and one for the table words across a ring reset,
+each with a check that failed before it:
 
 | Commit | Unit | Change | Reason |
 |---|---|---|---|
@@ -178,21 +186,23 @@ with a check that failed before it:
 | `2649032` | ring node (`ring_core.sv`) | only the core reset clears the table words that the core assembles | a ring reset cleared TABLE_DATA0 to TABLE_DATA2, so the entry written after it was wrong (resets run) |
 | `67574fc` | number converter, hold queue (`number*.sv`, `hold.sv`) | the binary64 lane takes a waiting number in every cycle, from two wait entries, and the input pauses only when they could overfill | two binary64 numbers taken together paused the input whatever came next (`[[1.5,2.5,3.5],...]` 351.5 cycles against 308) |
 | `75a4d31` | hold queue, scope stack (`hold.sv`, `scope_emit.sv`) | the queue holds 26 entries, and a close behind a held name and its value is held in its place | the queue filled behind a waiting number, and objects of one member stalled the stack (`[{"a":1.5},...]` 255 cycles against 209) |
+| `b7508e7` | scope stack (`scope_emit.sv`) | the emit stage takes lane b in every cycle in which both lanes wait, holds any piece, and folds a close into the slot ahead of it | lane b waited behind a held name and a value's first piece (`[{"name":"<60 n>"},...]` 302.5 cycles against 258) |
 
 Synthesis grew from 156,606 to 161,308 cells with the first three and to
-164,364 with the rest. The floorplan kept deriving
+164,364 with the next three, and gave 164,181 with the last. The floorplan kept deriving
 the core from that area, so `route-r4` came out 0.8% wider and taller than
 the outline. The core is now fixed at the freeze's outline in the settings.
 
 ## Netlist freeze
 
-The netlist is frozen on the layout of run `route-r6`: the RTL of commit
-`75a4d31`, synthesized to 164,364 cells (40,450 registers), with the SRAM
-placement, the power grid and the clock tree of that layout, which keep
-those of the first freeze. From there the base's RTL, flow and settings stay
-as they are, and both ECO revisions are made on that routed database by
-`make eco1` and `make eco2` (see `eco/README.rst`). The first freeze, at
-commit `6d73d36` on `route-r5`, held release 1.0.
+The netlist is frozen on the layout of run `route-r7`: the RTL of commit
+`b7508e7`, synthesized to 164,181 cells (40,450 registers), with the SRAM
+placement, the power grid and the clock tree settings of the first freeze.
+From there the base's RTL, flow and settings stay as they are, and both ECO
+revisions are made on that routed database by `make eco1` and `make eco2`
+(see `eco/README.rst`). The first freeze, at commit `6d73d36` on
+`route-r5`, held release 1.0, and the second, at `75a4d31` on `route-r6`,
+held `signoff-w11` and `signoff-w12`.
 
 ## Building and testing
 
@@ -207,7 +217,7 @@ checks, scan shift of the routed netlist, slack and router gates against
 design, and the proof that the routed netlist equals the RTL.
 
 Other targets: `make bench` (every testbench run), `make rate` (the
-full-rate bound runs: mixed, deep and the shapes), `make synth`, `make floorplan`, `make place`,
+full-rate bound runs: mixed, deep, the shapes, random and uneven documents), `make synth`, `make floorplan`, `make place`,
 `make cts`, `make grt`, `make route`, `make eco` (post-route repair and the
 final DEF), `make gds`, `make picture`, `make check`, `make check-final`,
 `make scan-shift`, `make clock-check`, `make equiv`, `make cases`,
