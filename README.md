@@ -48,8 +48,8 @@ last whole runs, on `route-r6`, are summed up below the table.
 
 | Target | Limit | Base | ECO 1 | ECO 2 | Run |
 |---|---|---|---|---|---|
-| Core clock, setup at SS | 740.7 ps, no negative slack | +12.9 ps (sign-off slack check); 0 (own, routed) | 0 (own, routed) | 0 (own, routed) | route-r7, eco-r7 |
-| Hold at SS, TT and FF | no negative slack | +7.1 ps at FF (sign-off slack check); 0 (own, routed) | 0 (own, routed) | 0 (own, routed) | route-r7, eco-r7 |
+| Core clock, setup at SS | 740.7 ps, no negative slack | +12.9 ps (sign-off slack check); 0 (own, routed) | 0 (own, routed) | 0 (own, routed) | signoff-r3, route-r7, eco-r7 |
+| Hold at SS, TT and FF | no negative slack | +7.1 ps at FF (sign-off slack check); 0 (own, routed) | 0 (own, routed) | 0 (own, routed) | signoff-r3, route-r7, eco-r7 |
 | Scan shift and capture at 100 MHz | no negative slack | setup +224.2 ps at SS, hold +7.1 ps at FF (sign-off slack check) | not run | not run | signoff-r3 |
 | Slew, capacitance, port buffers | Liberty's limits | met (sign-off electrical check) | not run | not run | signoff-r3 |
 | Port registers on the clock | within 5% of the period (37.0 ps) of the mean arrival | not run (open, listed); the tree step tuned them to 347.5 to 404.7 ps about its estimated mean of 383.1 ps | keeps the base's tree | keeps the base's tree | route-r7 |
