@@ -46,7 +46,9 @@ First review
      - The figure is defined on the benchmark document, and the interface
        gives a bound by resource, which the testbench checks on a mixed stream.
      - ``test=workload``, ``test=mixed``
-     - open: the benchmark passes at 134 cycles, the mixed stream misses (``bench_rate_mixed``)
+     - the benchmark passes at 130 cycles and the mixed stream within its
+       bound; open: five shapes, 20 random and 5 uneven documents of
+       ``make rate`` miss theirs (``bench-r3``)
    * - R4
      - A size field at bytes 30 to 33 of a word is split, and its second part
        lies in a word still in the packer's staging register.
@@ -251,7 +253,8 @@ findings came from its sign-off runs and its own checks.
      - The grid became a crossing mesh (M2, M7, M8, M9 in turn), so the M8
        straps are all built and spread the bumps' current.
      - sign-off's ir check, ``grid-r1``, ``signoff-w2``, ``signoff-w4``
-     - passes: 2.42% on VDD and 2.61% on VSS on ``route-r6``
+     - passes: 2.42% on VDD and 2.61% on VSS on ``route-r6``; not run on
+       ``route-r7``, which has the same grid
    * - C3
      - Two port registers were clocked 47.5 ps after the mean arrival at SS,
        against 37.0 ps.
@@ -293,8 +296,11 @@ findings came from its sign-off runs and its own checks.
      - serious
      - A piece holds back an escape cut at its end for the next piece, and a
        queue lets plain pieces pass one being decoded.
-     - front unit's split-escape and plain-piece checks, ``test=rate``
-     - passes: worst document at 97% of its bound
+     - front unit's split-escape and plain-piece checks, ``test=rate``,
+       ``test=shapes``
+     - passes on ``test=rate`` (worst document at 97% of its bound); fails
+       on strings of escapes among many tokens (``bench-r3``: 391.5 cycles
+       against 308), listed as ``bench_rate_shapes``
    * - C7
      - Global routing left 230 edges over the capacity kept for detailed
        routing.
@@ -302,17 +308,18 @@ findings came from its sign-off runs and its own checks.
      - The patch table moved out of the band's middle, where the banks' read
        buses cross it.
      - global route
-     - fails: 134 edges on ``route-r6`` (123 on ``route-r5``, 179 on
-       ``route-r4``), all with free tracks, after three changes (``route-p``)
+     - fails: 151 edges on ``route-r7`` (134 on ``route-r6``, 123 on
+       ``route-r5``, 179 on ``route-r4``), all with free tracks, after three
+       changes (``route-p``)
    * - C8
      - The clock tree missed its own 75 ps skew target by 4 ps.
      - minor
      - SRAM clock buffers tap the branch of the register nearest their pin
        on the macro's own clock.
      - ``make clock-check``
-     - fails on ``route-r6``: 101.9 ps at SS, from the port registers'
-       lifts (C3), while FF (62.9 ps) and the latest arrival (494.0 ps)
-       pass; on ``route-r5`` it was 131.2 and 78.4 ps with a latest arrival
+     - fails on ``route-r7``: 121.0 ps at SS, from the port registers'
+       lifts (C3), while FF (67.8 ps) and the latest arrival (468.9 ps)
+       pass; on ``route-r6`` it was 101.9 and 62.9 ps; on ``route-r5`` it was 131.2 and 78.4 ps with a latest arrival
        of 506.2 ps, and it passed on ``route-r4`` (52.0 and 28.8 ps)
    * - C9
      - A number of more than 32 characters is always text, which a user of
@@ -366,3 +373,16 @@ the constraints, and each changed the base and both ECO revisions.
        notes now state.
      - reading of ``constraints/capture.sdc``
      - done
+   * - R4
+     - Long strings, strings of escapes and object members among many tokens
+       missed the throughput bound (``[{"name":"<60 n>"},...]`` 302.5 cycles
+       against 258, ``["\n\t\n\t",1,...]`` 391.5 against 308, random
+       documents 2% to 51% over).
+     - serious
+     - The scope stack's emit stage holds any piece and folds a close into
+       the slot ahead of it. An escape ring in the aligner and a wider packer
+       chunk met their shapes but missed setup after layout and were not
+       kept (``route-r7``).
+     - ``test=shapes``, ``test=steady``, ``test=uneven`` in ``make rate``
+     - open: the objects shape passes (257.7 cycles); five shapes and every
+       random and uneven document miss (``bench-r3``), listed

@@ -67,12 +67,13 @@ solver tells apart still takes the new cone. A kept pin rests on the
 equivalence proof of the patched layout against the changed RTL
 (``make eco1-equiv``), and sign-off's own equivalence check, which compares
 the layout with the changed RTL's synthesized netlist, leaves those
-registers undecided (listed in ``signoff/pending``, run ``eco-r6``).
+registers undecided (listed in ``signoff/pending``, run ``eco-r6``). On
+route-r7 the solver decided every pin of the count, so the list was not
+needed there (``eco-r7``).
 
 ECO 1 adds one gate on the path from lane a's separator register at the
-hold queue's output into the scope stack's entries. On route-r6 the own
-timing misses there by 4.58 ps after the routed sizing rounds, and sign-off's
-timing of the same layout gives that path +2.2 ps (``eco-r6``).
+hold queue's output into the scope stack's entries. On route-r7 both
+revisions meet setup after one routed sizing round (``eco-r7``).
 
 To check a patched copy, run the top-level bench with ``+eco=1`` added to
 every run, so that the testbench plays the ``eco1_*`` vector sets in place of
