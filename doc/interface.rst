@@ -70,19 +70,38 @@ inside the core domain (see *Resets*) and is low while it lasts.
 Throughput
 ----------
 
-Steady state, from the first beat of one document to the first beat of the
-next, with ``s_axis_tvalid`` and ``m_axis_tready`` held high, takes at most
-the largest of these counts of core cycles, plus an overhead of 8 cycles:
+The bound is taken over stretches of the document's JSON text: 64 bytes each,
+counted from the packet's first byte, the last one possibly shorter. In steady
+state, from the first beat of one document to the first beat of the next, with
+``s_axis_tvalid`` and ``m_axis_tready`` held high, a document takes at most the
+sum over its stretches of the largest of these counts within the stretch, plus
+an overhead of 8 cycles:
 
-* the JSON beats of the document,
-* its tokens divided by ``WINDOW_BYTES/16``, rounded up,
+* its bytes divided by 32,
+* its tokens divided by ``WINDOW_BYTES/16``,
 * its numbers with a fraction or exponent, and its integers of 19 or more
   significant digits,
 * its escape sequences, plus one for each string or name that holds one,
   because the aligner decodes one escape a cycle,
-* its BSON words (its size divided by 32, rounded up),
-* two cycles for each object or array other than the top-level one, for the
-  size patches that may reach the patch engine.
+* its BSON bytes divided by 32,
+* two for each object or array other than the top-level one, for the size
+  patches that may reach the patch engine.
+
+A token counts in the stretch that holds its first byte, and so do its number
+and its object or array. The escapes of a string or name, with the one more
+for it, and the BSON bytes that a token adds are shared out evenly over the
+text from the token's first byte up to the next token's first byte (up to the
+end of the text for the last token). The BSON bytes of a token are these: a
+name, its element's type byte, the name and its zero; a member of an array,
+its type byte, its index in decimal and a zero, besides its own bytes; a
+string, number or literal, its value; an opening brace or bracket, its four
+size bytes; a closing one, its zero byte. The counts are not rounded, and the
+sum is rounded up to whole cycles.
+
+The sum is never below the largest of the same counts over the whole text.
+It lets a stretch of small tokens and a stretch of long strings or escapes
+each take their own cycles, as the engine's queues hold only a few tokens
+between the scanner and the stages behind it.
 
 The benchmark document (see the specification) must take at most 136 cycles.
 
