@@ -10,7 +10,7 @@ Instance    Module       Work
 =========== ============ ========================================================
 u_ingress   ingress      s_axis skid buffer, input overflow store, packet boundaries
 u_classify  classify     byte classes of each word, string and escape state, UTF-8 check
-u_scan      scan         token boundaries, two a cycle, and the separators between them
+u_scan      scan         piece boundaries, three a cycle, and the separators between them
 u_align     align        token bytes to lane 0 across two words, escape decoding
 u_number    number       digits to int32, int64 or binary64, and the hold queue
 u_hold      hold         token order while numbers convert, element type bytes
@@ -48,20 +48,24 @@ that had a tkeep fault on any beat.
 Pieces
 ------
 
-``u_align`` gives ``u_hold`` up to two ``piece_t`` a cycle, lane 0 first; a
-valid lane 1 implies a valid lane 0. A piece holds at most 32 bytes of one
-token, already decoded, in lanes 0 upward. A token of up to 32 raw bytes
-is one piece, wherever it lies across two input words; a longer one is split
-into pieces of 32 raw bytes, the last one shorter. ``first`` and ``last`` mark
-the token's first and last pieces. ``sep`` is the separator seen between the
-previous token and this one (none, one comma, one colon, or more than one),
-and is valid on the first piece. ``err_syntax`` marks a lexical fault found in
-the piece's bytes (an invalid escape, bad UTF-8, a control byte in a string, a
-literal that is not ``true``, ``false`` or ``null``), ``err_bson`` an unpaired
-surrogate, and ``has_nul`` a decoded 0x00 byte. A packet's end is one piece of
-kind ``PK_END`` after its last token, with the separators after that token in
+``u_align`` gives ``u_hold`` up to three ``piece_t`` a cycle, lane 0 first.
+Valid lanes run from lane 0 without a gap, and at most two of them carry a
+first piece (a token's first piece, an open or close, or ``PK_END``), so the
+lanes carry ``WINDOW_BYTES/16`` tokens a cycle and, beside them, a later piece
+of a long token. A piece holds at most 32 bytes of one token, already decoded,
+in lanes 0 upward. A token of up to 32 raw bytes is one piece, wherever it
+lies across two input words; a longer one is split into pieces of 32 raw
+bytes, the last one shorter. ``first`` and ``last`` mark the token's first and
+last pieces. ``sep`` is the separator seen between the previous token and this
+one (none, one comma, one colon, or more than one), and is valid on the first
+piece. ``err_syntax`` marks a lexical fault found in the piece's bytes (an
+invalid escape, bad UTF-8, a control byte in a string, a literal that is not
+``true``, ``false`` or ``null``), ``err_bson`` an unpaired surrogate, and
+``has_nul`` a decoded 0x00 byte. A packet's end is one piece of kind
+``PK_END`` after its last token, with the separators after that token in
 ``sep`` and the packet's own faults (tkeep, text after the value, a packet
-that ends inside a string or a number) in ``err_syntax``.
+that ends inside a string or a number) in ``err_syntax``. A transfer takes
+every valid lane.
 
 Numbers are passed as their text, and literals as theirs. Open and close
 pieces carry no bytes.
@@ -69,8 +73,8 @@ pieces carry no bytes.
 Held pieces
 -----------
 
-``u_hold`` gives ``u_scope`` the pieces in the same order, two a cycle, as
-``held_t``. A number's pieces carry its encoding in ``num_enc`` and, for
+``u_hold`` gives ``u_scope`` the pieces in the same order, up to three a
+cycle under the same rules, as ``held_t``. A number's pieces carry its encoding in ``num_enc`` and, for
 int32, int64 and binary64, the value in ``num_value``; a number taken as text
 keeps its text in the piece. ``num_beyond_int64`` marks an integer beyond
 int64. A number whose text is invalid has ``err_syntax`` set. No number leaves
