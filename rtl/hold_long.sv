@@ -8,16 +8,14 @@ module hold_long
   input  logic rst,
   input  logic scan_en,
 
-  input  piece_t in_piece [2],
-  input  logic [1:0] in_take,
-  input  logic [1:0] in_bank,
-  input  logic [1:0][TAG_BITS-1:0] in_index,
+  input  piece_t in_piece [3],
+  input  logic [2:0] in_take,
+  input  logic [2:0][TAG_BITS-1:0] in_position,
 
-  output logic done,
-  output logic done_bank,
-  output logic [TAG_BITS-1:0] done_index,
-  output logic done_fault,
-  output logic done_whole
+  output logic [1:0] done,
+  output logic [1:0][TAG_BITS-1:0] done_position,
+  output logic [1:0] done_fault,
+  output logic [1:0] done_whole
 );
 
   // Character at the end of the previous piece
@@ -33,8 +31,7 @@ module hold_long
     logic valid;
     logic first;
     logic last;
-    logic bank;
-    logic [TAG_BITS-1:0] index;
+    logic [TAG_BITS-1:0] position;
     logic fault;
     logic any_point;
     logic any_exp;
@@ -46,9 +43,9 @@ module hold_long
   } summary_t;
 
   // Stage 1, the checks that need nothing from other pieces
-  summary_t [1:0] summary;
+  summary_t [2:0] summary;
 
-  for (genvar l = 0; l < 2; l++) begin : g_lane
+  for (genvar l = 0; l < 3; l++) begin : g_lane
     /* verilator lint_off UNUSEDSIGNAL */
     logic [33:0] valid;
     logic [33:0] is_digit;
@@ -135,8 +132,7 @@ module hold_long
                               & in_piece[l].last);
     assign summary[l].first = in_piece[l].first;
     assign summary[l].last = final_piece;
-    assign summary[l].bank = in_bank[l];
-    assign summary[l].index = in_index[l];
+    assign summary[l].position = in_position[l];
     assign summary[l].fault = (|fault) | start_fault;
     assign summary[l].any_point = |is_point;
     assign summary[l].any_exp = |is_exp;
@@ -153,21 +149,21 @@ module hold_long
     assign summary[l].tail.sign = is_minus[31] | is_plus[31];
   end
 
-  logic [1:0] taken;
+  logic [2:0] taken;
   logic clk_summary;
-  summary_t [1:0] summary_q;
+  summary_t [2:0] summary_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       taken <= '0;
     end else begin
-      taken <= {summary[1].valid, summary[0].valid};
+      taken <= {summary[2].valid, summary[1].valid, summary[0].valid};
     end
   end
 
   clock_gate u_gate_summary (
     .clk(clk),
-    .enable(summary[0].valid | summary[1].valid),
+    .enable(summary[0].valid | summary[1].valid | summary[2].valid),
     .test_enable(scan_en),
     .gated_clk(clk_summary)
   );
@@ -185,12 +181,12 @@ module hold_long
   } state_t;
 
   state_t state;
-  state_t [2:0] chain;
-  logic [1:0] finish;
+  state_t [3:0] chain;
+  logic [2:0] finish;
 
   assign chain[0] = state;
 
-  for (genvar l = 0; l < 2; l++) begin : g_join
+  for (genvar l = 0; l < 3; l++) begin : g_join
     /* verilator lint_off UNUSEDSIGNAL */
     summary_t piece;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -229,18 +225,22 @@ module hold_long
     if (rst) begin
       state <= '0;
     end else begin
-      state <= chain[2];
+      state <= chain[3];
     end
   end
 
-  // At most one long number ends in a cycle
-  logic last_lane;
+  // Report a number that ends in lane 0 or 1 on port 0, and one that ends in lane 2 on port 1. After
+  // a number ends in lane 0, lane 1 holds a first piece, which ends no number of several pieces.
+  logic lane_1_ends;
 
-  assign last_lane = finish[1];
-  assign done = |finish;
-  assign done_bank = summary_q[last_lane].bank;
-  assign done_index = summary_q[last_lane].index;
-  assign done_fault = chain[32'(last_lane)+1].fault;
-  assign done_whole = ~chain[32'(last_lane)+1].point & ~chain[32'(last_lane)+1].exp;
+  assign lane_1_ends = finish[1];
+  assign done[0] = finish[0] | finish[1];
+  assign done_position[0] = summary_q[lane_1_ends].position;
+  assign done_fault[0] = chain[32'(lane_1_ends)+1].fault;
+  assign done_whole[0] = ~chain[32'(lane_1_ends)+1].point & ~chain[32'(lane_1_ends)+1].exp;
+  assign done[1] = finish[2];
+  assign done_position[1] = summary_q[2].position;
+  assign done_fault[1] = chain[3].fault;
+  assign done_whole[1] = ~chain[3].point & ~chain[3].exp;
 
 endmodule

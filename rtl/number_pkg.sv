@@ -2,10 +2,10 @@
 
 package number_pkg;
 
-  // Entry index within one bank of the hold queue
-  localparam int TAG_BITS = 4;
+  // Queue position of a hold queue entry
+  localparam int TAG_BITS = 5;
 
-  // Number text on its way to the converter, tagged with its entry's bank and index
+  // Number text on its way to the converter, tagged with its result slot and queue position
   typedef struct packed {
     logic valid;
     logic binary;
@@ -15,7 +15,7 @@ package number_pkg;
     logic [255:0] data;
   } request_t;
 
-  // Conversion requests, hold queue to converter, slot k for input lane k
+  // Conversion requests, hold queue to converter, slot 0 for the first number of a transfer
   typedef struct packed {
     request_t [1:0] slot;
   } req_t;
@@ -39,7 +39,7 @@ package number_pkg;
     logic [63:0] value;
   } binary64_t;
 
-  // Conversion results, converter to hold queue, slot k for bank k
+  // Conversion results, converter to hold queue, slot k for the requests that name it
   typedef struct packed {
     result_t [1:0] slot;
     binary64_t binary64;

@@ -361,7 +361,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--count", type=int, default=10000, help="numbers of each class")
-    parser.add_argument("--mode", choices=["random", "stream", "pairs"], default="random")
+    parser.add_argument("--mode", choices=["random", "stream", "pairs", "rate"], default="random")
     parser.add_argument("--out", required=True)
     parser.add_argument("--eco2", action="store_true", help="expect the results of ECO 2")
     args = parser.parse_args()
@@ -393,6 +393,16 @@ def main():
                 else:
                     stream.piece(PK_STRING, 1, 1, 1, b"name%d" % slot, pad=False)
         counts["pair groups"] = args.count
+    elif args.mode == "rate":
+        # A one-digit integer and a 40-byte string in turn, two first pieces and a later piece a
+        # group. The extra string of every block moves the later piece to the next lane.
+        for _ in range(args.count):
+            for pair in range(11):
+                if pair < 10:
+                    stream.number(rng.choice("0123456789"))
+                stream.piece(PK_STRING, 1, 0, 1, b"a" * 32, pad=False)
+                stream.piece(PK_STRING, 0, 1, 0, b"a" * 8, pad=False)
+        counts["rate blocks"] = args.count
     else:
         # One binary64 number in every eight tokens
         for _ in range(args.count):

@@ -123,4 +123,12 @@ python3 "$HERE/gen.py" --mode pairs --count 2000 --seed "$SEED" --out "$BUILD/pa
   +verilator+seed+"$SEED" +verilator+rand+reset+2 "${BENCH_ECO[@]}" \
   | tee "$BUILD/pairs/run.log" || status=1
 
+# Three pieces a cycle: a one-digit integer and a two-piece string in turn, output always ready
+mkdir -p "$BUILD/rate"
+echo "run: three-lane rate"
+python3 "$HERE/gen.py" --mode rate --count 500 --seed "$SEED" --out "$BUILD/rate" "${GEN_ECO[@]}"
+"$BUILD/obj/Vtb_number" "$TABLE" "$BUILD/rate/pieces.txt" "$BUILD/rate/expect.txt" rate "$SEED" \
+  +verilator+seed+"$SEED" +verilator+rand+reset+2 "${BENCH_ECO[@]}" \
+  | tee "$BUILD/rate/run.log" || status=1
+
 exit $status

@@ -82,8 +82,9 @@ int main(int argc, char** argv) {
   unsigned seed = argc > 5 ? static_cast<unsigned>(std::atoi(argv[5])) : 1;
   bool eco2 = false;
   for (int i = 5; i < argc; i++) eco2 |= std::strcmp(argv[i], "+eco=2") == 0;
-  bool stream = mode == "stream" || mode == "pairs";
-  bool stall_free = mode == "stream";
+  bool rate = mode == "rate";
+  bool stream = mode == "stream" || mode == "pairs" || rate;
+  bool stall_free = mode == "stream" || rate;
   std::mt19937 rng(seed);
 
   auto table = read_table(argv[1]);
@@ -141,6 +142,13 @@ int main(int argc, char** argv) {
   uint64_t late = 0;
   uint64_t start = cycle;
   uint64_t idle_cycles = 0;
+  uint64_t first_out = 0;
+  uint64_t last_out = 0;
+  uint64_t bad_groups = 0;
+  uint64_t full_groups = 0;
+  uint64_t double_long = 0;
+  uint64_t later[3] = {0, 0, 0};
+  uint64_t number_lane[3] = {0, 0, 0};
 
   // Match soft_int64 to the conversions of integers beyond int64 (ECO 2). Each one raises it for the
   // cycle in which its binary64 result returns, 10 cycles after its piece is taken, or up to 12 when
@@ -172,13 +180,20 @@ int main(int argc, char** argv) {
   };
 
   while (next_out < expect.size()) {
-    // Offer up to two pieces; an offer holds until it is taken
+    // Offer up to three pieces, at most two of them first pieces; an offer holds until it is taken
     if (offered == 0 && next_in < pieces.size()) {
-      unsigned want = stream ? 2 : (rng() % 4 == 0 ? 0 : 1 + rng() % 2);
-      offered = static_cast<unsigned>(std::min<size_t>(want, pieces.size() - next_in));
+      unsigned want = stream ? 3 : (rng() % 4 == 0 ? 0 : 1 + rng() % 3);
+      want = static_cast<unsigned>(std::min<size_t>(want, pieces.size() - next_in));
+      unsigned firsts = 0;
+      offered = 0;
+      while (offered < want) {
+        firsts += pieces[next_in + offered].first;
+        if (firsts > 2) break;
+        offered++;
+      }
     }
-    dut.in_valid = offered == 0 ? 0 : (offered == 1 ? 1 : 3);
-    for (unsigned l = 0; l < 2; l++) {
+    dut.in_valid = (1u << offered) - 1;
+    for (unsigned l = 0; l < 3; l++) {
       const Piece& p = pieces[std::min(next_in + l, pieces.size() - 1)];
       unsigned shift = 3 * l;
       dut.in_kind = (dut.in_kind & ~(7u << shift)) | (p.kind << shift);
@@ -200,9 +215,20 @@ int main(int argc, char** argv) {
     if (offered && !dut.in_ready && cycle - start > 4) stalls++;
     bool take = (dut.out_valid & 1) && dut.out_ready;
 
-    // Check the pieces released this cycle
+    // Check the pieces released this cycle, and the lane rules of the group
     if (take) {
-      for (unsigned l = 0; l < 2; l++) {
+      unsigned valid = dut.out_valid;
+      unsigned firsts = 0;
+      for (unsigned l = 0; l < 3; l++) firsts += ((valid & dut.out_first) >> l) & 1;
+      if ((valid != 1 && valid != 3 && valid != 7) || firsts > 2) {
+        if (++bad_groups <= 10) {
+          std::printf("tb: cycle %lu releases lanes %x with %u first pieces\n", (unsigned long)cycle, valid, firsts);
+        }
+        failed++;
+      }
+      if (first_out == 0) first_out = cycle;
+      last_out = cycle;
+      for (unsigned l = 0; l < 3; l++) {
         if (!((dut.out_valid >> l) & 1)) continue;
         if (next_out >= expect.size()) {
           std::printf("tb: extra piece at cycle %lu\n", (unsigned long)cycle);
@@ -243,6 +269,15 @@ int main(int argc, char** argv) {
       }
     }
     if (accept) {
+      unsigned long_ends = 0;
+      full_groups += offered == 3;
+      for (unsigned l = 0; l < offered; l++) {
+        const Piece& p = pieces[next_in + l];
+        later[l] += !p.first;
+        number_lane[l] += p.kind == 5 && p.first && p.last;
+        long_ends += p.kind == 5 && p.last && !p.first;
+      }
+      double_long += long_ends == 2;
       for (unsigned l = 0; l < offered; l++) {
         pieces[next_in + l].accepted = cycle;
         if (expect[next_in + l].soft) soft_due.push_back(next_in + l);
@@ -286,12 +321,25 @@ int main(int argc, char** argv) {
                 (unsigned long)soft_extra);
     failed += soft_missed + soft_extra;
   }
+  std::printf("tb: %lu groups of three, later pieces in lanes 0 to 2: %lu %lu %lu, one-piece numbers %lu %lu %lu, "
+              "%lu groups end two long numbers\n", (unsigned long)full_groups, (unsigned long)later[0],
+              (unsigned long)later[1], (unsigned long)later[2], (unsigned long)number_lane[0],
+              (unsigned long)number_lane[1], (unsigned long)number_lane[2], (unsigned long)double_long);
   std::printf("tb: %lu cycles, largest number latency %lu cycles\n", (unsigned long)(cycle - start),
               (unsigned long)max_latency);
   if (stream) {
     std::printf("tb: %lu input stall cycles, %lu numbers over 14 cycles\n", (unsigned long)stalls,
                 (unsigned long)late);
     if ((stall_free && stalls) || late) failed++;
+  }
+  if (rate) {
+    // Three pieces a cycle from the first release to the last, give or take one cycle
+    uint64_t span = last_out - first_out + 1;
+    uint64_t bound = (expect.size() + 2) / 3 + 1;
+    std::printf("tb: %zu pieces released in %lu cycles, %.3f pieces a cycle, bound %lu cycles\n", expect.size(),
+                (unsigned long)span, static_cast<double>(expect.size()) / static_cast<double>(span),
+                (unsigned long)bound);
+    if (span > bound) failed++;
   }
   std::printf("number: %lu passed, %lu failed\n", (unsigned long)passed, (unsigned long)failed);
   return failed ? 1 : 0;

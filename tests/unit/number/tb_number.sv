@@ -7,32 +7,32 @@ module tb_number
   input  logic clk,
   input  logic rst,
 
-  input  logic [1:0] in_valid,
+  input  logic [2:0] in_valid,
   output logic in_ready,
-  input  logic [1:0][2:0] in_kind,
-  input  logic [1:0] in_first,
-  input  logic [1:0] in_last,
-  input  logic [1:0][1:0] in_sep,
-  input  logic [1:0][5:0] in_len,
-  input  logic [1:0][255:0] in_data,
-  input  logic [1:0] in_err_syntax,
-  input  logic [1:0] in_err_bson,
-  input  logic [1:0] in_has_nul,
+  input  logic [2:0][2:0] in_kind,
+  input  logic [2:0] in_first,
+  input  logic [2:0] in_last,
+  input  logic [2:0][1:0] in_sep,
+  input  logic [2:0][5:0] in_len,
+  input  logic [2:0][255:0] in_data,
+  input  logic [2:0] in_err_syntax,
+  input  logic [2:0] in_err_bson,
+  input  logic [2:0] in_has_nul,
 
-  output logic [1:0] out_valid,
+  output logic [2:0] out_valid,
   input  logic out_ready,
-  output logic [1:0][2:0] out_kind,
-  output logic [1:0] out_first,
-  output logic [1:0] out_last,
-  output logic [1:0][1:0] out_sep,
-  output logic [1:0][5:0] out_len,
-  output logic [1:0][255:0] out_data,
-  output logic [1:0] out_err_syntax,
-  output logic [1:0] out_err_bson,
-  output logic [1:0] out_has_nul,
-  output logic [1:0][1:0] out_enc,
-  output logic [1:0][63:0] out_value,
-  output logic [1:0] out_beyond,
+  output logic [2:0][2:0] out_kind,
+  output logic [2:0] out_first,
+  output logic [2:0] out_last,
+  output logic [2:0][1:0] out_sep,
+  output logic [2:0][5:0] out_len,
+  output logic [2:0][255:0] out_data,
+  output logic [2:0] out_err_syntax,
+  output logic [2:0] out_err_bson,
+  output logic [2:0] out_has_nul,
+  output logic [2:0][1:0] out_enc,
+  output logic [2:0][63:0] out_value,
+  output logic [2:0] out_beyond,
 
   input  logic table_we,
   input  logic [9:0] table_index,
@@ -44,13 +44,13 @@ module tb_number
   output logic busy_number
 );
 
-  piece_t piece [2];
-  held_t held [2];
+  piece_t piece [3];
+  held_t held [3];
   req_t conv_req;
   logic conv_req_ready;
   res_t conv_res;
 
-  for (genvar l = 0; l < 2; l++) begin : g_lane
+  for (genvar l = 0; l < 3; l++) begin : g_lane
     assign piece[l].kind = in_kind[l];
     assign piece[l].first = in_first[l];
     assign piece[l].last = in_last[l];
