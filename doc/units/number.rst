@@ -6,31 +6,44 @@ Hold queue and number converter
 number goes to the converter as text the cycle it enters the queue, and its
 queue entry waits until the result comes back. A number of more than one
 piece is longer than 32 characters, so it is text at once and is only checked
-against the grammar. The queue releases up to two pieces a cycle, in order, as
-``held_t``.
+against the grammar. The queue takes up to three pieces a cycle and releases
+up to three as ``held_t``, in order and with at most two first pieces among
+them.
 
 Queue
 ~~~~~
 
-The queue holds 26 entries in two banks of 13, even positions in bank 0 and
-odd positions in bank 1. The two pieces of a cycle always land in different
-banks, so each bank has one write port and one read port. Each entry holds
-the piece, the number's encoding and a pending bit. For a converted number (int32, int64 or binary64) the value
-replaces the low 64 bits of the piece's data and also appears in
-``num_value``. A number taken as text keeps its text, and ``num_value`` is
-zero. Other pieces leave with ``num_enc``, ``num_value`` and
+The queue holds 27 entries in three banks of nine. Queue position ``p`` is
+entry ``p / 3`` of bank ``p mod 3``, so the three pieces of a cycle always land
+in different banks, and each bank has one write port and one read port. A
+registered bank pointer at each end of the queue tells which input lane
+writes a bank and which bank feeds an output lane, so the data pass one 3:1
+select on the way in and one on the way out. Each entry holds the piece, the
+number's encoding and a pending bit. For a converted number (int32, int64 or
+binary64) the value replaces the low 64 bits of the piece's data and also
+appears in ``num_value``. A number taken as text keeps its text, and
+``num_value`` is zero. Other pieces leave with ``num_enc``, ``num_value`` and
 ``num_beyond_int64`` at zero.
 
 Each bank reads its head entry through a one-hot pointer register, which
 steps when that bank's head entry leaves, so no entry address is decoded on
-the release path. A result that arrives for an entry at the head is taken
-straight into the output register, so the entry need not be written first.
-Results come back out of order, each to the entry that its tag names. An
-entry is held from the cycle after its piece is taken until the result is
-back, at most 12 cycles for a binary64 number that waits two cycles for its
-lane, so pieces behind a number fill at most 24 entries at two a cycle. The
-other two cover the registered ``in_ready``. A stall of the scope stack lowers ``in_ready`` as soon as the
-queue fills.
+the release path. A second register holds the queue position of the head
+entry, against which the results are matched. A result that arrives for an
+entry at the head is taken straight into the output register, so the entry
+need not be written first. Results come back out of order, each to the entry
+whose queue position its tag names.
+
+The queue releases the pieces at the head in order, as many as are ready, up
+to three. The third one waits when all three are first pieces, because the
+scope stack takes at most two first pieces a cycle. An entry is held from the
+cycle after its piece is taken until the result is back, at most 12 cycles
+for a binary64 number that waits two cycles for its lane, so at two tokens a
+cycle the pieces behind a number fill at most 24 entries. The other three
+cover the registered ``in_ready``. Three pieces a cycle can fill the queue
+behind a binary64 number and stop the input for a few cycles. The input
+cannot keep up that rate for long, because every later piece follows 32 raw
+bytes of its token and the input brings 32 bytes a cycle. A stall of the
+scope stack lowers ``in_ready`` as soon as the queue fills.
 
 The queue entries and the output register load through ``clock_gate``
 instances, three for each entry: the piece's fields, the low 64 bits of its
@@ -41,21 +54,24 @@ hold path.
 Conversion requests and results
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``number_pkg`` defines the buses between the two units. Request slot ``k``
-carries input lane ``k`` and names the entry by its bank and its index in the
-bank. The request is driven from the input pieces in the cycle they are taken,
-without a register, and the converter's first stage registers it. Results
-leave the converter from registers on two buses. Result slot ``k`` carries
-the numbers of bank ``k`` that need no binary64 conversion, and its tag is the
-index. The binary64 bus carries the numbers that do, with their bank.
+``number_pkg`` defines the buses between the two units. A transfer holds at
+most two single-piece numbers. Request slot 0 carries the first of them, from
+lane 0 or 1, and request slot 1 the second, from lane 1 or 2. The request
+names the entry by its queue position, and its ``bank`` field is the index of
+the request slot, so that the converter returns the result on the result slot
+of the same index. The request is driven from the input pieces in the cycle
+they are taken, without a register, and the converter's first stage
+registers it. Results leave the converter from registers on two buses.
+Result slot ``k`` carries the numbers of request slot ``k`` that need no
+binary64 conversion. The binary64 bus carries the numbers that do.
 
 =============== ==== ===========================================================
 Request field   Bits Use
 =============== ==== ===========================================================
 valid           1    a number's text is offered
 binary          1    the text has a point, an ``e`` or ``E``, or 19 or more digits
-bank            1    bank of the entry
-tag             4    entry within the bank
+bank            1    request slot, which picks the result slot
+tag             5    queue position of the entry
 used            32   byte ``i`` of the text is used
 data            256  the text, byte 0 in bits 7:0
 =============== ==== ===========================================================
@@ -64,7 +80,7 @@ data            256  the text, byte 0 in bits 7:0
 Result field    Bits Use
 =============== ==== ===========================================================
 valid           1    a result for the tagged entry
-tag             4    entry within the bank
+tag             5    queue position of the entry
 enc             2    ``NUM_INT32``, ``NUM_INT64`` or ``NUM_TEXT``
 value           64   int32 sign-extended, or int64
 beyond_int64    1    an integer beyond the int64 range
@@ -75,16 +91,16 @@ err_syntax      1    the text does not match the number grammar
 Binary64 field  Bits Use
 =============== ==== ===========================================================
 valid           1    a result for the tagged entry
-bank            1    bank of the entry
-tag             4    entry within the bank
+bank            1    request slot of the number, not used by the queue
+tag             5    queue position of the entry
 text            1    the conversion gave up, so the number stays text
 value           64   the binary64 bits
 =============== ==== ===========================================================
 
 The request path is split between the units. At the converter's ports, the
-request's ``used`` and ``data`` arrive 260 ps after the clock edge, behind the
-hold queue's length decode, and its other fields 420 ps after it, since they
-only reach registers.
+request's ``used`` and ``data`` arrive behind the hold queue's length decode
+and the 2:1 select of the request slot, and its other fields later, since
+they only reach registers.
 
 Converter lanes
 ~~~~~~~~~~~~~~~
@@ -152,7 +168,7 @@ at cycle 2 after its last piece.
 Flow control
 ~~~~~~~~~~~~
 
-``in_ready`` comes from a register. It is low when fewer than two entries
+``in_ready`` comes from a register. It is low when fewer than three entries
 would be free in the next cycle, and when one more pair of binary64 numbers
 could overfill the two wait entries. For that, both units count the binary64
 lane's backlog at the input, two cycles ahead of the lane: the count grows by
@@ -194,16 +210,37 @@ cases of zero and exponent range, texts of exactly 32 bytes that end in an
 exponent digit, invalid texts and numbers of several pieces. The testbench is
 built with unknown values made unique (``--x-assign unique --x-initial
 unique``), so a register that is used before it is loaded, or a bit select
-past the end of a vector, gives a different answer in each power-up state. The testbench loads
-``model/pow10_table.hex`` through the write port, plays the pieces with random
-offers and output stalls, and compares every field. The random stream is
-played once for each power-up seed in ``POWERUP_SEEDS`` (1, 2 and 3 by
-default). A second run plays a stream of two tokens a cycle with a binary64
-number in every eight tokens, and checks that no input stall occurs and that
-every number leaves within 14 cycles. A third run puts two binary64 numbers
-side by side in every eight tokens, so that they are taken together, and
-checks the same latency while it lets the input stall. Set ``COUNT``,
-``SEED``, ``POWERUP_SEEDS`` and ``BUILD_DIR`` to change the run.
+past the end of a vector, gives a different answer in each power-up state.
+
+The testbench loads ``model/pow10_table.hex`` through the write port and
+offers the pieces in groups of one to three lanes, cut at random but never
+with more than two first pieces, so that a later piece of a long string or
+number can fall in any lane and two long numbers can end in one group. It
+stalls the output at random and compares every field of every released
+piece, and it fails a release whose valid lanes have a gap or that holds
+more than two first pieces. At the end it prints how many groups of three it
+offered and the later pieces and single-piece numbers in each lane. The
+random stream is played once for each power-up seed in ``POWERUP_SEEDS`` (1,
+2 and 3 by default).
+
+The other runs keep the output ready and offer as many lanes as the rule
+allows.
+
+=========== ====================================== ==============================
+Run         Stream                                 Check
+=========== ====================================== ==============================
+stream      two tokens a cycle, a binary64 number  no input stall, every number
+            in every eight tokens                  out within 14 cycles
+pairs       two binary64 numbers taken together    every number out within 14
+            in every eight tokens                  cycles, stalls allowed
+rate        a one-digit integer and a 40-byte      no input stall, three pieces a
+            string in turn, with one more string   cycle from the first release
+            in every 21 tokens so that the later   to the last, give or take one
+            piece moves through every lane         cycle
+=========== ====================================== ==============================
+
+Set ``COUNT``, ``SEED``, ``POWERUP_SEEDS`` and ``BUILD_DIR`` to change the
+run.
 
 With ``NUMBER_ECO=2``, on a copy patched for ECO 2, every run expects the ECO
 2 results. The random stream then adds integers beyond int64 of up to 32
