@@ -54,7 +54,7 @@ module hold
     logic converted;
   } result_fields_t;
 
-  // Step a queue position or a bank
+  // Step a queue position
   function automatic logic [TAG_BITS-1:0] advance(input logic [TAG_BITS-1:0] position,
                                                   input logic [1:0] step);
     logic [TAG_BITS:0] sum;
@@ -65,6 +65,7 @@ module hold
     return sum[TAG_BITS-1:0];
   endfunction
 
+  // Step a bank
   function automatic logic [1:0] rotate(input logic [1:0] bank, input logic [1:0] step);
     logic [2:0] sum;
     sum = 3'(bank) + 3'(step);
@@ -168,7 +169,7 @@ module hold
     .done_whole(long_whole)
   );
 
-  // Results: the two integer slots and the binary64 one, each tagged with the queue position
+  // Results of both integer slots and of the binary64 lane, tagged by queue position
   localparam int SOURCES = 3;
   result_t [SOURCES-1:0] returned;
   logic [SOURCES-1:0] returned_value;
@@ -443,7 +444,8 @@ module hold
     end
   end
 
-  // Conversion requests, slot 0 for the first number taken and slot 1 for the second
+  // Send the first number of a transfer on slot 0 and the second on slot 1. A transfer holds at most
+  // two first pieces, so slot 0 serves lanes 0 and 1 and slot 1 lanes 1 and 2.
   logic [1:0] request_valid;
   logic [1:0][1:0] request_lane;
 
