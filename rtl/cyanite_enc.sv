@@ -142,8 +142,8 @@ module cyanite_enc #(
   );
 
   // Aligner to hold queue
-  piece_t piece [2];
-  logic [1:0] piece_valid;
+  piece_t piece [3];
+  logic [2:0] piece_valid;
   logic piece_ready;
 
   align #(
@@ -165,8 +165,8 @@ module cyanite_enc #(
   number_pkg::req_t conv_req;
   logic conv_req_ready;
   number_pkg::res_t conv_res;
-  held_t held [2];
-  logic [1:0] held_valid;
+  held_t held [3];
+  logic [2:0] held_valid;
   logic held_ready;
 
   hold u_hold (
