@@ -48,12 +48,12 @@ package back_pkg;
     logic string_length;
   } field_t;
 
-  // Element bytes, scope stack to output packer
+  // Element bytes, scope stack to output packer, slots valid from slot 0 upward
   typedef struct packed {
-    logic [1:0] slot_valid;
-    slot_t [1:0] slot;
-    logic [1:0] patch_valid;
-    field_t [1:0] patch;
+    logic [2:0] slot_valid;
+    slot_t [2:0] slot;
+    logic [2:0] patch_valid;
+    field_t [2:0] patch;
     logic done;
     logic drop;
     logic [1:0] reason;

@@ -28,10 +28,13 @@ module packer
   output logic busy
 );
 
+  // Words that one placed chunk can touch: three slots of up to 46 bytes after a partial word
+  localparam int SPAN = 6;
+
   // Document end and patches that travel with the bytes
   typedef struct packed {
-    logic [1:0] patch_valid;
-    field_t [1:0] patch;
+    logic [2:0] patch_valid;
+    field_t [2:0] patch;
     logic done;
     logic drop;
     logic [1:0] reason;
@@ -39,8 +42,8 @@ module packer
   } tail_t;
 
   typedef struct packed {
-    logic [1:0] patch_valid;
-    patch_t [1:0] patch;
+    logic [2:0] patch_valid;
+    patch_t [2:0] patch;
     logic done;
     logic drop;
     logic [1:0] reason;
@@ -83,24 +86,27 @@ module packer
     end
   end
 
-  // Slot bytes
-  logic [351:0] fragment_next [2];
-  logic [5:0] fragment_length [2];
+  // Slot bytes and their offsets within the chunk
+  logic [351:0] fragment_next [3];
+  logic [5:0] fragment_length [3];
+  logic [5:0] used_length [3];
   logic frag_valid;
   logic frag_advance;
   logic frag_clk;
-  logic [351:0] frag_bytes [2];
-  logic [5:0] frag_length [2];
-  logic [1:0] frag_slot_valid;
+  logic [351:0] frag_bytes [3];
+  logic [6:0] frag_at [3];
+  logic [7:0] frag_length;
   tail_t frag_tail;
   tail_t head_tail;
 
-  for (genvar i = 0; i < 2; i++) begin : g_fragment
+  for (genvar i = 0; i < 3; i++) begin : g_fragment
     packer_fragment u_fragment (
       .slot(head.slot[i]),
       .bytes(fragment_next[i]),
       .length(fragment_length[i])
     );
+
+    assign used_length[i] = head.slot_valid[i] ? fragment_length[i] : 6'd0;
   end
 
   assign head_tail.patch_valid = head.patch_valid;
@@ -119,59 +125,56 @@ module packer
   );
 
   always_ff @(posedge frag_clk) begin
-    frag_bytes[0] <= fragment_next[0];
-    frag_bytes[1] <= fragment_next[1];
-    frag_length[0] <= fragment_length[0];
-    frag_length[1] <= fragment_length[1];
-    frag_slot_valid <= head.slot_valid;
+    for (int i = 0; i < 3; i++) begin
+      frag_bytes[i] <= head.slot_valid[i] ? fragment_next[i] : '0;
+    end
+    frag_at[0] <= 7'd0;
+    frag_at[1] <= {1'b0, used_length[0]};
+    frag_at[2] <= {1'b0, used_length[0]} + {1'b0, used_length[1]};
+    frag_length <= {2'd0, used_length[0]} + {2'd0, used_length[1]} + {2'd0, used_length[2]};
     frag_tail <= head_tail;
   end
 
-  // Chunk of up to 64 bytes; slots that do not fit together take two cycles
-  logic second_half;
-  logic fits;
+  // Chunk placed at the byte where the store will write it, the end of the chunk before. The
+  // placement byte is tracked here, so the store needs no shifter and every shift comes from
+  // registers.
   logic chunk_valid;
   logic chunk_advance;
   logic chunk_load;
   logic chunk_clk;
-  logic [511:0] chunk_next;
-  logic [6:0] chunk_length_next;
-  logic [511:0] chunk_bytes;
-  logic [6:0] chunk_length;
+  logic [4:0] place_byte;
+  logic [8:0] chunk_end_next;
+  logic [SPAN*256-1:0] chunk_next;
+  logic [SPAN-1:0] chunk_words_next;
+  logic [SPAN*256-1:0] chunk_bytes;
+  logic [SPAN-1:0] chunk_words;
+  logic [2:0] chunk_step;
+  logic [4:0] chunk_last_byte;
   chunk_tail_t chunk_tail;
   chunk_tail_t chunk_tail_next;
-  logic use_first;
-  logic use_second;
-  logic [5:0] second_at;
-  logic split;
 
-  assign fits = ({1'b0, frag_length[0]} + {1'b0, frag_length[1]}) <= 7'd64;
-  assign split = !fits && (frag_slot_valid == 2'b11) && !second_half;
-  assign use_first = frag_slot_valid[0] && !second_half;
-  assign use_second = frag_slot_valid[1] && (second_half || fits);
-  assign second_at = use_first ? frag_length[0] : 6'd0;
+  assign chunk_end_next = {4'd0, place_byte} + {1'd0, frag_length};
 
   always_comb begin
     chunk_next = '0;
-    chunk_length_next = '0;
-    if (use_first) begin
-      chunk_next = {160'd0, frag_bytes[0]};
-      chunk_length_next = {1'b0, frag_length[0]};
+    for (int i = 0; i < 3; i++) begin
+      logic [6:0] at;
+      at = {2'd0, place_byte} + frag_at[i];
+      chunk_next = chunk_next | ({{(SPAN*256-352){1'b0}}, frag_bytes[i]} << (8 * at));
     end
-    if (use_second) begin
-      chunk_next = chunk_next | ({160'd0, frag_bytes[1]} << (8 * second_at));
-      chunk_length_next = chunk_length_next + {1'b0, frag_length[1]};
+    for (int w = 0; w < SPAN; w++) begin
+      chunk_words_next[w] = (frag_length != 8'd0) && (chunk_end_next > 9'(32 * w));
     end
   end
 
   // Turn end offsets into sizes and lengths
   always_comb begin
-    chunk_tail_next.patch_valid = split ? 2'b00 : frag_tail.patch_valid;
-    chunk_tail_next.done = !split && frag_tail.done;
+    chunk_tail_next.patch_valid = frag_tail.patch_valid;
+    chunk_tail_next.done = frag_tail.done;
     chunk_tail_next.drop = frag_tail.drop;
     chunk_tail_next.reason = frag_tail.reason;
     chunk_tail_next.flag = frag_tail.flag;
-    for (int p = 0; p < 2; p++) begin
+    for (int p = 0; p < 3; p++) begin
       chunk_tail_next.patch[p].offset = frag_tail.patch[p].offset;
       chunk_tail_next.patch[p].kind_type_byte = frag_tail.patch[p].kind_type_byte;
       chunk_tail_next.patch[p].value = frag_tail.patch[p].value;
@@ -183,7 +186,7 @@ module packer
   end
 
   assign chunk_load = frag_valid && chunk_advance;
-  assign frag_advance = !frag_valid || (chunk_advance && !split);
+  assign frag_advance = !frag_valid || chunk_advance;
 
   clock_gate u_chunk_gate (
     .clk(clk),
@@ -194,7 +197,9 @@ module packer
 
   always_ff @(posedge chunk_clk) begin
     chunk_bytes <= chunk_next;
-    chunk_length <= chunk_length_next;
+    chunk_words <= chunk_words_next;
+    chunk_step <= chunk_end_next[7:5];
+    chunk_last_byte <= chunk_end_next[4:0];
     chunk_tail <= chunk_tail_next;
   end
 
@@ -202,11 +207,12 @@ module packer
 
   assign chunk_advance = !chunk_valid || chunk_take;
 
+  // A document end starts the next chunk on a word boundary
   always_ff @(posedge clk) begin
     if (rst) begin
       frag_valid <= 1'b0;
       chunk_valid <= 1'b0;
-      second_half <= 1'b0;
+      place_byte <= 5'd0;
     end else begin
       if (frag_advance) begin
         frag_valid <= head_valid;
@@ -215,7 +221,7 @@ module packer
         chunk_valid <= frag_valid;
       end
       if (chunk_load) begin
-        second_half <= split;
+        place_byte <= frag_tail.done ? 5'd0 : chunk_end_next[4:0];
       end
     end
   end
@@ -223,13 +229,17 @@ module packer
   // Staging words, patches and document ends
   logic store_busy;
 
-  packer_store u_store (
+  packer_store #(
+    .SPAN(SPAN)
+  ) u_store (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
     .chunk_valid(chunk_valid),
     .chunk_bytes(chunk_bytes),
-    .chunk_length(chunk_length),
+    .chunk_words(chunk_words),
+    .chunk_step(chunk_step),
+    .chunk_last_byte(chunk_last_byte),
     .chunk_patch_valid(chunk_tail.patch_valid),
     .chunk_patch(chunk_tail.patch),
     .chunk_done(chunk_tail.done),

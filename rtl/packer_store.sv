@@ -2,15 +2,19 @@
 
 module packer_store
   import cyanite_pkg::*;
-(
+#(
+  parameter int SPAN = 6
+) (
   input  logic clk,
   input  logic rst,
   input  logic scan_en,
   input  logic chunk_valid,
-  input  logic [511:0] chunk_bytes,
-  input  logic [6:0] chunk_length,
-  input  logic [1:0] chunk_patch_valid,
-  input  patch_t [1:0] chunk_patch,
+  input  logic [SPAN*256-1:0] chunk_bytes,
+  input  logic [SPAN-1:0] chunk_words,
+  input  logic [2:0] chunk_step,
+  input  logic [4:0] chunk_last_byte,
+  input  logic [2:0] chunk_patch_valid,
+  input  patch_t [2:0] chunk_patch,
   input  logic chunk_done,
   input  logic chunk_drop,
   input  logic [1:0] chunk_reason,
@@ -43,8 +47,9 @@ module packer_store
     logic flag;
   } end_t;
 
-  // Staging ring of four words, slot given by the low bits of the word number
-  localparam int SLOTS = 4;
+  // Staging ring of eight words, slot given by the low bits of the word number
+  localparam int SLOTS = 8;
+  localparam int PATCHES = 3;
 
   logic [255:0] slot_data [SLOTS];
   logic [SLOTS-1:0] slot_first;
@@ -55,23 +60,23 @@ module packer_store
   logic [11:0] read_word;
   logic [11:0] sent_word;
   logic [11:0] doc_word;
-  logic [1:0] read_slot;
+  logic [2:0] read_slot;
 
-  assign read_slot = read_word[1:0];
+  assign read_slot = read_word[2:0];
 
   // Patch bytes merged one cycle after their chunk, so the field is always staged
-  logic [1:0] late_valid;
-  logic [1:0][31:0] late_value;
-  logic [1:0][31:0] late_mask_low;
-  logic [1:0][31:0] late_mask_high;
-  logic [1:0][SLOTS-1:0] late_slot_low;
-  logic [1:0][SLOTS-1:0] late_slot_high;
-  logic [1:0] late_out_low;
-  logic [1:0] late_out_high;
+  logic [PATCHES-1:0] late_valid;
+  logic [PATCHES-1:0][31:0] late_value;
+  logic [PATCHES-1:0][31:0] late_mask_low;
+  logic [PATCHES-1:0][31:0] late_mask_high;
+  logic [PATCHES-1:0][SLOTS-1:0] late_slot_low;
+  logic [PATCHES-1:0][SLOTS-1:0] late_slot_high;
+  logic [PATCHES-1:0] late_out_low;
+  logic [PATCHES-1:0] late_out_high;
   logic [11:0] out_word;
 
   // Registered decodes of the write pointer: the ring position of each slot and the bytes to keep
-  logic [SLOTS-1:0][2:0] slot_window;
+  logic [SLOTS-1:0][SPAN-1:0] slot_window;
   logic [31:0] keep_byte;
 
   // Patch queue
@@ -93,24 +98,26 @@ module packer_store
 
   assign head_record = end_queue[end_head];
 
-  // Take a chunk while the ring has room for the words it writes
+  // Take a chunk while the ring has room for every word it touches, the partial word included
   logic [3:0] staged;
+  logic room;
   logic accept;
-  logic [767:0] shifted;
-  logic [6:0] chunk_end;
-  logic [2:0] word_enable;
-  logic [6:0] fill;
+  logic [SPAN-1:0] word_enable;
 
   assign staged = write_word[3:0] - read_word[3:0];
-  assign accept = ((staged <= 4'd1) || ((staged == 4'd2) && !word_enable[2]))
-                && (patch_count <= 4'd4) && (end_count <= 3'd2);
+  assign word_enable = chunk_words;
+
+  always_comb begin
+    room = 1'b1;
+    for (int w = 0; w < SPAN; w++) begin
+      if (word_enable[w] && (staged > 4'(SLOTS - 1 - w))) begin
+        room = 1'b0;
+      end
+    end
+  end
+
+  assign accept = room && (patch_count <= 4'(8 - PATCHES)) && (end_count <= 3'd2);
   assign chunk_take = chunk_valid && accept;
-  assign shifted = {256'd0, chunk_bytes} << (8 * write_byte);
-  assign chunk_end = {2'd0, write_byte} + chunk_length;
-  assign fill = chunk_take ? chunk_end : {2'd0, write_byte};
-  assign word_enable[0] = (chunk_length != 7'd0);
-  assign word_enable[1] = (chunk_end > 7'd32);
-  assign word_enable[2] = (chunk_end > 7'd64);
 
   // Output word selection
   logic [3:0] ahead;
@@ -141,16 +148,16 @@ module packer_store
   logic [11:0] write_word_next;
   logic [4:0] write_byte_next;
   logic [11:0] doc_word_next;
-  logic [1:0] last_slot;
+  logic [2:0] last_slot;
   logic [5:0] last_count;
   logic mark_last;
   logic [11:0] end_word;
 
   always_comb begin
-    write_word_next = write_word + {10'd0, fill[6:5]};
-    write_byte_next = fill[4:0];
+    write_word_next = write_word + (chunk_take ? {9'd0, chunk_step} : 12'd0);
+    write_byte_next = chunk_take ? chunk_last_byte : write_byte;
     doc_word_next = doc_word;
-    last_slot = write_word_next[1:0];
+    last_slot = write_word_next[2:0];
     last_count = {1'b0, write_byte_next};
     mark_last = 1'b0;
     if (chunk_take && chunk_done && chunk_drop) begin
@@ -164,11 +171,11 @@ module packer_store
       doc_word_next = write_word_next;
     end else if (chunk_take && chunk_done) begin
       mark_last = 1'b1;
-      if (fill[4:0] != 5'd0) begin
+      if (chunk_last_byte != 5'd0) begin
         write_word_next = write_word_next + 12'd1;
         write_byte_next = 5'd0;
       end else begin
-        last_slot = write_word_next[1:0] - 2'd1;
+        last_slot = write_word_next[2:0] - 3'd1;
         last_count = 6'd32;
       end
       doc_word_next = write_word_next;
@@ -187,17 +194,19 @@ module packer_store
     for (int s = 0; s < SLOTS; s++) begin
       slot_write[s] = chunk_take && |(slot_window[s] & word_enable);
       slot_load[s] = slot_write[s];
-      late_hit[s] = late_slot_low[0][s] || late_slot_high[0][s] || late_slot_low[1][s] || late_slot_high[1][s];
+      late_hit[s] = 1'b0;
+      for (int p = 0; p < PATCHES; p++) begin
+        late_hit[s] = late_hit[s] || late_slot_low[p][s] || late_slot_high[p][s];
+      end
       slot_next[s] = slot_data[s];
       // Keep a whole word that a patch hits, unless it is the partial word
       if (slot_window[s][0] && (keep_byte[0] || !late_hit[s])) begin
-        slot_next[s] = shifted[255:0];
+        slot_next[s] = chunk_bytes[255:0];
       end
-      if (slot_window[s][1] && !late_hit[s]) begin
-        slot_next[s] = shifted[511:256];
-      end
-      if (slot_window[s][2] && !late_hit[s]) begin
-        slot_next[s] = shifted[767:512];
+      for (int w = 1; w < SPAN; w++) begin
+        if (slot_window[s][w] && !late_hit[s]) begin
+          slot_next[s] = chunk_bytes[256*w +: 256];
+        end
       end
       for (int b = 0; b < 32; b++) begin
         if (slot_window[s][0] && keep_byte[b]) begin
@@ -207,7 +216,7 @@ module packer_store
       if (late_hit[s]) begin
         slot_load[s] = 1'b1;
       end
-      for (int p = 0; p < 2; p++) begin
+      for (int p = 0; p < PATCHES; p++) begin
         for (int b = 0; b < 32; b++) begin
           if ((late_slot_low[p][s] && late_mask_low[p][b]) || (late_slot_high[p][s] && late_mask_high[p][b])) begin
             slot_next[s][8*b +: 8] = late_value[p][8*(b % 4) +: 8];
@@ -224,7 +233,7 @@ module packer_store
   always_comb begin
     out_next = out_load ? slot_data[read_slot] : wr_data;
     out_data_load = out_load;
-    for (int p = 0; p < 2; p++) begin
+    for (int p = 0; p < PATCHES; p++) begin
       logic hit_low;
       logic hit_high;
       hit_low = out_load ? late_slot_low[p][read_slot] : late_out_low[p];
@@ -280,7 +289,9 @@ module packer_store
       sent_word <= '0;
       doc_word <= '0;
       slot_last <= '0;
-      slot_window <= {3'b000, 3'b100, 3'b010, 3'b001};
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_window[s] <= (s < SPAN) ? SPAN'(1 << s) : '0;
+      end
       keep_byte <= '0;
       wr_valid <= 1'b0;
     end else begin
@@ -289,9 +300,11 @@ module packer_store
       read_word <= read_word_next;
       doc_word <= doc_word_next;
       for (int s = 0; s < SLOTS; s++) begin
-        logic [1:0] position;
-        position = 2'(s) - write_word_next[1:0];
-        slot_window[s] <= {position == 2'd2, position == 2'd1, position == 2'd0};
+        logic [2:0] position;
+        position = 3'(s) - write_word_next[2:0];
+        for (int w = 0; w < SPAN; w++) begin
+          slot_window[s][w] <= (position == 3'(w));
+        end
       end
       for (int b = 0; b < 32; b++) begin
         keep_byte[b] <= (5'(b) < write_byte_next);
@@ -303,7 +316,7 @@ module packer_store
         if (slot_write[s]) begin
           slot_last[s] <= 1'b0;
         end
-        if (mark_last && (last_slot == 2'(s))) begin
+        if (mark_last && (last_slot == 3'(s))) begin
           slot_last[s] <= 1'b1;
         end
       end
@@ -316,9 +329,9 @@ module packer_store
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       if (slot_write[s]) begin
-        slot_first[s] <= (write_word + {10'd0, 2'(s) - write_word[1:0]}) == doc_word;
+        slot_first[s] <= (write_word + {9'd0, 3'(s) - write_word[2:0]}) == doc_word;
       end
-      if (mark_last && (last_slot == 2'(s))) begin
+      if (mark_last && (last_slot == 3'(s))) begin
         slot_count[s] <= last_count;
       end
     end
@@ -337,13 +350,13 @@ module packer_store
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      late_valid <= 2'b00;
+      late_valid <= '0;
       late_slot_low <= '0;
       late_slot_high <= '0;
-      late_out_low <= 2'b00;
-      late_out_high <= 2'b00;
+      late_out_low <= '0;
+      late_out_high <= '0;
     end else begin
-      for (int p = 0; p < 2; p++) begin
+      for (int p = 0; p < PATCHES; p++) begin
         logic live;
         logic straddle;
         logic [11:0] low_word;
@@ -358,8 +371,8 @@ module packer_store
         high_distance = high_word - read_word_next;
         late_valid[p] <= live;
         for (int s = 0; s < SLOTS; s++) begin
-          late_slot_low[p][s] <= live && (low_word[1:0] == 2'(s)) && (low_distance < 12'd4);
-          late_slot_high[p][s] <= live && straddle && (high_word[1:0] == 2'(s)) && (high_distance < 12'd4);
+          late_slot_low[p][s] <= live && (low_word[2:0] == 3'(s)) && (low_distance < 12'(SLOTS));
+          late_slot_high[p][s] <= live && straddle && (high_word[2:0] == 3'(s)) && (high_distance < 12'(SLOTS));
         end
         late_out_low[p] <= live && (low_word == out_word_next);
         late_out_high[p] <= live && straddle && (high_word == out_word_next);
@@ -368,7 +381,7 @@ module packer_store
   end
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
+    for (int p = 0; p < PATCHES; p++) begin
       logic [31:0] field;
       logic [2:0] size;
       logic [4:0] start;
@@ -397,19 +410,24 @@ module packer_store
   logic patch_block;
   logic patch_load;
 
-  assign push_count = chunk_take ? {1'b0, chunk_patch_valid[0]} + {1'b0, chunk_patch_valid[1]} : 2'd0;
+  assign push_count = chunk_take ? {1'b0, chunk_patch_valid[0]} + {1'b0, chunk_patch_valid[1]}
+                                   + {1'b0, chunk_patch_valid[2]} : 2'd0;
   assign patch_pushed_next = patch_pushed + {2'd0, push_count};
 
   // Keep the next document's patches behind this document's end
   assign patch_block = ((end_count != 3'd0) && (patch_loaded == head_record.mark)) || (doc_valid && !doc_ready);
   assign patch_load = (patch_count != 4'd0) && (!patch_valid || patch_ready) && !patch_block;
 
+  // Queue the valid patches in order
   always_ff @(posedge clk) begin
     if (chunk_take && chunk_patch_valid[0]) begin
       patch_queue[patch_tail] <= chunk_patch[0];
     end
     if (chunk_take && chunk_patch_valid[1]) begin
       patch_queue[patch_tail + {2'd0, chunk_patch_valid[0]}] <= chunk_patch[1];
+    end
+    if (chunk_take && chunk_patch_valid[2]) begin
+      patch_queue[patch_tail + {2'd0, chunk_patch_valid[0]} + {2'd0, chunk_patch_valid[1]}] <= chunk_patch[2];
     end
     if (patch_load) begin
       patch <= patch_queue[patch_head];
@@ -482,6 +500,6 @@ module packer_store
   end
 
   assign busy = (write_word != read_word) || (write_byte != 5'd0) || wr_valid || (patch_count != 4'd0)
-              || (late_valid != 2'b00) || patch_valid || (end_count != 3'd0) || doc_valid;
+              || (late_valid != '0) || patch_valid || (end_count != 3'd0) || doc_valid;
 
 endmodule

@@ -373,11 +373,11 @@ module scope_emit
       // Send the pieces in order, two at most, and hold the last one while it is a lone name or
       // the third
       if (carry_valid && (!carry_lone || use_a)) begin
-        emit_next.slot_valid = 2'b01;
+        emit_next.slot_valid = 3'b001;
         emit_next.slot[0] = held_slot;
         carry_valid_next = 1'b0;
         if (own_a && own_b) begin
-          emit_next.slot_valid = 2'b11;
+          emit_next.slot_valid = 3'b011;
           emit_next.slot[1] = slot_a;
           carry_valid_next = 1'b1;
           carry_lone_next = lone_b;
@@ -389,7 +389,7 @@ module scope_emit
           carry_next = slot_a;
           carry_load = 1'b1;
         end else if (own_a) begin
-          emit_next.slot_valid = 2'b11;
+          emit_next.slot_valid = 3'b011;
           emit_next.slot[1] = slot_a;
         end else if (own_b && lone_b) begin
           carry_valid_next = 1'b1;
@@ -397,20 +397,20 @@ module scope_emit
           carry_next = slot_b;
           carry_load = 1'b1;
         end else if (own_b) begin
-          emit_next.slot_valid = 2'b11;
+          emit_next.slot_valid = 3'b011;
           emit_next.slot[1] = slot_b;
           sent_b = 1'b1;
         end
       end else if (!carry_valid) begin
         if (own_a && own_b && lone_b) begin
-          emit_next.slot_valid = 2'b01;
+          emit_next.slot_valid = 3'b001;
           emit_next.slot[0] = slot_a;
           carry_valid_next = 1'b1;
           carry_lone_next = 1'b1;
           carry_next = slot_b;
           carry_load = 1'b1;
         end else if (own_a && own_b) begin
-          emit_next.slot_valid = 2'b11;
+          emit_next.slot_valid = 3'b011;
           emit_next.slot[0] = slot_a;
           emit_next.slot[1] = slot_b;
           sent_b = 1'b1;
@@ -420,14 +420,14 @@ module scope_emit
           carry_next = slot_a;
           carry_load = 1'b1;
         end else if (own_a) begin
-          emit_next.slot_valid = 2'b01;
+          emit_next.slot_valid = 3'b001;
           emit_next.slot[0] = slot_a;
         end
       end
 
       // Keep bytes past the size limit out of the store
       if (over_a && live_a) begin
-        emit_next.slot_valid = 2'b00;
+        emit_next.slot_valid = 3'b000;
         carry_valid_next = 1'b0;
       end
       if (over_b && live_b) begin
@@ -466,13 +466,13 @@ module scope_emit
       end
     end else if (advance && carry_valid && !carry_lone) begin
       // Flush a held piece while no lanes wait
-      emit_next.slot_valid = 2'b01;
+      emit_next.slot_valid = 3'b001;
       emit_next.slot[0] = carry;
       emit_next.flag = flag;
       carry_valid_next = 1'b0;
     end
 
-    emit_any = (emit_next.slot_valid != 2'b00) || (emit_next.patch_valid != 2'b00) || emit_next.done;
+    emit_any = (emit_next.slot_valid != 3'b000) || (emit_next.patch_valid != 3'b000) || emit_next.done;
   end
 
   // Output and state registers
