@@ -7,8 +7,8 @@ module scope
   input  logic clk,
   input  logic rst,
   input  logic scan_en,
-  input  held_t in_held [2],
-  input  logic [1:0] in_valid,
+  input  held_t in_held [3],
+  input  logic [2:0] in_valid,
   output logic in_ready,
   output emit_t out_emit,
   output logic out_valid,
@@ -16,7 +16,29 @@ module scope
   output logic busy
 );
 
-  localparam int PAIR_BITS = 2 * $bits(held_t) + 2;
+  // Two grammar steps a cycle: the first pieces of a lane group in order, with the later pieces
+  // between them checked against the piece ahead
+  typedef struct packed {
+    logic valid;
+    logic [1:0] lane;
+    logic [2:0] kind;
+    logic [1:0] sep;
+    logic err_syntax;
+    logic open_before;
+  } step_t;
+
+  typedef struct packed {
+    logic [2:0] valid;
+    logic [2:0] first;
+    step_t step_a;
+    step_t step_b;
+    logic [2:0] later;
+    logic [2:0] later_fault;
+    logic pre_fault;
+    logic mid_fault;
+    logic cont_after;
+    held_t [2:0] held;
+  } group_t;
 
   // Close check of the grammar loop, the only term that a trailing comma changes
   function automatic logic close_allowed(input logic [1:0] state, input logic [1:0] sep);
@@ -100,6 +122,55 @@ module scope
     return result;
   endfunction
 
+  // Last piece of its token, counting single-piece kinds whatever their flag
+  function automatic logic piece_ends(input logic [2:0] kind, input logic last);
+    return last || !((kind == PK_STRING) || (kind == PK_NUMBER) || (kind == PK_LITERAL));
+  endfunction
+
+  // Find the first pieces of a lane group and check the later pieces against the piece ahead
+  function automatic group_t compact(input held_t held [3], input logic [2:0] valid);
+    group_t group;
+    logic [2:0] ends;
+    logic [1:0] found;
+    group = '0;
+    group.valid = valid;
+    found = 2'd0;
+    for (int k = 0; k < 3; k++) begin
+      group.held[k] = held[k];
+      group.first[k] = valid[k] && held[k].piece.first;
+      group.later[k] = valid[k] && !held[k].piece.first;
+      ends[k] = piece_ends(held[k].piece.kind, held[k].piece.last);
+      if (group.first[k]) begin
+        if (found == 2'd0) begin
+          group.step_a.valid = 1'b1;
+          group.step_a.lane = 2'(k);
+          group.step_a.kind = held[k].piece.kind;
+          group.step_a.sep = held[k].piece.sep;
+          group.step_a.err_syntax = held[k].piece.err_syntax;
+          group.step_a.open_before = (k != 0) && !ends[(k + 2) % 3];
+        end else begin
+          group.step_b.valid = 1'b1;
+          group.step_b.lane = 2'(k);
+          group.step_b.kind = held[k].piece.kind;
+          group.step_b.sep = held[k].piece.sep;
+          group.step_b.err_syntax = held[k].piece.err_syntax;
+          group.step_b.open_before = !ends[(k + 2) % 3];
+        end
+        found = found + 2'd1;
+      end
+    end
+
+    // Lane 0's order check needs the token state, so only its own fault is kept here
+    group.later_fault[0] = group.later[0] && held[0].piece.err_syntax;
+    group.later_fault[1] = group.later[1] && (ends[0] || held[1].piece.err_syntax);
+    group.later_fault[2] = group.later[2] && (ends[1] || held[2].piece.err_syntax);
+    group.pre_fault = (group.later[1] && group.later_fault[1] && !group.first[0])
+                    || (group.later[2] && group.later_fault[2] && !group.first[0] && !group.first[1]);
+    group.mid_fault = group.later[1] && group.later_fault[1] && group.first[0];
+    group.cont_after = valid[2] ? !ends[2] : valid[1] ? !ends[1] : !ends[0];
+    return group;
+  endfunction
+
   // Bytes of a value piece without its array element prefix
   function automatic logic [5:0] value_length(
     input logic [2:0] kind,
@@ -147,20 +218,27 @@ module scope
     return result;
   endfunction
 
-  // Input skid register, bypassed while empty, so that in_ready can come from a register
-  logic [PAIR_BITS-1:0] in_pair;
-  logic [PAIR_BITS-1:0] skid_pair;
-  logic [PAIR_BITS-1:0] head_pair;
+  // Input skid register, bypassed while empty, so that in_ready can come from a register. The
+  // group is compacted ahead of the bypass, off the grammar loop.
+  group_t in_group;
+  group_t skid_group;
+  group_t head;
   logic skid_valid;
   logic skid_load;
   logic skid_clk;
   logic take;
   logic fire;
 
-  assign in_pair = {in_valid, in_held[1], in_held[0]};
+  assign in_group = compact(in_held, in_valid);
   assign take = in_ready && in_valid[0];
-  assign head_pair = skid_valid ? skid_pair : {take ? in_valid : 2'b00, in_pair[PAIR_BITS-3:0]};
   assign skid_load = take && !fire;
+
+  always_comb begin
+    head = skid_valid ? skid_group : in_group;
+    if (!skid_valid && !take) begin
+      head.valid = 3'b000;
+    end
+  end
 
   clock_gate u_skid_gate (
     .clk(clk),
@@ -170,7 +248,7 @@ module scope
   );
 
   always_ff @(posedge skid_clk) begin
-    skid_pair <= in_pair;
+    skid_group <= in_group;
   end
 
   always_ff @(posedge clk) begin
@@ -255,24 +333,21 @@ module scope
   assign span_ge2 = (span >= 7'd2) && (span <= 7'd8);
   assign span_ge3 = (span >= 7'd3) && (span <= 7'd8);
 
-  // Grammar loop, two tokens a cycle
-  held_t head_a;
-  held_t head_b;
-  logic head_valid_a;
-  logic head_valid_b;
+  // Grammar loop, two first pieces a cycle
+  step_t step_a;
+  step_t step_b;
+  logic [2:0] head_valid;
 
-  assign head_a = head_pair[$bits(held_t)-1:0];
-  assign head_b = head_pair[2*$bits(held_t)-1:$bits(held_t)];
-  assign head_valid_a = head_pair[PAIR_BITS-2];
-  assign head_valid_b = head_pair[PAIR_BITS-1];
+  assign step_a = head.step_a;
+  assign step_b = head.step_b;
+  assign head_valid = head.valid;
 
-  lane_t lane_a;
-  lane_t lane_b;
-  lane_t r1_a;
-  lane_t r1_b;
+  lane_t lane_rec [3];
+  lane_t r1 [3];
   logic r1_free;
 
-  // Lane a against the registered top
+  // Step a against the registered top
+  logic skip_pre;
   logic [3:0] rule_a;
   logic a_end;
   logic a_seq_fault;
@@ -281,7 +356,7 @@ module scope
   logic a_depth_fault;
   logic a_syntax;
 
-  // State after lane a
+  // State after step a
   logic [6:0] depth_a;
   logic [1:0] top_a_type;
   logic [1:0] top_a_state;
@@ -291,10 +366,9 @@ module scope
   logic [1:0] second_a_state;
   logic [19:0] second_a_index;
   logic skip_a;
-  logic cont_a;
-  logic cont_name_a;
 
-  // Lane b against the state after lane a
+  // Step b against the state after step a
+  logic skip_mid;
   logic [3:0] rule_b;
   logic b_end;
   logic b_seq_fault;
@@ -302,6 +376,7 @@ module scope
   logic [2:0] b_role;
   logic b_depth_fault;
   logic b_syntax;
+  logic skip_b;
 
   // Next state
   logic [6:0] depth_next;
@@ -319,24 +394,24 @@ module scope
   logic doc_reset;
   logic parent_write;
 
+  // Lane 0 as a later piece, checked against the token state
+  logic lane0_fault;
+
+  assign lane0_fault = head.later[0] && (!cont || head.later_fault[0]);
+
   always_comb begin
-    // Lane a
-    rule_a = grammar(t0_type, t0_state, head_a.piece.kind, head_a.piece.sep);
-    a_end = head_valid_a && (head_a.piece.kind == PK_END);
-    a_seq_fault = head_valid_a && (head_a.piece.first == cont);
+    // Step a
+    skip_pre = skip || head.pre_fault || (head.later[0] && lane0_fault);
+    rule_a = grammar(t0_type, t0_state, step_a.kind, step_a.sep);
+    a_end = step_a.valid && (step_a.kind == PK_END);
+    a_seq_fault = (step_a.lane == 2'd0) ? cont : step_a.open_before;
     a_role = ROLE_SKIP;
     a_syntax = 1'b0;
     a_depth_fault = 1'b0;
-    if (head_valid_a && !skip) begin
-      if (!head_a.piece.first && cont) begin
-        a_role = cont_name ? ROLE_NAME : ROLE_VALUE;
-      end else begin
-        a_role = rule_a[2:0];
-      end
-      a_syntax = a_seq_fault || (head_a.piece.first && rule_a[3]) || head_a.piece.err_syntax;
+    if (step_a.valid && !skip_pre) begin
+      a_role = rule_a[2:0];
+      a_syntax = a_seq_fault || rule_a[3] || step_a.err_syntax;
       a_depth_fault = (a_role == ROLE_OPEN) && (depth == 7'd64);
-    end else if (a_end) begin
-      a_role = ROLE_END;
     end
     a_stop = a_syntax || a_depth_fault;
     if (a_end) begin
@@ -345,7 +420,7 @@ module scope
       a_role = ROLE_SKIP;
     end
 
-    // State after lane a
+    // State after step a
     depth_a = depth;
     top_a_type = t0_type;
     top_a_state = t0_state;
@@ -354,9 +429,7 @@ module scope
     second_a_type = t1_type;
     second_a_state = t1_state;
     second_a_index = t1_index;
-    skip_a = skip || (a_stop && !a_end);
-    cont_a = cont;
-    cont_name_a = cont_name;
+    skip_a = skip_pre || (a_stop && !a_end);
     if (a_end) begin
       depth_a = 7'd0;
       top_a_type = SCOPE_ROOT;
@@ -364,28 +437,21 @@ module scope
       top_a_index = '0;
       top_a_index_inc = 20'd1;
       skip_a = 1'b0;
-      cont_a = 1'b0;
-    end else if (!skip_a && head_valid_a) begin
+    end else if (!skip_a && step_a.valid) begin
       case (a_role)
         ROLE_NAME: begin
-          top_a_state = head_a.piece.first ? ST_NAME : t0_state;
-          cont_a = !head_a.piece.last;
-          cont_name_a = 1'b1;
+          top_a_state = ST_NAME;
         end
         ROLE_VALUE: begin
-          if (head_a.piece.first) begin
-            top_a_state = ST_VALUE;
-            if (t0_type == SCOPE_ARR) begin
-              top_a_index = t0_index_inc1;
-              top_a_index_inc = t0_index_inc2;
-            end
+          top_a_state = ST_VALUE;
+          if (t0_type == SCOPE_ARR) begin
+            top_a_index = t0_index_inc1;
+            top_a_index_inc = t0_index_inc2;
           end
-          cont_a = !head_a.piece.last;
-          cont_name_a = 1'b0;
         end
         ROLE_OPEN: begin
           depth_a = depth + 7'd1;
-          top_a_type = (head_a.piece.kind == PK_OPEN_OBJ) ? SCOPE_OBJ : SCOPE_ARR;
+          top_a_type = (step_a.kind == PK_OPEN_OBJ) ? SCOPE_OBJ : SCOPE_ARR;
           top_a_state = ST_OPEN;
           top_a_index = '0;
           top_a_index_inc = 20'd1;
@@ -408,23 +474,18 @@ module scope
       endcase
     end
 
-    // Lane b
-    rule_b = grammar(top_a_type, top_a_state, head_b.piece.kind, head_b.piece.sep);
-    b_end = head_valid_b && (head_b.piece.kind == PK_END);
-    b_seq_fault = head_valid_b && (head_b.piece.first == cont_a);
+    // Step b
+    skip_mid = skip_a || head.mid_fault;
+    rule_b = grammar(top_a_type, top_a_state, step_b.kind, step_b.sep);
+    b_end = step_b.valid && (step_b.kind == PK_END);
+    b_seq_fault = step_b.open_before;
     b_role = ROLE_SKIP;
     b_syntax = 1'b0;
     b_depth_fault = 1'b0;
-    if (head_valid_b && !skip_a) begin
-      if (!head_b.piece.first && cont_a) begin
-        b_role = cont_name_a ? ROLE_NAME : ROLE_VALUE;
-      end else begin
-        b_role = rule_b[2:0];
-      end
-      b_syntax = b_seq_fault || (head_b.piece.first && rule_b[3]) || head_b.piece.err_syntax;
+    if (step_b.valid && !skip_mid) begin
+      b_role = rule_b[2:0];
+      b_syntax = b_seq_fault || rule_b[3] || step_b.err_syntax;
       b_depth_fault = (b_role == ROLE_OPEN) && (depth_a == 7'd64);
-    end else if (b_end) begin
-      b_role = ROLE_END;
     end
     b_stop = b_syntax || b_depth_fault;
     if (b_end) begin
@@ -432,8 +493,9 @@ module scope
     end else if (b_stop) begin
       b_role = ROLE_SKIP;
     end
+    skip_b = b_end ? 1'b0 : (skip_mid || b_stop);
 
-    // Next state after lane b
+    // Next state after step b
     depth_next = depth_a;
     t0_type_next = top_a_type;
     t0_state_next = top_a_state;
@@ -441,37 +503,26 @@ module scope
     t1_type_next = second_a_type;
     t1_state_next = second_a_state;
     t1_index_next = second_a_index;
-    skip_next = skip_a || (b_stop && !b_end);
-    cont_next = cont_a;
-    cont_name_next = cont_name_a;
     parent_write = 1'b0;
     if (b_end) begin
       depth_next = 7'd0;
       t0_type_next = SCOPE_ROOT;
       t0_state_next = ST_OPEN;
       t0_index_next = '0;
-      skip_next = 1'b0;
-      cont_next = 1'b0;
-    end else if (!skip_next && head_valid_b) begin
+    end else if (!skip_b && step_b.valid) begin
       case (b_role)
         ROLE_NAME: begin
-          t0_state_next = head_b.piece.first ? ST_NAME : top_a_state;
-          cont_next = !head_b.piece.last;
-          cont_name_next = 1'b1;
+          t0_state_next = ST_NAME;
         end
         ROLE_VALUE: begin
-          if (head_b.piece.first) begin
-            t0_state_next = ST_VALUE;
-            if (top_a_type == SCOPE_ARR) begin
-              t0_index_next = top_a_index_inc;
-            end
+          t0_state_next = ST_VALUE;
+          if (top_a_type == SCOPE_ARR) begin
+            t0_index_next = top_a_index_inc;
           end
-          cont_next = !head_b.piece.last;
-          cont_name_next = 1'b0;
         end
         ROLE_OPEN: begin
           depth_next = depth_a + 7'd1;
-          t0_type_next = (head_b.piece.kind == PK_OPEN_OBJ) ? SCOPE_OBJ : SCOPE_ARR;
+          t0_type_next = (step_b.kind == PK_OPEN_OBJ) ? SCOPE_OBJ : SCOPE_ARR;
           t0_state_next = ST_OPEN;
           t0_index_next = '0;
           t1_type_next = top_a_type;
@@ -504,35 +555,63 @@ module scope
     end
 
     // Require the two new top levels in the window
-    pops = {1'b0, (a_role == ROLE_CLOSE) && !skip} + {1'b0, (b_role == ROLE_CLOSE) && !skip_a};
+    pops = {1'b0, a_role == ROLE_CLOSE} + {1'b0, b_role == ROLE_CLOSE};
     present = low_one || (pops == 2'd0) || ((pops == 2'd1) && span_ge2) || span_ge3;
     doc_reset = a_end || b_end;
   end
 
-  assign fire = head_valid_a && r1_free && present;
+  assign fire = head_valid[0] && r1_free && present;
+
+  // Skip and token kind entering each lane, for the later pieces
+  logic [3:0] skip_at;
+  logic [3:0] name_at;
+  logic [2:0] step_at_a;
+  logic [2:0] step_at_b;
+  logic [2:0] fault_at;
+
+  always_comb begin
+    skip_at[0] = skip;
+    name_at[0] = cont_name;
+    for (int k = 0; k < 3; k++) begin
+      step_at_a[k] = step_a.valid && (step_a.lane == 2'(k));
+      step_at_b[k] = step_b.valid && (step_b.lane == 2'(k));
+      fault_at[k] = (k == 0) ? lane0_fault : head.later_fault[k];
+      if (step_at_a[k]) begin
+        skip_at[k+1] = skip_a;
+        name_at[k+1] = (a_role == ROLE_NAME);
+      end else if (step_at_b[k]) begin
+        skip_at[k+1] = skip_b;
+        name_at[k+1] = (b_role == ROLE_NAME);
+      end else begin
+        skip_at[k+1] = skip_at[k] || (head.later[k] && fault_at[k]);
+        name_at[k+1] = name_at[k];
+      end
+    end
+    skip_next = skip_at[3];
+    cont_next = head.cont_after;
+    cont_name_next = name_at[3];
+  end
 
   // Piece lengths for every role, ahead of the loop's choice
-  logic [5:0] name_length_a;
-  logic [5:0] name_length_b;
-  logic [5:0] plain_length_a;
-  logic [5:0] plain_length_b;
-  logic [5:0] element_length_a;
-  logic [5:0] element_length_b;
+  logic [5:0] name_length [3];
+  logic [5:0] plain_length [3];
+  logic [5:0] element_length [3];
   logic [2:0] digits_t0;
   logic [2:0] digits_t0_inc1;
   logic [2:0] digits_t1;
   logic [2:0] digits_b;
 
-  assign name_length_a = head_a.piece.len + {5'd0, head_a.piece.first} + {5'd0, head_a.piece.last};
-  assign name_length_b = head_b.piece.len + {5'd0, head_b.piece.first} + {5'd0, head_b.piece.last};
-  assign plain_length_a = value_length(head_a.piece.kind, head_a.piece.first, head_a.piece.last,
-                                        head_a.piece.len, head_a.num_enc, head_a.piece.data[7:0]);
-  assign plain_length_b = value_length(head_b.piece.kind, head_b.piece.first, head_b.piece.last,
-                                        head_b.piece.len, head_b.num_enc, head_b.piece.data[7:0]);
+  for (genvar k = 0; k < 3; k++) begin : g_length
+    assign name_length[k] = head.held[k].piece.len + {5'd0, head.held[k].piece.first}
+                          + {5'd0, head.held[k].piece.last};
+    assign plain_length[k] = value_length(head.held[k].piece.kind, head.held[k].piece.first,
+                                          head.held[k].piece.last, head.held[k].piece.len,
+                                          head.held[k].num_enc, head.held[k].piece.data[7:0]);
+  end
+
   assign digits_t0 = digit_count(t0_index[19:4]);
   assign digits_t0_inc1 = digit_count(t0_index_inc1[19:4]);
   assign digits_t1 = digit_count(t1_index[19:4]);
-  assign element_length_a = plain_length_a + {3'd0, digits_t0} + 6'd2;
 
   always_comb begin
     digits_b = digits_t0;
@@ -540,56 +619,57 @@ module scope
       digits_b = 3'd1;
     end else if (a_role == ROLE_CLOSE) begin
       digits_b = digits_t1;
-    end else if ((a_role == ROLE_VALUE) && head_a.piece.first && (t0_type == SCOPE_ARR)) begin
-      digits_b = digits_t0_inc1;
+    end else if (a_role == ROLE_VALUE) begin
+      if (t0_type == SCOPE_ARR) begin
+        digits_b = digits_t0_inc1;
+      end
     end
   end
 
-  assign element_length_b = plain_length_b + {3'd0, digits_b} + 6'd2;
-
-  // Lane records for the emit stage
+  // Lane records for the emit stage: step a, step b or a later piece
   always_comb begin
-    lane_a.valid = head_valid_a;
-    lane_a.role = a_role;
-    lane_a.in_array = (t0_type == SCOPE_ARR);
-    lane_a.index = t0_index;
-    lane_a.digits = digits_t0;
-    lane_a.level = (a_role == ROLE_OPEN) ? depth + 7'd1 : depth;
-    lane_a.pop_offset = offset_d0;
-    case (a_role)
-      ROLE_NAME: lane_a.length = name_length_a;
-      ROLE_VALUE: lane_a.length = (head_a.piece.first && lane_a.in_array) ? element_length_a : plain_length_a;
-      ROLE_OPEN: lane_a.length = lane_a.in_array ? element_length_a : plain_length_a;
-      ROLE_CLOSE: lane_a.length = 6'd1;
-      default: lane_a.length = 6'd0;
-    endcase
-    lane_a.err_syntax = a_syntax;
-    lane_a.err_bson = (a_syntax || a_end) ? 1'b0
-                    : (head_a.piece.err_bson || ((a_role == ROLE_NAME) && head_a.piece.has_nul));
-    lane_a.err_depth = a_depth_fault;
-    lane_a.type_byte = type_of(head_a.piece.kind, head_a.num_enc, head_a.piece.data[7:0]);
-    lane_a.held = head_a;
-
-    lane_b.valid = head_valid_b;
-    lane_b.role = b_role;
-    lane_b.in_array = (top_a_type == SCOPE_ARR);
-    lane_b.index = top_a_index;
-    lane_b.digits = digits_b;
-    lane_b.level = (b_role == ROLE_OPEN) ? depth_a + 7'd1 : depth_a;
-    lane_b.pop_offset = (a_role == ROLE_CLOSE) ? offset_d1 : offset_d0;
-    case (b_role)
-      ROLE_NAME: lane_b.length = name_length_b;
-      ROLE_VALUE: lane_b.length = (head_b.piece.first && lane_b.in_array) ? element_length_b : plain_length_b;
-      ROLE_OPEN: lane_b.length = lane_b.in_array ? element_length_b : plain_length_b;
-      ROLE_CLOSE: lane_b.length = 6'd1;
-      default: lane_b.length = 6'd0;
-    endcase
-    lane_b.err_syntax = b_syntax;
-    lane_b.err_bson = (b_syntax || b_end) ? 1'b0
-                    : (head_b.piece.err_bson || ((b_role == ROLE_NAME) && head_b.piece.has_nul));
-    lane_b.err_depth = b_depth_fault;
-    lane_b.type_byte = type_of(head_b.piece.kind, head_b.num_enc, head_b.piece.data[7:0]);
-    lane_b.held = head_b;
+    for (int k = 0; k < 3; k++) begin
+      lane_t rec;
+      held_t held;
+      logic is_b;
+      held = head.held[k];
+      is_b = step_at_b[k];
+      rec = '0;
+      rec.valid = head_valid[k];
+      rec.held = held;
+      rec.type_byte = type_of(held.piece.kind, held.num_enc, held.piece.data[7:0]);
+      if (head.first[k]) begin
+        rec.role = is_b ? b_role : a_role;
+        rec.in_array = is_b ? (top_a_type == SCOPE_ARR) : (t0_type == SCOPE_ARR);
+        rec.index = is_b ? top_a_index : t0_index;
+        rec.digits = is_b ? digits_b : digits_t0;
+        if (is_b) begin
+          rec.level = (b_role == ROLE_OPEN) ? depth_a + 7'd1 : depth_a;
+          rec.pop_offset = (a_role == ROLE_CLOSE) ? offset_d1 : offset_d0;
+        end else begin
+          rec.level = (a_role == ROLE_OPEN) ? depth + 7'd1 : depth;
+          rec.pop_offset = offset_d0;
+        end
+        rec.err_syntax = is_b ? b_syntax : a_syntax;
+        rec.err_depth = is_b ? b_depth_fault : a_depth_fault;
+        rec.err_bson = ((is_b ? (b_syntax || b_end) : (a_syntax || a_end))) ? 1'b0
+                     : (held.piece.err_bson || ((rec.role == ROLE_NAME) && held.piece.has_nul));
+      end else begin
+        rec.err_syntax = !skip_at[k] && fault_at[k];
+        rec.role = (skip_at[k] || fault_at[k]) ? ROLE_SKIP : name_at[k] ? ROLE_NAME : ROLE_VALUE;
+        rec.err_bson = rec.err_syntax ? 1'b0
+                     : (held.piece.err_bson || ((rec.role == ROLE_NAME) && held.piece.has_nul));
+      end
+      element_length[k] = plain_length[k] + {3'd0, rec.digits} + 6'd2;
+      case (rec.role)
+        ROLE_NAME: rec.length = name_length[k];
+        ROLE_VALUE: rec.length = (held.piece.first && rec.in_array) ? element_length[k] : plain_length[k];
+        ROLE_OPEN: rec.length = rec.in_array ? element_length[k] : plain_length[k];
+        ROLE_CLOSE: rec.length = 6'd1;
+        default: rec.length = 6'd0;
+      endcase
+      lane_rec[k] = rec;
+    end
   end
 
   // Stack window and macros
@@ -611,9 +691,9 @@ module scope
   logic land_fit;
   logic land_accept;
   logic kill;
-  logic [1:0] hdr_write;
-  logic [1:0][6:0] hdr_level;
-  logic [1:0][16:0] hdr_offset;
+  logic [2:0] hdr_write;
+  logic [2:0][6:0] hdr_level;
+  logic [2:0][16:0] hdr_offset;
   logic [45:0] macro_rdata [2];
   logic [45:0] macro_wdata [2];
   logic [4:0] macro_addr [2];
@@ -623,7 +703,7 @@ module scope
   // Drop levels out of the window when pushes overflow it
   logic [1:0] pushes;
 
-  assign pushes = {1'b0, (a_role == ROLE_OPEN) && !skip} + {1'b0, (b_role == ROLE_OPEN) && !skip_a};
+  assign pushes = {1'b0, a_role == ROLE_OPEN} + {1'b0, b_role == ROLE_OPEN};
   always_comb begin
     evict = 2'b00;
     low_after = low;
@@ -806,7 +886,7 @@ module scope
         entry_load[i] = 1'b1;
       end
       // Skip the header of a level that is already closed, since its slot may hold a lower level
-      for (int w = 0; w < 2; w++) begin
+      for (int w = 0; w < 3; w++) begin
         if (hdr_write[w] && (hdr_level[w][2:0] == i[2:0]) && (hdr_level[w] <= depth)) begin
           entry_next[i].offset = hdr_offset[w];
           entry_load[i] = 1'b1;
@@ -830,49 +910,59 @@ module scope
     end
   end
 
-  // Loop output register
-
-  // An end in lane a is taken alone, and lane b then moves into lane a
-  logic [1:0] r1_pending;
-  logic [1:0] r1_remaining;
-  logic [1:0] lane_take;
-  logic [1:0] r1_load;
-  logic [1:0] r1_clk;
-  lane_t r1_a_next;
+  // Loop output registers. Lanes behind a packet end wait here and move down once the lanes
+  // ahead of them are taken.
+  logic [2:0] r1_pending;
+  logic [2:0] r1_remaining;
+  logic [2:0] lane_take;
+  logic [2:0] r1_load;
+  logic [2:0] r1_clk;
+  logic [1:0] r1_shift;
+  lane_t r1_next [3];
   logic emit_in_doc;
 
   assign r1_remaining = r1_pending & ~lane_take;
-  assign r1_free = (r1_remaining == 2'b00);
-  assign r1_load[0] = fire || (r1_remaining == 2'b10);
-  assign r1_load[1] = fire;
-  assign r1_a_next = fire ? lane_a : r1_b;
+  assign r1_free = (r1_remaining == 3'b000);
 
-  for (genvar i = 0; i < 2; i++) begin : g_r1
+  // Count the lanes taken ahead of the first one left
+  always_comb begin
+    r1_shift = 2'd0;
+    if (!r1_free) begin
+      r1_shift = r1_remaining[0] ? 2'd0 : r1_remaining[1] ? 2'd1 : 2'd2;
+    end
+  end
+
+  assign r1_load[0] = fire || (r1_shift != 2'd0);
+  assign r1_load[1] = fire || (r1_shift == 2'd1);
+  assign r1_load[2] = fire;
+  assign r1_next[0] = fire ? lane_rec[0] : (r1_shift == 2'd1) ? r1[1] : r1[2];
+  assign r1_next[1] = fire ? lane_rec[1] : r1[2];
+  assign r1_next[2] = lane_rec[2];
+
+  for (genvar i = 0; i < 3; i++) begin : g_r1
     clock_gate u_gate (
       .clk(clk),
       .enable(r1_load[i]),
       .test_enable(scan_en),
       .gated_clk(r1_clk[i])
     );
-  end
 
-  always_ff @(posedge r1_clk[0]) begin
-    r1_a <= r1_a_next;
-  end
+    lane_t stored;
 
-  always_ff @(posedge r1_clk[1]) begin
-    r1_b <= lane_b;
+    always_ff @(posedge r1_clk[i]) begin
+      stored <= r1_next[i];
+    end
+
+    assign r1[i] = stored;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      r1_pending <= 2'b00;
+      r1_pending <= 3'b000;
     end else if (fire) begin
-      r1_pending <= {lane_b.valid, lane_a.valid};
-    end else if (r1_remaining == 2'b10) begin
-      r1_pending <= 2'b01;
+      r1_pending <= head_valid;
     end else begin
-      r1_pending <= r1_remaining;
+      r1_pending <= r1_remaining >> r1_shift;
     end
   end
 
@@ -881,8 +971,7 @@ module scope
     .rst(rst),
     .scan_en(scan_en),
     .lane_pending(r1_pending),
-    .lane_a(r1_a),
-    .lane_b(r1_b),
+    .lane(r1),
     .lane_take(lane_take),
     .hdr_write(hdr_write),
     .hdr_level(hdr_level),
@@ -897,7 +986,7 @@ module scope
     if (rst) begin
       busy <= 1'b0;
     end else begin
-      busy <= skid_valid || (r1_pending != 2'b00) || (depth != 7'd0) || skip || emit_in_doc
+      busy <= skid_valid || (r1_pending != 3'b000) || (depth != 7'd0) || skip || emit_in_doc
            || out_valid;
     end
   end

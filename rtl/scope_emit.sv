@@ -7,13 +7,12 @@ module scope_emit
   input  logic clk,
   input  logic rst,
   input  logic scan_en,
-  input  logic [1:0] lane_pending,
-  input  lane_t lane_a,
-  input  lane_t lane_b,
-  output logic [1:0] lane_take,
-  output logic [1:0] hdr_write,
-  output logic [1:0][6:0] hdr_level,
-  output logic [1:0][16:0] hdr_offset,
+  input  logic [2:0] lane_pending,
+  input  lane_t lane [3],
+  output logic [2:0] lane_take,
+  output logic [2:0] hdr_write,
+  output logic [2:0][6:0] hdr_level,
+  output logic [2:0][16:0] hdr_offset,
   output emit_t out_emit,
   output logic out_valid,
   input  logic out_ready,
@@ -27,48 +26,48 @@ module scope_emit
 
   // Bytes of one piece
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic slot_t build_slot(input lane_t lane);
+  function automatic slot_t build_slot(input lane_t record);
     slot_t slot;
     logic text;
     logic first;
     logic last;
-    text = text_kind(lane.held.piece.kind, lane.held.num_enc);
-    first = lane.held.piece.first;
-    last = lane.held.piece.last;
+    text = text_kind(record.held.piece.kind, record.held.num_enc);
+    first = record.held.piece.first;
+    last = record.held.piece.last;
     slot = '0;
-    slot.type_byte = lane.type_byte;
-    slot.index = lane.index;
-    slot.digits = lane.digits;
-    case (lane.role)
+    slot.type_byte = record.type_byte;
+    slot.index = record.index;
+    slot.digits = record.digits;
+    case (record.role)
       ROLE_NAME: begin
         slot.elem = first ? ELEM_TYPE : ELEM_NONE;
         slot.type_byte = 8'h00;
-        slot.payload = lane.held.piece.data;
-        slot.payload_len = lane.held.piece.len;
+        slot.payload = record.held.piece.data;
+        slot.payload_len = record.held.piece.len;
       end
       ROLE_VALUE: begin
-        slot.elem = (first && lane.in_array) ? ELEM_INDEX : ELEM_NONE;
+        slot.elem = (first && record.in_array) ? ELEM_INDEX : ELEM_NONE;
         if (text) begin
           slot.has_int = first;
-          slot.int_value = (first && last) ? {11'd0, lane.held.piece.len} + 17'd1 : 17'd0;
-          slot.payload = lane.held.piece.data;
-          slot.payload_len = lane.held.piece.len;
-        end else if (lane.held.piece.kind == PK_NUMBER) begin
-          slot.payload = {192'd0, lane.held.num_value};
-          slot.payload_len = (lane.held.num_enc == NUM_INT32) ? 6'd4 : 6'd8;
+          slot.int_value = (first && last) ? {11'd0, record.held.piece.len} + 17'd1 : 17'd0;
+          slot.payload = record.held.piece.data;
+          slot.payload_len = record.held.piece.len;
+        end else if (record.held.piece.kind == PK_NUMBER) begin
+          slot.payload = {192'd0, record.held.num_value};
+          slot.payload_len = (record.held.num_enc == NUM_INT32) ? 6'd4 : 6'd8;
         end else begin
-          slot.payload = {248'd0, 7'd0, (lane.held.piece.data[7:0] == 8'h74)};
-          slot.payload_len = (lane.held.piece.data[7:0] == 8'h6E) ? 6'd0 : 6'd1;
+          slot.payload = {248'd0, 7'd0, (record.held.piece.data[7:0] == 8'h74)};
+          slot.payload_len = (record.held.piece.data[7:0] == 8'h6E) ? 6'd0 : 6'd1;
         end
       end
       ROLE_OPEN: begin
-        slot.elem = lane.in_array ? ELEM_INDEX : ELEM_NONE;
+        slot.elem = record.in_array ? ELEM_INDEX : ELEM_NONE;
         slot.has_int = 1'b1;
       end
       default: begin
       end
     endcase
-    slot.length = lane.length;
+    slot.length = record.length;
     case (slot.elem)
       ELEM_TYPE: slot.payload_at = 4'd1;
       ELEM_INDEX: slot.payload_at = {1'b0, slot.digits} + 4'd2;
@@ -80,6 +79,24 @@ module scope_emit
     return slot;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // Header offset of a closing scope, from the stack unless written since its read
+  function automatic logic [16:0] find_header(
+    input logic [6:0] level,
+    input logic [16:0] stack_offset,
+    input logic [2:0] write,
+    input logic [2:0][6:0] write_level,
+    input logic [2:0][16:0] write_offset
+  );
+    logic [16:0] result;
+    result = stack_offset;
+    for (int w = 0; w < 3; w++) begin
+      if (write[w] && (write_level[w] == level)) begin
+        result = write_offset[w];
+      end
+    end
+    return result;
+  endfunction
 
   // Stage state
   logic dropped;
@@ -95,49 +112,182 @@ module scope_emit
   logic carry_valid;
   logic carry_lone;
   slot_t carry;
-  logic [1:0] prev_write;
-  logic [1:0][6:0] prev_level;
-  logic [1:0][16:0] prev_offset;
-  logic [1:0] older_write;
-  logic [1:0][6:0] older_level;
-  logic [1:0][16:0] older_offset;
+  logic [2:0] prev_write;
+  logic [2:0][6:0] prev_level;
+  logic [2:0][16:0] prev_offset;
+  logic [2:0] older_write;
+  logic [2:0][6:0] older_level;
+  logic [2:0][16:0] older_offset;
 
+  // Lanes taken, up to and including a packet end
   logic advance;
-  logic take_a;
-  logic take_b;
-  slot_t slot_a;
-  slot_t slot_b;
-  slot_t held_slot;
-  logic use_a;
-  logic use_b;
-  logic live_a;
-  logic live_b;
-  logic fold_a;
-  logic fold_b;
-  logic own_a;
-  logic own_b;
-  logic sent_b;
-  logic lone_a;
-  logic lone_b;
-  logic last_a;
-  logic last_b;
-  logic end_a;
-  logic end_b;
-  logic [16:0] end_offset_a;
-  logic [16:0] end_offset_b;
-  logic over_a;
-  logic over_b;
-  logic fault_a;
-  logic fault_b;
-  logic [1:0] reason_a;
-  logic [1:0] reason_b;
-  logic syntax_a;
-  logic bson_a;
-  logic syntax_b;
-  logic bson_b;
-  logic merge_length;
-  logic [6:0] pair_length;
+  logic [2:0] end_here;
+  logic [2:0] before_end;
+  logic [2:0] take;
+  logic [2:0] use_lane;
+  logic [2:0] live;
+  logic [2:0] lone;
+  logic [2:0] last;
+  logic [2:0] text;
+  logic [2:0] merged;
+  slot_t slot [3];
 
+  assign advance = !out_valid || out_ready;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      end_here[k] = lane_pending[k] && (lane[k].role == ROLE_END);
+    end
+    before_end[0] = 1'b0;
+    before_end[1] = end_here[0];
+    before_end[2] = end_here[0] || end_here[1];
+    for (int k = 0; k < 3; k++) begin
+      take[k] = advance && lane_pending[k] && !before_end[k];
+      use_lane[k] = lane_pending[k] && !before_end[k] && !dropped && (lane[k].role != ROLE_SKIP)
+                  && (lane[k].role != ROLE_END);
+      live[k] = advance && use_lane[k];
+      lone[k] = (lane[k].role == ROLE_NAME) && lane[k].held.piece.first && lane[k].held.piece.last;
+      last[k] = lane[k].held.piece.last || (lane[k].role == ROLE_END) || (lane[k].role == ROLE_SKIP);
+      text[k] = (lane[k].role == ROLE_VALUE) && text_kind(lane[k].held.piece.kind, lane[k].held.num_enc);
+    end
+  end
+
+  assign lane_take = take;
+
+  // Write the length of a string whose pieces all come in this cycle at once
+  logic [16:0] merge_value;
+  logic merge_first;
+
+  always_comb begin
+    merged = 3'b000;
+    merge_first = 1'b0;
+    merge_value = '0;
+    if (use_lane[0] && use_lane[1] && text[0] && lane[0].held.piece.first && !lane[0].held.piece.last
+        && text[1] && !lane[1].held.piece.first) begin
+      if (lane[1].held.piece.last) begin
+        merged = 3'b010;
+        merge_first = 1'b1;
+        merge_value = {11'd0, lane[0].held.piece.len} + {11'd0, lane[1].held.piece.len} + 17'd1;
+      end else if (use_lane[2] && text[2] && !lane[2].held.piece.first && lane[2].held.piece.last) begin
+        merged = 3'b110;
+        merge_first = 1'b1;
+        merge_value = {11'd0, lane[0].held.piece.len} + {11'd0, lane[1].held.piece.len}
+                    + {11'd0, lane[2].held.piece.len} + 17'd1;
+      end
+    end else if (use_lane[1] && use_lane[2] && text[1] && lane[1].held.piece.first
+                 && !lane[1].held.piece.last && text[2] && !lane[2].held.piece.first
+                 && lane[2].held.piece.last) begin
+      merged = 3'b100;
+      merge_value = {11'd0, lane[1].held.piece.len} + {11'd0, lane[2].held.piece.len} + 17'd1;
+    end
+  end
+
+  // Slot bytes, with a lone name taking the type byte of the value behind it
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      slot[k] = build_slot(lane[k]);
+    end
+    if (lone[0]) begin
+      slot[0].type_byte = lane[1].type_byte;
+    end
+    if (lone[1]) begin
+      slot[1].type_byte = lane[2].type_byte;
+    end
+    if (merged[1]) begin
+      slot[0].int_value = merge_value;
+    end else if (merged[2]) begin
+      slot[1].int_value = merge_value;
+    end
+    if (merge_first && merged[2]) begin
+      slot[0].int_value = merge_value;
+    end
+  end
+
+  // Running size against the limit, and each lane's start and end offsets
+  logic [2:0][16:0] start_at;
+  logic [2:0][16:0] end_at;
+  logic [2:0][5:0] live_length;
+  logic [2:0][7:0] sum_length;
+  logic [2:0] over_at;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      live_length[k] = live[k] ? lane[k].length : 6'd0;
+    end
+    sum_length[0] = {2'd0, lane[0].length};
+    sum_length[1] = {2'd0, lane[0].length} + {2'd0, lane[1].length};
+    sum_length[2] = {2'd0, lane[0].length} + {2'd0, lane[1].length} + {2'd0, lane[2].length};
+    start_at[0] = offset;
+    end_at[0] = offset + {11'd0, live_length[0]};
+    start_at[1] = end_at[0];
+    end_at[1] = offset + {11'd0, live_length[0]} + {11'd0, live_length[1]};
+    start_at[2] = end_at[1];
+    end_at[2] = offset + {11'd0, live_length[0]} + {11'd0, live_length[1]} + {11'd0, live_length[2]};
+    for (int k = 0; k < 3; k++) begin
+      over_at[k] = over || ({10'd0, sum_length[k]} > room);
+    end
+  end
+
+  // Drop reason of each lane, in token order
+  logic [2:0] syntax;
+  logic [2:0] bson;
+  logic [2:0] fault;
+  logic [2:0][1:0] reason;
+  logic fault_any;
+  logic [1:0] fault_reason;
+
+  always_comb begin
+    logic carry_syntax;
+    logic carry_bson;
+    logic faulted;
+    carry_syntax = acc_syntax;
+    carry_bson = acc_bson;
+    faulted = 1'b0;
+    fault_reason = DROP_SYNTAX;
+    for (int k = 0; k < 3; k++) begin
+      syntax[k] = carry_syntax || lane[k].err_syntax;
+      bson[k] = carry_bson || lane[k].err_bson;
+      fault[k] = take[k] && !dropped && !faulted
+               && (syntax[k] || (last[k] && (bson[k] || lane[k].err_depth || (live[k] && over_at[k]))));
+      reason[k] = syntax[k] ? DROP_SYNTAX : bson[k] ? DROP_BSON : lane[k].err_depth ? DROP_DEPTH : DROP_SIZE;
+      if (fault[k]) begin
+        fault_reason = reason[k];
+      end
+      faulted = faulted || fault[k];
+      carry_syntax = last[k] ? 1'b0 : syntax[k];
+      carry_bson = last[k] ? 1'b0 : bson[k];
+    end
+    fault_any = faulted;
+  end
+
+  // Slots in order behind the held piece: at most three leave, a fourth is held, and a lone name
+  // that comes last is held until its value arrives
+  logic [2:0] send;
+  logic [2:0] hold_lane;
+  logic send_carry;
+  logic [2:0] used_count;
+
+  always_comb begin
+    used_count = {2'd0, use_lane[0]} + {2'd0, use_lane[1]} + {2'd0, use_lane[2]};
+    send = use_lane;
+    hold_lane = 3'b000;
+    send_carry = carry_valid && (!carry_lone || use_lane[0]);
+    if (carry_valid && (used_count == 3'd3)) begin
+      send[2] = 1'b0;
+      hold_lane[2] = 1'b1;
+    end else if (use_lane[2] && lone[2]) begin
+      send[2] = 1'b0;
+      hold_lane[2] = 1'b1;
+    end else if (use_lane[1] && !use_lane[2] && lone[1]) begin
+      send[1] = 1'b0;
+      hold_lane[1] = 1'b1;
+    end else if (use_lane[0] && !use_lane[1] && lone[0]) begin
+      send[0] = 1'b0;
+      hold_lane[0] = 1'b1;
+    end
+  end
+
+  // Accounting, patches and the emit
   logic dropped_next;
   logic over_next;
   logic [16:0] offset_next;
@@ -154,315 +304,170 @@ module scope_emit
   slot_t carry_next;
   emit_t emit_next;
   logic emit_any;
-  logic [16:0] hdr_a;
-  logic [16:0] hdr_close_a;
-  logic [16:0] hdr_close_b;
+  logic [2:0][16:0] hdr_close;
+  logic any_take;
+  logic any_end;
+  logic over_live;
 
-  assign advance = !out_valid || out_ready;
-  assign end_a = lane_pending[0] && (lane_a.role == ROLE_END);
-  assign take_a = advance && lane_pending[0];
-  assign take_b = advance && lane_pending[1] && !end_a;
-  assign lane_take = {take_b, take_a};
-
-  // Header offset of a closing scope, from the stack unless written since its read
-  function automatic logic [16:0] find_header(
-    input logic [6:0] level,
-    input logic [16:0] stack_offset,
-    input logic [1:0] write,
-    input logic [1:0][6:0] write_level,
-    input logic [1:0][16:0] write_offset
-  );
-    logic [16:0] result;
-    result = stack_offset;
-    if (write[0] && (write_level[0] == level)) begin
-      result = write_offset[0];
-    end
-    if (write[1] && (write_level[1] == level)) begin
-      result = write_offset[1];
-    end
-    return result;
-  endfunction
+  logic [16:0] string_at;
+  logic pending_type;
+  logic [16:0] pending_at;
+  slot_t held_slot;
 
   always_comb begin
-    slot_a = build_slot(lane_a);
-    slot_b = build_slot(lane_b);
-    end_b = take_b && (lane_b.role == ROLE_END);
-    use_a = lane_pending[0] && !dropped && (lane_a.role != ROLE_SKIP) && (lane_a.role != ROLE_END);
-    use_b = lane_pending[1] && !end_a && !dropped && (lane_b.role != ROLE_SKIP) && (lane_b.role != ROLE_END);
-    live_a = advance && use_a;
-    live_b = advance && use_b;
-    lone_a = (lane_a.role == ROLE_NAME) && lane_a.held.piece.first && lane_a.held.piece.last;
-    lone_b = (lane_b.role == ROLE_NAME) && lane_b.held.piece.first && lane_b.held.piece.last;
-
-    // Fold a piece into the slot ahead of it when its bytes are only zeros: an object member's
-    // open into its held name, and a close into the piece before it
-    fold_a = carry_valid && use_a && (carry_lone ? (lane_a.role == ROLE_OPEN) : (lane_a.role == ROLE_CLOSE));
-    fold_b = use_a && use_b && !lone_a && (lane_b.role == ROLE_CLOSE);
-    own_a = use_a && !fold_a;
-    own_b = use_b && !fold_b;
     held_slot = carry;
-    held_slot.length = carry.length + (fold_a ? lane_a.length : 6'd0) + ((fold_a && fold_b) ? lane_b.length : 6'd0);
-    if (carry_lone) begin
-      held_slot.type_byte = lane_a.type_byte;
-    end
-    if (fold_b && !fold_a) begin
-      slot_a.length = slot_a.length + lane_b.length;
-    end
-    if (lone_a) begin
-      slot_a.type_byte = lane_b.type_byte;
-    end
-    last_a = lane_a.held.piece.last || (lane_a.role == ROLE_END) || (lane_a.role == ROLE_SKIP);
-    last_b = lane_b.held.piece.last || (lane_b.role == ROLE_END) || (lane_b.role == ROLE_SKIP);
-
-    // Write a two-piece string's length at once
-    merge_length = live_a && live_b && (lane_a.role == ROLE_VALUE)
-                 && text_kind(lane_a.held.piece.kind, lane_a.held.num_enc) && lane_a.held.piece.first && !lane_a.held.piece.last
-                 && (lane_b.role == ROLE_VALUE) && !lane_b.held.piece.first && lane_b.held.piece.last;
-    if (merge_length) begin
-      slot_a.int_value = {11'd0, lane_a.held.piece.len} + {11'd0, lane_b.held.piece.len} + 17'd1;
-    end
-
-    // Running size against the limit
-    end_offset_a = offset + {11'd0, live_a ? lane_a.length : 6'd0};
-    pair_length = {1'b0, live_a ? lane_a.length : 6'd0} + {1'b0, live_b ? lane_b.length : 6'd0};
-    end_offset_b = offset + {10'd0, pair_length};
-    over_a = over || ({12'd0, lane_a.length} > room);
-    over_b = over || (({12'd0, lane_a.length} + {12'd0, lane_b.length}) > room);
-
-    // Drop reason of each lane, in token order
-    syntax_a = acc_syntax || lane_a.err_syntax;
-    bson_a = acc_bson || lane_a.err_bson;
-    fault_a = take_a && !dropped && (syntax_a
-            || (last_a && (bson_a || lane_a.err_depth || (live_a && over_a))));
-    reason_a = syntax_a ? DROP_SYNTAX : bson_a ? DROP_BSON : lane_a.err_depth ? DROP_DEPTH : DROP_SIZE;
-    syntax_b = (last_a ? 1'b0 : syntax_a) || lane_b.err_syntax;
-    bson_b = (last_a ? 1'b0 : bson_a) || lane_b.err_bson;
-    fault_b = take_b && !dropped && !fault_a && (syntax_b
-            || (last_b && (bson_b || lane_b.err_depth || (live_b && over_b))));
-    reason_b = syntax_b ? DROP_SYNTAX : bson_b ? DROP_BSON : lane_b.err_depth ? DROP_DEPTH : DROP_SIZE;
-  end
-
-  // Accounting, patches and pairing
-  always_comb begin
+    any_take = take[0];
+    any_end = (take & end_here) != 3'b000;
     dropped_next = dropped;
     over_next = over;
     offset_next = offset;
     room_next = room;
     acc_syntax_next = acc_syntax;
     acc_bson_next = acc_bson;
-    string_offset_next = string_offset;
-    type_pending_next = type_pending;
-    type_offset_next = type_offset;
     flag_next = flag;
     carry_valid_next = carry_valid;
     carry_lone_next = carry_lone;
-    carry_next = slot_a;
+    carry_next = slot[2];
     carry_load = 1'b0;
-    sent_b = 1'b0;
     emit_next = '0;
-    hdr_write = 2'b00;
-    hdr_level[0] = lane_a.level;
-    hdr_level[1] = lane_b.level;
-    hdr_a = end_offset_a - 17'd4;
-    hdr_offset[0] = hdr_a;
-    hdr_offset[1] = end_offset_b - 17'd4;
-    hdr_close_a = find_header(lane_a.level, lane_a.pop_offset, older_write, older_level, older_offset);
-    hdr_close_a = find_header(lane_a.level, hdr_close_a, prev_write, prev_level, prev_offset);
-    hdr_close_b = find_header(lane_b.level, lane_b.pop_offset, older_write, older_level, older_offset);
-    hdr_close_b = find_header(lane_b.level, hdr_close_b, prev_write, prev_level, prev_offset);
-    if ((lane_a.role == ROLE_OPEN) && (lane_a.level == lane_b.level)) begin
-      hdr_close_b = hdr_a;
+    hdr_write = 3'b000;
+    over_live = 1'b0;
+    for (int k = 0; k < 3; k++) begin
+      hdr_level[k] = lane[k].level;
+      hdr_offset[k] = end_at[k] - 17'd4;
+      hdr_close[k] = find_header(lane[k].level, lane[k].pop_offset, older_write, older_level, older_offset);
+      hdr_close[k] = find_header(lane[k].level, hdr_close[k], prev_write, prev_level, prev_offset);
+    end
+    if ((lane[0].role == ROLE_OPEN) && (lane[0].level == lane[1].level)) begin
+      hdr_close[1] = hdr_offset[0];
+    end
+    if ((lane[0].role == ROLE_OPEN) && (lane[0].level == lane[2].level)) begin
+      hdr_close[2] = hdr_offset[0];
+    end
+    if ((lane[1].role == ROLE_OPEN) && (lane[1].level == lane[2].level)) begin
+      hdr_close[2] = hdr_offset[1];
     end
 
-    if (take_a) begin
-      // Token fault state
-      acc_syntax_next = last_a ? 1'b0 : syntax_a;
-      acc_bson_next = last_a ? 1'b0 : bson_a;
-      if (take_b) begin
-        acc_syntax_next = last_b ? 1'b0 : syntax_b;
-        acc_bson_next = last_b ? 1'b0 : bson_b;
+    string_at = string_offset;
+    pending_type = type_pending;
+    pending_at = type_offset;
+
+    if (any_take) begin
+      // Token fault state after the last lane taken
+      for (int k = 0; k < 3; k++) begin
+        if (take[k]) begin
+          acc_syntax_next = last[k] ? 1'b0 : syntax[k];
+          acc_bson_next = last[k] ? 1'b0 : bson[k];
+        end
       end
 
       // Offsets and size
-      offset_next = end_offset_b;
-      room_next = room - {11'd0, pair_length};
-      over_next = (live_a && over_a) || (live_b && over_b) || over;
+      offset_next = end_at[2];
+      room_next = room - {11'd0, live_length[0]} - {11'd0, live_length[1]} - {11'd0, live_length[2]};
+      for (int k = 0; k < 3; k++) begin
+        over_live = over_live || (live[k] && over_at[k]);
+      end
+      over_next = over || over_live;
 
-      // Lane a fields written ahead of their value
-      if (live_a) begin
-        if (lane_a.role == ROLE_OPEN) begin
-          hdr_write[0] = 1'b1;
-        end
-        if (lane_a.role == ROLE_CLOSE) begin
-          emit_next.patch_valid[0] = 1'b1;
-          emit_next.patch[0].offset = hdr_close_a;
-          emit_next.patch[0].value = end_offset_a;
-          emit_next.patch[0].from_end = 1'b1;
-        end
-        if ((lane_a.role == ROLE_NAME) && lane_a.held.piece.first && !lane_a.held.piece.last) begin
-          type_pending_next = 1'b1;
-          type_offset_next = offset;
-        end
-        if (((lane_a.role == ROLE_VALUE) || (lane_a.role == ROLE_OPEN)) && lane_a.held.piece.first
-            && type_pending) begin
-          type_pending_next = 1'b0;
-          emit_next.patch_valid[0] = 1'b1;
-          emit_next.patch[0].offset = type_offset;
-          emit_next.patch[0].value = {9'd0, lane_a.type_byte};
-          emit_next.patch[0].kind_type_byte = 1'b1;
-        end
-        if ((lane_a.role == ROLE_VALUE) && text_kind(lane_a.held.piece.kind, lane_a.held.num_enc)) begin
-          if (lane_a.held.piece.first) begin
-            string_offset_next = offset + (lane_a.in_array ? {14'd0, slot_a.digits} + 17'd2 : 17'd0);
+      // Fields written ahead of their value, lane by lane
+      for (int k = 0; k < 3; k++) begin
+        if (live[k]) begin
+          if (lane[k].role == ROLE_OPEN) begin
+            hdr_write[k] = 1'b1;
           end
-          if (!lane_a.held.piece.first && lane_a.held.piece.last) begin
-            emit_next.patch_valid[0] = 1'b1;
-            emit_next.patch[0].offset = string_offset;
-            emit_next.patch[0].value = end_offset_a;
-            emit_next.patch[0].from_end = 1'b1;
-            emit_next.patch[0].string_length = 1'b1;
+          if (lane[k].role == ROLE_CLOSE) begin
+            emit_next.patch_valid[k] = 1'b1;
+            emit_next.patch[k].offset = hdr_close[k];
+            emit_next.patch[k].value = end_at[k];
+            emit_next.patch[k].from_end = 1'b1;
           end
-        end
-        if ((lane_a.role == ROLE_VALUE) && lane_a.held.piece.first && (lane_a.held.piece.kind == PK_NUMBER)
-            && (lane_a.held.num_enc == NUM_TEXT)) begin
-          flag_next = 1'b1;
+          if ((lane[k].role == ROLE_NAME) && lane[k].held.piece.first && !lane[k].held.piece.last) begin
+            pending_type = 1'b1;
+            pending_at = start_at[k];
+          end
+          if (((lane[k].role == ROLE_VALUE) || (lane[k].role == ROLE_OPEN)) && lane[k].held.piece.first
+              && pending_type) begin
+            pending_type = 1'b0;
+            emit_next.patch_valid[k] = 1'b1;
+            emit_next.patch[k].offset = pending_at;
+            emit_next.patch[k].value = {9'd0, lane[k].type_byte};
+            emit_next.patch[k].kind_type_byte = 1'b1;
+          end
+          if (text[k]) begin
+            if (lane[k].held.piece.first) begin
+              string_at = start_at[k] + (lane[k].in_array ? {14'd0, lane[k].digits} + 17'd2 : 17'd0);
+            end
+            if (!lane[k].held.piece.first && lane[k].held.piece.last && !merged[k]) begin
+              emit_next.patch_valid[k] = 1'b1;
+              emit_next.patch[k].offset = string_at;
+              emit_next.patch[k].value = end_at[k];
+              emit_next.patch[k].from_end = 1'b1;
+              emit_next.patch[k].string_length = 1'b1;
+            end
+            if (lane[k].held.piece.first && (lane[k].held.piece.kind == PK_NUMBER)) begin
+              flag_next = 1'b1;
+            end
+          end
         end
       end
 
-      // Lane b, after lane a
-      if (live_b) begin
-        if (lane_b.role == ROLE_OPEN) begin
-          hdr_write[1] = 1'b1;
-        end
-        if (lane_b.role == ROLE_CLOSE) begin
-          emit_next.patch_valid[1] = 1'b1;
-          emit_next.patch[1].offset = hdr_close_b;
-          emit_next.patch[1].value = end_offset_b;
-          emit_next.patch[1].from_end = 1'b1;
-        end
-        if ((lane_b.role == ROLE_NAME) && lane_b.held.piece.first && !lane_b.held.piece.last) begin
-          type_pending_next = 1'b1;
-          type_offset_next = end_offset_a;
-        end
-        if (((lane_b.role == ROLE_VALUE) || (lane_b.role == ROLE_OPEN)) && lane_b.held.piece.first
-            && type_pending_next) begin
-          type_pending_next = 1'b0;
-          emit_next.patch_valid[1] = 1'b1;
-          emit_next.patch[1].offset = type_offset_next;
-          emit_next.patch[1].value = {9'd0, lane_b.type_byte};
-          emit_next.patch[1].kind_type_byte = 1'b1;
-        end
-        if ((lane_b.role == ROLE_VALUE) && text_kind(lane_b.held.piece.kind, lane_b.held.num_enc)) begin
-          if (lane_b.held.piece.first) begin
-            string_offset_next = end_offset_a + (lane_b.in_array ? {14'd0, slot_b.digits} + 17'd2 : 17'd0);
-          end
-          if (!lane_b.held.piece.first && lane_b.held.piece.last && !merge_length) begin
-            emit_next.patch_valid[1] = 1'b1;
-            emit_next.patch[1].offset = string_offset_next;
-            emit_next.patch[1].value = end_offset_b;
-            emit_next.patch[1].from_end = 1'b1;
-            emit_next.patch[1].string_length = 1'b1;
-          end
-        end
-        if ((lane_b.role == ROLE_VALUE) && lane_b.held.piece.first && (lane_b.held.piece.kind == PK_NUMBER)
-            && (lane_b.held.num_enc == NUM_TEXT)) begin
-          flag_next = 1'b1;
-        end
+      // Send the held piece and the lanes in order
+      if (carry_lone) begin
+        held_slot.type_byte = lane[0].type_byte;
       end
-
-      // Send the pieces in order, two at most, and hold the last one while it is a lone name or
-      // the third
-      if (carry_valid && (!carry_lone || use_a)) begin
-        emit_next.slot_valid = 3'b001;
+      if (send_carry) begin
         emit_next.slot[0] = held_slot;
+        emit_next.slot[1] = slot[0];
+        emit_next.slot[2] = slot[1];
+        emit_next.slot_valid = {send[1], send[0], 1'b1};
+      end else begin
+        emit_next.slot = {slot[2], slot[1], slot[0]};
+        emit_next.slot_valid = send;
+      end
+      if (send_carry || !carry_valid) begin
         carry_valid_next = 1'b0;
-        if (own_a && own_b) begin
-          emit_next.slot_valid = 3'b011;
-          emit_next.slot[1] = slot_a;
-          carry_valid_next = 1'b1;
-          carry_lone_next = lone_b;
-          carry_next = slot_b;
-          carry_load = 1'b1;
-        end else if (own_a && lone_a) begin
-          carry_valid_next = 1'b1;
-          carry_lone_next = 1'b1;
-          carry_next = slot_a;
-          carry_load = 1'b1;
-        end else if (own_a) begin
-          emit_next.slot_valid = 3'b011;
-          emit_next.slot[1] = slot_a;
-        end else if (own_b && lone_b) begin
-          carry_valid_next = 1'b1;
-          carry_lone_next = 1'b1;
-          carry_next = slot_b;
-          carry_load = 1'b1;
-        end else if (own_b) begin
-          emit_next.slot_valid = 3'b011;
-          emit_next.slot[1] = slot_b;
-          sent_b = 1'b1;
-        end
-      end else if (!carry_valid) begin
-        if (own_a && own_b && lone_b) begin
-          emit_next.slot_valid = 3'b001;
-          emit_next.slot[0] = slot_a;
-          carry_valid_next = 1'b1;
-          carry_lone_next = 1'b1;
-          carry_next = slot_b;
-          carry_load = 1'b1;
-        end else if (own_a && own_b) begin
-          emit_next.slot_valid = 3'b011;
-          emit_next.slot[0] = slot_a;
-          emit_next.slot[1] = slot_b;
-          sent_b = 1'b1;
-        end else if (own_a && lone_a) begin
-          carry_valid_next = 1'b1;
-          carry_lone_next = 1'b1;
-          carry_next = slot_a;
-          carry_load = 1'b1;
-        end else if (own_a) begin
-          emit_next.slot_valid = 3'b001;
-          emit_next.slot[0] = slot_a;
-        end
+      end
+      if (hold_lane != 3'b000) begin
+        carry_valid_next = 1'b1;
+        carry_lone_next = (hold_lane[2] && lone[2]) || hold_lane[1] || hold_lane[0];
+        carry_next = hold_lane[2] ? slot[2] : hold_lane[1] ? slot[1] : slot[0];
+        carry_load = 1'b1;
       end
 
       // Keep bytes past the size limit out of the store
-      if (over_a && live_a) begin
+      if (over_live) begin
         emit_next.slot_valid = 3'b000;
-        carry_valid_next = 1'b0;
-      end
-      if (over_b && live_b) begin
-        emit_next.slot_valid[1] = emit_next.slot_valid[1] && !sent_b;
         carry_valid_next = 1'b0;
       end
 
       // Document end, released or dropped
       emit_next.flag = flag_next;
-      if (fault_a || fault_b) begin
+      if (fault_any) begin
         emit_next = '0;
         emit_next.done = 1'b1;
         emit_next.drop = 1'b1;
-        emit_next.reason = fault_a ? reason_a : reason_b;
-        hdr_write = 2'b00;
+        emit_next.reason = fault_reason;
+        hdr_write = 3'b000;
         carry_valid_next = 1'b0;
         dropped_next = 1'b1;
-      end else if ((end_a || end_b) && !dropped) begin
+      end else if (any_end && !dropped) begin
         emit_next.done = 1'b1;
       end
 
       // Start the next document after its end
-      if (end_a || end_b) begin
+      if (any_end) begin
         dropped_next = 1'b0;
         over_next = 1'b0;
         offset_next = '0;
         room_next = 18'd65536;
         acc_syntax_next = 1'b0;
         acc_bson_next = 1'b0;
-        type_pending_next = 1'b0;
+        pending_type = 1'b0;
         flag_next = 1'b0;
         carry_valid_next = 1'b0;
       end
       if (dropped_next) begin
-        hdr_write = 2'b00;
+        hdr_write = 3'b000;
       end
     end else if (advance && carry_valid && !carry_lone) begin
       // Flush a held piece while no lanes wait
@@ -472,6 +477,9 @@ module scope_emit
       carry_valid_next = 1'b0;
     end
 
+    string_offset_next = string_at;
+    type_pending_next = pending_type;
+    type_offset_next = pending_at;
     emit_any = (emit_next.slot_valid != 3'b000) || (emit_next.patch_valid != 3'b000) || emit_next.done;
   end
 
@@ -480,7 +488,7 @@ module scope_emit
   logic out_load;
   logic carry_clk;
 
-  assign out_load = advance && ((lane_pending != 2'b00) || carry_valid);
+  assign out_load = advance && ((lane_pending != 3'b000) || carry_valid);
 
   clock_gate u_out_gate (
     .clk(clk),
@@ -517,8 +525,8 @@ module scope_emit
       flag <= 1'b0;
       carry_valid <= 1'b0;
       carry_lone <= 1'b0;
-      prev_write <= 2'b00;
-      older_write <= 2'b00;
+      prev_write <= 3'b000;
+      older_write <= 3'b000;
     end else begin
       if (advance) begin
         out_valid <= emit_any;
@@ -533,7 +541,7 @@ module scope_emit
       flag <= flag_next;
       carry_valid <= carry_valid_next;
       carry_lone <= carry_lone_next;
-      if (take_a) begin
+      if (any_take) begin
         prev_write <= hdr_write;
         older_write <= prev_write;
       end
@@ -543,7 +551,7 @@ module scope_emit
   always_ff @(posedge clk) begin
     string_offset <= string_offset_next;
     type_offset <= type_offset_next;
-    if (take_a) begin
+    if (any_take) begin
       prev_level <= hdr_level;
       prev_offset <= hdr_offset;
       older_level <= prev_level;

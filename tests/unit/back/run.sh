@@ -67,7 +67,7 @@ run_set() {
   count=$(wc -l < "$pieces")
   docs=$(wc -l < "$expected")
   "$build/obj/tb_back" +pieces="$pieces" +count="$count" +docs="$docs" +log="$log" \
-    +stall="$stall" +seed="${SEED:-1}" +verilator+seed+"${SEED:-1}" | tail -n 3
+    +stall="$stall" +seed="${SEED:-1}" +verilator+seed+"${SEED:-1}" | grep '^tb_back\|FAIL' 
   # shellcheck disable=SC2086
   if python3 "$here/back_check.py" "$log" "$expected" $extra; then
     passed=$((passed + 1))

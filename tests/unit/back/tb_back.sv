@@ -19,7 +19,11 @@ module tb_back;
   string log_file;
   int count;
   int stall;
-  int lane_two;
+  int lanes_max;
+  int lane_limit;
+  int lane_count;
+  int first_count;
+  held_t candidate;
   int max_cycles;
   int log_handle;
   int cycle;
@@ -32,8 +36,8 @@ module tb_back;
   int offered;
 
   // Units under test
-  held_t in_held [2];
-  logic [1:0] in_valid;
+  held_t in_held [3];
+  logic [2:0] in_valid;
   logic in_ready;
   emit_t emit;
   logic emit_valid;
@@ -124,6 +128,9 @@ module tb_back;
     if (!$value$plusargs("free_emit=%d", free_emit)) begin
       free_emit = 0;
     end
+    if (!$value$plusargs("lanes=%d", lanes_max)) begin
+      lanes_max = 3;
+    end
     if (!$value$plusargs("cycles=%d", max_cycles)) begin
       max_cycles = 2000000;
     end
@@ -137,30 +144,59 @@ module tb_back;
     rst <= 1'b0;
   end
 
-  // Offer up to two pieces a cycle, holding them until taken
+  // Offer up to three pieces a cycle, at most two of them first pieces, holding them until taken.
+  // Stress runs cut each group at a random lane count.
   always @(posedge clk) begin
     if (rst) begin
-      in_valid <= 2'b00;
+      in_valid <= 3'b000;
       next_piece <= 0;
-      in_held[0] <= '0;
-      in_held[1] <= '0;
+      for (int k = 0; k < 3; k++) begin
+        in_held[k] <= '0;
+      end
       offered <= 0;
     end else if (!in_valid[0] || in_ready) begin
       offered <= next_piece;
-      lane_two = int'((stall == 0) || ($urandom % 4 != 0));
+      lane_limit = (stall == 0) ? lanes_max : 1 + int'($urandom % lanes_max);
+      lane_count = 0;
+      first_count = 0;
       if ((next_piece < count) && ((stall == 0) || ($urandom % 5 != 0))) begin
-        in_held[0] <= pieces[next_piece][HELD_BITS-1:0];
-        if ((next_piece + 1 < count) && (lane_two != 0)) begin
-          in_held[1] <= pieces[next_piece + 1][HELD_BITS-1:0];
-          in_valid <= 2'b11;
-          next_piece <= next_piece + 2;
-        end else begin
-          in_held[1] <= '0;
-          in_valid <= 2'b01;
-          next_piece <= next_piece + 1;
+        for (int k = 0; k < 3; k++) begin
+          candidate = pieces[next_piece + k][HELD_BITS-1:0];
+          if ((lane_count == k) && (k < lane_limit) && (next_piece + k < count)
+              && (first_count + int'(candidate.piece.first) <= 2)) begin
+            lane_count = lane_count + 1;
+            first_count = first_count + int'(candidate.piece.first);
+          end
         end
+        for (int k = 0; k < 3; k++) begin
+          in_held[k] <= (k < lane_count) ? held_t'(pieces[next_piece + k][HELD_BITS-1:0]) : '0;
+        end
+        in_valid <= 3'((1 << lane_count) - 1);
+        next_piece <= next_piece + lane_count;
       end else begin
-        in_valid <= 2'b00;
+        in_valid <= 3'b000;
+      end
+    end
+  end
+
+  // Count the lane groups taken by shape
+  int groups_full;
+  int later_in_lane [3];
+
+  always @(posedge clk) begin
+    if (rst) begin
+      groups_full <= 0;
+      for (int k = 0; k < 3; k++) begin
+        later_in_lane[k] <= 0;
+      end
+    end else if (in_valid[0] && in_ready) begin
+      if (in_valid[2]) begin
+        groups_full <= groups_full + 1;
+      end
+      for (int k = 0; k < 3; k++) begin
+        if (in_valid[k] && !in_held[k].piece.first) begin
+          later_in_lane[k] <= later_in_lane[k] + 1;
+        end
       end
     end
   end
@@ -184,11 +220,12 @@ module tb_back;
   always @(posedge clk) begin
     if ((trace != 0) && !rst) begin
       $display({"%0d fire=%0d depth=%0d low=%0d front=%0d t0=%0d/%0d t1=%0d/%0d land=%0d/%0d acc=%0d",
-                " issue=%0d wp=%b roles=%0d,%0d skip=%0d syn=%0d%0d"},
+                " issue=%0d wp=%b valid=%b roles=%0d,%0d,%0d skip=%0d syn=%0d%0d%0d"},
                cycle, u_scope.fire, u_scope.depth, u_scope.low, u_scope.frontier, u_scope.t0_type,
                u_scope.t0_state, u_scope.t1_type, u_scope.t1_state, u_scope.land_valid, u_scope.land_hi,
-               u_scope.land_accept, u_scope.read_issue, u_scope.write_pending, u_scope.lane_a.role,
-               u_scope.lane_b.role, u_scope.skip, u_scope.lane_a.err_syntax, u_scope.lane_b.err_syntax);
+               u_scope.land_accept, u_scope.read_issue, u_scope.write_pending, u_scope.head_valid,
+               u_scope.lane_rec[0].role, u_scope.lane_rec[1].role, u_scope.lane_rec[2].role, u_scope.skip,
+               u_scope.lane_rec[0].err_syntax, u_scope.lane_rec[1].err_syntax, u_scope.lane_rec[2].err_syntax);
     end
   end
 
@@ -217,12 +254,15 @@ module tb_back;
       end
       // Log each offered pair as taken or held, for the rate check
       if ((rate != 0) && in_valid[0]) begin
-        $fwrite(log_handle, "%s %0d %0d %0d\n", in_ready ? "A" : "S", cycle, offered, in_valid[1] ? 2 : 1);
+        $fwrite(log_handle, "%s %0d %0d %0d\n", in_ready ? "A" : "S", cycle, offered,
+                int'(in_valid[0]) + int'(in_valid[1]) + int'(in_valid[2]));
       end
       if ((docs_seen == docs_expected) && !scope_busy && !packer_busy && !drop_valid) begin
         $fwrite(log_handle, "DONE %0d\n", cycle);
         $fclose(log_handle);
         $display("tb_back: %0d documents in %0d cycles", docs_seen, cycle);
+        $display("tb_back: %0d groups of three lanes, later pieces in lanes 0, 1, 2: %0d, %0d, %0d",
+                 groups_full, later_in_lane[0], later_in_lane[1], later_in_lane[2]);
         $finish;
       end
       if (cycle >= max_cycles) begin
