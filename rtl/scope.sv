@@ -233,8 +233,12 @@ module scope
   assign take = in_ready && in_valid[0];
   assign skid_load = take && !fire;
 
+  // Select the lane data under a copy of skid_valid, keeping its load off the loop's inputs
+  logic skid_data_valid;
+
   always_comb begin
     head = skid_valid ? skid_group : in_group;
+    head.held = skid_data_valid ? skid_group.held : in_group.held;
     if (!skid_valid && !take) begin
       head.valid = 3'b000;
     end
@@ -254,9 +258,11 @@ module scope
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_valid <= 1'b0;
+      skid_data_valid <= 1'b0;
       in_ready <= 1'b0;
     end else begin
       skid_valid <= (skid_valid || take) && !fire;
+      skid_data_valid <= (skid_valid || take) && !fire;
       in_ready <= !((skid_valid || take) && !fire);
     end
   end
@@ -554,10 +560,18 @@ module scope
       endcase
     end
 
-    // Require the two new top levels in the window
     pops = {1'b0, a_role == ROLE_CLOSE} + {1'b0, b_role == ROLE_CLOSE};
-    present = low_one || (pops == 2'd0) || ((pops == 2'd1) && span_ge2) || span_ge3;
     doc_reset = a_end || b_end;
+  end
+
+  // Require the two new top levels in the window for every close piece, whether or not the
+  // grammar takes it, so that the fire comes from the pieces and the registered window alone
+  logic [1:0] close_count;
+
+  always_comb begin
+    close_count = {1'b0, step_a.valid && ((step_a.kind == PK_CLOSE_OBJ) || (step_a.kind == PK_CLOSE_ARR))}
+                + {1'b0, step_b.valid && ((step_b.kind == PK_CLOSE_OBJ) || (step_b.kind == PK_CLOSE_ARR))};
+    present = low_one || (close_count == 2'd0) || ((close_count == 2'd1) && span_ge2) || span_ge3;
   end
 
   assign fire = head_valid[0] && r1_free && present;
@@ -935,8 +949,9 @@ module scope
   assign r1_load[0] = fire || (r1_shift != 2'd0);
   assign r1_load[1] = fire || (r1_shift == 2'd1);
   assign r1_load[2] = fire;
-  assign r1_next[0] = fire ? lane_rec[0] : (r1_shift == 2'd1) ? r1[1] : r1[2];
-  assign r1_next[1] = fire ? lane_rec[1] : r1[2];
+  // Select by the shift, which comes early: lanes move down only while the loop cannot fire
+  assign r1_next[0] = (r1_shift == 2'd0) ? lane_rec[0] : (r1_shift == 2'd1) ? r1[1] : r1[2];
+  assign r1_next[1] = (r1_shift == 2'd0) ? lane_rec[1] : r1[2];
   assign r1_next[2] = lane_rec[2];
 
   for (genvar i = 0; i < 3; i++) begin : g_r1

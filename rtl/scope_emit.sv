@@ -203,26 +203,38 @@ module scope_emit
     end
   end
 
-  // Running size against the limit, and each lane's start and end offsets
+  // Running size against the limit, and each lane's start and end offsets. Lengths are summed
+  // from registers alone: a skipped lane or a packet end has length 0, and the lanes behind a
+  // packet end change nothing that the end does not reset.
   logic [2:0][16:0] start_at;
   logic [2:0][16:0] end_at;
+  logic [2:0][16:0] string_start;
   logic [2:0][5:0] live_length;
+  logic [2:0][7:0] live_sum;
   logic [2:0][7:0] sum_length;
+  logic [2:0][7:0] string_skip;
   logic [2:0] over_at;
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      live_length[k] = live[k] ? lane[k].length : 6'd0;
+      live_length[k] = (lane_pending[k] && !dropped) ? lane[k].length : 6'd0;
+      string_skip[k] = lane[k].in_array ? {5'd0, lane[k].digits} + 8'd2 : 8'd0;
     end
+    live_sum[0] = {2'd0, live_length[0]};
+    live_sum[1] = {2'd0, live_length[0]} + {2'd0, live_length[1]};
+    live_sum[2] = {2'd0, live_length[0]} + {2'd0, live_length[1]} + {2'd0, live_length[2]};
     sum_length[0] = {2'd0, lane[0].length};
     sum_length[1] = {2'd0, lane[0].length} + {2'd0, lane[1].length};
     sum_length[2] = {2'd0, lane[0].length} + {2'd0, lane[1].length} + {2'd0, lane[2].length};
+    for (int k = 0; k < 3; k++) begin
+      end_at[k] = offset + {9'd0, live_sum[k]};
+    end
     start_at[0] = offset;
-    end_at[0] = offset + {11'd0, live_length[0]};
     start_at[1] = end_at[0];
-    end_at[1] = offset + {11'd0, live_length[0]} + {11'd0, live_length[1]};
     start_at[2] = end_at[1];
-    end_at[2] = offset + {11'd0, live_length[0]} + {11'd0, live_length[1]} + {11'd0, live_length[2]};
+    string_start[0] = offset + {9'd0, string_skip[0]};
+    string_start[1] = offset + {9'd0, live_sum[0] + string_skip[1]};
+    string_start[2] = offset + {9'd0, live_sum[1] + string_skip[2]};
     for (int k = 0; k < 3; k++) begin
       over_at[k] = over || ({10'd0, sum_length[k]} > room);
     end
@@ -334,7 +346,7 @@ module scope_emit
     over_live = 1'b0;
     for (int k = 0; k < 3; k++) begin
       hdr_level[k] = lane[k].level;
-      hdr_offset[k] = end_at[k] - 17'd4;
+      hdr_offset[k] = offset + ({9'd0, live_sum[k]} - 17'd4);
       hdr_close[k] = find_header(lane[k].level, lane[k].pop_offset, older_write, older_level, older_offset);
       hdr_close[k] = find_header(lane[k].level, hdr_close[k], prev_write, prev_level, prev_offset);
     end
@@ -363,7 +375,7 @@ module scope_emit
 
       // Offsets and size
       offset_next = end_at[2];
-      room_next = room - {11'd0, live_length[0]} - {11'd0, live_length[1]} - {11'd0, live_length[2]};
+      room_next = room - {10'd0, live_sum[2]};
       for (int k = 0; k < 3; k++) begin
         over_live = over_live || (live[k] && over_at[k]);
       end
@@ -395,7 +407,7 @@ module scope_emit
           end
           if (text[k]) begin
             if (lane[k].held.piece.first) begin
-              string_at = start_at[k] + (lane[k].in_array ? {14'd0, lane[k].digits} + 17'd2 : 17'd0);
+              string_at = string_start[k];
             end
             if (!lane[k].held.piece.first && lane[k].held.piece.last && !merged[k]) begin
               emit_next.patch_valid[k] = 1'b1;
@@ -447,7 +459,6 @@ module scope_emit
         emit_next.done = 1'b1;
         emit_next.drop = 1'b1;
         emit_next.reason = fault_reason;
-        hdr_write = 3'b000;
         carry_valid_next = 1'b0;
         dropped_next = 1'b1;
       end else if (any_end && !dropped) begin
@@ -465,9 +476,6 @@ module scope_emit
         pending_type = 1'b0;
         flag_next = 1'b0;
         carry_valid_next = 1'b0;
-      end
-      if (dropped_next) begin
-        hdr_write = 3'b000;
       end
     end else if (advance && carry_valid && !carry_lone) begin
       // Flush a held piece while no lanes wait
