@@ -357,6 +357,36 @@ def check_pair_coverage(documents):
             raise SystemExit("pairs: %s never seen at depth %s" % (pair, missing))
 
 
+# Rows of the throughput rule for three lanes, each document repeated for a steady state
+RATE_REPEAT = 6
+
+
+def rate_rows():
+    """Return (label, text) of the documents that the three lanes must carry at the token rate."""
+    name60 = "n" * 60
+    name33 = "n" * 33
+    rows = [
+        ("strings40", "[" + ",".join(['"%s",1,1,1,1,1,1,1,1' % ("a" * 40)] * 60) + "]"),
+        ("strings60", "[" + ",".join(['"%s",1,1,1,1,1,1,1,1' % ("a" * 60)] * 60) + "]"),
+        ("objects60", "[" + ",".join(['{"name":"%s","a":1,"b":2,"c":3}' % name60] * 60) + "]"),
+        ("escapes", "[" + ",".join(['"\\n\\t\\n\\t",1,1,1,1,1,1,1,1'] * 60) + "]"),
+        ("unicode", "[" + ",".join(['"\\u00e9\\n\\t",1,2,3,4,5,6'] * 80) + "]"),
+        ("names33", "[" + ",".join(['{"name":"%s"}' % name33] * 100) + "]"),
+        ("records", "[" + ",".join(['{"id":"123e4567-e89b-12d3-a456-426614174000","n":1,"ok":true}'] * 80) + "]"),
+    ]
+    return [(label, text.encode()) for label, text in rows]
+
+
+def rate_plan(label, data):
+    """Counts behind the cycle bound of one document: pieces, first pieces, BSON bytes, inner scopes."""
+    pieces = packet_pieces(data)
+    firsts = sum(1 for word in pieces if (word >> 335) & 1)
+    result = encoder.encode(data)
+    inner = sum(1 for token in encoder.tokenize(data)
+                if not isinstance(token, tuple) and token.kind in (encoder.OPEN_OBJECT, encoder.OPEN_ARRAY)) - 1
+    return "%s %d %d %d %d %d" % (label, RATE_REPEAT, len(pieces), firsts, len(result.bson), inner)
+
+
 def big_document(count, length):
     return ("[" + ",".join('"' + "b" * length + '"' for _ in range(count)) + "]").encode()
 
@@ -395,6 +425,9 @@ def case_set(name, seed):
         documents = pair_documents()
         check_pair_coverage(documents)
         packets = [(text.encode(), False) for text, _, _ in documents]
+    elif name == "rates":
+        for _, data in rate_rows():
+            packets += [(data, False)] * RATE_REPEAT
     elif name == "bench":
         packets = [(data, False) for data in benchmark.make_documents(12, seed)]
     else:
@@ -429,6 +462,10 @@ def main():
             for text, depth, name in pair_documents():
                 kinds = pair_kinds(text)
                 handle.write("%d %d %s %s\n" % (len(kinds), depth, name.replace(" ", "_"), "".join(kinds)))
+    if args.set == "rates":
+        with open(os.path.join(args.outdir, "rates.plan"), "w") as handle:
+            for row, data in rate_rows():
+                handle.write(rate_plan(row, data) + "\n")
     print("%s: %d packets, %d pieces" % (label, len(packets), len(pieces)))
 
 

@@ -86,6 +86,15 @@ run_set bench 1
 run_set pairs 0
 run_set pairs 1
 
+# Hold the rows of the throughput rule to their bound, with full lane groups and the store always ready
+run_set rates 0
+echo "== check lane rate"
+if python3 "$here/lane_rate.py" "$build/rates.stall0.log" "$build/cases/rates.plan"; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+fi
+
 # Hold the scope stack alone to one cycle a pair at every depth, with every emit taken at once
 echo "== check scope pair rate"
 "$build/obj/tb_back" +pieces="$build/cases/pairs.pieces.hex" +count="$(wc -l < "$build/cases/pairs.pieces.hex")" \
