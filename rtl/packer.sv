@@ -28,7 +28,9 @@ module packer
   output logic busy
 );
 
-  // Words that one placed chunk can touch: three slots of up to 46 bytes after a partial word
+  // Bytes and words that one placed chunk can touch: three slots of up to 46 bytes after a
+  // partial word
+  localparam int CHUNK_BYTES = 31 + 3 * 46;
   localparam int SPAN = 6;
 
   // Document end and patches that travel with the bytes
@@ -94,7 +96,7 @@ module packer
   logic frag_advance;
   logic frag_clk;
   logic [351:0] frag_bytes [3];
-  logic [6:0] frag_at [3];
+  logic [6:0] frag_at [3:1];
   logic [7:0] frag_length;
   tail_t frag_tail;
   tail_t head_tail;
@@ -128,7 +130,6 @@ module packer
     for (int i = 0; i < 3; i++) begin
       frag_bytes[i] <= head.slot_valid[i] ? fragment_next[i] : '0;
     end
-    frag_at[0] <= 7'd0;
     frag_at[1] <= {1'b0, used_length[0]};
     frag_at[2] <= {1'b0, used_length[0]} + {1'b0, used_length[1]};
     frag_length <= {2'd0, used_length[0]} + {2'd0, used_length[1]} + {2'd0, used_length[2]};
@@ -144,9 +145,9 @@ module packer
   logic chunk_clk;
   logic [4:0] place_byte;
   logic [8:0] chunk_end_next;
-  logic [SPAN*256-1:0] chunk_next;
+  logic [8*CHUNK_BYTES-1:0] chunk_next;
   logic [SPAN-1:0] chunk_words_next;
-  logic [SPAN*256-1:0] chunk_bytes;
+  logic [8*CHUNK_BYTES-1:0] chunk_bytes;
   logic [SPAN-1:0] chunk_words;
   logic [2:0] chunk_step;
   logic [4:0] chunk_last_byte;
@@ -157,10 +158,11 @@ module packer
 
   always_comb begin
     chunk_next = '0;
-    for (int i = 0; i < 3; i++) begin
+    chunk_next = {{(8*CHUNK_BYTES-352){1'b0}}, frag_bytes[0]} << (8 * place_byte);
+    for (int i = 1; i < 3; i++) begin
       logic [6:0] at;
       at = {2'd0, place_byte} + frag_at[i];
-      chunk_next = chunk_next | ({{(SPAN*256-352){1'b0}}, frag_bytes[i]} << (8 * at));
+      chunk_next = chunk_next | ({{(8*CHUNK_BYTES-352){1'b0}}, frag_bytes[i]} << (8 * at));
     end
     for (int w = 0; w < SPAN; w++) begin
       chunk_words_next[w] = (frag_length != 8'd0) && (chunk_end_next > 9'(32 * w));
@@ -236,7 +238,7 @@ module packer
     .rst(rst),
     .scan_en(scan_en),
     .chunk_valid(chunk_valid),
-    .chunk_bytes(chunk_bytes),
+    .chunk_bytes({{(SPAN*256-8*CHUNK_BYTES){1'b0}}, chunk_bytes}),
     .chunk_words(chunk_words),
     .chunk_step(chunk_step),
     .chunk_last_byte(chunk_last_byte),
