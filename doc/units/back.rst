@@ -3,9 +3,11 @@ Scope stack and packer
 
 ``u_scope`` reads the held pieces against the grammar, keeps the open scopes
 and decides what each piece writes. ``u_packer`` turns those writes into
-32-byte words, patches and document ends for ``u_backfill``. The scope takes
-two pieces a cycle and the packer one element (a name and its value) a cycle,
-so the benchmark document passes at the rate of the hold queue.
+32-byte words, patches and document ends for ``u_backfill``. The scope takes a
+lane group of up to three held pieces a cycle, at most two of them first
+pieces, and hands the packer up to three slots a cycle. The packer takes every
+slot of an emit in one cycle, so both units keep the rate of the hold queue
+and the packer is held only by the store's word rate and its queues.
 
 Scope stages
 ~~~~~~~~~~~~
@@ -13,20 +15,25 @@ Scope stages
 ===== ================= ======= ==================================================
 Stage Registers         Cycles  Work
 ===== ================= ======= ==================================================
-S0    skid register     0 or 1  one pair of pieces, bypassed while empty
-S1    lane records      1       grammar of both lanes, stack, element index,
-                                type byte of each value
+S0    skid register     0 or 1  one lane group, bypassed while empty
+S1    lane records      1       grammar of the group's first pieces, checks of
+                                its later pieces, stack, element index, type
+                                byte of each value
 S2    ``out_emit``      1       running size, drop reason, patches, pairing of
                                 names with values, slot fields
 ===== ================= ======= ==================================================
 
-A pair that finds the skid register empty reaches ``out_emit`` two cycles
+A group that finds the skid register empty reaches ``out_emit`` two cycles
 after it is taken, so a number spends two cycles in the scope. ``in_ready``
-is high while the skid register is empty. A pair that S1 can't take at once
+is high while the skid register is empty. A group that S1 can't take at once
 waits there, and the input pauses for one cycle. S1 stalls while its lane
-records are still waiting for S2, or when a close would need a stack level
-that is not yet back from the macros. S2 stalls while ``out_emit`` waits for
-the packer.
+records are still waiting for S2, or when a close piece of the group would
+need a stack level that is not yet back from the macros. S2 stalls while
+``out_emit`` waits for the packer.
+
+The first pieces of the group and the positions of its later pieces are
+found ahead of the skid register, so the grammar loop starts from two
+compacted steps and never from the lanes themselves.
 
 Grammar
 ~~~~~~~
@@ -56,9 +63,14 @@ what the token may be:
 Anything else is a syntax fault. The close check is one function,
 ``close_allowed``. To accept a trailing comma, you add the term for a comma in
 VALUE there and change nothing else.
-A string is a name or a value by this table alone. Pieces after a token's
-first carry no grammar, and a first piece where the previous token has not
-ended, or a later piece where none is open, is a syntax fault.
+
+A string is a name or a value by this table alone. S1 applies the table to
+the group's first pieces in lane order, in two steps, the second against the
+state that the first leaves. A later piece carries no grammar and takes its
+token's role. Every piece is checked against the piece ahead of it in lane
+order, or against the token state for lane 0: a first piece where the
+previous token has not ended, or a later piece where none is open, is a
+syntax fault.
 
 Stack
 ~~~~~
@@ -92,13 +104,17 @@ the window in the next cycle, straight from the macro pins, if the pair still
 fits below the window after that cycle's pushes and pops, and is otherwise
 dropped and read again. A level that lands takes its slot ahead of a header
 write in the same cycle.
-A pop needs the levels that become the top two to be in the window (or the
-whole stack to be there), and waits a cycle otherwise. A write takes the
+A group fires only while the window holds the levels that its close pieces
+would make the top two (or the whole stack is there), and waits a cycle
+otherwise. The count of close pieces comes from their kinds, whether or not
+the grammar accepts them, so that the fire does not wait for the grammar. A write takes the
 macro ahead of a read. The window loads under plain enables rather than clock
 gates, because its enables come late out of the loop.
 
 A header offset is known only in S2, one cycle after its push, and S2 writes
-it into the window then. A close that S1 read before that write takes the
+it into the window then, also in a cycle in which it drops the document,
+because no level of a dropped document is read again before its packet end
+resets the stack. A close that S1 read before that write takes the
 header from S2's record of the headers of its last two cycles instead, or
 from the push in the same cycle.
 
@@ -115,8 +131,9 @@ BCD, so S2 only counts its digits.
 Slots
 ~~~~~
 
-S2 hands the packer up to two slots a cycle in ``out_emit``. A slot is the
-bytes of one piece and is written in this order:
+S2 hands the packer up to three slots a cycle in ``out_emit``, valid from
+slot 0 upward, and up to three patches, one for each lane. A slot is the bytes
+of one piece and is written in this order:
 
 ============ ==================================================================
 Field        Bytes
@@ -127,18 +144,18 @@ payload      piece bytes, number value (4 or 8 bytes) or the boolean byte
 closing 0x00 after a name's or string's last piece, and for ``}`` and ``]``
 ============ ==================================================================
 
-A name that fits one piece is held in S2 until its value arrives, so it is
-written with its real type byte. S2 sends at most two slots a cycle and takes
-both lanes in every cycle in which ``out_emit`` can load. When a piece is
-held and both lanes bring one, S2 sends the held piece and lane a's, and holds
-lane b's in its place. A piece whose bytes are only zeros is written as more
-bytes of the slot ahead of it while that slot is still in S2. The 0x00 of a
-close follows the piece before it, and the int32 of an object member's ``{``
-or ``[`` follows its held name. A converted number therefore spends two
-cycles in the scope, or three when it is held in S2, and a later piece of a
-long number kept as text can also take three. A slot never spans two
-documents, and a packet end that comes in lane 0 with a piece of the next
-packet in lane 1 is taken alone.
+A slot holds at most 44 bytes: an element prefix of up to 7, the int32, 32
+payload bytes and the closing 0x00. A name that fits one piece is held in S2
+until its value arrives, so it is written with its real type byte. S2 takes
+every lane of the group in each cycle in which ``out_emit`` can load, and
+sends the held piece first and the lanes behind it, three slots at most.
+When a piece is held and three lanes bring one, the third lane's piece is
+held in its place, and a lone name that comes last is held whatever its
+lane. Every piece has a slot of its own, because three slots match three
+lanes. A converted number therefore spends two cycles in the scope, or three
+when it is held in S2. A slot never spans two documents. S2 takes the lanes
+up to a packet end, and the lanes behind it move down in S1's registers and
+are taken in the next cycle.
 
 Size and drop reasons
 ~~~~~~~~~~~~~~~~~~~~~
@@ -170,8 +187,8 @@ type byte         0x00 at a name's first the value's type byte (a one-byte
                   piece                  patch)
 ================= ====================== =================================
 
-A string is patched only when it has more than one piece, and not when its
-two pieces come in one cycle. A type byte is patched only for a name of more
+A string is patched only when it has more than one piece, and not when all
+its pieces come in one cycle. A type byte is patched only for a name of more
 than one piece. Every scope gets a size patch, the root one included.
 
 Packer stages
@@ -182,26 +199,31 @@ Stage Registers         Work
 ===== ================= ==================================================
 P0    skid register     one emit, bypassed while empty, so that ``in_ready``
                         is a register
-P1    slot bytes        prefix, int32 and payload of each slot
-P2    chunk             both slots in one chunk of up to 64 bytes, or one
-                        slot a cycle when they do not fit together
-P3    staging words     chunk shifted to the write pointer into a ring of
-                        four words, words out through ``wr_data``, patches
-                        queued
+P1    slot bytes        prefix, int32 and payload of each slot, and each
+                        slot's offset in the chunk
+P2    chunk             all slots placed at the byte where the store will
+                        write them, up to 169 bytes in six words
+P3    staging words     chunk words into a ring of eight words, words out
+                        through ``wr_data``, patches queued
 P4    late patches      patches of the chunk before, merged into the ring
                         and ``wr_data``
 ===== ================= ==================================================
 
-P2 turns the end offsets of size and length patches into their values.
+P2 keeps the byte at which the next chunk starts, the end of the chunk
+before or 0 after a document end, and shifts each slot straight to its
+place, so the store holds no shifter. Three slots of up to 46 bytes after a
+partial word of 31 bytes reach 169 bytes, and the chunk is sized for that.
+P2 also turns the end offsets of size and length patches into their values.
 
 A word leaves when a byte after it has been written or it is the document's
 last word, so ``wr_last`` is always known in time. ``wr_count`` is 32 on
-every word but the last. Word ``w`` is staged in ring slot ``w mod 4``. The
-packer takes a chunk while at most one complete word is waiting, or two when
-the chunk ends within the next two words, and while its patch and end queues
-have room, and it stalls P2 otherwise. The ring position of each slot and the
-bytes of the partial word to keep are registered decodes of the write
-pointer.
+every word but the last. Word ``w`` is staged in ring slot ``w mod 8``. The
+packer takes a chunk while the ring has room for every word that the chunk
+touches, the partial word included, while at most five patches wait and
+while at most two document ends wait, and it stalls P2 otherwise. A chunk
+never waits for the way its slots fall across words. The ring position of
+each slot and the bytes of the partial word to keep are registered decodes
+of the write pointer.
 
 Patches arrive with the chunk of the piece that completes them and go to
 the patch queue (eight entries) for ``u_backfill`` at once. They are merged
@@ -233,9 +255,35 @@ documents broken in one place, deep nesting, documents at the size limit and
 benchmark documents. The pieces follow the aligner's rule of 32 raw bytes,
 and the expected BSON or drop reason comes from the reference model.
 ``back_check.py`` rebuilds each document from the words and applies each
-patch only to the words received before it, as the patch engine does. Every set runs once with no stalls and
-once with random gaps at the input and random stalls on ``wr_ready``,
-``patch_ready`` and ``doc_ready``. The benchmark run reports the cycles a
-document in steady state and fails above 136. You can set ``SEED`` to draw
-other random sets, and ``back_cases.py --eco1`` writes the expected results
-for a trailing comma accepted.
+patch only to the words received before it, as the patch engine does.
+
+The testbench offers the pieces in lane groups as the hold queue does: up to
+three lanes, valid from lane 0, with at most two first pieces, so a later
+piece of a long string, name or number can come in any lane. Every set runs
+once with full groups and no stalls, and once with groups cut at a random
+lane count, random gaps at the input and random stalls on ``wr_ready``,
+``patch_ready`` and ``doc_ready``. Each run reports how many groups held
+three lanes and how many later pieces came in each lane.
+
+Three runs check rates. The benchmark run reports the cycles a document in
+steady state and fails above 136. The pair run holds the scope alone to one
+cycle for each two first pieces at every depth. The rates run plays the
+documents below, six of each, with full groups and the store always ready,
+and ``lane_rate.py`` fails a row that takes more cycles a document than the
+largest of its first pieces divided by 2, its pieces divided by 3, its BSON
+bytes divided by 32 and two for each object or array inside it, plus 4.
+
+=========== ===========================================================
+Row         Document
+=========== ===========================================================
+strings40   ``["<40 a>",1,1,1,1,1,1,1,1, ...]``, 60 groups
+strings60   ``["<60 a>",1,1,1,1,1,1,1,1, ...]``, 60 groups
+objects60   ``[{"name":"<60 n>","a":1,"b":2,"c":3}, ...]``, 60 objects
+escapes     ``["\n\t\n\t",1,1,1,1,1,1,1,1, ...]``, 60 groups
+unicode     ``["\u00e9\n\t",1,2,3,4,5,6, ...]``, 80 groups
+names33     ``[{"name":"<33 n>"}, ...]``, 100 objects
+records     ``[{"id":"<UUID>","n":1,"ok":true}, ...]``, 80 objects
+=========== ===========================================================
+
+You can set ``SEED`` to draw other random sets, and ``back_cases.py --eco1``
+writes the expected results for a trailing comma accepted.
