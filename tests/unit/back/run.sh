@@ -67,7 +67,7 @@ run_set() {
   count=$(wc -l < "$pieces")
   docs=$(wc -l < "$expected")
   "$build/obj/tb_back" +pieces="$pieces" +count="$count" +docs="$docs" +log="$log" \
-    +stall="$stall" +seed="${SEED:-1}" +verilator+seed+"${SEED:-1}" | tail -n 3
+    +stall="$stall" +seed="${SEED:-1}" +verilator+seed+"${SEED:-1}" | grep '^tb_back\|FAIL' 
   # shellcheck disable=SC2086
   if python3 "$here/back_check.py" "$log" "$expected" $extra; then
     passed=$((passed + 1))
@@ -85,6 +85,15 @@ run_set bench 1
 
 run_set pairs 0
 run_set pairs 1
+
+# Hold the rows of the throughput rule to their bound, with full lane groups and the store always ready
+run_set rates 0
+echo "== check lane rate"
+if python3 "$here/lane_rate.py" "$build/rates.stall0.log" "$build/cases/rates.plan"; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+fi
 
 # Hold the scope stack alone to one cycle a pair at every depth, with every emit taken at once
 echo "== check scope pair rate"
