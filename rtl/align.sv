@@ -12,13 +12,21 @@ module align
   input  token_t in_token,
   input  logic in_valid,
   output logic in_ready,
-  output piece_t out_piece [2],
-  output logic [1:0] out_valid,
+  output piece_t out_piece [3],
+  output logic [2:0] out_valid,
   input  logic out_ready,
   output logic busy
 );
 
   localparam int TOKEN_W = $bits(token_t);
+  localparam int LANES = 3;
+
+  // Queue depths: order marks, plain pieces, pieces for the decoder, decoded pieces
+  localparam int ORDER = 16;
+  localparam int PLAIN = 12;
+  localparam int SLOW = 3;
+  localparam int DECODED = 2;
+  localparam int ORDER_W = $clog2(ORDER);
 
   // Pipeline handshakes
   logic ready_w;
@@ -54,12 +62,12 @@ module align
   logic [255:0] history_0;
   logic [255:0] history_1;
   logic [255:0] history_2;
-  logic [311:0] coarse [2];
+  logic [311:0] coarse [LANES];
   logic history_clk [3];
   logic [2:0] history_load;
 
   always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       logic [503:0] window;
       logic [375:0] half;
       case (head.bound[lane].start[6:5])
@@ -101,8 +109,8 @@ module align
     history_2 <= head.data;
   end
 
-  bound_t w_bound [2];
-  logic [311:0] w_coarse [2];
+  bound_t w_bound [LANES];
+  logic [311:0] w_coarse [LANES];
   logic clk_w;
 
   clock_gate u_gate_w (
@@ -113,8 +121,9 @@ module align
   );
 
   always_ff @(posedge clk_w) begin
-    w_bound[0] <= head.bound[0];
-    w_bound[1] <= head.bound[1];
+    for (int lane = 0; lane < LANES; lane++) begin
+      w_bound[lane] <= head.bound[lane];
+    end
     w_coarse <= coarse;
   end
 
@@ -126,17 +135,24 @@ module align
     end
   end
 
-  // Stage X: finish the shift, clear bytes past the end, check literals
-  piece_t fine [2];
-  logic [1:0] fine_valid;
-  logic [1:0] fine_slow;
-  logic [31:0] fine_backslash [2];
-  logic [31:0] fine_first [2];
-  logic [1:0] lane_number;
+  // Stage X: finish the shift, clear bytes past the end, check literals, find escapes
+  piece_t fine [LANES];
+  logic [LANES-1:0] fine_valid;
+  logic [LANES-1:0] fine_slow;
+  logic [31:0] fine_backslash [LANES];
+  logic [31:0] fine_first [LANES];
+  logic [LANES-1:0] lane_number;
   logic scalar_number;
+  logic scalar_number_next;
+  logic slow_token;
+  logic slow_token_next;
 
   always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
+    logic number_before;
+    logic slow_before;
+    number_before = scalar_number;
+    slow_before = slow_token;
+    for (int lane = 0; lane < LANES; lane++) begin
       logic [279:0] step_4;
       logic [263:0] step_2;
       logic [255:0] step_1;
@@ -160,11 +176,7 @@ module align
                  & (((w_bound[lane].len == 6'd4) & (step_1[31:0] == 32'h6575_7274))
                  | ((w_bound[lane].len == 6'd5) & (step_1[39:0] == 40'h65_736C_6166))
                  | ((w_bound[lane].len == 6'd4) & (step_1[31:0] == 32'h6C6C_756E)));
-      if (lane == 0) begin
-        lane_number[lane] = w_bound[lane].first ? number_start : scalar_number;
-      end else begin
-        lane_number[lane] = w_bound[lane].first ? number_start : (w_bound[0].valid ? lane_number[0] : scalar_number);
-      end
+      lane_number[lane] = w_bound[lane].first ? number_start : number_before;
       fine[lane].kind = w_bound[lane].kind;
       fine[lane].first = w_bound[lane].first;
       fine[lane].last = w_bound[lane].last;
@@ -181,33 +193,40 @@ module align
         end
       end
       fine_valid[lane] = w_bound[lane].valid;
-      fine_slow[lane] = (w_bound[lane].kind == PK_STRING) & (|backslash);
+      fine_slow[lane] = (w_bound[lane].kind == PK_STRING) & ((|backslash) | slow_before);
       fine_backslash[lane] = backslash;
       fine_first[lane] = backslash & (~backslash + 1'b1);
+
+      // Carry the number and decoder marks of a long token to its next piece
+      if (w_bound[lane].valid & (w_bound[lane].kind == PK_NUMBER)) begin
+        number_before = lane_number[lane];
+      end
+      if (w_bound[lane].valid) begin
+        slow_before = fine_slow[lane] & ~w_bound[lane].last;
+      end
     end
+    scalar_number_next = number_before;
+    slow_token_next = slow_before;
   end
 
   assign ready_x = ~valid_x | x_taken;
   assign load_x = ready_x & valid_w;
 
-  // Remember whether a long scalar began as a number
   always_ff @(posedge clk) begin
     if (rst) begin
       scalar_number <= 1'b0;
+      slow_token <= 1'b0;
     end else if (load_x) begin
-      if (fine_valid[1] & (w_bound[1].kind == PK_NUMBER)) begin
-        scalar_number <= lane_number[1];
-      end else if (fine_valid[0] & (w_bound[0].kind == PK_NUMBER)) begin
-        scalar_number <= lane_number[0];
-      end
+      scalar_number <= scalar_number_next;
+      slow_token <= slow_token_next;
     end
   end
 
-  piece_t x_piece [2];
-  logic [1:0] x_valid;
-  logic [1:0] x_slow;
-  logic [31:0] x_backslash [2];
-  logic [31:0] x_first [2];
+  piece_t x_piece [LANES];
+  logic [LANES-1:0] x_valid;
+  logic [LANES-1:0] x_slow;
+  logic [31:0] x_backslash [LANES];
+  logic [31:0] x_first [LANES];
   logic clk_x;
 
   clock_gate u_gate_x (
@@ -233,291 +252,462 @@ module align
     end
   end
 
-  // Stage R: fast pieces out, strings with escapes through the decoder
-  logic lane0_done;
-  logic slow_token;
+  // Stage R: pieces out at once, or in order through the queues
+  //
+  // Every piece that cannot leave at once gets a mark in the order queue, in stream order,
+  // that says whether it waits in the plain queue or goes through the decoder. Strings with
+  // escapes wait for the decoder in the slow queue, and its pieces wait in the decoded
+  // queue. Plain pieces behind a string keep flowing into the plain queue while the
+  // decoder works, and the output follows the order marks.
   logic out_free;
-  logic engine_busy;
-  logic engine_holding;
-  logic engine_take;
-  logic engine_ready;
-  logic engine_lane;
-  piece_t engine_piece;
-  logic engine_valid;
-  logic engine_final;
-  logic engine_out;
-  logic [1:0] lane_slow;
-  logic [1:0] lane_live;
-  piece_t next_piece [2];
-  logic [1:0] next_valid;
-  logic out_load;
-  logic lane0_done_next;
-  logic slow_token_next;
+  logic order_empty;
 
   assign out_free = ~(|out_valid) | out_ready;
-  assign lane_live[0] = valid_x & x_valid[0] & ~lane0_done;
-  assign lane_live[1] = valid_x & x_valid[1];
-  assign lane_slow[0] = (x_piece[0].kind == PK_STRING) & (x_slow[0] | slow_token);
-  assign lane_slow[1] = (x_piece[1].kind == PK_STRING)
-                      & (x_slow[1] | (lane0_done ? slow_token : (lane_slow[0] & ~x_piece[0].last)));
 
-  logic [255:0] engine_data [2];
+  // Order queue
+  logic [ORDER-1:0] order_decoded;
+  logic [ORDER-1:0] order_first;
+  logic [ORDER_W-1:0] order_head;
+  logic [ORDER_W-1:0] order_tail;
+  logic [ORDER_W:0] order_count;
+  logic [3:1] order_room;
 
-  assign engine_data[0] = x_piece[0].data;
-  assign engine_data[1] = x_piece[1].data;
+  // Plain queue, with one-hot pointers
+  piece_t plain_piece [PLAIN];
+  logic [PLAIN-1:0] plain_head;
+  logic [PLAIN-1:0] plain_tail;
+  logic [$clog2(PLAIN+1)-1:0] plain_count;
+  logic [3:1] plain_room;
 
-  align_escape u_escape (
-    .clk(clk),
-    .rst(rst),
-    .scan_en(scan_en),
-    .in_data(engine_data),
-    .in_lane(engine_lane),
-    .in_len(x_piece[engine_lane].len),
-    .in_backslash(x_backslash[engine_lane]),
-    .in_first_backslash(x_first),
-    .in_first(x_piece[engine_lane].first),
-    .in_last(x_piece[engine_lane].last),
-    .in_sep(x_piece[engine_lane].sep),
-    .in_err(x_piece[engine_lane].err_syntax),
-    .in_valid(engine_take),
-    .in_ready(engine_ready),
-    .out_piece(engine_piece),
-    .out_valid(engine_valid),
-    .out_final(engine_final),
-    .out_take(engine_out),
-    .holding(engine_holding),
-    .busy(engine_busy)
-  );
+  // Slow queue, shifted toward entry 0, which the decoder reads
+  typedef struct packed {
+    logic [255:0] data;
+    logic [5:0] len;
+    logic [31:0] backslash;
+    logic [31:0] first_backslash;
+    logic first;
+    logic last;
+    logic [1:0] sep;
+    logic err;
+  } slow_t;
 
-  // Queue fast pieces around the decoder's piece, so that stage X can move on while it
-  // works. The first queue_ahead entries come before the decoder's piece, the rest after it.
-  localparam int QUEUE = 4;
-  localparam int COUNT_W = $clog2(QUEUE + 1);
+  slow_t slow_entry [SLOW];
+  logic [1:0] slow_count;
+  logic [3:1] slow_room;
 
-  piece_t queue_piece [QUEUE];
-  logic [COUNT_W-1:0] queue_count;
-  logic [COUNT_W-1:0] queue_ahead;
-  logic [COUNT_W-1:0] queue_count_next;
-  logic [COUNT_W-1:0] queue_ahead_next;
-  logic [QUEUE-1:0] queue_load;
-  piece_t queue_fill [QUEUE];
+  // Decoded queue, with one-hot pointers
+  piece_t decoded_piece [DECODED];
+  logic [DECODED-1:0] decoded_final;
+  logic [DECODED-1:0] decoded_head;
+  logic [DECODED-1:0] decoded_tail;
+  logic [1:0] decoded_count;
+  logic decoded_room;
 
-  // Plan the output lanes as if they are free, so that out_ready steers no data.
-  // Lane 0 takes the first queued piece, the decoder's piece or stage X lane 0, and
-  // lane 1 what follows it. A fast piece of stage X leaves at once only behind nothing.
-  logic plan0_queue;
-  logic plan0_engine;
-  logic plan0_lane;
-  logic plan1_queue1;
-  logic plan1_engine;
-  logic plan1_queue0;
-  logic plan1_lane;
+  assign order_empty = order_count == '0;
 
-  assign plan0_queue = queue_ahead != '0;
-  assign plan0_engine = (queue_ahead == '0) & engine_valid;
-  assign plan0_lane = (queue_count == '0) & ~engine_holding & lane_live[0] & ~lane_slow[0];
-  assign plan1_queue1 = queue_ahead >= COUNT_W'(2);
-  assign plan1_engine = (queue_ahead == COUNT_W'(1)) & engine_valid;
-  assign plan1_queue0 = (queue_ahead == '0) & (queue_count != '0) & engine_valid & engine_final;
-  assign plan1_lane = plan0_lane & lane_live[1] & ~lane_slow[1];
-  assign engine_out = out_free & (plan0_engine | plan1_engine);
-
-  // Find room in the queue from registers, with out_free taken last, because it leads to
-  // the decoder's take and the E1 path behind it
-  logic [COUNT_W-1:0] planned_pops;
-  logic room_one;
-  logic room_two;
-
-  assign planned_pops = COUNT_W'(plan0_queue) + COUNT_W'(plan1_queue1) + COUNT_W'(plan1_queue0);
-  assign room_one = out_free ? (queue_count - planned_pops != COUNT_W'(QUEUE))
-                             : (queue_count != COUNT_W'(QUEUE));
-  assign room_two = out_free ? (queue_count - planned_pops < COUNT_W'(QUEUE - 1))
-                             : (queue_count < COUNT_W'(QUEUE - 1));
-
-  always_comb begin
-    next_piece[0] = ({$bits(piece_t){plan0_queue}} & queue_piece[0])
-                  | ({$bits(piece_t){plan0_engine}} & engine_piece)
-                  | ({$bits(piece_t){plan0_lane}} & x_piece[0]);
-    next_piece[1] = ({$bits(piece_t){plan1_queue1}} & queue_piece[1])
-                  | ({$bits(piece_t){plan1_engine}} & engine_piece)
-                  | ({$bits(piece_t){plan1_queue0}} & queue_piece[0])
-                  | ({$bits(piece_t){plan1_lane}} & x_piece[1]);
-    next_valid[0] = plan0_queue | plan0_engine | plan0_lane;
-    next_valid[1] = plan1_queue1 | plan1_engine | plan1_queue0 | plan1_lane;
-  end
-
-  // Move stage X's pieces into the decoder, out, or into the queue
-  always_comb begin
-    logic engine_stays;
-    logic [COUNT_W-1:0] queue_pops;
-    logic [COUNT_W-1:0] queue_left;
-    logic [COUNT_W-1:0] pushes;
-    logic lane0_queued;
-    logic lane0_gone;
-    logic lane0_engine;
-    logic lane1_gone;
-    logic lane1_engine;
-    engine_take = 1'b0;
-    x_taken = ~valid_x;
-    lane0_done_next = lane0_done;
-    slow_token_next = slow_token;
-    queue_pops = out_free ? planned_pops : '0;
-    queue_left = queue_count - queue_pops;
-    engine_stays = engine_holding & ~(engine_out & engine_final);
-    pushes = '0;
-    lane0_queued = 1'b0;
-
-    lane0_gone = ~lane_live[0];
-    lane0_engine = 1'b0;
-    if (lane_live[0]) begin
-      if (lane_slow[0]) begin
-        if (engine_ready) begin
-          engine_take = 1'b1;
-          slow_token_next = ~x_piece[0].last;
-          lane0_gone = 1'b1;
-          lane0_engine = 1'b1;
-        end
-      end else if (out_free & plan0_lane) begin
-        lane0_gone = 1'b1;
-      end else if (room_one) begin
-        pushes = COUNT_W'(1);
-        lane0_queued = 1'b1;
-        lane0_gone = 1'b1;
+  // Turn a one-hot pointer by up to three entries
+  function automatic logic [PLAIN-1:0] plain_turn(input logic [PLAIN-1:0] pointer, input logic [1:0] step);
+    logic [PLAIN-1:0] turned;
+    turned = pointer;
+    for (int k = 0; k < 3; k++) begin
+      if (2'(k) < step) begin
+        turned = {turned[PLAIN-2:0], turned[PLAIN-1]};
       end
     end
+    return turned;
+  endfunction
 
-    lane1_gone = ~lane_live[1];
-    lane1_engine = 1'b0;
-    if (lane_live[1] & lane0_gone) begin
-      if (lane_slow[1]) begin
-        if (engine_ready & ~lane0_engine) begin
-          engine_take = 1'b1;
-          slow_token_next = ~x_piece[1].last;
-          lane1_gone = 1'b1;
-          lane1_engine = 1'b1;
-        end
-      end else if (out_free & plan1_lane) begin
-        lane1_gone = 1'b1;
-      end else if (lane0_queued ? room_two : room_one) begin
-        pushes = pushes + COUNT_W'(1);
-        lane1_gone = 1'b1;
+  function automatic logic [DECODED-1:0] decoded_turn(input logic [DECODED-1:0] pointer, input logic [1:0] step);
+    logic [DECODED-1:0] turned;
+    turned = pointer;
+    for (int k = 0; k < 3; k++) begin
+      if (2'(k) < step) begin
+        turned = {turned[DECODED-2:0], turned[DECODED-1]};
       end
     end
+    return turned;
+  endfunction
 
-    if (valid_x) begin
-      x_taken = lane0_gone & lane1_gone;
-      lane0_done_next = lane0_gone & ~lane1_gone;
-    end
-
-    // Shift the queue down by the pieces sent and append the new ones
-    queue_count_next = queue_left + pushes;
-    for (int i = 0; i < QUEUE; i++) begin
-      queue_fill[i] = (COUNT_W'(i) == queue_left) ? (lane0_queued ? x_piece[0] : x_piece[1]) : x_piece[1];
-      for (int j = 1; j <= 2 && i + j < QUEUE; j++) begin
-        if ((COUNT_W'(i) < queue_left) & (queue_pops == COUNT_W'(j))) begin
-          queue_fill[i] = queue_piece[i + j];
-        end
-      end
-      queue_load[i] = (COUNT_W'(i) < queue_left) ? (queue_pops != '0) : (COUNT_W'(i) < queue_count_next);
-    end
-
-    // Count the entries ahead of the decoder's piece
-    if (engine_take) begin
-      queue_ahead_next = queue_left + COUNT_W'(lane0_queued & lane1_engine);
-    end else if (engine_stays) begin
-      queue_ahead_next = queue_ahead - queue_pops;
-    end else begin
-      queue_ahead_next = queue_count_next;
-    end
-  end
-
-  assign out_load = out_free;
-
-  // Keep the decoder's lane in a register, built from the next state of what picks it.
-  // It equals ~(lane_live[0] & lane_slow[0]) every cycle, and keeps the handshake and
-  // that logic off the decoder's data path.
-  logic engine_lane_next;
+  // Count what stage X needs of the queues
+  logic [1:0] need_all;
+  logic [1:0] need_plain;
+  logic [1:0] need_slow;
+  logic [1:0] plain_rank [LANES];
+  logic [1:0] slow_rank [LANES];
+  logic any_slow;
 
   always_comb begin
-    logic live_next;
-    logic string_next;
-    logic slow_next;
-    logic done_next;
-    live_next = ready_x ? (valid_w & fine_valid[0]) : (valid_x & x_valid[0]);
-    string_next = load_x ? (fine[0].kind == PK_STRING) : (x_piece[0].kind == PK_STRING);
-    slow_next = load_x ? fine_slow[0] : x_slow[0];
-    done_next = (x_taken & valid_x) ? 1'b0 : lane0_done_next;
-    engine_lane_next = ~(live_next & ~done_next & string_next & (slow_next | slow_token_next));
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      engine_lane <= 1'b1;
-    end else begin
-      engine_lane <= engine_lane_next;
+    need_all = '0;
+    need_plain = '0;
+    need_slow = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      plain_rank[lane] = need_plain;
+      slow_rank[lane] = need_slow;
+      if (x_valid[lane]) begin
+        need_all = need_all + 2'd1;
+        if (x_slow[lane]) begin
+          need_slow = need_slow + 2'd1;
+        end else begin
+          need_plain = need_plain + 2'd1;
+        end
+      end
     end
+    any_slow = |(x_valid & x_slow);
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      lane0_done <= 1'b0;
-      slow_token <= 1'b0;
-      out_valid <= 2'b00;
-    end else begin
-      if (x_taken & valid_x) begin
-        lane0_done <= 1'b0;
+  function automatic logic has_room(input logic [3:1] room, input logic [1:0] need);
+    return (need == 2'd0) | room[need];
+  endfunction
+
+  // Send stage X out at once while nothing waits, or queue it whole, with room taken from
+  // registers alone
+  logic bypass_ready;
+  logic bypass;
+  logic room_x;
+  logic queue_x;
+
+  assign room_x = has_room(order_room, need_all) & has_room(plain_room, need_plain) & has_room(slow_room, need_slow);
+  assign bypass_ready = valid_x & order_empty & ~any_slow;
+  assign bypass = bypass_ready & out_free;
+  assign x_taken = valid_x & (bypass | room_x);
+  assign queue_x = valid_x & room_x & ~bypass;
+
+  // Plan the output from the order queue's first three marks
+  logic [2:0] mark_decoded;
+  logic [2:0] mark_first;
+  logic [2:0] mark_live;
+  logic [2:0] plan_valid;
+  logic [2:0] plan_stop;
+  logic [1:0] decoded_before [3];
+  logic [1:0] plain_before [3];
+
+  always_comb begin
+    logic [1:0] decoded_seen;
+    logic [1:0] plain_seen;
+    logic going;
+    for (int k = 0; k < 3; k++) begin
+      mark_decoded[k] = order_decoded[order_head + ORDER_W'(k)];
+      mark_first[k] = order_first[order_head + ORDER_W'(k)];
+      mark_live[k] = order_count > (ORDER_W + 1)'(k);
+    end
+
+    // Stop at a piece the decoder has not finished, and after the first part of a split
+    decoded_seen = '0;
+    plain_seen = '0;
+    going = 1'b1;
+    for (int k = 0; k < 3; k++) begin
+      logic ready;
+      logic final_part;
+      decoded_before[k] = decoded_seen;
+      plain_before[k] = plain_seen;
+      ready = 1'b1;
+      final_part = 1'b1;
+      if (mark_decoded[k]) begin
+        ready = (decoded_seen == 2'd0) ? (decoded_count != 2'd0) :
+                (decoded_seen == 2'd1) ? (decoded_count == 2'd2) : 1'b0;
+        final_part = (decoded_seen == 2'd0) ? |(decoded_final & decoded_head)
+                                            : |(decoded_final & decoded_turn(decoded_head, 2'd1));
+      end
+      plan_valid[k] = going & mark_live[k] & ready;
+      plan_stop[k] = mark_decoded[k] & ~final_part;
+      going = plan_valid[k] & ~plan_stop[k];
+      if (mark_decoded[k]) begin
+        decoded_seen = decoded_seen + 2'd1;
       end else begin
-        lane0_done <= lane0_done_next;
+        plain_seen = plain_seen + 2'd1;
       end
-      slow_token <= slow_token_next;
-      if (out_load) begin
-        out_valid <= next_valid;
+    end
+
+    // Keep to two first pieces a step
+    if (mark_first[0] & mark_first[1] & mark_first[2]) begin
+      plan_valid[2] = 1'b0;
+    end
+  end
+
+  // Select each lane's piece with one-hot selects from registers
+  piece_t next_piece [LANES];
+  logic [LANES-1:0] next_valid;
+  logic [PLAIN-1:0] plain_select [LANES];
+  logic [DECODED-1:0] decoded_select [LANES];
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      plain_select[lane] = '0;
+      decoded_select[lane] = '0;
+      if (~bypass_ready) begin
+        if (mark_decoded[lane]) begin
+          decoded_select[lane] = decoded_turn(decoded_head, decoded_before[lane]);
+        end else begin
+          plain_select[lane] = plain_turn(plain_head, plain_before[lane]);
+        end
+      end
+      next_piece[lane] = bypass_ready ? x_piece[lane] : '0;
+      for (int i = 0; i < PLAIN; i++) begin
+        next_piece[lane] = next_piece[lane] | ({$bits(piece_t){plain_select[lane][i]}} & plain_piece[i]);
+      end
+      for (int i = 0; i < DECODED; i++) begin
+        next_piece[lane] = next_piece[lane] | ({$bits(piece_t){decoded_select[lane][i]}} & decoded_piece[i]);
+      end
+    end
+    next_valid = bypass_ready ? x_valid : plan_valid;
+  end
+
+  // Count what leaves the queues
+  logic [1:0] order_pops;
+  logic [1:0] plain_pops;
+  logic [1:0] decoded_pops;
+
+  always_comb begin
+    order_pops = '0;
+    plain_pops = '0;
+    decoded_pops = '0;
+    if (out_free & ~bypass_ready) begin
+      for (int k = 0; k < 3; k++) begin
+        if (plan_valid[k]) begin
+          if (mark_decoded[k]) begin
+            decoded_pops = decoded_pops + 2'd1;
+          end else begin
+            plain_pops = plain_pops + 2'd1;
+          end
+          if (~plan_stop[k]) begin
+            order_pops = order_pops + 2'd1;
+          end
+        end
       end
     end
   end
 
+  // Output registers
   logic clk_out;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= '0;
+    end else if (out_free) begin
+      out_valid <= next_valid;
+    end
+  end
 
   clock_gate u_gate_out (
     .clk(clk),
-    .enable(out_load & (|next_valid)),
+    .enable(out_free & (|next_valid)),
     .test_enable(scan_en),
     .gated_clk(clk_out)
   );
 
   always_ff @(posedge clk_out) begin
-    out_piece[0] <= next_piece[0];
-    out_piece[1] <= next_piece[1];
+    out_piece <= next_piece;
+  end
+
+  // Escape decoder, fed from the slow queue's first entry
+  logic engine_ready;
+  logic engine_take;
+  logic engine_valid;
+  logic engine_final;
+  logic engine_emit;
+  logic engine_busy;
+  piece_t engine_piece;
+
+  align_escape u_escape (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .in_data(slow_entry[0].data),
+    .in_len(slow_entry[0].len),
+    .in_backslash(slow_entry[0].backslash),
+    .in_first_backslash(slow_entry[0].first_backslash),
+    .in_first(slow_entry[0].first),
+    .in_last(slow_entry[0].last),
+    .in_sep(slow_entry[0].sep),
+    .in_err(slow_entry[0].err),
+    .in_valid(slow_count != 2'd0),
+    .in_ready(engine_ready),
+    .out_piece(engine_piece),
+    .out_valid(engine_valid),
+    .out_final(engine_final),
+    .out_take(engine_emit),
+    .busy(engine_busy)
+  );
+
+  assign engine_take = (slow_count != 2'd0) & engine_ready;
+  assign engine_emit = engine_valid & decoded_room;
+
+  // Order queue: one mark for each piece of stage X that is queued
+  always_ff @(posedge clk) begin
+    if (queue_x) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (x_valid[lane]) begin
+          order_decoded[order_tail + ORDER_W'(lane)] <= x_slow[lane];
+          order_first[order_tail + ORDER_W'(lane)] <= x_piece[lane].first;
+        end
+      end
+    end
+  end
+
+  // Plain queue: write the plain lanes at the tail
+  logic [PLAIN-1:0] plain_load;
+  piece_t plain_fill [PLAIN];
+
+  always_comb begin
+    logic [PLAIN-1:0] target [LANES];
+    for (int lane = 0; lane < LANES; lane++) begin
+      target[lane] = (x_valid[lane] & ~x_slow[lane]) ? plain_turn(plain_tail, plain_rank[lane]) : '0;
+    end
+    for (int i = 0; i < PLAIN; i++) begin
+      plain_load[i] = queue_x & (target[0][i] | target[1][i] | target[2][i]);
+      plain_fill[i] = target[0][i] ? x_piece[0] : (target[1][i] ? x_piece[1] : x_piece[2]);
+    end
+  end
+
+  for (genvar i = 0; i < PLAIN; i++) begin : g_plain
+    logic clk_plain;
+    piece_t stored;
+
+    clock_gate u_gate_plain (
+      .clk(clk),
+      .enable(plain_load[i]),
+      .test_enable(scan_en),
+      .gated_clk(clk_plain)
+    );
+
+    always_ff @(posedge clk_plain) begin
+      stored <= plain_fill[i];
+    end
+
+    assign plain_piece[i] = stored;
+  end
+
+  // Slow queue: move up by the decoder's take and write the slow lanes behind
+  logic [SLOW-1:0] slow_load;
+  slow_t slow_fill [SLOW];
+  slow_t slow_lane [LANES];
+
+  always_comb begin
+    logic [1:0] left;
+    for (int lane = 0; lane < LANES; lane++) begin
+      slow_lane[lane].data = x_piece[lane].data;
+      slow_lane[lane].len = x_piece[lane].len;
+      slow_lane[lane].backslash = x_backslash[lane];
+      slow_lane[lane].first_backslash = x_first[lane];
+      slow_lane[lane].first = x_piece[lane].first;
+      slow_lane[lane].last = x_piece[lane].last;
+      slow_lane[lane].sep = x_piece[lane].sep;
+      slow_lane[lane].err = x_piece[lane].err_syntax;
+    end
+    left = slow_count - 2'(engine_take);
+    for (int i = 0; i < SLOW; i++) begin
+      logic [LANES-1:0] write;
+      for (int lane = 0; lane < LANES; lane++) begin
+        write[lane] = queue_x & x_valid[lane] & x_slow[lane] & (2'(i) == left + slow_rank[lane]);
+      end
+      slow_load[i] = engine_take | (|write);
+      if (write[0]) begin
+        slow_fill[i] = slow_lane[0];
+      end else if (write[1]) begin
+        slow_fill[i] = slow_lane[1];
+      end else if (write[2]) begin
+        slow_fill[i] = slow_lane[2];
+      end else if (i + 1 < SLOW) begin
+        slow_fill[i] = slow_entry[i + 1 < SLOW ? i + 1 : i];
+      end else begin
+        slow_fill[i] = slow_entry[i];
+      end
+    end
+  end
+
+  for (genvar i = 0; i < SLOW; i++) begin : g_slow
+    logic clk_slow;
+    slow_t stored;
+
+    clock_gate u_gate_slow (
+      .clk(clk),
+      .enable(slow_load[i]),
+      .test_enable(scan_en),
+      .gated_clk(clk_slow)
+    );
+
+    always_ff @(posedge clk_slow) begin
+      stored <= slow_fill[i];
+    end
+
+    assign slow_entry[i] = stored;
+  end
+
+  // Decoded queue: the decoder's pieces at the tail
+  for (genvar i = 0; i < DECODED; i++) begin : g_decoded
+    logic clk_decoded;
+    piece_t stored;
+    logic stored_final;
+
+    clock_gate u_gate_decoded (
+      .clk(clk),
+      .enable(engine_emit & decoded_tail[i]),
+      .test_enable(scan_en),
+      .gated_clk(clk_decoded)
+    );
+
+    always_ff @(posedge clk_decoded) begin
+      stored <= engine_piece;
+      stored_final <= engine_final;
+    end
+
+    assign decoded_piece[i] = stored;
+    assign decoded_final[i] = stored_final;
+  end
+
+  // Pointers, counts and room for the next cycle
+  logic [ORDER_W:0] order_count_next;
+  logic [$clog2(PLAIN+1)-1:0] plain_count_next;
+  logic [1:0] slow_count_next;
+  logic [1:0] decoded_count_next;
+
+  always_comb begin
+    order_count_next = order_count - (ORDER_W + 1)'(order_pops) + (queue_x ? (ORDER_W + 1)'(need_all) : '0);
+    plain_count_next = plain_count - $bits(plain_count)'(plain_pops) + (queue_x ? $bits(plain_count)'(need_plain) : '0);
+    slow_count_next = slow_count - 2'(engine_take) + (queue_x ? need_slow : 2'd0);
+    decoded_count_next = decoded_count - decoded_pops + 2'(engine_emit);
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_count <= '0;
-      queue_ahead <= '0;
+      order_head <= '0;
+      order_tail <= '0;
+      order_count <= '0;
+      order_room <= '1;
+      plain_head <= PLAIN'(1);
+      plain_tail <= PLAIN'(1);
+      plain_count <= '0;
+      plain_room <= '1;
+      slow_count <= '0;
+      slow_room <= '1;
+      decoded_head <= DECODED'(1);
+      decoded_tail <= DECODED'(1);
+      decoded_count <= '0;
+      decoded_room <= 1'b1;
     end else begin
-      queue_count <= queue_count_next;
-      queue_ahead <= queue_ahead_next;
+      order_head <= order_head + ORDER_W'(order_pops);
+      plain_head <= plain_turn(plain_head, plain_pops);
+      decoded_head <= decoded_turn(decoded_head, decoded_pops);
+      if (queue_x) begin
+        order_tail <= order_tail + ORDER_W'(need_all);
+        plain_tail <= plain_turn(plain_tail, need_plain);
+      end
+      if (engine_emit) begin
+        decoded_tail <= decoded_turn(decoded_tail, 2'd1);
+      end
+      order_count <= order_count_next;
+      plain_count <= plain_count_next;
+      slow_count <= slow_count_next;
+      decoded_count <= decoded_count_next;
+      for (int k = 1; k <= 3; k++) begin
+        order_room[k] <= order_count_next <= (ORDER_W + 1)'(ORDER - k);
+        plain_room[k] <= plain_count_next <= $bits(plain_count)'(PLAIN - k);
+        slow_room[k] <= slow_count_next <= 2'(SLOW - k);
+      end
+      decoded_room <= decoded_count_next != 2'(DECODED);
     end
   end
 
-  for (genvar i = 0; i < QUEUE; i++) begin : g_queue
-    logic clk_queue;
-    piece_t stored;
-
-    clock_gate u_gate_queue (
-      .clk(clk),
-      .enable(queue_load[i]),
-      .test_enable(scan_en),
-      .gated_clk(clk_queue)
-    );
-
-    always_ff @(posedge clk_queue) begin
-      stored <= queue_fill[i];
-    end
-
-    assign queue_piece[i] = stored;
-  end
-
-  assign busy = head_valid | valid_w | valid_x | (|out_valid) | engine_busy | slow_token | (queue_count != '0);
+  assign busy = head_valid | valid_w | valid_x | (|out_valid) | engine_busy | slow_token | ~order_empty;
 
 endmodule

@@ -6,11 +6,10 @@ module align_escape
   input  logic clk,
   input  logic rst,
   input  logic scan_en,
-  input  logic [255:0] in_data [2],
-  input  logic in_lane,
+  input  logic [255:0] in_data,
   input  logic [5:0] in_len,
   input  logic [31:0] in_backslash,
-  input  logic [31:0] in_first_backslash [2],
+  input  logic [31:0] in_first_backslash,
   input  logic in_first,
   input  logic in_last,
   input  logic [1:0] in_sep,
@@ -21,7 +20,6 @@ module align_escape
   output logic out_valid,
   output logic out_final,
   input  logic out_take,
-  output logic holding,
   output logic busy
 );
 
@@ -126,7 +124,7 @@ module align_escape
 
   // E1 source: the work buffer, or a new piece taken straight in
   logic [255:0] lane_data;
-  logic [31:0] lane_first [2];
+  logic [31:0] lane_first;
   logic join_first;
   logic [BYTES-1:0] work_first_escape;
   logic [5:0] read_len;
@@ -138,7 +136,7 @@ module align_escape
   logic [4:0] read_tail_pending;
   logic [4:0] in_tail_pending;
 
-  assign lane_data = in_data[in_lane];
+  assign lane_data = in_data;
 
   // Take the backslashes of the last five bytes, nearest the end first
   always_comb begin
@@ -158,10 +156,9 @@ module align_escape
       end
     end
     join_first = take_input & (raw_len != 3'd0);
-    lane_first[0] = (take_input & ~in_lane & (raw_len == 3'd0)) ? in_first_backslash[0] : 32'd0;
-    lane_first[1] = (take_input & in_lane & (raw_len == 3'd0)) ? in_first_backslash[1] : 32'd0;
+    lane_first = (take_input & (raw_len == 3'd0)) ? in_first_backslash : 32'd0;
     work_first_escape = take_input ? '0 : work_next;
-    read_base = work_first_escape | {8'd0, lane_first[0] | lane_first[1]};
+    read_base = work_first_escape | {8'd0, lane_first};
     read_next = read_base | {39'd0, join_first};
     if (take_input) begin
       read_len = 6'(raw_len) + in_len;
@@ -181,20 +178,18 @@ module align_escape
   logic edit;
   logic edit_input;
 
-  assign edit_input = load_join | (load_direct & (|in_first_backslash[in_lane]));
+  assign edit_input = load_join | (load_direct & (|in_first_backslash));
   assign edit = edit_input | ~take_input;
 
-  // Read the escape window after the next backslash, from both lanes and the work buffer
-  // at once. The lane select then drives the one-hot masks and not the data.
+  // Read the escape window after the next backslash, from the input and the work buffer
   logic [8*(BYTES+6)-1:0] work_wide;
-  logic [8*38-1:0] lane_wide [2];
+  logic [8*38-1:0] lane_wide;
   logic [7:0] join_window [1:5];
   logic [7:0] window [1:5];
   logic [5:0] position;
 
   assign work_wide = {48'd0, work_data};
-  assign lane_wide[0] = {48'd0, in_data[0]};
-  assign lane_wide[1] = {48'd0, in_data[1]};
+  assign lane_wide = {48'd0, in_data};
 
   // Place a carried escape in front of the piece's first bytes
   always_comb begin
@@ -212,10 +207,8 @@ module align_escape
       for (int i = 0; i < BYTES; i++) begin
         window[j] = window[j] | ({8{work_first_escape[i]}} & work_wide[8*(i+j) +: 8]);
       end
-      for (int lane = 0; lane < 2; lane++) begin
-        for (int i = 0; i < 32; i++) begin
-          window[j] = window[j] | ({8{lane_first[lane][i]}} & lane_wide[lane][8*(i+j) +: 8]);
-        end
+      for (int i = 0; i < 32; i++) begin
+        window[j] = window[j] | ({8{lane_first[i]}} & lane_wide[8*(i+j) +: 8]);
       end
     end
     position = '0;
@@ -746,7 +739,6 @@ module align_escape
     end
   end
 
-  assign holding = work_valid;
   assign busy = work_valid | (carry_len != 3'd0) | high_valid;
 
 endmodule

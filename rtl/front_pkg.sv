@@ -32,7 +32,7 @@ package front_pkg;
 
   // Boundaries of one scanner step and the word history update behind them
   typedef struct packed {
-    bound_t [1:0] bound;
+    bound_t [2:0] bound;
     logic shift;
     logic fill;
     logic [255:0] data;

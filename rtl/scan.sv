@@ -18,7 +18,6 @@ module scan
   output logic busy
 );
 
-  localparam int LANES = WINDOW_BYTES / 16;
   localparam int CLASS_W = $bits(class_t);
 
   // Marks of one word, as the loop and the gather stage keep them.
@@ -296,6 +295,10 @@ module scan
   logic open_armed;
   logic [31:0] cut;
   logic continuing;
+  logic had_cut;
+  logic has_cut;
+  logic ends_here;
+  logic [1:0] later_b;
   logic [2:0] sep_scan [6][32];
   logic [1:0] fault_scan [6][32];
   logic [1:0] sep_carry;
@@ -315,13 +318,22 @@ module scan
 
   assign continuing = open_token & (open_string ? a_run_string[31] : a_run_scalar[31]);
 
+  // Mark which of the word's first two events end a later piece. Only the token open
+  // from the word before can have one, and its events come before any other of the word.
+  assign has_cut = |cut;
+  assign ends_here = open_token & ~continuing;
+  assign later_b[0] = had_cut & (has_cut | ends_here);
+  assign later_b[1] = has_cut & ends_here;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       open_token <= 1'b0;
       open_string <= 1'b0;
       open_lane <= '0;
       open_armed <= 1'b0;
+      had_cut <= 1'b0;
     end else if (load_b) begin
+      had_cut <= 1'b0;
       if (a_quote_last) begin
         open_token <= 1'b1;
         open_string <= 1'b1;
@@ -329,6 +341,7 @@ module scan
         open_armed <= 1'b0;
       end else if (continuing) begin
         open_armed <= 1'b1;
+        had_cut <= had_cut | has_cut;
       end else if (a_end_string | a_end_scalar) begin
         open_token <= 1'b1;
         open_string <= a_end_string;
@@ -404,6 +417,7 @@ module scan
 
   logic [31:0] b_event;
   logic [5:0] b_count;
+  logic [1:0] b_later;
   marks_t b_marks;
   logic [31:0] b_start;
   logic [255:0] b_data;
@@ -418,7 +432,8 @@ module scan
 
   always_ff @(posedge clk_b) begin
     b_event <= a_event | cut;
-    b_count <= a_count + 6'(|cut);
+    b_count <= a_count + 6'(has_cut);
+    b_later <= later_b;
     b_marks <= marks_b;
     b_start <= a_start | cut;
     b_data <= a_data;
@@ -432,49 +447,97 @@ module scan
     end
   end
 
-  // Loop: take the next events of the current and the next word by priority
+  // Loop: take the next events of the current and the next word by priority, up to three
+  // a step and at most two of them first pieces
   logic [31:0] current_events;
   logic [31:0] next_events;
   logic [5:0] current_count;
   logic [5:0] next_count;
+  logic [1:0] current_later;
+  logic [1:0] next_later;
   logic next_valid;
   logic [63:0] both;
-  logic [1:0] count_before [7][64];
+  logic [2:0] count_before [7][64];
   logic [63:0] picked;
   logic shift;
   logic produce;
-  logic [5:0] taken_next;
+  logic [1:0] taken;
+  logic [1:0] taken_next;
+  logic [2:0] window_later;
+  logic [3:1] current_at_least;
+  logic [3:1] total_at_least;
+  logic limit;
 
   assign both = {next_events, current_events};
 
+  // Count the events below each position, saturating at three
+  function automatic logic [2:0] count_join(input logic [2:0] upper, input logic [2:0] lower);
+    logic [2:0] sum;
+    sum[0] = upper[0] | lower[0];
+    sum[1] = upper[1] | lower[1] | (upper[0] & lower[0]);
+    sum[2] = upper[2] | lower[2] | (upper[1] & lower[0]) | (upper[0] & lower[1]);
+    return sum;
+  endfunction
+
   always_comb begin
     for (int i = 0; i < 64; i++) begin
-      count_before[0][i] = (i == 0) ? 2'd0 : {1'b0, both[i-1]};
+      count_before[0][i] = (i == 0) ? 3'd0 : {2'd0, both[i-1]};
     end
     for (int level = 0; level < 6; level++) begin
       for (int i = 0; i < 64; i++) begin
         if (i >= (1 << level)) begin
-          count_before[level+1][i][0] = count_before[level][i][0] | count_before[level][i - (1 << level)][0];
-          count_before[level+1][i][1] = count_before[level][i][1] | count_before[level][i - (1 << level)][1] | (count_before[level][i][0] & count_before[level][i - (1 << level)][0]);
+          count_before[level+1][i] = count_join(count_before[level][i], count_before[level][i - (1 << level)]);
         end else begin
           count_before[level+1][i] = count_before[level][i];
         end
       end
     end
-    for (int i = 0; i < 64; i++) begin
-      if (LANES == 1) begin
-        picked[i] = both[i] & ~count_before[6][i][0];
-      end else begin
-        picked[i] = both[i] & ~count_before[6][i][1];
-      end
+  end
+
+  // Find the later pieces among the window's first three events from the counts alone
+  always_comb begin
+    logic [3:1] next_at_least;
+    for (int k = 1; k <= 3; k++) begin
+      current_at_least[k] = current_count >= 6'(k);
+      next_at_least[k] = next_count >= 6'(k);
+    end
+    total_at_least[1] = current_at_least[1] | next_at_least[1];
+    total_at_least[2] = current_at_least[2] | (current_at_least[1] & next_at_least[1]) | next_at_least[2];
+    total_at_least[3] = current_at_least[3] | (current_at_least[2] & next_at_least[1])
+                      | (current_at_least[1] & next_at_least[2]) | next_at_least[3];
+    window_later[0] = current_at_least[1] ? current_later[0] : next_later[0];
+    window_later[1] = current_at_least[2] ? current_later[1] : (current_at_least[1] ? next_later[0] : next_later[1]);
+    window_later[2] = ~current_at_least[3] & (current_at_least[2] ? next_later[0] : (current_at_least[1] & next_later[1]));
+    limit = total_at_least[3] & ~(|window_later);
+    if (limit) begin
+      taken = 2'd2;
+    end else if (total_at_least[3]) begin
+      taken = 2'd3;
+    end else begin
+      taken = {total_at_least[2], total_at_least[1] & ~total_at_least[2]};
     end
   end
 
-  assign shift = next_valid & (current_count <= 6'(LANES));
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      picked[i] = both[i] & ~count_before[6][i][2] & ~(limit & count_before[6][i][1]);
+    end
+  end
+
+  // Move to the next word once the current one is used up
+  assign shift = next_valid & (~current_at_least[3] | ((current_count == 6'd3) & (|current_later)));
   assign step_fill = ready_loop & valid_b & (~next_valid | shift);
   assign produce = (|both) | shift | step_fill;
   assign step = ready_loop & produce;
-  assign taken_next = 6'(LANES) - current_count;
+  assign taken_next = taken - current_count[1:0];
+
+  function automatic logic [1:0] later_left(input logic [1:0] later, input logic [1:0] count);
+    case (count)
+      2'd0: return later;
+      2'd1: return {1'b0, later[1]};
+      default: return 2'b00;
+    endcase
+  endfunction
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -482,22 +545,28 @@ module scan
       next_events <= '0;
       current_count <= '0;
       next_count <= '0;
+      current_later <= '0;
+      next_later <= '0;
       next_valid <= 1'b0;
     end else if (ready_loop) begin
       if (shift) begin
         current_events <= next_events & ~picked[63:32];
-        current_count <= (next_count > taken_next) ? (next_count - taken_next) : 6'd0;
+        current_count <= (next_count > 6'(taken_next)) ? (next_count - 6'(taken_next)) : 6'd0;
+        current_later <= later_left(next_later, taken_next);
       end else begin
         current_events <= current_events & ~picked[31:0];
-        current_count <= (current_count > 6'(LANES)) ? (current_count - 6'(LANES)) : 6'd0;
+        current_count <= (current_count > 6'(taken)) ? (current_count - 6'(taken)) : 6'd0;
+        current_later <= later_left(current_later, taken);
       end
       if (step_fill) begin
         next_events <= b_event;
         next_count <= b_count;
+        next_later <= b_later;
         next_valid <= 1'b1;
       end else if (shift) begin
         next_events <= '0;
         next_count <= '0;
+        next_later <= '0;
         next_valid <= 1'b0;
       end
     end
@@ -540,11 +609,9 @@ module scan
   // Stage G: gather the marks of each picked event from a copy of the word history
   marks_t history [1:2];
   logic [31:0] start_history [3];
-  logic [1:0] seen [7][64];
-  logic [63:0] first_pick;
-  logic [63:0] second_pick;
-  logic [63:0] below_first;
-  logic [63:0] below_second;
+  logic [2:0] seen [7][64];
+  logic [63:0] pick_one [3];
+  logic [63:0] below_pick [3];
   logic load_g;
 
   typedef struct packed {
@@ -561,30 +628,33 @@ module scan
     logic fault;
   } gathered_t;
 
-  gathered_t gathered [2];
-  logic [95:0] search [2];
+  gathered_t gathered [3];
+  logic [95:0] search [3];
   logic [95:0] history_start;
   logic [63:0] history_string;
 
   always_comb begin
     for (int i = 0; i < 64; i++) begin
-      seen[0][i] = {1'b0, l_picked[i]};
+      seen[0][i] = {2'd0, l_picked[i]};
     end
     for (int level = 0; level < 6; level++) begin
       for (int i = 0; i < 64; i++) begin
         if (i >= (1 << level)) begin
-          seen[level+1][i][0] = seen[level][i][0] | seen[level][i - (1 << level)][0];
-          seen[level+1][i][1] = seen[level][i][1] | seen[level][i - (1 << level)][1] | (seen[level][i][0] & seen[level][i - (1 << level)][0]);
+          seen[level+1][i] = count_join(seen[level][i], seen[level][i - (1 << level)]);
         end else begin
           seen[level+1][i] = seen[level][i];
         end
       end
     end
     for (int i = 0; i < 64; i++) begin
-      below_first[i] = ~seen[6][i][0];
-      below_second[i] = ~seen[6][i][1];
-      first_pick[i] = l_picked[i] & ((i == 0) || ~seen[6][i > 0 ? i-1 : 0][0]);
-      second_pick[i] = l_picked[i] & ~first_pick[i];
+      logic [1:0] seen_below;
+      seen_below = (i == 0) ? 2'd0 : seen[6][i > 0 ? i-1 : 0][1:0];
+      for (int k = 0; k < 3; k++) begin
+        below_pick[k][i] = ~seen[6][i][k];
+      end
+      pick_one[0][i] = l_picked[i] & ~seen_below[0];
+      pick_one[1][i] = l_picked[i] & seen_below[0] & ~seen_below[1];
+      pick_one[2][i] = l_picked[i] & seen_below[1];
     end
   end
 
@@ -633,12 +703,13 @@ module scan
     return {start[95:32] & (below | (pick & is_string)), start[31:0]};
   endfunction
 
-  assign gathered[0] = gather(first_pick, history[1], history[2]);
-  assign gathered[1] = gather(second_pick, history[1], history[2]);
   assign history_start = {start_history[2], start_history[1], start_history[0]};
   assign history_string = {history[2].is_string & ~history[2].is_cut, history[1].is_string & ~history[1].is_cut};
-  assign search[0] = below_starts(first_pick, below_first, history_start, history_string);
-  assign search[1] = below_starts(second_pick, below_second, history_start, history_string);
+
+  for (genvar k = 0; k < 3; k++) begin : g_gather
+    assign gathered[k] = gather(pick_one[k], history[1], history[2]);
+    assign search[k] = below_starts(pick_one[k], below_pick[k], history_start, history_string);
+  end
 
   assign load_g = ready_g & valid_loop;
 
@@ -666,8 +737,8 @@ module scan
     end
   end
 
-  gathered_t g_bound [2];
-  logic [95:0] g_search [2];
+  gathered_t g_bound [3];
+  logic [95:0] g_search [3];
   logic g_shift;
   logic g_fill;
   logic [255:0] g_data;
@@ -699,7 +770,7 @@ module scan
   end
 
   // Stage P: find each piece's first byte, the last start below its end
-  logic [6:0] piece_start [2];
+  logic [6:0] piece_start [3];
   logic load_p;
 
   function automatic logic [6:0] highest(input logic [95:0] bits);
@@ -726,12 +797,14 @@ module scan
     return index;
   endfunction
 
-  assign piece_start[0] = highest(g_search[0]);
-  assign piece_start[1] = highest(g_search[1]);
+  for (genvar k = 0; k < 3; k++) begin : g_start
+    assign piece_start[k] = highest(g_search[k]);
+  end
+
   assign load_p = ready_p & valid_g;
 
-  gathered_t p_bound [2];
-  logic [6:0] p_start [2];
+  gathered_t p_bound [3];
+  logic [6:0] p_start [3];
   logic p_shift;
   logic p_fill;
   logic [255:0] p_data;
@@ -795,6 +868,7 @@ module scan
   always_comb begin
     token_o.bound[0] = finish(p_bound[0], p_start[0], ~after_cut);
     token_o.bound[1] = finish(p_bound[1], p_start[1], ~p_bound[0].is_cut);
+    token_o.bound[2] = finish(p_bound[2], p_start[2], ~p_bound[1].is_cut);
     token_o.shift = p_shift;
     token_o.fill = p_fill;
     token_o.data = p_data;
@@ -806,7 +880,9 @@ module scan
     if (rst) begin
       after_cut <= 1'b0;
     end else if (load_o) begin
-      if (p_bound[1].valid) begin
+      if (p_bound[2].valid) begin
+        after_cut <= p_bound[2].is_cut;
+      end else if (p_bound[1].valid) begin
         after_cut <= p_bound[1].is_cut;
       end else if (p_bound[0].valid) begin
         after_cut <= p_bound[0].is_cut;

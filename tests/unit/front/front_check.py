@@ -9,6 +9,10 @@ PK_OPEN_OBJ, PK_OPEN_ARR, PK_CLOSE_OBJ, PK_CLOSE_ARR = 0, 1, 2, 3
 PK_STRING, PK_NUMBER, PK_LITERAL, PK_END = 4, 5, 6, 7
 SPACE = b" \t\n\r"
 
+# Rate rows: documents played back to back, and the cycles allowed each beyond the lane rules
+RATE_DOCUMENTS = 4
+RATE_LATENCY = 8
+
 
 def utf8_faults(data):
     """Faults of every byte as the classifier finds them, before the string masks."""
@@ -409,6 +413,47 @@ def escape_bound(packet):
     return max(beats, (len(tokens) + 1) // 2, escapes)
 
 
+def rate_rows():
+    """Documents of repeated groups, as (label, groups, document)."""
+    ones = ",".join(["1"] * 8)
+    groups = [
+        ("40-byte strings, 8 integers", 60, '"' + "a" * 40 + '",' + ones),
+        ("60-byte strings, 8 integers", 60, '"' + "a" * 60 + '",' + ones),
+        ("4-escape strings, 8 integers", 60, '"\\n\\t\\n\\t",' + ones),
+        ("3-escape strings, 6 integers", 80, '"\\u00e9\\n\\t",1,2,3,4,5,6'),
+        ("objects, 60-byte name", 60, '{"name":"' + "n" * 60 + '","a":1,"b":2,"c":3}'),
+        ("objects, 33-byte name", 100, '{"name":"' + "n" * 33 + '"}'),
+        ("UUID records", 80, '{"id":"123e4567-e89b-12d3-a456-426614174000","n":1,"ok":true}'),
+    ]
+    return [(label, count, ("[" + ",".join([group] * count) + "]").encode()) for label, count, group in groups]
+
+
+def rate_bound(packet):
+    """Cycles that the lane rules allow a document: first pieces over two, pieces over three,
+    escapes and strings with escapes, and words with the end word."""
+    tokens = reference(packet, -1)
+    firsts = len(tokens)
+    pieces = 0
+    escapes = 0
+    for token in tokens:
+        if token[0] in ('string', 'open', 'scalar'):
+            pieces += max((len(token[2]) + 31) // 32, 1)
+        else:
+            pieces += 1
+        if token[0] in ('string', 'open') and b"\\" in token[2]:
+            raw = token[2]
+            i = 0
+            while i < len(raw):
+                if raw[i] == 0x5C:
+                    escapes += 1
+                    i += 2
+                else:
+                    i += 1
+            escapes += 1
+    words = (len(packet) + 31) // 32 + 1
+    return max(firsts / 2, pieces / 3, escapes, words), pieces
+
+
 def play(sim, work, run_packets, gap, stall, long_stall, quiet=False):
     """Play packets through the harness and compare the pieces. Return the run, the tokens and the mismatches."""
     infile = "%s/in.txt" % work
@@ -566,6 +611,35 @@ def main():
         else:
             passed += 1
             print("front:   pass, every stream within its bound")
+    # Hold each rate row to the lane rules, at full rate
+    print("front: check 'rate rows', %d rows of %d documents" % (len(rate_rows()), RATE_DOCUMENTS), flush=True)
+    over = []
+    errors = []
+    for label, groups, document in rate_rows():
+        run_packets = [(document, -1)] * RATE_DOCUMENTS
+        result, _, mismatches = play(sim, work, run_packets, 0, 0, 0, quiet=True)
+        if result is None:
+            errors.append("%s: simulator failed" % label)
+            continue
+        span = result_span(result)
+        bound, pieces = rate_bound(document)
+        allowed = int(RATE_DOCUMENTS * (bound + RATE_LATENCY))
+        fields = dict(zip(result.stdout.split()[0::2], result.stdout.split()[1::2]))
+        print("front:   %-30s %5d cycles, bound %5d, %.2f cycles a group (bound %.2f), %.2f pieces a cycle%s"
+              % (label, span, allowed, span / (groups * RATE_DOCUMENTS), bound / groups,
+                 int(fields["pieces"]) / span, "  OVER" if span > allowed else ""), flush=True)
+        if span > allowed:
+            over.append(label)
+        errors += ["%s: %s" % (label, line) for line in mismatches[:3]]
+    if over or errors:
+        failed += 1
+        if over:
+            print("front:   FAIL, %d of %d rows over the lane rules" % (len(over), len(rate_rows())))
+        for line in errors[:12]:
+            print("front:     " + line)
+    else:
+        passed += 1
+        print("front:   pass, every row within the lane rules")
     print("%d passed, %d failed" % (passed, failed))
     return 1 if failed else 0
 

@@ -81,6 +81,8 @@ int main(int argc, char **argv) {
   long idle = 0;
   long stall_left = 0;
   long store_peak = 0;
+  long steps = 0;
+  const int lanes = (int)(sizeof(dut->len) / sizeof(dut->len[0]));
 
   while (packet_index < packets.size() || dut->busy || idle < 20) {
     // Present a beat
@@ -128,8 +130,10 @@ int main(int argc, char **argv) {
     bool taken = dut->piece_ready;
     uint8_t valid = dut->piece_valid;
     if (taken && valid) {
-      if ((valid & 1) == 0) fprintf(out, "ERROR lane 1 without lane 0\n");
-      for (int lane = 0; lane < 2; lane++) {
+      int firsts = 0;
+      steps++;
+      if ((valid & (valid + 1)) != 0) fprintf(out, "ERROR valid lanes %x not contiguous from lane 0\n", valid);
+      for (int lane = 0; lane < lanes; lane++) {
         if (!(valid >> lane & 1)) continue;
         fprintf(out, "%d %d %d %d %d %d %d %d ", dut->kind[lane], dut->first_last[lane] >> 1,
                 dut->first_last[lane] & 1, dut->piece_sep[lane], dut->len[lane],
@@ -139,9 +143,11 @@ int main(int argc, char **argv) {
         if (dut->len[lane] == 0) fprintf(out, "-");
         fprintf(out, "\n");
         pieces++;
+        firsts += dut->first_last[lane] >> 1;
         if (dut->kind[lane] == 7) ends++;
         last_piece = cycle;
       }
+      if (firsts > 2) fprintf(out, "ERROR %d first pieces in one step\n", firsts);
     }
 
     dut->clk = 1;
@@ -166,7 +172,9 @@ int main(int argc, char **argv) {
       break;
     }
   }
-  printf("cycles %ld first_beat %ld last_piece %ld pieces %ld ends %ld store_peak %ld\n", cycle, first_beat, last_piece, pieces, ends, store_peak);
+  if (dut->token_fault) fprintf(out, "ERROR scanner step with a lane gap or more than two first pieces\n");
+  printf("cycles %ld first_beat %ld last_piece %ld pieces %ld steps %ld ends %ld store_peak %ld\n", cycle, first_beat,
+         last_piece, pieces, steps, ends, store_peak);
   fclose(out);
   delete dut;
   return 0;

@@ -1,6 +1,8 @@
 // Front-end testbench top
 
-module front_tb (
+module front_tb #(
+  parameter int LANES = 3
+) (
   input  logic clk,
   input  logic rst,
   input  logic enable,
@@ -9,15 +11,16 @@ module front_tb (
   input  logic s_tlast,
   input  logic s_tvalid,
   output logic s_tready,
-  output logic [2:0] kind [2],
-  output logic [1:0] first_last [2],
-  output logic [1:0] piece_sep [2],
-  output logic [5:0] len [2],
-  output logic [255:0] data [2],
-  output logic [2:0] flags [2],
-  output logic [1:0] piece_valid,
+  output logic [2:0] kind [LANES],
+  output logic [1:0] first_last [LANES],
+  output logic [1:0] piece_sep [LANES],
+  output logic [5:0] len [LANES],
+  output logic [255:0] data [LANES],
+  output logic [2:0] flags [LANES],
+  output logic [LANES-1:0] piece_valid,
   input  logic piece_ready,
   output logic [8:0] stored_words,
+  output logic token_fault,
   output logic busy
 );
 
@@ -32,7 +35,7 @@ module front_tb (
   front_pkg::token_t token;
   logic token_valid;
   logic token_ready;
-  piece_t piece [2];
+  piece_t piece [LANES];
   logic [3:0] unit_busy;
 
   ingress u_ingress (
@@ -95,13 +98,36 @@ module front_tb (
   );
 
   // Flatten the pieces for the harness
-  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     assign kind[lane] = piece[lane].kind;
     assign first_last[lane] = {piece[lane].first, piece[lane].last};
     assign piece_sep[lane] = piece[lane].sep;
     assign len[lane] = piece[lane].len;
     assign data[lane] = piece[lane].data;
     assign flags[lane] = {piece[lane].err_syntax, piece[lane].err_bson, piece[lane].has_nul};
+  end
+
+  // Flag a scanner step with a gap in its lanes or more than two first pieces
+  localparam int BOUNDS = $bits(token.bound) / $bits(front_pkg::bound_t);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      token_fault <= 1'b0;
+    end else if (token_valid & token_ready) begin
+      int firsts;
+      firsts = 0;
+      for (int k = 0; k < BOUNDS; k++) begin
+        if (token.bound[k].valid) begin
+          firsts = firsts + int'(token.bound[k].first);
+          if (k > 0 && !token.bound[k-1].valid) begin
+            token_fault <= 1'b1;
+          end
+        end
+      end
+      if (firsts > 2) begin
+        token_fault <= 1'b1;
+      end
+    end
   end
 
   // Show the overflow store's fill to the harness
