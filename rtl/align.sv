@@ -59,21 +59,20 @@ module align
   assign head = token_t'(head_bits);
 
   // Stage W: pick the two-word window and shift it by 16 and 8 bytes
-  logic [255:0] history_0;
-  logic [255:0] history_1;
-  logic [255:0] history_2;
+  logic [255:0] history [4];
   logic [311:0] coarse [LANES];
-  logic history_clk [3];
-  logic [2:0] history_load;
+  logic history_clk [4];
+  logic [3:0] history_load;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       logic [503:0] window;
       logic [375:0] half;
       case (head.bound[lane].start[6:5])
-        2'd0: window = {history_1[247:0], history_0};
-        2'd1: window = {history_2[247:0], history_1};
-        default: window = {248'd0, history_2};
+        2'd0: window = {history[1][247:0], history[0]};
+        2'd1: window = {history[2][247:0], history[1]};
+        2'd2: window = {history[3][247:0], history[2]};
+        default: window = {248'd0, history[3]};
       endcase
       half = head.bound[lane].start[4] ? window[503:128] : window[375:0];
       coarse[lane] = head.bound[lane].start[3] ? half[375:64] : half[311:0];
@@ -84,29 +83,27 @@ module align
   assign load_w = ready_w & head_valid;
 
   // Shift the word history once the step's pieces are taken
-  assign history_load[0] = load_w & head.shift;
-  assign history_load[1] = load_w & head.shift;
-  assign history_load[2] = load_w & (head.shift | head.fill);
+  // Shift the word history once the step's pieces are taken, and put a new word in its slot
+  logic [3:0] history_fill;
 
-  for (genvar i = 0; i < 3; i++) begin : g_history
+  assign history_fill = {head.fill & head.fill_third, head.fill & ~head.fill_third, 2'b00};
+  assign history_load = {4{load_w}} & ({4{head.shift}} | history_fill);
+
+  for (genvar i = 0; i < 4; i++) begin : g_history
+    logic [255:0] word;
+
     clock_gate u_gate_history (
       .clk(clk),
       .enable(history_load[i]),
       .test_enable(scan_en),
       .gated_clk(history_clk[i])
     );
-  end
 
-  always_ff @(posedge history_clk[0]) begin
-    history_0 <= history_1;
-  end
+    always_ff @(posedge history_clk[i]) begin
+      word <= (history_fill[i] | (i == 3)) ? head.data : history[i < 3 ? i + 1 : i];
+    end
 
-  always_ff @(posedge history_clk[1]) begin
-    history_1 <= history_2;
-  end
-
-  always_ff @(posedge history_clk[2]) begin
-    history_2 <= head.data;
+    assign history[i] = word;
   end
 
   bound_t w_bound [LANES];

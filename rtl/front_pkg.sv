@@ -30,11 +30,13 @@ package front_pkg;
     logic [5:0] len;
   } bound_t;
 
-  // Boundaries of one scanner step and the word history update behind them
+  // Boundaries of one scanner step and the word history update behind them. A new word
+  // goes to the third slot of the window when fill_third is set, else to the second.
   typedef struct packed {
     bound_t [2:0] bound;
     logic shift;
     logic fill;
+    logic fill_third;
     logic [255:0] data;
   } token_t;
 

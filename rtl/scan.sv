@@ -447,28 +447,24 @@ module scan
     end
   end
 
-  // Loop: take the next events of the current and the next word by priority, up to three
-  // a step and at most two of them first pieces
-  logic [31:0] current_events;
-  logic [31:0] next_events;
-  logic [5:0] current_count;
-  logic [5:0] next_count;
-  logic [1:0] current_later;
-  logic [1:0] next_later;
-  logic next_valid;
-  logic [63:0] both;
-  logic [2:0] count_before [7][64];
-  logic [63:0] picked;
+  // Loop: take the next events of a window of three words by priority, up to three a step
+  // and at most two of them first pieces. Words enter at the first free slot, so the slots
+  // hold consecutive words, and move down one slot a step once the current word is used up.
+  logic [31:0] slot_events [3];
+  logic [5:0] slot_count [3];
+  logic [1:0] slot_later [3];
+  logic [2:1] slot_valid;
+  logic [95:0] window_events;
+  logic [2:0] count_before [8][96];
+  logic [95:0] picked;
   logic shift;
+  logic fill_third;
   logic produce;
   logic [1:0] taken;
-  logic [1:0] taken_next;
-  logic [2:0] window_later;
-  logic [3:1] current_at_least;
-  logic [3:1] total_at_least;
+  logic [1:0] taken_slot [3];
   logic limit;
 
-  assign both = {next_events, current_events};
+  assign window_events = {slot_events[2], slot_events[1], slot_events[0]};
 
   // Count the events below each position, saturating at three
   function automatic logic [2:0] count_join(input logic [2:0] upper, input logic [2:0] lower);
@@ -480,11 +476,11 @@ module scan
   endfunction
 
   always_comb begin
-    for (int i = 0; i < 64; i++) begin
-      count_before[0][i] = (i == 0) ? 3'd0 : {2'd0, both[i-1]};
+    for (int i = 0; i < 96; i++) begin
+      count_before[0][i] = (i == 0) ? 3'd0 : {2'd0, window_events[i-1]};
     end
-    for (int level = 0; level < 6; level++) begin
-      for (int i = 0; i < 64; i++) begin
+    for (int level = 0; level < 7; level++) begin
+      for (int i = 0; i < 96; i++) begin
         if (i >= (1 << level)) begin
           count_before[level+1][i] = count_join(count_before[level][i], count_before[level][i - (1 << level)]);
         end else begin
@@ -494,42 +490,46 @@ module scan
     end
   end
 
-  // Find the later pieces among the window's first three events from the counts alone
+  // Find the first three events of the window and their later marks from the counts alone
   always_comb begin
-    logic [3:1] next_at_least;
-    for (int k = 1; k <= 3; k++) begin
-      current_at_least[k] = current_count >= 6'(k);
-      next_at_least[k] = next_count >= 6'(k);
+    logic [1:0] found;
+    logic [2:0] later_found;
+    found = '0;
+    later_found = '0;
+    for (int slot = 0; slot < 3; slot++) begin
+      for (int k = 0; k < 3; k++) begin
+        if ((slot_count[slot] > 6'(k)) & (found != 2'd3)) begin
+          later_found[found] = (k < 2) ? slot_later[slot][k < 2 ? k : 0] : 1'b0;
+          found = found + 2'd1;
+        end
+      end
     end
-    total_at_least[1] = current_at_least[1] | next_at_least[1];
-    total_at_least[2] = current_at_least[2] | (current_at_least[1] & next_at_least[1]) | next_at_least[2];
-    total_at_least[3] = current_at_least[3] | (current_at_least[2] & next_at_least[1])
-                      | (current_at_least[1] & next_at_least[2]) | next_at_least[3];
-    window_later[0] = current_at_least[1] ? current_later[0] : next_later[0];
-    window_later[1] = current_at_least[2] ? current_later[1] : (current_at_least[1] ? next_later[0] : next_later[1]);
-    window_later[2] = ~current_at_least[3] & (current_at_least[2] ? next_later[0] : (current_at_least[1] & next_later[1]));
-    limit = total_at_least[3] & ~(|window_later);
-    if (limit) begin
-      taken = 2'd2;
-    end else if (total_at_least[3]) begin
-      taken = 2'd3;
-    end else begin
-      taken = {total_at_least[2], total_at_least[1] & ~total_at_least[2]};
-    end
+    limit = (found == 2'd3) & ~(|later_found);
+    taken = limit ? 2'd2 : found;
   end
 
   always_comb begin
-    for (int i = 0; i < 64; i++) begin
-      picked[i] = both[i] & ~count_before[6][i][2] & ~(limit & count_before[6][i][1]);
+    for (int i = 0; i < 96; i++) begin
+      picked[i] = window_events[i] & ~count_before[7][i][2] & ~(limit & count_before[7][i][1]);
     end
   end
 
-  // Move to the next word once the current one is used up
-  assign shift = next_valid & (~current_at_least[3] | ((current_count == 6'd3) & (|current_later)));
-  assign step_fill = ready_loop & valid_b & (~next_valid | shift);
-  assign produce = (|both) | shift | step_fill;
+  // Share the step's events out to the slots in order
+  always_comb begin
+    logic [1:0] left;
+    left = taken;
+    for (int slot = 0; slot < 3; slot++) begin
+      taken_slot[slot] = (slot_count[slot] < 6'(left)) ? slot_count[slot][1:0] : left;
+      left = left - taken_slot[slot];
+    end
+  end
+
+  // Move down a slot once the current word is used up
+  assign shift = (slot_valid[1] | slot_valid[2]) & (~(slot_count[0] > 6'd3) & ((slot_count[0] != 6'd3) | (|slot_later[0])));
+  assign step_fill = ready_loop & valid_b & (~slot_valid[2] | shift);
+  assign fill_third = shift ? slot_valid[2] : slot_valid[1];
+  assign produce = (|window_events) | shift | step_fill;
   assign step = ready_loop & produce;
-  assign taken_next = taken - current_count[1:0];
 
   function automatic logic [1:0] later_left(input logic [1:0] later, input logic [1:0] count);
     case (count)
@@ -541,40 +541,39 @@ module scan
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      current_events <= '0;
-      next_events <= '0;
-      current_count <= '0;
-      next_count <= '0;
-      current_later <= '0;
-      next_later <= '0;
-      next_valid <= 1'b0;
+      slot_events <= '{default: '0};
+      slot_count <= '{default: '0};
+      slot_later <= '{default: '0};
+      slot_valid <= '0;
     end else if (ready_loop) begin
       if (shift) begin
-        current_events <= next_events & ~picked[63:32];
-        current_count <= (next_count > 6'(taken_next)) ? (next_count - 6'(taken_next)) : 6'd0;
-        current_later <= later_left(next_later, taken_next);
+        for (int slot = 0; slot < 2; slot++) begin
+          slot_events[slot] <= slot_events[slot+1] & ~picked[32*(slot+1) +: 32];
+          slot_count[slot] <= slot_count[slot+1] - 6'(taken_slot[slot+1]);
+          slot_later[slot] <= later_left(slot_later[slot+1], taken_slot[slot+1]);
+        end
+        slot_events[2] <= '0;
+        slot_count[2] <= '0;
+        slot_later[2] <= '0;
+        slot_valid <= {1'b0, slot_valid[2]};
       end else begin
-        current_events <= current_events & ~picked[31:0];
-        current_count <= (current_count > 6'(taken)) ? (current_count - 6'(taken)) : 6'd0;
-        current_later <= later_left(current_later, taken);
+        slot_events[0] <= slot_events[0] & ~picked[31:0];
+        slot_count[0] <= slot_count[0] - 6'(taken_slot[0]);
+        slot_later[0] <= later_left(slot_later[0], taken_slot[0]);
       end
       if (step_fill) begin
-        next_events <= b_event;
-        next_count <= b_count;
-        next_later <= b_later;
-        next_valid <= 1'b1;
-      end else if (shift) begin
-        next_events <= '0;
-        next_count <= '0;
-        next_later <= '0;
-        next_valid <= 1'b0;
+        slot_events[fill_third ? 2 : 1] <= b_event;
+        slot_count[fill_third ? 2 : 1] <= b_count;
+        slot_later[fill_third ? 2 : 1] <= b_later;
+        slot_valid[fill_third ? 2 : 1] <= 1'b1;
       end
     end
   end
 
-  logic [63:0] l_picked;
+  logic [95:0] l_picked;
   logic l_shift;
   logic l_fill;
+  logic l_fill_third;
   marks_t l_marks;
   logic [31:0] l_start;
   logic [255:0] l_data;
@@ -591,6 +590,7 @@ module scan
     l_picked <= picked;
     l_shift <= shift;
     l_fill <= step_fill;
+    l_fill_third <= fill_third;
     l_marks <= b_marks;
     l_start <= b_start;
     l_data <= b_data;
@@ -607,11 +607,11 @@ module scan
   end
 
   // Stage G: gather the marks of each picked event from a copy of the word history
-  marks_t history [1:2];
-  logic [31:0] start_history [3];
-  logic [2:0] seen [7][64];
-  logic [63:0] pick_one [3];
-  logic [63:0] below_pick [3];
+  marks_t history [1:3];
+  logic [31:0] start_history [4];
+  logic [2:0] seen [8][96];
+  logic [95:0] pick_one [3];
+  logic [95:0] below_pick [3];
   logic load_g;
 
   typedef struct packed {
@@ -629,16 +629,16 @@ module scan
   } gathered_t;
 
   gathered_t gathered [3];
-  logic [95:0] search [3];
-  logic [95:0] history_start;
-  logic [63:0] history_string;
+  logic [127:0] search [3];
+  logic [127:0] history_start;
+  logic [95:0] history_string;
 
   always_comb begin
-    for (int i = 0; i < 64; i++) begin
+    for (int i = 0; i < 96; i++) begin
       seen[0][i] = {2'd0, l_picked[i]};
     end
-    for (int level = 0; level < 6; level++) begin
-      for (int i = 0; i < 64; i++) begin
+    for (int level = 0; level < 7; level++) begin
+      for (int i = 0; i < 96; i++) begin
         if (i >= (1 << level)) begin
           seen[level+1][i] = count_join(seen[level][i], seen[level][i - (1 << level)]);
         end else begin
@@ -646,11 +646,11 @@ module scan
         end
       end
     end
-    for (int i = 0; i < 64; i++) begin
+    for (int i = 0; i < 96; i++) begin
       logic [1:0] seen_below;
-      seen_below = (i == 0) ? 2'd0 : seen[6][i > 0 ? i-1 : 0][1:0];
+      seen_below = (i == 0) ? 2'd0 : seen[7][i > 0 ? i-1 : 0][1:0];
       for (int k = 0; k < 3; k++) begin
-        below_pick[k][i] = ~seen[6][i][k];
+        below_pick[k][i] = ~seen[7][i][k];
       end
       pick_one[0][i] = l_picked[i] & ~seen_below[0];
       pick_one[1][i] = l_picked[i] & seen_below[0] & ~seen_below[1];
@@ -658,29 +658,31 @@ module scan
     end
   end
 
-  function automatic gathered_t gather(input logic [63:0] pick, input marks_t current, input marks_t newer);
+  function automatic gathered_t gather(input logic [95:0] pick, input marks_t words [1:3]);
     gathered_t g;
-    logic [63:0] is_string;
-    logic [63:0] is_scalar;
-    logic [63:0] is_open;
-    logic [63:0] is_close;
-    logic [63:0] is_array;
-    logic [63:0] is_end;
-    logic [63:0] is_cut;
-    logic [127:0] seps;
-    logic [63:0] fault;
-    is_string = {newer.is_string, current.is_string};
-    is_scalar = {newer.is_scalar, current.is_scalar};
-    is_open = {newer.is_open, current.is_open};
-    is_close = {newer.is_close, current.is_close};
-    is_array = {newer.is_array, current.is_array};
-    is_end = {30'd0, newer.is_end, 1'b0, 30'd0, current.is_end, 1'b0};
-    is_cut = {newer.is_cut, current.is_cut};
-    seps = {newer.sep, current.sep};
-    fault = {newer.fault, current.fault};
+    logic [95:0] is_string;
+    logic [95:0] is_scalar;
+    logic [95:0] is_open;
+    logic [95:0] is_close;
+    logic [95:0] is_array;
+    logic [95:0] is_end;
+    logic [95:0] is_cut;
+    logic [191:0] seps;
+    logic [95:0] fault;
+    for (int word = 0; word < 3; word++) begin
+      is_string[32*word +: 32] = words[word+1].is_string;
+      is_scalar[32*word +: 32] = words[word+1].is_scalar;
+      is_open[32*word +: 32] = words[word+1].is_open;
+      is_close[32*word +: 32] = words[word+1].is_close;
+      is_array[32*word +: 32] = words[word+1].is_array;
+      is_end[32*word +: 32] = {30'd0, words[word+1].is_end, 1'b0};
+      is_cut[32*word +: 32] = words[word+1].is_cut;
+      seps[64*word +: 64] = words[word+1].sep;
+      fault[32*word +: 32] = words[word+1].fault;
+    end
     g.valid = |pick;
     g.position = '0;
-    for (int i = 0; i < 64; i++) begin
+    for (int i = 0; i < 96; i++) begin
       g.position = g.position | ({7{pick[i]}} & 7'(i + 32));
     end
     g.is_string = |(pick & is_string);
@@ -691,7 +693,7 @@ module scan
     g.is_end = |(pick & is_end);
     g.is_cut = |(pick & is_cut);
     g.sep = '0;
-    for (int i = 0; i < 64; i++) begin
+    for (int i = 0; i < 96; i++) begin
       g.sep = g.sep | ({2{pick[i]}} & seps[2*i +: 2]);
     end
     g.fault = |(pick & fault);
@@ -699,15 +701,20 @@ module scan
   endfunction
 
   // Mark the piece starts below each event, and the event itself for an empty string
-  function automatic logic [95:0] below_starts(input logic [63:0] pick, input logic [63:0] below, input logic [95:0] start, input logic [63:0] is_string);
-    return {start[95:32] & (below | (pick & is_string)), start[31:0]};
+  function automatic logic [127:0] below_starts(input logic [95:0] pick, input logic [95:0] below, input logic [127:0] start, input logic [95:0] is_string);
+    return {start[127:32] & (below | (pick & is_string)), start[31:0]};
   endfunction
 
-  assign history_start = {start_history[2], start_history[1], start_history[0]};
-  assign history_string = {history[2].is_string & ~history[2].is_cut, history[1].is_string & ~history[1].is_cut};
+  assign history_start = {start_history[3], start_history[2], start_history[1], start_history[0]};
+
+  always_comb begin
+    for (int word = 0; word < 3; word++) begin
+      history_string[32*word +: 32] = history[word+1].is_string & ~history[word+1].is_cut;
+    end
+  end
 
   for (genvar k = 0; k < 3; k++) begin : g_gather
-    assign gathered[k] = gather(pick_one[k], history[1], history[2]);
+    assign gathered[k] = gather(pick_one[k], history);
     assign search[k] = below_starts(pick_one[k], below_pick[k], history_start, history_string);
   end
 
@@ -726,21 +733,25 @@ module scan
     if (load_g) begin
       if (l_shift) begin
         history[1] <= history[2];
-        history[2] <= l_fill ? l_marks : '0;
+        history[2] <= history[3];
+        history[3] <= '0;
         start_history[0] <= start_history[1];
         start_history[1] <= start_history[2];
-        start_history[2] <= l_fill ? l_start : '0;
-      end else if (l_fill) begin
-        history[2] <= l_marks;
-        start_history[2] <= l_start;
+        start_history[2] <= start_history[3];
+        start_history[3] <= '0;
+      end
+      if (l_fill) begin
+        history[l_fill_third ? 3 : 2] <= l_marks;
+        start_history[l_fill_third ? 3 : 2] <= l_start;
       end
     end
   end
 
   gathered_t g_bound [3];
-  logic [95:0] g_search [3];
+  logic [127:0] g_search [3];
   logic g_shift;
   logic g_fill;
+  logic g_fill_third;
   logic [255:0] g_data;
   logic clk_g;
 
@@ -756,6 +767,7 @@ module scan
     g_search <= search;
     g_shift <= l_shift;
     g_fill <= l_fill;
+    g_fill_third <= l_fill_third;
     g_data <= l_data;
   end
 
@@ -773,13 +785,13 @@ module scan
   logic [6:0] piece_start [3];
   logic load_p;
 
-  function automatic logic [6:0] highest(input logic [95:0] bits);
-    logic [95:0] above [8];
+  function automatic logic [6:0] highest(input logic [127:0] bits);
+    logic [127:0] above [8];
     logic [6:0] index;
     above[0] = bits;
     for (int level = 0; level < 7; level++) begin
-      for (int i = 0; i < 96; i++) begin
-        if (i + (1 << level) < 96) begin
+      for (int i = 0; i < 128; i++) begin
+        if (i + (1 << level) < 128) begin
           above[level+1][i] = above[level][i] | above[level][i + (1 << level)];
         end else begin
           above[level+1][i] = above[level][i];
@@ -787,8 +799,8 @@ module scan
       end
     end
     index = '0;
-    for (int i = 0; i < 96; i++) begin
-      if (i == 95) begin
+    for (int i = 0; i < 128; i++) begin
+      if (i == 127) begin
         index = index | ({7{bits[i]}} & 7'(i));
       end else begin
         index = index | ({7{bits[i] & ~above[7][i+1]}} & 7'(i));
@@ -807,6 +819,7 @@ module scan
   logic [6:0] p_start [3];
   logic p_shift;
   logic p_fill;
+  logic p_fill_third;
   logic [255:0] p_data;
   logic clk_p;
 
@@ -822,6 +835,7 @@ module scan
     p_start <= piece_start;
     p_shift <= g_shift;
     p_fill <= g_fill;
+    p_fill_third <= g_fill_third;
     p_data <= g_data;
   end
 
@@ -871,6 +885,7 @@ module scan
     token_o.bound[2] = finish(p_bound[2], p_start[2], ~p_bound[1].is_cut);
     token_o.shift = p_shift;
     token_o.fill = p_fill;
+    token_o.fill_third = p_fill_third;
     token_o.data = p_data;
   end
 
@@ -914,6 +929,6 @@ module scan
     end
   end
 
-  assign busy = head_valid | valid_a | valid_b | (current_count != 6'd0) | next_valid | valid_loop | valid_g | valid_p | valid_o | end_pending;
+  assign busy = head_valid | valid_a | valid_b | (|slot_valid) | (slot_count[0] != 6'd0) | valid_loop | valid_g | valid_p | valid_o | end_pending;
 
 endmodule
