@@ -82,7 +82,6 @@ module align
   assign ready_w = ~valid_w | ready_x;
   assign load_w = ready_w & head_valid;
 
-  // Shift the word history once the step's pieces are taken
   // Shift the word history once the step's pieces are taken, and put a new word in its slot
   logic [3:0] history_fill;
 
@@ -249,13 +248,9 @@ module align
     end
   end
 
-  // Stage R: pieces out at once, or in order through the queues
-  //
-  // Every piece that cannot leave at once gets a mark in the order queue, in stream order,
-  // that says whether it waits in the plain queue or goes through the decoder. Strings with
-  // escapes wait for the decoder in the slow queue, and its pieces wait in the decoded
-  // queue. Plain pieces behind a string keep flowing into the plain queue while the
-  // decoder works, and the output follows the order marks.
+  // Stage R: pieces out at once, or in order through the queues. Each queued piece has a
+  // mark in the order queue, so plain pieces keep flowing in behind a string that the
+  // decoder still works on, and the output follows the marks.
   logic out_free;
   logic order_empty;
 

@@ -68,50 +68,95 @@ end of its packet ends after the packet's last byte, or at lane 0 of the end
 word when the last word is full, and its last piece gets ``err``. An end
 word is added after each packet's last word, with one event for ``PK_END``.
 
-The loop keeps the event masks of the current and the next word and takes
-the first ``WINDOW_BYTES/16`` events by priority each cycle. It moves to the
-next word when the current one has no events left, so a word with at most
-two events takes one cycle, and events from two words can leave together.
+The loop keeps the event masks of a window of three consecutive words and
+takes up to three events by priority each cycle, of which at most
+``WINDOW_BYTES/16`` (two) end a first piece. An event ends a later piece when
+the event before it is a cut. Only the token that is open from the word
+before can have such events, and they are the first one or two events of a
+word, so stage B gives each word two later marks, and the loop finds its
+limit from event counts and these marks alone. A new word goes to the first
+free slot of the window. The window moves down one word when the current
+word has no events left, so a word is taken in one cycle at most, and events
+from three words can leave together. A word inside a long string holds one
+event or none, and the third word keeps the lanes busy past it.
 
 ===== ====================================================================
 Stage Work
 ===== ====================================================================
 A     event, token start and separator masks of the word, end word insert
-B     cuts of long tokens, separators and faults since the last event
-L     the loop, two events a cycle
+B     cuts of long tokens, separators and faults since the last event,
+      later marks of the word's first two events
+L     the loop, three events a cycle, at most two of them first pieces
 G     kind, separators and faults of each event, from a copy of the last
-      three words
+      four words
 P     the piece's first byte, the last start below its event
 O     length, kind and first and last marks, token out
 ===== ====================================================================
+
+Each step gives ``token_t`` with three bounds, lane 0 first, valid from lane 0
+without a gap. ``shift`` and ``fill`` tell the aligner when the window moves
+and when a word enters it, and ``fill_third`` says that the new word goes to
+the third slot rather than the second.
 
 ``sep`` is none, comma, colon or more than one, counted between the end of
 the previous token and the start of this one. ``err`` is set on a string
 piece whose bytes hold a classifier fault, and on ``PK_END`` for a tkeep
 fault or a packet that ends inside a string. Text after the top-level value
-is left to the scope stack. A piece's position is given in a frame of the
-last three words, and the aligner keeps the same three words.
+is left to the scope stack. A piece's position is given in a frame of four
+words, the word before the window and its three words, and the aligner keeps
+the same four words.
 
 Aligner
 ~~~~~~~
 
+The aligner moves the bytes of up to three pieces a cycle to lane 0, in three
+lanes that follow the scanner's bounds.
+
 ===== ====================================================================
 Stage Work
 ===== ====================================================================
-W     pick the two words that hold the piece, shift by 16 and 8 bytes
+W     pick the two words that hold each piece, shift by 16 and 8 bytes
 X     shift by 4, 2 and 1 bytes, clear bytes past the length, check
-      literals, find backslashes
-R     pieces out, two a cycle, lane 0 first
+      literals, find backslashes and mark strings for the decoder
+R     pieces out, three a cycle, lane 0 first, or into the queues
 ===== ====================================================================
 
 A piece of kind number whose first byte is not ``-`` or a digit becomes a
 literal, and gets ``err_syntax`` unless it is exactly ``true``, ``false`` or
 ``null``. A run that can never start a token (``+1``, ``x``) is such a literal.
 
+While nothing waits in stage R and no lane of stage X goes to the decoder,
+stage X's pieces leave at once. Otherwise stage X is queued whole, and it
+waits only while a queue lacks room for its lanes, which is read from
+registers. Every queued piece gets a mark in the order queue, in stream
+order, that says whether it waits in the plain queue or goes through the
+escape decoder. The output follows the marks: each cycle it takes the pieces
+of the first three marks that are ready, stops at a piece that the decoder
+has not finished, and leaves out a third first piece. Plain pieces behind a
+string with escapes therefore keep flowing into the plain queue while the
+decoder works, and the decoder is the only limit on escape-heavy text.
+
+============= ======= ====================================================
+Queue         Entries Holds
+============= ======= ====================================================
+order         16      one mark for each queued piece: decoded or plain,
+                      and whether it is a first piece
+plain         12      pieces that need no decoding
+slow          3       strings for the decoder, with their backslash masks,
+                      moved toward entry 0, which the decoder reads
+decoded       2       pieces that the decoder has finished
+============= ======= ====================================================
+
+The plain queue holds the pieces that arrive while a string is decoded.
+``["\n\t\n\t",1,1,1,1,1,1,1,1, ...]`` needs all 12 entries to keep the
+decoder busy, with eight integers queued behind each string while the next
+string waits in the slow queue.
+
 A string piece that holds a backslash, and every later piece of that string,
 goes through the escape decoder. Stage X marks the piece's backslashes and
-its first one. The decoder takes the piece into a 40-byte work buffer and
-works on it in two stages, which overlap on successive escapes:
+its first one. The decoder takes the piece from entry 0 of the slow queue
+into a 40-byte work buffer and works on it in two stages, which overlap on
+successive escapes:
 
 ===== ====================================================================
 Stage Work
@@ -126,13 +171,10 @@ E1 reads the registered buffer, or the new piece in the cycle it is taken.
 It reads the escape before E2 has written the one below it, and moves the
 positions it keeps down by that escape's saving, so that they hold for the
 buffer as E2 leaves it. A piece with k escapes therefore takes k cycles, and
-at least one. The finished piece leaves in the cycle the next piece is
-taken, with the last write of E2 done on its way out, and fast pieces behind
-it leave beside it. A queue of four entries holds plain pieces around the
-piece being decoded and counts how many stand ahead of it, so the decoder can
-take the next string while plain pieces ahead of it leave, and the order of
-pieces is kept. Bytes of a decoded piece past its length are left as they
-are.
+at least one. The finished piece goes to the decoded queue in the cycle the
+next piece is taken, with the last write of E2 done on its way in. The
+decoder waits only while the decoded queue is full, which is read from a
+register. Bytes of a decoded piece past its length are left as they are.
 
 A piece that is not the last of its string holds back any escape that starts
 in its last five bytes, and the escape's raw bytes are put in front of the
@@ -142,7 +184,9 @@ bytes is carried the same way, so a piece that holds a carry can decode to
 more than 32 bytes. A piece with such a carry takes one or two more cycles,
 because its backslashes are found again after the join. A piece that would take a carry of decoded
 text while E2 still writes waits one cycle, to keep E2 off the join. A last
-piece of more than 32 decoded bytes leaves as two pieces. A surrogate pair
+piece of more than 32 decoded bytes leaves the decoder as two pieces under
+one mark. The output sends the first of them alone in its step, and the mark
+leaves with the second. A surrogate pair
 is decoded as two escapes: the high half is kept and writes nothing, and the
 low half that follows it at once writes all four UTF-8 bytes.
 
@@ -162,9 +206,32 @@ token scanner            8
 aligner                  4
 ======================== ======
 
-The scanner holds a word in its next slot until the word before it is done,
-so its latency can grow by a cycle for a word with more than two events.
+The table gives the latency of a piece that leaves the aligner at once. A
+queued piece takes a cycle more, and a string through the decoder also
+spends a cycle in the slow queue, a cycle for each escape and a cycle in the
+decoded queue. The scanner holds a word in its window until the words before
+it are done, so its latency grows by a cycle for each earlier step that
+stays in one word.
+
 The unit testbench (``tests/unit/front/run.sh``) plays hand-written and
 random packets, packets that end inside a string, a stream of benchmark
 documents and a stream of escape-heavy documents through all four units and
-compares the pieces with a reference model.
+compares the pieces with a reference model. It fails a scanner step or an
+output step whose valid lanes have a gap or that carries more than two first
+pieces. The rate rows play four documents of each kind below at one word a
+cycle with the output always ready, and report pieces a cycle and cycles a
+group. A row fails when it takes more cycles than the larger of its first
+pieces over two, its pieces over three, its escapes plus its strings with
+escapes, and its words with the end word, plus 8 cycles a document.
+
+================================================ ======
+Row, one document                                Groups
+================================================ ======
+``["<40 a>",1,1,1,1,1,1,1,1, ...]``              60
+``["<60 a>",1,1,1,1,1,1,1,1, ...]``              60
+``["\n\t\n\t",1,1,1,1,1,1,1,1, ...]``        60
+``["\u00e9\n\t",1,2,3,4,5,6, ...]``           80
+``[{"name":"<60 n>","a":1,"b":2,"c":3}, ...]``   60
+``[{"name":"<33 n>"}, ...]``                     100
+``[{"id":"<UUID>","n":1,"ok":true}, ...]``       80
+================================================ ======
