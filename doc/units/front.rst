@@ -76,8 +76,9 @@ before can have such events, and they are the first one or two events of a
 word, so stage B gives each word two later marks, and the loop finds its
 limit from event counts and these marks alone. A new word goes to the first
 free slot of the window. The window moves down one word when the current
-word has no events left, so a word is taken in one cycle at most, and events
-from three words can leave together. A word inside a long string holds one
+word has no events left, so a word with up to three events, at most two of
+them first pieces, takes one cycle, and events from three words can leave
+together. A word inside a long string holds one
 event or none, and the third word keeps the lanes busy past it.
 
 ===== ====================================================================
