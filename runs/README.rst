@@ -52,6 +52,7 @@ route-r7    fcf6522  routing     0           0            0      151      0     
 eco-r7      fcf6522  ECO         0 / 0       0 / 0        0      \-       0     on route-r7: ECO 1 96 and ECO 2 192 counted cells, both met after one sizing round, both proved
 func-r3     fcf6522  sign-off    \-          \-           \-     \-       \-    mutants 90%/85% (survivors 24, 25, 29; 91, 104, 106), lines 99.27%, branches 98.81%
 signoff-r3  fcf6522  sign-off    +12.9       \-           +7.1   \-       \-    slack and electrical alone on route-r7: both pass; shift and capture +224.2 ps
+signoff-r4  fcf6522  sign-off    \-          \-           \-     \-       \-    equiv alone on both ECOs of eco-r7: 4 scanner count registers undecided in each, as before
 =========== ======== =========== =========== ============ ====== ======== ===== =============================
 
 Hold is at FF after repair; overflow is the count of global-route edges over
