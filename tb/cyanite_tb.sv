@@ -630,7 +630,21 @@ module cyanite_tb;
   int doc_numbers[$];
   int doc_scopes[$];
   int doc_escapes[$];
+  int doc_size[$];
+  int doc_first_token[$];
   int out_words[$];
+
+  // Tokens of every document, in order
+  int token_first[$];
+  int token_escapes[$];
+  byte unsigned token_char[$];
+  bit token_number[$];
+  bit token_inner[$];
+
+  // Expected BSON of every released document
+  byte unsigned set_bson[$];
+  int out_bson_first[$];
+  int out_bson_size[$];
 
   function automatic bit file_exists(string path);
     int fd = $fopen(path, "r");
@@ -645,8 +659,43 @@ module cyanite_tb;
     return n;
   endfunction
 
-  // Count the bound terms of one document's JSON bytes
+  function automatic void clear_documents();
+    doc_beats.delete();
+    doc_tokens.delete();
+    doc_numbers.delete();
+    doc_scopes.delete();
+    doc_escapes.delete();
+    doc_size.delete();
+    doc_first_token.delete();
+    out_words.delete();
+    token_first.delete();
+    token_escapes.delete();
+    token_char.delete();
+    token_number.delete();
+    token_inner.delete();
+    set_bson.delete();
+    out_bson_first.delete();
+    out_bson_size.delete();
+  endfunction
+
+  // Keep one released document's BSON
+  function automatic void add_output(ref byte unsigned bytes[$]);
+    out_bson_first.push_back(set_bson.size());
+    out_bson_size.push_back(bytes.size());
+    foreach (bytes[i]) set_bson.push_back(bytes[i]);
+    out_words.push_back((bytes.size() + 31) / 32);
+  endfunction
+
+  // Count the bound terms of one document's JSON bytes and list its tokens
   byte unsigned doc_bytes[$];
+
+  function automatic void new_token(int offset, byte unsigned c, bit inner);
+    token_first.push_back(offset);
+    token_escapes.push_back(0);
+    token_char.push_back(c);
+    token_number.push_back(1'b0);
+    token_inner.push_back(inner);
+  endfunction
 
   function automatic void scan_document();
     int state = 0;
@@ -654,27 +703,33 @@ module cyanite_tb;
     int numbers = 0;
     int opens = 0;
     int escapes = 0;
-    bit string_escaped = 1'b0;
+    int last;
     bit number_frac = 1'b0;
     bit number_lead = 1'b1;
     int number_digits = 0;
     int i = 0;
+    doc_size.push_back(doc_bytes.size());
+    doc_first_token.push_back(token_first.size());
     while (i <= doc_bytes.size()) begin
       automatic byte unsigned c = (i < doc_bytes.size()) ? doc_bytes[i] : 8'h20;
       automatic bit consume = 1'b1;
+      last = token_first.size() - 1;
       case (state)
         0: begin
           if (c == "{" || c == "[") begin
             tokens++;
+            new_token(i, c, opens > 0);
             opens++;
           end else if (c == "}" || c == "]") begin
             tokens++;
+            new_token(i, c, 1'b0);
           end else if (c == 8'h22) begin
             tokens++;
+            new_token(i, c, 1'b0);
             state = 1;
-            string_escaped = 1'b0;
           end else if (c == "-" || (c >= "0" && c <= "9")) begin
             tokens++;
+            new_token(i, c, 1'b0);
             state = 3;
             number_frac = 1'b0;
             number_lead = 1'b1;
@@ -682,6 +737,7 @@ module cyanite_tb;
             consume = (c == "-");
           end else if (c >= "a" && c <= "z") begin
             tokens++;
+            new_token(i, c, 1'b0);
             state = 4;
           end
         end
@@ -689,8 +745,11 @@ module cyanite_tb;
           if (c == 8'h5C) begin
             state = 2;
             escapes++;
-            if (!string_escaped) escapes++;
-            string_escaped = 1'b1;
+            if (token_escapes[last] == 0) begin
+              escapes++;
+              token_escapes[last] = 1;
+            end
+            token_escapes[last]++;
           end else if (c == 8'h22) begin
             state = 0;
           end
@@ -705,7 +764,10 @@ module cyanite_tb;
           end else if (c == "." || c == "e" || c == "E") begin
             number_frac = 1'b1;
           end else if (!(c == "+" || c == "-")) begin
-            if (number_frac || number_digits >= 19) numbers++;
+            if (number_frac || number_digits >= 19) begin
+              numbers++;
+              token_number[last] = 1'b1;
+            end
             state = 0;
             consume = 1'b0;
           end
@@ -745,12 +807,7 @@ module cyanite_tb;
     set_out_beats = -1;
     set_docs_in = 0;
     set_docs_out = 0;
-    doc_beats.delete();
-    doc_tokens.delete();
-    doc_numbers.delete();
-    doc_scopes.delete();
-    doc_escapes.delete();
-    out_words.delete();
+    clear_documents();
     if (!file_exists(path_in) || !file_exists(path_out) || !file_exists(path_cnt)) begin
       fail($sformatf("vector set %s is missing", name));
       return;
@@ -805,12 +862,18 @@ module cyanite_tb;
     end
     if (beats_in_doc != 0) fail($sformatf("vector set %s ends inside a packet", name));
 
-    // Count the output words of each released document
-    beats_in_doc = 0;
+    // Collect the BSON of each released document
+    doc_bytes.delete();
     for (int i = 0; i < set_out_beats; i++) begin
+      for (int b = 0; b < 32; b++) if (vec_out[i][256 + b]) doc_bytes.push_back(vec_out[i][8*b +: 8]);
       beats_in_doc++;
       if (vec_out[i][288]) begin
-        out_words.push_back(beats_in_doc);
+        add_output(doc_bytes);
+        if (out_words[set_docs_out] != beats_in_doc) begin
+          fail($sformatf("vector set %s output document %0d keeps %0d bytes in %0d beats", name, set_docs_out,
+                         doc_bytes.size(), beats_in_doc));
+        end
+        doc_bytes.delete();
         beats_in_doc = 0;
         set_docs_out++;
       end
@@ -1247,49 +1310,310 @@ module cyanite_tb;
 
   // Throughput
 
-  function automatic int doc_bound(int doc, int words);
-    int bound = doc_beats[doc];
+  localparam int STRETCH_BYTES = 64;
+  localparam int TERMS = 6;
+
+  // BSON bytes of each token of the document being bounded
+  int token_bson[$];
+
+  // Stretches each term led, and the sum before rounding
+  int lead_count[TERMS];
+  int stretch_count;
+  real stretch_sum;
+
+  function automatic string term_name(int term);
+    string names[TERMS] = '{"bytes", "tokens", "numbers", "escapes", "bson", "scopes"};
+    return names[term];
+  endfunction
+
+  function automatic bit is_number_char(byte unsigned c);
+    return c == "-" || (c >= "0" && c <= "9");
+  endfunction
+
+  function automatic int read_int32(ref byte unsigned bytes[$], input int at);
+    return {bytes[at + 3], bytes[at + 2], bytes[at + 1], bytes[at]};
+  endfunction
+
+  // Walk one document's BSON along its tokens and give each token its bytes: a name its type byte,
+  // name and zero, an array member the same before its own bytes, an opening bracket its size and a
+  // closing one its zero
+  function automatic bit walk_bson(int doc, ref byte unsigned bson[$], input string what);
+    int first = doc_first_token[doc];
+    int count = doc_tokens[doc];
+    int t = 0;
+    int pos = 0;
+    int header = 0;
+    bit in_array[$];
+    int starts[$];
+    string problem = "";
+    token_bson.delete();
+
+    // Open the top level
+    if (count == 0 || !(token_char[first] == "{" || token_char[first] == "[")) begin
+      problem = "finds no opening brace or bracket";
+    end else if (bson.size() < 5) begin
+      problem = "finds fewer than five bytes";
+    end else begin
+      in_array.push_back(token_char[first] == "[");
+      starts.push_back(0);
+      token_bson.push_back(4);
+      pos = 4;
+      t = 1;
+    end
+
+    while (problem == "" && in_array.size() > 0) begin
+      automatic byte unsigned kind;
+      automatic byte unsigned c;
+      automatic int payload = 0;
+      automatic int name_end;
+      if (pos >= bson.size()) begin
+        problem = "ends inside a document";
+        break;
+      end
+      kind = bson[pos];
+      pos++;
+
+      // Close a scope
+      if (kind == 8'h00) begin
+        if (t >= count || !((in_array[$] && token_char[first + t] == "]")
+                            || (!in_array[$] && token_char[first + t] == "}"))) begin
+          problem = "closes a scope where the JSON does not";
+        end else if (read_int32(bson, starts[$]) != pos - starts[$]) begin
+          problem = $sformatf("closes a scope of %0d bytes whose size field is %0d", pos - starts[$],
+                              read_int32(bson, starts[$]));
+        end else begin
+          token_bson.push_back(1);
+          t++;
+          void'(in_array.pop_back());
+          void'(starts.pop_back());
+        end
+        continue;
+      end
+
+      // Element name
+      name_end = pos;
+      while (name_end < bson.size() && bson[name_end] != 8'h00) name_end++;
+      if (name_end >= bson.size()) begin
+        problem = "ends inside a name";
+        break;
+      end
+      header = name_end - pos + 2;
+      pos = name_end + 1;
+      if (!in_array[$]) begin
+        if (t >= count || token_char[first + t] != 8'h22) begin
+          problem = "has a name where the JSON has none";
+          break;
+        end
+        token_bson.push_back(header);
+        t++;
+        header = 0;
+      end
+      if (t >= count) begin
+        problem = "has more values than the JSON";
+        break;
+      end
+      c = token_char[first + t];
+
+      // Element value
+      case (kind)
+        8'h01, 8'h12: begin
+          payload = 8;
+          if (!is_number_char(c)) problem = "has a number where the JSON has none";
+        end
+        8'h10: begin
+          payload = 4;
+          if (!is_number_char(c)) problem = "has a number where the JSON has none";
+        end
+        8'h08: begin
+          payload = 1;
+          if (c != "t" && c != "f") problem = "has a boolean where the JSON has none";
+        end
+        8'h0A: begin
+          payload = 0;
+          if (c != "n") problem = "has a null where the JSON has none";
+        end
+        8'h02: begin
+          if (c != 8'h22 && !is_number_char(c)) problem = "has a string where the JSON has none";
+          else if (pos + 4 > bson.size()) problem = "ends inside a string length";
+          else if (read_int32(bson, pos) < 1) problem = "has a string length below one";
+          else payload = 4 + read_int32(bson, pos);
+        end
+        8'h03: if (c != "{") problem = "opens an object where the JSON does not";
+        8'h04: if (c != "[") problem = "opens an array where the JSON does not";
+        default: problem = $sformatf("has element type %02h", kind);
+      endcase
+      if (problem != "") break;
+      if (kind == 8'h03 || kind == 8'h04) begin
+        in_array.push_back(kind == 8'h04);
+        starts.push_back(pos);
+        payload = 4;
+      end
+      if (longint'(pos) + payload > bson.size()) begin
+        problem = "ends inside a value";
+        break;
+      end
+      token_bson.push_back(header + payload);
+      pos += payload;
+      t++;
+      header = 0;
+    end
+
+    // Every byte and every token taken once
+    if (problem == "" && pos != bson.size()) problem = $sformatf("ends %0d bytes before the BSON", bson.size() - pos);
+    if (problem == "" && t != count) problem = $sformatf("gives %0d of %0d tokens their bytes", t, count);
+    if (problem != "") begin
+      fail($sformatf("%s: BSON walk of document %0d %s (byte %0d of %0d, token %0d of %0d)", what, doc, problem,
+                     pos, bson.size(), t, count));
+      token_bson.delete();
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int token_end(int doc, int k);
+    if (k + 1 < doc_tokens[doc]) return token_first[doc_first_token[doc] + k + 1];
+    return doc_size[doc];
+  endfunction
+
+  function automatic longint gcd(longint a, longint b);
+    while (b != 0) begin
+      automatic longint r = a % b;
+      a = b;
+      b = r;
+    end
+    return a;
+  endfunction
+
+  // Sum the largest term of every 64-byte stretch, plus 8. The BSON term needs walk_bson first.
+  // Each stretch counts in units of 1/(32*L), L being the lcm of the token spans that the stretch
+  // cuts (at most two), so the terms compare exactly. Whole cycles add up exactly, the remainders in
+  // real, and their sum is rounded up with a tolerance of 1e-9 cycles for the real error.
+  function automatic int stretch_bound(int doc, bit with_bson);
+    int first = doc_first_token[doc];
+    int count = doc_tokens[doc];
+    int size = doc_size[doc];
+    longint whole = 0;
+    real fraction = 0.0;
+    int k0 = 0;
+    for (int i = 0; i < TERMS; i++) lead_count[i] = 0;
+    stretch_count = 0;
+
+    for (int low = 0; low < size; low += STRETCH_BYTES) begin
+      automatic int high = (low + STRETCH_BYTES < size) ? low + STRETCH_BYTES : size;
+      automatic longint scale = 1;
+      automatic longint unit;
+      automatic longint term[TERMS];
+      automatic int pick = 0;
+      while (k0 < count && token_end(doc, k0) <= low) k0++;
+
+      // Pick the scale from the spans cut at either end
+      for (int k = k0; k < count && token_first[first + k] < high; k++) begin
+        automatic int start = token_first[first + k];
+        automatic int stop = token_end(doc, k);
+        if (start < low || stop > high) scale = scale / gcd(scale, stop - start) * (stop - start);
+      end
+      unit = 32 * scale;
+
+      // Count the terms
+      for (int i = 0; i < TERMS; i++) term[i] = 0;
+      term[0] = (high - low) * scale;
+      for (int k = k0; k < count && token_first[first + k] < high; k++) begin
+        automatic int start = token_first[first + k];
+        automatic int stop = token_end(doc, k);
+        automatic longint overlap = ((stop < high) ? stop : high) - ((start > low) ? start : low);
+        if (start >= low) begin
+          term[1] += 16 * scale;
+          if (token_number[first + k]) term[2] += unit;
+          if (token_inner[first + k]) term[5] += 2 * unit;
+        end
+        term[3] += token_escapes[first + k] * overlap * unit / (stop - start);
+        if (with_bson) term[4] += token_bson[k] * overlap * scale / (stop - start);
+      end
+
+      // Take the largest
+      for (int i = 1; i < TERMS; i++) if (term[i] > term[pick]) pick = i;
+      lead_count[pick]++;
+      stretch_count++;
+      whole += term[pick] / unit;
+      fraction += real'(term[pick] % unit) / real'(unit);
+    end
+    stretch_sum = real'(whole) + fraction;
+    return int'(whole) + int'($ceil(fraction - 1e-9)) + 8;
+  endfunction
+
+  // Largest term over the whole document, plus 8
+  function automatic int whole_bound(int doc, int bson_bytes);
+    int bound = (doc_size[doc] + 31) / 32;
     if ((doc_tokens[doc] + 1) / 2 > bound) bound = (doc_tokens[doc] + 1) / 2;
     if (doc_numbers[doc] > bound) bound = doc_numbers[doc];
-    if (words > bound) bound = words;
-    if (2 * doc_scopes[doc] > bound) bound = 2 * doc_scopes[doc];
     if (doc_escapes[doc] > bound) bound = doc_escapes[doc];
+    if ((bson_bytes + 31) / 32 > bound) bound = (bson_bytes + 31) / 32;
+    if (2 * doc_scopes[doc] > bound) bound = 2 * doc_scopes[doc];
     return bound + 8;
+  endfunction
+
+  // Term that led the most stretches
+  function automatic int leading_term();
+    int pick = 0;
+    for (int i = 1; i < TERMS; i++) if (lead_count[i] > lead_count[pick]) pick = i;
+    return pick;
+  endfunction
+
+  // Walk and bound one released document, checked against the whole-document bound
+  function automatic int document_bound(int doc, int out_doc, string what, output int whole);
+    byte unsigned bson[$];
+    int bound;
+    for (int i = 0; i < out_bson_size[out_doc]; i++) bson.push_back(set_bson[out_bson_first[out_doc] + i]);
+    whole = whole_bound(doc, bson.size());
+    if (!walk_bson(doc, bson, what)) return whole;
+    bound = stretch_bound(doc, 1'b1);
+    if (bound < whole) fail($sformatf("%s: document %0d has a stretch bound of %0d below its whole bound of %0d",
+                                      what, doc, bound, whole));
+    return bound;
   endfunction
 
   task automatic check_bounds(string what);
     int worst = 0;
     int worst_doc = -1;
     int over = 0;
+    int bounds[$];
     if (sink_first_cycle.size() != set_docs_out) begin
       fail($sformatf("%s: %0d documents timed, %0d expected", what, sink_first_cycle.size(),
                      set_docs_out));
       return;
     end
     if (set_docs_out != set_docs_in) begin
-      // Drops hide which document each output belongs to: bound the whole stream
+      // Drops hide which document each output belongs to: bound the whole stream, without the BSON term
+      // of any document, and add every output word instead
       longint total = 0;
       longint span;
-      for (int d = 0; d < set_docs_in; d++) total += doc_bound(d, 0);
+      for (int d = 0; d < set_docs_in; d++) total += stretch_bound(d, 1'b0);
       foreach (out_words[k]) total += out_words[k];
       span = sink_first_cycle[set_docs_out - 1] - sink_first_cycle[0];
       note($sformatf("%s: %0d cycles from first to last document, bound %0d", what, span, total));
       if (span > total) fail($sformatf("%s: stream took %0d cycles, bound %0d", what, span, total));
       return;
     end
-    note($sformatf("%s: document 0 has %0d beats, %0d tokens, %0d numbers, %0d words, %0d scopes",
-                   what, doc_beats[0], doc_tokens[0], doc_numbers[0], out_words[0], doc_scopes[0]));
+
+    // Bound every document over its stretches
+    for (int d = 0; d < set_docs_out; d++) begin
+      automatic int whole;
+      bounds.push_back(document_bound(d, d, what, whole));
+      note($sformatf("%s: document %0d of %0d bytes, bound %0d (whole %0d), %s led %0d of %0d stretches", what,
+                     d, doc_size[d], bounds[d], whole, term_name(leading_term()), lead_count[leading_term()],
+                     stretch_count));
+    end
+
+    // Hold each span to the larger bound of its two documents
     for (int d = 0; d + 1 < set_docs_out; d++) begin
       automatic longint span = sink_first_cycle[d + 1] - sink_first_cycle[d];
-      automatic int bound = doc_bound(d, out_words[d]);
-      automatic int next = doc_bound(d + 1, out_words[d + 1]);
-      if (next > bound) bound = next;
+      automatic int bound = (bounds[d + 1] > bounds[d]) ? bounds[d + 1] : bounds[d];
       if (span > bound) begin
         over++;
         if (over <= 5) begin
-          fail($sformatf("%s: document %0d took %0d cycles, bound %0d (beats %0d tokens %0d numbers %0d words %0d scopes %0d escapes %0d)",
-                         what, d, span, bound, doc_beats[d], doc_tokens[d], doc_numbers[d],
-                         out_words[d], doc_scopes[d], doc_escapes[d]));
+          fail($sformatf("%s: document %0d took %0d cycles, bound %0d (bytes %0d tokens %0d numbers %0d escapes %0d words %0d scopes %0d)",
+                         what, d, span, bound, doc_size[d], doc_tokens[d], doc_numbers[d], doc_escapes[d],
+                         out_words[d], doc_scopes[d]));
         end
       end
       if (span * 100 / bound > worst) begin
@@ -1356,12 +1680,7 @@ module cyanite_tb;
     read_counters(count_start);
     set_docs_in = 0;
     set_docs_out = 0;
-    doc_beats.delete();
-    doc_tokens.delete();
-    doc_numbers.delete();
-    doc_scopes.delete();
-    doc_escapes.delete();
-    out_words.delete();
+    clear_documents();
     src_first_cycle.delete();
     sink_first_cycle.delete();
     src_hold_off = 1'b1;
@@ -1373,7 +1692,7 @@ module cyanite_tb;
         doc_bytes = gen_json;
         scan_document();
         doc_beats.push_back((gen_json.size() + 31) / 32);
-        out_words.push_back((gen_bson.size() + 31) / 32);
+        add_output(gen_bson);
         set_docs_in++;
         set_docs_out++;
       end
@@ -1554,40 +1873,30 @@ module cyanite_tb;
     end
   endtask
 
-  // Name the largest bound term
-  function automatic string largest_term(int doc, int words);
-    int value[6] = '{doc_beats[doc], (doc_tokens[doc] + 1) / 2, doc_numbers[doc], doc_escapes[doc], words,
-                     2 * doc_scopes[doc]};
-    string names[6] = '{"beats", "tokens", "numbers", "escapes", "words", "scopes"};
-    int pick = 0;
-    for (int i = 1; i < 6; i++) if (value[i] > value[pick]) pick = i;
-    return names[pick];
-  endfunction
-
   // Stream 25 copies and hold each to its bound
   task automatic play_copies(string name, bit flagged);
     logic [31:0] count_start[6];
     logic [31:0] count_end[6];
     logic [31:0] want[6];
     int words;
+    int whole;
     int bound;
+    int lead;
     real in_cycles;
     real out_cycles;
 
     // Count the bound terms from the document itself
-    doc_beats.delete();
-    doc_tokens.delete();
-    doc_numbers.delete();
-    doc_scopes.delete();
-    doc_escapes.delete();
+    clear_documents();
     doc_bytes = gen_json;
     scan_document();
     doc_beats.push_back((gen_json.size() + 31) / 32);
-    words = (gen_bson.size() + 31) / 32;
-    bound = doc_bound(0, words);
-    note($sformatf("%s: %0d bytes in %0d beats, %0d tokens, %0d numbers, %0d escapes, %0d words, %0d scopes, bound %0d",
+    add_output(gen_bson);
+    words = out_words[0];
+    bound = document_bound(0, 0, name, whole);
+    lead = leading_term();
+    note($sformatf("%s: %0d bytes in %0d beats, %0d tokens, %0d numbers, %0d escapes, %0d words, %0d scopes, bound %0d over %0d stretches (whole %0d)",
                    name, gen_json.size(), doc_beats[0], doc_tokens[0], doc_numbers[0], doc_escapes[0], words,
-                   doc_scopes[0], bound));
+                   doc_scopes[0], bound, stretch_count, whole));
 
     // Stream the copies at full rate
     read_counters(count_start);
@@ -1605,16 +1914,71 @@ module cyanite_tb;
     check_counter_delta(count_start, count_end, want, name);
     check_spans(name, "s_axis", src_first_cycle, bound, 1'b0, in_cycles);
     check_spans(name, "m_axis", sink_first_cycle, bound, 1'b1, out_cycles);
-    $display("RESULT %s | %0d bytes | beats %0d | tokens %0d (%0d) | numbers %0d | escapes %0d | words %0d | scopes %0d (%0d) | bound %0d by %s | in %0.1f | out %0.1f",
+    $display("RESULT %s | %0d bytes | beats %0d | tokens %0d (%0d) | numbers %0d | escapes %0d | words %0d (%0d bytes) | scopes %0d (%0d) | whole %0d | bound %0d by %s in %0d of %0d | in %0.1f | out %0.1f",
              name, gen_json.size(), doc_beats[0], doc_tokens[0], (doc_tokens[0] + 1) / 2, doc_numbers[0],
-             doc_escapes[0], words, doc_scopes[0], 2 * doc_scopes[0], bound, largest_term(0, words), in_cycles,
-             out_cycles);
+             doc_escapes[0], words, gen_bson.size(), doc_scopes[0], 2 * doc_scopes[0], whole, bound,
+             term_name(lead), lead_count[lead], stretch_count, in_cycles, out_cycles);
+  endtask
+
+  // Compare the bound of a fixed document with its working by hand, worked as follows.
+  // {"a":[1.5,2,"\n"],"b":"\t<76 x>\t"} is 105 bytes, so stretches 0 to 63 and 64 to 104. Its tokens
+  // start at 0 1 5 6 10 12 16 18 22 104 and take 4 3 4 11 7 9 1 3 83 1 BSON bytes, 126 in all. The long
+  // string spans 82 bytes, 42 of them in the first stretch, and holds two escapes plus one.
+  //   first: bytes 2, tokens 9/2 = 4.5, numbers 1, escapes 2 + 3*42/82 = 3.54,
+  //          bson (42 + 83*42/82)/32 = 2.64, scopes 2, so 4.5 by tokens
+  //   second: bytes 41/32 = 1.28, tokens 0.5, escapes 3*40/82 = 1.46, bson (83*40/82 + 1)/32 = 1.30,
+  //           so 1.46 by escapes
+  // The sum is 4.5 + 120/82 = 5.96, so the bound is 14. Over the whole document it would be 13 (tokens
+  // and escapes at 5). +cut_bson=N drops the last N bytes of its BSON, which the walk must refuse.
+  task automatic check_bound_rule();
+    byte unsigned inner[$];
+    byte unsigned body[$];
+    int cut;
+    int whole;
+    int bound;
+    int errors_at_start = errors;
+    if (!$value$plusargs("cut_bson=%d", cut)) cut = 0;
+
+    // Build the document
+    gen_json.delete();
+    put_text({"{\"a\":[1.5,2,\"\\n\"],\"b\":\"\\t", repeated("x", 76), "\\t\"}"});
+    bson_double(inner, "0", $realtobits(1.5));
+    bson_int32_element(inner, "1", 2);
+    bson_text(inner, "2", "\n");
+    bson_embed(body, 8'h04, "a", inner);
+    bson_text(body, "b", {"\t", repeated("x", 76), "\t"});
+    wrap_bson(body);
+    if (gen_json.size() != 105 || gen_bson.size() != 126) begin
+      fail($sformatf("bound rule: document of %0d bytes and %0d BSON bytes, worked for 105 and 126",
+                     gen_json.size(), gen_bson.size()));
+    end
+    if (cut > 0) begin
+      note($sformatf("bound rule: cutting %0d bytes off the BSON", cut));
+      for (int i = 0; i < cut && gen_bson.size() > 0; i++) void'(gen_bson.pop_back());
+    end
+
+    // Bound it and compare
+    clear_documents();
+    doc_bytes = gen_json;
+    scan_document();
+    add_output(gen_bson);
+    bound = document_bound(0, 0, "bound rule", whole);
+    if (errors != errors_at_start) return;
+    if (bound != 14 || whole != 13 || stretch_count != 2 || lead_count[1] != 1 || lead_count[3] != 1
+        || stretch_sum < 4.5 + 120.0 / 82.0 - 1e-9 || stretch_sum > 4.5 + 120.0 / 82.0 + 1e-9) begin
+      fail($sformatf("bound rule: bound %0d (whole %0d), sum %0.9f over %0d stretches, worked as 14 (13), %0.9f over 2",
+                     bound, whole, stretch_sum, stretch_count, 4.5 + 120.0 / 82.0));
+    end else begin
+      note($sformatf("bound rule: bound %0d (whole %0d), sum %0.6f, as worked", bound, whole, stretch_sum));
+    end
   endtask
 
   // Identical packets of each shape at full rate, each document held to its own bound
   task automatic run_shapes();
     string name;
     bit flagged;
+    check_bound_rule();
+    if (errors > 0) return;
     start_engine(1'b1);
     for (int shape = 0; shape < SHAPES; shape++) begin
       gen_shape(shape, name, flagged);
