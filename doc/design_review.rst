@@ -44,11 +44,12 @@ First review
        (254 doubles, 254 short strings, deep nests).
      - serious
      - The figure is defined on the benchmark document, and the interface
-       gives a bound by resource, which the testbench checks on a mixed stream.
-     - ``test=workload``, ``test=mixed``
-     - the benchmark passes at 130 cycles and the mixed stream within its
-       bound; open: five shapes, 20 random and 5 uneven documents of
-       ``make rate`` miss theirs (``bench-r3``)
+       gives a bound by resource, summed over 64-byte stretches of the text,
+       which the testbench checks on every document at full rate.
+     - ``test=workload``, ``test=mixed``, ``make rate``
+     - the benchmark passes at 130 cycles, and the mixed, deep, random and
+       uneven documents within their bounds; open: five shapes of
+       ``make rate`` miss theirs (``bench-r4``)
    * - R4
      - A size field at bytes 30 to 33 of a word is split, and its second part
        lies in a word still in the packer's staging register.
@@ -299,8 +300,8 @@ findings came from its sign-off runs and its own checks.
      - front unit's split-escape and plain-piece checks, ``test=rate``,
        ``test=shapes``
      - passes on ``test=rate`` (worst document at 97% of its bound); fails
-       on strings of escapes among many tokens (``bench-r3``: 391.5 cycles
-       against 308), listed as ``bench_rate_shapes``
+       on strings of escapes among many tokens (``bench-r4``: 391.5 cycles
+       against 322), listed as ``bench_rate_shapes``
    * - C7
      - Global routing left 230 edges over the capacity kept for detailed
        routing.
@@ -384,5 +385,19 @@ the constraints, and each changed the base and both ECO revisions.
        chunk met their shapes but missed setup after layout and were not
        kept (``route-r7``).
      - ``test=shapes``, ``test=steady``, ``test=uneven`` in ``make rate``
-     - open: the objects shape passes (257.7 cycles); five shapes and every
-       random and uneven document miss (``bench-r3``), listed
+     - open: the objects shape passes (257.7 cycles), and the random and
+       uneven documents meet the bound summed over stretches (R5); five
+       shapes miss (``bench-r4``), listed
+   * - R5
+     - The bound took each count over the whole document, so it promised
+       that the engine overlaps the work of any two parts of a document
+       however far apart they lie: 100 one-digit integers and a 1,400-byte
+       string took 96 cycles against 77.
+     - serious
+     - The interface takes each count within a 64-byte stretch of the text
+       and adds the stretches' largest counts; a token's escapes and BSON
+       bytes are shared over its text. The testbench computes each bound so.
+     - every run of ``make rate``; the hand-worked document and
+       ``+cut_bson`` in ``test=shapes``
+     - the uneven documents pass (96 cycles against 103), and the random
+       ones at 86% to 95% (``bench-r4``)

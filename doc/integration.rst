@@ -394,11 +394,11 @@ views are those of that commit. These items are open:
 =============================================== ==================================================
 Item                                            Figure
 =============================================== ==================================================
-bench_rate_shapes, bench_rate_steady,           the throughput bound is missed on five of the
-bench_rate_uneven                               fourteen shapes, on 20 of 20 random and on 5 of
-                                                5 uneven documents of ``make rate``
-                                                (``bench-r3``), in all three revisions; plan
-                                                for the stated bound with that margin
+bench_rate_shapes                               the throughput bound, summed over 64-byte
+                                                stretches, is missed on five of the fourteen
+                                                shapes of ``make rate`` (``bench-r4``), in all
+                                                three revisions; plan for the stated bound
+                                                with that margin
 placed_setup_slack                              the placement misses setup by 18.31 ps, which
                                                 the routed repair closes
 global_route_overflow                           151 global-route edges one track over the

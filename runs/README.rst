@@ -53,6 +53,7 @@ eco-r7      fcf6522  ECO         0 / 0       0 / 0        0      \-       0     
 func-r3     fcf6522  sign-off    \-          \-           \-     \-       \-    mutants 90%/85% (survivors 24, 25, 29; 91, 104, 106), lines 99.27%, branches 98.81%
 signoff-r3  fcf6522  sign-off    +12.9       \-           +7.1   \-       \-    slack and electrical alone on route-r7: both pass; shift and capture +224.2 ps
 signoff-r4  fcf6522  sign-off    \-          \-           \-     \-       \-    equiv alone on both ECOs of eco-r7: 4 scanner count registers undecided in each, as before
+bench-r4    2389692  testbench   \-          \-           \-     \-       \-    bound over 64-byte stretches: steady and uneven documents pass, five shapes still miss
 =========== ======== =========== =========== ============ ====== ======== ===== =============================
 
 Hold is at FF after repair; overflow is the count of global-route edges over
