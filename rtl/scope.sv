@@ -40,6 +40,13 @@ module scope
     held_t [2:0] held;
   } group_t;
 
+  // Scope fields of a stack level
+  typedef struct packed {
+    logic [1:0] scope_type;
+    logic [1:0] state;
+    logic [19:0] index;
+  } scope_t;
+
   // Close check of the grammar loop, the only term that a trailing comma changes
   function automatic logic close_allowed(input logic [1:0] state, input logic [1:0] sep);
     return (sep == SEP_NONE) && ((state == ST_OPEN) || (state == ST_VALUE));
@@ -279,7 +286,17 @@ module scope
   logic [1:0] t1_type;
   logic [1:0] t1_state;
   logic [19:0] t1_index;
+  scope_t window_scope [8];
+  logic [16:0] window_offset [8];
   entry_t entry [8];
+  logic window_pending;
+  logic parent_pending;
+  logic [19:0] parent_index;
+
+  for (genvar i = 0; i < 8; i++) begin : g_entry
+    assign entry[i] = '{scope_type: window_scope[i].scope_type, state: window_scope[i].state,
+                        index: window_scope[i].index, offset: window_offset[i]};
+  end
 
   // Read the levels below the top two off the registered depth
   logic [2:0] slot_d0;
@@ -309,6 +326,10 @@ module scope
     below3_index = entry[slot_d3].index;
     offset_d0 = entry[slot_d0].offset;
     offset_d1 = entry[slot_d1].offset;
+    if (parent_pending) begin
+      below2_state = ST_VALUE;
+      below2_index = parent_index;
+    end
     if (depth == 7'd2) begin
       below2_type = SCOPE_ROOT;
       below2_state = ST_VALUE;
@@ -318,6 +339,21 @@ module scope
       below3_state = ST_VALUE;
     end
   end
+
+  // Depths after every change, ahead of the loop's choice
+  logic [6:0] depth_up1;
+  logic [6:0] depth_up2;
+  logic [6:0] depth_down1;
+  logic [6:0] depth_down2;
+  logic depth_full;
+  logic depth_near;
+
+  assign depth_up1 = depth + 7'd1;
+  assign depth_up2 = depth + 7'd2;
+  assign depth_down1 = depth - 7'd1;
+  assign depth_down2 = depth - 7'd2;
+  assign depth_full = (depth == 7'd64);
+  assign depth_near = (depth == 7'd63);
 
   // Precompute element indexes
   logic [19:0] t0_index_inc1;
@@ -364,6 +400,9 @@ module scope
 
   // State after step a
   logic [6:0] depth_a;
+  logic [6:0] depth_a_up;
+  logic [6:0] depth_a_down;
+  logic full_a;
   logic [1:0] top_a_type;
   logic [1:0] top_a_state;
   logic [19:0] top_a_index;
@@ -417,7 +456,7 @@ module scope
     if (step_a.valid && !skip_pre) begin
       a_role = rule_a[2:0];
       a_syntax = a_seq_fault || rule_a[3] || step_a.err_syntax;
-      a_depth_fault = (a_role == ROLE_OPEN) && (depth == 7'd64);
+      a_depth_fault = (a_role == ROLE_OPEN) && depth_full;
     end
     a_stop = a_syntax || a_depth_fault;
     if (a_end) begin
@@ -426,8 +465,12 @@ module scope
       a_role = ROLE_SKIP;
     end
 
-    // State after step a
+    // State after step a, with the grammar of step b for each such state
     depth_a = depth;
+    depth_a_up = depth_up1;
+    depth_a_down = depth_down1;
+    full_a = depth_full;
+    rule_b = grammar(t0_type, t0_state, step_b.kind, step_b.sep);
     top_a_type = t0_type;
     top_a_state = t0_state;
     top_a_index = t0_index;
@@ -438,6 +481,10 @@ module scope
     skip_a = skip_pre || (a_stop && !a_end);
     if (a_end) begin
       depth_a = 7'd0;
+      depth_a_up = 7'd1;
+      depth_a_down = 7'd0;
+      full_a = 1'b0;
+      rule_b = grammar(SCOPE_ROOT, ST_OPEN, step_b.kind, step_b.sep);
       top_a_type = SCOPE_ROOT;
       top_a_state = ST_OPEN;
       top_a_index = '0;
@@ -447,16 +494,23 @@ module scope
       case (a_role)
         ROLE_NAME: begin
           top_a_state = ST_NAME;
+          rule_b = grammar(t0_type, ST_NAME, step_b.kind, step_b.sep);
         end
         ROLE_VALUE: begin
           top_a_state = ST_VALUE;
+          rule_b = grammar(t0_type, ST_VALUE, step_b.kind, step_b.sep);
           if (t0_type == SCOPE_ARR) begin
             top_a_index = t0_index_inc1;
             top_a_index_inc = t0_index_inc2;
           end
         end
         ROLE_OPEN: begin
-          depth_a = depth + 7'd1;
+          depth_a = depth_up1;
+          depth_a_up = depth_up2;
+          depth_a_down = depth;
+          full_a = depth_near;
+          rule_b = grammar((step_a.kind == PK_OPEN_OBJ) ? SCOPE_OBJ : SCOPE_ARR, ST_OPEN,
+                           step_b.kind, step_b.sep);
           top_a_type = (step_a.kind == PK_OPEN_OBJ) ? SCOPE_OBJ : SCOPE_ARR;
           top_a_state = ST_OPEN;
           top_a_index = '0;
@@ -466,7 +520,11 @@ module scope
           second_a_index = (t0_type == SCOPE_ARR) ? t0_index_inc1 : t0_index;
         end
         ROLE_CLOSE: begin
-          depth_a = depth - 7'd1;
+          depth_a = depth_down1;
+          depth_a_up = depth;
+          depth_a_down = depth_down2;
+          full_a = 1'b0;
+          rule_b = grammar(t1_type, t1_state, step_b.kind, step_b.sep);
           top_a_type = t1_type;
           top_a_state = t1_state;
           top_a_index = t1_index;
@@ -482,7 +540,6 @@ module scope
 
     // Step b
     skip_mid = skip_a || head.mid_fault;
-    rule_b = grammar(top_a_type, top_a_state, step_b.kind, step_b.sep);
     b_end = step_b.valid && (step_b.kind == PK_END);
     b_seq_fault = step_b.open_before;
     b_role = ROLE_SKIP;
@@ -491,7 +548,7 @@ module scope
     if (step_b.valid && !skip_mid) begin
       b_role = rule_b[2:0];
       b_syntax = b_seq_fault || rule_b[3] || step_b.err_syntax;
-      b_depth_fault = (b_role == ROLE_OPEN) && (depth_a == 7'd64);
+      b_depth_fault = (b_role == ROLE_OPEN) && full_a;
     end
     b_stop = b_syntax || b_depth_fault;
     if (b_end) begin
@@ -527,7 +584,7 @@ module scope
           end
         end
         ROLE_OPEN: begin
-          depth_next = depth_a + 7'd1;
+          depth_next = depth_a_up;
           t0_type_next = (step_b.kind == PK_OPEN_OBJ) ? SCOPE_OBJ : SCOPE_ARR;
           t0_state_next = ST_OPEN;
           t0_index_next = '0;
@@ -537,7 +594,7 @@ module scope
           parent_write = (a_role == ROLE_OPEN) && !a_end;
         end
         ROLE_CLOSE: begin
-          depth_next = depth_a - 7'd1;
+          depth_next = depth_a_down;
           t0_type_next = second_a_type;
           t0_state_next = second_a_state;
           t0_index_next = second_a_index;
@@ -658,10 +715,10 @@ module scope
         rec.index = is_b ? top_a_index : t0_index;
         rec.digits = is_b ? digits_b : digits_t0;
         if (is_b) begin
-          rec.level = (b_role == ROLE_OPEN) ? depth_a + 7'd1 : depth_a;
+          rec.level = (b_role == ROLE_OPEN) ? depth_a_up : depth_a;
           rec.pop_offset = (a_role == ROLE_CLOSE) ? offset_d1 : offset_d0;
         end else begin
-          rec.level = (a_role == ROLE_OPEN) ? depth + 7'd1 : depth;
+          rec.level = (a_role == ROLE_OPEN) ? depth_up1 : depth;
           rec.pop_offset = offset_d0;
         end
         rec.err_syntax = is_b ? b_syntax : a_syntax;
@@ -701,7 +758,7 @@ module scope
   entry_t land_entry [2];
   logic [6:0] land_lo;
   logic [6:0] land_gap;
-  logic [4:0] land_fits;
+  logic [2:0] land_fits;
   logic land_fit;
   logic land_accept;
   logic kill;
@@ -739,25 +796,21 @@ module scope
   assign read_lo = frontier - 7'd2;
   assign read_issue = (frontier > 7'd1) && (write_pending == 2'b00) && ((depth - frontier) <= 7'd6);
 
-  // Check the landing pair's fit for each change of depth from -2 to +2
-  assign land_gap = depth - land_lo;
-  assign land_fits = {land_gap <= 7'd5, land_gap <= 7'd6, land_gap <= 7'd7, land_gap <= 7'd8,
-                      land_gap <= 7'd9};
+  // Check the landing pair's fit against the opens of the group and no pops. That never lands a
+  // pair that would not fit, and keeps the grammar's choice off the fit.
+  logic [1:0] opens;
 
-  // Land read data straight from the macros if the pair fits below the window after this cycle.
-  // The fit counts this cycle's pushes and pops, because a pair refused while pops drain the
-  // window would stall the next pop.
+  assign land_gap = depth - land_lo;
+  assign land_fits = {land_gap <= 7'd5, land_gap <= 7'd6, land_gap <= 7'd7};
+
   always_comb begin
-    land_fit = land_fits[2];
-    if (fire) begin
-      case ({pushes, pops})
-        {2'd1, 2'd0}: land_fit = land_fits[3];
-        {2'd2, 2'd0}: land_fit = land_fits[4];
-        {2'd0, 2'd1}: land_fit = land_fits[1];
-        {2'd0, 2'd2}: land_fit = land_fits[0];
-        default: begin
-        end
-      endcase
+    opens = {1'b0, step_a.valid && ((step_a.kind == PK_OPEN_OBJ) || (step_a.kind == PK_OPEN_ARR))}
+          + {1'b0, step_b.valid && ((step_b.kind == PK_OPEN_OBJ) || (step_b.kind == PK_OPEN_ARR))};
+    land_fit = land_fits[0];
+    if (fire && (opens == 2'd1)) begin
+      land_fit = land_fits[1];
+    end else if (fire && (opens == 2'd2)) begin
+      land_fit = land_fits[2];
     end
   end
 
@@ -860,66 +913,96 @@ module scope
     .rdata(macro_rdata[1])
   );
 
-  // Window entries, indexed by level modulo 8
-  logic [2:0] slot_n0;
-  logic [2:0] slot_n1;
-  logic [7:0] entry_load;
-  entry_t entry_next [8];
+  // Window entries, indexed by level modulo 8. The top two levels and a parent behind two pushes
+  // are written one cycle after the loop changes them, from the shadow registers, which keeps the
+  // slot decode off the loop. Only the parent can be read in that cycle, as the level below the
+  // top two, so the read takes it from the parent registers.
+  logic [2:0] slot_p0;
+  logic [2:0] slot_p1;
+  logic [2:0] slot_p2;
+  logic [7:0] scope_load;
+  logic [7:0] offset_load;
+  scope_t scope_next [8];
+  logic [16:0] offset_next [8];
   logic [7:0] land_here;
   entry_t land_pick [8];
 
-  assign slot_n0 = depth_next[2:0];
-  assign slot_n1 = depth_next[2:0] - 3'd1;
+  assign slot_p0 = depth[2:0];
+  assign slot_p1 = depth[2:0] - 3'd1;
+  assign slot_p2 = depth[2:0] - 3'd2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_pending <= 1'b0;
+      parent_pending <= 1'b0;
+    end else begin
+      window_pending <= fire && !b_end;
+      parent_pending <= fire && !b_end && parent_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire) begin
+      parent_index <= second_a_index;
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      entry_next[i] = entry[i];
-      entry_load[i] = 1'b0;
+      scope_next[i] = window_scope[i];
+      scope_load[i] = 1'b0;
+      offset_next[i] = window_offset[i];
+      offset_load[i] = 1'b0;
       land_here[i] = land_accept
                    && ((land_hi[2:0] == i[2:0]) || ((land_hi != 7'd1) && (land_lo[2:0] == i[2:0])));
       land_pick[i] = (land_hi[2:0] == i[2:0]) ? land_entry[0] : land_entry[1];
+
+      // Write the levels that the last fire changed
+      if (parent_pending && (slot_p2 == i[2:0])) begin
+        scope_next[i].state = ST_VALUE;
+        scope_next[i].index = parent_index;
+        scope_load[i] = 1'b1;
+      end
+      if (window_pending && (depth != 7'd0) && (slot_p0 == i[2:0])) begin
+        scope_next[i] = '{scope_type: t0_type, state: t0_state, index: t0_index};
+        scope_load[i] = 1'b1;
+      end
+      if (window_pending && (depth > 7'd1) && (slot_p1 == i[2:0])) begin
+        scope_next[i] = '{scope_type: t1_type, state: t1_state, index: t1_index};
+        scope_load[i] = 1'b1;
+      end
+
+      // Let a landing level win its slot, which a level popped in this cycle may share
       if (land_here[i]) begin
-        entry_next[i] = land_pick[i];
-        entry_load[i] = 1'b1;
+        scope_next[i] = '{scope_type: land_pick[i].scope_type, state: land_pick[i].state,
+                          index: land_pick[i].index};
+        scope_load[i] = 1'b1;
       end
-      if (fire && !b_end && parent_write && (depth[2:0] == i[2:0])) begin
-        entry_next[i].state = ST_VALUE;
-        entry_next[i].index = second_a_index;
-        entry_load[i] = 1'b1;
-      end
-      if (fire && !b_end && (depth_next != 7'd0) && (slot_n0 == i[2:0])) begin
-        entry_next[i].scope_type = t0_type_next;
-        entry_next[i].state = t0_state_next;
-        entry_next[i].index = t0_index_next;
-        entry_load[i] = 1'b1;
-      end
-      if (fire && !b_end && (depth_next > 7'd1) && (slot_n1 == i[2:0])) begin
-        entry_next[i].scope_type = t1_type_next;
-        entry_next[i].state = t1_state_next;
-        entry_next[i].index = t1_index_next;
-        entry_load[i] = 1'b1;
-      end
+
       // Skip the header of a level that is already closed, since its slot may hold a lower level
       for (int w = 0; w < 3; w++) begin
         if (hdr_write[w] && (hdr_level[w][2:0] == i[2:0]) && (hdr_level[w] <= depth)) begin
-          entry_next[i].offset = hdr_offset[w];
-          entry_load[i] = 1'b1;
+          offset_next[i] = hdr_offset[w];
+          offset_load[i] = 1'b1;
         end
       end
 
       // Keep a landing level's offset over a header write, which can still name a level closed in
       // this cycle whose slot the landing level takes
       if (land_here[i]) begin
-        entry_next[i].offset = land_pick[i].offset;
+        offset_next[i] = land_pick[i].offset;
+        offset_load[i] = 1'b1;
       end
     end
   end
 
-  // Load the window under a plain enable, since its enables come late out of the loop
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
-      if (entry_load[i]) begin
-        entry[i] <= entry_next[i];
+      if (scope_load[i]) begin
+        window_scope[i] <= scope_next[i];
+      end
+      if (offset_load[i]) begin
+        window_offset[i] <= offset_next[i];
       end
     end
   end
