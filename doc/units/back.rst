@@ -64,13 +64,15 @@ Anything else is a syntax fault. The close check is one function,
 ``close_allowed``. To accept a trailing comma, you add the term for a comma in
 VALUE there and change nothing else.
 
-A string is a name or a value by this table alone. S1 applies the table to
-the group's first pieces in lane order, in two steps, the second against the
-state that the first leaves. A later piece carries no grammar and takes its
-token's role. Every piece is checked against the piece ahead of it in lane
-order, or against the token state for lane 0: a first piece where the
-previous token has not ended, or a later piece where none is open, is a
-syntax fault.
+A string is a name or a value by this table alone. S1 applies the table to the
+group's first pieces in lane order, in two steps, the second against the state
+that the first leaves. The second step is looked up for each state that the
+first can leave (no change, a name, a value, an open, a close or a packet end)
+beside the first step, and the first step's result picks one, so the two steps
+are not in series. A later piece carries no grammar and takes its token's
+role. Every piece is checked against the piece ahead of it in lane order, or
+against the token state for lane 0: a first piece where the previous token has
+not ended, or a later piece where none is open, is a syntax fault.
 
 Stack
 ~~~~~
@@ -95,21 +97,32 @@ shadow registers that feed the loop. The loop therefore compares only
 registered states, and two pushes, two pops, or a pop and a push complete in
 one cycle.
 
+The window takes the scope type, state and index of the top two levels from
+the shadow registers one cycle after a fire, so the slot decode stays off the
+loop. Two pushes in one cycle also change the level that becomes the third
+from the top, and that write is delayed in the same way. In the cycle after
+such a fire the loop can read that level as the one below the top two, so the
+read takes its state and index from the register of the delayed write.
+
 When pushes grow the window past eight levels, its lowest one or two levels
 are written to the macros in the next cycle. They are consecutive, so each
 macro takes one write. While the window and the pair in flight span seven
 levels or fewer, the stack reads the two levels below the lowest one asked
 for, one from each macro, unless a write is pending. The read data goes into
 the window in the next cycle, straight from the macro pins, if the pair still
-fits below the window after that cycle's pushes and pops, and is otherwise
-dropped and read again. A level that lands takes its slot ahead of a header
-write in the same cycle.
+fits below the window after that cycle's open pieces, counted as pushes with
+no pops, and is otherwise dropped and read again. The count comes from the
+kinds, so the fit does not wait for the grammar, and it never lands a pair
+that would not fit. A level that lands takes its slot ahead of a header write
+and of a delayed write of a level popped in the same cycle.
+
 A group fires only while the window holds the levels that its close pieces
 would make the top two (or the whole stack is there), and waits a cycle
 otherwise. The count of close pieces comes from their kinds, whether or not
-the grammar accepts them, so that the fire does not wait for the grammar. A write takes the
-macro ahead of a read. The window loads under plain enables rather than clock
-gates, because its enables come late out of the loop.
+the grammar accepts them, so that the fire does not wait for the grammar. A
+write takes the macro ahead of a read. The window loads under plain enables
+rather than clock gates, because the enables of landing levels and header
+writes come late in the cycle.
 
 A header offset is known only in S2, one cycle after its push, and S2 writes
 it into the window then, also in a cycle in which it drops the document,
