@@ -1,8 +1,7 @@
 Engineering change orders
 =========================
 
-Each patch in this folder holds the RTL side of one engineering change order,
-or, for ``eco1_unit.patch``, the side of a unit bench.
+Each patch in this folder holds the RTL side of one engineering change order.
 The routed database takes the same change through the ECO flow, so a patch
 changes only the few gates that its order needs. A patch is a unified diff
 against the repository root.
@@ -16,10 +15,8 @@ the layout was built from::
 =============== ====================================== ===============================================
 Patch           Files                                  Change
 =============== ====================================== ===============================================
-eco1.patch      rtl/scope.sv, rtl/hold.sv,             A trailing comma before ``}`` or ``]`` is
-                rtl/cyanite_enc.sv                     accepted
-eco1_unit.patch tests/unit/back/tb_back.sv             The scope stack's unit bench drives ECO 1's new
-                                                       input
+eco1.patch      rtl/scope.sv                           A trailing comma before ``}`` or ``]`` is
+                                                       accepted
 eco2.patch      rtl/number*, rtl/ring_core.sv          Integers beyond int64 become binary64, with the
                                                        sticky STATUS.SOFT_INT64
 =============== ====================================== ===============================================
@@ -29,57 +26,15 @@ ECO 1
 
 After a value, a closing brace or bracket may have one comma ahead of it. A
 lone comma (``{,}``, ``[,]``), two commas (``[1,,]``) and a comma before the
-first element are still syntax faults. The patch changes the separator that
-the grammar of each lane reads: a comma ahead of a close whose scope holds a
-value reads as no separator, so that the close check accepts it. The
-reference model gives the same results with ``eco1=True``.
-
-The change stays off the scope stack's one-cycle loop as far as it can. The
-hold queue registers three terms of each pair's tokens with the pair
-(``out_close_terms``: lane a is a close with neither a colon nor two commas
-ahead of it; so is lane b, after lane a's first piece that is no open, or
-while lane a continues a token), and the scope stack's skid register keeps a
-copy. Only the separator bit and bit 1 of the registered top's state, which
-ST_VALUE alone sets, then join those terms. Lane b never waits for the state
-after lane a: its scope holds a value unless lane a is the first piece of an
-open, or lane a continues a token while the top holds none. A close after a
-member name, or at the root, fails with a comma or without one, so the terms
-need tell only a scope that holds a value from one just opened. The patch
-changes ``hold.sv``, ``scope.sv`` and ``cyanite_enc.sv``, and adds six flops.
-
-The layout takes the change by substitution (``eco1.substitutions``): the
-logic cells that read the inverted output of each of the four separator
-registers (bit 0, the skid register and the hold queue's output for each
-lane) read the kept complement of the new bit instead, while the registers
-that copy the bit keep the old one. Each line of the file names a routed
-pin, or ``net:NAME`` for the routed net that carries a kept net of the
-changed netlist, and the net whose value its readers take (``!`` for the
-complement). The logic patch then checks every register pin against the
-changed netlist, and rebuilds any that still differs. The forms that were
-tried on the way, and the path that each missed on, are in the run records
-(``eco-r2`` to ``eco-r4``).
-
-``eco1.kept`` names the registers whose routed cone stays where the patch's
-solver runs out of time on one of their pins: the token scanner's count
-``u_scan.a_count``, a 32-input population count, which synthesis of the
-changed RTL maps to another adder tree than the base's. A pin that the
-solver tells apart still takes the new cone. A kept pin rests on the
-equivalence proof of the patched layout against the changed RTL
-(``make eco1-equiv``), and sign-off's own equivalence check, which compares
-the layout with the changed RTL's synthesized netlist, leaves those
-registers undecided (listed in ``signoff/pending``, run ``eco-r6``). On
-route-r7 the solver decided every pin of the count, so the list was not
-needed there (``eco-r7``).
-
-ECO 1 adds one gate on the path from lane a's separator register at the
-hold queue's output into the scope stack's entries. On route-r7 both
-revisions meet setup after one routed sizing round (``eco-r7``).
-
-To check a patched copy, run the top-level bench with ``+eco=1`` added to
-every run, so that the testbench plays the ``eco1_*`` vector sets in place of
-the base ones. For the unit bench, apply ``eco1_unit.patch`` as well, which
-drives the scope stack's new input from the pair that the bench presents,
-and write the expected results with ``back_cases.py --eco1``.
+first element are still syntax faults. The scope stack's grammar reads every
+close through one function, ``close_allowed``, and the patch adds to it the
+term for one comma in the state after a value. The reference model gives the
+same results with ``eco1=True``. The scope stack's ports do not change, so
+the unit bench needs no patch: apply ``eco1.patch`` to a copy, run
+``tests/unit/back/run.sh`` there and write the expected results with
+``back_cases.py --eco1``. To check a patched copy at the top level, run the
+top-level bench with ``+eco=1`` added to every run, so that the testbench
+plays the ``eco1_*`` vector sets in place of the base ones.
 
 ECO 2
 -----
@@ -120,3 +75,12 @@ that the routed base carries, and ``eco2.substitutions`` turns the readers of
 ``r1.0/eco2.patch`` is the form of ECO 2 that release 1.0 (commit
 ``9ca0e4b``) applied to its base, route-r5. It applies to that commit's RTL
 only, and neither the build nor CI reads it.
+
+``route-r7/`` holds the form of ECO 1 that the two-lane design of commit
+``a2898dc`` applied to its base, route-r7: ``eco1.patch`` (``scope.sv``,
+``hold.sv`` and ``cyanite_enc.sv``: the hold queue registers three close
+terms with each pair, and only the separator bit and the registered top's
+state join them in the scope stack's loop), ``eco1_unit.patch`` for the unit
+bench, and ``eco1.substitutions`` and ``eco1.kept``, which name routed pins
+and registers of route-r7 for the ECO flow. They apply to that commit only,
+and neither the build nor CI reads them.

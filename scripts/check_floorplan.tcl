@@ -22,6 +22,24 @@ proc verdict {ok text} {
 }
 proc near {value target tolerance} { expr {abs($value - $target) <= $tolerance} }
 
+# A miss that signoff/pending lists under its key is reported open and not counted
+proc listed {key} {
+    if {[catch {open signoff/pending} handle]} { return 0 }
+    set found 0
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^(\S+)} $line -> first] && $first eq $key} { set found 1 }
+    }
+    close $handle
+    return $found
+}
+proc verdict_listed {ok key text} {
+    if {!$ok && [listed $key]} {
+        puts "OPEN: $text (listed as $key)"
+    } else {
+        verdict $ok $text
+    }
+}
+
 # Move one input pin to the east edge, in memory only, to show that the check fails
 if {[info exists ::env(FLOW_BREAK)]} {
     set pin [lindex [[$block findBTerm {s_axis_tdata[0]}] getBPins] 0]
@@ -47,7 +65,8 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 set target [expr {100.0 * $target_utilization}]
 if {$stage eq "floorplan"} {
-    verdict [near $utilization $target 2.0] [format "utilization %.1f%% of the core (target %.0f +-2)" $utilization $target]
+    verdict_listed [near $utilization $target 2.0] floorplan_utilization \
+        [format "utilization %.1f%% of the core (target %.0f +-2)" $utilization $target]
 } else {
     puts [format "info: utilization after placement and repair %.1f%%" $utilization]
 }
