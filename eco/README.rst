@@ -15,7 +15,7 @@ the layout was built from::
 =============== ====================================== ===============================================
 Patch           Files                                  Change
 =============== ====================================== ===============================================
-eco1.patch      rtl/scope.sv                           A trailing comma before ``}`` or ``]`` is
+eco1.patch      rtl/hold.sv                            A trailing comma before ``}`` or ``]`` is
                                                        accepted
 eco2.patch      rtl/number*, rtl/ring_core.sv          Integers beyond int64 become binary64, with the
                                                        sticky STATUS.SOFT_INT64
@@ -26,15 +26,25 @@ ECO 1
 
 After a value, a closing brace or bracket may have one comma ahead of it. A
 lone comma (``{,}``, ``[,]``), two commas (``[1,,]``) and a comma before the
-first element are still syntax faults. The scope stack's grammar reads every
-close through one function, ``close_allowed``, and the patch adds to it the
-term for one comma in the state after a value. The reference model gives the
-same results with ``eco1=True``. The scope stack's ports do not change, so
-the unit bench needs no patch: apply ``eco1.patch`` to a copy, run
-``tests/unit/back/run.sh`` there and write the expected results with
-``back_cases.py --eco1``. To check a patched copy at the top level, run the
-top-level bench with ``+eco=1`` added to every run, so that the testbench
-plays the ``eco1_*`` vector sets in place of the base ones.
+first element are still syntax faults. The reference model gives the same
+results with ``eco1=True``.
+
+The patch changes the hold queue's input alone. A close that has one comma
+ahead of it, and whose token before it opened no scope, is written into the
+queue with no separator, so the scope stack's close check, ``close_allowed``,
+takes it as it takes a close right after a value. After an open the comma
+stays and the close fails, as a lone comma must; after a member name the
+close fails with or without the comma. One register keeps whether the last
+token taken opened a scope. The change stays off the scope stack's grammar
+loop, whose cone reaches hundreds of registers: a patch of ``close_allowed``
+itself gave the same results, but its routed patch came to 1,265 instances
+and missed setup by 450 ps (run ``eco-r8``).
+
+To check a patched copy, run the top-level bench with ``+eco=1`` added to
+every run, so that the testbench plays the ``eco1_*`` vector sets in place of
+the base ones. The unit benches have no ECO 1 mode: the scope stack's bench
+starts after the hold queue, and the hold queue's bench compares separators
+with the base's rule.
 
 ECO 2
 -----
