@@ -77,6 +77,77 @@ package back_pkg;
     cyanite_pkg::held_t held;
   } lane_t;
 
+  // Last piece of its token, counting single-piece kinds whatever their flag
+  function automatic logic piece_ends(input logic [2:0] kind, input logic last);
+    return last || !((kind == cyanite_pkg::PK_STRING) || (kind == cyanite_pkg::PK_NUMBER)
+                     || (kind == cyanite_pkg::PK_LITERAL));
+  endfunction
+
+  // Decode a lane group for the grammar: its first pieces in lane order as two steps, and its
+  // later pieces checked against the piece ahead. The hold queue registers this beside the
+  // pieces, so the scope stack's loop starts from decoded signals.
+  function automatic cyanite_pkg::held_group_t group_decode(input cyanite_pkg::piece_t [2:0] piece,
+                                                           input logic [2:0] valid);
+    cyanite_pkg::held_group_t group;
+    logic [2:0] first;
+    logic [2:0] ends;
+    logic [2:0] opening;
+    logic [2:0] closing;
+    logic [2:0] place_a;
+    logic [2:0] place_b;
+    logic [2:0] at_a;
+    logic [2:0] at_b;
+    group = '0;
+    for (int k = 0; k < 3; k++) begin
+      first[k] = piece[k].first;
+      ends[k] = piece_ends(piece[k].kind, piece[k].last);
+      opening[k] = (piece[k].kind == cyanite_pkg::PK_OPEN_OBJ) || (piece[k].kind == cyanite_pkg::PK_OPEN_ARR);
+      closing[k] = (piece[k].kind == cyanite_pkg::PK_CLOSE_OBJ) || (piece[k].kind == cyanite_pkg::PK_CLOSE_ARR);
+    end
+
+    // Place both steps by the first flags alone, then keep those on valid lanes
+    place_a = {!first[0] && !first[1] && first[2], !first[0] && first[1], first[0]};
+    place_b = {first[2] && (first[0] ^ first[1]), first[0] && first[1], 1'b0};
+    at_a = place_a & valid;
+    at_b = place_b & valid;
+
+    // Step fields, selected by place so that the valid lanes come in only at the end
+    group.step_a.valid = |at_a;
+    group.step_a.lane = at_a;
+    group.step_b.valid = |at_b;
+    group.step_b.lane = at_b;
+    for (int k = 0; k < 3; k++) begin
+      if (place_a[k]) begin
+        group.step_a.kind = 8'(1) << piece[k].kind;
+        group.step_a.sep = 4'(1) << piece[k].sep;
+        group.step_a.err_syntax = piece[k].err_syntax;
+      end
+      if (place_b[k]) begin
+        group.step_b.kind = 8'(1) << piece[k].kind;
+        group.step_b.sep = 4'(1) << piece[k].sep;
+        group.step_b.err_syntax = piece[k].err_syntax;
+      end
+    end
+    group.step_a.open_before = (place_a[1] && !ends[0]) || (place_a[2] && !ends[1]);
+    group.step_b.open_before = (place_b[1] && !ends[0]) || (place_b[2] && !ends[1]);
+
+    // Lane 0's order check needs the token state, so only its own fault is kept here
+    group.first = first & valid;
+    group.later = ~first & valid;
+    group.later_fault[0] = group.later[0] && piece[0].err_syntax;
+    group.later_fault[1] = group.later[1] && (ends[0] || piece[1].err_syntax);
+    group.later_fault[2] = group.later[2] && (ends[1] || piece[2].err_syntax);
+    group.pre_fault = (group.later_fault[1] && !first[0])
+                    || (group.later_fault[2] && !first[0] && !first[1]);
+    group.mid_fault = group.later_fault[1] && first[0];
+    group.cont_after = valid[2] ? !ends[2] : valid[1] ? !ends[1] : !ends[0];
+
+    // Count opens and closes by kind, for the stack window ahead of the grammar
+    group.opens = 2'(|(at_a & opening)) + 2'(|(at_b & opening));
+    group.closes = 2'(|(at_a & closing)) + 2'(|(at_b & closing));
+    return group;
+  endfunction
+
   // Stack entry, as held in the macros
   typedef struct packed {
     logic [1:0] scope_type;

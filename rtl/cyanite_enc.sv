@@ -166,6 +166,7 @@ module cyanite_enc #(
   logic conv_req_ready;
   number_pkg::res_t conv_res;
   held_t held [3];
+  held_group_t held_group;
   logic [2:0] held_valid;
   logic held_ready;
 
@@ -180,6 +181,7 @@ module cyanite_enc #(
     .conv_req_ready(conv_req_ready),
     .conv_res(conv_res),
     .out_held(held),
+    .out_group(held_group),
     .out_valid(held_valid),
     .out_ready(held_ready),
     .busy(busy_hold)
@@ -209,6 +211,7 @@ module cyanite_enc #(
     .rst(core_rst),
     .scan_en(scan_en),
     .in_held(held),
+    .in_group(held_group),
     .in_valid(held_valid),
     .in_ready(held_ready),
     .out_emit(emit),

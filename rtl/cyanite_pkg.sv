@@ -78,6 +78,30 @@ package cyanite_pkg;
     logic num_beyond_int64;
   } held_t;
 
+  // First piece of a lane group, decoded for the scope stack's grammar
+  typedef struct packed {
+    logic valid;
+    logic [2:0] lane;
+    logic [7:0] kind;
+    logic [3:0] sep;
+    logic err_syntax;
+    logic open_before;
+  } lead_t;
+
+  // Lane group decode, registered beside the held pieces
+  typedef struct packed {
+    lead_t step_a;
+    lead_t step_b;
+    logic [2:0] first;
+    logic [2:0] later;
+    logic [2:0] later_fault;
+    logic pre_fault;
+    logic mid_fault;
+    logic cont_after;
+    logic [1:0] opens;
+    logic [1:0] closes;
+  } held_group_t;
+
   // Patch of a field written ahead of its value
   typedef struct packed {
     logic [16:0] offset;

@@ -20,6 +20,7 @@ module hold
   /* verilator lint_on UNUSEDSIGNAL */
 
   output held_t out_held [3],
+  output held_group_t out_group,
   output logic [2:0] out_valid,
   input  logic out_ready,
 
@@ -427,6 +428,11 @@ module hold
       out_beyond[l] <= release_beyond[l];
       out_converted[l] <= release_converted[l];
     end
+  end
+
+  // Register the group decode with the pieces, so the scope stack's grammar loop starts from it
+  always_ff @(posedge clk_out) begin
+    out_group <= back_pkg::group_decode(release_piece, release_lane);
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_value

@@ -8,6 +8,7 @@ module scope
   input  logic rst,
   input  logic scan_en,
   input  held_t in_held [3],
+  input  held_group_t in_group,
   input  logic [2:0] in_valid,
   output logic in_ready,
   output emit_t out_emit,
@@ -16,27 +17,10 @@ module scope
   output logic busy
 );
 
-  // Two grammar steps a cycle: the first pieces of a lane group in order, with the later pieces
-  // between them checked against the piece ahead
-  typedef struct packed {
-    logic valid;
-    logic [1:0] lane;
-    logic [2:0] kind;
-    logic [1:0] sep;
-    logic err_syntax;
-    logic open_before;
-  } step_t;
-
+  // Lane group with the decode that the hold queue registers beside it
   typedef struct packed {
     logic [2:0] valid;
-    logic [2:0] first;
-    step_t step_a;
-    step_t step_b;
-    logic [2:0] later;
-    logic [2:0] later_fault;
-    logic pre_fault;
-    logic mid_fault;
-    logic cont_after;
+    held_group_t decode;
     held_t [2:0] held;
   } group_t;
 
@@ -56,38 +40,41 @@ module scope
   function automatic logic [3:0] grammar(
     input logic [1:0] scope_type,
     input logic [1:0] state,
-    input logic [2:0] kind,
-    input logic [1:0] sep
+    input logic [7:0] kind,
+    input logic [3:0] sep_hot
   );
     logic is_open;
     logic is_value;
     logic close_match;
-    logic [1:0] member_sep;
+    logic member_sep;
+    logic [1:0] sep;
     logic [3:0] result;
-    is_open = (kind == PK_OPEN_OBJ) || (kind == PK_OPEN_ARR);
-    is_value = is_open || (kind == PK_STRING) || (kind == PK_NUMBER) || (kind == PK_LITERAL);
-    close_match = ((scope_type == SCOPE_OBJ) && (kind == PK_CLOSE_OBJ))
-                || ((scope_type == SCOPE_ARR) && (kind == PK_CLOSE_ARR));
-    member_sep = (state == ST_OPEN) ? SEP_NONE : SEP_COMMA;
+    is_open = kind[PK_OPEN_OBJ] || kind[PK_OPEN_ARR];
+    is_value = is_open || kind[PK_STRING] || kind[PK_NUMBER] || kind[PK_LITERAL];
+    close_match = ((scope_type == SCOPE_OBJ) && kind[PK_CLOSE_OBJ])
+                || ((scope_type == SCOPE_ARR) && kind[PK_CLOSE_ARR]);
+    member_sep = (state == ST_OPEN) ? sep_hot[SEP_NONE] : sep_hot[SEP_COMMA];
+    sep = sep_hot[SEP_NONE] ? SEP_NONE : sep_hot[SEP_COMMA] ? SEP_COMMA
+        : sep_hot[SEP_COLON] ? SEP_COLON : SEP_MANY;
     result = {1'b1, ROLE_SKIP};
     if (scope_type == SCOPE_ROOT) begin
-      if ((state == ST_OPEN) && is_open && (sep == SEP_NONE)) begin
+      if ((state == ST_OPEN) && is_open && sep_hot[SEP_NONE]) begin
         result = {1'b0, ROLE_OPEN};
-      end else if ((state == ST_VALUE) && (kind == PK_END) && (sep == SEP_NONE)) begin
+      end else if ((state == ST_VALUE) && kind[PK_END] && sep_hot[SEP_NONE]) begin
         result = {1'b0, ROLE_END};
       end
     end else if ((scope_type == SCOPE_OBJ) && (state == ST_NAME)) begin
-      if (is_value && (sep == SEP_COLON)) begin
+      if (is_value && sep_hot[SEP_COLON]) begin
         result = {1'b0, is_open ? ROLE_OPEN : ROLE_VALUE};
       end
     end else if (scope_type == SCOPE_OBJ) begin
-      if ((kind == PK_STRING) && (sep == member_sep)) begin
+      if (kind[PK_STRING] && member_sep) begin
         result = {1'b0, ROLE_NAME};
       end else if (close_match && close_allowed(state, sep)) begin
         result = {1'b0, ROLE_CLOSE};
       end
     end else begin
-      if (is_value && (state != ST_NAME) && (sep == member_sep)) begin
+      if (is_value && (state != ST_NAME) && member_sep) begin
         result = {1'b0, is_open ? ROLE_OPEN : ROLE_VALUE};
       end else if (close_match && close_allowed(state, sep)) begin
         result = {1'b0, ROLE_CLOSE};
@@ -127,55 +114,6 @@ module scope
       result = 3'd1;
     end
     return result;
-  endfunction
-
-  // Last piece of its token, counting single-piece kinds whatever their flag
-  function automatic logic piece_ends(input logic [2:0] kind, input logic last);
-    return last || !((kind == PK_STRING) || (kind == PK_NUMBER) || (kind == PK_LITERAL));
-  endfunction
-
-  // Find the first pieces of a lane group and check the later pieces against the piece ahead
-  function automatic group_t compact(input held_t held [3], input logic [2:0] valid);
-    group_t group;
-    logic [2:0] ends;
-    logic [1:0] found;
-    group = '0;
-    group.valid = valid;
-    found = 2'd0;
-    for (int k = 0; k < 3; k++) begin
-      group.held[k] = held[k];
-      group.first[k] = valid[k] && held[k].piece.first;
-      group.later[k] = valid[k] && !held[k].piece.first;
-      ends[k] = piece_ends(held[k].piece.kind, held[k].piece.last);
-      if (group.first[k]) begin
-        if (found == 2'd0) begin
-          group.step_a.valid = 1'b1;
-          group.step_a.lane = 2'(k);
-          group.step_a.kind = held[k].piece.kind;
-          group.step_a.sep = held[k].piece.sep;
-          group.step_a.err_syntax = held[k].piece.err_syntax;
-          group.step_a.open_before = (k != 0) && !ends[(k + 2) % 3];
-        end else begin
-          group.step_b.valid = 1'b1;
-          group.step_b.lane = 2'(k);
-          group.step_b.kind = held[k].piece.kind;
-          group.step_b.sep = held[k].piece.sep;
-          group.step_b.err_syntax = held[k].piece.err_syntax;
-          group.step_b.open_before = !ends[(k + 2) % 3];
-        end
-        found = found + 2'd1;
-      end
-    end
-
-    // Lane 0's order check needs the token state, so only its own fault is kept here
-    group.later_fault[0] = group.later[0] && held[0].piece.err_syntax;
-    group.later_fault[1] = group.later[1] && (ends[0] || held[1].piece.err_syntax);
-    group.later_fault[2] = group.later[2] && (ends[1] || held[2].piece.err_syntax);
-    group.pre_fault = (group.later[1] && group.later_fault[1] && !group.first[0])
-                    || (group.later[2] && group.later_fault[2] && !group.first[0] && !group.first[1]);
-    group.mid_fault = group.later[1] && group.later_fault[1] && group.first[0];
-    group.cont_after = valid[2] ? !ends[2] : valid[1] ? !ends[1] : !ends[0];
-    return group;
   endfunction
 
   // Bytes of a value piece without its array element prefix
@@ -226,8 +164,8 @@ module scope
   endfunction
 
   // Input skid register, bypassed while empty, so that in_ready can come from a register. The
-  // group is compacted ahead of the bypass, off the grammar loop.
-  group_t in_group;
+  // group arrives decoded from the hold queue's output register, so the loop starts from it.
+  group_t offer;
   group_t skid_group;
   group_t head;
   logic skid_valid;
@@ -236,7 +174,11 @@ module scope
   logic take;
   logic fire;
 
-  assign in_group = compact(in_held, in_valid);
+  assign offer.valid = in_valid;
+  assign offer.decode = in_group;
+  for (genvar k = 0; k < 3; k++) begin : g_in
+    assign offer.held[k] = in_held[k];
+  end
   assign take = in_ready && in_valid[0];
   assign skid_load = take && !fire;
 
@@ -244,8 +186,8 @@ module scope
   logic skid_data_valid;
 
   always_comb begin
-    head = skid_valid ? skid_group : in_group;
-    head.held = skid_data_valid ? skid_group.held : in_group.held;
+    head = skid_valid ? skid_group : offer;
+    head.held = skid_data_valid ? skid_group.held : offer.held;
     if (!skid_valid && !take) begin
       head.valid = 3'b000;
     end
@@ -259,7 +201,7 @@ module scope
   );
 
   always_ff @(posedge skid_clk) begin
-    skid_group <= in_group;
+    skid_group <= offer;
   end
 
   always_ff @(posedge clk) begin
@@ -376,12 +318,12 @@ module scope
   assign span_ge3 = (span >= 7'd3) && (span <= 7'd8);
 
   // Grammar loop, two first pieces a cycle
-  step_t step_a;
-  step_t step_b;
+  lead_t step_a;
+  lead_t step_b;
   logic [2:0] head_valid;
 
-  assign step_a = head.step_a;
-  assign step_b = head.step_b;
+  assign step_a = head.decode.step_a;
+  assign step_b = head.decode.step_b;
   assign head_valid = head.valid;
 
   lane_t lane_rec [3];
@@ -442,14 +384,14 @@ module scope
   // Lane 0 as a later piece, checked against the token state
   logic lane0_fault;
 
-  assign lane0_fault = head.later[0] && (!cont || head.later_fault[0]);
+  assign lane0_fault = head.decode.later[0] && (!cont || head.decode.later_fault[0]);
 
   always_comb begin
     // Step a
-    skip_pre = skip || head.pre_fault || (head.later[0] && lane0_fault);
+    skip_pre = skip || head.decode.pre_fault || (head.decode.later[0] && lane0_fault);
     rule_a = grammar(t0_type, t0_state, step_a.kind, step_a.sep);
-    a_end = step_a.valid && (step_a.kind == PK_END);
-    a_seq_fault = (step_a.lane == 2'd0) ? cont : step_a.open_before;
+    a_end = step_a.valid && step_a.kind[PK_END];
+    a_seq_fault = step_a.lane[0] ? cont : step_a.open_before;
     a_role = ROLE_SKIP;
     a_syntax = 1'b0;
     a_depth_fault = 1'b0;
@@ -509,9 +451,9 @@ module scope
           depth_a_up = depth_up2;
           depth_a_down = depth;
           full_a = depth_near;
-          rule_b = grammar((step_a.kind == PK_OPEN_OBJ) ? SCOPE_OBJ : SCOPE_ARR, ST_OPEN,
+          rule_b = grammar(step_a.kind[PK_OPEN_OBJ] ? SCOPE_OBJ : SCOPE_ARR, ST_OPEN,
                            step_b.kind, step_b.sep);
-          top_a_type = (step_a.kind == PK_OPEN_OBJ) ? SCOPE_OBJ : SCOPE_ARR;
+          top_a_type = step_a.kind[PK_OPEN_OBJ] ? SCOPE_OBJ : SCOPE_ARR;
           top_a_state = ST_OPEN;
           top_a_index = '0;
           top_a_index_inc = 20'd1;
@@ -539,8 +481,8 @@ module scope
     end
 
     // Step b
-    skip_mid = skip_a || head.mid_fault;
-    b_end = step_b.valid && (step_b.kind == PK_END);
+    skip_mid = skip_a || head.decode.mid_fault;
+    b_end = step_b.valid && step_b.kind[PK_END];
     b_seq_fault = step_b.open_before;
     b_role = ROLE_SKIP;
     b_syntax = 1'b0;
@@ -585,7 +527,7 @@ module scope
         end
         ROLE_OPEN: begin
           depth_next = depth_a_up;
-          t0_type_next = (step_b.kind == PK_OPEN_OBJ) ? SCOPE_OBJ : SCOPE_ARR;
+          t0_type_next = step_b.kind[PK_OPEN_OBJ] ? SCOPE_OBJ : SCOPE_ARR;
           t0_state_next = ST_OPEN;
           t0_index_next = '0;
           t1_type_next = top_a_type;
@@ -625,11 +567,8 @@ module scope
   // grammar takes it, so that the fire comes from the pieces and the registered window alone
   logic [1:0] close_count;
 
-  always_comb begin
-    close_count = {1'b0, step_a.valid && ((step_a.kind == PK_CLOSE_OBJ) || (step_a.kind == PK_CLOSE_ARR))}
-                + {1'b0, step_b.valid && ((step_b.kind == PK_CLOSE_OBJ) || (step_b.kind == PK_CLOSE_ARR))};
-    present = low_one || (close_count == 2'd0) || ((close_count == 2'd1) && span_ge2) || span_ge3;
-  end
+  assign close_count = head.decode.closes;
+  assign present = low_one || (close_count == 2'd0) || ((close_count == 2'd1) && span_ge2) || span_ge3;
 
   assign fire = head_valid[0] && r1_free && present;
 
@@ -644,9 +583,9 @@ module scope
     skip_at[0] = skip;
     name_at[0] = cont_name;
     for (int k = 0; k < 3; k++) begin
-      step_at_a[k] = step_a.valid && (step_a.lane == 2'(k));
-      step_at_b[k] = step_b.valid && (step_b.lane == 2'(k));
-      fault_at[k] = (k == 0) ? lane0_fault : head.later_fault[k];
+      step_at_a[k] = step_a.lane[k];
+      step_at_b[k] = step_b.lane[k];
+      fault_at[k] = (k == 0) ? lane0_fault : head.decode.later_fault[k];
       if (step_at_a[k]) begin
         skip_at[k+1] = skip_a;
         name_at[k+1] = (a_role == ROLE_NAME);
@@ -654,12 +593,12 @@ module scope
         skip_at[k+1] = skip_b;
         name_at[k+1] = (b_role == ROLE_NAME);
       end else begin
-        skip_at[k+1] = skip_at[k] || (head.later[k] && fault_at[k]);
+        skip_at[k+1] = skip_at[k] || (head.decode.later[k] && fault_at[k]);
         name_at[k+1] = name_at[k];
       end
     end
     skip_next = skip_at[3];
-    cont_next = head.cont_after;
+    cont_next = head.decode.cont_after;
     cont_name_next = name_at[3];
   end
 
@@ -709,7 +648,7 @@ module scope
       rec.valid = head_valid[k];
       rec.held = held;
       rec.type_byte = type_of(held.piece.kind, held.num_enc, held.piece.data[7:0]);
-      if (head.first[k]) begin
+      if (head.decode.first[k]) begin
         rec.role = is_b ? b_role : a_role;
         rec.in_array = is_b ? (top_a_type == SCOPE_ARR) : (t0_type == SCOPE_ARR);
         rec.index = is_b ? top_a_index : t0_index;
@@ -804,8 +743,7 @@ module scope
   assign land_fits = {land_gap <= 7'd5, land_gap <= 7'd6, land_gap <= 7'd7};
 
   always_comb begin
-    opens = {1'b0, step_a.valid && ((step_a.kind == PK_OPEN_OBJ) || (step_a.kind == PK_OPEN_ARR))}
-          + {1'b0, step_b.valid && ((step_b.kind == PK_OPEN_OBJ) || (step_b.kind == PK_OPEN_ARR))};
+    opens = head.decode.opens;
     land_fit = land_fits[0];
     if (fire && (opens == 2'd1)) begin
       land_fit = land_fits[1];

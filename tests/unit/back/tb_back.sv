@@ -37,6 +37,8 @@ module tb_back;
 
   // Units under test
   held_t in_held [3];
+  piece_t [2:0] in_piece;
+  held_group_t in_group;
   logic [2:0] in_valid;
   logic in_ready;
   emit_t emit;
@@ -61,11 +63,18 @@ module tb_back;
   logic [1:0] drop_reason;
   logic packer_busy;
 
+  // Decode each group as the hold queue's output register does
+  for (genvar k = 0; k < 3; k++) begin : g_piece
+    assign in_piece[k] = in_held[k].piece;
+  end
+  assign in_group = group_decode(in_piece, in_valid);
+
   scope u_scope (
     .clk(clk),
     .rst(rst),
     .scan_en(1'b0),
     .in_held(in_held),
+    .in_group(in_group),
     .in_valid(in_valid),
     .in_ready(in_ready),
     .out_emit(emit),

@@ -46,15 +46,17 @@ module ICGx1_ASAP7_75t_R (
 endmodule
 MODEL
 
-# The shared package holds constants of other units
+# The shared packages hold constants of other units
 cat > "$BUILD/waivers.vlt" <<'WAIVERS'
 `verilator_config
 lint_off -rule UNUSEDPARAM -file "*/cyanite_pkg.sv"
+lint_off -rule UNUSEDPARAM -file "*/back_pkg.sv"
 WAIVERS
 
 SOURCES=(
   "$ROOT/rtl/cyanite_pkg.sv"
   "$ROOT/rtl/number_pkg.sv"
+  "$ROOT/rtl/back_pkg.sv"
   "$ROOT/rtl/lib/clock_gate.sv"
   "$ROOT/rtl/lib/sram_256x128.sv"
   "$ROOT/tb/macros/fakeram_256x128.sv"

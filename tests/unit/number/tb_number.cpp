@@ -138,6 +138,7 @@ int main(int argc, char** argv) {
   uint64_t failed = 0;
   uint64_t stalls = 0;
   uint64_t refused = 0;
+  uint64_t mismatched = 0;
   uint64_t max_latency = 0;
   uint64_t late = 0;
   uint64_t start = cycle;
@@ -210,6 +211,7 @@ int main(int argc, char** argv) {
     dut.eval();
 
     if (dut.request_refused) refused++;
+    if (dut.group_mismatch) mismatched++;
     check_soft();
     bool accept = (dut.in_valid & 1) && dut.in_ready;
     if (offered && !dut.in_ready && cycle - start > 4) stalls++;
@@ -303,6 +305,11 @@ int main(int argc, char** argv) {
   }
   if (dut.busy_hold || dut.busy_number) {
     std::printf("tb: still busy after the stream\n");
+    failed++;
+  }
+  if (mismatched) {
+    std::printf("tb: %lu released groups carry a decode that does not match their pieces\n",
+                (unsigned long)mismatched);
     failed++;
   }
   if (refused) {

@@ -39,6 +39,7 @@ module tb_number
   input  logic [127:0] table_data,
 
   output logic request_refused,
+  output logic group_mismatch,
   output logic soft_int64,
   output logic busy_hold,
   output logic busy_number
@@ -46,6 +47,8 @@ module tb_number
 
   piece_t piece [3];
   held_t held [3];
+  held_group_t group;
+  piece_t [2:0] held_piece;
   req_t conv_req;
   logic conv_req_ready;
   res_t conv_res;
@@ -77,6 +80,12 @@ module tb_number
   // Flag a request that the converter is not ready for
   assign request_refused = (conv_req.slot[0].valid | conv_req.slot[1].valid) & ~conv_req_ready;
 
+  // Flag a group decode that does not match the pieces released with it
+  for (genvar l = 0; l < 3; l++) begin : g_held_piece
+    assign held_piece[l] = held[l].piece;
+  end
+  assign group_mismatch = out_valid[0] & (group != back_pkg::group_decode(held_piece, out_valid));
+
   hold u_hold (
     .clk(clk),
     .rst(rst),
@@ -88,6 +97,7 @@ module tb_number
     .conv_req_ready(conv_req_ready),
     .conv_res(conv_res),
     .out_held(held),
+    .out_group(group),
     .out_valid(out_valid),
     .out_ready(out_ready),
     .busy(busy_hold)
