@@ -376,7 +376,6 @@ module scope
   logic skip_next;
   logic cont_next;
   logic cont_name_next;
-  logic [1:0] pops;
   logic present;
   logic doc_reset;
   logic parent_write;
@@ -559,7 +558,6 @@ module scope
       endcase
     end
 
-    pops = {1'b0, a_role == ROLE_CLOSE} + {1'b0, b_role == ROLE_CLOSE};
     doc_reset = a_end || b_end;
   end
 
@@ -606,6 +604,11 @@ module scope
   logic [5:0] name_length [3];
   logic [5:0] plain_length [3];
   logic [5:0] element_length [3];
+  logic [5:0] element_t0 [3];
+  logic [5:0] element_t0_inc1 [3];
+  logic [5:0] element_t1 [3];
+  logic [5:0] element_one [3];
+  logic [5:0] element_b [3];
   logic [2:0] digits_t0;
   logic [2:0] digits_t0_inc1;
   logic [2:0] digits_t1;
@@ -623,15 +626,29 @@ module scope
   assign digits_t0_inc1 = digit_count(t0_index_inc1[19:4]);
   assign digits_t1 = digit_count(t1_index[19:4]);
 
+  // Add the element prefix for every index that step b can see, so no adder follows the grammar
+  for (genvar k = 0; k < 3; k++) begin : g_element
+    assign element_t0[k] = plain_length[k] + {3'd0, digits_t0} + 6'd2;
+    assign element_t0_inc1[k] = plain_length[k] + {3'd0, digits_t0_inc1} + 6'd2;
+    assign element_t1[k] = plain_length[k] + {3'd0, digits_t1} + 6'd2;
+    assign element_one[k] = plain_length[k] + 6'd3;
+  end
+
   always_comb begin
     digits_b = digits_t0;
+    for (int k = 0; k < 3; k++) begin
+      element_b[k] = element_t0[k];
+    end
     if (a_end || (a_role == ROLE_OPEN)) begin
       digits_b = 3'd1;
+      element_b = element_one;
     end else if (a_role == ROLE_CLOSE) begin
       digits_b = digits_t1;
+      element_b = element_t1;
     end else if (a_role == ROLE_VALUE) begin
       if (t0_type == SCOPE_ARR) begin
         digits_b = digits_t0_inc1;
+        element_b = element_t0_inc1;
       end
     end
   end
@@ -670,7 +687,7 @@ module scope
         rec.err_bson = rec.err_syntax ? 1'b0
                      : (held.piece.err_bson || ((rec.role == ROLE_NAME) && held.piece.has_nul));
       end
-      element_length[k] = plain_length[k] + {3'd0, rec.digits} + 6'd2;
+      element_length[k] = is_b ? element_b[k] : element_t0[k];
       case (rec.role)
         ROLE_NAME: rec.length = name_length[k];
         ROLE_VALUE: rec.length = (held.piece.first && rec.in_array) ? element_length[k] : plain_length[k];
@@ -710,10 +727,15 @@ module scope
   logic [1:0] macro_ce;
   logic [1:0] macro_we;
 
-  // Drop levels out of the window when pushes overflow it
+  // Drop levels out of the window when pushes overflow it. The opens and closes are counted by
+  // kind, so the eviction does not wait for the grammar. The counts differ from the grammar's
+  // pushes and pops only in a group that faults, and the document is then ignored up to its end.
   logic [1:0] pushes;
+  logic [1:0] pops;
 
-  assign pushes = {1'b0, a_role == ROLE_OPEN} + {1'b0, b_role == ROLE_OPEN};
+  assign pushes = head.decode.opens;
+  assign pops = head.decode.closes;
+
   always_comb begin
     evict = 2'b00;
     low_after = low;
