@@ -342,8 +342,14 @@ module scope_emit
     carry_next = slot[2];
     carry_load = 1'b0;
     emit_next = '0;
-    hdr_write = 3'b000;
     over_live = 1'b0;
+
+    // Write each header into the window while its record waits here, not only when it is taken.
+    // The offset holds while the emit waits, so the write does not wait for out_ready.
+    for (int k = 0; k < 3; k++) begin
+      hdr_write[k] = use_lane[k] && (lane[k].role == ROLE_OPEN);
+    end
+
     for (int k = 0; k < 3; k++) begin
       hdr_level[k] = lane[k].level;
       hdr_offset[k] = offset + ({9'd0, live_sum[k]} - 17'd4);
@@ -384,9 +390,6 @@ module scope_emit
       // Fields written ahead of their value, lane by lane
       for (int k = 0; k < 3; k++) begin
         if (live[k]) begin
-          if (lane[k].role == ROLE_OPEN) begin
-            hdr_write[k] = 1'b1;
-          end
           if (lane[k].role == ROLE_CLOSE) begin
             emit_next.patch_valid[k] = 1'b1;
             emit_next.patch[k].offset = hdr_close[k];
