@@ -430,9 +430,13 @@ module hold
     end
   end
 
-  // Register the group decode with the pieces, so the scope stack's grammar loop starts from it
-  always_ff @(posedge clk_out) begin
-    out_group <= back_pkg::group_decode(release_piece, release_lane);
+  // Register the group decode with the pieces, so the scope stack's grammar loop starts from it.
+  // It loads under an enable rather than the output clock gate, so it launches on the ungated
+  // clock like the loop's own registers.
+  always_ff @(posedge clk) begin
+    if (load_out) begin
+      out_group <= back_pkg::group_decode(release_piece, release_lane);
+    end
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_value

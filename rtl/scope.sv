@@ -167,6 +167,9 @@ module scope
   // group arrives decoded from the hold queue's output register, so the loop starts from it.
   group_t offer;
   group_t skid_group;
+  logic [2:0] skid_lanes;
+  held_group_t skid_decode;
+  held_t [2:0] skid_held;
   group_t head;
   logic skid_valid;
   logic skid_load;
@@ -201,8 +204,22 @@ module scope
   );
 
   always_ff @(posedge skid_clk) begin
-    skid_group <= offer;
+    skid_lanes <= offer.valid;
+    skid_held <= offer.held;
   end
+
+  // Load the decode under an enable rather than the skid clock gate, so that it launches on the
+  // ungated clock at the head of the grammar loop. It loads in every cycle in which the skid
+  // register is empty, which keeps the late fire off its enable.
+  always_ff @(posedge clk) begin
+    if (!skid_valid) begin
+      skid_decode <= offer.decode;
+    end
+  end
+
+  assign skid_group.valid = skid_lanes;
+  assign skid_group.decode = skid_decode;
+  assign skid_group.held = skid_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
