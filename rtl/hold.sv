@@ -20,6 +20,7 @@ module hold
   /* verilator lint_on UNUSEDSIGNAL */
 
   output held_t out_held [3],
+  output held_group_t out_group,
   output logic [2:0] out_valid,
   input  logic out_ready,
 
@@ -426,6 +427,15 @@ module hold
       out_enc[l] <= release_enc[l];
       out_beyond[l] <= release_beyond[l];
       out_converted[l] <= release_converted[l];
+    end
+  end
+
+  // Register the group decode with the pieces, so the scope stack's grammar loop starts from it.
+  // It loads under an enable rather than the output clock gate, so it launches on the ungated
+  // clock like the loop's own registers.
+  always_ff @(posedge clk) begin
+    if (load_out) begin
+      out_group <= back_pkg::group_decode(release_piece, release_lane);
     end
   end
 
