@@ -21,6 +21,8 @@ module scope
   typedef struct packed {
     logic [2:0] valid;
     held_group_t decode;
+    logic [2:0][5:0] name_length;
+    logic [2:0][5:0] plain_length;
     held_t [2:0] held;
   } group_t;
 
@@ -169,6 +171,8 @@ module scope
   group_t skid_group;
   logic [2:0] skid_lanes;
   held_group_t skid_decode;
+  logic [2:0][5:0] skid_name_length;
+  logic [2:0][5:0] skid_plain_length;
   held_t [2:0] skid_held;
   group_t head;
   logic skid_valid;
@@ -179,18 +183,28 @@ module scope
 
   assign offer.valid = in_valid;
   assign offer.decode = in_group;
+  // Find the piece lengths of every role ahead of the skid select
   for (genvar k = 0; k < 3; k++) begin : g_in
     assign offer.held[k] = in_held[k];
+    assign offer.name_length[k] = in_held[k].piece.len + {5'd0, in_held[k].piece.first}
+                                + {5'd0, in_held[k].piece.last};
+    assign offer.plain_length[k] = value_length(in_held[k].piece.kind, in_held[k].piece.first,
+                                                in_held[k].piece.last, in_held[k].piece.len,
+                                                in_held[k].num_enc, in_held[k].piece.data[7:0]);
   end
   assign take = in_ready && in_valid[0];
   assign skid_load = take && !fire;
 
-  // Select the lane data under a copy of skid_valid, keeping its load off the loop's inputs
+  // Select the lane data and the lengths under copies of skid_valid, keeping their loads off the
+  // loop's inputs
   logic skid_data_valid;
+  logic skid_length_valid;
 
   always_comb begin
     head = skid_valid ? skid_group : offer;
     head.held = skid_data_valid ? skid_group.held : offer.held;
+    head.name_length = skid_length_valid ? skid_group.name_length : offer.name_length;
+    head.plain_length = skid_length_valid ? skid_group.plain_length : offer.plain_length;
     if (!skid_valid && !take) begin
       head.valid = 3'b000;
     end
@@ -210,25 +224,36 @@ module scope
 
   // Load the decode under an enable rather than the skid clock gate, so that it launches on the
   // ungated clock at the head of the grammar loop. It loads in every cycle in which the skid
-  // register is empty, which keeps the late fire off its enable.
+  // register is empty, under a copy of skid_valid, which keeps the late fire off its enable and
+  // the enable's load off the loop's select.
+  logic skid_empty;
+
   always_ff @(posedge clk) begin
-    if (!skid_valid) begin
+    if (skid_empty) begin
       skid_decode <= offer.decode;
+      skid_name_length <= offer.name_length;
+      skid_plain_length <= offer.plain_length;
     end
   end
 
   assign skid_group.valid = skid_lanes;
   assign skid_group.decode = skid_decode;
+  assign skid_group.name_length = skid_name_length;
+  assign skid_group.plain_length = skid_plain_length;
   assign skid_group.held = skid_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_valid <= 1'b0;
       skid_data_valid <= 1'b0;
+      skid_length_valid <= 1'b0;
+      skid_empty <= 1'b1;
       in_ready <= 1'b0;
     end else begin
       skid_valid <= (skid_valid || take) && !fire;
       skid_data_valid <= (skid_valid || take) && !fire;
+      skid_length_valid <= (skid_valid || take) && !fire;
+      skid_empty <= !((skid_valid || take) && !fire);
       in_ready <= !((skid_valid || take) && !fire);
     end
   end
@@ -632,11 +657,8 @@ module scope
   logic [2:0] digits_b;
 
   for (genvar k = 0; k < 3; k++) begin : g_length
-    assign name_length[k] = head.held[k].piece.len + {5'd0, head.held[k].piece.first}
-                          + {5'd0, head.held[k].piece.last};
-    assign plain_length[k] = value_length(head.held[k].piece.kind, head.held[k].piece.first,
-                                          head.held[k].piece.last, head.held[k].piece.len,
-                                          head.held[k].num_enc, head.held[k].piece.data[7:0]);
+    assign name_length[k] = head.name_length[k];
+    assign plain_length[k] = head.plain_length[k];
   end
 
   assign digits_t0 = digit_count(t0_index[19:4]);
