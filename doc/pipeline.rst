@@ -80,6 +80,28 @@ keeps its text in the piece. ``num_beyond_int64`` marks an integer beyond
 int64. A number whose text is invalid has ``err_syntax`` set. No number leaves
 before its conversion, and the other pieces wait behind it.
 
+Beside the pieces, ``u_hold`` registers ``held_group_t``, a decode of the lane
+group that the scope stack's grammar reads in place of the lanes. It is the
+function ``group_decode`` of ``back_pkg`` applied to the released pieces and
+their valid lanes, and it loads with them.
+
+=============== ==============================================================
+Field           Contents
+=============== ==============================================================
+step_a, step_b  the group's first and second first pieces (``lead_t``): valid,
+                lane one-hot, kind one-hot by ``PK_*`` value, separator
+                one-hot by ``SEP_*`` value, ``err_syntax``, and
+                ``open_before``, set when the piece in the lane ahead has not
+                ended
+first, later    valid lanes that hold a first piece or a later piece
+later_fault     a later piece whose lane ahead holds an ended token, or with
+                ``err_syntax`` (lane 0 carries only its own fault)
+pre_fault       a later-piece fault ahead of step a
+mid_fault       a later-piece fault between step a and step b
+cont_after      the group's last valid piece leaves its token open
+opens, closes   open and close pieces among the two steps, counted by kind
+=============== ==============================================================
+
 Store interface
 ---------------
 

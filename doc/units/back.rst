@@ -31,9 +31,13 @@ records are still waiting for S2, or when a close piece of the group would
 need a stack level that is not yet back from the macros. S2 stalls while
 ``out_emit`` waits for the packer.
 
-The first pieces of the group and the positions of its later pieces are
-found ahead of the skid register, so the grammar loop starts from two
-compacted steps and never from the lanes themselves.
+The hold queue registers a decode of each group beside its pieces
+(``held_group_t``, see "Held pieces"), so S1 starts from registered signals:
+the lanes of the two first pieces, their kinds and separators one-hot, the
+checks of the later pieces, and the counts of opens and closes. S1 never
+compacts the lanes itself. The piece lengths of every role are found ahead
+of the skid select. The skid register keeps the decode and the lengths under
+plain enables on the ungated clock, and the pieces behind a clock gate.
 
 Grammar
 ~~~~~~~
@@ -104,9 +108,13 @@ from the top, and that write is delayed in the same way. In the cycle after
 such a fire the loop can read that level as the one below the top two, so the
 read takes its state and index from the register of the delayed write.
 
-When pushes grow the window past eight levels, its lowest one or two levels
-are written to the macros in the next cycle. They are consecutive, so each
-macro takes one write. While the window and the pair in flight span seven
+When pushes could grow the window past eight levels, its lowest one or two
+levels are written to the macros in the next cycle. They are consecutive, so
+each macro takes one write. The pushes and pops are counted from the kinds
+of the group's open and close pieces, so that the eviction does not wait for
+the grammar. The counts differ from the grammar's only in a group with a
+fault, whose document is ignored from then on up to its packet end, which
+resets the window. While the window and the pair in flight span seven
 levels or fewer, the stack reads the two levels below the lowest one asked
 for, one from each macro, unless a write is pending. The read data goes into
 the window in the next cycle, straight from the macro pins, if the pair still
@@ -127,7 +135,9 @@ writes come late in the cycle.
 A header offset is known only in S2, one cycle after its push, and S2 writes
 it into the window then, also in a cycle in which it drops the document,
 because no level of a dropped document is read again before its packet end
-resets the stack. A close that S1 read before that write takes the
+resets the stack. The write does not wait for ``out_ready``. While the emit
+waits, S1 cannot fire and the offset does not change, so S2 writes the same
+value again in each cycle until the record is taken. A close that S1 read before that write takes the
 header from S2's record of the headers of its last two cycles instead, or
 from the push in the same cycle.
 
@@ -272,7 +282,9 @@ patch only to the words received before it, as the patch engine does.
 
 The testbench offers the pieces in lane groups as the hold queue does: up to
 three lanes, valid from lane 0, with at most two first pieces, so a later
-piece of a long string, name or number can come in any lane. Every set runs
+piece of a long string, name or number can come in any lane. It drives each
+group's ``held_group_t`` from ``group_decode``, as the hold queue's output
+register does. Every set runs
 once with full groups and no stalls, and once with groups cut at a random
 lane count, random gaps at the input and random stalls on ``wr_ready``,
 ``patch_ready`` and ``doc_ready``. Each run reports how many groups held

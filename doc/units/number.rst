@@ -45,6 +45,13 @@ cannot keep up that rate for long, because every later piece follows 32 raw
 bytes of its token and the input brings 32 bytes a cycle. A stall of the
 scope stack lowers ``in_ready`` as soon as the queue fills.
 
+The output register also loads the decode of the released group
+(``held_group_t``, see "Held pieces") from the pieces and lanes that it
+releases, so the scope stack's grammar loop starts from registers. The
+decode adds no cycle to any piece. It loads under a plain enable rather than
+the output clock gate, so that it launches on the ungated clock like the
+loop's own registers.
+
 The queue entries and the output register load through ``clock_gate``
 instances, three for each entry: the piece's fields, the low 64 bits of its
 data, and the encoding flags. The low data bits load only from the input or
@@ -217,8 +224,9 @@ offers the pieces in groups of one to three lanes, cut at random but never
 with more than two first pieces, so that a later piece of a long string or
 number can fall in any lane and two long numbers can end in one group. It
 stalls the output at random and compares every field of every released
-piece, and it fails a release whose valid lanes have a gap or that holds
-more than two first pieces. At the end it prints how many groups of three it
+piece, and it fails a release whose valid lanes have a gap, that holds
+more than two first pieces, or whose ``held_group_t`` differs from
+``group_decode`` of its pieces. At the end it prints how many groups of three it
 offered and the later pieces and single-piece numbers in each lane. The
 random stream is played once for each power-up seed in ``POWERUP_SEEDS`` (1,
 2 and 3 by default).
