@@ -2,7 +2,7 @@ ECO 1: a trailing comma before a closing brace or bracket is accepted
 
 --- a/rtl/hold.sv
 +++ b/rtl/hold.sv
-@@ -127,6 +127,39 @@
+@@ -128,6 +128,39 @@
      assign take_position[l] = advance(tail, 2'(l));
    end
  
@@ -42,7 +42,7 @@ ECO 1: a trailing comma before a closing brace or bracket is accepted
    for (genvar b = 0; b < BANKS; b++) begin : g_write
      piece_t piece;
      logic [1:0] lane;
-@@ -137,7 +170,7 @@
+@@ -138,7 +171,7 @@
      assign write_fixed[b].kind = piece.kind;
      assign write_fixed[b].first = piece.first;
      assign write_fixed[b].last = piece.last;
