@@ -47,9 +47,8 @@ First review
        gives a bound by resource, summed over 64-byte stretches of the text,
        which the testbench checks on every document at full rate.
      - ``test=workload``, ``test=mixed``, ``make rate``
-     - the benchmark passes at 130 cycles, and the mixed, deep, random and
-       uneven documents within their bounds; open: five shapes of
-       ``make rate`` miss theirs (``bench-r4``)
+     - passes: the benchmark at 130 cycles, and the mixed, deep, shapes,
+       random and uneven documents within their bounds (``bench-r5``)
    * - R4
      - A size field at bytes 30 to 33 of a word is split, and its second part
        lies in a word still in the packer's staging register.
@@ -255,7 +254,7 @@ findings came from its sign-off runs and its own checks.
        straps are all built and spread the bumps' current.
      - sign-off's ir check, ``grid-r1``, ``signoff-w2``, ``signoff-w4``
      - passes: 2.42% on VDD and 2.61% on VSS on ``route-r6``; not run on
-       ``route-r7``, which has the same grid
+       ``route-r9``, which has the same grid
    * - C3
      - Two port registers were clocked 47.5 ps after the mean arrival at SS,
        against 37.0 ps.
@@ -299,9 +298,10 @@ findings came from its sign-off runs and its own checks.
        queue lets plain pieces pass one being decoded.
      - front unit's split-escape and plain-piece checks, ``test=rate``,
        ``test=shapes``
-     - passes on ``test=rate`` (worst document at 97% of its bound); fails
-       on strings of escapes among many tokens (``bench-r4``: 391.5 cycles
-       against 322), listed as ``bench_rate_shapes``
+     - passes: ``test=rate`` worst document at 96% of its bound, strings of
+       escapes among many tokens 301.0 cycles against 322 (``bench-r5``),
+       since plain pieces flow past the decoder in a queue of their own
+       (Release review, R4)
    * - C7
      - Global routing left 230 edges over the capacity kept for detailed
        routing.
@@ -309,18 +309,20 @@ findings came from its sign-off runs and its own checks.
      - The patch table moved out of the band's middle, where the banks' read
        buses cross it.
      - global route
-     - fails: 151 edges on ``route-r7`` (134 on ``route-r6``, 123 on
-       ``route-r5``, 179 on ``route-r4``), all with free tracks, after three
-       changes (``route-p``)
+     - fails: 39 edges on ``route-r9`` (151 on ``route-r7``, 134 on
+       ``route-r6``, 123 on ``route-r5``, 179 on ``route-r4``), all with
+       free tracks, after three changes (``route-p``)
    * - C8
      - The clock tree missed its own 75 ps skew target by 4 ps.
      - minor
      - SRAM clock buffers tap the branch of the register nearest their pin
        on the macro's own clock.
      - ``make clock-check``
-     - fails on ``route-r7``: 121.0 ps at SS, from the port registers'
-       lifts (C3), while FF (67.8 ps) and the latest arrival (468.9 ps)
-       pass; on ``route-r6`` it was 101.9 and 62.9 ps; on ``route-r5`` it was 131.2 and 78.4 ps with a latest arrival
+     - fails on ``route-r9``: 113.9 ps at SS, from the port registers'
+       lifts and delay buffers (C3), and the latest arrival at SS is
+       533.5 ps against 500, while FF passes (59.6 ps); on ``route-r7`` it
+       was 121.0 and 67.8 ps with a latest arrival of 468.9 ps, on
+       ``route-r6`` 101.9 and 62.9 ps; on ``route-r5`` it was 131.2 and 78.4 ps with a latest arrival
        of 506.2 ps, and it passed on ``route-r4`` (52.0 and 28.8 ps)
    * - C9
      - A number of more than 32 characters is always text, which a user of
@@ -354,7 +356,7 @@ the constraints, and each changed the base and both ECO revisions.
      - serious
      - The binary64 lane takes a waiting number in every cycle, from two
        wait entries, and pauses the input only when they could overfill.
-       The hold queue holds 26 entries. The scope stack holds a close that
+       The hold queue grew (27 entries now). The scope stack holds a close that
        comes behind a held name and its value instead of stalling.
      - ``test=shapes`` in ``make rate``
      - passes in all three revisions (``bench-r2``)
@@ -380,14 +382,18 @@ the constraints, and each changed the base and both ECO revisions.
        against 258, ``["\n\t\n\t",1,...]`` 391.5 against 308, random
        documents 2% to 51% over).
      - serious
-     - The scope stack's emit stage holds any piece and folds a close into
-       the slot ahead of it. An escape ring in the aligner and a wider packer
-       chunk met their shapes but missed setup after layout and were not
-       kept (``route-r7``).
-     - ``test=shapes``, ``test=steady``, ``test=uneven`` in ``make rate``
-     - open: the objects shape passes (257.7 cycles), and the random and
-       uneven documents meet the bound summed over stretches (R5); five
-       shapes miss (``bench-r4``), listed
+     - The scanner, aligner, hold queue, scope stack and packer move three
+       pieces a cycle, at most two of them first pieces, so a token of more
+       than 32 raw bytes no longer takes a lane from the next token; plain
+       pieces flow past the escape decoder through a queue of their own;
+       the scope stack's emit stage holds any piece; the packer takes every
+       slot of an emit in one cycle; and the hold queue registers each
+       group's decode for the scope stack, which met setup on ``route-r9``.
+     - ``test=shapes``, ``test=steady``, ``test=uneven`` in ``make rate``;
+       the back unit's three-lane rate checks
+     - passes in all three revisions (``bench-r5``): the five shapes that
+       missed in ``bench-r4`` take 272.0 cycles against 279, 272.0 against
+       302, 302.0 against 332, 301.0 against 322 and 282.0 against 341
    * - R5
      - The bound took each count over the whole document, so it promised
        that the engine overlaps the work of any two parts of a document
@@ -399,5 +405,5 @@ the constraints, and each changed the base and both ECO revisions.
        bytes are shared over its text. The testbench computes each bound so.
      - every run of ``make rate``; the hand-worked document and
        ``+cut_bson`` in ``test=shapes``
-     - the uneven documents pass (96 cycles against 103), and the random
-       ones at 86% to 95% (``bench-r4``)
+     - passes: the uneven documents (94.5 cycles against 103), and the
+       random ones at 72% to 82% (``bench-r5``)

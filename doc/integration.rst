@@ -132,8 +132,9 @@ between them. In the shift and capture modes both clocks run at
 10 ns (100 MHz) from the tester.
 
 The clock tree check limits the latest arrival at any register or SRAM to
-500 ps and the skew to 75 ps, at SS and FF. On the layout of ``route-r4``
-the latest arrival was 497.9 ps and the skew 52.0 ps at SS.
+500 ps and the skew to 75 ps, at SS and FF. On the layout of ``route-r9``
+the latest arrival is 533.5 ps and the skew 113.9 ps at SS, both over
+(listed as ``clock_tree_skew``), and 321.7 and 59.6 ps at FF.
 
 Resets
 ------
@@ -300,7 +301,7 @@ feeds the block's M9 straps at these points.
 
 On ``route-r6`` (whole sign-off run ``signoff-w11``), with the grid as a
 crossing mesh, sign-off's static drop is 2.42% on VDD and 2.61% on VSS, both
-worst at the scope stack's odd macro. The frozen layout ``route-r7`` has the
+worst at the scope stack's odd macro. The frozen layout ``route-r9`` has the
 same grid and has had no sign-off run. It
 was taken at 165.6 mW, with 2.5 mW added for each SRAM macro (see *Design
 review*, Closure review, C2). The limit is 3% on each supply. On
@@ -378,43 +379,41 @@ and ECO 2, and *Interface*, ECO 2.
 Open items
 ----------
 
-The base's layout is ``route-r7``, which meets setup and hold in the own
-timing and in sign-off's slack check, run alone (``signoff-r3``: +12.9 ps at
-SS, +7.1 ps at FF). It has had no whole sign-off run, and the ECO revisions
-made on it have had no sign-off run. The last whole runs, of the base (``signoff-w11``) and of ECO 1
-(``signoff-w12``) on ``route-r6``, ended SIGNOFF OPEN with no check failed.
-There the stream port registers of the ingress were clocked up to 52.1 ps
-before the clock's mean arrival at SS (43.1 ps at TT, 37.3 at FF), against
-37.0 ps. A top level that times these ports against the block's budgets
-should take that much more hold and setup margin on them, or read the
-block's timing views, which carry the real clock arrivals. Release 1.0
-(commit ``9ca0e4b``, on ``route-r5``) is the last release, and its hand-off
-views are those of that commit. These items are open:
+The base's layout is ``route-r9``, which meets setup and hold in the own
+timing, with clean routing. It has had no whole sign-off run, and the ECO
+revisions made on it have had no sign-off run. The last whole runs, of the
+base (``signoff-w11``) and of ECO 1 (``signoff-w12``) on ``route-r6``, ended
+SIGNOFF OPEN with no check failed. There the stream port registers of the
+ingress were clocked up to 52.1 ps before the clock's mean arrival at SS
+(43.1 ps at TT, 37.3 at FF), against 37.0 ps. A top level that times these
+ports against the block's budgets should take that much more hold and setup
+margin on them, or read the block's timing views, which carry the real clock
+arrivals. Release 1.0 (commit ``9ca0e4b``, on ``route-r5``) is the last
+release, and its hand-off views are those of that commit. These items are
+open:
 
 =============================================== ==================================================
 Item                                            Figure
 =============================================== ==================================================
-bench_rate_shapes                               the throughput bound, summed over 64-byte
-                                                stretches, is missed on five of the fourteen
-                                                shapes of ``make rate`` (``bench-r4``), in all
-                                                three revisions; plan for the stated bound
-                                                with that margin
-placed_setup_slack                              the placement misses setup by 18.31 ps, which
-                                                the routed repair closes
-global_route_overflow                           151 global-route edges one track over the
+floorplan_utilization                           the cells fill 66.4% of the core at the floorplan
+                                                against the 56% from which the outline was set;
+                                                the outline is kept
+global_route_overflow                           39 global-route edges one track over the
                                                 capacity kept for detailed routing, all with
                                                 free tracks; detailed routing is clean
-clock_tree_skew                                 own check: core clock skew 121.0 ps at SS
-                                                against 75 ps
+clock_tree_skew                                 own check: core clock skew 113.9 ps and latest
+                                                arrival 533.5 ps at SS, against 75 and 500 ps
 cyanite_enc:clocks:port_skew/func/\*/core_clk   sign-off, on ``route-r6``: stream port registers
                                                 up to 52.1 ps from the clock's mean arrival at
-                                                SS, against 37.0 ps; the ECO revisions keep the
-                                                clock tree
+                                                SS, against 37.0 ps; not measured on
+                                                ``route-r9``; the ECO revisions keep the clock
+                                                tree
 cyanite_enc-eco1:equiv:registers,               sign-off's equivalence check left 4 bits of the
 cyanite_enc-eco2:equiv:registers                token scanner's count undecided in both ECO
-                                                revisions on ``route-r6``; the equivalence tool
-                                                proves each routed ECO netlist equal to its RTL
-sign-off on ``route-r7``                        no whole run of any revision
+                                                revisions on ``route-r6`` and ``route-r7``; the
+                                                equivalence tool proves each routed ECO netlist
+                                                equal to its RTL
+sign-off on ``route-r9``                        no whole run of any revision
 eco2_number_beyond_flag                         ECO 2 leaves the converter's internal
                                                 ``num_beyond_int64`` flag clear on integers beyond
                                                 int64; nothing reads it, and no port shows it

@@ -191,7 +191,7 @@ The drop is sign-off's IR check on ``route-r6`` in the whole run
 ``signoff-w11`` (see the runs table): at 165.6 mW, with 2.5 mW added to each
 SRAM macro's own power, it is 2.42% on VDD and 2.61% on VSS against the
 limit of 3%, both worst at the scope stack's odd macro (2.62% on VSS on
-``route-r5``). ``route-r7`` has the same grid and has not been checked. On ``route-r4`` it
+``route-r5``). ``route-r9`` has the same grid and has not been checked. On ``route-r4`` it
 was 2.55% on each supply, with the worst VDD drop at the north-east corner,
 furthest from the last row of VDD bumps, and the worst VSS drop at the scope
 stack macros. See the run records for the split of

@@ -125,11 +125,11 @@ sources.VSS = [
 ]
 
 # What the ECO may not change, against the base's final layout. Placement holds the SRAMs and
-# every base cell in place. ECO 1 removes no cell; the exceptions are named one by one, as
-# scripts/frozen_changes.py lists them from the two DEF files: the 31 cells that the sizing rounds
-# after routing gave a larger size and moved to legal sites nearby, and, for the clock tree, the
-# six registers that the ECO adds (the close terms of the hold queue's output pair and their copy
-# in the scope stack's skid register), which join existing leaves. Fill is taken out for the new
+# every base cell in place. The exceptions are named one by one, as scripts/frozen_changes.py lists
+# them from the two DEF files of route-r9 and eco-r9: the 6 cells that the patch sweeps because
+# they drive nothing any more, the 3 cells that the sizing round after routing gave a larger size
+# and moved to legal sites nearby, and, for the clock tree, the one register that the ECO adds
+# (the hold queue's after_open_q), which joins an existing leaf. Fill is taken out for the new
 # cells and placed again, which the check does not count. The power grid is frozen by its layers:
 # signals end on M7, so M8, M9 and the cuts V7 and V8 carry the grid alone. Its rails and stacks on
 # M1 to M7 share layers with signal wires.
@@ -138,12 +138,13 @@ start = "build/final/cyanite_enc.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
 except = [
+  # removed
+  "_288518_", "_317021_", "_317022_", "_317060_", "_317061_", "_317081_",
   # sized and moved
-  "_212108_", "_238623_", "_238934_", "_291146_", "_291152_", "_293997_", "_295501_", "rebuffer15954",
-  "rebuffer21490", "rebuffer31617",
+  "_317979_", "rebuffer35786", "remap40047",
   # added registers
-  "u_hold.out_close_terms*", "u_scope.skid_close_terms*"]
-reason = "cells that the sizing rounds after routing gave a larger size move to legal sites nearby, and the new registers join existing clock leaves"
+  "u_hold.after_open_q*"]
+reason = "dead gates of the replaced cones are removed, sized cells move to legal sites nearby, and the new register joins an existing clock leaf"
 
 # At most 600 instances added, moved or replaced in place
 [[goal]]

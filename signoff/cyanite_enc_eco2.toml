@@ -126,34 +126,33 @@ sources.VSS = [
 
 # What the ECO may not change, against the base's final layout. Placement holds the SRAMs and
 # every base cell in place. The exceptions are named one by one, as scripts/frozen_changes.py lists
-# them from the two DEF files: the 29 cells that the patch sweeps because they drive nothing any
-# more (u_align.slow_token among them, which the new synthesis renames in place, because the
-# equivalence checker's hints name it so), and the one cell that the routed sizing round gave a
-# larger size and moved to a legal site nearby. Fill is taken out for the new cells and placed
-# again, which the check does not count. The clock tree keeps its buffers, places and sinks but
-# for the four registers that the ECO adds, which join existing leaves, and the renamed register.
-# The power grid is frozen by its layers: signals end on M7, so M8, M9 and the cuts V7 and V8
-# carry the grid alone. Its rails and stacks on M1 to M7 share layers with signal wires.
+# them from the two DEF files of route-r9 and eco-r9: the 36 cells that the patch sweeps because
+# they drive nothing any more, and the 9 cells that the sizing round after routing gave a larger
+# size and moved to legal sites nearby. Fill is taken out for the new cells and placed again, which
+# the check does not count. The clock tree keeps its buffers, places and sinks but for the four
+# registers that the ECO adds, which join existing leaves. The power grid is frozen by its layers:
+# signals end on M7, so M8, M9 and the cuts V7 and V8 carry the grid alone. Its rails and stacks on
+# M1 to M7 share layers with signal wires.
 [frozen]
 start = "build/final/cyanite_enc.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
 except = [
   # removed
-  "_191694_", "_226994_", "_239109_", "_259981_", "_259982_", "_263607_", "_266059_", "_282564_",
-  "_282773_", "_282782_", "_282785_", "_282849_", "_282859_", "_288971_", "_290427_", "_290428_",
-  "_290429_", "_293678_", "_293679_", "_293680_", "_293699_", "_293700_", "_293701_", "_293702_",
-  "_295418_", "_295423_", "_295424_", "_295425_", "_295427_", "_295428_", "hold38203", "hold39219",
-  "hold40904", "rebuffer6003", "rebuffer9160", "rebuffer9165", "remap28773",
-  "u_align.slow_token$_SDFFE_PP0P_",
+  "_270871_", "_272244_", "_272245_", "_272246_", "_305383_", "_305821_", "_308505_", "_308768_",
+  "_308769_", "_308770_", "_308771_", "_333352_", "_333353_", "_336251_", "_336278_", "_336279_",
+  "_336383_", "_357232_", "_357297_", "_357298_", "_375510_", "_375511_", "_375820_", "_390672_",
+  "_399008_", "_399009_", "_399010_", "_399011_", "_399793_", "_399794_", "_402675_", "_402678_",
+  "_402679_", "_402680_", "hold54079", "rebuffer10090",
   # sized and moved
-  "_194181_", "_200652_", "_228164_", "_267105_", "_267108_", "_280917_", "rebuffer14781", "rebuffer6002",
+  "_248828_", "_273855_", "_317979_", "_405144_", "remap40047", "remap57577",
   "u_number.g_lane[0].u_lane.window_exponent_negative$_DFF_P_",
   "u_number.g_lane[1].u_lane.window_exponent_negative$_DFF_P_",
+  "u_number.read_3$_DFF_P_",
   # added registers
-  "u_align.slow_token*", "u_number.g_lane[0].u_lane.digit_32_1*", "u_number.g_lane[1].u_lane.digit_32_1*",
+  "u_number.g_lane[0].u_lane.digit_32_1*", "u_number.g_lane[1].u_lane.digit_32_1*",
   "u_number.soft_int64*", "u_ring.u_core.soft_seen*"]
-reason = "dead gates of the replaced cones are removed, sized cells move to legal sites nearby, new registers join existing clock leaves, and one register is renamed in place"
+reason = "dead gates of the replaced cones are removed, sized cells move to legal sites nearby, and new registers join existing clock leaves"
 
 # At most 600 instances added, moved or replaced in place
 [[goal]]

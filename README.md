@@ -9,7 +9,7 @@ SRAM macros, at a core clock of 1.35 GHz.
 
 ![Placed layout](doc/layout.png)
 
-The picture shows the placed design of run `route-r7` (see `runs/`; made by
+The picture shows the placed design of run `route-r9` (see `runs/`; made by
 `make readme-picture`): the input macros on the west edge, the three
 power-of-ten table macros on the north edge above the number converter, the
 sixteen backfill macros in two rows of facing pairs on the east side, the
@@ -17,22 +17,19 @@ patch table and scope stack macros in the middle band, and the keep-out in
 the converter's column.
 
 Release 1.0 is commit `9ca0e4b`, on the layout `route-r5`. Its RTL missed
-the throughput bound beside inner containers and lost table words on a ring
-reset, and its capture constraints gave a false reason for one exception.
-The current base mends all three, and its scope stack no longer stalls on
-object members with a long string. It is laid out as `route-r7`, which
-meets setup and hold in the own timing and in sign-off's slack check, and
-both ECO revisions are made on it (`eco-r7`). None of the three has had a whole sign-off run on
-`route-r7`. The last whole runs, of the base (`signoff-w11`) and of ECO 1
-(`signoff-w12`) on `route-r6`, ended SIGNOFF OPEN, so no revision of the
-current RTL is signed off or a release.
+the throughput bound on ordinary documents (beside inner containers, long
+strings, strings of escapes and object members) and lost table words on a
+ring reset, and its capture constraints gave a false reason for one
+exception. The current base mends all of them: its scanner, aligner, hold
+queue, scope stack and packer move three pieces of tokens a cycle. It is
+laid out as `route-r9`, which meets setup and hold in the own timing with
+clean routing, and both ECO revisions are made on it (`eco-r9`).
+SIGNOFF_STATUS_PLACEHOLDER
 
-The throughput bound is taken over 64-byte stretches of the JSON text
-(see the interface notes, Throughput). It is still missed, in all three
-revisions, on five of the fourteen shapes of `make rate`, while its random,
-uneven, mixed and deep documents all meet it (`bench-r4`). The causes of the
-five are known and open: tokens of more than 32 raw bytes, strings of escapes
-among many tokens, and two slots of more than 64 bytes.
+The throughput bound is taken over 64-byte stretches of the JSON text (see
+the interface notes, Throughput). All three revisions meet it on every
+document of `make rate`: the fourteen shapes, the random, uneven, mixed
+and deep documents (`bench-r5`).
 
 ## Targets and results
 
@@ -171,7 +168,7 @@ from the synthesized area at the starting utilization of 56%: a core of
 406.134 x 254.340 um inside a die of 410.238 x 258.660 um, which is
 106,112 um2 (aspect ratio 1.586). The outline stays as set.
 
-Seven changes were made after the freeze, six for throughput bounds that
+Eight changes were made after the freeze, seven for throughput bounds that
 the full-rate runs missed and one for the table words across a ring reset,
 each with a check that failed before it:
 
@@ -184,22 +181,30 @@ each with a check that failed before it:
 | `67574fc` | number converter, hold queue (`number*.sv`, `hold.sv`) | the binary64 lane takes a waiting number in every cycle, from two wait entries, and the input pauses only when they could overfill | two binary64 numbers taken together paused the input whatever came next (`[[1.5,2.5,3.5],...]` 351.5 cycles against 308) |
 | `75a4d31` | hold queue, scope stack (`hold.sv`, `scope_emit.sv`) | the queue holds 26 entries, and a close behind a held name and its value is held in its place | the queue filled behind a waiting number, and objects of one member stalled the stack (`[{"a":1.5},...]` 255 cycles against 209) |
 | `b7508e7` | scope stack (`scope_emit.sv`) | the emit stage takes lane b in every cycle in which both lanes wait, holds any piece, and folds a close into the slot ahead of it | lane b waited behind a held name and a value's first piece (`[{"name":"<60 n>"},...]` 302.5 cycles against 258) |
+| `fe24ccb` | scanner, aligner, hold queue, scope stack, packer (`scan.sv`, `align*.sv`, `hold*.sv`, `scope*.sv`, `packer*.sv`, packages) | three pieces a cycle, at most two of them first pieces; plain pieces pass the escape decoder in a queue of their own; the hold queue holds 27 entries in three banks and registers each group's decode for the scope stack; the emit stage takes three lanes; the packer takes every slot of an emit in one cycle | tokens of more than 32 raw bytes, strings of escapes and object members among many tokens, and two slots of more than 64 bytes missed the bound (`["\n\t\n\t",1,...]` 391.5 cycles against 322, `bench-r4`) |
 
-Synthesis grew from 156,606 to 161,308 cells with the first three and to
-164,364 with the next three, and gave 164,181 with the last. The floorplan kept deriving
-the core from that area, so `route-r4` came out 0.8% wider and taller than
-the outline. The core is now fixed at the freeze's outline in the settings.
+Synthesis grew from 156,606 to 161,308 cells with the first three, to
+164,364 with the next three, gave 164,181 with the emit stage's change and
+grew to 226,394 with the three lanes. The floorplan kept deriving the core
+from that area, so `route-r4` came out 0.8% wider and taller than the
+outline. The core is now fixed at the freeze's outline in the settings, so
+the three lanes fill 66.4% of it at the floorplan against the 56% from which
+it was set (listed as `floorplan_utilization`).
 
 ## Netlist freeze
 
-The netlist is frozen on the layout of run `route-r7`: the RTL of commit
-`b7508e7`, synthesized to 164,181 cells (40,450 registers), with the SRAM
-placement, the power grid and the clock tree settings of the first freeze.
-From there the base's RTL, flow and settings stay as they are, and both ECO
-revisions are made on that routed database by `make eco1` and `make eco2`
-(see `eco/README.rst`). The first freeze, at commit `6d73d36` on
-`route-r5`, held release 1.0, and the second, at `75a4d31` on `route-r6`,
-held `signoff-w11` and `signoff-w12`.
+The netlist is frozen on the layout of run `route-r9`: the RTL of commit
+`fe24ccb` (built at `45e0191`), synthesized to 226,394 cells (50,950
+registers), with the SRAM placement, the power grid and the clock tree
+settings of the first freeze. From there the base's RTL, flow and settings
+stay as they are, and both ECO revisions are made on that routed database by
+`make eco1` and `make eco2` (see `eco/README.rst`). The first freeze, at
+commit `6d73d36` on `route-r5`, held release 1.0; the second, at `75a4d31`
+on `route-r6`, held `signoff-w11` and `signoff-w12`; the third, at
+`b7508e7` on `route-r7`, held `eco-r7` and `signoff-r3`. The ECO 1 patch of
+the third freeze, with the routed pins and registers that its flow named,
+is kept in `eco/route-r7/` and applies at commit `a2898dc` only, outside the
+build and CI.
 
 ## Building and testing
 
