@@ -54,6 +54,13 @@ func-r3     fcf6522  sign-off    \-          \-           \-     \-       \-    
 signoff-r3  fcf6522  sign-off    +12.9       \-           +7.1   \-       \-    slack and electrical alone on route-r7: both pass; shift and capture +224.2 ps
 signoff-r4  fcf6522  sign-off    \-          \-           \-     \-       \-    equiv alone on both ECOs of eco-r7: 4 scanner count registers undecided in each, as before
 bench-r4    2389692  testbench   \-          \-           \-     \-       \-    bound over 64-byte stretches: steady and uneven documents pass, five shapes still miss
+route-r8    ce4c0bb  routing     -44.47      -3.40        0      303      0     227,049 synthesized (50,853 registers), 266,807 final; three lanes; scope stack paths from the hold queue miss
+eco-r8      ce4c0bb  ECO         -446 / -44  \-           0      \-       0     ECO 1 close_allowed patch 1,265 counted (fail), hold queue input form 32; ECO 2 228
+bench-r5    45e0191  testbench   \-          \-           \-     \-       \-    three lanes: all 14 shapes, steady, uneven, mixed and deep within their bounds in all three revisions
+route-r9    45e0191  routing     0           0            0      39       0     226,394 synthesized (50,950 registers), 262,822 final; group decode registered; 66.4% at floorplan
+eco-r9      45e0191  ECO         0 / 0       0 / 0        0      \-       0     on route-r9: ECO 1 58 and ECO 2 209 counted cells, both met after one sizing round, both proved
+signoff-r5  05379df  sign-off    +15.6       \-           +7.1   \-       \-    timing of the func mode alone on route-r9 at SS, TT and FF: setup and hold pass; stopped with no verdict
+signoff-w13 05379df  sign-off    \-          \-           \-     \-       \-    whole run of the base on route-r9: not ended at landing; lock, size, design, structure and equiv pass
 =========== ======== =========== =========== ============ ====== ======== ===== =============================
 
 Hold is at FF after repair; overflow is the count of global-route edges over

@@ -24,7 +24,10 @@ exception. The current base mends all of them: its scanner, aligner, hold
 queue, scope stack and packer move three pieces of tokens a cycle. It is
 laid out as `route-r9`, which meets setup and hold in the own timing with
 clean routing, and both ECO revisions are made on it (`eco-r9`).
-SIGNOFF_STATUS_PLACEHOLDER
+No revision of the current RTL has a whole sign-off run that ended, so none
+is signed off or a release: the base's whole run on `route-r9`
+(`signoff-w13`) had not ended at landing, and the ECO revisions' runs are
+not made.
 
 The throughput bound is taken over 64-byte stretches of the JSON text (see
 the interface notes, Throughput). All three revisions meet it on every
@@ -33,133 +36,123 @@ and deep documents (`bench-r5`).
 
 ## Targets and results
 
-The base's figures are from run `route-r7` (RTL of commit `b7508e7`, built
-with eight threads, `runs/route-r7.rst`) and the ECO columns from run
-`eco-r7` on it (`runs/eco-r7.rst`). Sign-off's slack and electrical
-checks were run alone on `route-r7` (`signoff-r3`, `runs/signoff-r3.rst`). The coverage and mutant
-figures of the base are from `func-r3`, sign-off's function checks at commit
-`fcf6522` (`runs/func-r3.rst`), and the throughput rows from
-`runs/bench-r4.rst`. Rows marked "not run" have no run on `route-r7`; the
-last whole runs, on `route-r6`, are summed up below the table.
+The base's figures are from run `route-r9` (RTL of commit `fe24ccb`, built
+at `45e0191` with eight threads, `runs/route-r9.rst`) and the ECO columns
+from run `eco-r9` on it (`runs/eco-r9.rst`). Sign-off's figures for the
+base are from its whole run `signoff-w13` on `route-r9`, which had not ended
+at landing (`runs/signoff-w13.rst`), and from the timing reports of
+sign-off's checks run alone on it, which were stopped before a verdict
+(`signoff-r5`, `runs/signoff-r5.rst`); the throughput rows are from
+`runs/bench-r5.rst`.
+Rows marked "not run" have no run on `route-r9`.
 
 | Target | Limit | Base | ECO 1 | ECO 2 | Run |
 |---|---|---|---|---|---|
-| Core clock, setup at SS | 740.7 ps, no negative slack | +12.9 ps (sign-off slack check); 0 (own, routed) | 0 (own, routed) | 0 (own, routed) | signoff-r3, route-r7, eco-r7 |
-| Hold at SS, TT and FF | no negative slack | +7.1 ps at FF (sign-off slack check); 0 (own, routed) | 0 (own, routed) | 0 (own, routed) | signoff-r3, route-r7, eco-r7 |
-| Scan shift and capture at 100 MHz | no negative slack | setup +224.2 ps at SS, hold +7.1 ps at FF (sign-off slack check) | not run | not run | signoff-r3 |
-| Slew, capacitance, port buffers | Liberty's limits | met (sign-off electrical check) | not run | not run | signoff-r3 |
-| Port registers on the clock | within 5% of the period (37.0 ps) of the mean arrival | not run (open, listed); the tree step tuned them to 347.5 to 404.7 ps about its estimated mean of 383.1 ps | keeps the base's tree | keeps the base's tree | route-r7 |
-| Clock trees, own check | skew 75 ps, insertion 500 ps at SS and FF | skew 121.0 ps at SS (open), 67.8 at FF, latest 468.9 ps | frozen | frozen | route-r7 |
-| Static IR drop | at most 3% per supply, 2.5 mW for each SRAM | not run (grid of route-r6) | grid frozen | grid frozen | \- |
-| Equivalence | final netlist proved equal to its RTL | proved by the equivalence tool; sign-off not run | proved to the patched RTL by the equivalence tool | proved to the patched RTL by the equivalence tool | route-r7, eco-r7 |
-| ECO size | at most 600 instances added or moved | \- | 96 counted | 192 counted | eco-r7 |
-| Gate-level simulation | every run on both netlists | not run | not run | not run | \- |
-| Scan chains | 16 core chains and one ring chain shift | 17 of 17 | 17 of 17 | 17 of 17 | route-r7, eco-r7 |
-| Benchmark document | at most 136 cycles | 130 cycles | 130 cycles | 130 cycles | bench-r3 |
-| Throughput bound at full rate | every document within its bound over 64-byte stretches | missed on 5 of 14 shapes (open); 20 random documents at 86% to 95%, 5 uneven at up to 99%, mixed worst 97%, deep worst 98% | the same | the same | bench-r4 |
-| Coverage | 90% of lines and branches | 99.27% lines, 98.81% branches | not run | not run | func-r3 |
-| Mutants | 85% of 30, 70% of 20 in control | 90% of all, 85% of control | not run | not run | func-r3 |
-| Outline | about 1.6 to 1, never grows; die at most 106,113 um2 | core 406.134 x 254.340 um, die 410.238 x 258.660 um (106,112 um2) | same | same | route-r7 |
-| Starting utilization | 56% | 58% placed, 59.6% final | \- | \- | route-r7 |
-| SLVT share | at most 28% of cells | 10.0% of 192,683 logic cells | \- | \- | route-r7 |
-| Instances | about 80,000 | 192,683 final logic cells (164,181 synthesized), the planned size since the window moves only the token scanner | +29 logic cells (29 added, none removed) | +114 logic cells (152 added, 38 removed) | route-r7, eco-r7 |
-| Global route | no overflow | 151 edges one track over the kept capacity (open) | \- | \- | route-r7 |
-| Router violations | none | 0 | 0 | 0 | route-r7, eco-r7 |
-| DRC, LVS | no class beyond a stock block's | not run | not run | not run | \- |
-| Grid, placement, macros, routing, power, constraints | pass | not run | not run | not run | \- |
+| Core clock, setup at SS | 740.7 ps, no negative slack | +15.6 ps in func mode (sign-off's timing reports, no verdict); 0 (own, routed) | 0 (own, routed) | 0 (own, routed) | signoff-r5, route-r9, eco-r9 |
+| Hold at SS, TT and FF | no negative slack | +7.1 ps at FF in func mode (sign-off's timing reports, no verdict); 0 (own, routed) | 0 (own, routed) | 0 (own, routed) | signoff-r5, route-r9, eco-r9 |
+| Scan shift and capture at 100 MHz | no negative slack | not run (sign-off's timing of the shift and capture modes had not ended) | not run | not run | \- |
+| Slew, capacitance, port buffers | Liberty's limits | not run (the electrical check had not ended) | not run | not run | \- |
+| Port registers on the clock | within 5% of the period (37.0 ps) of the mean arrival | not judged by sign-off on `route-r9` (open, listed; 52.1 ps at SS on `route-r6`); the tree step tuned them to 415.1 to 450.2 ps about its estimated mean of 432.7 ps | keeps the base's tree | keeps the base's tree | signoff-w11, route-r9 |
+| Clock trees, own check | skew 75 ps, insertion 500 ps at SS and FF | skew 113.9 ps and latest arrival 533.5 ps at SS (open); FF 59.6 ps and 321.7 ps | frozen | frozen | route-r9 |
+| Static IR drop | at most 3% per supply, 2.5 mW for each SRAM | not run on `route-r9` (2.42% on VDD and 2.61% on VSS on `route-r6`, which has the same grid) | grid frozen | grid frozen | signoff-w11 |
+| Equivalence | final netlist proved equal to its RTL | passed in sign-off (routed against synthesized netlist, 8,040 s); proved by the equivalence tool | proved to the patched RTL by the equivalence tool | proved to the patched RTL by the equivalence tool | signoff-w13, route-r9, eco-r9 |
+| ECO size | at most 600 instances added or moved | \- | 58 counted | 209 counted | eco-r9 |
+| Gate-level simulation | every run on both netlists | not run (the whole run had not reached it) | not run | not run | \- |
+| Scan chains | 16 core chains and one ring chain shift | 17 of 17 | 17 of 17 | 17 of 17 | route-r9, eco-r9 |
+| Benchmark document | at most 136 cycles | 130 cycles | 130 cycles | 130 cycles | bench-r5 |
+| Throughput bound at full rate | every document within its bound over 64-byte stretches | met: all 14 shapes (worst 98%), 20 random documents at 72% to 82%, 5 uneven at up to 99%, mixed worst 96%, deep worst 98% | the same | the same | bench-r5 |
+| Coverage | 90% of lines and branches | not run on this RTL at landing (`make ci` runs it); 99.27% lines, 98.81% branches on the two-lane RTL (`func-r3`) | not run | not run | func-r3 |
+| Mutants | 85% of 30, 70% of 20 in control | not run on this RTL at landing (`make ci` runs it); 90% of all, 85% of control on the two-lane RTL (`func-r3`) | not run | not run | func-r3 |
+| Outline | about 1.6 to 1, never grows; die at most 106,113 um2 | core 406.134 x 254.340 um, die 410.238 x 258.660 um (106,112 um2) | same | same | route-r9 |
+| Starting utilization | 56% | 66.4% at the floorplan (open), 68% placed, 69.7% final | \- | \- | route-r9 |
+| SLVT share | at most 28% of cells | 10.6% of 262,822 logic cells | \- | \- | route-r9 |
+| Instances | about 80,000 | 262,822 final logic cells (226,394 synthesized), over three times the plan's figure; the three lanes of pieces added about 62,000 synthesized cells | +34 logic cells (40 added, 6 removed) | +124 logic cells (160 added, 36 removed) | route-r9, eco-r9 |
+| Global route | no overflow | 39 edges one track over the kept capacity (open) | \- | \- | route-r9 |
+| Router violations | none | 0 | 0 | 0 | route-r9, eco-r9 |
+| DRC, LVS | no class beyond a stock block's | not run (the whole run had not reached it) | not run | not run | \- |
+| Grid, placement, macros, routing, power, constraints | pass | lock, size, design and structure pass; the rest not run | not run | not run | signoff-w13 |
 
-The last whole sign-off runs were made on `route-r6`, the layout before
-`route-r7`, whose RTL lacks the emit stage's mend:
+The last whole sign-off runs before `route-r9` were made on `route-r6`,
+whose RTL moved two pieces a cycle:
 
 | Run | Revision | Verdict | Setup at SS | Hold at FF | IR drop VDD / VSS | Coverage lines / branches | Mutants all / control |
 |---|---|---|---|---|---|---|---|
 | `signoff-w11` at `b7cb4d1` | base | OPEN: port skew 52.1 ps at SS (listed), 27 passed, none failed | +27.3 ps | +5.9 ps | 2.42% / 2.61% | 99.21% / 98.82% | 93.3% / 90% (`func-r2`) |
 | `signoff-w12` at `f732edd` | ECO 1 | OPEN: port skew and equivalence (listed), 26 passed, none failed | +2.2 ps | +5.9 ps | 2.42% / 2.61% | 99.22% / 98.82% | 90% / 90% (`func-r2`) |
 
-ECO 2 had no whole run on `route-r6`. Its slack and electrical checks, run
-alone there, passed (setup +22.6 ps, hold +5.8 ps).
-
 ## Status
 
-**Base.** `route-r7` carries the mends of the throughput bound beside inner
-containers (the converter's wait entries, a hold queue of 26 entries, a close
-held in the scope stack's place), of the table words across a ring reset,
-and of object members with a long string (the scope stack's emit stage
-holds any piece and folds a close into the slot ahead of it). It meets setup
-and hold in the own timing, its routing is clean, its 17 chains shift and
-the equivalence tool proves it equal to the RTL. The own clock tree check
-misses at SS (121.0 ps against 75 ps, FF and the latest arrival pass), and
-global routing leaves 151 edges one track over the kept capacity, both
-listed. Sign-off's slack and electrical checks, run alone on it,
-pass (setup +12.9 ps at SS, hold +7.1 ps at FF, `signoff-r3`). Its whole sign-off run is not made: one takes about
-2.5 hours, and the RTL is still to change for the open throughput causes.
-The hand-off views were written again from `route-r7` and pass their own
-check (`make views`). On `route-r6` the stream port registers of the ingress were
-clocked up to 52.1 ps before the clock's mean arrival at SS, against
-37.0 ps, since the tree step tunes them on its estimated clock wires; the
-cure, a tuning on the extracted clock nets after routing, is not made.
+**Base.** `route-r9` carries the RTL in which the scanner, aligner, hold
+queue, scope stack and packer move three pieces of tokens a cycle, at most
+two of them first pieces, the aligner's plain pieces pass the escape
+decoder in a queue of their own, the packer takes every slot of an emit in
+one cycle, and the hold queue registers each group's decode for the scope
+stack. It meets setup and hold in the own timing at every stage from
+placement on, its routing is clean, its 17 chains shift and the
+equivalence tool proves it equal to the RTL. Sign-off's whole run of it
+(`signoff-w13`) had not ended at landing: its lock, size, design, structure and equivalence checks pass, and the reports
+of sign-off's timing of the func mode, run alone and stopped before a
+verdict, show setup met by 15.6 ps at SS and hold by 7.1 ps at FF
+(`signoff-r5`). The own clock tree
+check misses at SS (skew 113.9 ps against 75 ps, latest arrival 533.5 ps
+against 500 ps; FF passes), the floorplan's utilization is 66.4% of the
+fixed core against the 56% from which the outline was set, and global
+routing leaves 39 edges one track over the kept capacity, each listed. The
+hand-off views were written from `route-r9` and pass their own check
+(`make views`); the SS view's own timing, on its SPEF read back, reads one
+multiplier path 3.04 ps short, which the flow and sign-off's timing read
+as met (`signoff-r5`).
 
 **ECO revisions.** Both patches apply to the current RTL, and both
-revisions pass every testbench run with `+eco=1` and `+eco=2`, and fail the
-shapes run on its bounds alone, as the base does (`bench-r4`). ECO 2's patch was rebased on the converter's wait entries
-(see `eco/README.rst`), and the release 1.0 form stays in `eco/r1.0/`. On
-`route-r7` (`eco-r7`), ECO 1 comes to 96 counted instances and ECO 2 to
-192, both meet setup and hold in the own timing after one sizing round on
-the routed wires, both are proved equal to their patched RTL by the
-equivalence tool, and both shift 17 of 17 chains. The patch solver decided
-every pin of the token scanner's count, so `eco/eco1.kept` was not needed on
-`route-r7`. Neither revision has had a sign-off run on `route-r7`, and the
-[frozen] lists of their sign-off configurations are written from its
-layouts. Their hand-off views were written from their routed databases and
-pass their own check (`make views-eco1`, `make views-eco2`).
+revisions pass every testbench run with `+eco=1` and `+eco=2`, the
+full-rate runs included (`bench-r5`). ECO 1 is made at the hold queue's
+input (see `eco/README.rst`); the form that `route-r7` took, a patch of
+the scope stack's close check, is kept in `eco/route-r7/`. On `route-r9`
+(`eco-r9`), ECO 1 comes to 58 counted instances and ECO 2 to 209, both
+meet setup and hold in the own timing after one sizing round on the routed
+wires, both are proved equal to their patched RTL by the equivalence tool,
+and both shift 17 of 17 chains. Neither revision has had a sign-off run on
+`route-r9`; the [frozen] lists of their sign-off configurations are written
+from its layouts. Their hand-off views were written from their routed
+databases and pass their own check (`make views-eco1`, `make views-eco2`).
 
 Open, each listed in `signoff/pending` with its figure, or in this README:
 
-* `bench_rate_shapes`: the throughput bound on five shapes, as above.
-* `placed_setup_slack`: the placement of `route-r7` misses setup by
-  18.31 ps on estimated wires, which the repair after global routing
-  closes.
-* `global_route_overflow`: 151 gcell edges one track over the capacity that
+* `floorplan_utilization`: 66.4% of the core at the floorplan against 56%,
+  as above; the outline is kept.
+* `global_route_overflow`: 39 gcell edges one track over the capacity that
   global routing keeps for detailed routing, all with free tracks; detailed
   routing is clean.
-* `clock_tree_skew`: the own clock tree check on `route-r7`, as above.
+* `clock_tree_skew`: the own clock tree check on `route-r9`, as above.
 * `cyanite_enc:clocks:port_skew/func/*/core_clk`: sign-off's port skew,
-  measured on `route-r6`, with a row for each ECO revision, which keeps the
-  base's clock tree.
+  not measured on `route-r9` (on `route-r6`, 52.1 ps at SS against 37.0 ps), with a row for each ECO revision, which keeps the base's
+  clock tree.
 * `cyanite_enc-eco1:equiv:registers` and `cyanite_enc-eco2:equiv:registers`:
-  on `route-r6`, sign-off's equivalence check left the four bits of the
-  token scanner's count undecided in both ECO revisions. It is listed as a
-  limit of the sign-off command, and the equivalence tool's proof of each
-  routed ECO netlist stands in.
+  on `route-r6` and `route-r7`, sign-off's equivalence check left the four
+  bits of the token scanner's count undecided in both ECO revisions. It is
+  listed as a limit of the sign-off command, and the equivalence tool's
+  proof of each routed ECO netlist stands in. It has not been tried on
+  `route-r9`.
 * `eco2_number_beyond_flag`: ECO 2 leaves the converter's internal
   `num_beyond_int64` flag clear on an integer beyond int64 of one piece.
-* Whole sign-off runs of all three revisions on `route-r7`, with
-  gate-level simulation.
+* Whole sign-off runs of both ECO revisions on `route-r9`.
 
-Known weaknesses that no check fails on. The survivors of `func-r3` are
-mutants 24, 25 and 29 (all) and 91, 104 and 106 (control). Mutant 24
-cannot be reached by any input, and mutant 29 only moves timing by a cycle,
-which the specification leaves free. Mutant 104 (the emit stage's fold of a
-close in lane b stuck off) sends the same bytes in another slot, so it can
-only move timing. Mutant 106 (the scope stack's `pops == 2'd0` term of
-`present` stuck at 0) changes neither an output nor a cycle: while the
-window's low level is above one, its span stays between 3 and 7, so the
-other terms already present the pair. That rests on reasoning and on a
-bench with the fault and a check of the span in every cycle, over the deep,
-rate and random deep-walk runs (no pair held back), not on a formal proof.
-Mutant 91 (a constant flipped on the emit stage's size-limit branch of
-lane b) was not looked into. Mutant 25 (the backfill dispatch's `head_open`
-inverted for bank 0's `load_open`) survives in the base since the emit
-mend, and in ECO 1's sets since `signoff-w12`, while the base's vectors
-caught it before; it needs a better test. The hold queue's beyond-int64
-mark of a long integer is read nowhere after the queue, so a fault on it
-alone cannot be seen at the outputs.
-The patch table's guard on a full table is no longer reached by any test,
-since the table now drains ahead of new patches. The ECO patch script's
-limits are listed in `runs/eco-r2.rst`. Its solver's time limits are
-wall-clock time, so its result can depend on the machine's load
-(`eco-r5`), except for the registers that `eco/eco1.kept` lists, which keep
-their routed cone when the solver runs out of time (`eco-r6`).
+Known weaknesses that no check fails on. Sign-off's mutant and coverage checks had not run
+on the three-lane RTL at landing, so its survivors are not known; on the
+two-lane RTL (`func-r3`) they were mutants 24, 25 and 29 (all) and 91, 104
+and 106 (control). The hold queue's
+beyond-int64 mark of a long integer is read nowhere after the queue, so a
+fault on it alone cannot be seen at the outputs. The patch table's guard on
+a full table is no longer reached by any test, since the table now drains
+ahead of new patches. The scope stack counts each group's pushes and pops
+from the kinds of its pieces, so that eviction need not wait for the
+grammar; the counts differ from the grammar's only in a group with a fault,
+whose document is ignored up to its packet end, which resets the window.
+That rests on reasoning and on the runs with faulted documents passing, not
+on a proof or an assertion, and no assertion checks the emit stage's header
+writes while it waits for `out_ready`. The ECO patch script's limits are
+listed in `runs/eco-r2.rst`. Its solver's time limits are wall-clock time,
+so its result can depend on the machine's load (`eco-r5`).
 
 ## RTL freeze
 
@@ -233,7 +226,10 @@ the machine's used memory every 30 s into a profile beside each run. A whole
 run needs up to 35 GiB (34.8 GiB in `signoff-w9`, 35.3 GiB in `signoff-w11`
 with an ECO patch beside it, 35.4 GiB in `signoff-w12` with a small sign-off
 run beside it) and took 2 hours 5 minutes to 2 hours 46 minutes at `-j 4`
-and `-j 5` (`SIGNOFF_JOBS`), so run nothing else large beside it.
+and `-j 5` (`SIGNOFF_JOBS`) on the two-lane design, so run nothing else
+large beside it. On `route-r9` a whole run of the base had not ended after
+five hours at `-j 4` (`signoff-w13`), most of it spent compiling the
+simulation models one at a time.
 `SIGNOFF_RECORD=--record` renews `runs/signoff.csv`, and
 `make signoff-groups` runs the checks group by group in folders of their own,
 as a working tool that gives no verdict. Give every layout target the same
