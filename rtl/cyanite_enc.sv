@@ -142,8 +142,8 @@ module cyanite_enc #(
   );
 
   // Aligner to hold queue
-  piece_t piece [2];
-  logic [1:0] piece_valid;
+  piece_t piece [3];
+  logic [2:0] piece_valid;
   logic piece_ready;
 
   align #(
@@ -165,8 +165,9 @@ module cyanite_enc #(
   number_pkg::req_t conv_req;
   logic conv_req_ready;
   number_pkg::res_t conv_res;
-  held_t held [2];
-  logic [1:0] held_valid;
+  held_t held [3];
+  held_group_t held_group;
+  logic [2:0] held_valid;
   logic held_ready;
 
   hold u_hold (
@@ -180,6 +181,7 @@ module cyanite_enc #(
     .conv_req_ready(conv_req_ready),
     .conv_res(conv_res),
     .out_held(held),
+    .out_group(held_group),
     .out_valid(held_valid),
     .out_ready(held_ready),
     .busy(busy_hold)
@@ -209,6 +211,7 @@ module cyanite_enc #(
     .rst(core_rst),
     .scan_en(scan_en),
     .in_held(held),
+    .in_group(held_group),
     .in_valid(held_valid),
     .in_ready(held_ready),
     .out_emit(emit),

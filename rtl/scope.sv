@@ -7,8 +7,9 @@ module scope
   input  logic clk,
   input  logic rst,
   input  logic scan_en,
-  input  held_t in_held [2],
-  input  logic [1:0] in_valid,
+  input  held_t in_held [3],
+  input  held_group_t in_group,
+  input  logic [2:0] in_valid,
   output logic in_ready,
   output emit_t out_emit,
   output logic out_valid,
@@ -16,7 +17,21 @@ module scope
   output logic busy
 );
 
-  localparam int PAIR_BITS = 2 * $bits(held_t) + 2;
+  // Lane group with the decode that the hold queue registers beside it
+  typedef struct packed {
+    logic [2:0] valid;
+    held_group_t decode;
+    logic [2:0][5:0] name_length;
+    logic [2:0][5:0] plain_length;
+    held_t [2:0] held;
+  } group_t;
+
+  // Scope fields of a stack level
+  typedef struct packed {
+    logic [1:0] scope_type;
+    logic [1:0] state;
+    logic [19:0] index;
+  } scope_t;
 
   // Close check of the grammar loop, the only term that a trailing comma changes
   function automatic logic close_allowed(input logic [1:0] state, input logic [1:0] sep);
@@ -27,38 +42,41 @@ module scope
   function automatic logic [3:0] grammar(
     input logic [1:0] scope_type,
     input logic [1:0] state,
-    input logic [2:0] kind,
-    input logic [1:0] sep
+    input logic [7:0] kind,
+    input logic [3:0] sep_hot
   );
     logic is_open;
     logic is_value;
     logic close_match;
-    logic [1:0] member_sep;
+    logic member_sep;
+    logic [1:0] sep;
     logic [3:0] result;
-    is_open = (kind == PK_OPEN_OBJ) || (kind == PK_OPEN_ARR);
-    is_value = is_open || (kind == PK_STRING) || (kind == PK_NUMBER) || (kind == PK_LITERAL);
-    close_match = ((scope_type == SCOPE_OBJ) && (kind == PK_CLOSE_OBJ))
-                || ((scope_type == SCOPE_ARR) && (kind == PK_CLOSE_ARR));
-    member_sep = (state == ST_OPEN) ? SEP_NONE : SEP_COMMA;
+    is_open = kind[PK_OPEN_OBJ] || kind[PK_OPEN_ARR];
+    is_value = is_open || kind[PK_STRING] || kind[PK_NUMBER] || kind[PK_LITERAL];
+    close_match = ((scope_type == SCOPE_OBJ) && kind[PK_CLOSE_OBJ])
+                || ((scope_type == SCOPE_ARR) && kind[PK_CLOSE_ARR]);
+    member_sep = (state == ST_OPEN) ? sep_hot[SEP_NONE] : sep_hot[SEP_COMMA];
+    sep = sep_hot[SEP_NONE] ? SEP_NONE : sep_hot[SEP_COMMA] ? SEP_COMMA
+        : sep_hot[SEP_COLON] ? SEP_COLON : SEP_MANY;
     result = {1'b1, ROLE_SKIP};
     if (scope_type == SCOPE_ROOT) begin
-      if ((state == ST_OPEN) && is_open && (sep == SEP_NONE)) begin
+      if ((state == ST_OPEN) && is_open && sep_hot[SEP_NONE]) begin
         result = {1'b0, ROLE_OPEN};
-      end else if ((state == ST_VALUE) && (kind == PK_END) && (sep == SEP_NONE)) begin
+      end else if ((state == ST_VALUE) && kind[PK_END] && sep_hot[SEP_NONE]) begin
         result = {1'b0, ROLE_END};
       end
     end else if ((scope_type == SCOPE_OBJ) && (state == ST_NAME)) begin
-      if (is_value && (sep == SEP_COLON)) begin
+      if (is_value && sep_hot[SEP_COLON]) begin
         result = {1'b0, is_open ? ROLE_OPEN : ROLE_VALUE};
       end
     end else if (scope_type == SCOPE_OBJ) begin
-      if ((kind == PK_STRING) && (sep == member_sep)) begin
+      if (kind[PK_STRING] && member_sep) begin
         result = {1'b0, ROLE_NAME};
       end else if (close_match && close_allowed(state, sep)) begin
         result = {1'b0, ROLE_CLOSE};
       end
     end else begin
-      if (is_value && (state != ST_NAME) && (sep == member_sep)) begin
+      if (is_value && (state != ST_NAME) && member_sep) begin
         result = {1'b0, is_open ? ROLE_OPEN : ROLE_VALUE};
       end else if (close_match && close_allowed(state, sep)) begin
         result = {1'b0, ROLE_CLOSE};
@@ -147,20 +165,50 @@ module scope
     return result;
   endfunction
 
-  // Input skid register, bypassed while empty, so that in_ready can come from a register
-  logic [PAIR_BITS-1:0] in_pair;
-  logic [PAIR_BITS-1:0] skid_pair;
-  logic [PAIR_BITS-1:0] head_pair;
+  // Input skid register, bypassed while empty, so that in_ready can come from a register. The
+  // group arrives decoded from the hold queue's output register, so the loop starts from it.
+  group_t offer;
+  group_t skid_group;
+  logic [2:0] skid_lanes;
+  held_group_t skid_decode;
+  logic [2:0][5:0] skid_name_length;
+  logic [2:0][5:0] skid_plain_length;
+  held_t [2:0] skid_held;
+  group_t head;
   logic skid_valid;
   logic skid_load;
   logic skid_clk;
   logic take;
   logic fire;
 
-  assign in_pair = {in_valid, in_held[1], in_held[0]};
+  assign offer.valid = in_valid;
+  assign offer.decode = in_group;
+  // Find the piece lengths of every role ahead of the skid select
+  for (genvar k = 0; k < 3; k++) begin : g_in
+    assign offer.held[k] = in_held[k];
+    assign offer.name_length[k] = in_held[k].piece.len + {5'd0, in_held[k].piece.first}
+                                + {5'd0, in_held[k].piece.last};
+    assign offer.plain_length[k] = value_length(in_held[k].piece.kind, in_held[k].piece.first,
+                                                in_held[k].piece.last, in_held[k].piece.len,
+                                                in_held[k].num_enc, in_held[k].piece.data[7:0]);
+  end
   assign take = in_ready && in_valid[0];
-  assign head_pair = skid_valid ? skid_pair : {take ? in_valid : 2'b00, in_pair[PAIR_BITS-3:0]};
   assign skid_load = take && !fire;
+
+  // Select the lane data and the lengths under copies of skid_valid, keeping their loads off the
+  // loop's inputs
+  logic skid_data_valid;
+  logic skid_length_valid;
+
+  always_comb begin
+    head = skid_valid ? skid_group : offer;
+    head.held = skid_data_valid ? skid_group.held : offer.held;
+    head.name_length = skid_length_valid ? skid_group.name_length : offer.name_length;
+    head.plain_length = skid_length_valid ? skid_group.plain_length : offer.plain_length;
+    if (!skid_valid && !take) begin
+      head.valid = 3'b000;
+    end
+  end
 
   clock_gate u_skid_gate (
     .clk(clk),
@@ -170,15 +218,42 @@ module scope
   );
 
   always_ff @(posedge skid_clk) begin
-    skid_pair <= in_pair;
+    skid_lanes <= offer.valid;
+    skid_held <= offer.held;
   end
+
+  // Load the decode under an enable rather than the skid clock gate, so that it launches on the
+  // ungated clock at the head of the grammar loop. It loads in every cycle in which the skid
+  // register is empty, under a copy of skid_valid, which keeps the late fire off its enable and
+  // the enable's load off the loop's select.
+  logic skid_empty;
+
+  always_ff @(posedge clk) begin
+    if (skid_empty) begin
+      skid_decode <= offer.decode;
+      skid_name_length <= offer.name_length;
+      skid_plain_length <= offer.plain_length;
+    end
+  end
+
+  assign skid_group.valid = skid_lanes;
+  assign skid_group.decode = skid_decode;
+  assign skid_group.name_length = skid_name_length;
+  assign skid_group.plain_length = skid_plain_length;
+  assign skid_group.held = skid_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_valid <= 1'b0;
+      skid_data_valid <= 1'b0;
+      skid_length_valid <= 1'b0;
+      skid_empty <= 1'b1;
       in_ready <= 1'b0;
     end else begin
       skid_valid <= (skid_valid || take) && !fire;
+      skid_data_valid <= (skid_valid || take) && !fire;
+      skid_length_valid <= (skid_valid || take) && !fire;
+      skid_empty <= !((skid_valid || take) && !fire);
       in_ready <= !((skid_valid || take) && !fire);
     end
   end
@@ -195,7 +270,17 @@ module scope
   logic [1:0] t1_type;
   logic [1:0] t1_state;
   logic [19:0] t1_index;
+  scope_t window_scope [8];
+  logic [16:0] window_offset [8];
   entry_t entry [8];
+  logic window_pending;
+  logic parent_pending;
+  logic [19:0] parent_index;
+
+  for (genvar i = 0; i < 8; i++) begin : g_entry
+    assign entry[i] = '{scope_type: window_scope[i].scope_type, state: window_scope[i].state,
+                        index: window_scope[i].index, offset: window_offset[i]};
+  end
 
   // Read the levels below the top two off the registered depth
   logic [2:0] slot_d0;
@@ -225,6 +310,10 @@ module scope
     below3_index = entry[slot_d3].index;
     offset_d0 = entry[slot_d0].offset;
     offset_d1 = entry[slot_d1].offset;
+    if (parent_pending) begin
+      below2_state = ST_VALUE;
+      below2_index = parent_index;
+    end
     if (depth == 7'd2) begin
       below2_type = SCOPE_ROOT;
       below2_state = ST_VALUE;
@@ -234,6 +323,21 @@ module scope
       below3_state = ST_VALUE;
     end
   end
+
+  // Depths after every change, ahead of the loop's choice
+  logic [6:0] depth_up1;
+  logic [6:0] depth_up2;
+  logic [6:0] depth_down1;
+  logic [6:0] depth_down2;
+  logic depth_full;
+  logic depth_near;
+
+  assign depth_up1 = depth + 7'd1;
+  assign depth_up2 = depth + 7'd2;
+  assign depth_down1 = depth - 7'd1;
+  assign depth_down2 = depth - 7'd2;
+  assign depth_full = (depth == 7'd64);
+  assign depth_near = (depth == 7'd63);
 
   // Precompute element indexes
   logic [19:0] t0_index_inc1;
@@ -255,24 +359,21 @@ module scope
   assign span_ge2 = (span >= 7'd2) && (span <= 7'd8);
   assign span_ge3 = (span >= 7'd3) && (span <= 7'd8);
 
-  // Grammar loop, two tokens a cycle
-  held_t head_a;
-  held_t head_b;
-  logic head_valid_a;
-  logic head_valid_b;
+  // Grammar loop, two first pieces a cycle
+  lead_t step_a;
+  lead_t step_b;
+  logic [2:0] head_valid;
 
-  assign head_a = head_pair[$bits(held_t)-1:0];
-  assign head_b = head_pair[2*$bits(held_t)-1:$bits(held_t)];
-  assign head_valid_a = head_pair[PAIR_BITS-2];
-  assign head_valid_b = head_pair[PAIR_BITS-1];
+  assign step_a = head.decode.step_a;
+  assign step_b = head.decode.step_b;
+  assign head_valid = head.valid;
 
-  lane_t lane_a;
-  lane_t lane_b;
-  lane_t r1_a;
-  lane_t r1_b;
+  lane_t lane_rec [3];
+  lane_t r1 [3];
   logic r1_free;
 
-  // Lane a against the registered top
+  // Step a against the registered top
+  logic skip_pre;
   logic [3:0] rule_a;
   logic a_end;
   logic a_seq_fault;
@@ -281,8 +382,11 @@ module scope
   logic a_depth_fault;
   logic a_syntax;
 
-  // State after lane a
+  // State after step a
   logic [6:0] depth_a;
+  logic [6:0] depth_a_up;
+  logic [6:0] depth_a_down;
+  logic full_a;
   logic [1:0] top_a_type;
   logic [1:0] top_a_state;
   logic [19:0] top_a_index;
@@ -291,10 +395,9 @@ module scope
   logic [1:0] second_a_state;
   logic [19:0] second_a_index;
   logic skip_a;
-  logic cont_a;
-  logic cont_name_a;
 
-  // Lane b against the state after lane a
+  // Step b against the state after step a
+  logic skip_mid;
   logic [3:0] rule_b;
   logic b_end;
   logic b_seq_fault;
@@ -302,6 +405,7 @@ module scope
   logic [2:0] b_role;
   logic b_depth_fault;
   logic b_syntax;
+  logic skip_b;
 
   // Next state
   logic [6:0] depth_next;
@@ -314,29 +418,28 @@ module scope
   logic skip_next;
   logic cont_next;
   logic cont_name_next;
-  logic [1:0] pops;
   logic present;
   logic doc_reset;
   logic parent_write;
 
+  // Lane 0 as a later piece, checked against the token state
+  logic lane0_fault;
+
+  assign lane0_fault = head.decode.later[0] && (!cont || head.decode.later_fault[0]);
+
   always_comb begin
-    // Lane a
-    rule_a = grammar(t0_type, t0_state, head_a.piece.kind, head_a.piece.sep);
-    a_end = head_valid_a && (head_a.piece.kind == PK_END);
-    a_seq_fault = head_valid_a && (head_a.piece.first == cont);
+    // Step a
+    skip_pre = skip || head.decode.pre_fault || (head.decode.later[0] && lane0_fault);
+    rule_a = grammar(t0_type, t0_state, step_a.kind, step_a.sep);
+    a_end = step_a.valid && step_a.kind[PK_END];
+    a_seq_fault = step_a.lane[0] ? cont : step_a.open_before;
     a_role = ROLE_SKIP;
     a_syntax = 1'b0;
     a_depth_fault = 1'b0;
-    if (head_valid_a && !skip) begin
-      if (!head_a.piece.first && cont) begin
-        a_role = cont_name ? ROLE_NAME : ROLE_VALUE;
-      end else begin
-        a_role = rule_a[2:0];
-      end
-      a_syntax = a_seq_fault || (head_a.piece.first && rule_a[3]) || head_a.piece.err_syntax;
-      a_depth_fault = (a_role == ROLE_OPEN) && (depth == 7'd64);
-    end else if (a_end) begin
-      a_role = ROLE_END;
+    if (step_a.valid && !skip_pre) begin
+      a_role = rule_a[2:0];
+      a_syntax = a_seq_fault || rule_a[3] || step_a.err_syntax;
+      a_depth_fault = (a_role == ROLE_OPEN) && depth_full;
     end
     a_stop = a_syntax || a_depth_fault;
     if (a_end) begin
@@ -345,8 +448,12 @@ module scope
       a_role = ROLE_SKIP;
     end
 
-    // State after lane a
+    // State after step a, with the grammar of step b for each such state
     depth_a = depth;
+    depth_a_up = depth_up1;
+    depth_a_down = depth_down1;
+    full_a = depth_full;
+    rule_b = grammar(t0_type, t0_state, step_b.kind, step_b.sep);
     top_a_type = t0_type;
     top_a_state = t0_state;
     top_a_index = t0_index;
@@ -354,38 +461,40 @@ module scope
     second_a_type = t1_type;
     second_a_state = t1_state;
     second_a_index = t1_index;
-    skip_a = skip || (a_stop && !a_end);
-    cont_a = cont;
-    cont_name_a = cont_name;
+    skip_a = skip_pre || (a_stop && !a_end);
     if (a_end) begin
       depth_a = 7'd0;
+      depth_a_up = 7'd1;
+      depth_a_down = 7'd0;
+      full_a = 1'b0;
+      rule_b = grammar(SCOPE_ROOT, ST_OPEN, step_b.kind, step_b.sep);
       top_a_type = SCOPE_ROOT;
       top_a_state = ST_OPEN;
       top_a_index = '0;
       top_a_index_inc = 20'd1;
       skip_a = 1'b0;
-      cont_a = 1'b0;
-    end else if (!skip_a && head_valid_a) begin
+    end else if (!skip_a && step_a.valid) begin
       case (a_role)
         ROLE_NAME: begin
-          top_a_state = head_a.piece.first ? ST_NAME : t0_state;
-          cont_a = !head_a.piece.last;
-          cont_name_a = 1'b1;
+          top_a_state = ST_NAME;
+          rule_b = grammar(t0_type, ST_NAME, step_b.kind, step_b.sep);
         end
         ROLE_VALUE: begin
-          if (head_a.piece.first) begin
-            top_a_state = ST_VALUE;
-            if (t0_type == SCOPE_ARR) begin
-              top_a_index = t0_index_inc1;
-              top_a_index_inc = t0_index_inc2;
-            end
+          top_a_state = ST_VALUE;
+          rule_b = grammar(t0_type, ST_VALUE, step_b.kind, step_b.sep);
+          if (t0_type == SCOPE_ARR) begin
+            top_a_index = t0_index_inc1;
+            top_a_index_inc = t0_index_inc2;
           end
-          cont_a = !head_a.piece.last;
-          cont_name_a = 1'b0;
         end
         ROLE_OPEN: begin
-          depth_a = depth + 7'd1;
-          top_a_type = (head_a.piece.kind == PK_OPEN_OBJ) ? SCOPE_OBJ : SCOPE_ARR;
+          depth_a = depth_up1;
+          depth_a_up = depth_up2;
+          depth_a_down = depth;
+          full_a = depth_near;
+          rule_b = grammar(step_a.kind[PK_OPEN_OBJ] ? SCOPE_OBJ : SCOPE_ARR, ST_OPEN,
+                           step_b.kind, step_b.sep);
+          top_a_type = step_a.kind[PK_OPEN_OBJ] ? SCOPE_OBJ : SCOPE_ARR;
           top_a_state = ST_OPEN;
           top_a_index = '0;
           top_a_index_inc = 20'd1;
@@ -394,7 +503,11 @@ module scope
           second_a_index = (t0_type == SCOPE_ARR) ? t0_index_inc1 : t0_index;
         end
         ROLE_CLOSE: begin
-          depth_a = depth - 7'd1;
+          depth_a = depth_down1;
+          depth_a_up = depth;
+          depth_a_down = depth_down2;
+          full_a = 1'b0;
+          rule_b = grammar(t1_type, t1_state, step_b.kind, step_b.sep);
           top_a_type = t1_type;
           top_a_state = t1_state;
           top_a_index = t1_index;
@@ -408,23 +521,17 @@ module scope
       endcase
     end
 
-    // Lane b
-    rule_b = grammar(top_a_type, top_a_state, head_b.piece.kind, head_b.piece.sep);
-    b_end = head_valid_b && (head_b.piece.kind == PK_END);
-    b_seq_fault = head_valid_b && (head_b.piece.first == cont_a);
+    // Step b
+    skip_mid = skip_a || head.decode.mid_fault;
+    b_end = step_b.valid && step_b.kind[PK_END];
+    b_seq_fault = step_b.open_before;
     b_role = ROLE_SKIP;
     b_syntax = 1'b0;
     b_depth_fault = 1'b0;
-    if (head_valid_b && !skip_a) begin
-      if (!head_b.piece.first && cont_a) begin
-        b_role = cont_name_a ? ROLE_NAME : ROLE_VALUE;
-      end else begin
-        b_role = rule_b[2:0];
-      end
-      b_syntax = b_seq_fault || (head_b.piece.first && rule_b[3]) || head_b.piece.err_syntax;
-      b_depth_fault = (b_role == ROLE_OPEN) && (depth_a == 7'd64);
-    end else if (b_end) begin
-      b_role = ROLE_END;
+    if (step_b.valid && !skip_mid) begin
+      b_role = rule_b[2:0];
+      b_syntax = b_seq_fault || rule_b[3] || step_b.err_syntax;
+      b_depth_fault = (b_role == ROLE_OPEN) && full_a;
     end
     b_stop = b_syntax || b_depth_fault;
     if (b_end) begin
@@ -432,8 +539,9 @@ module scope
     end else if (b_stop) begin
       b_role = ROLE_SKIP;
     end
+    skip_b = b_end ? 1'b0 : (skip_mid || b_stop);
 
-    // Next state after lane b
+    // Next state after step b
     depth_next = depth_a;
     t0_type_next = top_a_type;
     t0_state_next = top_a_state;
@@ -441,37 +549,26 @@ module scope
     t1_type_next = second_a_type;
     t1_state_next = second_a_state;
     t1_index_next = second_a_index;
-    skip_next = skip_a || (b_stop && !b_end);
-    cont_next = cont_a;
-    cont_name_next = cont_name_a;
     parent_write = 1'b0;
     if (b_end) begin
       depth_next = 7'd0;
       t0_type_next = SCOPE_ROOT;
       t0_state_next = ST_OPEN;
       t0_index_next = '0;
-      skip_next = 1'b0;
-      cont_next = 1'b0;
-    end else if (!skip_next && head_valid_b) begin
+    end else if (!skip_b && step_b.valid) begin
       case (b_role)
         ROLE_NAME: begin
-          t0_state_next = head_b.piece.first ? ST_NAME : top_a_state;
-          cont_next = !head_b.piece.last;
-          cont_name_next = 1'b1;
+          t0_state_next = ST_NAME;
         end
         ROLE_VALUE: begin
-          if (head_b.piece.first) begin
-            t0_state_next = ST_VALUE;
-            if (top_a_type == SCOPE_ARR) begin
-              t0_index_next = top_a_index_inc;
-            end
+          t0_state_next = ST_VALUE;
+          if (top_a_type == SCOPE_ARR) begin
+            t0_index_next = top_a_index_inc;
           end
-          cont_next = !head_b.piece.last;
-          cont_name_next = 1'b0;
         end
         ROLE_OPEN: begin
-          depth_next = depth_a + 7'd1;
-          t0_type_next = (head_b.piece.kind == PK_OPEN_OBJ) ? SCOPE_OBJ : SCOPE_ARR;
+          depth_next = depth_a_up;
+          t0_type_next = step_b.kind[PK_OPEN_OBJ] ? SCOPE_OBJ : SCOPE_ARR;
           t0_state_next = ST_OPEN;
           t0_index_next = '0;
           t1_type_next = top_a_type;
@@ -480,7 +577,7 @@ module scope
           parent_write = (a_role == ROLE_OPEN) && !a_end;
         end
         ROLE_CLOSE: begin
-          depth_next = depth_a - 7'd1;
+          depth_next = depth_a_down;
           t0_type_next = second_a_type;
           t0_state_next = second_a_state;
           t0_index_next = second_a_index;
@@ -503,93 +600,142 @@ module scope
       endcase
     end
 
-    // Require the two new top levels in the window
-    pops = {1'b0, (a_role == ROLE_CLOSE) && !skip} + {1'b0, (b_role == ROLE_CLOSE) && !skip_a};
-    present = low_one || (pops == 2'd0) || ((pops == 2'd1) && span_ge2) || span_ge3;
     doc_reset = a_end || b_end;
   end
 
-  assign fire = head_valid_a && r1_free && present;
+  // Require the two new top levels in the window for every close piece, whether or not the
+  // grammar takes it, so that the fire comes from the pieces and the registered window alone
+  logic [1:0] close_count;
+
+  assign close_count = head.decode.closes;
+  assign present = low_one || (close_count == 2'd0) || ((close_count == 2'd1) && span_ge2) || span_ge3;
+
+  assign fire = head_valid[0] && r1_free && present;
+
+  // Skip and token kind entering each lane, for the later pieces
+  logic [3:0] skip_at;
+  logic [3:0] name_at;
+  logic [2:0] step_at_a;
+  logic [2:0] step_at_b;
+  logic [2:0] fault_at;
+
+  always_comb begin
+    skip_at[0] = skip;
+    name_at[0] = cont_name;
+    for (int k = 0; k < 3; k++) begin
+      step_at_a[k] = step_a.lane[k];
+      step_at_b[k] = step_b.lane[k];
+      fault_at[k] = (k == 0) ? lane0_fault : head.decode.later_fault[k];
+      if (step_at_a[k]) begin
+        skip_at[k+1] = skip_a;
+        name_at[k+1] = (a_role == ROLE_NAME);
+      end else if (step_at_b[k]) begin
+        skip_at[k+1] = skip_b;
+        name_at[k+1] = (b_role == ROLE_NAME);
+      end else begin
+        skip_at[k+1] = skip_at[k] || (head.decode.later[k] && fault_at[k]);
+        name_at[k+1] = name_at[k];
+      end
+    end
+    skip_next = skip_at[3];
+    cont_next = head.decode.cont_after;
+    cont_name_next = name_at[3];
+  end
 
   // Piece lengths for every role, ahead of the loop's choice
-  logic [5:0] name_length_a;
-  logic [5:0] name_length_b;
-  logic [5:0] plain_length_a;
-  logic [5:0] plain_length_b;
-  logic [5:0] element_length_a;
-  logic [5:0] element_length_b;
+  logic [5:0] name_length [3];
+  logic [5:0] plain_length [3];
+  logic [5:0] element_length [3];
+  logic [5:0] element_t0 [3];
+  logic [5:0] element_t0_inc1 [3];
+  logic [5:0] element_t1 [3];
+  logic [5:0] element_one [3];
+  logic [5:0] element_b [3];
   logic [2:0] digits_t0;
   logic [2:0] digits_t0_inc1;
   logic [2:0] digits_t1;
   logic [2:0] digits_b;
 
-  assign name_length_a = head_a.piece.len + {5'd0, head_a.piece.first} + {5'd0, head_a.piece.last};
-  assign name_length_b = head_b.piece.len + {5'd0, head_b.piece.first} + {5'd0, head_b.piece.last};
-  assign plain_length_a = value_length(head_a.piece.kind, head_a.piece.first, head_a.piece.last,
-                                        head_a.piece.len, head_a.num_enc, head_a.piece.data[7:0]);
-  assign plain_length_b = value_length(head_b.piece.kind, head_b.piece.first, head_b.piece.last,
-                                        head_b.piece.len, head_b.num_enc, head_b.piece.data[7:0]);
+  for (genvar k = 0; k < 3; k++) begin : g_length
+    assign name_length[k] = head.name_length[k];
+    assign plain_length[k] = head.plain_length[k];
+  end
+
   assign digits_t0 = digit_count(t0_index[19:4]);
   assign digits_t0_inc1 = digit_count(t0_index_inc1[19:4]);
   assign digits_t1 = digit_count(t1_index[19:4]);
-  assign element_length_a = plain_length_a + {3'd0, digits_t0} + 6'd2;
+
+  // Add the element prefix for every index that step b can see, so no adder follows the grammar
+  for (genvar k = 0; k < 3; k++) begin : g_element
+    assign element_t0[k] = plain_length[k] + {3'd0, digits_t0} + 6'd2;
+    assign element_t0_inc1[k] = plain_length[k] + {3'd0, digits_t0_inc1} + 6'd2;
+    assign element_t1[k] = plain_length[k] + {3'd0, digits_t1} + 6'd2;
+    assign element_one[k] = plain_length[k] + 6'd3;
+  end
 
   always_comb begin
     digits_b = digits_t0;
+    for (int k = 0; k < 3; k++) begin
+      element_b[k] = element_t0[k];
+    end
     if (a_end || (a_role == ROLE_OPEN)) begin
       digits_b = 3'd1;
+      element_b = element_one;
     end else if (a_role == ROLE_CLOSE) begin
       digits_b = digits_t1;
-    end else if ((a_role == ROLE_VALUE) && head_a.piece.first && (t0_type == SCOPE_ARR)) begin
-      digits_b = digits_t0_inc1;
+      element_b = element_t1;
+    end else if (a_role == ROLE_VALUE) begin
+      if (t0_type == SCOPE_ARR) begin
+        digits_b = digits_t0_inc1;
+        element_b = element_t0_inc1;
+      end
     end
   end
 
-  assign element_length_b = plain_length_b + {3'd0, digits_b} + 6'd2;
-
-  // Lane records for the emit stage
+  // Lane records for the emit stage: step a, step b or a later piece
   always_comb begin
-    lane_a.valid = head_valid_a;
-    lane_a.role = a_role;
-    lane_a.in_array = (t0_type == SCOPE_ARR);
-    lane_a.index = t0_index;
-    lane_a.digits = digits_t0;
-    lane_a.level = (a_role == ROLE_OPEN) ? depth + 7'd1 : depth;
-    lane_a.pop_offset = offset_d0;
-    case (a_role)
-      ROLE_NAME: lane_a.length = name_length_a;
-      ROLE_VALUE: lane_a.length = (head_a.piece.first && lane_a.in_array) ? element_length_a : plain_length_a;
-      ROLE_OPEN: lane_a.length = lane_a.in_array ? element_length_a : plain_length_a;
-      ROLE_CLOSE: lane_a.length = 6'd1;
-      default: lane_a.length = 6'd0;
-    endcase
-    lane_a.err_syntax = a_syntax;
-    lane_a.err_bson = (a_syntax || a_end) ? 1'b0
-                    : (head_a.piece.err_bson || ((a_role == ROLE_NAME) && head_a.piece.has_nul));
-    lane_a.err_depth = a_depth_fault;
-    lane_a.type_byte = type_of(head_a.piece.kind, head_a.num_enc, head_a.piece.data[7:0]);
-    lane_a.held = head_a;
-
-    lane_b.valid = head_valid_b;
-    lane_b.role = b_role;
-    lane_b.in_array = (top_a_type == SCOPE_ARR);
-    lane_b.index = top_a_index;
-    lane_b.digits = digits_b;
-    lane_b.level = (b_role == ROLE_OPEN) ? depth_a + 7'd1 : depth_a;
-    lane_b.pop_offset = (a_role == ROLE_CLOSE) ? offset_d1 : offset_d0;
-    case (b_role)
-      ROLE_NAME: lane_b.length = name_length_b;
-      ROLE_VALUE: lane_b.length = (head_b.piece.first && lane_b.in_array) ? element_length_b : plain_length_b;
-      ROLE_OPEN: lane_b.length = lane_b.in_array ? element_length_b : plain_length_b;
-      ROLE_CLOSE: lane_b.length = 6'd1;
-      default: lane_b.length = 6'd0;
-    endcase
-    lane_b.err_syntax = b_syntax;
-    lane_b.err_bson = (b_syntax || b_end) ? 1'b0
-                    : (head_b.piece.err_bson || ((b_role == ROLE_NAME) && head_b.piece.has_nul));
-    lane_b.err_depth = b_depth_fault;
-    lane_b.type_byte = type_of(head_b.piece.kind, head_b.num_enc, head_b.piece.data[7:0]);
-    lane_b.held = head_b;
+    for (int k = 0; k < 3; k++) begin
+      lane_t rec;
+      held_t held;
+      logic is_b;
+      held = head.held[k];
+      is_b = step_at_b[k];
+      rec = '0;
+      rec.valid = head_valid[k];
+      rec.held = held;
+      rec.type_byte = type_of(held.piece.kind, held.num_enc, held.piece.data[7:0]);
+      if (head.decode.first[k]) begin
+        rec.role = is_b ? b_role : a_role;
+        rec.in_array = is_b ? (top_a_type == SCOPE_ARR) : (t0_type == SCOPE_ARR);
+        rec.index = is_b ? top_a_index : t0_index;
+        rec.digits = is_b ? digits_b : digits_t0;
+        if (is_b) begin
+          rec.level = (b_role == ROLE_OPEN) ? depth_a_up : depth_a;
+          rec.pop_offset = (a_role == ROLE_CLOSE) ? offset_d1 : offset_d0;
+        end else begin
+          rec.level = (a_role == ROLE_OPEN) ? depth_up1 : depth;
+          rec.pop_offset = offset_d0;
+        end
+        rec.err_syntax = is_b ? b_syntax : a_syntax;
+        rec.err_depth = is_b ? b_depth_fault : a_depth_fault;
+        rec.err_bson = ((is_b ? (b_syntax || b_end) : (a_syntax || a_end))) ? 1'b0
+                     : (held.piece.err_bson || ((rec.role == ROLE_NAME) && held.piece.has_nul));
+      end else begin
+        rec.err_syntax = !skip_at[k] && fault_at[k];
+        rec.role = (skip_at[k] || fault_at[k]) ? ROLE_SKIP : name_at[k] ? ROLE_NAME : ROLE_VALUE;
+        rec.err_bson = rec.err_syntax ? 1'b0
+                     : (held.piece.err_bson || ((rec.role == ROLE_NAME) && held.piece.has_nul));
+      end
+      element_length[k] = is_b ? element_b[k] : element_t0[k];
+      case (rec.role)
+        ROLE_NAME: rec.length = name_length[k];
+        ROLE_VALUE: rec.length = (held.piece.first && rec.in_array) ? element_length[k] : plain_length[k];
+        ROLE_OPEN: rec.length = rec.in_array ? element_length[k] : plain_length[k];
+        ROLE_CLOSE: rec.length = 6'd1;
+        default: rec.length = 6'd0;
+      endcase
+      lane_rec[k] = rec;
+    end
   end
 
   // Stack window and macros
@@ -607,23 +753,28 @@ module scope
   entry_t land_entry [2];
   logic [6:0] land_lo;
   logic [6:0] land_gap;
-  logic [4:0] land_fits;
+  logic [2:0] land_fits;
   logic land_fit;
   logic land_accept;
   logic kill;
-  logic [1:0] hdr_write;
-  logic [1:0][6:0] hdr_level;
-  logic [1:0][16:0] hdr_offset;
+  logic [2:0] hdr_write;
+  logic [2:0][6:0] hdr_level;
+  logic [2:0][16:0] hdr_offset;
   logic [45:0] macro_rdata [2];
   logic [45:0] macro_wdata [2];
   logic [4:0] macro_addr [2];
   logic [1:0] macro_ce;
   logic [1:0] macro_we;
 
-  // Drop levels out of the window when pushes overflow it
+  // Drop levels out of the window when pushes overflow it. The opens and closes are counted by
+  // kind, so the eviction does not wait for the grammar. The counts differ from the grammar's
+  // pushes and pops only in a group that faults, and the document is then ignored up to its end.
   logic [1:0] pushes;
+  logic [1:0] pops;
 
-  assign pushes = {1'b0, (a_role == ROLE_OPEN) && !skip} + {1'b0, (b_role == ROLE_OPEN) && !skip_a};
+  assign pushes = head.decode.opens;
+  assign pops = head.decode.closes;
+
   always_comb begin
     evict = 2'b00;
     low_after = low;
@@ -645,25 +796,20 @@ module scope
   assign read_lo = frontier - 7'd2;
   assign read_issue = (frontier > 7'd1) && (write_pending == 2'b00) && ((depth - frontier) <= 7'd6);
 
-  // Check the landing pair's fit for each change of depth from -2 to +2
-  assign land_gap = depth - land_lo;
-  assign land_fits = {land_gap <= 7'd5, land_gap <= 7'd6, land_gap <= 7'd7, land_gap <= 7'd8,
-                      land_gap <= 7'd9};
+  // Check the landing pair's fit against the opens of the group and no pops. That never lands a
+  // pair that would not fit, and keeps the grammar's choice off the fit.
+  logic [1:0] opens;
 
-  // Land read data straight from the macros if the pair fits below the window after this cycle.
-  // The fit counts this cycle's pushes and pops, because a pair refused while pops drain the
-  // window would stall the next pop.
+  assign land_gap = depth - land_lo;
+  assign land_fits = {land_gap <= 7'd5, land_gap <= 7'd6, land_gap <= 7'd7};
+
   always_comb begin
-    land_fit = land_fits[2];
-    if (fire) begin
-      case ({pushes, pops})
-        {2'd1, 2'd0}: land_fit = land_fits[3];
-        {2'd2, 2'd0}: land_fit = land_fits[4];
-        {2'd0, 2'd1}: land_fit = land_fits[1];
-        {2'd0, 2'd2}: land_fit = land_fits[0];
-        default: begin
-        end
-      endcase
+    opens = head.decode.opens;
+    land_fit = land_fits[0];
+    if (fire && (opens == 2'd1)) begin
+      land_fit = land_fits[1];
+    end else if (fire && (opens == 2'd2)) begin
+      land_fit = land_fits[2];
     end
   end
 
@@ -766,113 +912,154 @@ module scope
     .rdata(macro_rdata[1])
   );
 
-  // Window entries, indexed by level modulo 8
-  logic [2:0] slot_n0;
-  logic [2:0] slot_n1;
-  logic [7:0] entry_load;
-  entry_t entry_next [8];
+  // Window entries, indexed by level modulo 8. The top two levels and a parent behind two pushes
+  // are written one cycle after the loop changes them, from the shadow registers, which keeps the
+  // slot decode off the loop. Only the parent can be read in that cycle, as the level below the
+  // top two, so the read takes it from the parent registers.
+  logic [2:0] slot_p0;
+  logic [2:0] slot_p1;
+  logic [2:0] slot_p2;
+  logic [7:0] scope_load;
+  logic [7:0] offset_load;
+  scope_t scope_next [8];
+  logic [16:0] offset_next [8];
   logic [7:0] land_here;
   entry_t land_pick [8];
 
-  assign slot_n0 = depth_next[2:0];
-  assign slot_n1 = depth_next[2:0] - 3'd1;
+  assign slot_p0 = depth[2:0];
+  assign slot_p1 = depth[2:0] - 3'd1;
+  assign slot_p2 = depth[2:0] - 3'd2;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_pending <= 1'b0;
+      parent_pending <= 1'b0;
+    end else begin
+      window_pending <= fire && !b_end;
+      parent_pending <= fire && !b_end && parent_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire) begin
+      parent_index <= second_a_index;
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      entry_next[i] = entry[i];
-      entry_load[i] = 1'b0;
+      scope_next[i] = window_scope[i];
+      scope_load[i] = 1'b0;
+      offset_next[i] = window_offset[i];
+      offset_load[i] = 1'b0;
       land_here[i] = land_accept
                    && ((land_hi[2:0] == i[2:0]) || ((land_hi != 7'd1) && (land_lo[2:0] == i[2:0])));
       land_pick[i] = (land_hi[2:0] == i[2:0]) ? land_entry[0] : land_entry[1];
+
+      // Write the levels that the last fire changed
+      if (parent_pending && (slot_p2 == i[2:0])) begin
+        scope_next[i].state = ST_VALUE;
+        scope_next[i].index = parent_index;
+        scope_load[i] = 1'b1;
+      end
+      if (window_pending && (depth != 7'd0) && (slot_p0 == i[2:0])) begin
+        scope_next[i] = '{scope_type: t0_type, state: t0_state, index: t0_index};
+        scope_load[i] = 1'b1;
+      end
+      if (window_pending && (depth > 7'd1) && (slot_p1 == i[2:0])) begin
+        scope_next[i] = '{scope_type: t1_type, state: t1_state, index: t1_index};
+        scope_load[i] = 1'b1;
+      end
+
+      // Let a landing level win its slot, which a level popped in this cycle may share
       if (land_here[i]) begin
-        entry_next[i] = land_pick[i];
-        entry_load[i] = 1'b1;
+        scope_next[i] = '{scope_type: land_pick[i].scope_type, state: land_pick[i].state,
+                          index: land_pick[i].index};
+        scope_load[i] = 1'b1;
       end
-      if (fire && !b_end && parent_write && (depth[2:0] == i[2:0])) begin
-        entry_next[i].state = ST_VALUE;
-        entry_next[i].index = second_a_index;
-        entry_load[i] = 1'b1;
-      end
-      if (fire && !b_end && (depth_next != 7'd0) && (slot_n0 == i[2:0])) begin
-        entry_next[i].scope_type = t0_type_next;
-        entry_next[i].state = t0_state_next;
-        entry_next[i].index = t0_index_next;
-        entry_load[i] = 1'b1;
-      end
-      if (fire && !b_end && (depth_next > 7'd1) && (slot_n1 == i[2:0])) begin
-        entry_next[i].scope_type = t1_type_next;
-        entry_next[i].state = t1_state_next;
-        entry_next[i].index = t1_index_next;
-        entry_load[i] = 1'b1;
-      end
+
       // Skip the header of a level that is already closed, since its slot may hold a lower level
-      for (int w = 0; w < 2; w++) begin
+      for (int w = 0; w < 3; w++) begin
         if (hdr_write[w] && (hdr_level[w][2:0] == i[2:0]) && (hdr_level[w] <= depth)) begin
-          entry_next[i].offset = hdr_offset[w];
-          entry_load[i] = 1'b1;
+          offset_next[i] = hdr_offset[w];
+          offset_load[i] = 1'b1;
         end
       end
 
       // Keep a landing level's offset over a header write, which can still name a level closed in
       // this cycle whose slot the landing level takes
       if (land_here[i]) begin
-        entry_next[i].offset = land_pick[i].offset;
+        offset_next[i] = land_pick[i].offset;
+        offset_load[i] = 1'b1;
       end
     end
   end
 
-  // Load the window under a plain enable, since its enables come late out of the loop
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
-      if (entry_load[i]) begin
-        entry[i] <= entry_next[i];
+      if (scope_load[i]) begin
+        window_scope[i] <= scope_next[i];
+      end
+      if (offset_load[i]) begin
+        window_offset[i] <= offset_next[i];
       end
     end
   end
 
-  // Loop output register
-
-  // An end in lane a is taken alone, and lane b then moves into lane a
-  logic [1:0] r1_pending;
-  logic [1:0] r1_remaining;
-  logic [1:0] lane_take;
-  logic [1:0] r1_load;
-  logic [1:0] r1_clk;
-  lane_t r1_a_next;
+  // Loop output registers. Lanes behind a packet end wait here and move down once the lanes
+  // ahead of them are taken.
+  logic [2:0] r1_pending;
+  logic [2:0] r1_remaining;
+  logic [2:0] lane_take;
+  logic [2:0] r1_load;
+  logic [2:0] r1_clk;
+  logic [1:0] r1_shift;
+  lane_t r1_next [3];
   logic emit_in_doc;
 
   assign r1_remaining = r1_pending & ~lane_take;
-  assign r1_free = (r1_remaining == 2'b00);
-  assign r1_load[0] = fire || (r1_remaining == 2'b10);
-  assign r1_load[1] = fire;
-  assign r1_a_next = fire ? lane_a : r1_b;
+  assign r1_free = (r1_remaining == 3'b000);
 
-  for (genvar i = 0; i < 2; i++) begin : g_r1
+  // Count the lanes taken ahead of the first one left
+  always_comb begin
+    r1_shift = 2'd0;
+    if (!r1_free) begin
+      r1_shift = r1_remaining[0] ? 2'd0 : r1_remaining[1] ? 2'd1 : 2'd2;
+    end
+  end
+
+  assign r1_load[0] = fire || (r1_shift != 2'd0);
+  assign r1_load[1] = fire || (r1_shift == 2'd1);
+  assign r1_load[2] = fire;
+  // Select by the shift, which comes early: lanes move down only while the loop cannot fire
+  assign r1_next[0] = (r1_shift == 2'd0) ? lane_rec[0] : (r1_shift == 2'd1) ? r1[1] : r1[2];
+  assign r1_next[1] = (r1_shift == 2'd0) ? lane_rec[1] : r1[2];
+  assign r1_next[2] = lane_rec[2];
+
+  for (genvar i = 0; i < 3; i++) begin : g_r1
     clock_gate u_gate (
       .clk(clk),
       .enable(r1_load[i]),
       .test_enable(scan_en),
       .gated_clk(r1_clk[i])
     );
-  end
 
-  always_ff @(posedge r1_clk[0]) begin
-    r1_a <= r1_a_next;
-  end
+    lane_t stored;
 
-  always_ff @(posedge r1_clk[1]) begin
-    r1_b <= lane_b;
+    always_ff @(posedge r1_clk[i]) begin
+      stored <= r1_next[i];
+    end
+
+    assign r1[i] = stored;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      r1_pending <= 2'b00;
+      r1_pending <= 3'b000;
     end else if (fire) begin
-      r1_pending <= {lane_b.valid, lane_a.valid};
-    end else if (r1_remaining == 2'b10) begin
-      r1_pending <= 2'b01;
+      r1_pending <= head_valid;
     end else begin
-      r1_pending <= r1_remaining;
+      r1_pending <= r1_remaining >> r1_shift;
     end
   end
 
@@ -881,8 +1068,7 @@ module scope
     .rst(rst),
     .scan_en(scan_en),
     .lane_pending(r1_pending),
-    .lane_a(r1_a),
-    .lane_b(r1_b),
+    .lane(r1),
     .lane_take(lane_take),
     .hdr_write(hdr_write),
     .hdr_level(hdr_level),
@@ -897,7 +1083,7 @@ module scope
     if (rst) begin
       busy <= 1'b0;
     end else begin
-      busy <= skid_valid || (r1_pending != 2'b00) || (depth != 7'd0) || skip || emit_in_doc
+      busy <= skid_valid || (r1_pending != 3'b000) || (depth != 7'd0) || skip || emit_in_doc
            || out_valid;
     end
   end

@@ -46,15 +46,17 @@ module ICGx1_ASAP7_75t_R (
 endmodule
 MODEL
 
-# The shared package holds constants of other units
+# The shared packages hold constants of other units
 cat > "$BUILD/waivers.vlt" <<'WAIVERS'
 `verilator_config
 lint_off -rule UNUSEDPARAM -file "*/cyanite_pkg.sv"
+lint_off -rule UNUSEDPARAM -file "*/back_pkg.sv"
 WAIVERS
 
 SOURCES=(
   "$ROOT/rtl/cyanite_pkg.sv"
   "$ROOT/rtl/number_pkg.sv"
+  "$ROOT/rtl/back_pkg.sv"
   "$ROOT/rtl/lib/clock_gate.sv"
   "$ROOT/rtl/lib/sram_256x128.sv"
   "$ROOT/tb/macros/fakeram_256x128.sv"
@@ -122,5 +124,13 @@ python3 "$HERE/gen.py" --mode pairs --count 2000 --seed "$SEED" --out "$BUILD/pa
 "$BUILD/obj/Vtb_number" "$TABLE" "$BUILD/pairs/pieces.txt" "$BUILD/pairs/expect.txt" pairs "$SEED" \
   +verilator+seed+"$SEED" +verilator+rand+reset+2 "${BENCH_ECO[@]}" \
   | tee "$BUILD/pairs/run.log" || status=1
+
+# Three pieces a cycle: a one-digit integer and a two-piece string in turn, output always ready
+mkdir -p "$BUILD/rate"
+echo "run: three-lane rate"
+python3 "$HERE/gen.py" --mode rate --count 500 --seed "$SEED" --out "$BUILD/rate" "${GEN_ECO[@]}"
+"$BUILD/obj/Vtb_number" "$TABLE" "$BUILD/rate/pieces.txt" "$BUILD/rate/expect.txt" rate "$SEED" \
+  +verilator+seed+"$SEED" +verilator+rand+reset+2 "${BENCH_ECO[@]}" \
+  | tee "$BUILD/rate/run.log" || status=1
 
 exit $status
